@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was read three times before design work, each reading with only the customer's
+specification and the plan: once for ordinary operation, once for limits, errors and mode
+changes, and once for the budgets. Each reading worked concrete cases through the plan and
+kept only the faults it could show (R1 to R12). A second reading of the plan found C1 to
+C4, one of them (C2) in the staggered reset release that the first readings had passed.
+The fixes are written into the Specification and into Interface. None of the covering
+runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A response buffer per port indexed by tag is 4 x 16 x 128 = 8,192 flops, about
+       2,990 um², more than the 2,640 um² of cells that a 44 x 120 um crossbar holds at
+       50%.
+     - High
+     - Responses reserve one of 16 entries per port at dispatch. The crossbar is sized
+       from its storage (about 110 x 120 um) and the die grows to about 706 x 136 um.
+     - Planned: first synthesis cell counts of ``raster_crossbar`` and its placed
+       utilization against 50%.
+   * - R2
+     - With 16 tags at 0.9 reads a cycle per port, the mean round trip may be 17.8 cycles.
+       A 12-cycle path plus about 7 cycles of queueing needs 19, which gives 3.52 to 3.54
+       reads a cycle.
+     - High
+     - A 5-bit tag (32 outstanding) and 16 response entries per port (3.88 reads a cycle
+       estimated at 12 cycles). Any change to the path repeats the estimate.
+     - Planned: ``workload`` run, ``read_lines_per_cycle`` at least 3.6.
+   * - R3
+     - ``raster<r>_read_ready`` can not see the slice, so it falls when any of the port's
+       four queues nears full. With 4-deep queues the read rate fell to 3.00 to 3.36.
+     - Medium
+     - Queues of 8 per port and slice in the crossbar and a slice read queue of 8. The
+       remaining head-of-line blocking is stated in Interface.
+     - Planned: ``workload`` and ``hot_slice`` runs.
+   * - R4
+     - Four raster units retiring one primitive a cycle at random load each slice's three
+       decrements a cycle to 100%. The block reaches about 3.8 primitives a cycle, and a
+       workload that retires every cycle fills the ring and stalls export.
+     - Medium
+     - None to the count array, whose rate the specification fixes. The workload uses
+       counts of realistic reuse and the saturated rate is recorded.
+     - Planned: ``workload`` run (``retire_primitives_per_cycle``) and
+       ``retire_saturate`` run.
+   * - R5
+     - Raster 0 reads slot 37 of slice 3, then retires the primitive that holds its last
+       reference. The wave is released and reallocated while the read waits in a full
+       queue, and the read returns the new wave's line with no error.
+     - Medium
+     - A raster unit retires a primitive only after all responses to its reads of it have
+       returned. The bench's raster models keep and check the rule, and the reference
+       model flags a read of a released wave.
+     - Planned: ``overtake`` run, and the reference model check in every run.
+   * - R6
+     - A station's valid flop behind a clock gate enabled by valid never sees its
+       synchronous reset, because the gate stays closed in reset. It keeps a random value
+       and sends phantom retirements that release live waves.
+     - High
+     - Every ``clock_gate`` enable is ORed with its level's reset, and valid and state
+       flops are never behind a data-dependent gate.
+     - Planned: four-state Icarus run (no control output unknown after reset) and
+       gate-level runs from random starts.
+   * - R7
+     - Retirement (3, 4, 40) arrives while slot 3 is already 0. Dropping all three leaves
+       slots 4 and 40 at 1 for good, the tail stops and credits end within 8 waves. The
+       whole-retirement check also puts a 256-wide reduction into the one-cycle loop.
+     - Medium
+     - Errors are handled per index inside each entry (saturate at zero, count), and the
+       other indices still count.
+     - Planned: ``errors`` run with duplicate and underflowing retirements, then normal
+       traffic to completion.
+   * - R8
+     - An error pulse launched on a core edge that coincides with an ``aclk`` edge is gone
+       before the next ``aclk`` edge and is never counted. Events in consecutive core
+       cycles count once, and an AXI write strobe acts on two core edges.
+     - Medium
+     - Counters, sticky bits and watermark compares run on ``core_clk``. AXI reads their
+       levels, and an AXI write becomes a one-core-cycle strobe.
+     - Planned: ``registers`` run (events in consecutive cycles and on both phases, a
+       sticky clear meeting an event).
+   * - R9
+     - During a core reset alone, an AXI write that clears a counter completes with OKAY
+       and is lost. Small limit defaults after an AXI reset would stop credits, and large
+       ones would lift the limits software had set.
+     - Medium
+     - Core-domain registers answer SLVERR during a core reset. Limits reset to the full
+       ring, and credits then follow the wider limits.
+     - Planned: ``core_reset`` and ``axi_reset`` runs, each in mid-traffic with an access
+       in the first cycle after the reset.
+   * - R10
+     - Only M3 and M5 leave the 10 um channel of a facing SRAM pair (about 485 tracks),
+       and two banks with their own read and write buses need 532 signals.
+     - Medium
+     - One shared write bus in and one read bus out per channel after a 2:1 mux, about
+       276 signals. The channel may grow to 12 um.
+     - Planned: slice placement and first global route (overflow and congestion in the
+       SRAM channels).
+   * - R11
+     - On a clock spine from the west edge, the ``rst_n`` register and the raster 3 station
+       are about 465 um apart and their clock arrivals differ by 185 to 280 ps, against a
+       45 ps window at port registers.
+     - Medium
+     - The clock runs unloaded to the die centre, then in balanced branches, with every
+       top sink and partition clock pin at one insertion delay.
+     - Planned: top clock tree, checked by the sign-off clock check at port registers and
+       the project's skew script.
+   * - R12
+     - At 192 slots, slot values 192 to 255 fit the port but name wave entries that do not
+       exist (X in simulation). At 320 slots two groups of 16 do not cover the indices.
+     - Low
+     - Slots at or above ``SLOTS`` are dropped and counted, a read of one gets a defined
+       response, and the predecode is written from ``SLOTS``.
+     - Planned: ``errors`` run. At 256 slots every 8-bit slot exists, so the case can only
+       be driven if another ``SLOTS`` is chosen.
+   * - C1
+     - Four raster ports read one bank of slice 0 while engine 0 writes every cycle. The
+       bank serves fewer than one read a cycle, the crossbar sends one a cycle with up to
+       64 in flight, and the slice's 8-deep read queue overflows and loses reads.
+     - High
+     - The crossbar holds a credit for each slice read queue and dispatches a read only
+       with both a response entry and a queue credit.
+     - Planned: ``hot_slice`` run (one bank of slice 0 read by all ports under full
+       export).
+   * - C2
+     - Levels leave core reset west to east. A port station already out of reset accepts a
+       read for a slice still in reset, or a slice still running returns an old response
+       into a cleared crossbar, so the read is lost or misdelivered.
+     - High
+     - Equal reset depth of 6 cycles to every level and port station, so all enter and
+       leave core reset in one cycle.
+     - Planned: ``core_reset`` run with a one-cycle ``rst_n`` pulse.
+   * - C3
+     - Credits held across a core reset were unspecified. The slice starts again at entry
+       0, and an engine that allocates with its old credit for entry 5 hands out slots of
+       entry 5 while its data goes to entry 0.
+     - Medium
+     - A core reset voids credits, waves, reads and retirements, and engines and raster
+       units discard them. An allocation without a credit granted since the reset is
+       ignored and counted.
+     - Planned: ``core_reset`` and ``errors`` runs.
+   * - C4
+     - Software writes a line limit of 128 or a wave limit of 0. No credit can be granted
+       even on an empty ring, so the engine stops for good.
+     - Low
+     - Limits are clamped from below to one wave and 256 lines.
+     - Planned: ``ring_full`` run.
+   * - O1
+     - Scan chain lengths and hold in shift mode were not reached by the review.
+     - Open
+     - Chain lengths are counted at scan insertion.
+     - Planned: scan shift simulation through every chain and sign-off timing in
+       ``shift``.
+   * - O2
+     - The AXI4-Lite ready paths were not reached by the review.
+     - Open
+     - None yet.
+     - Planned: sign-off timing of the AXI4-Lite port budgets.
+   * - O3
+     - The number of hold buffers at the SRAM inputs at the fast corner was not reached by
+       the review.
+     - Open
+     - None yet.
+     - Planned: slice timing after the clock tree at the fast corner.
+   * - O4
+     - The SLVT share was not reached by the review.
+     - Open
+     - None yet.
+     - Planned: the project's SLVT share check at each level (32% at most).
+   * - O5
+     - Power-on with ``scan_enable`` high was not reached by the review. A flop in shift
+       takes its scan input, so a reset applied then has no effect.
+     - Open
+     - Integration keeps ``scan_enable`` low while ``rst_n`` is asserted (Integration,
+       Clocks and resets).
+     - None yet.
+
+The readings also checked and found sound the credit rule at ``N`` = 1, 4 and 8 with two
+credits outstanding, the ring exactly full and exactly empty, the line wrap from base 896,
+the skewed bank map, write rotation in either export order, count-0 vertices and three
+matches on one slot, slice utilization, pin counts on the crossbar and slice edges, M6
+tracks over the slices, each latency hop, the SRAM read cycle, the count loop (about
+400 ps) and the port budgets.

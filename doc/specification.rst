@@ -1,0 +1,635 @@
+Specification
+=============
+
+Gunzburg-ATR keeps the shaded vertex attributes of a four-engine GPU between export and
+rasterization. Each shader engine writes its waves into its own ring slice. The four raster
+units read attribute lines back through a central crossbar and retire primitives, and each
+retirement counts down a reference per vertex until whole waves can be released and their
+lines reused. The block is built in ASAP7 at 1.1 GHz as one top level with five hardened
+partitions of two types. What is seen at the ports and registers is specified in
+Interface.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (module)
+     - Instances
+     - Own cells, estimate
+     - SRAMs
+     - Cell limit
+   * - ``ring_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 20,000
+     - 4 x ``fakeram_256x128``
+     - 40,000
+   * - ``raster_crossbar``
+     - ``u_crossbar``
+     - 30,000 (see Sizes and margins)
+     - none
+     - 40,000
+   * - ``gunzburg_atr``
+     - top
+     - 10,000
+     - none of its own
+     - 20,000
+
+The cell limits and the SLVT share of at most 32% of the cells at each level are the
+specification's. Slice ``e`` serves engine ``e``, with ``e`` running from 0 (west) to 3
+(east).
+
+Units
+-----
+
+Ring slice
+^^^^^^^^^^
+
+``count_array``
+   One 6-bit reference count per slot. It applies one retirement (three slot indices) a
+   cycle and is the hardest unit of the slice, described under Count and release pipeline.
+
+``wave_allocator``
+   Keeps the wave table (line base, lines per vertex, export done, finished) and the line
+   ring head, and grants export credits.
+
+``export_writer``
+   Takes export beats, forms the line address, loads counts from attribute-0 beats and
+   sends each write to its bank.
+
+``release_coalescer``
+   Advances the tail over every contiguous finished wave in one step and frees their
+   entries and lines.
+
+``read_server``
+   Holds a read queue of 8, looks up the wave base, forms the line address, schedules the
+   banks around the writes and returns each line with its tag.
+
+``ring_bank``
+   Wrapper around one ``fakeram_256x128`` (single port, 256 rows of 128 bits).
+
+Raster crossbar
+^^^^^^^^^^^^^^^
+
+``read_router``
+   An 8-deep queue for every pair of raster port and slice, and a round-robin arbiter per
+   slice, so up to four reads leave a cycle. A port's registered ready falls when any of
+   its four queues could overflow.
+
+``response_router``
+   Sixteen response entries per raster port. A read is dispatched only when it has
+   reserved an entry at its port and holds a credit for the slice's read queue, so a
+   response is never dropped and a slice queue never overflows.
+
+``retire_router``
+   Routes retirements to the owning slice with the same queue per pair (8 deep).
+
+Top
+^^^
+
+``axi_regfile``
+   The AXI4-Lite register file (Interface, AXI4-Lite register port). Configuration
+   registers run on ``axi_clk``. Counters, sticky bits and the watermark compare run on
+   ``core_clk``, because a half-rate sampler misses a one-cycle core event.
+
+``bus_station``
+   A pipeline register on the long buses, with its data clock-gated on valid.
+
+``reset_pipe``
+   The core reset pipeline (see Resets).
+
+``clock_gate``
+   Wrapper around the ASAP7 ICG with its test enable on ``scan_enable``. Its enable is
+   ORed with the level's reset, so reset reaches every gated flop. Valid and state flops are
+   never behind a data-dependent gate.
+
+Ring organization
+-----------------
+
+A wave with ``N`` lines per vertex (1 to 8) owns ``32 * N`` consecutive lines from a base
+that is a multiple of 32. Vertex ``v`` and attribute ``a`` live in line
+``(base + 32 * a + v) mod 1024``, which is stored in bank
+``(line[1:0] + line[6:5]) mod 4`` at row ``line[9:2]``. The four lines of one row differ
+only in ``line[1:0]``, so they fall in four different banks and the map is one-to-one. The
+skew term ``line[6:5]`` moves with the attribute, so both the vertices of one attribute
+and the attributes of one vertex rotate over the banks.
+
+As an example, take a wave with ``N`` = 8 at base 896. It owns lines 896 to 1023 and
+then wraps to lines 0 to 127. Vertex 5 lands as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attribute
+     - Line
+     - ``line[1:0]``
+     - ``line[6:5]``
+     - Bank
+     - Row
+   * - 0
+     - 901
+     - 1
+     - 0
+     - 1
+     - 225
+   * - 1
+     - 933
+     - 1
+     - 1
+     - 2
+     - 233
+   * - 2
+     - 965
+     - 1
+     - 2
+     - 3
+     - 241
+   * - 3
+     - 997
+     - 1
+     - 3
+     - 0
+     - 249
+   * - 4
+     - 5
+     - 1
+     - 0
+     - 1
+     - 1
+   * - 5
+     - 37
+     - 1
+     - 1
+     - 2
+     - 9
+   * - 6
+     - 69
+     - 1
+     - 2
+     - 3
+     - 17
+   * - 7
+     - 101
+     - 1
+     - 3
+     - 0
+     - 25
+
+Vertices 0 to 3 of attribute 0 (lines 896 to 899) go to banks 0 to 3 in row 224.
+
+Writes take bank priority, so export is never stalled by reads and a bank needs only one
+write register. Reads wait in the slice's read queue and are served out of order across
+the banks.
+
+Credits
+^^^^^^^
+
+The credit rule is given in Interface, Credits. Its effect is that every credit is backed
+by a free wave entry and 256 lines, enough for the largest wave, because the slice grants
+the credit before it knows ``N``. With the limits at reset (8 waves, 1,024 lines), one
+engine and no releases, the ring fills as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - Lines a wave
+     - Limit that binds
+     - Ring at most
+   * - 1
+     - 32
+     - Waves: credits stop at 8 waves allocated or promised, and the line test always
+       passes
+     - 8 waves, 256 lines
+   * - 4
+     - 128
+     - Lines: with 6 waves allocated a credit is granted (768 + 256 = 1,024), with 7 it is
+       withheld (896 + 256 = 1,152)
+     - 7 waves, 896 lines
+   * - 8
+     - 256
+     - Lines: with 2 waves allocated and one credit outstanding the second credit is
+       granted (512 + 2 x 256 = 1,024), so the ring fills exactly
+     - 4 waves, 1,024 lines
+
+Note that the line test leaves part of the ring unused for some ``N``. The worst case is
+``N`` = 5, where the ring holds 5 waves and 800 lines (the sixth needs 800 + 256 = 1,056).
+This costs capacity, never correctness.
+
+Count and release pipeline
+--------------------------
+
+Retirements reach a slice from ``retire_router``, one a cycle. The first stage checks each
+of the three slot indices against ``SLOTS`` and predecodes it into two one-hot groups
+(16 x 16 at 256 slots, written from ``SLOTS``), then registers them. In the update stage
+every entry ANDs its pair of bits for each index, so each predecoded bit fans out to 16
+entries, not 256. The entry subtracts its 0 to 3 matches, saturates at zero, detects zero
+and writes back. Decrement and zero detect form a one-cycle loop (about 400 ps estimated
+before synthesis).
+
+Errors are handled per index inside each entry. A decrement below zero saturates at zero,
+and an index at or above ``SLOTS`` or in a wave that is not both allocated and export-done
+is dropped. Each is counted (Interface, Raster retirements), and the other indices of the
+retirement still count. A load from ``export_writer`` and a decrement never meet on one
+entry, because a slot is loaded before its wave is export-done and a retirement is legal
+only 8 cycles after the wave's last beat.
+
+A wave is finished when it is export-done and its 32 zero flags are all set. Waves finish
+in any order. ``release_coalescer`` looks from the tail for the run of finished waves
+without a gap, releases all of them in one step, and returns their entries and lines to
+``wave_allocator``. The freed space counts for credits from the next cycle.
+
+Retirement capacity is three vertices a cycle per slice. Four raster units that each
+retire one primitive a cycle at random load each slice to exactly that rate, and with
+8-deep queues the block then retires about 3.8 primitives a cycle (planning estimate).
+That figure is recorded, not a target.
+
+Read path
+---------
+
+A read is captured by its port station in the top's south band and queued in
+``read_router`` by port and slice. Each slice's arbiter picks one port a cycle among the
+reads that have both a response entry at their port and a credit for the slice's read
+queue. The slice's ``read_server`` looks up the wave base, forms the line address, and
+issues the read when its bank is not being written. The line returns with its tag to the
+reserved response entry, and ``response_router`` drives one response a cycle at each port.
+
+A read waits while its bank is written. An engine can write one bank for up to ``8 * N``
+cycles in a row within a wave (all of the wave's lines in that bank), and up to twice that
+across a wave boundary, so a read can wait that long behind export. This does not affect
+the bound below, which is for a read without contention.
+
+Latency budget
+^^^^^^^^^^^^^^
+
+The farthest read is raster 0 reading slice 3. The count starts in the cycle of the
+request handshake on ``raster0_read_`` and ends in the cycle in which its response is valid
+on ``raster0_response_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Where
+   * - 0
+     - Request captured by the port station
+     - Top, south band under the raster 0 pins
+   * - 1
+     - About 200 um of wire to the crossbar input register
+     - Top
+   * - 2
+     - Queue write and per-slice arbitration
+     - Crossbar
+   * - 3
+     - About 160 um of wire to slice 3's input register
+     - Top
+   * - 4
+     - Wave base lookup, line address and bank choice, sampled by the SRAM at the end
+     - Slice
+   * - 5
+     - SRAM read (218 ps plus derate), bank mux, output register
+     - Slice
+   * - 6
+     - About 160 um of wire to the crossbar's response register
+     - Top
+   * - 7
+     - Response entry bypass and port arbitration
+     - Crossbar
+   * - 8
+     - About 200 um of wire to the port station
+     - Top
+   * - 9
+     - Response valid on the port
+     - Top
+
+Nine cycles are planned against the specification's bound of 12. Up to two more may go to
+a mid-strip station or a second arbitration stage, decided from the first placed timing.
+The SRAM access time comes from the typical-only SRAM model and is an estimate.
+
+Throughput
+----------
+
+Each slice accepts one export beat a cycle, so the block writes four lines a cycle.
+Reads are limited by the tags in flight. At 0.9 reads a cycle per port, 32 tags allow a
+mean round trip of 32 / 0.9 = 35.6 cycles, against about 19 cycles for a 12-cycle path
+with the queueing at the slice and the response port (about 7 cycles). Sixteen tags
+would allow only 17.8.
+
+The figures are measured by the testbench's ``workload`` run, in which every engine
+exports every cycle, each raster unit reads every cycle from a uniformly random slice, and
+retirements follow per-vertex counts of realistic reuse, so that they stay below one
+primitive per slice per cycle. The latency is measured by the ``far_read`` run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Specification's limit
+     - Planning estimate
+   * - ``write_lines_per_cycle``
+     - ``workload``
+     - at least 4.0
+     - 4.0
+   * - ``read_lines_per_cycle`` (four ports)
+     - ``workload``
+     - at least 3.6
+     - 3.88 at 12 cycles, 32 tags, 16 entries (3.54 with 16 tags)
+   * - ``retire_primitives_per_cycle``
+     - ``workload``
+     - recorded
+     - below 4, set by the workload
+   * - ``far_read_latency_cycles``
+     - ``far_read``
+     - at most 12
+     - 9
+
+The ``retire_saturate`` run retires one primitive per raster unit per cycle and shows the
+saturated rate. None of these runs has been made yet, so every figure above is an
+estimate. The read estimate falls as the path grows, so any change to the latency budget
+repeats the throughput estimate.
+
+Sizing parameter SLOTS
+----------------------
+
+``SLOTS`` is the number of vertex slots in one slice. It is 256 as planned, and 192 to 320
+in steps of 32 are allowed. The ring holds ``WAVES = SLOTS / 32`` wave entries (6 to 10).
+``SLOTS`` is a constant in ``gunzburg_atr_pkg``, never overridden at an instance, and is set
+once at the first synthesis to bring the total nearest 110,000 cells. The count array and
+its predecode scale with it, and the slot and ``credit_wave`` port widths follow it
+(``$clog2(SLOTS)`` and ``$clog2(WAVES)``).
+
+The counts measured at the first synthesis are recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Measured at first synthesis
+   * - ``SLOTS``
+     - 256
+     -
+   * - ``ring_slice`` cells (each)
+     - 20,000
+     -
+   * - ``raster_crossbar`` cells
+     - 30,000
+     -
+   * - ``gunzburg_atr`` own cells
+     - 10,000
+     -
+   * - Total cells
+     - 120,000
+     -
+
+Note that the estimates add up to 120,000 at 256 slots since the crossbar grew from 20,000
+to about 30,000 cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - Partitions, stations, counters
+   * - ``axi_clk``
+     - ``aclk``
+     - 1.818 ns (550 MHz)
+     - ``axi_regfile`` configuration and AXI interface
+
+Both clocks come from one PLL and ``axi_clk`` rises with every other ``core_clk`` edge,
+so the crossings between them are ordinary single-cycle synchronous paths. The
+``axi_clk`` tree is built to the insertion delay of the ``core_clk`` tree at the crossing
+registers, otherwise hold on those paths fails by the difference in latency. There are no
+multicycle or false paths between the two clocks. Uncertainty is 27 ps for setup and
+8 ps for hold in every mode.
+
+There are two modes. In ``func`` both clocks run at speed with ``scan_enable`` at 0. In
+``shift`` ``scan_enable`` is 1 and both clocks run at 10 ns (100 MHz).
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. No ASAP7 scan flop has an
+asynchronous reset, so every flop has a synchronous reset or none.
+
+A 1.1 GHz reset can not cross the strip in one cycle, so ``rst_n`` is pipelined. It is
+registered at the west edge and passes through four stages in the top ahead of every
+partition, then through two stages inside the partition that feed its own reset tree. The
+top's own logic and every port station are tapped at the same depth. Every level and port
+station therefore enters and leaves core reset exactly 6 cycles after the pin, in the same
+cycle. The farthest partition pin (slice 3's link edge at x 574 um) is about 570 um from the
+west register, so each of the four hops up to a partition's first stage is under 150 um.
+
+What a core reset alone does is given in Interface, Core reset. In short, the rings,
+counts, queues and counters are cleared, every engine and raster port is held not ready,
+and everything in flight is void while the configuration is kept. What an AXI reset alone
+does is given in Interface, AXI reset. The configuration returns to the full ring and the
+rings keep running.
+
+Scan
+----
+
+Scan is full. After synthesis every flop is swapped to an ``SDFHx*`` scan flop and the
+chains are stitched by location. Each level has eight chains. Top chain ``k`` enters at
+``scan_in[k]``, threads its own segment, then slice 0, slice 1, the crossbar, slice 2 and
+slice 3, and returns to ``scan_out[k]`` on the west edge. A lockup latch sits at every level
+boundary and wherever the clock changes.
+
+The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
+the data passed to the next. The polarity seen at each ``scan_out`` is to be confirmed by
+the scan shift simulation.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - IR drop share
+   * - Partitions
+     - Rails on M1 and M2, straps on M5 (the partition's power pins), joined to the
+       SRAMs' M4 rails
+     - 0.75% (4.7 mV)
+   * - Top
+     - Mesh on M8 and M9, via stacks down to the partitions' M5 straps, M5 straps over
+       its own rows
+     - 1.75% (11.0 mV)
+
+The specification's limit of 2.5% per rail at 0.63 V is 15.75 mV, and it is shared between
+the levels because their drops add. Power enters at bumps modelled as sources on M9, one
+every 50 um in x and y for each rail, with the two rails 25 um apart. Each SRAM is assumed
+to draw 2 mW.
+
+Floorplan
+---------
+
+The die is a strip of about 706 x 136 um (5.2 to 1) between the shader-engine row to the
+north and the raster row to the south. The outline is fixed at RTL freeze from the measured
+cell area, so the figures below are estimates until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Orientation
+   * - Top region (``axi_regfile``, clock and reset entry)
+     - 0 to 30
+     -
+   * - ``u_slice0``
+     - 40 to 168
+     - R0
+   * - ``u_slice1``
+     - 178 to 306
+     - R0
+   * - ``u_crossbar``
+     - 316 to 426
+     - R0
+   * - ``u_slice2``
+     - 436 to 564
+     - MY
+   * - ``u_slice3``
+     - 574 to 702
+     - MY
+
+Every partition is 120 um tall and the plain channels between them are 10 um wide (the
+specification allows 12 at most). A top band about 10 um tall runs along the south edge
+under all partitions. It holds the raster port stations, repeaters, the branches of the
+clock tree, and the reset and configuration stations.
+
+Pins
+^^^^
+
+Each engine's span is one quarter of the die width (176.5 um). Engine ``e``'s export pins
+sit on the north edge within its span, right above the export pins on slice ``e``'s north
+edge, whose centre falls inside that span. Each raster unit's pins sit on the south edge at
+the end of its span nearest the crossbar. ``clk``, ``aclk``, the resets, AXI4-Lite and scan
+enter on the west edge. The spans are listed in Integration, Pin placement.
+
+A slice's link pins (read requests, retirements, responses, configuration and events,
+reset, scan and clock) sit on its east edge in R0, so the mirrored slices 2 and 3 face the
+crossbar with the same pin placement. The crossbar's west edge serves slices 0 and 1 and
+rasters 0 and 1, and its east edge serves slices 2 and 3 and rasters 2 and 3, so no top
+bus crosses it.
+
+SRAMs
+^^^^^
+
+A slice's four SRAMs stand in one row flush with the south core edge as two facing pairs
+(MY, channel, R0). The SRAM pins are on one short side, so each pair's pins face a 10 um
+channel (12 if the first placement needs it) that holds both banks' data registers. Only
+M3 and M5 leave such a channel, so each carries one shared 128-bit write bus in and one
+128-bit read bus out after a 2:1 mux in the channel. The logic fills the band above the
+SRAMs and the column on the link side.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Edge pins
+     - Power
+   * - Partitions
+     - M1 to M5
+     - M4 on the east and west edges, M5 on the north and south edges
+     - M1, M2 and M5
+   * - Top
+     - M1 to M7, the eight 128-bit buses on M6 and M7 over the partitions
+     - set by the floorplan scripts
+     - M8 and M9
+
+Repeaters on the top buses are placed only in the channels and bands.
+
+Clock tree
+^^^^^^^^^^
+
+The clock enters on the west edge and runs unloaded to the die centre. From there it
+branches east and west along the south band in balanced halves, with one tap up each
+partition's link-side channel to its clock pin. Every top sink and every partition clock
+pin (through the insertion delay in the partition's timing view) is balanced to one
+insertion delay. A linear spine from the west edge would spread the top's port registers
+by about 200 ps, far outside the 45 ps window (5% of the period) at port registers.
+
+Sizes and margins
+-----------------
+
+Slice
+   The four SRAMs take 4 x 16.72 x 84 = 5,618 um². About one cell in ten is a scan flop
+   (the count array alone holds 256 x 6 = 1,536), so 2,000 ``SDFHx1`` at 0.365 um² and
+   18,000 other cells at an assumed 0.09 um² give 730 + 1,620 = 2,350 um². At 52%,
+   (5,618 + 2,350) / 0.52 = 15,320 um², which is 128 x 120 um at the partition height.
+   The SRAM row is 2 x (2 x 16.72 + 10) = 86.9 um wide, which leaves about 41 um for the
+   link-side column and a 36 um band above the SRAMs (120 - 84).
+
+Crossbar
+   The storage is 4 x 4 x 8 x 16 = 2,048 read queue bits (slot, attribute, tag),
+   4 x 16 x 133 = 8,512 response bits (line and tag) and 4 x 4 x 8 x 24 = 3,072 retire
+   bits (three slots), 13,632 in all and about 14,000 flops with pointers and credits. At
+   0.365 um² each they take 5,110 um². With about 16,000 other cells at 0.09 um² the
+   crossbar needs 6,550 um², and (6,550 / 0.50) / 120 = 109 um, rounded to 110 x 120 um.
+
+Die
+   Widths from west to east are 30 (top region) + 5 x 10 (channels) + 4 x 128 (slices)
+   + 110 (crossbar) + 4 (east margin) = 706 um. Heights from south to north are 10 (band)
+   + 120 (partitions) + 6 (north margin) = 136 um.
+
+SRAM channel
+   A 10 um channel holds 10 / 0.036 = 277 M3 tracks and 10 / 0.048 = 208 M5 tracks, 485
+   in all. One shared write bus, one read bus and two banks' addresses and controls need
+   2 x 128 + 2 x 10 = 276 signals (57%). Two banks with their own buses would need
+   2 x (128 + 128 + 10) = 532, which does not fit. At 12 um the channel holds 583 tracks.
+
+Top buses
+   A 120 um partition has 120 / 0.064 = 1,875 M6 tracks. The busiest stretch, over slice 1
+   or slice 2, carries one slice link and one raster port, about 360 wires (19%).
+
+Latency
+   Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip
+   station or a second arbitration stage.
+
+Settled decisions
+-----------------
+
+These points were left open by the first version of this plan and are now fixed. The
+cases that led to them are C1 to C4 in Design review.
+
+* The crossbar holds a credit for each slice's read queue and dispatches a read only with
+  both a response entry at its port and a credit for the slice's queue, so a hot bank can
+  not overflow a slice's queue. A credit comes back about 4 cycles after it was spent
+  (dispatch, wire, queue pop, wire), so 8 credits do not limit one read a cycle.
+* Every level and port station enters and leaves core reset in the same cycle, 6 cycles
+  after the pin.
+* A core reset voids credits held, allocated waves, outstanding reads and retirements not
+  yet applied. An allocation without a credit granted since the reset is ignored and
+  counted.
+* Limits are clamped from below to one wave and 256 lines, so a credit is always possible
+  on an empty ring.
+* Reads and retirements of a wave are legal only 8 cycles after its last beat was
+  accepted.
+* Retire errors are handled and counted per slot, and the other slots of the retirement
+  still count.
+
+Protocol models
+---------------
+
+Two Murphi models are run by ``make model``, outside CI. One is a message model of the ring
+protocol (allocation and credit, export, read, retirement and release), in which a message
+that a state does not expect is an error. The other is a cycle model of the count and
+release pipeline. Their findings, the choices their writer had to make and what each model
+leaves out are listed in ``model/README.rst``.
