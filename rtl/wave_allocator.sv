@@ -3,8 +3,8 @@
 // We grant at most one credit a cycle from registered occupancy, naming the entry that the
 // allocation will get, and an allocation takes the oldest credit and the next 32 x N lines
 // from the head. Lines are counted in blocks of 32, the unit of every allocation. Releases
-// come from the release coalescer: the entries clear at once, the wave count one cycle and
-// the line count two cycles later, which only ever delays a credit.
+// come from the release coalescer: the entries clear at once and the wave and line counts
+// drop two cycles later, which only ever delays a credit.
 module wave_allocator
   import gunzburg_atr_pkg::*;
 #(
