@@ -1,0 +1,230 @@
+// Export beats into the ring banks
+//
+// Beats are registered at the pins and belong to the oldest allocated wave that still
+// waits for beats. A beat writes line base + 32 x attr + vertex through the write register
+// of its bank's channel, and an attribute-0 beat also loads its slot's count. After 32 x N
+// beats the wave is export-done, reported two cycles late so that the count array's wave
+// zero flags already include the last load.
+module export_writer
+  import gunzburg_atr_pkg::*;
+#(
+  localparam int BLOCK_BITS = LINE_BITS - VERTEX_BITS,
+  localparam int CHANNELS = BANKS / 2
+) (
+  input  logic                                clk,
+  input  logic                                reset_root,
+  input  logic                                scan_enable,
+
+  // export beats (engine export port)
+  input  logic                                export_valid,
+  input  logic [DATA_BITS-1:0]                export_data,
+  input  logic [VERTEX_BITS-1:0]              export_vertex,
+  input  logic [ATTR_BITS-1:0]                export_attr,
+  input  logic [COUNT_BITS-1:0]               export_count,
+  output logic                                export_ready,
+
+  // allocations from the wave allocator
+  input  logic                                alloc_accept,
+  input  logic                                alloc_error,
+  input  logic [WAVES-1:0][BLOCK_BITS-1:0]    wave_base,
+  input  logic [WAVES-1:0][2:0]               wave_lines,
+
+  // export-done to the wave allocator
+  output logic                                export_done_valid,
+  output logic [WAVE_BITS-1:0]                export_done_wave,
+
+  // count loads
+  output logic                                load_valid,
+  output logic [SLOT_BITS-1:0]                load_slot,
+  output logic [COUNT_BITS-1:0]               load_count,
+
+  // bank writes
+  output logic [BANKS-1:0]                    write_banks,
+  output logic [CHANNELS-1:0][ROW_BITS-1:0]   write_row,
+  output logic [CHANNELS-1:0][DATA_BITS-1:0]  write_data,
+
+  output logic                                event_line_write,
+  output logic                                event_export_error
+);
+
+  localparam int BEAT_BITS = VERTEX_BITS + 3;
+  localparam int BACKLOG_BITS = 4;
+  localparam int BANK_BITS = $clog2(BANKS);
+
+  // Leaf reset
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset_root;
+  end
+
+  // Beat input register
+  logic                   beat_valid_q;
+  logic [VERTEX_BITS-1:0] vertex_q;
+  logic [ATTR_BITS-1:0]   attr_q;
+  logic [COUNT_BITS-1:0]  count_q;
+  logic [DATA_BITS-1:0]   data_q;
+  logic                   data_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      export_ready <= 1'b0;
+      beat_valid_q <= 1'b0;
+    end else begin
+      export_ready <= 1'b1;
+      beat_valid_q <= export_valid & export_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vertex_q <= export_vertex;
+    attr_q <= export_attr;
+    count_q <= export_count;
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (export_valid),
+    .reset       (reset_q),
+    .scan_enable (scan_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= export_data;
+  end
+
+  // Current export wave
+  logic [WAVE_COUNT_BITS-1:0] waves_waiting;
+  logic [WAVE_BITS-1:0]       export_wave;
+  logic [BEAT_BITS-1:0]       beat_count;
+  logic [BLOCK_BITS-1:0]      base;
+  logic [2:0]                 lines;
+
+  assign base = wave_base[export_wave];
+  assign lines = wave_lines[export_wave];
+
+  // Beat decode
+  logic                  waiting;
+  logic                  accept;
+  logic                  attr_ok;
+  logic                  last_beat;
+  logic                  write;
+  logic                  beat_error;
+  logic [BLOCK_BITS-1:0] line_block;
+  logic [BANK_BITS-1:0]  bank;
+  logic [ROW_BITS-1:0]   row;
+
+  assign waiting = waves_waiting != '0;
+  assign accept = beat_valid_q & waiting;
+  assign attr_ok = attr_q <= ATTR_BITS'(lines);
+  assign last_beat = beat_count == {lines, {VERTEX_BITS{1'b1}}};
+  assign write = accept & attr_ok;
+  assign beat_error = beat_valid_q & ~(waiting & attr_ok);
+  assign line_block = base + BLOCK_BITS'(attr_q);
+  assign bank = vertex_q[BANK_BITS-1:0] + line_block[BANK_BITS-1:0];
+  assign row = {line_block, vertex_q[VERTEX_BITS-1:BANK_BITS]};
+
+  assign load_valid = accept & (attr_q == '0);
+  assign load_slot = {export_wave, vertex_q};
+  assign load_count = count_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      waves_waiting <= '0;
+      export_wave <= '0;
+      beat_count <= '0;
+    end else begin
+      waves_waiting <= waves_waiting + WAVE_COUNT_BITS'(alloc_accept) - WAVE_COUNT_BITS'(accept & last_beat);
+      if (accept && last_beat) begin
+        beat_count <= '0;
+        if (export_wave == WAVE_BITS'(WAVES - 1)) begin
+          export_wave <= '0;
+        end else begin
+          export_wave <= export_wave + 1'b1;
+        end
+      end else if (accept) begin
+        beat_count <= beat_count + 1'b1;
+      end
+    end
+  end
+
+  // Export-done
+  logic                 done_delayed;
+  logic [WAVE_BITS-1:0] done_wave_delayed;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      done_delayed <= 1'b0;
+      export_done_valid <= 1'b0;
+    end else begin
+      done_delayed <= accept & last_beat;
+      export_done_valid <= done_delayed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_wave_delayed <= export_wave;
+    export_done_wave <= done_wave_delayed;
+  end
+
+  // Write registers, one per channel
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      write_banks <= '0;
+      event_line_write <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        write_banks[b] <= write & (bank == BANK_BITS'(b));
+      end
+      event_line_write <= write;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic                 channel_clk;
+    logic [ROW_BITS-1:0]  row_q;
+    logic [DATA_BITS-1:0] data_channel_q;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write & (bank[BANK_BITS-1] == 1'(c))),
+      .reset       (reset_q),
+      .scan_enable (scan_enable),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      row_q <= row;
+      data_channel_q <= data_q;
+    end
+
+    assign write_row[c] = row_q;
+    assign write_data[c] = data_channel_q;
+  end
+
+  // Export errors
+  // An allocation error and a beat error can fall in one cycle, and the event is one bit,
+  // so we hold a small backlog and report one error a cycle.
+  logic [BACKLOG_BITS-1:0] backlog;
+  logic [BACKLOG_BITS:0]   errors_pending;
+  logic [BACKLOG_BITS:0]   errors_left;
+
+  assign errors_pending = (BACKLOG_BITS + 1)'(backlog) + (BACKLOG_BITS + 1)'(beat_error) + (BACKLOG_BITS + 1)'(alloc_error);
+  assign errors_left = errors_pending - (BACKLOG_BITS + 1)'(errors_pending != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      backlog <= '0;
+      event_export_error <= 1'b0;
+    end else begin
+      event_export_error <= errors_pending != '0;
+      if (errors_left[BACKLOG_BITS]) begin
+        backlog <= '1;
+      end else begin
+        backlog <= errors_left[BACKLOG_BITS-1:0];
+      end
+    end
+  end
+
+endmodule
