@@ -1,15 +1,14 @@
 // Export beats into the ring banks
 //
 // Beats are registered at the pins and belong to the oldest allocated wave that still
-// waits for beats. A beat writes line base + 32 x attr + vertex through the write register
-// of its bank's channel, and an attribute-0 beat also loads its slot's count. After 32 x N
+// waits for beats. A beat writes line base + 32 x attr + vertex through two write stages,
+// and an attribute-0 beat also loads its slot's count. After 32 x N
 // beats the wave is export-done, reported two cycles late so that the count array's wave
 // zero flags already include the last load.
 module export_writer
   import gunzburg_atr_pkg::*;
 #(
-  localparam int BLOCK_BITS = LINE_BITS - VERTEX_BITS,
-  localparam int CHANNELS = BANKS / 2
+  localparam int BLOCK_BITS = LINE_BITS - VERTEX_BITS
 ) (
   input  logic                                clk,
   input  logic                                reset_root,
@@ -38,10 +37,11 @@ module export_writer
   output logic [SLOT_BITS-1:0]                load_slot,
   output logic [COUNT_BITS-1:0]               load_count,
 
-  // bank writes
+  // bank writes, and the banks that the next cycle writes
   output logic [BANKS-1:0]                    write_banks,
-  output logic [CHANNELS-1:0][ROW_BITS-1:0]   write_row,
-  output logic [CHANNELS-1:0][DATA_BITS-1:0]  write_data,
+  output logic [BANKS-1:0]                    write_banks_next,
+  output logic [ROW_BITS-1:0]                 write_row,
+  output logic [DATA_BITS-1:0]                write_data,
 
   output logic                                event_line_write,
   output logic                                event_export_error
@@ -168,39 +168,52 @@ module export_writer
     export_done_wave <= done_wave_delayed;
   end
 
-  // Write registers, one per channel
+  // Write stages
+  // A write waits one stage before it reaches the banks, so that the read queue knows a
+  // cycle ahead which bank is taken.
+  logic [ROW_BITS-1:0]  stage_row;
+  logic [DATA_BITS-1:0] stage_data;
+  logic                 stage_clk;
+  logic                 write_clk;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
+      write_banks_next <= '0;
       write_banks <= '0;
       event_line_write <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        write_banks[b] <= write & (bank == BANK_BITS'(b));
+        write_banks_next[b] <= write & (bank == BANK_BITS'(b));
       end
+      write_banks <= write_banks_next;
       event_line_write <= write;
     end
   end
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic                 channel_clk;
-    logic [ROW_BITS-1:0]  row_q;
-    logic [DATA_BITS-1:0] data_channel_q;
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (write),
+    .reset       (reset_q),
+    .scan_enable (scan_enable),
+    .gated_clk   (stage_clk)
+  );
 
-    clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (write & (bank[BANK_BITS-1] == 1'(c))),
-      .reset       (reset_q),
-      .scan_enable (scan_enable),
-      .gated_clk   (channel_clk)
-    );
+  always_ff @(posedge stage_clk) begin
+    stage_row <= row;
+    stage_data <= data_q;
+  end
 
-    always_ff @(posedge channel_clk) begin
-      row_q <= row;
-      data_channel_q <= data_q;
-    end
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (|write_banks_next),
+    .reset       (reset_q),
+    .scan_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
 
-    assign write_row[c] = row_q;
-    assign write_data[c] = data_channel_q;
+  always_ff @(posedge write_clk) begin
+    write_row <= stage_row;
+    write_data <= stage_data;
   end
 
   // Export errors
