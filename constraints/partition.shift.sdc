@@ -1,0 +1,21 @@
+# Partition, scan shift mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable
+# Held high while the chains shift.
+set_case_analysis 1 [get_ports scan_enable]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Every port, half the shift cycle outside
+set_input_delay {*}$core -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 5000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,191 @@
+# Physical design flow: ORFS synthesis, then our own OpenROAD stages.
+# Every stage reruns only when the content of its inputs changes (flow/stamp.sh).
+
+FLOW_LEVELS     := ring_slice raster_crossbar gunzburg_atr
+FLOW_PARTITIONS := ring_slice raster_crossbar
+FLOW_BUILD      := build/flow
+FLOW_THREADS    ?= 4
+FLOW_OPENROAD   ?= openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+FLOW_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+
+FLOW_RTL ?= rtl/gunzburg_atr_pkg.sv $(filter-out rtl/gunzburg_atr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Cell choice
+# The platform sets DONT_USE_CELLS itself, so ours goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin. Synthesis maps to LVT and
+# RVT only; SLVT is left to setup repair after placement, so that only the
+# critical paths get it (at most 32% of the cells at every level).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+FLOW_VT       := LVT RVT SLVT
+FLOW_VT_TAGS  := $(patsubst %VT,%,$(FLOW_VT))
+
+# Views at the slow corner
+FLOW_SRAM_LEF := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_SRAM_LIB := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(FLOW_SRAM_LEF)
+FLOW_LIB_FAMILIES := AO INVBUF OA SEQ SIMPLE
+flow_libs = $(foreach vt,$(FLOW_VT),$(foreach family,$(FLOW_LIB_FAMILIES),\
+              $(firstword $(sort $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))))
+FLOW_SLOW_LIBS := $(call flow_libs,SS) $(FLOW_SRAM_LIB)
+FLOW_FAST_LIBS := $(call flow_libs,FF) $(FLOW_SRAM_LIB)
+
+FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) \
+           FLOW_LEFS="$(FLOW_LEFS) $(FLOW_BLOCK_LEFS_$(1))" \
+           FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(FLOW_BLOCK_SLOW_LIBS_$(1))" \
+           FLOW_PLATFORM=$(FLOW_PLATFORM) \
+           FLOW_LEVEL=$(1) \
+           FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
+
+.PHONY: flow-force
+flow-force:
+
+# Synthesis (ORFS)
+define flow_synth
+$(FLOW_BUILD)/$(1)/1_synth.stamp: flow-force
+	@flow/stamp.sh $$@ $(FLOW_RTL) flow/orfs/common.mk flow/orfs/$(1).mk \
+	  constraints/$(1).func.sdc constraints/environment.sdc -- "$(FLOW_DONT_USE)" "$(FLOW_VT)" "$(FLOW_RTL)"
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.stamp
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk PROJECT_ROOT=$(CURDIR) \
+	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=base \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(FLOW_VT)" \
+	  do-yosys-canonicalize do-yosys
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	tclsh flow/cell_count.tcl $$@ > $(FLOW_BUILD)/$(1)/1_synth.cells
+
+.PHONY: synth-$(1)
+synth-$(1): $(FLOW_BUILD)/$(1)/1_synth.v
+	@cat $(FLOW_BUILD)/$(1)/1_synth.cells
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
+
+# Our own stages
+# A stage's stamp holds the hash of the previous stamp, its scripts and
+# settings, so a stage reruns exactly when one of them changed.
+FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+FLOW_STAGES := 2_scan 3_floorplan 4_tapcell 5_pdn 6_global_place 7_detail_place
+
+FLOW_PREVIOUS_2_scan         := 1_synth
+FLOW_PREVIOUS_3_floorplan    := 2_scan
+FLOW_PREVIOUS_4_tapcell      := 3_floorplan
+FLOW_PREVIOUS_5_pdn          := 4_tapcell
+FLOW_PREVIOUS_6_global_place := 5_pdn
+FLOW_PREVIOUS_7_detail_place := 6_global_place
+
+FLOW_SCRIPT_2_scan         = flow/stages/scan.tcl
+FLOW_SCRIPT_3_floorplan    = flow/stages/floorplan.tcl
+FLOW_SCRIPT_4_tapcell      = flow/stages/tapcell.tcl
+FLOW_SCRIPT_5_pdn          = flow/stages/pdn.tcl
+FLOW_SCRIPT_6_global_place = flow/stages/global_place.tcl
+FLOW_SCRIPT_7_detail_place = flow/stages/detail_place.tcl
+
+FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/levels/$(1)_pins.tcl
+FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl flow/stages/stitch.tcl flow/stages/checks.tcl
+FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
+
+# The top is placed with the partitions' abstracts and timing views
+FLOW_BLOCK_VIEWS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),\
+  $(addprefix $(FLOW_BUILD)/$(level)/views/$(level),.lef _slow.lib _fast.lib))
+
+FLOW_COMMON_INPUTS = flow/stages/common.tcl flow/levels/$(1).tcl \
+                     $(wildcard constraints/$(1).*.sdc) constraints/environment.sdc \
+                     $(FLOW_BLOCK_VIEWS_$(1))
+FLOW_SETTINGS = "$(FLOW_VT)" "$(FLOW_PLACE_DONT_USE)" "$(FLOW_THREADS)"
+
+FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" \
+           FLOW_LEFS="$(FLOW_LEFS) $(filter %.lef,$(FLOW_BLOCK_VIEWS_$(1)))" \
+           FLOW_LIBS="$(FLOW_$(or $(2),SLOW)_LIBS) $(filter %_$(or $(3),slow).lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
+           FLOW_PLACE_DONT_USE="$(FLOW_PLACE_DONT_USE)" \
+           FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
+
+# $(1) level, $(2) stage
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: flow-force $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).stamp
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).stamp \
+	  $(call FLOW_SCRIPT_$(2),$(1)) $(call FLOW_INPUTS_$(2),$(1)) $(call FLOW_COMMON_INPUTS,$(1)) \
+	  -- $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp \
+    | $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).$(if $(filter 2_scan,$(2)),v,odb)
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@$(call FLOW_ENV,$(1)) $(FLOW_OPENROAD) $(call FLOW_SCRIPT_$(2),$(1)) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# Timing views and abstract of a partition, one corner per session
+# Each view is written alone, because with several corners loaded every view
+# gets the slow corner's clock to output.
+define flow_views
+$(FLOW_BUILD)/$(1)/8_views_$(3).stamp: flow-force $(FLOW_BUILD)/$(1)/7_detail_place.stamp
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/7_detail_place.stamp flow/stages/views.tcl \
+	  $(call FLOW_COMMON_INPUTS,$(1)) -- $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/8_views_$(3).stamp \
+    | $(FLOW_BUILD)/$(1)/7_detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/$(1)/views
+	@echo "$(1): $(3) views"
+	@$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) $(FLOW_OPENROAD) flow/stages/views.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log; exit 1; }
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),SLOW,slow)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),FAST,fast)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(FLOW_BUILD)/$(level)/views/$(level).lef: $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib))
+
+.PHONY: views-ring_slice views-raster_crossbar
+views-ring_slice: $(filter $(FLOW_BUILD)/ring_slice/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
+views-raster_crossbar: $(filter $(FLOW_BUILD)/raster_crossbar/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
+
+# Layout picture of a placed level
+define flow_image
+$(FLOW_BUILD)/$(1)/9_image.stamp: flow-force $(FLOW_BUILD)/$(1)/7_detail_place.stamp
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/7_detail_place.stamp flow/stages/image.tcl -- $(FLOW_SETTINGS)
+
+runs/img/$(1)_place.png: $(FLOW_BUILD)/$(1)/9_image.stamp | $(FLOW_BUILD)/$(1)/7_detail_place.odb
+	@mkdir -p runs/img
+	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -threads $(FLOW_THREADS) -gui -exit flow/stages/image.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/9_image.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/9_image.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
+
+# Stage targets by level
+define flow_targets
+.PHONY: scan-$(1) floorplan-$(1) tapcell-$(1) pdn-$(1) global-place-$(1) place-$(1) image-$(1)
+scan-$(1): $(FLOW_BUILD)/$(1)/2_scan.odb
+floorplan-$(1): $(FLOW_BUILD)/$(1)/3_floorplan.odb
+tapcell-$(1): $(FLOW_BUILD)/$(1)/4_tapcell.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/5_pdn.odb
+global-place-$(1): $(FLOW_BUILD)/$(1)/6_global_place.odb
+place-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
+	@cat $(FLOW_BUILD)/$(1)/reports/7_place_summary.txt
+image-$(1): runs/img/$(1)_place.png
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_targets,$(level))))
+
+# Floorplan and scan check of a placed level
+check-floorplan-%: $(FLOW_BUILD)/%/7_detail_place.odb
+	@$(call FLOW_ENV,$*) CHECK_DB=$< openroad -no_splash -no_init -exit scripts/check_floorplan.tcl \
+	  2>&1 | grep -v "^\[INFO ODB" | tee $(FLOW_BUILD)/$*/reports/check_floorplan.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must catch a slice that breaks the plan (tests/cases)
+.PHONY: check-floorplan-test
+check-floorplan-test: $(FLOW_BUILD)/ring_slice/7_detail_place.odb
+	@$(call FLOW_ENV,ring_slice) CHECK_DB=$< CHECK_MUTATION=tests/cases/floorplan_bad_slice.tcl \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt 2>&1; \
+	  status=$$?; grep "^FAIL" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt; \
+	  test $$status -ne 0 \
+	  && grep -q "^FAIL  SRAMs west to east" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
+	  && grep -q "^FAIL  pins on their planned edges.*export_valid" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
+	  && grep -q "^FAIL  chain 3 ends at nothing" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
+	  && echo "check_floorplan caught every fault of the bad slice"

@@ -1,0 +1,28 @@
+# Gunzburg-ATR top settings
+
+# Floorplan
+# West to east: the top's own region with the register file, slices 0 and 1
+# (R0), the crossbar, slices 2 and 3 (mirrored, so that their link edge faces
+# the crossbar), with plain channels between them. A band of the top's own rows
+# runs along the south edge (raster stations, repeaters, clock branches), and a
+# narrow one along the north edge for the engine port buffers.
+set core_margin 2.16
+set macro_halo 1.08
+set routing_layers {M2 M7}
+set slice_west 40.0
+set channel 10.044
+set south_band_rows 38
+set north_band_rows 12
+
+set slice [[ord::get_db] findMaster ring_slice]
+set crossbar [[ord::get_db] findMaster raster_crossbar]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_width [expr {double([$slice getWidth]) / $micron}]
+set slice_height [expr {double([$slice getHeight]) / $micron}]
+set crossbar_width [expr {double([$crossbar getWidth]) / $micron}]
+set core_rows [expr {$south_band_rows + $north_band_rows + int(ceil($slice_height / 0.27))}]
+set core_width [expr {$slice_west - $core_margin + 4 * $slice_width + $crossbar_width + 4 * $channel}]
+set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+
+# Placement
+set place_density 0.50

@@ -1,0 +1,77 @@
+# Checks at global placement: constraints, macros and supplies
+set block [ord::get_db_block]
+set failures {}
+
+# Constraints
+# read_constraints has already refused a query that matches nothing.
+# check_setup writes its findings only through a redirect.
+check_setup -verbose > $build/reports/check_setup.rpt
+if {[file size $build/reports/check_setup.rpt]} {
+  set channel [open $build/reports/check_setup.rpt]
+  foreach line [lrange [split [read $channel] \n] 0 9] {
+    lappend failures "check_setup: $line"
+  }
+  close $channel
+}
+
+# The shift mode's constraints are read last, for their queries only
+if {[catch {read_constraints constraints/$level.shift.sdc} message]} {
+  lappend failures $message
+}
+
+# Macros: placed and fixed, inside the core, on the site grid, no overlaps
+set core [$block getCoreArea]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "$name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "$name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    lappend failures "$name is off the site grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "$name overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+
+# Supplies: every supply pin on its net, and each net a connected grid
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+
+# The grid check needs the cells on their rows, so the cells are legalized in
+# this session only, after the stage's database has been saved.
+detailed_placement
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $build/reports/${net}_grid.rpt} message]} {
+    lappend failures "$net grid: $message"
+  }
+}
+
+foreach failure [lrange $failures 0 19] {
+  puts "FLOW CHECK FAILED: $failure"
+}
+if {[llength $failures]} {
+  error "[llength $failures] flow checks failed"
+}
+puts "Flow checks passed: constraints, macros, supplies"

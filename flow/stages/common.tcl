@@ -1,0 +1,71 @@
+# Session setup shared by every stage
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_LEVEL_BUILD)
+set platform $::env(FLOW_PLATFORM)
+set vt_tag [string map {VT {}} [lindex $::env(FLOW_VT) 0]]
+source $platform/liberty_suppressions.tcl
+
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+source flow/levels/$level.tcl
+
+# Queries in the constraints must match something
+proc read_constraints {path} {
+  set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $commands {
+    rename ::$command ::strict_$command
+    proc ::$command {args} [string map [list @ $command] {
+      set found [::strict_@ {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "@ $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $path} message]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::strict_$command ::$command
+  }
+  if {$failed} {
+    error "$path: $message"
+  }
+}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  read_constraints constraints/$::level.func.sdc
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc port_names {args} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}

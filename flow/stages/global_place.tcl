@@ -1,0 +1,28 @@
+# Global placement, pin placement, scan stitching and electrical repair
+source flow/stages/common.tcl
+load_stage 5_pdn
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+
+# Pins follow the logic once it has a first placement
+global_placement -skip_io -density $place_density
+source flow/levels/${level}_pins.tcl
+place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+global_placement -timing_driven -density $place_density
+
+source flow/stages/stitch.tcl
+
+# Port buffers
+# buffer_ports leaves out inputs under case analysis, so scan_enable gets its
+# buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt_tag
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
+  -net [get_nets [[[ord::get_db_block] findBTerm scan_enable] getNet] getName]]
+
+estimate_parasitics -placement
+repair_design
+global_connect
+
+save_stage 6_global_place
+source flow/stages/checks.tcl

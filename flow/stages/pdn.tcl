@@ -1,0 +1,47 @@
+# Power grid
+# A partition has M1/M2 rails and M5 straps, which are its power pins. The top
+# adds an M8/M9 mesh that reaches its own M5 straps and, by via stacks, the
+# partitions' M5 straps.
+source flow/stages/common.tcl
+load_stage 4_tapcell
+set partitions [concat [instances_of ring_slice] [instances_of raster_crossbar]]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and M5 straps
+if {[llength $partitions]} {
+  define_pdn_grid -name core
+} else {
+  define_pdn_grid -name core -pins M5
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAMs: their M4 rails join the M5 straps that pass over them
+if {[llength [instances_of fakeram_256x128]]} {
+  define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Top mesh
+# Each rail's bumps are 50 um apart and the two rails 25 um apart, so the
+# straps repeat at a quarter of that. M8 to M9 vias need the wider cut pitch.
+if {[llength $partitions]} {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+  add_pdn_connect -grid core -layers {M5 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  define_pdn_grid -name partitions -macro -cells {ring_slice raster_crossbar} \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid partitions -layers {M5 M8}
+}
+
+pdngen
+
+save_stage 5_pdn

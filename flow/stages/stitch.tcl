@@ -1,0 +1,116 @@
+# Scan chains, stitched by location
+# The flops are cut into one vertical strip per chain, and each chain snakes
+# through its strip in bands of 5.4 um. Within a chain the flops are grouped by
+# clock, and a lockup latch follows each group, so that the next group or level
+# gets half a cycle of hold. A chain starts at its scan_in port and ends at
+# what that port drove (the first partition, at the top) or at its scan_out port.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set chains [llength [port_names scan_in*]]
+set band [expr {round(5.4 * $micron)}]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt_tag]
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  while {[set net [$iterm getNet]] ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [lsearch -inline -not [lmap pin [$net getITerms] {
+      expr {[$pin isOutputSignal] ? $pin : ""}}] ""]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* { set iterm [$inst findITerm CLK] }
+      BUF* - HB* { set iterm [$inst findITerm A] }
+      default { break }
+    }
+  }
+  error "no clock port behind [[$iterm getInst] getName]"
+}
+
+proc scan_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach flop [instances_of SDF*] {
+  lassign [$flop getLocation] x y
+  lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]]]
+}
+set flops [lsort -integer -index 0 $flops]
+set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+
+set report {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+  # Chain input, and what it drove before
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    $scan_in connect $previous
+  }
+  set next_level [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $next_level {
+    $iterm disconnect
+  }
+
+  set lengths {}
+  foreach clock [lsort -unique [lmap entry $strip {lindex $entry 3}]] {
+    set group [lsearch -all -inline -index 3 -exact $strip $clock]
+    set ordered [lsort -command [list apply {{band a b} {
+      set band_a [expr {[lindex $a 1] / $band}]
+      set band_b [expr {[lindex $b 1] / $band}]
+      if {$band_a != $band_b} { return [expr {$band_a - $band_b}] }
+      set sense [expr {$band_a % 2 ? -1 : 1}]
+      return [expr {$sense * ([lindex $a 0] - [lindex $b 0])}]
+    }} $band] $group]
+    foreach entry $ordered {
+      set flop [lindex $entry 2]
+      [$flop findITerm SI] connect $previous
+      set previous [scan_net [$flop findITerm QN] [$flop getName]_scan]
+    }
+
+    # Lockup latch on the group's last clock pin
+    set last [lindex $ordered end 2]
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$clock]
+    $latch setLocation {*}[$last getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$latch findITerm D] connect $previous
+    set previous [odb::dbNet_create $block scan_lockup_${chain}_$clock]
+    [$latch findITerm Q] connect $previous
+    lappend lengths "[llength $ordered] on $clock"
+  }
+
+  # Chain output: the next level, or the scan_out port in place of its constant
+  if {[llength $next_level]} {
+    foreach iterm $next_level {
+      $iterm connect $previous
+    }
+  } else {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set constant [$scan_out getNet]
+    $scan_out disconnect
+    if {$constant ne "NULL" && ![llength [$constant getBTerms]]} {
+      foreach iterm [$constant getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {![llength [$constant getITerms]]} {
+        odb::dbNet_destroy $constant
+      }
+    }
+    $scan_out connect $previous
+  }
+  lappend report "chain $chain: [join $lengths {, }]"
+}
+puts "Stitched scan chains:\n[join $report \n]"
