@@ -106,40 +106,41 @@ module axi_regfile
     return TARGET_NONE;
   endfunction
 
-  // Byte strobes merged into the present value, which is then clamped whole
+  // Byte strobes merged into the present value
   function automatic logic [AXI_DATA_BITS-1:0] merge(
     input logic [AXI_DATA_BITS-1:0] present,
     input logic [AXI_DATA_BITS-1:0] data,
     input logic [STROBE_BITS-1:0]   strobe
   );
-    logic [AXI_DATA_BITS-1:0] merged;
+    logic [AXI_DATA_BITS-1:0] result;
     for (int b = 0; b < STROBE_BITS; b++) begin
-      merged[8*b +: 8] = strobe[b] ? data[8*b +: 8] : present[8*b +: 8];
+      result[8*b +: 8] = strobe[b] ? data[8*b +: 8] : present[8*b +: 8];
     end
-    return merged;
+    return result;
   endfunction
 
-  function automatic logic [WAVE_COUNT_BITS-1:0] clamp_waves(input logic [AXI_DATA_BITS-1:0] value);
+  // Bits above a register's field are ignored, and the field is clamped
+  function automatic logic [WAVE_COUNT_BITS-1:0] clamp_waves(input logic [WAVE_COUNT_BITS-1:0] value);
     if (value == '0) begin
       return WAVE_COUNT_BITS'(1);
     end
-    if (value > AXI_DATA_BITS'(WAVES)) begin
+    if (value > WAVE_COUNT_BITS'(WAVES)) begin
       return WAVE_COUNT_BITS'(WAVES);
     end
-    return value[WAVE_COUNT_BITS-1:0];
+    return value;
   endfunction
 
   function automatic logic [LINE_COUNT_BITS-1:0] clamp_lines(
-    input logic [AXI_DATA_BITS-1:0] value,
-    input logic [AXI_DATA_BITS-1:0] minimum
+    input logic [LINE_COUNT_BITS-1:0] value,
+    input logic [LINE_COUNT_BITS-1:0] minimum
   );
     if (value < minimum) begin
-      return LINE_COUNT_BITS'(minimum);
+      return minimum;
     end
-    if (value > AXI_DATA_BITS'(LINES)) begin
+    if (value > LINE_COUNT_BITS'(LINES)) begin
       return LINE_COUNT_BITS'(LINES);
     end
-    return value[LINE_COUNT_BITS-1:0];
+    return value;
   endfunction
 
   logic                                   aw_fire;
@@ -229,16 +230,16 @@ module axi_regfile
 
   // Configuration registers
   for (genvar s = 0; s < SLICES; s++) begin : g_config
-    logic                     config_write;
-    logic [AXI_DATA_BITS-1:0] present;
-    logic [AXI_DATA_BITS-1:0] merged;
+    logic                       config_write;
+    logic [AXI_DATA_BITS-1:0]   present;
+    logic [LINE_COUNT_BITS-1:0] merged;
 
     assign config_write = write_go & (write_target == TARGET_CONFIG) & (write_slice == SLICE_BITS'(s));
 
     assign present = (write_word == WORD_WAVE_LIMIT) ? AXI_DATA_BITS'(limit_waves[s])
                     : (write_word == WORD_LINE_LIMIT) ? AXI_DATA_BITS'(limit_lines[s])
                     : AXI_DATA_BITS'(watermark[s]);
-    assign merged = merge(present, write_data, write_strobe);
+    assign merged = LINE_COUNT_BITS'(merge(present, write_data, write_strobe));
 
     // The link to the slice carries every change, the reset's too
     always_ff @(posedge aclk) begin
@@ -250,10 +251,10 @@ module axi_regfile
       end else begin
         config_valid[s] <= config_write & (write_word != WORD_WATERMARK);
         if (config_write && write_word == WORD_WAVE_LIMIT) begin
-          limit_waves[s] <= clamp_waves(merged);
+          limit_waves[s] <= clamp_waves(merged[WAVE_COUNT_BITS-1:0]);
         end
         if (config_write && write_word == WORD_LINE_LIMIT) begin
-          limit_lines[s] <= clamp_lines(merged, AXI_DATA_BITS'(LINE_LIMIT_MIN));
+          limit_lines[s] <= clamp_lines(merged, LINE_COUNT_BITS'(LINE_LIMIT_MIN));
         end
         if (config_write && write_word == WORD_WATERMARK) begin
           watermark[s] <= clamp_lines(merged, '0);

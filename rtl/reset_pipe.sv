@@ -37,6 +37,9 @@ module reset_pipe
   logic                      axi_sampled;
 
   // Trunk
+  // Every branch and leaf copies the same value, so keep stops synthesis from
+  // merging them back into one flop that would drive the whole strip.
+  (* keep *)
   always_ff @(posedge clk) begin
     sampled <= rst_n;
     trunk <= sampled;
@@ -45,6 +48,7 @@ module reset_pipe
 
   // Partition sites
   for (genvar s = 0; s < SITES; s++) begin : g_site
+    (* keep *)
     always_ff @(posedge clk) begin
       site_split[s] <= trunk;
       partition_tail[s][0] <= site_split[s];
@@ -62,12 +66,17 @@ module reset_pipe
   end
 
   // Register file at the west edge, with its leaves duplicated for fanout
+  (* keep *)
   always_ff @(posedge clk) begin
     west_tail[0] <= west_split;
     for (int i = 1; i < WEST_TAIL; i++) begin
       west_tail[i] <= west_tail[i-1];
     end
-    for (int i = 0; i < REGFILE_LEAVES; i++) begin
+  end
+
+  for (genvar i = 0; i < REGFILE_LEAVES; i++) begin : g_leaf
+    (* keep *)
+    always_ff @(posedge clk) begin
       regfile_rst_n[i] <= west_tail[WEST_TAIL-1];
     end
   end
