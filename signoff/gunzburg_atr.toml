@@ -1,0 +1,36 @@
+include = "signoff/gunzburg_atr.limits.toml"
+design = "designs/gunzburg_atr.json"
+
+[files]
+synth = "build/flow/gunzburg_atr/1_synth.v"
+odb = "build/flow/gunzburg_atr/final.odb"
+gds = "build/flow/gunzburg_atr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gunzburg_atr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gunzburg_atr.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "ring_slice"
+lef = "build/flow/ring_slice/views/ring_slice.lef"
+gds = "build/flow/ring_slice/final.gds"
+lib = { slow = "build/flow/ring_slice/views/ring_slice_slow.lib", fast = "build/flow/ring_slice/views/ring_slice_fast.lib", typical = "build/flow/ring_slice/views/ring_slice_typical.lib" }
+
+[[macro]]
+name = "raster_crossbar"
+lef = "build/flow/raster_crossbar/views/raster_crossbar.lef"
+gds = "build/flow/raster_crossbar/final.gds"
+lib = { slow = "build/flow/raster_crossbar/views/raster_crossbar_slow.lib", fast = "build/flow/raster_crossbar/views/raster_crossbar_fast.lib", typical = "build/flow/raster_crossbar/views/raster_crossbar_typical.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and the top's chain segments are added after placement; the RTL only chains the partitions"
