@@ -1,0 +1,1827 @@
+// Bench sequencer for Gunzburg-ATR: models, reference, checks and the runs, one port sample per cycle
+package atr_bench_pkg;
+  import gunzburg_atr_pkg::*;
+  import atr_reference_model_pkg::*;
+  import atr_bench_models_pkg::*;
+
+  class atr_bench;
+    localparam int TAGS = 1 << TAG_BITS;
+    localparam int CORE_RESET_DELAY = 7;
+    localparam int AXI_RESET_DELAY = 3;
+    localparam int CREDIT_WAIT_LIMIT = 64;
+    localparam int READ_WAIT_LIMIT = 3000;
+    localparam int AXI_WAIT_LIMIT = 400;
+    localparam int FAR_READ_BOUND = 12;
+
+    // Ports: inputs are driven just after a rising clk edge, outputs sampled just before the next
+    virtual atr_ports ports;
+
+    atr_reference reference;
+    engine_model engines[SLICES];
+    raster_model rasters[RASTERS];
+
+    string test;
+    longint now;
+    longint cycle_limit;
+    int failures;
+
+    // Resets as driven, and their history for the in-effect windows
+    // ports.rst_n is low in cycles [rst_low_from, rst_low_until), ports.aresetn likewise in ports.aclk cycles
+    longint rst_low_from;
+    longint rst_low_until;
+    longint aresetn_low_from;
+    longint aresetn_low_until;
+    logic [15:0] rst_history;
+    logic [7:0] aresetn_history;
+    longint aclk_now;
+
+    // Hand-out of finished waves to the raster units
+    int handout_reads_required;
+    int handout_raster;
+    export_wave finished_waves[$];
+
+    // Expected errors in ordinary traffic
+    bit retire_errors_expected;
+
+    // Throughput window
+    longint window_start;
+    longint window_end;
+    longint window_beats;
+    longint window_responses;
+    longint window_retirements;
+    longint window_read_presented;
+    longint window_slice_reads[SLICES];
+    longint window_ready_low[RASTERS];
+    longint window_latency_sum;
+    int window_latency_max;
+
+    // Credit liveness
+    int credit_wait[SLICES];
+
+    // Reads presented only to be voided by a core reset are withdrawn from this cycle on
+    longint ghost_deadline;
+
+    // Accept cycles of the last transfers, for first-cycle-after-reset checks
+    longint last_beat_cycle[SLICES];
+    longint last_read_cycle[RASTERS];
+    longint last_retire_cycle[RASTERS];
+
+    // AXI master
+    bit axi_request;
+    bit axi_request_write;
+    logic [11:0] axi_request_address;
+    logic [31:0] axi_request_data;
+    logic [3:0] axi_request_strobe;
+    bit axi_active;
+    bit axi_write;
+    logic [11:0] axi_address;
+    logic [31:0] axi_data;
+    logic [3:0] axi_strobe;
+    bit axi_aw_done;
+    bit axi_w_done;
+    bit axi_ar_done;
+    bit axi_write_applied;
+    bit axi_complete;
+    logic [1:0] axi_resp;
+    logic [31:0] axi_rdata;
+    longint axi_present_cycle;
+    longint axi_accept_cycle;
+    longint axi_done_cycle;
+
+    event cycle_done;
+
+    function new(virtual atr_ports port_signals);
+      ports = port_signals;
+      reference = new();
+      foreach (engines[e]) engines[e] = new(e);
+      foreach (rasters[r]) rasters[r] = new(r);
+      now = 0;
+      aclk_now = -1;
+      failures = 0;
+      cycle_limit = 30000;
+      rst_history = '1;
+      aresetn_history = '1;
+      rst_low_from = 0;
+      rst_low_until = 0;
+      aresetn_low_from = 0;
+      aresetn_low_until = 0;
+      ports.rst_n = 0;
+      ports.aresetn = 0;
+      ports.scan_enable = 0;
+      ports.scan_in = '0;
+      handout_reads_required = 1;
+      handout_raster = -1;
+      retire_errors_expected = 0;
+      window_start = NEVER;
+      window_end = NEVER;
+      ghost_deadline = NEVER;
+      window_beats = 0;
+      window_responses = 0;
+      window_retirements = 0;
+      window_read_presented = 0;
+      foreach (window_slice_reads[s]) window_slice_reads[s] = 0;
+      foreach (window_ready_low[r]) window_ready_low[r] = 0;
+      window_latency_sum = 0;
+      window_latency_max = 0;
+      axi_request = 0;
+      axi_active = 0;
+      axi_complete = 0;
+      axi_present_cycle = -1;
+      axi_accept_cycle = -1;
+      ports.s_axi_awvalid = 0;
+      ports.s_axi_wvalid = 0;
+      ports.s_axi_arvalid = 0;
+      ports.s_axi_bready = 1;
+      ports.s_axi_rready = 1;
+      ports.s_axi_awaddr = '0;
+      ports.s_axi_wdata = '0;
+      ports.s_axi_wstrb = '0;
+      ports.s_axi_araddr = '0;
+      foreach (credit_wait[e]) credit_wait[e] = 0;
+      foreach (last_beat_cycle[e]) last_beat_cycle[e] = -1;
+      foreach (last_read_cycle[r]) last_read_cycle[r] = -1;
+      foreach (last_retire_cycle[r]) last_retire_cycle[r] = -1;
+      ports.export_alloc_valid = '0;
+      ports.export_valid = '0;
+      ports.read_valid = '0;
+      ports.retire_valid = '0;
+      if (!$value$plusargs("test=%s", test)) test = "workload";
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Reporting
+
+    function void fail(string message);
+      failures++;
+      if (failures <= 40) $display("BENCH FAIL: cycle %0d: %s", now, message);
+    endfunction
+
+    function void note(string problem);
+      if (problem != "") fail(problem);
+    endfunction
+
+    function void finish_run();
+      $display("test %s: %0d cycles", test, now);
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d checks failed in test %s", failures, test);
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Reset windows
+
+    // Bit k of a history is the reset input k cycles ago. A reset is in effect from `delay`
+    // cycles after the input is first low; the cycles before that are void.
+    function bit in_effect(logic [15:0] history, int delay);
+      return !history[delay];
+    endfunction
+
+    function bit in_void(logic [15:0] history, int delay);
+      return history[delay] && ((history | (16'hFFFF << delay)) != 16'hFFFF);
+    endfunction
+
+    function bit core_reset_in_effect();
+      return in_effect(rst_history, CORE_RESET_DELAY);
+    endfunction
+
+    function bit core_reset_void();
+      return in_void(rst_history, CORE_RESET_DELAY);
+    endfunction
+
+    function bit axi_reset_in_effect();
+      return in_effect(16'(aresetn_history), AXI_RESET_DELAY);
+    endfunction
+
+    function bit axi_reset_void();
+      return in_void(16'(aresetn_history), AXI_RESET_DELAY);
+    endfunction
+
+    // Called by the clock glue after each sample
+    function void end_cycle();
+      now++;
+      if (now >= cycle_limit) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test, now));
+        finish_run();
+      end
+      -> cycle_done;
+    endfunction
+
+    task cycle();
+      @(cycle_done);
+    endtask
+
+    task cycles(int n);
+      repeat (n) cycle();
+    endtask
+
+    function logic [DATA_BITS-1:0] noise();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    task drive();
+      ports.rst_n = !(now >= rst_low_from && now < rst_low_until);
+      rst_history = {rst_history[14:0], ports.rst_n};
+      if (ports.aclk) begin
+        aclk_now++;
+        ports.aresetn = !(aclk_now >= aresetn_low_from && aclk_now < aresetn_low_until);
+        aresetn_history = {aresetn_history[6:0], ports.aresetn};
+      end
+
+      foreach (engines[e]) begin
+        engines[e].decide(now);
+        ports.export_alloc_valid[e] = engines[e].alloc_valid;
+        ports.export_alloc_lines[e] = engines[e].alloc_valid ? 3'(engines[e].alloc_lines - 1) : 3'($urandom);
+        ports.export_valid[e] = engines[e].valid;
+        if (engines[e].valid) begin
+          ports.export_data[e] = engines[e].data;
+          ports.export_vertex[e] = 5'(engines[e].vertex);
+          ports.export_attr[e] = 3'(engines[e].attr);
+          ports.export_count[e] = 6'(engines[e].count);
+        end else begin
+          ports.export_data[e] = noise();
+          ports.export_vertex[e] = 5'($urandom);
+          ports.export_attr[e] = 3'($urandom);
+          ports.export_count[e] = 6'($urandom);
+        end
+      end
+
+      foreach (rasters[r]) begin
+        rasters[r].decide(now);
+        if (rasters[r].read_valid && rasters[r].current_read.untracked && now >= ghost_deadline)
+          rasters[r].read_valid = 0;
+        ports.read_valid[r] = rasters[r].read_valid;
+        if (rasters[r].read_valid) begin
+          ports.read_slice[r] = 2'(rasters[r].current_read.slice);
+          ports.read_slot[r] = SLOT_BITS'(rasters[r].current_read.slot);
+          ports.read_attr[r] = 3'(rasters[r].current_read.attr);
+          ports.read_tag[r] = TAG_BITS'(rasters[r].read_tag);
+        end else begin
+          ports.read_slice[r] = 2'($urandom);
+          ports.read_slot[r] = SLOT_BITS'($urandom);
+          ports.read_attr[r] = 3'($urandom);
+          ports.read_tag[r] = TAG_BITS'($urandom);
+        end
+        ports.retire_valid[r] = rasters[r].retire_valid;
+        if (rasters[r].retire_valid) begin
+          ports.retire_slice[r] = 2'(rasters[r].current_retire.slice);
+          ports.retire_slot0[r] = SLOT_BITS'(rasters[r].current_retire.slot[0]);
+          ports.retire_slot1[r] = SLOT_BITS'(rasters[r].current_retire.slot[1]);
+          ports.retire_slot2[r] = SLOT_BITS'(rasters[r].current_retire.slot[2]);
+        end else begin
+          ports.retire_slice[r] = 2'($urandom);
+          ports.retire_slot0[r] = SLOT_BITS'($urandom);
+          ports.retire_slot1[r] = SLOT_BITS'($urandom);
+          ports.retire_slot2[r] = SLOT_BITS'($urandom);
+        end
+      end
+
+      if (ports.aclk) axi_drive();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Observation of every port in one cycle
+
+    task observe();
+      bit in_effect;
+      bit ignore;
+      int entry;
+      int outcome;
+      int errors;
+      bit done;
+      export_wave finished;
+      string problem;
+
+      in_effect = core_reset_in_effect();
+      ignore = in_effect || core_reset_void();
+
+      if (in_effect) begin
+        if (ports.export_ready != '0) fail($sformatf("export ready %b during a core reset", ports.export_ready));
+        if (ports.export_credit != '0) fail($sformatf("credit %b during a core reset", ports.export_credit));
+        if (ports.read_ready != '0) fail($sformatf("read ready %b during a core reset", ports.read_ready));
+        if (ports.retire_ready != '0) fail($sformatf("retire ready %b during a core reset", ports.retire_ready));
+        if (ports.response_valid != '0) fail($sformatf("response valid %b during a core reset", ports.response_valid));
+      end else if (!ignore) begin
+        if (ports.export_ready != '1)
+          fail($sformatf("export ready %b outside a core reset, so an engine cannot export every cycle", ports.export_ready));
+      end
+
+      // Credits, decided on the previous cycle's state
+      foreach (engines[e]) begin
+        if (ports.export_credit[e] === 1'b1 && !ignore) begin
+          problem = reference.rings[e].credit(int'(ports.export_credit_wave[e]), now);
+          if (problem != "") fail($sformatf("slice %0d credit: %s", e, problem));
+          note(engines[e].on_credit(int'(ports.export_credit_wave[e])));
+          credit_wait[e] = 0;
+        end
+      end
+
+      // Allocations
+      foreach (engines[e]) begin
+        if (ports.export_alloc_valid[e] && !ignore) begin
+          entry = reference.rings[e].allocate(int'(ports.export_alloc_lines[e]) + 1, now);
+          if (engines[e].alloc_forced) begin
+            if (entry >= 0) fail($sformatf("slice %0d: allocation meant to lack a credit found one", e));
+          end else if (entry != engines[e].alloc_wave.entry) begin
+            fail($sformatf("slice %0d: allocation took entry %0d, the engine expected %0d", e, entry,
+                           engines[e].alloc_wave.entry));
+          end else begin
+            engines[e].alloc_wave.base = reference.rings[e].waves[entry].base;
+          end
+        end
+      end
+
+      // Export beats
+      foreach (engines[e]) begin
+        if (ports.export_valid[e] && ports.export_ready[e]) begin
+          last_beat_cycle[e] = now;
+          if (ignore) begin
+            void'(engines[e].on_beat_accepted());
+          end else begin
+            outcome = reference.rings[e].beat(engines[e].vertex, engines[e].attr, engines[e].count,
+                                              engines[e].data, now, entry, done);
+            if (engines[e].beat_forced && outcome != 1)
+              fail($sformatf("slice %0d: beat meant to find no wave found entry %0d", e, entry));
+            if (!engines[e].beat_forced && outcome == 1)
+              fail($sformatf("slice %0d: beat of an allocated wave found no wave waiting", e));
+            finished = engines[e].on_beat_accepted();
+            if (!engines[e].beat_forced && ((finished != null) != done))
+              fail($sformatf("slice %0d: engine and reference disagree on export-done", e));
+            if (finished != null) hand_out(finished);
+            if (now >= window_start && now < window_end) window_beats++;
+          end
+        end
+      end
+
+      // Retirements
+      foreach (rasters[r]) begin
+        if (ports.retire_valid[r] && ports.retire_ready[r]) begin
+          last_retire_cycle[r] = now;
+          if (!ignore) begin
+            errors = reference.rings[ports.retire_slice[r]].retire(int'(ports.retire_slot0[r]), int'(ports.retire_slot1[r]),
+                                                             int'(ports.retire_slot2[r]), now);
+            if (rasters[r].current_retire.owner != null && errors != 0 && !retire_errors_expected)
+              fail($sformatf("raster %0d: retirement of slice %0d slots %0d %0d %0d gave %0d errors in legal traffic",
+                             r, ports.retire_slice[r], ports.retire_slot0[r], ports.retire_slot1[r], ports.retire_slot2[r], errors));
+            if (rasters[r].current_retire.owner == null && rasters[r].current_retire.expected_errors >= 0
+                && errors != rasters[r].current_retire.expected_errors)
+              fail($sformatf("raster %0d: directed retirement of slice %0d slots %0d %0d %0d gave %0d errors, meant %0d",
+                             r, ports.retire_slice[r], ports.retire_slot0[r], ports.retire_slot1[r], ports.retire_slot2[r], errors,
+                             rasters[r].current_retire.expected_errors));
+            if (now >= window_start && now < window_end) window_retirements++;
+          end
+          note(rasters[r].on_retire_accepted());
+        end
+      end
+
+      // Read requests
+      foreach (rasters[r]) begin
+        if (ports.read_valid[r] && now >= window_start && now < window_end) window_read_presented++;
+        if (!ports.read_ready[r] && now >= window_start && now < window_end) window_ready_low[r]++;
+        if (ports.read_valid[r] && ports.read_ready[r]) begin
+          last_read_cycle[r] = now;
+          if (now >= window_start && now < window_end) window_slice_reads[ports.read_slice[r]]++;
+          if (!ignore && !rasters[r].current_read.untracked)
+            note(reference.read(r, int'(ports.read_tag[r]), int'(ports.read_slice[r]), int'(ports.read_slot[r]), int'(ports.read_attr[r]),
+                                rasters[r].current_read.expect_error, now));
+          rasters[r].on_read_accepted(now);
+        end
+      end
+
+      // Responses
+      foreach (rasters[r]) begin
+        if (ports.response_valid[r] === 1'b1 && !ignore) begin
+          note(reference.response(r, int'(ports.response_tag[r]), ports.response_data[r], now));
+          rasters[r].on_response(int'(ports.response_tag[r]), now);
+          if (now >= window_start && now < window_end) begin
+            window_responses++;
+            window_latency_sum += rasters[r].latency_last;
+            if (rasters[r].latency_last > window_latency_max) window_latency_max = rasters[r].latency_last;
+          end
+        end
+      end
+
+      // Reads that never return
+      foreach (rasters[r])
+        for (int t = 0; t < TAGS; t++)
+          if (rasters[r].tag_busy[t] && now - rasters[r].tag_cycle[t] == READ_WAIT_LIMIT)
+            fail($sformatf("raster %0d tag %0d: no response %0d cycles after the read", r, t, READ_WAIT_LIMIT));
+
+      // A credit that the rule allows must come
+      foreach (engines[e]) begin
+        if (ignore || !reference.rings[e].credit_surely_allowed(now) || ports.export_credit[e] === 1'b1)
+          credit_wait[e] = 0;
+        else
+          credit_wait[e]++;
+        if (credit_wait[e] == CREDIT_WAIT_LIMIT)
+          fail($sformatf("slice %0d: no credit for %0d cycles although %0d waves and %0d lines are used with %0d credits out",
+                         e, CREDIT_WAIT_LIMIT, reference.rings[e].waves_used, reference.rings[e].lines_used,
+                         reference.rings[e].credits.size()));
+      end
+
+      if (!ports.aclk) axi_observe();
+    endtask
+
+    // Primitives of a finished wave go to the raster units
+    function void hand_out(export_wave w);
+      raster_primitive p;
+      int r;
+      finished_waves.push_back(w);
+      for (int i = 0; i < w.primitives(); i++) begin
+        p = new();
+        p.slice = w.slice;
+        p.entry = w.entry;
+        p.base = w.base;
+        p.lines_per_vertex = w.lines_per_vertex;
+        for (int k = 0; k < 3; k++) p.slot[k] = w.entry * WAVE_SLOTS + w.primitive_vertex[3 * i + k];
+        p.ready_cycle = now + LINE_RULE_CYCLES;
+        p.handed_cycle = now;
+        p.reads_required = handout_reads_required;
+        p.reads_issued = 0;
+        p.responses = 0;
+        p.outstanding = 0;
+        p.retiring = 0;
+        r = (handout_raster >= 0) ? handout_raster : random_below(RASTERS);
+        rasters[r].take(p);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // AXI4-Lite master
+
+    task axi_drive();
+      if (!ports.aresetn) begin
+        axi_active = 0;
+        axi_request = 0;
+        ports.s_axi_awvalid = 0;
+        ports.s_axi_wvalid = 0;
+        ports.s_axi_arvalid = 0;
+        ports.s_axi_bready = 1;
+        ports.s_axi_rready = 1;
+        return;
+      end
+      if (!axi_active && axi_request) begin
+        axi_request = 0;
+        axi_active = 1;
+        axi_write = axi_request_write;
+        axi_address = axi_request_address;
+        axi_data = axi_request_data;
+        axi_strobe = axi_request_strobe;
+        axi_aw_done = 0;
+        axi_w_done = 0;
+        axi_ar_done = 0;
+        axi_write_applied = 0;
+        axi_present_cycle = now;
+        axi_accept_cycle = -1;
+      end
+      ports.s_axi_awvalid = axi_active && axi_write && !axi_aw_done;
+      ports.s_axi_wvalid = axi_active && axi_write && !axi_w_done;
+      ports.s_axi_arvalid = axi_active && !axi_write && !axi_ar_done;
+      ports.s_axi_awaddr = ports.s_axi_awvalid ? axi_address : 12'($urandom);
+      ports.s_axi_wdata = ports.s_axi_wvalid ? axi_data : $urandom;
+      ports.s_axi_wstrb = ports.s_axi_wvalid ? axi_strobe : 4'($urandom);
+      ports.s_axi_araddr = ports.s_axi_arvalid ? axi_address : 12'($urandom);
+      ports.s_axi_bready = 1;
+      ports.s_axi_rready = 1;
+    endtask
+
+    task axi_observe();
+      if (axi_reset_in_effect()) begin
+        if (ports.s_axi_awready || ports.s_axi_wready || ports.s_axi_arready || ports.s_axi_bvalid || ports.s_axi_rvalid)
+          fail($sformatf("AXI ready or valid high during an AXI reset (aw %b w %b ar %b b %b r %b)",
+                         ports.s_axi_awready, ports.s_axi_wready, ports.s_axi_arready, ports.s_axi_bvalid, ports.s_axi_rvalid));
+        return;
+      end
+      if (!ports.aresetn || axi_reset_void()) return;
+      if (ports.s_axi_bvalid === 1'b1) begin
+        if (!(axi_active && axi_write && axi_aw_done && axi_w_done)) begin
+          fail("AXI write response with no write outstanding");
+        end else begin
+          axi_resp = ports.s_axi_bresp;
+          axi_complete = 1;
+          axi_active = 0;
+          axi_done_cycle = now;
+          register_write_done();
+        end
+      end
+      if (ports.s_axi_rvalid === 1'b1) begin
+        if (!(axi_active && !axi_write && axi_ar_done)) begin
+          fail("AXI read response with no read outstanding");
+        end else begin
+          axi_resp = ports.s_axi_rresp;
+          axi_rdata = ports.s_axi_rdata;
+          axi_complete = 1;
+          axi_active = 0;
+          axi_done_cycle = now;
+        end
+      end
+      if (ports.s_axi_awvalid && ports.s_axi_awready) begin
+        axi_aw_done = 1;
+        if (axi_accept_cycle < 0) axi_accept_cycle = now;
+      end
+      if (ports.s_axi_wvalid && ports.s_axi_wready) axi_w_done = 1;
+      if (ports.s_axi_arvalid && ports.s_axi_arready) begin
+        axi_ar_done = 1;
+        axi_accept_cycle = now;
+      end
+      if (axi_active && axi_write && axi_aw_done && axi_w_done && !axi_write_applied) begin
+        axi_write_applied = 1;
+        register_write_begin();
+      end
+    endtask
+
+    // Configuration writes open a window in which old and new limits are both allowed
+    function void register_write_begin();
+      int slice;
+      logic [11:0] offset;
+      logic [31:0] mask;
+      logic [31:0] value;
+      if (!decode_slice(axi_address, slice, offset)) return;
+      for (int b = 0; b < 4; b++) mask[8*b +: 8] = {8{axi_strobe[b]}};
+      case (offset)
+        WAVE_LIMIT_OFFSET: begin
+          value = (32'(reference.rings[slice].wave_limit) & ~mask) | (axi_data & mask);
+          reference.rings[slice].open_limit_window(now);
+          reference.rings[slice].wave_limit = clamp(int'(value[3:0]), 1, WAVES);
+        end
+        LINE_LIMIT_OFFSET: begin
+          value = (32'(reference.rings[slice].line_limit) & ~mask) | (axi_data & mask);
+          reference.rings[slice].open_limit_window(now);
+          reference.rings[slice].line_limit = clamp(int'(value[10:0]), LINE_LIMIT_MIN, LINES);
+        end
+        WATERMARK_OFFSET: begin
+          value = (32'(reference.rings[slice].watermark) & ~mask) | (axi_data & mask);
+          reference.rings[slice].watermark = clamp(int'(value[10:0]), 0, LINES);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void register_write_done();
+      int slice;
+      logic [11:0] offset;
+      if (!decode_slice(axi_address, slice, offset)) return;
+      if (offset == WAVE_LIMIT_OFFSET || offset == LINE_LIMIT_OFFSET)
+        reference.rings[slice].close_limit_window(now);
+      if (axi_resp != RESP_OKAY) return;
+      if (offset == STATUS_OFFSET && axi_strobe[0])
+        reference.rings[slice].status &= ~axi_data[3:0];
+      if (offset >= LINES_WRITTEN_OFFSET && offset <= EXPORT_ERRORS_OFFSET)
+        reference.rings[slice].clear_counter(offset);
+    endfunction
+
+    function bit decode_slice(logic [11:0] address, output int slice, output logic [11:0] offset);
+      logic [11:0] aligned;
+      aligned = {address[11:2], 2'b00};
+      slice = int'(aligned[11:8]) - 1;
+      offset = {4'd0, aligned[7:0]};
+      return slice >= 0 && slice < SLICES && offset <= EXPORT_ERRORS_OFFSET;
+    endfunction
+
+    function logic [1:0] expected_response(logic [11:0] address, bit core_in_reset);
+      int slice;
+      logic [11:0] offset;
+      logic [11:0] aligned;
+      aligned = {address[11:2], 2'b00};
+      if (aligned == ID_ADDRESS || aligned == CORE_STATUS_ADDRESS) return RESP_OKAY;
+      if (!decode_slice(address, slice, offset)) return RESP_DECERR;
+      if (offset >= OCCUPANCY_OFFSET && core_in_reset) return RESP_SLVERR;
+      return RESP_OKAY;
+    endfunction
+
+    // Start an access at the next ports.aclk cycle; axi_finish waits for its response
+    task axi_start(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      while (axi_active || axi_request) cycle();
+      axi_request = 1;
+      axi_request_write = write;
+      axi_request_address = address;
+      axi_request_data = data;
+      axi_request_strobe = strobe;
+      axi_complete = 0;
+    endtask
+
+    // Present an access in this very cycle, which must start an ports.aclk cycle
+    function void axi_present(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      if (axi_active || axi_request) fail("AXI access presented while another is in flight");
+      axi_request = 1;
+      axi_request_write = write;
+      axi_request_address = address;
+      axi_request_data = data;
+      axi_request_strobe = strobe;
+      axi_complete = 0;
+    endfunction
+
+    task axi_finish(output logic [31:0] rdata, output logic [1:0] resp);
+      longint start;
+      start = now;
+      while (!axi_complete) begin
+        cycle();
+        if (now - start > AXI_WAIT_LIMIT) begin
+          fail($sformatf("AXI access to %h got no response in %0d cycles", axi_request_address, AXI_WAIT_LIMIT));
+          axi_active = 0;
+          axi_request = 0;
+          rdata = '0;
+          resp = 2'bxx;
+          return;
+        end
+      end
+      rdata = axi_rdata;
+      resp = axi_resp;
+    endtask
+
+    task axi_read(logic [11:0] address, output logic [31:0] rdata, output logic [1:0] resp);
+      axi_start(0, address, '0, '0);
+      axi_finish(rdata, resp);
+    endtask
+
+    task axi_write_strobed(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     output logic [1:0] resp);
+      logic [31:0] ignored;
+      axi_start(1, address, data, strobe);
+      axi_finish(ignored, resp);
+    endtask
+
+    task write_register(logic [11:0] address, logic [31:0] data);
+      logic [1:0] resp;
+      axi_write_strobed(address, data, 4'hF, resp);
+      if (resp !== expected_response(address, 0))
+        fail($sformatf("AXI write of %h to %h answered %0d, expected %0d", data, address, resp,
+                       expected_response(address, 0)));
+    endtask
+
+    task expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+      logic [31:0] value;
+      logic [1:0] resp;
+      axi_read(address, value, resp);
+      if (resp !== expected_response(address, 0))
+        fail($sformatf("%s: read of %h answered %0d, expected %0d", what, address, resp, expected_response(address, 0)));
+      else if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+    endtask
+
+    function logic [31:0] configuration_value(int slice, logic [11:0] offset);
+      case (offset)
+        WAVE_LIMIT_OFFSET: return 32'(reference.rings[slice].wave_limit);
+        LINE_LIMIT_OFFSET: return 32'(reference.rings[slice].line_limit);
+        default: return 32'(reference.rings[slice].watermark);
+      endcase
+    endfunction
+
+    // Every register of every slice against the reference, on a quiet ring.
+    // watermark_bit: -1 leaves STATUS bit 0 unchecked, else its expected value per slice.
+    task check_registers(int watermark_bit[SLICES], string what);
+      logic [31:0] status_mask;
+      expect_register(ID_ADDRESS, ID_VALUE, '1, {what, ": ID"});
+      expect_register(CORE_STATUS_ADDRESS, 32'd0, '1, {what, ": CORE_STATUS"});
+      for (int s = 0; s < SLICES; s++) begin
+        expect_register(slice_address(s, WAVE_LIMIT_OFFSET), configuration_value(s, WAVE_LIMIT_OFFSET), 32'hF,
+                        $sformatf("%s: slice %0d WAVE_LIMIT", what, s));
+        expect_register(slice_address(s, LINE_LIMIT_OFFSET), configuration_value(s, LINE_LIMIT_OFFSET), 32'h7FF,
+                        $sformatf("%s: slice %0d LINE_LIMIT", what, s));
+        expect_register(slice_address(s, WATERMARK_OFFSET), configuration_value(s, WATERMARK_OFFSET), 32'h7FF,
+                        $sformatf("%s: slice %0d WATERMARK", what, s));
+        expect_register(slice_address(s, OCCUPANCY_OFFSET), reference.rings[s].occupancy(), 32'h000F_07FF,
+                        $sformatf("%s: slice %0d OCCUPANCY", what, s));
+        status_mask = (watermark_bit[s] < 0) ? 32'hE : 32'hF;
+        expect_register(slice_address(s, STATUS_OFFSET),
+                        {28'd0, reference.rings[s].status[3:1], watermark_bit[s] == 1}, status_mask,
+                        $sformatf("%s: slice %0d STATUS", what, s));
+        for (logic [11:0] offset = LINES_WRITTEN_OFFSET; offset <= EXPORT_ERRORS_OFFSET; offset += 12'h4)
+          expect_register(slice_address(s, offset), reference.rings[s].counter(offset), '1,
+                          $sformatf("%s: slice %0d counter at offset %h", what, s, offset));
+      end
+    endtask
+
+    task check_registers_quiet(string what);
+      int unchecked[SLICES];
+      foreach (unchecked[s]) unchecked[s] = -1;
+      cycles(40);
+      check_registers(unchecked, what);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Traffic control
+
+    task stream(bit on);
+      foreach (engines[e]) begin
+        engines[e].allocate_enabled = on;
+        engines[e].waves_left = -1;
+      end
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = on;
+        rasters[r].rereads_enabled = on;
+        rasters[r].retire_enabled = on;
+        rasters[r].hold_last = on;
+      end
+    endtask
+
+    function bit everything_idle();
+      foreach (engines[e]) if (!engines[e].idle()) return 0;
+      foreach (rasters[r]) if (!rasters[r].idle()) return 0;
+      foreach (reference.rings[s]) if (reference.rings[s].waves_used != 0) return 0;
+      return reference.outstanding_reads() == 0;
+    endfunction
+
+    // Stop new waves, finish what is in the ring and retire everything held
+    task drain(string what);
+      longint start;
+      foreach (engines[e]) begin
+        engines[e].allocate_enabled = 0;
+        engines[e].beats_enabled = 1;
+        engines[e].beat_gap_percent = 0;
+      end
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 0;
+        rasters[r].retire_enabled = 1;
+        rasters[r].hold_last = 0;
+        rasters[r].slice_choice = SLICE_UNIFORM;
+        rasters[r].bank_filter = -1;
+        foreach (rasters[r].retire_allow[s, e]) rasters[r].retire_allow[s][e] = 1;
+      end
+      start = now;
+      while (!everything_idle()) begin
+        cycle();
+        if (now - start > 6000) begin
+          fail($sformatf("%s: ring did not drain in 6000 cycles (waves used %0d %0d %0d %0d, reads outstanding %0d)",
+                         what, reference.rings[0].waves_used, reference.rings[1].waves_used,
+                         reference.rings[2].waves_used, reference.rings[3].waves_used, reference.outstanding_reads()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_until_finished_waves(int count, int limit, string what);
+      longint start;
+      start = now;
+      while (finished_waves.size() < count) begin
+        cycle();
+        if (now - start > limit) begin
+          fail($sformatf("%s: only %0d of %0d waves exported in %0d cycles", what, finished_waves.size(), count, limit));
+          return;
+        end
+      end
+    endtask
+
+    function int held_in_entry(int slice, int entry);
+      int n;
+      n = 0;
+      foreach (rasters[r]) foreach (rasters[r].pool[slice][i]) if (rasters[r].pool[slice][i].entry == entry) n++;
+      return n;
+    endfunction
+
+    function void allow_retire(int slice, int entry, bit allow);
+      foreach (rasters[r]) rasters[r].retire_allow[slice][entry] = allow;
+    endfunction
+
+    function void allow_retire_slice(int slice, bit allow);
+      for (int e = 0; e < WAVES; e++) allow_retire(slice, e, allow);
+    endfunction
+
+    task wait_retired(int slice, int entry, int limit, string what);
+      longint start;
+      start = now;
+      while (held_in_entry(slice, entry) != 0) begin
+        cycle();
+        if (now - start > limit) begin
+          fail($sformatf("%s: primitives of slice %0d entry %0d still held after %0d cycles", what, slice, entry, limit));
+          return;
+        end
+      end
+    endtask
+
+    function raster_read directed_read(int slice, int slot, int attr, bit expect_error);
+      raster_read rd;
+      rd = new();
+      rd.slice = slice;
+      rd.slot = slot;
+      rd.attr = attr;
+      rd.expect_error = expect_error;
+      rd.untracked = 0;
+      rd.owner = null;
+      return rd;
+    endfunction
+
+    function raster_retirement directed_retirement(int slice, int slot0, int slot1, int slot2,
+                                                             int expected_errors);
+      raster_retirement rt;
+      rt = new();
+      rt.slice = slice;
+      rt.slot[0] = slot0;
+      rt.slot[1] = slot1;
+      rt.slot[2] = slot2;
+      rt.expected_errors = expected_errors;
+      rt.owner = null;
+      return rt;
+    endfunction
+
+    // Stop reads and let the responses in flight land, so counters can be compared
+    task quiesce_reads();
+      foreach (rasters[r]) rasters[r].reads_enabled = 0;
+      foreach (rasters[r]) wait_all_reads(r, 500, "quiesce");
+      cycles(40);
+    endtask
+
+    task wait_all_reads(int raster, int limit, string what);
+      longint start;
+      start = now;
+      while (rasters[raster].outstanding != 0 || rasters[raster].read_valid) begin
+        cycle();
+        if (now - start > limit) begin
+          fail($sformatf("%s: raster %0d reads still outstanding after %0d cycles", what, raster, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Directed reads only: the streaming reads of the same raster go on
+    task wait_responses(int raster, int limit, string what);
+      longint start;
+      start = now;
+      while (!rasters[raster].directed_reads_done()) begin
+        cycle();
+        if (now - start > limit) begin
+          fail($sformatf("%s: raster %0d reads still outstanding after %0d cycles", what, raster, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_retirements(int raster, int limit, string what);
+      longint start;
+      start = now;
+      while (rasters[raster].retire_valid || rasters[raster].directed_retires.size() != 0) begin
+        cycle();
+        if (now - start > limit) begin
+          fail($sformatf("%s: raster %0d retirements not accepted after %0d cycles", what, raster, limit));
+          return;
+        end
+      end
+    endtask
+
+    function real rate(longint events, longint span);
+      return (span > 0) ? real'(events) / real'(span) : 0.0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Resets
+
+    task power_on_reset();
+      rst_low_from = 0;
+      rst_low_until = 12;
+      aresetn_low_from = 0;
+      aresetn_low_until = 6;
+      cycles(12);
+      cycles(CORE_RESET_DELAY + 2);
+    endtask
+
+    // What the engines and raster units do when they see ports.rst_n low
+    function void core_reset_seen();
+      foreach (engines[e]) engines[e].reset();
+      foreach (rasters[r]) rasters[r].reset();
+      reference.core_reset();
+      finished_waves.delete();
+    endfunction
+
+    // Wait until the drive phase of the next cycle is an ports.aclk rising edge of the given parity
+    task align_to_aclk();
+      while (ports.aclk) cycle();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+
+    task run_workload();
+      int empty[SLICES];
+      stream(1);
+      handout_reads_required = 1;
+      window_start = now + 1200;
+      window_end = window_start + 3000;
+      while (now < window_end) cycle();
+      $display("FIGURE write_lines_per_cycle %0.4f", rate(window_beats, window_end - window_start));
+      $display("FIGURE read_lines_per_cycle %0.4f", rate(window_responses, window_end - window_start));
+      $display("FIGURE retire_primitives_per_cycle %0.4f", rate(window_retirements, window_end - window_start));
+      $display("read requests presented per cycle %0.4f, accepted by slice %0d %0d %0d %0d",
+               rate(window_read_presented, window_end - window_start), window_slice_reads[0], window_slice_reads[1],
+               window_slice_reads[2], window_slice_reads[3]);
+      $display("read ready low in %0.3f %0.3f %0.3f %0.3f of the cycles, loaded read latency mean %0.2f max %0d cycles",
+               rate(window_ready_low[0], window_end - window_start), rate(window_ready_low[1], window_end - window_start),
+               rate(window_ready_low[2], window_end - window_start), rate(window_ready_low[3], window_end - window_start),
+               rate(window_latency_sum, window_responses), window_latency_max);
+      if (rate(window_beats, window_end - window_start) < 4.0)
+        fail($sformatf("write rate %0.4f lines per cycle, below four", rate(window_beats, window_end - window_start)));
+      if (rate(window_responses, window_end - window_start) < 3.6)
+        fail($sformatf("read rate %0.4f lines per cycle, below 3.6", rate(window_responses, window_end - window_start)));
+      drain("workload");
+      check_registers_quiet("workload");
+    endtask
+
+    task run_far_read();
+      int latency[RASTERS][SLICES];
+      int entry;
+      int attr;
+      int vertex;
+      int base;
+      int far;
+      // One wave of eight lines per vertex in every slice
+      handout_reads_required = 0;
+      foreach (engines[e]) begin
+        engines[e].allocate_enabled = 1;
+        engines[e].waves_left = 1;
+        engines[e].lines_min = 8;
+        engines[e].lines_max = 8;
+      end
+      wait_until_finished_waves(SLICES, 2000, "far read");
+      cycles(20);
+      foreach (latency[r, s]) latency[r][s] = 0;
+      for (int s = SLICES - 1; s >= 0; s--) begin
+        entry = finished_waves[0].entry;
+        foreach (finished_waves[i]) if (finished_waves[i].slice == s) begin
+          entry = finished_waves[i].entry;
+          base = finished_waves[i].base;
+        end
+        for (int r = 0; r < RASTERS; r++) begin
+          // one read into each bank, each alone in the block
+          for (int bank = 0; bank < BANKS; bank++) begin
+            attr = random_below(8);
+            vertex = (random_below(WAVE_SLOTS) & ~3) | ((bank - (base / WAVE_SLOTS) - attr) & 3);
+            rasters[r].directed_reads.push_back(directed_read(s, entry * WAVE_SLOTS + vertex, attr, 0));
+            wait_responses(r, 200, "far read");
+            if (rasters[r].latency_last > latency[r][s]) latency[r][s] = rasters[r].latency_last;
+            cycles(4);
+          end
+        end
+      end
+      far = latency[0][SLICES-1];
+      $display("FIGURE far_read_latency_cycles %0d", far);
+      for (int r = 0; r < RASTERS; r++)
+        $display("unloaded read latency raster %0d: slice 0 %0d, slice 1 %0d, slice 2 %0d, slice 3 %0d cycles",
+                 r, latency[r][0], latency[r][1], latency[r][2], latency[r][3]);
+      if (far > FAR_READ_BOUND)
+        fail($sformatf("raster 0 read of slice 3 took %0d cycles, bound %0d", far, FAR_READ_BOUND));
+      if (far <= 0)
+        fail("raster 0 read of slice 3 was not measured");
+      foreach (latency[r, s])
+        if (latency[r][s] > far)
+          fail($sformatf("raster %0d read of slice %0d took %0d cycles, more than the farthest read's %0d",
+                         r, s, latency[r][s], far));
+      drain("far read");
+      check_registers_quiet("far read");
+    endtask
+
+    task run_ring_full();
+      int credits_before[SLICES];
+      int watermark_bit[SLICES];
+      longint start;
+      logic [31:0] value;
+      logic [1:0] resp;
+
+      write_register(slice_address(0, WATERMARK_OFFSET), 32'd512);
+      handout_reads_required = 1;
+      foreach (engines[e]) engines[e].allocate_enabled = 1;
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 1;
+        rasters[r].retire_enabled = 1;
+      end
+      foreach (reference.rings[s]) allow_retire_slice(s, 0);
+
+      // slice 0 fills its lines, slice 1 its wave entries
+      engines[0].lines_min = 8;
+      engines[0].lines_max = 8;
+      engines[1].lines_min = 1;
+      engines[1].lines_max = 1;
+      // slices 2 and 3 get limits below their occupancy
+      engines[2].lines_min = 2;
+      engines[2].lines_max = 2;
+      engines[2].waves_left = 6;
+      engines[3].lines_min = 4;
+      engines[3].lines_max = 4;
+      engines[3].waves_left = 6;
+
+      start = now;
+      while (!(reference.rings[0].waves_used == 4 && reference.rings[1].waves_used == 8
+               && reference.rings[2].waves_used == 6 && reference.rings[3].waves_used == 6
+               && engines[2].credits.size() == 2 && engines[3].credits.size() == 1)) begin
+        cycle();
+        if (now - start > 3000) begin
+          fail($sformatf("ring full: rings did not fill (waves %0d %0d %0d %0d, credits held %0d %0d)",
+                         reference.rings[0].waves_used, reference.rings[1].waves_used, reference.rings[2].waves_used,
+                         reference.rings[3].waves_used, engines[2].credits.size(), engines[3].credits.size()));
+          return;
+        end
+      end
+
+      // lower the limits below the occupancy; the credits already held stay good
+      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd3);
+      write_register(slice_address(3, LINE_LIMIT_OFFSET), 32'd512);
+      engines[2].waves_left = 2;
+      engines[3].waves_left = 1;
+      cycles(300);
+      if (reference.rings[2].waves_used != 8 || reference.rings[3].waves_used != 7)
+        fail($sformatf("ring full: credits held before a lower limit could not be used (waves %0d and %0d)",
+                       reference.rings[2].waves_used, reference.rings[3].waves_used));
+
+      // every ring is full: no credit may come
+      foreach (engines[e]) credits_before[e] = engines[e].credits_seen;
+      cycles(200);
+      foreach (engines[e])
+        if (engines[e].credits_seen != credits_before[e])
+          fail($sformatf("ring full: slice %0d granted a credit on a full ring", e));
+      watermark_bit = '{1, 0, 0, 0};
+      quiesce_reads();
+      check_registers(watermark_bit, "ring full");
+      foreach (rasters[r]) rasters[r].reads_enabled = 1;
+
+      // releases make room again, oldest first
+      foreach (engines[e]) begin
+        engines[e].waves_left = -1;
+        credits_before[e] = engines[e].credits_seen;
+      end
+      allow_retire(0, 0, 1);
+      wait_retired(0, 0, 2000, "ring full");
+      allow_retire(1, 0, 1);
+      allow_retire(1, 1, 1);
+      wait_retired(1, 1, 2000, "ring full");
+      for (int e = 0; e < 6; e++) begin
+        allow_retire(2, e, 1);
+        wait_retired(2, e, 2000, "ring full");
+        cycles(80);
+      end
+      for (int e = 0; e < 5; e++) begin
+        allow_retire(3, e, 1);
+        wait_retired(3, e, 2000, "ring full");
+        cycles(80);
+      end
+      cycles(100);
+      foreach (engines[e])
+        if (engines[e].credits_seen == credits_before[e])
+          fail($sformatf("ring full: slice %0d never granted a credit after releases", e));
+
+      // steady traffic under the new limits
+      foreach (reference.rings[s]) allow_retire_slice(s, 1);
+      foreach (rasters[r]) rasters[r].hold_last = 1;
+      cycles(400);
+
+      // writes below the minimum limits are clamped, and credits still come
+      write_register(slice_address(1, WAVE_LIMIT_OFFSET), 32'd0);
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd0);
+      expect_register(slice_address(1, WAVE_LIMIT_OFFSET), 32'd1, 32'hF, "clamped wave limit");
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd256, 32'h7FF, "clamped line limit");
+      engines[1].lines_max = 8;
+      foreach (rasters[r]) rasters[r].hold_last = 0;
+      credits_before[1] = engines[1].waves_allocated;
+      cycles(1200);
+      if (engines[1].waves_allocated - credits_before[1] < 3)
+        fail($sformatf("ring full: only %0d waves allocated at the minimum limits",
+                       engines[1].waves_allocated - credits_before[1]));
+      drain("ring full");
+      check_registers_quiet("ring full");
+    endtask
+
+    task run_out_of_order();
+      int waves_seen[$];
+      logic [31:0] value;
+      logic [1:0] resp;
+      int waves_now;
+      int waves_before;
+      int waves_after;
+      longint start;
+
+      handout_reads_required = 1;
+      engines[1].allocate_enabled = 1;
+      engines[1].waves_left = 5;
+      engines[1].lines_min = 2;
+      engines[1].lines_max = 2;
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 1;
+        rasters[r].retire_enabled = 1;
+      end
+      allow_retire_slice(1, 0);
+      wait_until_finished_waves(5, 2000, "out of order");
+      cycles(40);
+
+      // later waves finish first: nothing is released
+      allow_retire(1, 1, 1);
+      allow_retire(1, 3, 1);
+      wait_retired(1, 1, 1000, "out of order");
+      wait_retired(1, 3, 1000, "out of order");
+      cycles(40);
+      expect_register(slice_address(1, OCCUPANCY_OFFSET), {12'd0, 4'd5, 5'd0, 11'd320}, 32'h000F_07FF,
+                      "waves 1 and 3 finished, none released");
+      expect_register(slice_address(1, WAVES_RELEASED_OFFSET), 32'd0, '1, "waves 1 and 3 finished, none released");
+
+      // the oldest finishes: it goes with wave 1; then wave 2 takes wave 3 with it
+      for (int step = 0; step < 3; step++) begin
+        allow_retire(1, (step == 0) ? 0 : (step == 1) ? 2 : 4, 1);
+        waves_seen.delete();
+        start = now;
+        while (now - start < 300) begin
+          axi_read(slice_address(1, OCCUPANCY_OFFSET), value, resp);
+          waves_now = int'(value[19:16]);
+          if (waves_seen.size() == 0 || waves_seen[waves_seen.size() - 1] != waves_now) waves_seen.push_back(waves_now);
+        end
+        // only the count before and the count after may be seen, never one wave at a time
+        waves_before = (step == 0) ? 5 : (step == 1) ? 3 : 1;
+        waves_after = (step == 0) ? 3 : (step == 1) ? 1 : 0;
+        if (waves_seen[waves_seen.size() - 1] != waves_after)
+          fail($sformatf("out of order: step %0d ended with %0d waves used, expected %0d", step,
+                         waves_seen[waves_seen.size() - 1], waves_after));
+        foreach (waves_seen[i])
+          if (waves_seen[i] != waves_before && waves_seen[i] != waves_after)
+            fail($sformatf("out of order: step %0d showed %0d waves used between %0d and %0d", step, waves_seen[i],
+                           waves_before, waves_after));
+      end
+      expect_register(slice_address(1, WAVES_RELEASED_OFFSET), 32'd5, '1, "all five released");
+
+      // then ordinary traffic with random finishing order
+      stream(1);
+      cycles(800);
+      drain("out of order");
+      check_registers_quiet("out of order");
+    endtask
+
+    // Transfers presented in the first cycle after a core reset ends, on every port
+    task present_first_transfers(longint first_cycle, string what);
+      logic [1:0] resp;
+      logic [31:0] value;
+      while (now < first_cycle) cycle();
+      foreach (engines[e]) begin
+        engines[e].force_beat = 1;
+        engines[e].force_vertex = random_below(WAVE_SLOTS);
+        engines[e].force_attr = 0;
+      end
+      foreach (rasters[r]) begin
+        rasters[r].directed_reads.push_back(directed_read(r, random_below(WAVE_SLOTS), 0, 1));
+        rasters[r].directed_retires.push_back(directed_retirement(r, 1, 2, 3, 3));
+      end
+      axi_present(0, slice_address(1, LINES_WRITTEN_OFFSET), '0, '0);
+      axi_finish(value, resp);
+      if (axi_present_cycle != first_cycle || axi_accept_cycle != first_cycle + 1)
+        fail($sformatf("%s: AXI read presented in cycle %0d was accepted in cycle %0d, expected %0d", what,
+                       axi_present_cycle, axi_accept_cycle, first_cycle + 1));
+      if (resp !== RESP_OKAY)
+        fail($sformatf("%s: AXI read of a core register in the first cycle after the reset answered %0d", what, resp));
+      foreach (engines[e])
+        if (last_beat_cycle[e] != first_cycle)
+          fail($sformatf("%s: engine %0d beat in the first cycle after the reset accepted in cycle %0d, expected %0d",
+                         what, e, last_beat_cycle[e], first_cycle));
+      foreach (rasters[r]) begin
+        if (last_read_cycle[r] != first_cycle)
+          fail($sformatf("%s: raster %0d read in the first cycle after the reset accepted in cycle %0d, expected %0d",
+                         what, r, last_read_cycle[r], first_cycle));
+        if (last_retire_cycle[r] != first_cycle)
+          fail($sformatf("%s: raster %0d retirement in the first cycle after the reset accepted in cycle %0d, expected %0d",
+                         what, r, last_retire_cycle[r], first_cycle));
+      end
+    endtask
+
+    // ports.rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends is even
+    task core_reset_in_traffic(int low_cycles, bit probe_registers, string what);
+      raster_read ghost;
+      longint first_low;
+      longint first_after;
+      logic [31:0] value;
+      logic [1:0] resp;
+
+      while (((now + low_cycles + CORE_RESET_DELAY) % 2) != 0 || axi_active) cycle();
+      first_low = now;
+      first_after = first_low + low_cycles + CORE_RESET_DELAY;
+      rst_low_from = first_low;
+      rst_low_until = first_low + low_cycles;
+      core_reset_seen();
+      stream(0);
+
+      // reads accepted before the reset takes effect are void and must never be answered
+      foreach (rasters[r]) begin
+        ghost = directed_read(r, 0, 0, 0);
+        ghost.untracked = 1;
+        rasters[r].directed_reads.push_back(ghost);
+      end
+      ghost_deadline = first_low + CORE_RESET_DELAY - 1;
+      cycle();
+
+      if (probe_registers) begin
+        while (now < first_low + CORE_RESET_DELAY + 2) cycle();
+        expect_register(CORE_STATUS_ADDRESS, 32'd1, '1, {what, ": CORE_STATUS during the reset"});
+        axi_read(slice_address(1, LINES_WRITTEN_OFFSET), value, resp);
+        if (resp !== RESP_SLVERR) fail($sformatf("%s: counter read during a core reset answered %0d, not SLVERR", what, resp));
+        axi_write_strobed(slice_address(2, LINES_READ_OFFSET), 32'd0, 4'hF, resp);
+        if (resp !== RESP_SLVERR) fail($sformatf("%s: counter write during a core reset answered %0d, not SLVERR", what, resp));
+        axi_read(slice_address(3, STATUS_OFFSET), value, resp);
+        if (resp !== RESP_SLVERR) fail($sformatf("%s: STATUS read during a core reset answered %0d, not SLVERR", what, resp));
+        axi_read(slice_address(0, OCCUPANCY_OFFSET), value, resp);
+        if (resp !== RESP_SLVERR) fail($sformatf("%s: OCCUPANCY read during a core reset answered %0d, not SLVERR", what, resp));
+        expect_register(slice_address(0, WAVE_LIMIT_OFFSET), configuration_value(0, WAVE_LIMIT_OFFSET), 32'hF,
+                        {what, ": WAVE_LIMIT during the reset"});
+        write_register(slice_address(3, WATERMARK_OFFSET), 32'd900);
+        if (now >= first_after - 4) fail($sformatf("%s: register probes overran the reset", what));
+      end
+
+      present_first_transfers(first_after, what);
+      retire_errors_expected = 0;
+      stream(1);
+    endtask
+
+    task run_core_reset();
+      handout_reads_required = 2;
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd6);
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd800);
+      write_register(slice_address(2, WATERMARK_OFFSET), 32'd700);
+      write_register(slice_address(3, WAVE_LIMIT_OFFSET), 32'd7);
+      stream(1);
+      cycles(700);
+      core_reset_in_traffic(1, 0, "one-cycle core reset");
+      cycles(600);
+      core_reset_in_traffic(60, 1, "long core reset");
+      cycles(600);
+      drain("core reset");
+      check_registers_quiet("core reset");
+    endtask
+
+    // ports.aresetn low for a number of ports.aclk cycles in mid-traffic, with an access in flight
+    task axi_reset_in_traffic(int low_aclk_cycles, bit write_after, string what);
+      longint first_low;
+      longint first_after;
+      longint beats_during;
+      longint responses_during;
+      logic [31:0] value;
+      logic [1:0] resp;
+
+      // a read is presented, and the reset comes in the next ports.aclk cycle, before its response
+      axi_start(0, slice_address(2, LINES_WRITTEN_OFFSET), '0, '0);
+      while (!axi_active) cycle();
+      cycle();
+      first_low = now;
+      first_after = first_low + 2 * (low_aclk_cycles + AXI_RESET_DELAY);
+      aresetn_low_from = aclk_now + 1;
+      aresetn_low_until = aclk_now + 1 + low_aclk_cycles;
+      foreach (reference.rings[s]) reference.rings[s].configuration_reset(now);
+      beats_during = 0;
+      foreach (engines[e]) beats_during -= engines[e].beats_accepted;
+      responses_during = 0;
+      foreach (rasters[r]) responses_during -= rasters[r].responses_seen;
+      while (now < first_after) cycle();
+      foreach (engines[e]) beats_during += engines[e].beats_accepted;
+      foreach (rasters[r]) responses_during += rasters[r].responses_seen;
+      foreach (reference.rings[s]) reference.rings[s].close_limit_window(now);
+
+      // the first ports.aclk cycle after the reset
+      if (write_after)
+        axi_present(1, slice_address(1, WAVE_LIMIT_OFFSET), 32'd5, 4'hF);
+      else
+        axi_present(0, slice_address(0, WAVE_LIMIT_OFFSET), '0, '0);
+      axi_finish(value, resp);
+      if (axi_present_cycle != first_after || axi_accept_cycle != first_after + 1)
+        fail($sformatf("%s: AXI access presented in cycle %0d accepted in cycle %0d, expected %0d", what,
+                       axi_present_cycle, axi_accept_cycle, first_after + 1));
+      if (resp !== RESP_OKAY) fail($sformatf("%s: first access after the AXI reset answered %0d", what, resp));
+      if (!write_after && value[3:0] !== 4'(WAVES))
+        fail($sformatf("%s: WAVE_LIMIT after an AXI reset reads %0d, expected the default %0d", what, value[3:0], WAVES));
+
+      // the rings kept running through the reset
+      $display("%s: %0d beats and %0d responses while ports.aresetn was low or the reset in effect", what, beats_during,
+               responses_during);
+      if (beats_during == 0 || responses_during == 0)
+        fail($sformatf("%s: no export or no read traffic during the AXI reset", what));
+    endtask
+
+    task run_axi_reset();
+      int unchecked[SLICES];
+      handout_reads_required = 1;
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd3);
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd512);
+      write_register(slice_address(2, WATERMARK_OFFSET), 32'd300);
+      write_register(slice_address(3, WAVE_LIMIT_OFFSET), 32'd2);
+      write_register(slice_address(3, LINE_LIMIT_OFFSET), 32'd600);
+      stream(1);
+      cycles(600);
+      axi_reset_in_traffic(4, 0, "long AXI reset");
+      foreach (unchecked[s]) unchecked[s] = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        expect_register(slice_address(s, WAVE_LIMIT_OFFSET), WAVES, 32'hF, "WAVE_LIMIT after an AXI reset");
+        expect_register(slice_address(s, LINE_LIMIT_OFFSET), LINES, 32'h7FF, "LINE_LIMIT after an AXI reset");
+        expect_register(slice_address(s, WATERMARK_OFFSET), LINES, 32'h7FF, "WATERMARK after an AXI reset");
+      end
+      cycles(500);
+      axi_reset_in_traffic(1, 1, "one-cycle AXI reset");
+      cycles(500);
+      drain("AXI reset");
+      check_registers_quiet("AXI reset");
+    endtask
+
+    // One export error on slice 3 in a chosen cycle: a beat with no wave waiting
+    task export_error_at(longint when);
+      while (now < when - 1) cycle();
+      engines[3].force_beat = 1;
+      engines[3].force_vertex = 1;
+      engines[3].force_attr = 0;
+      cycle();
+    endtask
+
+    // Sweeps an event (three retire errors on slice 3) across an AXI write that clears what it sets
+    task clear_meets_event(bit counter, string what);
+      int offsets[$];
+      int results[$];
+      longint present;
+      longint event_cycle;
+      longint response;
+      logic [31:0] value;
+      logic [1:0] resp;
+      offsets = '{-24, -6, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 40};
+      foreach (offsets[i]) begin
+        if (!counter) begin
+          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+          cycles(30);
+        end
+        present = now + 30 + ((now + 30) % 2);
+        event_cycle = present + offsets[i];
+        if (event_cycle < present) begin
+          while (now < event_cycle) cycle();
+          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+        end
+        while (now < present) cycle();
+        if (counter)
+          axi_present(1, slice_address(3, RETIRE_ERRORS_OFFSET), 32'd0, 4'hF);
+        else
+          axi_present(1, slice_address(3, STATUS_OFFSET), 32'h2, 4'h1);
+        if (event_cycle >= present) begin
+          while (now < event_cycle) cycle();
+          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+        end
+        axi_finish(value, resp);
+        response = axi_done_cycle;
+        wait_retirements(0, 100, what);
+        if (last_retire_cycle[0] != event_cycle)
+          fail($sformatf("%s: retirement meant for cycle %0d accepted in cycle %0d", what, event_cycle,
+                         last_retire_cycle[0]));
+        cycles(40);
+        if (counter) begin
+          axi_read(slice_address(3, RETIRE_ERRORS_OFFSET), value, resp);
+          results.push_back(int'(value));
+          if (value != 0 && value != 3)
+            fail($sformatf("%s: offset %0d: counter reads %0d, expected 0 or 3", what, offsets[i], value));
+        end else begin
+          axi_read(slice_address(3, STATUS_OFFSET), value, resp);
+          results.push_back(int'(value[1]));
+        end
+        if (i == 0 && results[i] != 0)
+          fail($sformatf("%s: an event %0d cycles before the clear survived it", what, -offsets[i]));
+        if (event_cycle >= response + 16 && results[i] == 0)
+          fail($sformatf("%s: an event %0d cycles after the write response was lost", what, event_cycle - response));
+        if (i > 0 && results[i] < results[i-1])
+          fail($sformatf("%s: event at offset %0d lost although one at offset %0d was kept", what, offsets[i],
+                         offsets[i-1]));
+      end
+      $display("%s: offsets %p gave %p", what, offsets, results);
+      // the reference takes the last trial, whose event came well after the clear
+      if (counter)
+        reference.rings[3].retire_errors = 3;
+      else
+        reference.rings[3].status[1] = 1'b1;
+    endtask
+
+    task run_registers();
+      logic [31:0] value;
+      logic [1:0] resp;
+      int watermark_bit[SLICES];
+      logic [11:0] unmapped[$];
+      logic [11:0] offset;
+
+      // reset values, by every alias of bits 1:0
+      expect_register(ID_ADDRESS, ID_VALUE, '1, "ID");
+      expect_register(12'h001, ID_VALUE, '1, "ID through address bit 0");
+      expect_register(12'h003, ID_VALUE, '1, "ID through address bits 1:0");
+      expect_register(CORE_STATUS_ADDRESS, 32'd0, '1, "CORE_STATUS");
+      for (int s = 0; s < SLICES; s++) begin
+        expect_register(slice_address(s, WAVE_LIMIT_OFFSET), 32'd8, '1, "WAVE_LIMIT reset value");
+        expect_register(slice_address(s, LINE_LIMIT_OFFSET), 32'd1024, '1, "LINE_LIMIT reset value");
+        expect_register(slice_address(s, WATERMARK_OFFSET), 32'd1024, '1, "WATERMARK reset value");
+        for (offset = OCCUPANCY_OFFSET; offset <= EXPORT_ERRORS_OFFSET; offset += 12'h4)
+          expect_register(slice_address(s, offset) | 12'(s), 32'd0, '1, $sformatf("slice %0d offset %h reset value", s, offset));
+      end
+
+      // unmapped addresses
+      unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h130, 12'h1FC, 12'h230, 12'h4F0, 12'h500, 12'h800, 12'hFFC};
+      foreach (unmapped[i]) begin
+        axi_read(unmapped[i], value, resp);
+        if (resp !== RESP_DECERR || value !== 32'd0)
+          fail($sformatf("read of unmapped %h answered %0d with %h, expected DECERR with zero", unmapped[i], resp, value));
+        axi_write_strobed(unmapped[i], '1, 4'hF, resp);
+        if (resp !== RESP_DECERR)
+          fail($sformatf("write of unmapped %h answered %0d, expected DECERR", unmapped[i], resp));
+      end
+
+      // read-only registers ignore writes
+      write_register(ID_ADDRESS, 32'h1234_5678);
+      write_register(CORE_STATUS_ADDRESS, 32'hFFFF_FFFF);
+      write_register(slice_address(2, OCCUPANCY_OFFSET), 32'hFFFF_FFFF);
+      expect_register(ID_ADDRESS, ID_VALUE, '1, "ID after a write");
+      expect_register(CORE_STATUS_ADDRESS, 32'd0, '1, "CORE_STATUS after a write");
+      expect_register(slice_address(2, OCCUPANCY_OFFSET), 32'd0, '1, "OCCUPANCY after a write");
+
+      // limits: clamps, field widths and byte strobes
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd5);
+      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd5, '1, "WAVE_LIMIT 5");
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd0);
+      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd1, '1, "WAVE_LIMIT 0 clamped");
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd9);
+      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd8, '1, "WAVE_LIMIT 9 clamped");
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'hFFFF_FFF3);
+      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd3, '1, "WAVE_LIMIT upper bits ignored");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd300);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd300, '1, "LINE_LIMIT 300");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd100);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd256, '1, "LINE_LIMIT 100 clamped");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd2047);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd1024, '1, "LINE_LIMIT 2047 clamped");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_0300);
+      axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'hFFFF_FF80, 4'b0001, resp);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h380, '1, "LINE_LIMIT low byte strobe");
+      axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_01FF, 4'b0010, resp);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h180, '1, "LINE_LIMIT second byte strobe");
+      axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_0000, 4'b0000, resp);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h180, '1, "LINE_LIMIT with no strobe");
+      write_register(slice_address(2, WATERMARK_OFFSET), 32'd0);
+      expect_register(slice_address(2, WATERMARK_OFFSET), 32'd0, '1, "WATERMARK 0");
+      write_register(slice_address(2, WATERMARK_OFFSET), 32'd2000);
+      expect_register(slice_address(2, WATERMARK_OFFSET), 32'd1024, '1, "WATERMARK 2000 clamped");
+      write_register(slice_address(2, WATERMARK_OFFSET), 32'd64);
+      expect_register(slice_address(2, WATERMARK_OFFSET), 32'd64, '1, "WATERMARK 64");
+      for (int s = 0; s < SLICES; s++) begin
+        write_register(slice_address(s, WAVE_LIMIT_OFFSET), 32'd8);
+        write_register(slice_address(s, LINE_LIMIT_OFFSET), 32'd1024);
+      end
+
+      // events in consecutive cycles, on both ports.aclk phases: errors of every kind on slice 3
+      for (int i = 0; i < 5; i++) begin
+        engines[3].force_beat = 1;
+        engines[3].force_vertex = i;
+        engines[3].force_attr = 0;
+        cycle();
+      end
+      export_error_at(now + 7);
+      export_error_at(now + 8);
+      foreach (rasters[r])
+        for (int i = 0; i < 3; i++) begin
+          rasters[r].directed_retires.push_back(directed_retirement(3, 160 + i, 170 + i, 171 + i, 3));
+          rasters[r].directed_reads.push_back(directed_read(3, 7 * WAVE_SLOTS + i, i, 1));
+        end
+      foreach (rasters[r]) begin
+        wait_retirements(r, 200, "consecutive events");
+        wait_responses(r, 200, "consecutive events");
+      end
+      cycles(40);
+      expect_register(slice_address(3, EXPORT_ERRORS_OFFSET), 32'd7, '1, "export errors in consecutive cycles");
+      expect_register(slice_address(3, RETIRE_ERRORS_OFFSET), 32'd36, '1, "retire errors, three slots from four ports");
+      expect_register(slice_address(3, PRIMITIVES_RETIRED_OFFSET), 32'd12, '1, "retirements from four ports");
+      expect_register(slice_address(3, READ_ERRORS_OFFSET), 32'd12, '1, "read errors from four ports");
+      expect_register(slice_address(3, LINES_READ_OFFSET), 32'd12, '1, "responses from slice 3");
+      expect_register(slice_address(3, STATUS_OFFSET), 32'hE, '1, "STATUS after errors");
+
+      // W1C honours its bits and its byte strobe; counters clear on any write
+      axi_write_strobed(slice_address(3, STATUS_OFFSET), 32'h0000_000F, 4'b0000, resp);
+      expect_register(slice_address(3, STATUS_OFFSET), 32'hE, '1, "STATUS after a write with no strobe");
+      write_register(slice_address(3, STATUS_OFFSET), 32'h4);
+      expect_register(slice_address(3, STATUS_OFFSET), 32'hA, '1, "STATUS after clearing bit 2");
+      axi_write_strobed(slice_address(3, EXPORT_ERRORS_OFFSET), 32'h0000_0005, 4'b0000, resp);
+      expect_register(slice_address(3, EXPORT_ERRORS_OFFSET), 32'd0, '1, "counter after a write with no strobe");
+      write_register(slice_address(3, READ_ERRORS_OFFSET), 32'hFFFF_FFFF);
+      expect_register(slice_address(3, READ_ERRORS_OFFSET), 32'd0, '1, "counter after a write of ones");
+      expect_register(slice_address(3, RETIRE_ERRORS_OFFSET), 32'd36, '1, "other counters keep counting");
+
+      // a clear and an event in the same cycle keep the event
+      clear_meets_event(0, "STATUS clear meets a retire error");
+      clear_meets_event(1, "counter clear meets retire errors");
+
+      // watermark: sticky while the ring holds a wave that reaches it
+      handout_reads_required = 0;
+      engines[2].allocate_enabled = 1;
+      engines[2].waves_left = 1;
+      engines[2].lines_min = 2;
+      engines[2].lines_max = 2;
+      wait_until_finished_waves(1, 1000, "watermark");
+      cycles(40);
+      expect_register(slice_address(2, STATUS_OFFSET), 32'h1, 32'h1, "STATUS watermark bit at 64 lines");
+      write_register(slice_address(2, STATUS_OFFSET), 32'h1);
+      cycles(20);
+      expect_register(slice_address(2, STATUS_OFFSET), 32'h1, 32'h1, "STATUS watermark bit cleared while still reached");
+      foreach (rasters[r]) rasters[r].retire_enabled = 1;
+      drain("registers");
+      cycles(40);
+      write_register(slice_address(2, STATUS_OFFSET), 32'h1);
+      watermark_bit = '{0, 0, 0, 0};
+      cycles(40);
+      check_registers(watermark_bit, "registers");
+    endtask
+
+    task run_errors();
+      retire_errors_expected = 1;
+      handout_reads_required = 1;
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 1;
+        rasters[r].retire_enabled = 0;
+      end
+
+      // slice 0: two waves of one line per vertex
+      engines[0].allocate_enabled = 1;
+      engines[0].waves_left = 2;
+      engines[0].lines_min = 1;
+      engines[0].lines_max = 1;
+      // slice 2: the two credits held are used, then a wave limit of one leaves none
+      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd1);
+      engines[2].allocate_enabled = 1;
+      engines[2].waves_left = 2;
+      engines[2].lines_min = 2;
+      engines[2].lines_max = 2;
+      // slice 3: a wave of two lines per vertex with two beats whose attribute is out of range
+      engines[3].allocate_enabled = 1;
+      engines[3].waves_left = 1;
+      engines[3].lines_min = 2;
+      engines[3].lines_max = 2;
+      engines[3].bad_attr_next_wave = 2;
+      wait_until_finished_waves(5, 2000, "errors");
+      cycles(20);
+
+      // slot 3 run down to zero, then the retirement (3, 4, 40) of design review R7:
+      // slot 3 saturates and counts an error, slots 4 and 40 still count down
+      for (int i = 0; i < 21; i++)
+        rasters[1].directed_retires.push_back(directed_retirement(0, 3, 3, 3, -1));
+      rasters[1].directed_retires.push_back(directed_retirement(0, 3, 4, 40, -1));
+      rasters[2].directed_retires.push_back(directed_retirement(0, 6, 6, 6, -1));
+      rasters[2].directed_retires.push_back(directed_retirement(0, 6, 6, 6, -1));
+      wait_retirements(1, 200, "errors");
+      wait_retirements(2, 200, "errors");
+      if (reference.rings[0].waves[0].count[3] != 0 || reference.rings[0].retire_errors == 0)
+        fail("errors: the directed retirements did not run slot 3 down to an underflow");
+
+      // an allocation without a credit, then a beat with no wave waiting
+      engines[2].force_alloc = 1;
+      cycles(3);
+      engines[2].force_beat = 1;
+      engines[2].force_vertex = 9;
+      engines[2].force_attr = 1;
+      cycles(30);
+      expect_register(slice_address(2, OCCUPANCY_OFFSET), {12'd0, 4'd2, 5'd0, 11'd128}, 32'h000F_07FF,
+                      "allocation without a credit is ignored");
+      expect_register(slice_address(2, LINES_WRITTEN_OFFSET), 32'd128, '1, "beat with no wave waiting is dropped");
+
+      // reads of an entry never allocated and of attributes beyond the wave's lines
+      rasters[2].directed_reads.push_back(directed_read(1, 6 * WAVE_SLOTS + 5, 0, 1));
+      rasters[2].directed_reads.push_back(directed_read(3, 0 * WAVE_SLOTS + 7, 5, 1));
+      rasters[3].directed_reads.push_back(directed_read(0, 0 * WAVE_SLOTS + 9, 1, 1));
+      rasters[3].directed_reads.push_back(directed_read(0, 1 * WAVE_SLOTS + 12, 6, 1));
+      wait_responses(2, 200, "errors");
+      wait_responses(3, 200, "errors");
+
+      // retirements of an entry never allocated and of a wave still exporting
+      rasters[0].directed_retires.push_back(directed_retirement(1, 6 * WAVE_SLOTS, 6 * WAVE_SLOTS + 1,
+                                                                6 * WAVE_SLOTS + 2, 3));
+      wait_retirements(0, 100, "errors");
+      engines[1].allocate_enabled = 1;
+      engines[1].waves_left = 1;
+      engines[1].lines_min = 8;
+      engines[1].lines_max = 8;
+      while (reference.rings[1].waves_used == 0 || reference.rings[1].waves[0].beats < 40) cycle();
+      rasters[0].directed_retires.push_back(directed_retirement(1, 1, 2, 3, 3));
+      wait_retirements(0, 100, "errors");
+
+      // everything retires normally, so every wave must still be released
+      foreach (rasters[r]) rasters[r].retire_enabled = 1;
+      wait_until_finished_waves(6, 2000, "errors");
+      cycles(200);
+      foreach (reference.rings[s])
+        if (reference.rings[s].waves_used != 0) begin
+          fail($sformatf("errors: slice %0d keeps %0d waves after every primitive retired (oldest entry %0d, %0d held)",
+                         s, reference.rings[s].waves_used, reference.rings[s].order[0],
+                         held_in_entry(s, reference.rings[s].order[0])));
+      foreach (rasters[r]) foreach (rasters[r].pool[s][i]) begin
+        raster_primitive p;
+        p = rasters[r].pool[s][i];
+        $display("held: raster %0d slice %0d entry %0d reads %0d/%0d out %0d retiring %0d ready %0d rv %0d tv %0d dir %0d",
+                 r, s, p.entry, p.reads_issued, p.reads_required, p.outstanding, p.retiring, p.ready_cycle,
+                 rasters[r].read_valid, rasters[r].retire_valid, rasters[r].directed_retires.size());
+      end
+        end
+      quiesce_reads();
+      expect_register(slice_address(0, OCCUPANCY_OFFSET), 32'd0, 32'h000F_07FF, "slice 0 empties after bad retirements");
+
+      // the entry of a released wave, read again: the line at its last base
+      rasters[3].directed_reads.push_back(directed_read(0, 0 * WAVE_SLOTS + 9, 0, 1));
+      wait_responses(3, 200, "errors");
+
+      // and ordinary traffic afterwards
+      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd8);
+      stream(1);
+      cycles(800);
+      drain("errors");
+      check_registers_quiet("errors");
+    endtask
+
+    task run_one_slice();
+      longint start;
+      longint responses;
+      handout_reads_required = 1;
+      stream(1);
+      cycles(600);
+
+      // all four raster units read slice 2
+      foreach (rasters[r]) begin
+        rasters[r].slice_choice = SLICE_FIXED;
+        rasters[r].fixed_slice = 2;
+      end
+      responses = 0;
+      foreach (rasters[r]) responses -= rasters[r].responses_seen;
+      cycles(800);
+      foreach (rasters[r]) responses += rasters[r].responses_seen;
+      $display("all four raster units on slice 2: %0.4f lines per cycle", rate(responses, 800));
+      drain("one slice");
+
+      // all four read one bank of slice 0 while engine 0 writes it every cycle, bank 0 first
+      engines[0].allocate_enabled = 1;
+      engines[0].waves_left = -1;
+      engines[0].lines_min = 8;
+      engines[0].lines_max = 8;
+      engines[0].order = ORDER_BANK_FIRST;
+      engines[0].target_bank = 0;
+      foreach (rasters[r]) begin
+        rasters[r].slice_choice = SLICE_FIXED;
+        rasters[r].fixed_slice = 0;
+        rasters[r].bank_filter = 0;
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 1;
+        rasters[r].retire_enabled = 0;
+      end
+      start = now;
+      while (reference.rings[0].waves_used < 4 || reference.rings[0].waiting_entry() >= 0) begin
+        cycle();
+        if (now - start > 2000) begin
+          fail("one slice: slice 0 did not fill with four waves");
+          break;
+        end
+      end
+      $display("one bank of slice 0 under continuous export: %0d responses in %0d cycles",
+               rasters[0].responses_seen + rasters[1].responses_seen + rasters[2].responses_seen
+               + rasters[3].responses_seen, now - start);
+      foreach (rasters[r]) rasters[r].bank_filter = -1;
+      drain("one bank");
+      check_registers_quiet("one slice");
+    endtask
+
+    // Self-tests: each checker of the bench must fire on a bad input
+    task checker_self_tests();
+      atr_reference model;
+      raster_model raster;
+      raster_primitive p;
+      int entry;
+      bit done;
+      string problem;
+
+      model = new();
+      void'(model.rings[0].credit(0, 1));
+      entry = model.rings[0].allocate(1, 2);
+      for (int v = 0; v < WAVE_SLOTS; v++)
+        void'(model.rings[0].beat(v, 0, (v == 0) ? 1 : 0, 128'(v), 3 + v, entry, done));
+      note(model.read(0, 5, 0, 0, 0, 0, 100));
+      void'(model.rings[0].retire(0, 300, 300, 110));
+      problem = model.response(0, 5, 128'd0, 120);
+      if (problem == "") fail("self-test: a read answered after its wave was released was not flagged");
+      else $display("self-test flagged as expected: %s", problem);
+
+      model = new();
+      void'(model.rings[0].credit(0, 1));
+      void'(model.rings[0].credit(1, 2));
+      problem = model.rings[0].credit(2, 3);
+      if (problem == "") fail("self-test: a third credit was not flagged");
+      model = new();
+      problem = model.rings[0].credit(3, 1);
+      if (problem == "") fail("self-test: a credit naming the wrong entry was not flagged");
+      model = new();
+      void'(model.rings[0].credit(0, 1));
+      entry = model.rings[0].allocate(1, 2);
+      for (int v = 0; v < WAVE_SLOTS; v++)
+        void'(model.rings[0].beat(v, 0, 1, 128'(v + 1), 3 + v, entry, done));
+      note(model.read(1, 2, 0, 4, 0, 0, 100));
+      problem = model.response(1, 2, 128'd99, 110);
+      if (problem == "") fail("self-test: a wrong line was not flagged");
+
+      raster = new(0);
+      p = new();
+      p.slice = 3;
+      p.entry = 0;
+      p.outstanding = 1;
+      problem = raster.check_retire_rule(p);
+      if (problem == "") fail("self-test: a retirement with a read outstanding was not flagged");
+      else $display("self-test flagged as expected: %s", problem);
+    endtask
+
+    task run_retire_overtake();
+      longint start;
+      checker_self_tests();
+
+      // slice 3 congested by three raster units and bank-first export, raster 0 holds the oldest wave
+      handout_reads_required = 3;
+      handout_raster = 0;
+      engines[3].allocate_enabled = 1;
+      engines[3].waves_left = -1;
+      engines[3].lines_min = 4;
+      engines[3].lines_max = 4;
+      engines[3].order = ORDER_BANK_FIRST;
+      engines[3].target_bank = 2;
+      wait_until_finished_waves(1, 1000, "retire overtake");
+      handout_raster = -1;
+      foreach (rasters[r]) begin
+        rasters[r].slice_choice = SLICE_FIXED;
+        rasters[r].fixed_slice = 3;
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = (r != 0);
+        rasters[r].retire_enabled = 1;
+        rasters[r].hold_last = (r != 0);
+        rasters[r].bank_filter = (r != 0) ? 2 : -1;
+      end
+      start = now;
+      while (now - start < 1500) cycle();
+      $display("retire overtake: raster 0 retired %0d primitives, %0d waves released on slice 3",
+               rasters[0].retirements_accepted, reference.rings[3].waves_released);
+      if (reference.rings[3].waves_released < 3)
+        fail("retire overtake: the oldest waves of slice 3 were not released under congestion");
+
+      // the same with every unit streaming at random
+      foreach (rasters[r]) begin
+        rasters[r].slice_choice = SLICE_UNIFORM;
+        rasters[r].bank_filter = -1;
+      end
+      stream(1);
+      cycles(600);
+      drain("retire overtake");
+      check_registers_quiet("retire overtake");
+    endtask
+
+    function int backlog(int slice);
+      int n;
+      n = 0;
+      foreach (rasters[r]) n += rasters[r].pool[slice].size();
+      return n;
+    endfunction
+
+    task run_saturated_retire();
+      int minimum;
+      handout_reads_required = 0;
+      foreach (engines[e]) begin
+        engines[e].allocate_enabled = 1;
+        engines[e].waves_left = 6;
+        engines[e].lines_min = 1;
+        engines[e].lines_max = 1;
+        engines[e].mix = PRIMITIVES_HEAVY;
+        engines[e].unused_max = 0;
+        engines[e].primitives_min = 128;
+        engines[e].primitives_max = 128;
+      end
+      foreach (rasters[r]) rasters[r].retire_enabled = 1;
+      // measure while every slice has a backlog of primitives
+      while (window_start == NEVER || now < window_end) begin
+        cycle();
+        minimum = backlog(0);
+        for (int s = 1; s < SLICES; s++) if (backlog(s) < minimum) minimum = backlog(s);
+        if (window_start == NEVER && minimum >= 200) begin
+          window_start = now + 1;
+          window_end = window_start + 400;
+        end
+        if (window_start != NEVER && now < window_end && minimum < 16)
+          fail("saturated retire: a slice ran out of primitives inside the window");
+        if (now > 5000) break;
+      end
+      if (window_start == NEVER)
+        fail("saturated retire: the backlog never reached 200 primitives in every slice");
+      else
+        $display("FIGURE saturated_retire_primitives_per_cycle %0.4f", rate(window_retirements, window_end - window_start));
+      drain("saturated retire");
+      check_registers_quiet("saturated retire");
+    endtask
+
+    // ------------------------------------------------------------------
+
+    task main();
+      power_on_reset();
+      case (test)
+        "workload": run_workload();
+        "far_read": run_far_read();
+        "ring_full": run_ring_full();
+        "out_of_order": run_out_of_order();
+        "core_reset": run_core_reset();
+        "axi_reset": run_axi_reset();
+        "registers": run_registers();
+        "errors": run_errors();
+        "one_slice": run_one_slice();
+        "retire_overtake": run_retire_overtake();
+        "saturated_retire": run_saturated_retire();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+endpackage
