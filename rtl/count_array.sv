@@ -38,15 +38,28 @@ module count_array
   localparam int WAVE_INDEX_BITS = SLOT_BITS - VERTEX_BITS;
   localparam int WAVE_INDEX_RANGE = 2 ** WAVE_INDEX_BITS;
 
-  // Leaf reset
-  logic reset_q;
+  // Leaf resets
+  // The counts take their reset from one leaf register per group of slots, to keep the
+  // fanout of each near a hundred flops. Synthesis would merge them without the keep.
+  logic                   reset_q;
+  logic [HIGH_GROUPS-1:0] group_reset;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset_root;
   end
 
+  for (genvar h = 0; h < HIGH_GROUPS; h++) begin : g_group_reset
+    logic reset_leaf;
+
+    (* keep *) always_ff @(posedge clk) begin
+      reset_leaf <= reset_root;
+    end
+
+    assign group_reset[h] = reset_leaf;
+  end
+
   // Retirement input register
-  logic                           retire_valid_q;
+  logic                              retire_valid_q;
   logic [INDICES-1:0][SLOT_BITS-1:0] retire_slot_q;
 
   always_ff @(posedge clk) begin
@@ -63,37 +76,33 @@ module count_array
     retire_slot_q[2] <= retire_slot2;
   end
 
-  // Index checks
+  // Predecode
   // Slot values at or above SLOTS land on wave indices past WAVES, which read as not
   // retirable here, so one lookup covers both error cases.
-  logic [WAVE_INDEX_RANGE-1:0] retirable_padded;
-  logic [INDICES-1:0]          index_valid;
-  logic [INDICES-1:0]          index_ignored;
-
-  assign retirable_padded = WAVE_INDEX_RANGE'(wave_retirable);
-
-  always_comb begin
-    for (int k = 0; k < INDICES; k++) begin
-      index_valid[k] = retire_valid_q & retirable_padded[retire_slot_q[k][SLOT_BITS-1:VERTEX_BITS]];
-      index_ignored[k] = retire_valid_q & ~index_valid[k];
-    end
-  end
-
-  // Predecode
+  logic [WAVE_INDEX_RANGE-1:0]         retirable_padded;
+  logic [INDICES-1:0]                  index_valid;
+  logic [INDICES-1:0]                  index_ignored;
   logic [INDICES-1:0][LOW_GROUPS-1:0]  low_next;
   logic [INDICES-1:0][HIGH_GROUPS-1:0] high_next;
   logic                                repeat_second_next;
   logic                                repeat_third_next;
   logic                                repeat_third_twice_next;
 
-  always_comb begin
-    for (int k = 0; k < INDICES; k++) begin
-      for (int l = 0; l < LOW_GROUPS; l++) begin
-        low_next[k][l] = retire_slot_q[k][LOW_BITS-1:0] == LOW_BITS'(l);
-      end
-      for (int h = 0; h < HIGH_GROUPS; h++) begin
-        high_next[k][h] = index_valid[k] & (retire_slot_q[k][SLOT_BITS-1:LOW_BITS] == HIGH_BITS'(h));
-      end
+  assign retirable_padded = WAVE_INDEX_RANGE'(wave_retirable);
+
+  for (genvar k = 0; k < INDICES; k++) begin : g_index
+    logic [SLOT_BITS-1:0] slot;
+
+    assign slot = retire_slot_q[k];
+    assign index_valid[k] = retire_valid_q & retirable_padded[slot[SLOT_BITS-1:VERTEX_BITS]];
+    assign index_ignored[k] = retire_valid_q & ~index_valid[k];
+
+    for (genvar l = 0; l < LOW_GROUPS; l++) begin : g_low
+      assign low_next[k][l] = slot[LOW_BITS-1:0] == LOW_BITS'(l);
+    end
+
+    for (genvar h = 0; h < HIGH_GROUPS; h++) begin : g_high
+      assign high_next[k][h] = index_valid[k] & (slot[SLOT_BITS-1:LOW_BITS] == HIGH_BITS'(h));
     end
   end
 
@@ -115,13 +124,12 @@ module count_array
   logic [LOW_GROUPS-1:0]  load_low_next;
   logic [HIGH_GROUPS-1:0] load_high_next;
 
-  always_comb begin
-    for (int l = 0; l < LOW_GROUPS; l++) begin
-      load_low_next[l] = load_slot[LOW_BITS-1:0] == LOW_BITS'(l);
-    end
-    for (int h = 0; h < HIGH_GROUPS; h++) begin
-      load_high_next[h] = load_valid & (load_slot[SLOT_BITS-1:LOW_BITS] == HIGH_BITS'(h));
-    end
+  for (genvar l = 0; l < LOW_GROUPS; l++) begin : g_load_low
+    assign load_low_next[l] = load_slot[LOW_BITS-1:0] == LOW_BITS'(l);
+  end
+
+  for (genvar h = 0; h < HIGH_GROUPS; h++) begin : g_load_high
+    assign load_high_next[h] = load_valid & (load_slot[SLOT_BITS-1:LOW_BITS] == HIGH_BITS'(h));
   end
 
   // Predecode register
@@ -129,9 +137,9 @@ module count_array
   logic [INDICES-1:0][HIGH_GROUPS-1:0] high_q;
   logic [INDICES-1:0]                  ignored_q;
   logic                                update_valid_q;
-  logic                                repeat_second_q;
-  logic                                repeat_third_q;
-  logic                                repeat_third_twice_q;
+  logic [HIGH_GROUPS-1:0]              repeat_second_q;
+  logic [HIGH_GROUPS-1:0]              repeat_third_q;
+  logic [HIGH_GROUPS-1:0]              repeat_third_twice_q;
   logic [LOW_GROUPS-1:0]               load_low_q;
   logic [HIGH_GROUPS-1:0]              load_high_q;
   logic [COUNT_BITS-1:0]               load_count_q;
@@ -152,11 +160,18 @@ module count_array
 
   always_ff @(posedge clk) begin
     low_q <= low_next;
-    repeat_second_q <= repeat_second_next;
-    repeat_third_q <= repeat_third_next;
-    repeat_third_twice_q <= repeat_third_twice_next;
     load_low_q <= load_low_next;
     load_count_q <= load_count;
+  end
+
+  // Repeat flags, one copy per group
+  // Each copy drives only its group, rather than one flop driving the whole array.
+  for (genvar h = 0; h < HIGH_GROUPS; h++) begin : g_group_repeat
+    (* keep *) always_ff @(posedge clk) begin
+      repeat_second_q[h] <= repeat_second_next;
+      repeat_third_q[h] <= repeat_third_next;
+      repeat_third_twice_q[h] <= repeat_third_twice_next;
+    end
   end
 
   // Count update
@@ -177,18 +192,16 @@ module count_array
     logic                below_two;
     logic                below_three;
 
-    always_comb begin
-      for (int k = 0; k < INDICES; k++) begin
-        match[k] = low_q[k][LOW] & high_q[k][HIGH];
-      end
-    end
+    assign match[0] = low_q[0][LOW] & high_q[0][HIGH];
+    assign match[1] = low_q[1][LOW] & high_q[1][HIGH];
+    assign match[2] = low_q[2][LOW] & high_q[2][HIGH];
 
     assign decrement = 2'(match[0]) + 2'(match[1]) + 2'(match[2]);
     assign difference = {1'b0, count[i]} - (COUNT_BITS + 1)'(decrement);
     assign load = load_low_q[LOW] & load_high_q[HIGH];
 
     always_ff @(posedge clk) begin
-      if (reset_q) begin
+      if (group_reset[HIGH]) begin
         count[i] <= '0;
       end else if (load) begin
         count[i] <= load_count_q;
@@ -204,8 +217,8 @@ module count_array
     assign below_two = count[i] < COUNT_BITS'(2);
     assign below_three = count[i] < COUNT_BITS'(3);
     assign saturated0[i] = low_q[0][LOW] & slot_zero[i];
-    assign saturated1[i] = low_q[1][LOW] & (slot_zero[i] | (repeat_second_q & below_two));
-    assign saturated2[i] = low_q[2][LOW] & (slot_zero[i] | (repeat_third_q & below_two) | (repeat_third_twice_q & below_three));
+    assign saturated1[i] = low_q[1][LOW] & (slot_zero[i] | (repeat_second_q[HIGH] & below_two));
+    assign saturated2[i] = low_q[2][LOW] & (slot_zero[i] | (repeat_third_q[HIGH] & below_two) | (repeat_third_twice_q[HIGH] & below_three));
   end
 
   // Saturation per group
@@ -234,11 +247,9 @@ module count_array
   // Retire events
   logic [INDICES-1:0] missing;
 
-  always_comb begin
-    for (int k = 0; k < INDICES; k++) begin
-      missing[k] = (|group_saturated_q[k]) | group_ignored_q[k];
-    end
-  end
+  assign missing[0] = (|group_saturated_q[0]) | group_ignored_q[0];
+  assign missing[1] = (|group_saturated_q[1]) | group_ignored_q[1];
+  assign missing[2] = (|group_saturated_q[2]) | group_ignored_q[2];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

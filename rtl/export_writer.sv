@@ -52,9 +52,10 @@ module export_writer
   localparam int BANK_BITS = $clog2(BANKS);
 
   // Leaf reset
+  // Kept apart from the other units' leaf registers, which synthesis would merge.
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset_root;
   end
 
@@ -135,7 +136,11 @@ module export_writer
       export_wave <= '0;
       beat_count <= '0;
     end else begin
-      waves_waiting <= waves_waiting + WAVE_COUNT_BITS'(alloc_accept) - WAVE_COUNT_BITS'(accept & last_beat);
+      if (alloc_accept && !(accept && last_beat)) begin
+        waves_waiting <= waves_waiting + 1'b1;
+      end else if (!alloc_accept && accept && last_beat) begin
+        waves_waiting <= waves_waiting - 1'b1;
+      end
       if (accept && last_beat) begin
         beat_count <= '0;
         if (export_wave == WAVE_BITS'(WAVES - 1)) begin

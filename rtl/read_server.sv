@@ -48,9 +48,10 @@ module read_server
   localparam int WAVE_INDEX_RANGE = 2 ** WAVE_INDEX_BITS;
 
   // Leaf reset
+  // Kept apart from the other units' leaf registers, which synthesis would merge.
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset_root;
   end
 
@@ -69,11 +70,20 @@ module read_server
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     slot_q <= read_slot;
     attr_q <= read_attr;
     port_q <= read_port;
     entry_q <= read_entry;
+  end
+
+  // The bank path to the SRAM enables has its own copy of the wave index, which keeps it
+  // off the index's large load from the rest of the lookup. Both copies carry a keep, or
+  // synthesis merges them.
+  logic [SLOT_BITS-VERTEX_BITS-1:0] bank_wave_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    bank_wave_q <= read_slot[SLOT_BITS-1:VERTEX_BITS];
   end
 
   // Wave lookup
@@ -84,8 +94,9 @@ module read_server
   logic [WAVE_INDEX_RANGE-1:0][BLOCK_BITS-1:0] base_padded;
   logic [WAVE_INDEX_RANGE-1:0][2:0]            lines_padded;
   logic [WAVE_INDEX_BITS-1:0]                  wave_index;
-  logic                                        in_range;
-  logic [BLOCK_BITS-1:0]                       base;
+  logic                                        bank_in_range;
+  logic [WAVE_INDEX_RANGE-1:0][BANK_BITS-1:0]  base_low_padded;
+  logic [BANK_BITS-1:0]                        base_low;
   logic [2:0]                                  lines;
 
   always_comb begin
@@ -100,13 +111,18 @@ module read_server
   end
 
   assign wave_index = slot_q[SLOT_BITS-1:VERTEX_BITS];
-  assign in_range = in_range_padded[wave_index];
-  assign base = base_padded[wave_index];
+  assign bank_in_range = in_range_padded[bank_wave_q];
+  for (genvar w = 0; w < WAVE_INDEX_RANGE; w++) begin : g_base_low
+    assign base_low_padded[w] = base_padded[w][BANK_BITS-1:0];
+  end
+
+  assign base_low = base_low_padded[bank_wave_q];
   assign lines = lines_padded[wave_index];
 
   // Line, bank and row
-  // The bank adds the vertex and attribute bits ahead of the lookup, to shorten the path
-  // to the bank enables.
+  // The line is added up for every wave ahead of the lookup, and the bank adds the vertex
+  // and attribute bits ahead of it, to shorten the paths to the SRAM pins.
+  logic [WAVE_INDEX_RANGE-1:0][BLOCK_BITS-1:0] line_block_padded;
   logic [BLOCK_BITS-1:0] line_block;
   logic [BANK_BITS-1:0]  bank_offset;
   logic [BANK_BITS-1:0]  bank;
@@ -114,15 +130,21 @@ module read_server
   logic [ROW_BITS-1:0]   arrival_row;
   logic                  arrival_error;
 
-  assign line_block = base + BLOCK_BITS'(attr_q);
+  always_comb begin
+    for (int w = 0; w < WAVE_INDEX_RANGE; w++) begin
+      line_block_padded[w] = base_padded[w] + BLOCK_BITS'(attr_q);
+    end
+  end
+
+  assign line_block = line_block_padded[wave_index];
   assign bank_offset = slot_q[BANK_BITS-1:0] + attr_q[BANK_BITS-1:0];
-  assign bank = bank_offset + base[BANK_BITS-1:0];
+  assign bank = bank_offset + base_low;
   assign arrival_row = {line_block, slot_q[VERTEX_BITS-1:BANK_BITS]};
   assign arrival_error = ~allocated_padded[wave_index] | (attr_q > ATTR_BITS'(lines));
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      arrival_bank[b] = in_range & (bank == BANK_BITS'(b));
+      arrival_bank[b] = bank_in_range & (bank == BANK_BITS'(b));
     end
   end
 

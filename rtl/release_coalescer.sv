@@ -28,9 +28,10 @@ module release_coalescer
 );
 
   // Leaf reset
+  // Kept apart from the other units' leaf registers, which synthesis would merge.
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset_root;
   end
 
@@ -49,8 +50,10 @@ module release_coalescer
       for (int distance = 0; distance < WAVES; distance++) begin
         logic run;
         run = tail[(i - distance + WAVES) % WAVES];
-        for (int j = 0; j <= distance; j++) begin
-          run = run & finished[(i - distance + j + WAVES) % WAVES];
+        for (int j = 0; j < WAVES; j++) begin
+          if (j <= distance) begin
+            run = run & finished[(i - distance + j + WAVES) % WAVES];
+          end
         end
         release_waves[i] = release_waves[i] | run;
       end

@@ -44,7 +44,7 @@ module slice_read_queue
   // Age matrix
   // For i > j, older[i][j] is set when entry i was written before entry j. The other half
   // is its complement and is not stored.
-  logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic [DEPTH-1:0] older [DEPTH];
 
   function automatic logic is_older(input int i, input int j);
     if (i > j) begin
@@ -113,10 +113,10 @@ module slice_read_queue
 
   always_ff @(posedge clk) begin
     for (int i = 1; i < DEPTH; i++) begin
-      for (int j = 0; j < i; j++) begin
-        if (arrival_valid && free_first[i]) begin
+      for (int j = 0; j < DEPTH - 1; j++) begin
+        if (j < i && arrival_valid && free_first[i]) begin
           older[i][j] <= 1'b0;
-        end else if (arrival_valid && free_first[j]) begin
+        end else if (j < i && arrival_valid && free_first[j]) begin
           older[i][j] <= 1'b1;
         end
       end

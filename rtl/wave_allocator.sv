@@ -52,9 +52,10 @@ module wave_allocator
   localparam int LIMIT_BITS = LINE_COUNT_BITS - VERTEX_BITS;
 
   // Leaf reset
+  // Kept apart from the other units' leaf registers, which synthesis would merge.
   logic reset_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset_root;
   end
 
