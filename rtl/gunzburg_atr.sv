@@ -171,7 +171,8 @@ module gunzburg_atr
     endcase
   endfunction
 
-  // Stations on the links to the register file, one per 200 um or so
+  // Stations on the links to the register file, one per 200 um or so. A
+  // station in the west half of its link takes the register file's reset leaf.
   function automatic int config_stages(input int slice);
     case (slice)
       0: return 1;
@@ -580,11 +581,13 @@ module gunzburg_atr
     assign config_link_data[0] = {limit_waves[s], limit_lines[s]};
 
     for (genvar j = 0; j < STAGES; j++) begin : g_config
+      localparam bit WEST = 2 * (j + 1) < STAGES;
+
       bus_station #(
         .WIDTH (CONFIG_BITS)
       ) u_station (
         .clk         (clk),
-        .rst_n       (site_rst_n[slice_site(s)]),
+        .rst_n       (WEST ? regfile_rst_n[s] : site_rst_n[slice_site(s)]),
         .scan_enable (scan_enable),
         .in_valid    (config_link_valid[j]),
         .in_data     (config_link_data[j]),
@@ -612,11 +615,13 @@ module gunzburg_atr
     assign event_link_data[0] = {status_in, events_in};
 
     for (genvar j = 0; j < STAGES + 1; j++) begin : g_event
+      localparam bit WEST = 2 * j > STAGES;
+
       bus_station #(
         .WIDTH (STATUS_BITS + EVENT_BITS)
       ) u_station (
         .clk         (clk),
-        .rst_n       (site_rst_n[slice_site(s)]),
+        .rst_n       (WEST ? regfile_rst_n[s] : site_rst_n[slice_site(s)]),
         .scan_enable (scan_enable),
         .in_valid    (event_link_valid[j]),
         .in_data     (event_link_data[j]),
