@@ -3,6 +3,7 @@ package atr_bench_pkg;
   import gunzburg_atr_pkg::*;
   import atr_reference_model_pkg::*;
   import atr_bench_models_pkg::*;
+  import atr_ports_pkg::*;
 
   class atr_bench;
     localparam int TAGS = 1 << TAG_BITS;
@@ -14,7 +15,9 @@ package atr_bench_pkg;
     localparam int FAR_READ_BOUND = 12;
 
     // Ports: inputs are driven just after a rising clk edge, outputs sampled just before the next
-    virtual atr_ports ports;
+    atr_inputs_t driven;
+    atr_outputs_t sampled;
+    logic aclk;
 
     atr_reference reference;
     engine_model engines[SLICES];
@@ -26,7 +29,7 @@ package atr_bench_pkg;
     int failures;
 
     // Resets as driven, and their history for the in-effect windows
-    // ports.rst_n is low in cycles [rst_low_from, rst_low_until), ports.aresetn likewise in ports.aclk cycles
+    // driven.rst_n is low in cycles [rst_low_from, rst_low_until), driven.aresetn likewise in aclk cycles
     longint rst_low_from;
     longint rst_low_until;
     longint aresetn_low_from;
@@ -90,8 +93,8 @@ package atr_bench_pkg;
 
     event cycle_done;
 
-    function new(virtual atr_ports port_signals);
-      ports = port_signals;
+    function new();
+      driven = '0;
       reference = new();
       foreach (engines[e]) engines[e] = new(e);
       foreach (rasters[r]) rasters[r] = new(r);
@@ -105,10 +108,10 @@ package atr_bench_pkg;
       rst_low_until = 0;
       aresetn_low_from = 0;
       aresetn_low_until = 0;
-      ports.rst_n = 0;
-      ports.aresetn = 0;
-      ports.scan_enable = 0;
-      ports.scan_in = '0;
+      driven.rst_n = 0;
+      driven.aresetn = 0;
+      driven.scan_enable = 0;
+      driven.scan_in = '0;
       handout_reads_required = 1;
       handout_raster = -1;
       retire_errors_expected = 0;
@@ -128,23 +131,23 @@ package atr_bench_pkg;
       axi_complete = 0;
       axi_present_cycle = -1;
       axi_accept_cycle = -1;
-      ports.s_axi_awvalid = 0;
-      ports.s_axi_wvalid = 0;
-      ports.s_axi_arvalid = 0;
-      ports.s_axi_bready = 1;
-      ports.s_axi_rready = 1;
-      ports.s_axi_awaddr = '0;
-      ports.s_axi_wdata = '0;
-      ports.s_axi_wstrb = '0;
-      ports.s_axi_araddr = '0;
+      driven.s_axi_awvalid = 0;
+      driven.s_axi_wvalid = 0;
+      driven.s_axi_arvalid = 0;
+      driven.s_axi_bready = 1;
+      driven.s_axi_rready = 1;
+      driven.s_axi_awaddr = '0;
+      driven.s_axi_wdata = '0;
+      driven.s_axi_wstrb = '0;
+      driven.s_axi_araddr = '0;
       foreach (credit_wait[e]) credit_wait[e] = 0;
       foreach (last_beat_cycle[e]) last_beat_cycle[e] = -1;
       foreach (last_read_cycle[r]) last_read_cycle[r] = -1;
       foreach (last_retire_cycle[r]) last_retire_cycle[r] = -1;
-      ports.export_alloc_valid = '0;
-      ports.export_valid = '0;
-      ports.read_valid = '0;
-      ports.retire_valid = '0;
+      driven.export_alloc_valid = '0;
+      driven.export_valid = '0;
+      driven.read_valid = '0;
+      driven.retire_valid = '0;
       if (!$value$plusargs("test=%s", test)) test = "workload";
     endfunction
 
@@ -221,29 +224,29 @@ package atr_bench_pkg;
     endfunction
 
     task drive();
-      ports.rst_n = !(now >= rst_low_from && now < rst_low_until);
-      rst_history = {rst_history[14:0], ports.rst_n};
-      if (ports.aclk) begin
+      driven.rst_n = !(now >= rst_low_from && now < rst_low_until);
+      rst_history = {rst_history[14:0], driven.rst_n};
+      if (aclk) begin
         aclk_now++;
-        ports.aresetn = !(aclk_now >= aresetn_low_from && aclk_now < aresetn_low_until);
-        aresetn_history = {aresetn_history[6:0], ports.aresetn};
+        driven.aresetn = !(aclk_now >= aresetn_low_from && aclk_now < aresetn_low_until);
+        aresetn_history = {aresetn_history[6:0], driven.aresetn};
       end
 
       foreach (engines[e]) begin
         engines[e].decide(now);
-        ports.export_alloc_valid[e] = engines[e].alloc_valid;
-        ports.export_alloc_lines[e] = engines[e].alloc_valid ? 3'(engines[e].alloc_lines - 1) : 3'($urandom);
-        ports.export_valid[e] = engines[e].valid;
+        driven.export_alloc_valid[e] = engines[e].alloc_valid;
+        driven.export_alloc_lines[e] = engines[e].alloc_valid ? 3'(engines[e].alloc_lines - 1) : 3'($urandom);
+        driven.export_valid[e] = engines[e].valid;
         if (engines[e].valid) begin
-          ports.export_data[e] = engines[e].data;
-          ports.export_vertex[e] = 5'(engines[e].vertex);
-          ports.export_attr[e] = 3'(engines[e].attr);
-          ports.export_count[e] = 6'(engines[e].count);
+          driven.export_data[e] = engines[e].data;
+          driven.export_vertex[e] = 5'(engines[e].vertex);
+          driven.export_attr[e] = 3'(engines[e].attr);
+          driven.export_count[e] = 6'(engines[e].count);
         end else begin
-          ports.export_data[e] = noise();
-          ports.export_vertex[e] = 5'($urandom);
-          ports.export_attr[e] = 3'($urandom);
-          ports.export_count[e] = 6'($urandom);
+          driven.export_data[e] = noise();
+          driven.export_vertex[e] = 5'($urandom);
+          driven.export_attr[e] = 3'($urandom);
+          driven.export_count[e] = 6'($urandom);
         end
       end
 
@@ -251,33 +254,33 @@ package atr_bench_pkg;
         rasters[r].decide(now);
         if (rasters[r].read_valid && rasters[r].current_read.untracked && now >= ghost_deadline)
           rasters[r].read_valid = 0;
-        ports.read_valid[r] = rasters[r].read_valid;
+        driven.read_valid[r] = rasters[r].read_valid;
         if (rasters[r].read_valid) begin
-          ports.read_slice[r] = 2'(rasters[r].current_read.slice);
-          ports.read_slot[r] = SLOT_BITS'(rasters[r].current_read.slot);
-          ports.read_attr[r] = 3'(rasters[r].current_read.attr);
-          ports.read_tag[r] = TAG_BITS'(rasters[r].read_tag);
+          driven.read_slice[r] = 2'(rasters[r].current_read.slice);
+          driven.read_slot[r] = SLOT_BITS'(rasters[r].current_read.slot);
+          driven.read_attr[r] = 3'(rasters[r].current_read.attr);
+          driven.read_tag[r] = TAG_BITS'(rasters[r].read_tag);
         end else begin
-          ports.read_slice[r] = 2'($urandom);
-          ports.read_slot[r] = SLOT_BITS'($urandom);
-          ports.read_attr[r] = 3'($urandom);
-          ports.read_tag[r] = TAG_BITS'($urandom);
+          driven.read_slice[r] = 2'($urandom);
+          driven.read_slot[r] = SLOT_BITS'($urandom);
+          driven.read_attr[r] = 3'($urandom);
+          driven.read_tag[r] = TAG_BITS'($urandom);
         end
-        ports.retire_valid[r] = rasters[r].retire_valid;
+        driven.retire_valid[r] = rasters[r].retire_valid;
         if (rasters[r].retire_valid) begin
-          ports.retire_slice[r] = 2'(rasters[r].current_retire.slice);
-          ports.retire_slot0[r] = SLOT_BITS'(rasters[r].current_retire.slot[0]);
-          ports.retire_slot1[r] = SLOT_BITS'(rasters[r].current_retire.slot[1]);
-          ports.retire_slot2[r] = SLOT_BITS'(rasters[r].current_retire.slot[2]);
+          driven.retire_slice[r] = 2'(rasters[r].current_retire.slice);
+          driven.retire_slot0[r] = SLOT_BITS'(rasters[r].current_retire.slot[0]);
+          driven.retire_slot1[r] = SLOT_BITS'(rasters[r].current_retire.slot[1]);
+          driven.retire_slot2[r] = SLOT_BITS'(rasters[r].current_retire.slot[2]);
         end else begin
-          ports.retire_slice[r] = 2'($urandom);
-          ports.retire_slot0[r] = SLOT_BITS'($urandom);
-          ports.retire_slot1[r] = SLOT_BITS'($urandom);
-          ports.retire_slot2[r] = SLOT_BITS'($urandom);
+          driven.retire_slice[r] = 2'($urandom);
+          driven.retire_slot0[r] = SLOT_BITS'($urandom);
+          driven.retire_slot1[r] = SLOT_BITS'($urandom);
+          driven.retire_slot2[r] = SLOT_BITS'($urandom);
         end
       end
 
-      if (ports.aclk) axi_drive();
+      if (aclk) axi_drive();
     endtask
 
     // ------------------------------------------------------------------
@@ -297,30 +300,30 @@ package atr_bench_pkg;
       ignore = in_effect || core_reset_void();
 
       if (in_effect) begin
-        if (ports.export_ready != '0) fail($sformatf("export ready %b during a core reset", ports.export_ready));
-        if (ports.export_credit != '0) fail($sformatf("credit %b during a core reset", ports.export_credit));
-        if (ports.read_ready != '0) fail($sformatf("read ready %b during a core reset", ports.read_ready));
-        if (ports.retire_ready != '0) fail($sformatf("retire ready %b during a core reset", ports.retire_ready));
-        if (ports.response_valid != '0) fail($sformatf("response valid %b during a core reset", ports.response_valid));
+        if (sampled.export_ready != '0) fail($sformatf("export ready %b during a core reset", sampled.export_ready));
+        if (sampled.export_credit != '0) fail($sformatf("credit %b during a core reset", sampled.export_credit));
+        if (sampled.read_ready != '0) fail($sformatf("read ready %b during a core reset", sampled.read_ready));
+        if (sampled.retire_ready != '0) fail($sformatf("retire ready %b during a core reset", sampled.retire_ready));
+        if (sampled.response_valid != '0) fail($sformatf("response valid %b during a core reset", sampled.response_valid));
       end else if (!ignore) begin
-        if (ports.export_ready != '1)
-          fail($sformatf("export ready %b outside a core reset, so an engine cannot export every cycle", ports.export_ready));
+        if (sampled.export_ready != '1)
+          fail($sformatf("export ready %b outside a core reset, so an engine cannot export every cycle", sampled.export_ready));
       end
 
       // Credits, decided on the previous cycle's state
       foreach (engines[e]) begin
-        if (ports.export_credit[e] === 1'b1 && !ignore) begin
-          problem = reference.rings[e].credit(int'(ports.export_credit_wave[e]), now);
+        if (sampled.export_credit[e] === 1'b1 && !ignore) begin
+          problem = reference.rings[e].credit(int'(sampled.export_credit_wave[e]), now);
           if (problem != "") fail($sformatf("slice %0d credit: %s", e, problem));
-          note(engines[e].on_credit(int'(ports.export_credit_wave[e])));
+          note(engines[e].on_credit(int'(sampled.export_credit_wave[e])));
           credit_wait[e] = 0;
         end
       end
 
       // Allocations
       foreach (engines[e]) begin
-        if (ports.export_alloc_valid[e] && !ignore) begin
-          entry = reference.rings[e].allocate(int'(ports.export_alloc_lines[e]) + 1, now);
+        if (driven.export_alloc_valid[e] && !ignore) begin
+          entry = reference.rings[e].allocate(int'(driven.export_alloc_lines[e]) + 1, now);
           if (engines[e].alloc_forced) begin
             if (entry >= 0) fail($sformatf("slice %0d: allocation meant to lack a credit found one", e));
           end else if (entry != engines[e].alloc_wave.entry) begin
@@ -334,7 +337,7 @@ package atr_bench_pkg;
 
       // Export beats
       foreach (engines[e]) begin
-        if (ports.export_valid[e] && ports.export_ready[e]) begin
+        if (driven.export_valid[e] && sampled.export_ready[e]) begin
           last_beat_cycle[e] = now;
           if (ignore) begin
             void'(engines[e].on_beat_accepted());
@@ -356,18 +359,18 @@ package atr_bench_pkg;
 
       // Retirements
       foreach (rasters[r]) begin
-        if (ports.retire_valid[r] && ports.retire_ready[r]) begin
+        if (driven.retire_valid[r] && sampled.retire_ready[r]) begin
           last_retire_cycle[r] = now;
           if (!ignore) begin
-            errors = reference.rings[ports.retire_slice[r]].retire(int'(ports.retire_slot0[r]), int'(ports.retire_slot1[r]),
-                                                             int'(ports.retire_slot2[r]), now);
+            errors = reference.rings[driven.retire_slice[r]].retire(int'(driven.retire_slot0[r]), int'(driven.retire_slot1[r]),
+                                                             int'(driven.retire_slot2[r]), now);
             if (rasters[r].current_retire.owner != null && errors != 0 && !retire_errors_expected)
               fail($sformatf("raster %0d: retirement of slice %0d slots %0d %0d %0d gave %0d errors in legal traffic",
-                             r, ports.retire_slice[r], ports.retire_slot0[r], ports.retire_slot1[r], ports.retire_slot2[r], errors));
+                             r, driven.retire_slice[r], driven.retire_slot0[r], driven.retire_slot1[r], driven.retire_slot2[r], errors));
             if (rasters[r].current_retire.owner == null && rasters[r].current_retire.expected_errors >= 0
                 && errors != rasters[r].current_retire.expected_errors)
               fail($sformatf("raster %0d: directed retirement of slice %0d slots %0d %0d %0d gave %0d errors, meant %0d",
-                             r, ports.retire_slice[r], ports.retire_slot0[r], ports.retire_slot1[r], ports.retire_slot2[r], errors,
+                             r, driven.retire_slice[r], driven.retire_slot0[r], driven.retire_slot1[r], driven.retire_slot2[r], errors,
                              rasters[r].current_retire.expected_errors));
             if (now >= window_start && now < window_end) window_retirements++;
           end
@@ -377,13 +380,13 @@ package atr_bench_pkg;
 
       // Read requests
       foreach (rasters[r]) begin
-        if (ports.read_valid[r] && now >= window_start && now < window_end) window_read_presented++;
-        if (!ports.read_ready[r] && now >= window_start && now < window_end) window_ready_low[r]++;
-        if (ports.read_valid[r] && ports.read_ready[r]) begin
+        if (driven.read_valid[r] && now >= window_start && now < window_end) window_read_presented++;
+        if (!sampled.read_ready[r] && now >= window_start && now < window_end) window_ready_low[r]++;
+        if (driven.read_valid[r] && sampled.read_ready[r]) begin
           last_read_cycle[r] = now;
-          if (now >= window_start && now < window_end) window_slice_reads[ports.read_slice[r]]++;
+          if (now >= window_start && now < window_end) window_slice_reads[driven.read_slice[r]]++;
           if (!ignore && !rasters[r].current_read.untracked)
-            note(reference.read(r, int'(ports.read_tag[r]), int'(ports.read_slice[r]), int'(ports.read_slot[r]), int'(ports.read_attr[r]),
+            note(reference.read(r, int'(driven.read_tag[r]), int'(driven.read_slice[r]), int'(driven.read_slot[r]), int'(driven.read_attr[r]),
                                 rasters[r].current_read.expect_error, now));
           rasters[r].on_read_accepted(now);
         end
@@ -391,9 +394,9 @@ package atr_bench_pkg;
 
       // Responses
       foreach (rasters[r]) begin
-        if (ports.response_valid[r] === 1'b1 && !ignore) begin
-          note(reference.response(r, int'(ports.response_tag[r]), ports.response_data[r], now));
-          rasters[r].on_response(int'(ports.response_tag[r]), now);
+        if (sampled.response_valid[r] === 1'b1 && !ignore) begin
+          note(reference.response(r, int'(sampled.response_tag[r]), sampled.response_data[r], now));
+          rasters[r].on_response(int'(sampled.response_tag[r]), now);
           if (now >= window_start && now < window_end) begin
             window_responses++;
             window_latency_sum += rasters[r].latency_last;
@@ -410,7 +413,7 @@ package atr_bench_pkg;
 
       // A credit that the rule allows must come
       foreach (engines[e]) begin
-        if (ignore || !reference.rings[e].credit_surely_allowed(now) || ports.export_credit[e] === 1'b1)
+        if (ignore || !reference.rings[e].credit_surely_allowed(now) || sampled.export_credit[e] === 1'b1)
           credit_wait[e] = 0;
         else
           credit_wait[e]++;
@@ -420,7 +423,7 @@ package atr_bench_pkg;
                          reference.rings[e].credits.size()));
       end
 
-      if (!ports.aclk) axi_observe();
+      if (!aclk) axi_observe();
     endtask
 
     // Primitives of a finished wave go to the raster units
@@ -451,14 +454,14 @@ package atr_bench_pkg;
     // AXI4-Lite master
 
     task axi_drive();
-      if (!ports.aresetn) begin
+      if (!driven.aresetn) begin
         axi_active = 0;
         axi_request = 0;
-        ports.s_axi_awvalid = 0;
-        ports.s_axi_wvalid = 0;
-        ports.s_axi_arvalid = 0;
-        ports.s_axi_bready = 1;
-        ports.s_axi_rready = 1;
+        driven.s_axi_awvalid = 0;
+        driven.s_axi_wvalid = 0;
+        driven.s_axi_arvalid = 0;
+        driven.s_axi_bready = 1;
+        driven.s_axi_rready = 1;
         return;
       end
       if (!axi_active && axi_request) begin
@@ -475,53 +478,53 @@ package atr_bench_pkg;
         axi_present_cycle = now;
         axi_accept_cycle = -1;
       end
-      ports.s_axi_awvalid = axi_active && axi_write && !axi_aw_done;
-      ports.s_axi_wvalid = axi_active && axi_write && !axi_w_done;
-      ports.s_axi_arvalid = axi_active && !axi_write && !axi_ar_done;
-      ports.s_axi_awaddr = ports.s_axi_awvalid ? axi_address : 12'($urandom);
-      ports.s_axi_wdata = ports.s_axi_wvalid ? axi_data : $urandom;
-      ports.s_axi_wstrb = ports.s_axi_wvalid ? axi_strobe : 4'($urandom);
-      ports.s_axi_araddr = ports.s_axi_arvalid ? axi_address : 12'($urandom);
-      ports.s_axi_bready = 1;
-      ports.s_axi_rready = 1;
+      driven.s_axi_awvalid = axi_active && axi_write && !axi_aw_done;
+      driven.s_axi_wvalid = axi_active && axi_write && !axi_w_done;
+      driven.s_axi_arvalid = axi_active && !axi_write && !axi_ar_done;
+      driven.s_axi_awaddr = driven.s_axi_awvalid ? axi_address : 12'($urandom);
+      driven.s_axi_wdata = driven.s_axi_wvalid ? axi_data : $urandom;
+      driven.s_axi_wstrb = driven.s_axi_wvalid ? axi_strobe : 4'($urandom);
+      driven.s_axi_araddr = driven.s_axi_arvalid ? axi_address : 12'($urandom);
+      driven.s_axi_bready = 1;
+      driven.s_axi_rready = 1;
     endtask
 
     task axi_observe();
       if (axi_reset_in_effect()) begin
-        if (ports.s_axi_awready || ports.s_axi_wready || ports.s_axi_arready || ports.s_axi_bvalid || ports.s_axi_rvalid)
+        if (sampled.s_axi_awready || sampled.s_axi_wready || sampled.s_axi_arready || sampled.s_axi_bvalid || sampled.s_axi_rvalid)
           fail($sformatf("AXI ready or valid high during an AXI reset (aw %b w %b ar %b b %b r %b)",
-                         ports.s_axi_awready, ports.s_axi_wready, ports.s_axi_arready, ports.s_axi_bvalid, ports.s_axi_rvalid));
+                         sampled.s_axi_awready, sampled.s_axi_wready, sampled.s_axi_arready, sampled.s_axi_bvalid, sampled.s_axi_rvalid));
         return;
       end
-      if (!ports.aresetn || axi_reset_void()) return;
-      if (ports.s_axi_bvalid === 1'b1) begin
+      if (!driven.aresetn || axi_reset_void()) return;
+      if (sampled.s_axi_bvalid === 1'b1) begin
         if (!(axi_active && axi_write && axi_aw_done && axi_w_done)) begin
           fail("AXI write response with no write outstanding");
         end else begin
-          axi_resp = ports.s_axi_bresp;
+          axi_resp = sampled.s_axi_bresp;
           axi_complete = 1;
           axi_active = 0;
           axi_done_cycle = now;
           register_write_done();
         end
       end
-      if (ports.s_axi_rvalid === 1'b1) begin
+      if (sampled.s_axi_rvalid === 1'b1) begin
         if (!(axi_active && !axi_write && axi_ar_done)) begin
           fail("AXI read response with no read outstanding");
         end else begin
-          axi_resp = ports.s_axi_rresp;
-          axi_rdata = ports.s_axi_rdata;
+          axi_resp = sampled.s_axi_rresp;
+          axi_rdata = sampled.s_axi_rdata;
           axi_complete = 1;
           axi_active = 0;
           axi_done_cycle = now;
         end
       end
-      if (ports.s_axi_awvalid && ports.s_axi_awready) begin
+      if (driven.s_axi_awvalid && sampled.s_axi_awready) begin
         axi_aw_done = 1;
         if (axi_accept_cycle < 0) axi_accept_cycle = now;
       end
-      if (ports.s_axi_wvalid && ports.s_axi_wready) axi_w_done = 1;
-      if (ports.s_axi_arvalid && ports.s_axi_arready) begin
+      if (driven.s_axi_wvalid && sampled.s_axi_wready) axi_w_done = 1;
+      if (driven.s_axi_arvalid && sampled.s_axi_arready) begin
         axi_ar_done = 1;
         axi_accept_cycle = now;
       end
@@ -590,7 +593,7 @@ package atr_bench_pkg;
       return RESP_OKAY;
     endfunction
 
-    // Start an access at the next ports.aclk cycle; axi_finish waits for its response
+    // Start an access at the next aclk cycle; axi_finish waits for its response
     task axi_start(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
       while (axi_active || axi_request) cycle();
       axi_request = 1;
@@ -601,7 +604,7 @@ package atr_bench_pkg;
       axi_complete = 0;
     endtask
 
-    // Present an access in this very cycle, which must start an ports.aclk cycle
+    // Present an access in this very cycle, which must start an aclk cycle
     function void axi_present(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
       if (axi_active || axi_request) fail("AXI access presented while another is in flight");
       axi_request = 1;
@@ -876,7 +879,7 @@ package atr_bench_pkg;
       cycles(CORE_RESET_DELAY + 2);
     endtask
 
-    // What the engines and raster units do when they see ports.rst_n low
+    // What the engines and raster units do when they see driven.rst_n low
     function void core_reset_seen();
       foreach (engines[e]) engines[e].reset();
       foreach (rasters[r]) rasters[r].reset();
@@ -884,9 +887,9 @@ package atr_bench_pkg;
       finished_waves.delete();
     endfunction
 
-    // Wait until the drive phase of the next cycle is an ports.aclk rising edge of the given parity
+    // Wait until the drive phase of the next cycle is an aclk rising edge of the given parity
     task align_to_aclk();
-      while (ports.aclk) cycle();
+      while (aclk) cycle();
     endtask
 
     // ------------------------------------------------------------------
@@ -974,8 +977,6 @@ package atr_bench_pkg;
       int credits_before[SLICES];
       int watermark_bit[SLICES];
       longint start;
-      logic [31:0] value;
-      logic [1:0] resp;
 
       write_register(slice_address(0, WATERMARK_OFFSET), 32'd512);
       handout_reads_required = 1;
@@ -1120,6 +1121,7 @@ package atr_bench_pkg;
         start = now;
         while (now - start < 300) begin
           axi_read(slice_address(1, OCCUPANCY_OFFSET), value, resp);
+          if (resp !== RESP_OKAY) fail($sformatf("out of order: OCCUPANCY read answered %0d", resp));
           waves_now = int'(value[19:16]);
           if (waves_seen.size() == 0 || waves_seen[waves_seen.size() - 1] != waves_now) waves_seen.push_back(waves_now);
         end
@@ -1164,6 +1166,8 @@ package atr_bench_pkg;
                        axi_present_cycle, axi_accept_cycle, first_cycle + 1));
       if (resp !== RESP_OKAY)
         fail($sformatf("%s: AXI read of a core register in the first cycle after the reset answered %0d", what, resp));
+      else if (value !== 32'd0)
+        fail($sformatf("%s: LINES_WRITTEN reads %0d right after a core reset, expected 0", what, value));
       foreach (engines[e])
         if (last_beat_cycle[e] != first_cycle)
           fail($sformatf("%s: engine %0d beat in the first cycle after the reset accepted in cycle %0d, expected %0d",
@@ -1178,7 +1182,7 @@ package atr_bench_pkg;
       end
     endtask
 
-    // ports.rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends is even
+    // driven.rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends is even
     task core_reset_in_traffic(int low_cycles, bit probe_registers, string what);
       raster_read ghost;
       longint first_low;
@@ -1241,7 +1245,7 @@ package atr_bench_pkg;
       check_registers_quiet("core reset");
     endtask
 
-    // ports.aresetn low for a number of ports.aclk cycles in mid-traffic, with an access in flight
+    // driven.aresetn low for a number of aclk cycles in mid-traffic, with an access in flight
     task axi_reset_in_traffic(int low_aclk_cycles, bit write_after, string what);
       longint first_low;
       longint first_after;
@@ -1250,7 +1254,7 @@ package atr_bench_pkg;
       logic [31:0] value;
       logic [1:0] resp;
 
-      // a read is presented, and the reset comes in the next ports.aclk cycle, before its response
+      // a read is presented, and the reset comes in the next aclk cycle, before its response
       axi_start(0, slice_address(2, LINES_WRITTEN_OFFSET), '0, '0);
       while (!axi_active) cycle();
       cycle();
@@ -1268,7 +1272,7 @@ package atr_bench_pkg;
       foreach (rasters[r]) responses_during += rasters[r].responses_seen;
       foreach (reference.rings[s]) reference.rings[s].close_limit_window(now);
 
-      // the first ports.aclk cycle after the reset
+      // the first aclk cycle after the reset
       if (write_after)
         axi_present(1, slice_address(1, WAVE_LIMIT_OFFSET), 32'd5, 4'hF);
       else
@@ -1282,14 +1286,13 @@ package atr_bench_pkg;
         fail($sformatf("%s: WAVE_LIMIT after an AXI reset reads %0d, expected the default %0d", what, value[3:0], WAVES));
 
       // the rings kept running through the reset
-      $display("%s: %0d beats and %0d responses while ports.aresetn was low or the reset in effect", what, beats_during,
+      $display("%s: %0d beats and %0d responses while aresetn was low or the reset in effect", what, beats_during,
                responses_during);
       if (beats_during == 0 || responses_during == 0)
         fail($sformatf("%s: no export or no read traffic during the AXI reset", what));
     endtask
 
     task run_axi_reset();
-      int unchecked[SLICES];
       handout_reads_required = 1;
       write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd3);
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd512);
@@ -1299,7 +1302,6 @@ package atr_bench_pkg;
       stream(1);
       cycles(600);
       axi_reset_in_traffic(4, 0, "long AXI reset");
-      foreach (unchecked[s]) unchecked[s] = -1;
       for (int s = 0; s < SLICES; s++) begin
         expect_register(slice_address(s, WAVE_LIMIT_OFFSET), WAVES, 32'hF, "WAVE_LIMIT after an AXI reset");
         expect_register(slice_address(s, LINE_LIMIT_OFFSET), LINES, 32'h7FF, "LINE_LIMIT after an AXI reset");
@@ -1330,11 +1332,14 @@ package atr_bench_pkg;
       longint response;
       logic [31:0] value;
       logic [1:0] resp;
-      offsets = '{-24, -6, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 40};
+      // every offset, because the event and the clear meet in one core cycle at an offset that
+      // depends on the pipelines in between
+      for (int d = -30; d <= 12; d++) offsets.push_back(d);
+      offsets.push_back(40);
       foreach (offsets[i]) begin
         if (!counter) begin
           rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
-          cycles(30);
+          cycles(20);
         end
         present = now + 30 + ((now + 30) % 2);
         event_cycle = present + offsets[i];
@@ -1357,7 +1362,7 @@ package atr_bench_pkg;
         if (last_retire_cycle[0] != event_cycle)
           fail($sformatf("%s: retirement meant for cycle %0d accepted in cycle %0d", what, event_cycle,
                          last_retire_cycle[0]));
-        cycles(40);
+        cycles(24);
         if (counter) begin
           axi_read(slice_address(3, RETIRE_ERRORS_OFFSET), value, resp);
           results.push_back(int'(value));
@@ -1375,7 +1380,13 @@ package atr_bench_pkg;
           fail($sformatf("%s: event at offset %0d lost although one at offset %0d was kept", what, offsets[i],
                          offsets[i-1]));
       end
-      $display("%s: offsets %p gave %p", what, offsets, results);
+      begin
+        string line;
+        line = "";
+        foreach (results[i]) line = {line, $sformatf("%0d", results[i])};
+        $display("%s, event offsets %0d to %0d cycles from the write: %s", what, offsets[0],
+                 offsets[offsets.size() - 1], line);
+      end
       // the reference takes the last trial, whose event came well after the clear
       if (counter)
         reference.rings[3].retire_errors = 3;
@@ -1455,7 +1466,7 @@ package atr_bench_pkg;
         write_register(slice_address(s, LINE_LIMIT_OFFSET), 32'd1024);
       end
 
-      // events in consecutive cycles, on both ports.aclk phases: errors of every kind on slice 3
+      // events in consecutive cycles, on both aclk phases: errors of every kind on slice 3
       for (int i = 0; i < 5; i++) begin
         engines[3].force_beat = 1;
         engines[3].force_vertex = i;

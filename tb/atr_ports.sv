@@ -1,62 +1,58 @@
-// Signals at the ports of the Gunzburg-ATR top, shared by the bench module and its sequencer
-interface atr_ports;
+// Values at the ports of the Gunzburg-ATR top, as the bench drives and samples them
+package atr_ports_pkg;
   import gunzburg_atr_pkg::*;
 
-  // Clocks and resets
-  logic clk;
-  logic aclk;
-  logic rst_n;
-  logic aresetn;
-  logic scan_enable;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  wire  [SCAN_CHAINS-1:0] scan_out;
+  typedef struct packed {
+    logic rst_n;
+    logic aresetn;
+    logic scan_enable;
+    logic [SCAN_CHAINS-1:0] scan_in;
+    logic [SLICES-1:0] export_alloc_valid;
+    logic [SLICES-1:0][2:0] export_alloc_lines;
+    logic [SLICES-1:0] export_valid;
+    logic [SLICES-1:0][DATA_BITS-1:0] export_data;
+    logic [SLICES-1:0][VERTEX_BITS-1:0] export_vertex;
+    logic [SLICES-1:0][ATTR_BITS-1:0] export_attr;
+    logic [SLICES-1:0][COUNT_BITS-1:0] export_count;
+    logic [RASTERS-1:0] read_valid;
+    logic [RASTERS-1:0][SLICE_BITS-1:0] read_slice;
+    logic [RASTERS-1:0][SLOT_BITS-1:0] read_slot;
+    logic [RASTERS-1:0][ATTR_BITS-1:0] read_attr;
+    logic [RASTERS-1:0][TAG_BITS-1:0] read_tag;
+    logic [RASTERS-1:0] retire_valid;
+    logic [RASTERS-1:0][SLICE_BITS-1:0] retire_slice;
+    logic [RASTERS-1:0][SLOT_BITS-1:0] retire_slot0;
+    logic [RASTERS-1:0][SLOT_BITS-1:0] retire_slot1;
+    logic [RASTERS-1:0][SLOT_BITS-1:0] retire_slot2;
+    logic s_axi_awvalid;
+    logic [AXI_ADDR_BITS-1:0] s_axi_awaddr;
+    logic s_axi_wvalid;
+    logic [AXI_DATA_BITS-1:0] s_axi_wdata;
+    logic [3:0] s_axi_wstrb;
+    logic s_axi_bready;
+    logic s_axi_arvalid;
+    logic [AXI_ADDR_BITS-1:0] s_axi_araddr;
+    logic s_axi_rready;
+  } atr_inputs_t;
 
-  // Engine export
-  logic [SLICES-1:0]      export_alloc_valid;
-  logic [2:0]             export_alloc_lines [SLICES];
-  logic [SLICES-1:0]      export_valid;
-  logic [DATA_BITS-1:0]   export_data [SLICES];
-  logic [VERTEX_BITS-1:0] export_vertex [SLICES];
-  logic [ATTR_BITS-1:0]   export_attr [SLICES];
-  logic [COUNT_BITS-1:0]  export_count [SLICES];
-  wire  [SLICES-1:0]      export_ready;
-  wire  [SLICES-1:0]      export_credit;
-  wire  [WAVE_BITS-1:0]   export_credit_wave [SLICES];
+  typedef struct packed {
+    logic [SCAN_CHAINS-1:0] scan_out;
+    logic [SLICES-1:0] export_ready;
+    logic [SLICES-1:0] export_credit;
+    logic [SLICES-1:0][WAVE_BITS-1:0] export_credit_wave;
+    logic [RASTERS-1:0] read_ready;
+    logic [RASTERS-1:0] response_valid;
+    logic [RASTERS-1:0][DATA_BITS-1:0] response_data;
+    logic [RASTERS-1:0][TAG_BITS-1:0] response_tag;
+    logic [RASTERS-1:0] retire_ready;
+    logic s_axi_awready;
+    logic s_axi_wready;
+    logic s_axi_bvalid;
+    logic [1:0] s_axi_bresp;
+    logic s_axi_arready;
+    logic s_axi_rvalid;
+    logic [AXI_DATA_BITS-1:0] s_axi_rdata;
+    logic [1:0] s_axi_rresp;
+  } atr_outputs_t;
 
-  // Raster reads, responses and retirements
-  logic [RASTERS-1:0]     read_valid;
-  logic [SLICE_BITS-1:0]  read_slice [RASTERS];
-  logic [SLOT_BITS-1:0]   read_slot [RASTERS];
-  logic [ATTR_BITS-1:0]   read_attr [RASTERS];
-  logic [TAG_BITS-1:0]    read_tag [RASTERS];
-  wire  [RASTERS-1:0]     read_ready;
-  wire  [RASTERS-1:0]     response_valid;
-  wire  [DATA_BITS-1:0]   response_data [RASTERS];
-  wire  [TAG_BITS-1:0]    response_tag [RASTERS];
-  logic [RASTERS-1:0]     retire_valid;
-  logic [SLICE_BITS-1:0]  retire_slice [RASTERS];
-  logic [SLOT_BITS-1:0]   retire_slot0 [RASTERS];
-  logic [SLOT_BITS-1:0]   retire_slot1 [RASTERS];
-  logic [SLOT_BITS-1:0]   retire_slot2 [RASTERS];
-  wire  [RASTERS-1:0]     retire_ready;
-
-  // AXI4-Lite
-  logic                     s_axi_awvalid;
-  wire                      s_axi_awready;
-  logic [AXI_ADDR_BITS-1:0] s_axi_awaddr;
-  logic                     s_axi_wvalid;
-  wire                      s_axi_wready;
-  logic [AXI_DATA_BITS-1:0] s_axi_wdata;
-  logic [3:0]               s_axi_wstrb;
-  wire                      s_axi_bvalid;
-  logic                     s_axi_bready;
-  wire  [1:0]               s_axi_bresp;
-  logic                     s_axi_arvalid;
-  wire                      s_axi_arready;
-  logic [AXI_ADDR_BITS-1:0] s_axi_araddr;
-  wire                      s_axi_rvalid;
-  logic                     s_axi_rready;
-  wire  [AXI_DATA_BITS-1:0] s_axi_rdata;
-  wire  [1:0]               s_axi_rresp;
-
-endinterface
+endpackage
