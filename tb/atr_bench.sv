@@ -29,7 +29,7 @@ package atr_bench_pkg;
     int failures;
 
     // Resets as driven, and their history for the in-effect windows
-    // driven.rst_n is low in cycles [rst_low_from, rst_low_until), driven.aresetn likewise in aclk cycles
+    // rst_n is low in cycles [rst_low_from, rst_low_until), aresetn likewise in aclk cycles
     longint rst_low_from;
     longint rst_low_until;
     longint aresetn_low_from;
@@ -879,18 +879,13 @@ package atr_bench_pkg;
       cycles(CORE_RESET_DELAY + 2);
     endtask
 
-    // What the engines and raster units do when they see driven.rst_n low
+    // What the engines and raster units do when they see rst_n low
     function void core_reset_seen();
       foreach (engines[e]) engines[e].reset();
       foreach (rasters[r]) rasters[r].reset();
       reference.core_reset();
       finished_waves.delete();
     endfunction
-
-    // Wait until the drive phase of the next cycle is an aclk rising edge of the given parity
-    task align_to_aclk();
-      while (aclk) cycle();
-    endtask
 
     // ------------------------------------------------------------------
     // Runs
@@ -1182,7 +1177,7 @@ package atr_bench_pkg;
       end
     endtask
 
-    // driven.rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends is even
+    // rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends starts an aclk cycle
     task core_reset_in_traffic(int low_cycles, bit probe_registers, string what);
       raster_read ghost;
       longint first_low;
@@ -1245,7 +1240,7 @@ package atr_bench_pkg;
       check_registers_quiet("core reset");
     endtask
 
-    // driven.aresetn low for a number of aclk cycles in mid-traffic, with an access in flight
+    // aresetn low for a number of aclk cycles in mid-traffic, with an access in flight
     task axi_reset_in_traffic(int low_aclk_cycles, bit write_after, string what);
       longint first_low;
       longint first_after;

@@ -387,12 +387,9 @@ package atr_bench_models_pkg;
     bit retire_allow[SLICES][WAVES];
 
     // measurements
-    longint reads_accepted;
     longint responses_seen;
     longint retirements_accepted;
     int latency_last;
-    int latency_max;
-    string problems[$];
 
     // drive values
     bit read_valid;
@@ -405,10 +402,8 @@ package atr_bench_models_pkg;
       index = raster_index;
       defaults();
       reset();
-      reads_accepted = 0;
       responses_seen = 0;
       retirements_accepted = 0;
-      latency_max = 0;
       latency_last = 0;
     endfunction
 
@@ -622,7 +617,6 @@ package atr_bench_models_pkg;
 
     function void on_read_accepted(longint now);
       read_valid = 0;
-      reads_accepted++;
       if (current_read.untracked) return;
       tag_busy[read_tag] = 1;
       tag_owner[read_tag] = current_read.owner;
@@ -640,7 +634,6 @@ package atr_bench_models_pkg;
       responses_seen++;
       if (!tag_busy[tag]) return;
       latency_last = int'(now - tag_cycle[tag]);
-      if (latency_last > latency_max) latency_max = latency_last;
       p = tag_owner[tag];
       tag_busy[tag] = 0;
       tag_owner[tag] = null;

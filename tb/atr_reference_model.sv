@@ -107,7 +107,6 @@ package atr_reference_model_pkg;
     int lines_used;
     int waves_used;
     int serial_next;
-    int peak_lines;
 
     line_t line_data[LINES];
     line_t line_previous[LINES];
@@ -160,7 +159,6 @@ package atr_reference_model_pkg;
       line_head = 0;
       lines_used = 0;
       waves_used = 0;
-      peak_lines = 0;
       lines_written = 0;
       lines_read = 0;
       primitives_retired = 0;
@@ -252,7 +250,6 @@ package atr_reference_model_pkg;
       lines_used += WAVE_SLOTS * lines_per_vertex;
       waves_used++;
       order.push_back(entry);
-      if (lines_used > peak_lines) peak_lines = lines_used;
       return entry;
     endfunction
 
