@@ -3,7 +3,7 @@
 // Entries stay where they are written and an age matrix orders them. Each cycle we pick
 // the oldest queued read whose bank the next cycle's write leaves free, so the read that
 // issues next comes straight from a register. An arriving read issues at once when no
-// queued read was picked and its bank is free, otherwise it takes a free entry.
+// older read can and its bank is free, otherwise it takes a free entry.
 module slice_read_queue
   import gunzburg_atr_pkg::*;
 (
@@ -62,20 +62,51 @@ module slice_read_queue
   logic [ENTRY_BITS-1:0] picked_entry;
   logic                  picked_error;
 
+  // Read stored last cycle
+  // The read that joined the queue last cycle was not there for the pick, so it gets its
+  // own copy and issues when nothing was picked and its bank is free. Whether its bank is
+  // free is known a cycle ahead, like the pick.
+  logic                  recent_free;
+  logic [DEPTH-1:0]      recent_entry_slot;
+  logic [BANKS-1:0]      recent_bank;
+  logic [ROW_BITS-1:0]   recent_row;
+  logic [PORT_BITS-1:0]  recent_port;
+  logic [ENTRY_BITS-1:0] recent_entry;
+  logic                  recent_error;
+
   // Issue
+  // Oldest first: the picked read, then last cycle's read, then the arrival. The arrival's
+  // bank enable skips the OR over the busy banks, since its bank is one-hot.
+  logic recent_issue;
   logic arrival_issue;
   logic store;
 
-  assign arrival_issue = arrival_valid & ~picked_valid & ~|(arrival_bank & bank_busy);
-  assign issue_valid = picked_valid | arrival_issue;
+  assign recent_issue = ~picked_valid & recent_free;
+  assign arrival_issue = arrival_valid & ~picked_valid & ~recent_free & ~|(arrival_bank & bank_busy);
+  assign issue_valid = picked_valid | recent_issue | arrival_issue;
   assign store = arrival_valid & ~arrival_issue;
 
-  // The arrival's bank enable skips the OR over the busy banks, since its bank is one-hot.
-  assign issue_bank = picked_valid ? picked_bank : ({BANKS{arrival_valid}} & arrival_bank & ~bank_busy);
-  assign issue_row = picked_valid ? picked_row : arrival_row;
-  assign issue_port = picked_valid ? picked_port : arrival_port;
-  assign issue_entry = picked_valid ? picked_entry : arrival_entry;
-  assign issue_error = picked_valid ? picked_error : arrival_error;
+  always_comb begin
+    if (picked_valid) begin
+      issue_bank = picked_bank;
+      issue_row = picked_row;
+      issue_port = picked_port;
+      issue_entry = picked_entry;
+      issue_error = picked_error;
+    end else if (recent_free) begin
+      issue_bank = recent_bank;
+      issue_row = recent_row;
+      issue_port = recent_port;
+      issue_entry = recent_entry;
+      issue_error = recent_error;
+    end else begin
+      issue_bank = {BANKS{arrival_valid}} & arrival_bank & ~bank_busy;
+      issue_row = arrival_row;
+      issue_port = arrival_port;
+      issue_entry = arrival_entry;
+      issue_error = arrival_error;
+    end
+  end
 
   // Free entry
   // Every read in the slice holds a crossbar credit, so an arriving read always finds a
@@ -91,12 +122,27 @@ module slice_read_queue
     end
   end
 
+  logic [DEPTH-1:0] issued;
+
+  assign issued = picked | (recent_entry_slot & {DEPTH{recent_issue}});
+
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
+      recent_free <= 1'b0;
     end else begin
-      valid <= (valid & ~picked) | (free_first & {DEPTH{store}});
+      valid <= (valid & ~issued) | (free_first & {DEPTH{store}});
+      recent_free <= store & ~|(arrival_bank & bank_busy_next);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_entry_slot <= free_first;
+    recent_bank <= arrival_bank;
+    recent_row <= arrival_row;
+    recent_port <= arrival_port;
+    recent_entry <= arrival_entry;
+    recent_error <= arrival_error;
   end
 
   always_ff @(posedge clk) begin
@@ -124,7 +170,9 @@ module slice_read_queue
   end
 
   // Pick for the next cycle
-  // The entry issuing now and the arrival are left out, so the pick uses registers only.
+  // The entries issuing now and the arrival are left out, so the pick uses registers only.
+  // Last cycle's read is left out whenever its bank is free, even if a picked read goes
+  // first, which keeps the picked flag off this path and costs that read one cycle.
   logic [DEPTH-1:0]      candidate;
   logic [DEPTH-1:0]      pick;
   logic [BANKS-1:0]      pick_bank;
@@ -135,7 +183,7 @@ module slice_read_queue
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      candidate[i] = valid[i] & ~picked[i] & ~|(bank[i] & bank_busy_next);
+      candidate[i] = valid[i] & ~picked[i] & ~(recent_entry_slot[i] & recent_free) & ~|(bank[i] & bank_busy_next);
     end
   end
 
