@@ -21,7 +21,17 @@ set core [at_mean_arrival core_clk]
 # 250 for its clock to output or setup and its route to the pin.
 # Outside the crossbar: 250 + 382 = 632.
 set link_inputs [all_inputs -no_clocks]
+set link_outputs [get_ports -filter "direction == output" {raster_* slice_*}]
 set_input_delay {*}$core -max 632 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max 632 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -max 632 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# Scan outputs
+# A chain leaves through a lockup latch at its scan_out pin, which opens at the
+# falling edge (454 ps). The next level's first flop takes the rest of the
+# cycle: 882 - 454 - 100 for the latch and its pin = 328, taken as 320 outside.
+# Scan inputs come from the previous level's latch after 454 + 100 + the top
+# wire, which the 632 above covers.
+set_output_delay {*}$core -max 320 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

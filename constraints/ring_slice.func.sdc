@@ -39,8 +39,12 @@ set_output_delay {*}$core -max 632 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Scan ports
-# They reach the neighbour's lockup latch over the same top wiring as the link.
+# A chain leaves through a lockup latch at its scan_out pin, which opens at the
+# falling edge (454 ps). The next level's first flop takes the rest of the
+# cycle: 882 - 454 - 100 for the latch and its pin = 328, taken as 320 outside.
+# Seen from scan_in, the previous level's latch arrives after 454 + 100 + the
+# top wire, which the link's 632 covers.
 set_input_delay {*}$core -max 632 [get_ports {scan_enable scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_enable scan_in*}]
-set_output_delay {*}$core -max 632 [get_ports scan_out*]
+set_output_delay {*}$core -max 320 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

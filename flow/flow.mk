@@ -189,3 +189,9 @@ check-floorplan-test: $(FLOW_BUILD)/ring_slice/7_detail_place.odb
 	  && grep -q "^FAIL  pins on their planned edges.*export_valid" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
 	  && grep -q "^FAIL  chain 3 ends at nothing" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
 	  && echo "check_floorplan caught every fault of the bad slice"
+
+# Landing check: ring_slice through global placement. The stage stops on an
+# unconstrained endpoint, a query that matches nothing, an illegal macro or an
+# unconnected supply (flow/stages/checks.tcl).
+.PHONY: ci-flow
+ci-flow: global-place-ring_slice

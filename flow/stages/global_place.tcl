@@ -17,8 +17,9 @@ source flow/stages/stitch.tcl
 # buffer_ports leaves out inputs under case analysis, so scan_enable gets its
 # buffer by hand.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt_tag
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_tag \
-  -net [get_nets [[[ord::get_db_block] findBTerm scan_enable] getNet] getName]]
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_enable] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_tag -net [get_nets [$scan_enable_net getName]] \
+  -buffer_name scan_enable_buffer -net_name scan_enable_buffered
 
 estimate_parasitics -placement
 repair_design

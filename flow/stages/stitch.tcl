@@ -4,6 +4,8 @@
 # clock, and a lockup latch follows each group, so that the next group or level
 # gets half a cycle of hold. A chain starts at its scan_in port and ends at
 # what that port drove (the first partition, at the top) or at its scan_out port.
+# The last latch opens half a cycle late, so it is placed at the chain's output
+# to leave the rest of that half cycle to the wire beyond.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains [llength [port_names scan_in*]]
@@ -61,9 +63,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach iterm $next_level {
     $iterm disconnect
   }
+  if {[llength $next_level]} {
+    set output_location [lrange [[lindex $next_level 0] getAvgXY] 1 2]
+  } else {
+    set box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
+    set output_location [list [$box xMin] [$box yMin]]
+  }
 
   set lengths {}
-  foreach clock [lsort -unique [lmap entry $strip {lindex $entry 3}]] {
+  set clocks [lsort -unique [lmap entry $strip {lindex $entry 3}]]
+  foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
     set ordered [lsort -command [list apply {{band a b} {
       set band_a [expr {[lindex $a 1] / $band}]
@@ -81,7 +90,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # Lockup latch on the group's last clock pin
     set last [lindex $ordered end 2]
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$clock]
-    $latch setLocation {*}[$last getLocation]
+    if {$clock eq [lindex $clocks end]} {
+      $latch setLocation {*}$output_location
+    } else {
+      $latch setLocation {*}[$last getLocation]
+    }
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     [$latch findITerm D] connect $previous

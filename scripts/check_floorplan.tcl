@@ -1,0 +1,239 @@
+# Floorplan and scan check of a placed level
+# Holds the placed database and the flow's settings to the plan: starting
+# utilization, keep-outs, pin sides and layers, macro placement and orientation,
+# scan chains and routing layers. Run by `make check-floorplan-LEVEL`.
+set level $::env(FLOW_LEVEL)
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+read_db $::env(CHECK_DB)
+source flow/levels/$level.tcl
+if {[info exists ::env(CHECK_MUTATION)]} {
+  source $::env(CHECK_MUTATION)
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / $::micron}]
+}
+
+# Plan targets
+array set start_target {ring_slice 0.52 raster_crossbar 0.50}
+array set top_layer {ring_slice M5 raster_crossbar M5 gunzburg_atr M7}
+set halo_dbu [expr {round($macro_halo * $micron)}]
+set chains_expected 8
+
+# Utilization
+if {[info exists start_target($level)]} {
+  set property [odb::dbDoubleProperty_find $block start_utilization]
+  check {$property ne "NULL"} "starting utilization is recorded"
+  if {$property ne "NULL"} {
+    set start [$property getValue]
+    check {abs($start - $start_target($level)) <= 0.005} \
+      [format "starting utilization %.1f%% (plan %.0f%%)" [expr {100 * $start}] [expr {100 * $start_target($level)}]]
+  }
+  check {$start_utilization == $start_target($level)} "flow setting start_utilization $start_utilization"
+} else {
+  puts "note  $level has no starting utilization target: its outline follows the partitions"
+}
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "info  placed utilization %.1f%% (cells, taps and macros over the core)" \
+  [expr {100 * $area / [um [$core dx]] / [um [$core dy]]}]]
+
+# Keep-outs: no cell inside a macro's halo
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo_dbu && [$box xMax] > [$keep xMin] - $halo_dbu &&
+        [$box yMin] < [$keep yMax] + $halo_dbu && [$box yMax] > [$keep yMin] - $halo_dbu} {
+      incr intruders
+    }
+  }
+}
+if {[llength $macros]} {
+  check {$intruders == 0} "no cell within $macro_halo um of a macro ($intruders found)"
+}
+
+# Pin sides and layers
+proc side {box} {
+  if {[$box yMax] >= [$::die yMax]} { return north }
+  if {[$box yMin] <= [$::die yMin]} { return south }
+  if {[$box xMax] >= [$::die xMax]} { return east }
+  if {[$box xMin] <= [$::die xMin]} { return west }
+  return inside
+}
+proc expected_side {name} {
+  switch $::level {
+    ring_slice {
+      return [expr {[string match export_* $name] ? "north" : "east"}]
+    }
+    raster_crossbar {
+      if {![regexp {^((?:raster|slice)_\w+)\[(\d+)\]$} $name -> bus bit]} { return west }
+      return [expr {$bit * 4 / [dict get $::widths $bus] < 2 ? "west" : "east"}]
+    }
+    gunzburg_atr {
+      if {[string match export* $name]} { return north }
+      if {[string match raster* $name]} { return south }
+      return west
+    }
+  }
+}
+set widths [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> bus]} { dict incr widths $bus }
+}
+set wrong_side {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend wrong_side "$name (unplaced)"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set where [side $box]
+  if {$where ne [expected_side $name]} {
+    lappend wrong_side "$name ($where)"
+  }
+  set layer [[$box getTechLayer] getName]
+  set allowed [expr {$where in {east west} ? {M4} : ($level eq "gunzburg_atr" ? {M5 M7} : {M5})}]
+  if {$layer ni $allowed} {
+    lappend wrong_layer "$name ($layer)"
+  }
+}
+check {![llength $wrong_side]} "pins on their planned edges [lrange $wrong_side 0 4]"
+check {![llength $wrong_layer]} "pins on M4 east and west, M5 north and south [lrange $wrong_layer 0 4]"
+
+# Macro placement and orientation
+set by_x [lsort -integer -index 0 [lmap inst $macros {list [[$inst getBBox] xMin] $inst}]]
+set ordered [lmap entry $by_x {lindex $entry 1}]
+set orientations [lmap inst $ordered {$inst getOrient}]
+proc gap {west east} {
+  return [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+}
+switch $level {
+  ring_slice {
+    check {$orientations eq {MY R0 MY R0}} "SRAMs west to east in facing pairs ($orientations)"
+    check {[lsort -unique [lmap inst $ordered {[$inst getBBox] yMin}]] eq [$core yMin]} \
+      "SRAMs flush with the south core edge"
+    foreach {west east} $ordered {
+      set width [gap $west $east]
+      check {$width >= 10.0 && $width <= 12.0} [format "SRAM channel %.2f um (10 to 12)" $width]
+    }
+  }
+  gunzburg_atr {
+    set names [lmap inst $ordered {$inst getName}]
+    check {$names eq {u_slice0 u_slice1 u_crossbar u_slice2 u_slice3}} "partitions west to east ($names)"
+    check {$orientations eq {R0 R0 R0 MY MY}} "partition orientations ($orientations)"
+    check {abs([um [[lindex $ordered 0] getBBox] xMin]] - $slice_west) < 0.06} "u_slice0 at x $slice_west"
+    foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
+      set width [gap $west $east]
+      check {$width > 0 && $width <= 12.0} [format "channel %s to %s %.2f um (at most 12)" \
+        [$west getName] [$east getName] $width]
+    }
+  }
+}
+foreach inst $macros {
+  check {[$inst getPlacementStatus] in {FIRM LOCKED}} "[$inst getName] is fixed"
+}
+
+# Scan chains: from each scan_in through SI and QN (or a lockup latch) to the
+# scan_out port or the next level. Buffers that repair put on a chain net are
+# followed, and every step must have exactly one scan sink.
+proc chain_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend found [list flop [[$inst findITerm QN] getNet]]
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
+      lappend found [list latch [[$inst findITerm Q] getNet]]
+    } elseif {[$inst isBlock] && [string match scan_in* $pin]} {
+      lappend found [list end "[$inst getName]/$pin"]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[chain_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list end [$bterm getName]]
+    }
+  }
+  return $found
+}
+set on_chain 0
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set length 0
+  set ends "nothing"
+  while {$net ne "NULL"} {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      set ends "[llength $sinks] sinks on [$net getName]"
+      break
+    }
+    lassign [lindex $sinks 0] kind next
+    if {$kind eq "end"} {
+      set ends $next
+      incr chains
+      break
+    }
+    if {$kind eq "flop"} {
+      incr length
+    }
+    set net $next
+  }
+  check {![string match "* sinks *" $ends] && $ends ne "nothing"} "chain $index ends at $ends after $length flops"
+  incr on_chain $length
+}
+set scan_flops [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
+set plain_flops [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
+check {$chains == $chains_expected} "$chains scan chains (plan $chains_expected)"
+check {$on_chain == $scan_flops} "$on_chain of $scan_flops scan flops on a chain"
+check {$plain_flops == 0} "no flop without scan ($plain_flops)"
+
+# Routing layers
+set top [lindex $routing_layers end]
+check {$top eq $top_layer($level)} "signal routing up to $top (plan $top_layer($level))"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  set layers [lsort -unique [lmap pin [$bterm getBPins] {[[lindex [$pin getBoxes] 0] getTechLayer] getName}]]
+  if {$level ne "gunzburg_atr"} {
+    check {$layers eq {M5}} "[$bterm getName] pins on M5 straps ($layers)"
+  }
+}
+
+puts "$failures failed"
+if {$failures} {
+  exit 1
+}
