@@ -52,6 +52,7 @@
     "files": [
       "tb/atr_reference_model.sv",
       "tb/atr_bench_models.sv",
+      "tb/atr_ports.sv",
       "tb/atr_bench.sv",
       "tb/gunzburg_atr_tb.sv"
     ],

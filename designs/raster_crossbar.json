@@ -47,6 +47,7 @@
       "rtl/gunzburg_atr.sv",
       "tb/atr_reference_model.sv",
       "tb/atr_bench_models.sv",
+      "tb/atr_ports.sv",
       "tb/atr_bench.sv",
       "tb/gunzburg_atr_tb.sv"
     ],

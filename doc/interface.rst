@@ -5,8 +5,9 @@ Gunzburg-ATR sits between four shader engines and four raster units. Engine ``e`
 its waves into ring slice ``e``. Any raster unit reads attribute lines from any slice and
 retires primitives against any slice. This page gives every port, the transfer rules at
 each port and the register map, with the outcome wherever two requests meet on one line,
-slot, entry or register. Sizes below are for ``SLOTS`` = 256, set in
-``gunzburg_atr_pkg``. ``S`` is ``$clog2(SLOTS)`` and ``W`` is ``$clog2(SLOTS / 32)``.
+slot, entry or register. Sizes below are for ``SLOTS`` = 192, set in
+``gunzburg_atr_pkg``, which gives six wave entries a slice. ``S`` is ``$clog2(SLOTS)`` and
+``W`` is ``$clog2(SLOTS / 32)``.
 
 Clocks and resets
 -----------------
@@ -157,8 +158,9 @@ after a core reset, and a credit names the entry that its allocation will get (t
 after those named by earlier credits). Slot ``32 * entry + v`` is the slot of vertex ``v``
 of that wave, which the engine passes to the raster units.
 
-The rule is evaluated on the state left by the previous cycle. When a release and a grant
-fall in one cycle, the freed entry and lines count from the next cycle. When the ring
+The rule is evaluated on registered state, so a decision can lag the ring by a few cycles,
+always on the safe side. The entry and lines that a release frees count for credits from
+at most four cycles after the release. When the ring
 fills, the credit that would exceed the limit is withheld, and credits resume once
 releases make room. When a limit is lowered below the present occupancy, nothing is
 evicted and credits already granted stay valid: no credit is granted until the occupancy,
@@ -352,7 +354,7 @@ Global registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4154_0100
+     - 0x4154_00C0
      - Bits 31:16 are 0x4154, bits 15:0 are ``SLOTS``
    * - 0x004
      - ``CORE_STATUS``
@@ -377,7 +379,7 @@ register is in the core domain and answers SLVERR during a core reset.
    * - 0x00
      - ``WAVE_LIMIT``
      - RW
-     - 8 (``SLOTS / 32``)
+     - 6 (``SLOTS / 32``)
      - Bits 3:0: usable wave entries. A write is clamped to 1 to ``SLOTS / 32`` and reads
        back clamped.
    * - 0x04
@@ -472,9 +474,9 @@ Transfers that meet
    * - Retirements of one slot from several ports in one cycle
      - All count, applied in some order within a few cycles
    * - A credit at the moment the ring fills
-     - Withheld until a release makes room; decided on the previous cycle's state
+     - Withheld until a release makes room; decided on registered state
    * - A release and a credit decision in one cycle
-     - The freed space counts from the next cycle
+     - The freed space counts within four cycles
    * - A limit lowered below the occupancy
      - No eviction; outstanding credits stay valid; no new credit until it fits
    * - An AXI write to a counter or status bit that an event updates

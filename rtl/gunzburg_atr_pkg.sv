@@ -2,7 +2,7 @@
 package gunzburg_atr_pkg;
 
   // Ring size of one slice
-  localparam int SLOTS = 256;
+  localparam int SLOTS = 192;
   localparam int WAVE_SLOTS = 32;
   localparam int WAVES = SLOTS / WAVE_SLOTS;
   localparam int SLOT_BITS = $clog2(SLOTS);
