@@ -120,14 +120,17 @@ module axi_regfile
   endfunction
 
   // Bits above a register's field are ignored, and the field is clamped
-  function automatic logic [WAVE_COUNT_BITS-1:0] clamp_waves(input logic [WAVE_COUNT_BITS-1:0] value);
+  // WAVE_LIMIT keeps a 4-bit field at every SLOTS, wider than the count it holds
+  localparam int WAVE_FIELD_BITS = 4;
+
+  function automatic logic [WAVE_COUNT_BITS-1:0] clamp_waves(input logic [WAVE_FIELD_BITS-1:0] value);
     if (value == '0) begin
       return WAVE_COUNT_BITS'(1);
     end
-    if (value > WAVE_COUNT_BITS'(WAVES)) begin
+    if (value > WAVE_FIELD_BITS'(WAVES)) begin
       return WAVE_COUNT_BITS'(WAVES);
     end
-    return value;
+    return WAVE_COUNT_BITS'(value);
   endfunction
 
   function automatic logic [LINE_COUNT_BITS-1:0] clamp_lines(
@@ -251,7 +254,7 @@ module axi_regfile
       end else begin
         config_valid[s] <= config_write & (write_word != WORD_WATERMARK);
         if (config_write && write_word == WORD_WAVE_LIMIT) begin
-          limit_waves[s] <= clamp_waves(merged[WAVE_COUNT_BITS-1:0]);
+          limit_waves[s] <= clamp_waves(merged[WAVE_FIELD_BITS-1:0]);
         end
         if (config_write && write_word == WORD_LINE_LIMIT) begin
           limit_lines[s] <= clamp_lines(merged, LINE_COUNT_BITS'(LINE_LIMIT_MIN));
