@@ -33,14 +33,19 @@ module response_buffer
   logic [RESPONSE_ENTRIES-1:0]                write;
 
   // Entry storage
+  // The reservation also records which slice will answer, so the data select of
+  // every entry comes from a register and only the gate enable waits for the
+  // arrival decode.
   for (genvar e = 0; e < RESPONSE_ENTRIES; e++) begin : g_entry
-    logic [SLICES-1:0]     tag_select;
+    logic [SLICES-1:0]     reserve_select;
+    logic [SLICES-1:0]     source;
     logic [TAG_BITS-1:0]   tag_in;
     logic [DATA_BITS-1:0]  data_in;
 
     always_comb begin
       for (int s = 0; s < SLICES; s++) begin
         write_select[e][s] = arrival_valid[s] & (arrival_entry[s] == ENTRY_BITS'(e));
+        reserve_select[s] = reserve_valid[s] & (reserve_entry[s] == ENTRY_BITS'(e));
       end
     end
 
@@ -50,21 +55,20 @@ module response_buffer
       tag_in = '0;
       data_in = '0;
       for (int s = 0; s < SLICES; s++) begin
-        tag_select[s] = reserve_valid[s] & (reserve_entry[s] == ENTRY_BITS'(e));
-        tag_in = tag_in | (reserve_tag[s] & {TAG_BITS{tag_select[s]}});
-        data_in = data_in | (arrival_data[s] & {DATA_BITS{write_select[e][s]}});
+        tag_in = tag_in | (reserve_tag[s] & {TAG_BITS{reserve_select[s]}});
+        data_in = data_in | (arrival_data[s] & {DATA_BITS{source[s]}});
       end
     end
 
     gated_register #(
-      .WIDTH (TAG_BITS)
-    ) u_tag (
+      .WIDTH (TAG_BITS + SLICES)
+    ) u_reservation (
       .clk         (clk),
       .reset       (reset),
       .scan_enable (scan_enable),
-      .enable      (|tag_select),
-      .d           (tag_in),
-      .q           (tags[e])
+      .enable      (|reserve_select),
+      .d           ({tag_in, reserve_select}),
+      .q           ({tags[e], source})
     );
 
     gated_register #(
@@ -77,6 +81,13 @@ module response_buffer
       .d           (data_in),
       .q           (entry_data[e])
     );
+
+    // The answer comes from the slice the read was sent to
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert ((write_select[e] & ~source) == '0);
+      end
+    end
   end
 
   // Send choice
@@ -113,19 +124,30 @@ module response_buffer
 
   assign send = chosen_valid | (|arrival_valid);
 
+  // The chosen entry and the first arrival are selected apart, and the registered
+  // chosen_valid picks between them last, so it is the only late select on the data.
+  logic [DATA_BITS-1:0] stored_data;
+  logic [DATA_BITS-1:0] arrival_line;
+
   always_comb begin
-    send_data = '0;
+    stored_data = '0;
     send_tag = '0;
     send_entry = '0;
     for (int e = 0; e < RESPONSE_ENTRIES; e++) begin
-      send_data = send_data | (entry_data[e] & {DATA_BITS{chosen[e]}});
+      stored_data = stored_data | (entry_data[e] & {DATA_BITS{chosen[e]}});
       send_tag = send_tag | (tags[e] & {TAG_BITS{chosen[e] | bypassed[e]}});
       send_entry = send_entry | (ENTRY_BITS'(e) & {ENTRY_BITS{chosen[e] | bypassed[e]}});
     end
+  end
+
+  always_comb begin
+    arrival_line = '0;
     for (int s = 0; s < SLICES; s++) begin
-      send_data = send_data | (arrival_data[s] & {DATA_BITS{bypass[s]}});
+      arrival_line = arrival_line | (arrival_data[s] & {DATA_BITS{first_arrival[s]}});
     end
   end
+
+  assign send_data = chosen_valid ? stored_data : arrival_line;
 
   // Entry state: ready once written and not sent straight through
   assign next_ready = (ready & ~chosen) | (write & ~bypassed);
