@@ -13,6 +13,7 @@ package atr_bench_pkg;
     localparam int READ_WAIT_LIMIT = 3000;
     localparam int AXI_WAIT_LIMIT = 400;
     localparam int FAR_READ_BOUND = 12;
+    localparam int PORT_SLOTS = 1 << SLOT_BITS;
 
     // Ports: inputs are driven just after a rising clk edge, outputs sampled just before the next
     atr_inputs_t driven;
@@ -310,7 +311,7 @@ package atr_bench_pkg;
           fail($sformatf("export ready %b outside a core reset, so an engine cannot export every cycle", sampled.export_ready));
       end
 
-      // Credits, decided on the previous cycle's state
+      // Credits, checked on the state before this cycle's transfers
       foreach (engines[e]) begin
         if (sampled.export_credit[e] === 1'b1 && !ignore) begin
           problem = reference.rings[e].credit(int'(sampled.export_credit_wave[e]), now);
@@ -975,7 +976,6 @@ package atr_bench_pkg;
 
       write_register(slice_address(0, WATERMARK_OFFSET), 32'd512);
       handout_reads_required = 1;
-      foreach (engines[e]) engines[e].allocate_enabled = 1;
       foreach (rasters[r]) begin
         rasters[r].reads_enabled = 1;
         rasters[r].rereads_enabled = 1;
@@ -984,21 +984,17 @@ package atr_bench_pkg;
       foreach (reference.rings[s]) allow_retire_slice(s, 0);
 
       // slice 0 fills its lines, slice 1 its wave entries
-      engines[0].lines_min = 8;
-      engines[0].lines_max = 8;
-      engines[1].lines_min = 1;
-      engines[1].lines_max = 1;
+      engines[0].plan_waves(-1, 8);
+      engines[1].plan_waves(-1, 1);
       // slices 2 and 3 get limits below their occupancy
-      engines[2].lines_min = 2;
-      engines[2].lines_max = 2;
-      engines[2].waves_left = 6;
-      engines[3].lines_min = 4;
-      engines[3].lines_max = 4;
-      engines[3].waves_left = 6;
+      engines[2].plan_waves(WAVES - MAX_CREDITS, 2);
+      // Three waves of 192 lines leave room for one credit only, and the line rule withholds
+      // the second while entries are free at every ring size.
+      engines[3].plan_waves(3, 6);
 
       start = now;
-      while (!(reference.rings[0].waves_used == 4 && reference.rings[1].waves_used == 8
-               && reference.rings[2].waves_used == 6 && reference.rings[3].waves_used == 6
+      while (!(reference.rings[0].waves_used == 4 && reference.rings[1].waves_used == WAVES
+               && reference.rings[2].waves_used == WAVES - MAX_CREDITS && reference.rings[3].waves_used == 3
                && engines[2].credits.size() == 2 && engines[3].credits.size() == 1)) begin
         cycle();
         if (now - start > 3000) begin
@@ -1015,7 +1011,7 @@ package atr_bench_pkg;
       engines[2].waves_left = 2;
       engines[3].waves_left = 1;
       cycles(300);
-      if (reference.rings[2].waves_used != 8 || reference.rings[3].waves_used != 7)
+      if (reference.rings[2].waves_used != WAVES || reference.rings[3].waves_used != 4)
         fail($sformatf("ring full: credits held before a lower limit could not be used (waves %0d and %0d)",
                        reference.rings[2].waves_used, reference.rings[3].waves_used));
 
@@ -1040,12 +1036,12 @@ package atr_bench_pkg;
       allow_retire(1, 0, 1);
       allow_retire(1, 1, 1);
       wait_retired(1, 1, 2000, "ring full");
-      for (int e = 0; e < 6; e++) begin
+      for (int e = 0; e < WAVES - 2; e++) begin
         allow_retire(2, e, 1);
         wait_retired(2, e, 2000, "ring full");
         cycles(80);
       end
-      for (int e = 0; e < 5; e++) begin
+      for (int e = 0; e < 3; e++) begin
         allow_retire(3, e, 1);
         wait_retired(3, e, 2000, "ring full");
         cycles(80);
@@ -1226,10 +1222,10 @@ package atr_bench_pkg;
 
     task run_core_reset();
       handout_reads_required = 2;
-      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd6);
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'(WAVES - 2));
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd800);
       write_register(slice_address(2, WATERMARK_OFFSET), 32'd700);
-      write_register(slice_address(3, WAVE_LIMIT_OFFSET), 32'd7);
+      write_register(slice_address(3, WAVE_LIMIT_OFFSET), 32'(WAVES - 1));
       stream(1);
       cycles(700);
       core_reset_in_traffic(1, 0, "one-cycle core reset");
@@ -1327,20 +1323,22 @@ package atr_bench_pkg;
       longint response;
       logic [31:0] value;
       logic [1:0] resp;
+      int idle_slot;
       // every offset, because the event and the clear meet in one core cycle at an offset that
       // depends on the pipelines in between
+      idle_slot = (WAVES - 1) * WAVE_SLOTS + 8;
       for (int d = -30; d <= 12; d++) offsets.push_back(d);
       offsets.push_back(40);
       foreach (offsets[i]) begin
         if (!counter) begin
-          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+          rasters[0].directed_retires.push_back(directed_retirement(3, idle_slot, idle_slot + 1, idle_slot + 2, 3));
           cycles(20);
         end
         present = now + 30 + ((now + 30) % 2);
         event_cycle = present + offsets[i];
         if (event_cycle < present) begin
           while (now < event_cycle) cycle();
-          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+          rasters[0].directed_retires.push_back(directed_retirement(3, idle_slot, idle_slot + 1, idle_slot + 2, 3));
         end
         while (now < present) cycle();
         if (counter)
@@ -1349,7 +1347,7 @@ package atr_bench_pkg;
           axi_present(1, slice_address(3, STATUS_OFFSET), 32'h2, 4'h1);
         if (event_cycle >= present) begin
           while (now < event_cycle) cycle();
-          rasters[0].directed_retires.push_back(directed_retirement(3, 200, 201, 202, 3));
+          rasters[0].directed_retires.push_back(directed_retirement(3, idle_slot, idle_slot + 1, idle_slot + 2, 3));
         end
         axi_finish(value, resp);
         response = axi_done_cycle;
@@ -1402,7 +1400,7 @@ package atr_bench_pkg;
       expect_register(12'h003, ID_VALUE, '1, "ID through address bits 1:0");
       expect_register(CORE_STATUS_ADDRESS, 32'd0, '1, "CORE_STATUS");
       for (int s = 0; s < SLICES; s++) begin
-        expect_register(slice_address(s, WAVE_LIMIT_OFFSET), 32'd8, '1, "WAVE_LIMIT reset value");
+        expect_register(slice_address(s, WAVE_LIMIT_OFFSET), WAVES, '1, "WAVE_LIMIT reset value");
         expect_register(slice_address(s, LINE_LIMIT_OFFSET), 32'd1024, '1, "LINE_LIMIT reset value");
         expect_register(slice_address(s, WATERMARK_OFFSET), 32'd1024, '1, "WATERMARK reset value");
         for (offset = OCCUPANCY_OFFSET; offset <= EXPORT_ERRORS_OFFSET; offset += 12'h4)
@@ -1429,12 +1427,11 @@ package atr_bench_pkg;
       expect_register(slice_address(2, OCCUPANCY_OFFSET), 32'd0, '1, "OCCUPANCY after a write");
 
       // limits: clamps, field widths and byte strobes
-      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd5);
-      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd5, '1, "WAVE_LIMIT 5");
-      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd0);
-      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd1, '1, "WAVE_LIMIT 0 clamped");
-      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd9);
-      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd8, '1, "WAVE_LIMIT 9 clamped");
+      for (int limit = 0; limit < 16; limit++) begin
+        write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'(limit));
+        expect_register(slice_address(0, WAVE_LIMIT_OFFSET), clamp(limit, 1, WAVES), '1,
+                        $sformatf("WAVE_LIMIT written %0d, clamped to 1 to %0d", limit, WAVES));
+      end
       write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'hFFFF_FFF3);
       expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd3, '1, "WAVE_LIMIT upper bits ignored");
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd300);
@@ -1457,7 +1454,7 @@ package atr_bench_pkg;
       write_register(slice_address(2, WATERMARK_OFFSET), 32'd64);
       expect_register(slice_address(2, WATERMARK_OFFSET), 32'd64, '1, "WATERMARK 64");
       for (int s = 0; s < SLICES; s++) begin
-        write_register(slice_address(s, WAVE_LIMIT_OFFSET), 32'd8);
+        write_register(slice_address(s, WAVE_LIMIT_OFFSET), WAVES);
         write_register(slice_address(s, LINE_LIMIT_OFFSET), 32'd1024);
       end
 
@@ -1473,7 +1470,7 @@ package atr_bench_pkg;
       foreach (rasters[r])
         for (int i = 0; i < 3; i++) begin
           rasters[r].directed_retires.push_back(directed_retirement(3, 160 + i, 170 + i, 171 + i, 3));
-          rasters[r].directed_reads.push_back(directed_read(3, 7 * WAVE_SLOTS + i, i, 1));
+          rasters[r].directed_reads.push_back(directed_read(3, (WAVES - 1) * WAVE_SLOTS + i, i, 1));
         end
       foreach (rasters[r]) begin
         wait_retirements(r, 200, "consecutive events");
@@ -1523,6 +1520,104 @@ package atr_bench_pkg;
       check_registers(watermark_bit, "registers");
     endtask
 
+    function int out_of_range_slot();
+      return SLOTS + random_below(PORT_SLOTS - SLOTS);
+    endfunction
+
+    // Slot values at or above SLOTS: a read is answered with zero data, a retirement ignores
+    // only those slots. Runs on an otherwise empty ring with streaming reads stopped.
+    task out_of_range_slots();
+      int slots[$];
+      int checked[3];
+      int first_wave;
+      int reads;
+      longint responses;
+      export_wave retired;
+      int wave_slot[3];
+      int first[3];
+      int second[3];
+      int position;
+      int k;
+
+      if (SLOTS == PORT_SLOTS) begin
+        $display("errors: out-of-range slots not run, every %0d-bit slot value is below SLOTS (%0d)", SLOT_BITS, SLOTS);
+        return;
+      end
+      for (int slot = SLOTS; slot < PORT_SLOTS; slot += 5) slots.push_back(slot);
+      if (slots[slots.size() - 1] != PORT_SLOTS - 1) slots.push_back(PORT_SLOTS - 1);
+
+      // slice 0 fills every wave entry, so a slot that aliases an entry would return its line;
+      // slice 1 gets one wave whose primitives are retired below, slice 3 stays empty
+      handout_reads_required = 0;
+      allow_retire_slice(0, 0);
+      allow_retire_slice(1, 0);
+      engines[0].plan_waves(WAVES, 1);
+      engines[1].plan_waves(1, 2);
+      first_wave = finished_waves.size();
+      wait_until_finished_waves(first_wave + WAVES + 1, 3000, "out-of-range slots");
+      cycles(LINE_RULE_CYCLES + 4);
+
+      // reads: exactly one response each, zero data, one read error each
+      checked = '{0, 1, 3};
+      responses = 0;
+      foreach (rasters[r]) responses -= rasters[r].responses_seen;
+      reads = 0;
+      foreach (slots[i]) begin
+        rasters[i % RASTERS].directed_reads.push_back(directed_read(checked[i % 3], slots[i], random_below(8), 1));
+        reads++;
+      end
+      foreach (rasters[r]) wait_responses(r, 400, "out-of-range reads");
+      cycles(60);
+      foreach (rasters[r]) responses += rasters[r].responses_seen;
+      if (responses != reads)
+        fail($sformatf("out-of-range reads: %0d responses to %0d reads, expected exactly one each", responses, reads));
+      foreach (checked[i]) begin
+        expect_register(slice_address(checked[i], READ_ERRORS_OFFSET), reference.rings[checked[i]].read_errors, '1,
+                        $sformatf("slice %0d READ_ERRORS after out-of-range reads", checked[i]));
+        expect_register(slice_address(checked[i], LINES_READ_OFFSET), reference.rings[checked[i]].lines_read, '1,
+                        $sformatf("slice %0d LINES_READ after out-of-range reads", checked[i]));
+      end
+
+      // retirements: the wave of slice 1 is retired only through retirements that also carry
+      // out-of-range slots, so it is released only if their other slots count
+      retired = null;
+      for (int i = first_wave; i < finished_waves.size(); i++)
+        if (finished_waves[i].slice == 1) retired = finished_waves[i];
+      foreach (rasters[r])
+        for (int i = rasters[r].pool[1].size() - 1; i >= 0; i--)
+          if (rasters[r].pool[1][i].entry == retired.entry) rasters[r].pool[1].delete(i);
+      for (int i = 0; i < retired.primitives(); i++) begin
+        for (int j = 0; j < 3; j++) wave_slot[j] = retired.entry * WAVE_SLOTS + retired.primitive_vertex[3 * i + j];
+        position = i % 3;
+        k = 0;
+        for (int j = 0; j < 3; j++) begin
+          first[j] = (j == position) ? out_of_range_slot() : wave_slot[k];
+          if (j != position) k++;
+          second[j] = (j == position) ? wave_slot[2] : out_of_range_slot();
+        end
+        rasters[i % RASTERS].directed_retires.push_back(directed_retirement(1, first[0], first[1], first[2], 1));
+        rasters[(i + 1) % RASTERS].directed_retires.push_back(directed_retirement(1, second[0], second[1], second[2], 2));
+      end
+      rasters[2].directed_retires.push_back(directed_retirement(0, out_of_range_slot(), out_of_range_slot(), PORT_SLOTS - 1, 3));
+      rasters[3].directed_retires.push_back(directed_retirement(3, SLOTS, out_of_range_slot(), 5, 3));
+      foreach (rasters[r]) wait_retirements(r, 400, "out-of-range retirements");
+      cycles(40);
+      $display("errors: %0d reads of slots %0d to %0d answered %0d times; slice 1 entry %0d retired by %0d retirements with out-of-range slots",
+               reads, SLOTS, PORT_SLOTS - 1, responses, retired.entry, 2 * retired.primitives());
+      if (reference.rings[1].waves_used != 0)
+        fail($sformatf("out-of-range retirements: the reference keeps %0d waves in slice 1", reference.rings[1].waves_used));
+      expect_register(slice_address(1, OCCUPANCY_OFFSET), reference.rings[1].occupancy(), 32'h000F_07FF,
+                      "slice 1 released through retirements that carry out-of-range slots");
+      foreach (checked[i])
+        for (logic [11:0] offset = PRIMITIVES_RETIRED_OFFSET; offset <= RETIRE_ERRORS_OFFSET; offset += 12'h4)
+          expect_register(slice_address(checked[i], offset), reference.rings[checked[i]].counter(offset), '1,
+                          $sformatf("slice %0d counter at offset %h after out-of-range retirements", checked[i], offset));
+
+      allow_retire_slice(0, 1);
+      allow_retire_slice(1, 1);
+      handout_reads_required = 1;
+    endtask
+
     task run_errors();
       retire_errors_expected = 1;
       handout_reads_required = 1;
@@ -1533,21 +1628,12 @@ package atr_bench_pkg;
       end
 
       // slice 0: two waves of one line per vertex
-      engines[0].allocate_enabled = 1;
-      engines[0].waves_left = 2;
-      engines[0].lines_min = 1;
-      engines[0].lines_max = 1;
+      engines[0].plan_waves(2, 1);
       // slice 2: the two credits held are used, then a wave limit of one leaves none
       write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd1);
-      engines[2].allocate_enabled = 1;
-      engines[2].waves_left = 2;
-      engines[2].lines_min = 2;
-      engines[2].lines_max = 2;
+      engines[2].plan_waves(2, 2);
       // slice 3: a wave of two lines per vertex with two beats whose attribute is out of range
-      engines[3].allocate_enabled = 1;
-      engines[3].waves_left = 1;
-      engines[3].lines_min = 2;
-      engines[3].lines_max = 2;
+      engines[3].plan_waves(1, 2);
       engines[3].bad_attr_next_wave = 2;
       wait_until_finished_waves(5, 2000, "errors");
       cycles(20);
@@ -1576,7 +1662,7 @@ package atr_bench_pkg;
       expect_register(slice_address(2, LINES_WRITTEN_OFFSET), 32'd128, '1, "beat with no wave waiting is dropped");
 
       // reads of an entry never allocated and of attributes beyond the wave's lines
-      rasters[2].directed_reads.push_back(directed_read(1, 6 * WAVE_SLOTS + 5, 0, 1));
+      rasters[2].directed_reads.push_back(directed_read(1, (WAVES - 1) * WAVE_SLOTS + 5, 0, 1));
       rasters[2].directed_reads.push_back(directed_read(3, 0 * WAVE_SLOTS + 7, 5, 1));
       rasters[3].directed_reads.push_back(directed_read(0, 0 * WAVE_SLOTS + 9, 1, 1));
       rasters[3].directed_reads.push_back(directed_read(0, 1 * WAVE_SLOTS + 12, 6, 1));
@@ -1584,13 +1670,10 @@ package atr_bench_pkg;
       wait_responses(3, 200, "errors");
 
       // retirements of an entry never allocated and of a wave still exporting
-      rasters[0].directed_retires.push_back(directed_retirement(1, 6 * WAVE_SLOTS, 6 * WAVE_SLOTS + 1,
-                                                                6 * WAVE_SLOTS + 2, 3));
+      rasters[0].directed_retires.push_back(directed_retirement(1, (WAVES - 1) * WAVE_SLOTS, (WAVES - 1) * WAVE_SLOTS + 1,
+                                                                (WAVES - 1) * WAVE_SLOTS + 2, 3));
       wait_retirements(0, 100, "errors");
-      engines[1].allocate_enabled = 1;
-      engines[1].waves_left = 1;
-      engines[1].lines_min = 8;
-      engines[1].lines_max = 8;
+      engines[1].plan_waves(1, 8);
       while (reference.rings[1].waves_used == 0 || reference.rings[1].waves[0].beats < 40) cycle();
       rasters[0].directed_retires.push_back(directed_retirement(1, 1, 2, 3, 3));
       wait_retirements(0, 100, "errors");
@@ -1619,8 +1702,10 @@ package atr_bench_pkg;
       rasters[3].directed_reads.push_back(directed_read(0, 0 * WAVE_SLOTS + 9, 0, 1));
       wait_responses(3, 200, "errors");
 
+      out_of_range_slots();
+
       // and ordinary traffic afterwards
-      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd8);
+      write_register(slice_address(2, WAVE_LIMIT_OFFSET), WAVES);
       stream(1);
       cycles(800);
       drain("errors");
@@ -1713,6 +1798,13 @@ package atr_bench_pkg;
       note(model.read(1, 2, 0, 4, 0, 0, 100));
       problem = model.response(1, 2, 128'd99, 110);
       if (problem == "") fail("self-test: a wrong line was not flagged");
+
+      model = new();
+      note(model.read(2, 7, 1, SLOTS, 0, 1, 100));
+      problem = model.response(2, 7, 128'd1, 110);
+      if (problem == "") fail("self-test: an out-of-range read answered with data was not flagged");
+      problem = model.response(2, 7, 128'd0, 111);
+      if (problem == "") fail("self-test: a second response to one read was not flagged");
 
       raster = new(0);
       p = new();

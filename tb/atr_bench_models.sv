@@ -210,6 +210,14 @@ package atr_bench_models_pkg;
       bad_attr_next_wave = 0;
     endfunction
 
+    // A number of waves (-1 for no end), each with the same lines per vertex
+    function void plan_waves(int waves, int lines);
+      allocate_enabled = 1;
+      waves_left = waves;
+      lines_min = lines;
+      lines_max = lines;
+    endfunction
+
     // What an engine does when it sees rst_n low: every credit and wave is gone
     function void reset();
       credits.delete();

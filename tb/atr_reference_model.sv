@@ -196,7 +196,7 @@ package atr_reference_model_pkg;
       watermark = LINES;
     endfunction
 
-    // Credit rule on the state left by the previous cycle
+    // Credit rule on the state before this cycle's transfers
     function bit credit_allowed(int wave_limit_now, int line_limit_now);
       if (credits.size() >= MAX_CREDITS) return 0;
       if (waves_used + credits.size() >= wave_limit_now) return 0;
