@@ -413,7 +413,7 @@ register is in the core domain and answers SLVERR during a core reset.
      - ``LINES_READ``
      - RC, core
      - 0
-     - Read responses from this slice
+     - Read responses from this slice, those to reads with an error included
    * - 0x1C
      - ``PRIMITIVES_RETIRED``
      - RC, core
