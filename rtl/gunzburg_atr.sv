@@ -181,8 +181,12 @@ module gunzburg_atr
     endcase
   endfunction
 
-  localparam int CONFIG_BITS = WAVE_COUNT_BITS + LINE_COUNT_BITS;
-  localparam int STATUS_BITS = WAVE_COUNT_BITS + LINE_COUNT_BITS;
+  // Lines are allocated in blocks of one wave's vertices, so the links carry
+  // line limits and occupancy in those blocks and the low bits stay behind
+  localparam int BLOCK_SHIFT = $clog2(WAVE_SLOTS);
+  localparam int BLOCK_BITS = LINE_COUNT_BITS - BLOCK_SHIFT;
+  localparam int CONFIG_BITS = WAVE_COUNT_BITS + BLOCK_BITS;
+  localparam int STATUS_BITS = WAVE_COUNT_BITS + BLOCK_BITS;
   localparam int EVENT_BITS = 3 + WAVE_COUNT_BITS + 2 + 2;
 
   localparam int READ_BITS = SLOT_BITS + ATTR_BITS + TAG_BITS;
@@ -578,7 +582,7 @@ module gunzburg_atr
     logic [STAGES:0][CONFIG_BITS-1:0] config_link_data;
 
     assign config_link_valid[0] = config_valid[s];
-    assign config_link_data[0] = {limit_waves[s], limit_lines[s]};
+    assign config_link_data[0] = {limit_waves[s], limit_lines[s][LINE_COUNT_BITS-1:BLOCK_SHIFT]};
 
     for (genvar j = 0; j < STAGES; j++) begin : g_config
       localparam bit WEST = 2 * (j + 1) < STAGES;
@@ -596,7 +600,8 @@ module gunzburg_atr
       );
     end
 
-    assign {slice_limit_waves[s], slice_limit_lines[s]} = config_link_data[STAGES];
+    assign slice_limit_waves[s] = config_link_data[STAGES][BLOCK_BITS +: WAVE_COUNT_BITS];
+    assign slice_limit_lines[s] = {config_link_data[STAGES][BLOCK_BITS-1:0], BLOCK_SHIFT'(0)};
 
     // Events and occupancy back to the register file, with one more station
     // at its end so that the counters start from a local register
@@ -605,7 +610,7 @@ module gunzburg_atr
     logic [STAGES+1:0]                              event_link_valid;
     logic [STAGES+1:0][STATUS_BITS+EVENT_BITS-1:0]  event_link_data;
 
-    assign status_in = {slice_status_waves_used[s], slice_status_lines_used[s]};
+    assign status_in = {slice_status_waves_used[s], slice_status_lines_used[s][LINE_COUNT_BITS-1:BLOCK_SHIFT]};
     assign events_in = {slice_event_line_write[s], slice_event_line_read[s], slice_event_retire[s],
                         slice_event_waves_released[s], slice_event_retire_errors[s],
                         slice_event_read_error[s], slice_event_export_error[s]};
@@ -631,7 +636,10 @@ module gunzburg_atr
     end
 
     assign event_valid[s] = event_link_valid[STAGES+1];
-    assign {status_waves_used[s], status_lines_used[s],
+    logic [BLOCK_BITS-1:0] status_blocks_used;
+
+    assign status_lines_used[s] = {status_blocks_used, BLOCK_SHIFT'(0)};
+    assign {status_waves_used[s], status_blocks_used,
             event_line_write[s], event_line_read[s], event_retire[s],
             event_waves_released[s], event_retire_errors[s],
             event_read_error[s], event_export_error[s]} = event_link_data[STAGES+1];
