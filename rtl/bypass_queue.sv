@@ -13,13 +13,12 @@ module bypass_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
-
-  // Both pointers are one-hot, so the head select is a plain AND-OR. The stored
-  // flag repeats occupancy above zero in a flop of its own for the arbiters.
+  // Both pointers are one-hot, so the head select is a plain AND-OR. The fill
+  // level is a thermometer code that shifts by one, which keeps an adder off the
+  // late pop.
   logic [DEPTH-1:0]       read_pointer;
   logic [DEPTH-1:0]       write_pointer;
-  logic [COUNT_BITS-1:0]  occupancy;
+  logic [DEPTH-1:0]       level;
   logic                   stored;
   logic                   enqueue;
   logic                   dequeue;
@@ -34,6 +33,7 @@ module bypass_queue #(
     end
   end
 
+  assign stored = level[0];
   assign head_valid = stored | push;
   assign head_data = stored ? stored_head : push_data;
 
@@ -46,18 +46,18 @@ module bypass_queue #(
     if (reset) begin
       read_pointer <= DEPTH'(1);
       write_pointer <= DEPTH'(1);
-      occupancy <= '0;
-      stored <= 1'b0;
+      level <= '0;
     end else begin
-      stored <= enqueue | (stored & ~(dequeue && occupancy == COUNT_BITS'(1)));
       if (dequeue) begin
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
       if (enqueue) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      if (enqueue != dequeue) begin
-        occupancy <= enqueue ? occupancy + 1'b1 : occupancy - 1'b1;
+      if (enqueue && !dequeue) begin
+        level <= {level[DEPTH-2:0], 1'b1};
+      end else if (dequeue && !enqueue) begin
+        level <= {1'b0, level[DEPTH-1:1]};
       end
     end
   end
@@ -81,8 +81,8 @@ module bypass_queue #(
   // Credits upstream keep a push off a full queue
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push && occupancy == COUNT_BITS'(DEPTH)));
-      assert (stored == (occupancy != '0));
+      assert (!(push && level[DEPTH-1]));
+      assert ((level & (level + 1'b1)) == '0);
     end
   end
 

@@ -32,10 +32,22 @@ module entry_allocator
   logic [SLICES:0]                    consumed;
 
   // First entries of the list
+  // The list is advanced past the entries taken in the previous cycle here, at
+  // the start of the cycle, so the late take bits end at a one-hot register.
+  logic [SLICES:0]              consumed_last;
+  logic [ENTRY_BITS-1:0]        current_head;
+  logic [LIST_COUNT_BITS-1:0]   current_count;
+
   always_comb begin
+    current_head = '0;
+    current_count = '0;
+    for (int k = 0; k <= SLICES; k++) begin
+      current_head = current_head | ((head + ENTRY_BITS'(k)) & {ENTRY_BITS{consumed_last[k]}});
+      current_count = current_count | ((free_count - LIST_COUNT_BITS'(k)) & {LIST_COUNT_BITS{consumed_last[k]}});
+    end
     for (int j = 0; j < SLICES; j++) begin
-      window_entry[j] = free_list[head + ENTRY_BITS'(j)];
-      window_valid[j] = free_count > LIST_COUNT_BITS'(j);
+      window_entry[j] = free_list[current_head + ENTRY_BITS'(j)];
+      window_valid[j] = current_count > LIST_COUNT_BITS'(j);
     end
   end
 
@@ -102,28 +114,16 @@ module entry_allocator
   end
 
   // Free list
-  // Every possible next head and count is formed from registers, and the
-  // one-hot consumed count picks one.
-  logic [ENTRY_BITS-1:0]       next_head;
-  logic [LIST_COUNT_BITS-1:0]  next_count;
-
-  always_comb begin
-    next_head = '0;
-    next_count = '0;
-    for (int k = 0; k <= SLICES; k++) begin
-      next_head = next_head | ((head + ENTRY_BITS'(k)) & {ENTRY_BITS{consumed[k]}});
-      next_count = next_count | ((free_count - LIST_COUNT_BITS'(k) + LIST_COUNT_BITS'(release_valid)) & {LIST_COUNT_BITS{consumed[k]}});
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= ENTRY_BITS'(LISTED_AT_RESET);
       free_count <= LIST_COUNT_BITS'(LISTED_AT_RESET);
+      consumed_last <= (SLICES + 1)'(1);
     end else begin
-      head <= next_head;
-      free_count <= next_count;
+      head <= current_head;
+      free_count <= current_count + LIST_COUNT_BITS'(release_valid);
+      consumed_last <= consumed;
       if (release_valid) begin
         tail <= tail + 1'b1;
       end
@@ -144,7 +144,7 @@ module entry_allocator
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert ((take & ~pick_valid) == '0);
-      assert (!(release_valid && free_count == LIST_COUNT_BITS'(RESPONSE_ENTRIES)));
+      assert (!(release_valid && current_count == LIST_COUNT_BITS'(RESPONSE_ENTRIES)));
       assert (consumed != '0 && (consumed & (consumed - 1'b1)) == '0);
     end
   end
