@@ -29,7 +29,7 @@ package gunzburg_atr_pkg;
   localparam int SLICE_BITS = 2;
   localparam int PORT_BITS = 2;
   localparam int TAG_BITS = 5;
-  localparam int READ_QUEUE_DEPTH = 8;
+  localparam int READ_QUEUE_DEPTH = 16;
   localparam int RETIRE_QUEUE_DEPTH = 8;
   localparam int SLICE_READ_QUEUE_DEPTH = 8;
   localparam int RESPONSE_ENTRIES = 16;
