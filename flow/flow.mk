@@ -115,7 +115,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp \
 	@echo "$(1): $(2)"
 	@$(call FLOW_ENV,$(1)) $(FLOW_OPENROAD) $(call FLOW_SCRIPT_$(2),$(1)) \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
@@ -133,7 +133,7 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/8_views_$(3).stamp \
 	@echo "$(1): $(3) views"
 	@$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) $(FLOW_OPENROAD) flow/stages/views.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log 2>&1 \
-	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log; exit 1; }
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),SLOW,slow)))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),FAST,fast)))
@@ -150,8 +150,8 @@ $(FLOW_BUILD)/$(1)/9_image.stamp: flow-force $(FLOW_BUILD)/$(1)/7_detail_place.s
 
 runs/img/$(1)_place.png: $(FLOW_BUILD)/$(1)/9_image.stamp | $(FLOW_BUILD)/$(1)/7_detail_place.odb
 	@mkdir -p runs/img
-	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -no_init -threads $(FLOW_THREADS) -gui -exit flow/stages/image.tcl \
+	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) flow/stages/image.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/9_image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/9_image.log; exit 1; }
 endef
@@ -195,3 +195,16 @@ check-floorplan-test: $(FLOW_BUILD)/ring_slice/7_detail_place.odb
 # unconnected supply (flow/stages/checks.tcl).
 .PHONY: ci-flow
 ci-flow: global-place-ring_slice
+
+# The flow checks must stop on each kind of fault (tests/cases)
+.PHONY: flow-checks-test
+flow-checks-test: $(FLOW_BUILD)/ring_slice/6_global_place.odb
+	@$(call FLOW_ENV,ring_slice) $(FLOW_OPENROAD) tests/cases/flow_checks_bad_slice.tcl \
+	  > $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt 2>&1; \
+	  status=$$?; grep "FLOW CHECK FAILED" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt; \
+	  test $$status -ne 0 \
+	  && grep -q "FAILED: .*unmatched_query.sdc.*matches nothing" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && grep -q "FAILED: check_setup: .*unconstrained endpoints" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && grep -q "FAILED: .* overlaps " $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && grep -q "FAILED: .*/VDD is not on a POWER net" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && echo "the flow checks stopped on every fault of the bad slice"

@@ -91,6 +91,7 @@ proc expected_side {name} {
       return [expr {[string match export_* $name] ? "north" : "east"}]
     }
     raster_crossbar {
+      if {[string match scan_out* $name]} { return east }
       if {![regexp {^((?:raster|slice)_\w+)\[(\d+)\]$} $name -> bus bit]} { return west }
       return [expr {$bit * 4 / [dict get $::widths $bus] < 2 ? "west" : "east"}]
     }

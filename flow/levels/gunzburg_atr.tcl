@@ -11,7 +11,7 @@ set macro_halo 1.08
 set routing_layers {M2 M7}
 set slice_west 40.0
 set channel 10.044
-set south_band_rows 38
+set south_band_rows 40
 set north_band_rows 12
 
 set slice [[ord::get_db] findMaster ring_slice]
@@ -23,6 +23,9 @@ set crossbar_width [expr {double([$crossbar getWidth]) / $micron}]
 set core_rows [expr {$south_band_rows + $north_band_rows + int(ceil($slice_height / 0.27))}]
 set core_width [expr {$slice_west - $core_margin + 4 * $slice_width + $crossbar_width + 4 * $channel}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+
+# Netlist
+set remove_synthesis_buffers 1
 
 # Placement
 set place_density 0.50

@@ -5,7 +5,12 @@ set start_utilization 0.50
 set core_rows 428
 set core_margin 2.16
 set macro_halo 1.08
-set routing_layers {M1 M5}
+set routing_layers {M2 M5}
+
+# Netlist
+# Synthesis buffers stay: without them about a dozen nets reach 800 to 1,100
+# loads, and each repair_design pass then takes over ten minutes.
+set remove_synthesis_buffers 0
 
 # Placement
 set place_density 0.60

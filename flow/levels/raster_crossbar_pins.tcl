@@ -4,7 +4,8 @@ lassign [ord::get_die_area] die_left die_bottom die_right die_top
 
 # Lanes 0 and 1 (rasters and slices west of the crossbar) on the west edge,
 # lanes 2 and 3 on the east edge, so that no bus crosses the crossbar. A bus
-# holds four lanes, the lane index outermost. Clock, reset and scan go west.
+# holds four lanes, the lane index outermost. Clock, reset and scan inputs go
+# west, and scan outputs east, where the chains go on to slice 2.
 set widths [dict create]
 foreach name [port_names raster_* slice_*] {
   regexp {^(\w+)\[\d+\]$} $name -> bus
@@ -13,7 +14,9 @@ foreach name [port_names raster_* slice_*] {
 set west {}
 set east {}
 foreach name [port_names *] {
-  if {![regexp {^((?:raster|slice)_\w+)\[(\d+)\]$} $name -> bus bit]} {
+  if {[string match scan_out* $name]} {
+    lappend east $name
+  } elseif {![regexp {^((?:raster|slice)_\w+)\[(\d+)\]$} $name -> bus bit]} {
     lappend west $name
   } elseif {$bit * 4 / [dict get $widths $bus] < 2} {
     lappend west $name

@@ -5,7 +5,10 @@ set start_utilization 0.52
 set core_rows 428
 set core_margin 2.16
 set macro_halo 1.08
-set routing_layers {M1 M5}
+set routing_layers {M2 M5}
+
+# Netlist
+set remove_synthesis_buffers 1
 
 # Placement
 set place_density 0.55

@@ -19,9 +19,9 @@ if {[catch {read_constraints constraints/$level.shift.sdc} message]} {
   lappend failures $message
 }
 
-# Macros: placed and fixed, inside the core, on the site grid, no overlaps
+# Macros: placed and fixed, inside the core, on the manufacturing grid, no overlaps
 set core [$block getCoreArea]
-set site_width [[lindex [$block getRows] 0] getSpacing]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "$name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width} {
-    lappend failures "$name is off the site grid"
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "$name is off the manufacturing grid"
   }
   foreach other $placed {
     set other_box [$other getBBox]

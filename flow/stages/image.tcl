@@ -1,15 +1,10 @@
-# Layout picture of a placed level
+# Layout picture of a placed level, at most 800 by 330 pixels, without the grid
 source flow/stages/common.tcl
 read_db $build/7_detail_place.odb
 
-gui::clear_highlights -1
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-
-set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 800.0}] $::env(FLOW_IMAGE)
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set resolution [expr {max([$die dx] / $micron / 800, [$die dy] / $micron / 330)}]
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)

@@ -12,8 +12,10 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails and M5 straps
+# A partition's supply pins are its M5 straps, the top's its M9 straps (where
+# the bumps land).
 if {[llength $partitions]} {
-  define_pdn_grid -name core
+  define_pdn_grid -name core -pins M9
 } else {
   define_pdn_grid -name core -pins M5
 }

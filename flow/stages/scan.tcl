@@ -15,8 +15,11 @@ read_verilog $build/1_synth_plain.v
 link_design $level
 read_constraints constraints/$level.func.sdc
 
-# Synthesis buffers go, placement buffers its nets again where they need it
-remove_buffers {*}[lmap inst [instances_of BUF*] {$inst getName}]
+# Synthesis buffers go where the level allows, and placement buffers those
+# nets again where they need it
+if {$remove_synthesis_buffers} {
+  remove_buffers {*}[lmap inst [instances_of BUF*] {$inst getName}]
+}
 
 # Scan flop swap
 # Each DFFHQNxN becomes SDFHxN of the same threshold voltage. Both store D and

@@ -1,6 +1,9 @@
 # Scan chains, stitched by location
-# The flops are cut into one vertical strip per chain, and each chain snakes
-# through its strip in bands of 5.4 um. Within a chain the flops are grouped by
+# Where the chains enter and leave on one edge, the flops are cut into one
+# vertical strip per chain, and each chain snakes through its strip in bands of
+# 5.4 um. Where they cross the level (in on one edge, out on the opposite one),
+# the strips run across, one per chain, and each chain follows its strip from
+# the input edge. Within a chain the flops are grouped by
 # clock, and a lockup latch follows each group, so that the next group or level
 # gets half a cycle of hold. A chain starts at its scan_in port and ends at
 # what that port drove (the first partition, at the top) or at its scan_out port.
@@ -40,12 +43,24 @@ proc scan_net {iterm name} {
   return $net
 }
 
+proc pin_point {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin]]
+}
+lassign [pin_point {scan_in[0]}] in_x in_y
+lassign [pin_point {scan_out[0]}] out_x out_y
+set across [expr {abs($out_x - $in_x) > [[$block getCoreArea] dx] / 2}]
+set from_east [expr {$across && $in_x > $out_x}]
+
 set flops {}
 foreach flop [instances_of SDF*] {
   lassign [$flop getLocation] x y
+  if {$from_east} {
+    set x [expr {-$x}]
+  }
   lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]]]
 }
-set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index [expr {$across ? 1 : 0}] $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 set report {}
@@ -74,13 +89,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set clocks [lsort -unique [lmap entry $strip {lindex $entry 3}]]
   foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
-    set ordered [lsort -command [list apply {{band a b} {
-      set band_a [expr {[lindex $a 1] / $band}]
-      set band_b [expr {[lindex $b 1] / $band}]
-      if {$band_a != $band_b} { return [expr {$band_a - $band_b}] }
-      set sense [expr {$band_a % 2 ? -1 : 1}]
-      return [expr {$sense * ([lindex $a 0] - [lindex $b 0])}]
-    }} $band] $group]
+    if {$across} {
+      set ordered [lsort -integer -index 0 $group]
+    } else {
+      set ordered [lsort -command [list apply {{band a b} {
+        set band_a [expr {[lindex $a 1] / $band}]
+        set band_b [expr {[lindex $b 1] / $band}]
+        if {$band_a != $band_b} { return [expr {$band_a - $band_b}] }
+        set sense [expr {$band_a % 2 ? -1 : 1}]
+        return [expr {$sense * ([lindex $a 0] - [lindex $b 0])}]
+      }} $band] $group]
+    }
     foreach entry $ordered {
       set flop [lindex $entry 2]
       [$flop findITerm SI] connect $previous

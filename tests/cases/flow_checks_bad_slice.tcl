@@ -1,0 +1,25 @@
+# A placed slice with one fault of each kind that the flow checks must stop on
+source flow/stages/common.tcl
+load_stage 6_global_place
+
+# A constraint whose query matches nothing
+if {[catch {read_constraints tests/cases/unmatched_query.sdc} message]} {
+  puts "FLOW CHECK FAILED: $message"
+}
+
+# An unconstrained endpoint: a flop cut off its clock
+set flop [lindex [instances_of SDFH*] 0]
+[$flop findITerm CLK] disconnect
+
+# An illegal macro: one SRAM moved onto its neighbour
+set banks [lsort -dictionary [lmap inst [instances_of fakeram_256x128] {$inst getName}]]
+set moved [[ord::get_db_block] findInst [lindex $banks 1]]
+$moved setPlacementStatus PLACED
+$moved setLocation {*}[[[ord::get_db_block] findInst [lindex $banks 0]] getLocation]
+$moved setPlacementStatus FIRM
+
+# An unconnected supply
+set cell [lindex [instances_of INVx*] 0]
+[$cell findITerm VDD] disconnect
+
+source flow/stages/checks.tcl
