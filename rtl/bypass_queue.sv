@@ -20,8 +20,6 @@ module bypass_queue #(
   logic [DEPTH-1:0]       write_pointer;
   logic [DEPTH-1:0]       level;
   logic                   stored;
-  logic                   enqueue;
-  logic                   dequeue;
   logic [WIDTH-1:0]       storage [DEPTH];
   logic [WIDTH-1:0]       stored_head;
 
@@ -37,34 +35,31 @@ module bypass_queue #(
   assign head_valid = stored | push;
   assign head_data = stored ? stored_head : push_data;
 
-  // A push that is popped in the same cycle into an empty queue is never stored
-  assign dequeue = pop & stored;
-  assign enqueue = push & (stored | ~pop);
-
   // Pointers
+  // Every push takes the tail entry and every pop the head, so a push popped at
+  // once through an empty queue moves both pointers and leaves the level alone.
+  // The write side then never waits for the arbiters.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= DEPTH'(1);
       write_pointer <= DEPTH'(1);
       level <= '0;
     end else begin
-      if (dequeue) begin
+      if (pop) begin
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
-      if (enqueue) begin
+      if (push) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      if (enqueue && !dequeue) begin
+      if (push && !pop) begin
         level <= {level[DEPTH-2:0], 1'b1};
-      end else if (dequeue && !enqueue) begin
+      end else if (pop && !push) begin
         level <= {1'b0, level[DEPTH-1:1]};
       end
     end
   end
 
   // Entries
-  // Every push writes the tail entry, bypassed or not, so that the gate enable
-  // does not wait for arbitration. The tail entry is free whenever a push arrives.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     gated_register #(
       .WIDTH (WIDTH)
@@ -82,6 +77,7 @@ module bypass_queue #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(push && level[DEPTH-1]));
+      assert (!(pop && !head_valid));
       assert ((level & (level + 1'b1)) == '0);
     end
   end
