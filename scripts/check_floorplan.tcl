@@ -223,6 +223,29 @@ check {$chains == $chains_expected} "$chains scan chains (plan $chains_expected)
 check {$on_chain == $scan_flops} "$on_chain of $scan_flops scan flops on a chain"
 check {$plain_flops == 0} "no flop without scan ($plain_flops)"
 
+# Every scan flop's SE reaches the scan_enable port, through buffers only
+proc from_scan_enable {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] scan_enable] >= 0} { return 1 }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+set stray 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![from_scan_enable [$inst findITerm SE]]} {
+    incr stray
+  }
+}
+check {$stray == 0} "every scan flop enabled from scan_enable ($stray not)"
+
 # Routing layers
 set top [lindex $routing_layers end]
 check {$top eq $top_layer($level)} "signal routing up to $top (plan $top_layer($level))"

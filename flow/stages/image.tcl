@@ -1,10 +1,11 @@
-# Layout picture of a placed level, at most 800 by 330 pixels, without the grid
+# Layout picture of a placed level: 0.25 um a pixel, at most 1200 pixels wide,
+# without the grid and the layers inside the cells
 source flow/stages/common.tcl
 read_db $build/7_detail_place.odb
 
 set block [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set resolution [expr {max([$die dx] / $micron / 800, [$die dy] / $micron / 330)}]
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set hidden {Nets/Power Nets/Ground Layers/M1 Layers/V1 Layers/M2 Layers/V2 Layers/M3}
+save_image -resolution [expr {max(0.25, $width / 1200)}] \
+  {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] \
+  $::env(FLOW_IMAGE)

@@ -25,10 +25,9 @@ if {$remove_synthesis_buffers} {
 # Each DFFHQNxN becomes SDFHxN of the same threshold voltage. Both store D and
 # drive QN, so the logic keeps its polarity and only SE and SI are new. A flop
 # with Q (DFFHQx4, barred in synthesis) gets SDFHx4 and an inverter on QN.
-# SI stays open until the chains are stitched after global placement.
+# SE and SI stay open until the chains are stitched after global placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_enable] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -53,7 +52,6 @@ foreach inst [$block getInsts] {
   set flop [odb::dbInst_create $block $twin $name]
   [$flop findITerm CLK] connect [dict get $pins CLK]
   [$flop findITerm D] connect [dict get $pins D]
-  [$flop findITerm SE] connect $scan_enable
   if {$inverted eq "N"} {
     if {[dict exists $pins QN]} {
       [$flop findITerm QN] connect [dict get $pins QN]

@@ -64,6 +64,7 @@ set flops [lsort -integer -index [expr {$across ? 1 : 0}] $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 set report {}
+set chained {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
@@ -86,6 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set lengths {}
+  set chain_flops {}
   set clocks [lsort -unique [lmap entry $strip {lindex $entry 3}]]
   foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
@@ -102,6 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     foreach entry $ordered {
       set flop [lindex $entry 2]
+      lappend chain_flops $flop
       [$flop findITerm SI] connect $previous
       set previous [scan_net [$flop findITerm QN] [$flop getName]_scan]
     }
@@ -144,5 +147,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out connect $previous
   }
   lappend report "chain $chain: [join $lengths {, }]"
+  lappend chained {*}$chain_flops
 }
 puts "Stitched scan chains:\n[join $report \n]"
+
+# Scan enable tree
+# The flops' SE pins join scan_enable through a tree of buffers, one for each
+# run of 32 flops along the chains and again above them, so that placement
+# never has to buffer one net of ten thousand loads.
+set scan_enable [[$block findBTerm scan_enable] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
+set loads [lmap flop $chained {$flop findITerm SE}]
+set depth 0
+while {[llength $loads] > 32} {
+  set drivers {}
+  for {set first 0} {$first < [llength $loads]} {incr first 32} {
+    set group [lrange $loads $first [expr {$first + 31}]]
+    set name scan_enable_tree_${depth}_[llength $drivers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set xs [lmap load $group {lindex [$load getAvgXY] 1}]
+    set ys [lmap load $group {lindex [$load getAvgXY] 2}]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      $load connect $net
+    }
+    lappend drivers [$buffer findITerm A]
+  }
+  set loads $drivers
+  incr depth
+}
+foreach load $loads {
+  $load connect $scan_enable
+}
+puts "Scan enable tree: $depth levels"
