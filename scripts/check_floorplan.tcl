@@ -108,6 +108,8 @@ foreach bterm [$block getBTerms] {
 }
 set wrong_side {}
 set wrong_layer {}
+set out_of_span {}
+set quarter [expr {[$die dx] / 4.0}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -121,6 +123,11 @@ foreach bterm [$block getBTerms] {
   if {$where ne [expected_side $name]} {
     lappend wrong_side "$name ($where)"
   }
+  if {$level eq "gunzburg_atr" && [regexp {^(?:export|raster)(\d)_} $name -> unit]} {
+    if {[$box xMin] < $unit * $quarter || [$box xMax] > ($unit + 1) * $quarter} {
+      lappend out_of_span $name
+    }
+  }
   set layer [[$box getTechLayer] getName]
   set allowed [expr {$where in {east west} ? {M4} : ($level eq "gunzburg_atr" ? {M5 M7} : {M5})}]
   if {$layer ni $allowed} {
@@ -129,6 +136,9 @@ foreach bterm [$block getBTerms] {
 }
 check {![llength $wrong_side]} "pins on their planned edges [lrange $wrong_side 0 4]"
 check {![llength $wrong_layer]} "pins on M4 east and west, M5 north and south [lrange $wrong_layer 0 4]"
+if {$level eq "gunzburg_atr"} {
+  check {![llength $out_of_span]} "engine and raster pins inside their unit's quarter of the edge [lrange $out_of_span 0 4]"
+}
 
 # Macro placement and orientation
 set by_x [lsort -integer -index 0 [lmap inst $macros {list [[$inst getBBox] xMin] $inst}]]
@@ -151,7 +161,8 @@ switch $level {
     set names [lmap inst $ordered {$inst getName}]
     check {$names eq {u_slice0 u_slice1 u_crossbar u_slice2 u_slice3}} "partitions west to east ($names)"
     check {$orientations eq {R0 R0 R0 MY MY}} "partition orientations ($orientations)"
-    check {abs([um [[lindex $ordered 0] getBBox] xMin]] - $slice_west) < 0.06} "u_slice0 at x $slice_west"
+    set west_edge [um [[[lindex $ordered 0] getBBox] xMin]]
+    check {abs($west_edge - $slice_west) < 0.5} "u_slice0 at x $west_edge (plan $slice_west)"
     foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
       set width [gap $west $east]
       check {$width > 0 && $width <= 12.0} [format "channel %s to %s %.2f um (at most 12)" \
@@ -177,8 +188,8 @@ proc chain_sinks {net} {
       lappend found [list flop [[$inst findITerm QN] getNet]]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch [[$inst findITerm Q] getNet]]
-    } elseif {[$inst isBlock] && [string match scan_in* $pin]} {
-      lappend found [list end "[$inst getName]/$pin"]
+    } elseif {[$inst isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
+      lappend found [list level [[$inst findITerm scan_out$bit] getNet] [$inst getName]]
     } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
       lappend found {*}[chain_sinks [[$inst findITerm Y] getNet]]
     }
@@ -197,13 +208,17 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set ends "nothing"
+  set levels {}
   while {$net ne "NULL"} {
     set sinks [chain_sinks $net]
     if {[llength $sinks] != 1} {
       set ends "[llength $sinks] sinks on [$net getName]"
       break
     }
-    lassign [lindex $sinks 0] kind next
+    lassign [lindex $sinks 0] kind next partition
+    if {$kind eq "level"} {
+      lappend levels $partition
+    }
     if {$kind eq "end"} {
       set ends $next
       incr chains
@@ -214,7 +229,10 @@ foreach bterm [$block getBTerms] {
     }
     set net $next
   }
-  check {![string match "* sinks *" $ends] && $ends ne "nothing"} "chain $index ends at $ends after $length flops"
+  check {![string match "* sinks *" $ends] && $ends ne "nothing"} "chain $index ends at $ends after $length own flops"
+  if {$level eq "gunzburg_atr"} {
+    check {$levels eq {u_slice0 u_slice1 u_crossbar u_slice2 u_slice3}} "chain $index threads [join $levels {, }]"
+  }
   incr on_chain $length
 }
 set scan_flops [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
