@@ -1,58 +1,80 @@
 #!/usr/bin/env bash
-# Landing check: lock, design and bench at every level, the slice through
-# global placement, early sign-off on every level and the floorplan check.
+# Landing check: lock, design, bench and mutants at every level, the slice
+# through placement with the flow's own checks, early sign-off on every level
+# and the floorplan check. Two lanes run side by side.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+results=build/ci/results
+: > "$results"
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  local log="build/ci/${name// /_}.log"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
+  echo "=== $name"
+  if "$@" > "$log" 2>&1; then
+    echo "pass $name ($((SECONDS - start)) s)" >> "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s), log $log" >> "$results"
+    tail -20 "$log"
   fi
+  grep -E '^(PASS|FAIL|OPEN|SIGNOFF) |fail ' "$log" | head -20 || true
 }
 
-# The verdict line alone decides; OPEN and PARTIAL keep listed misses visible.
-signoff_step() {
-  local out=$1
+# The verdict line decides; OPEN and PARTIAL keep listed misses visible
+verdict_ok() {
+  local log=$1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+run_signoff() {
+  local name=$1
   shift
-  signoff run "$@" --out "$out" | tee "$out.log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] || return 1
-  tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+  local log="build/ci/${name// /_}.log"
+  local start=$SECONDS
+  echo "=== $name"
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ] && verdict_ok "$log"; then
+    echo "pass $name ($((SECONDS - start)) s)" >> "$results"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), log $log" >> "$results"
+  fi
+  grep -E '^(PASS|FAIL|OPEN) |^ +fail |^SIGNOFF' "$log" | head -30 || true
 }
 
-mkdir -p build/ci
+# Lane 1: function at every level
+function_lane() {
+  for level in ring_slice raster_crossbar gunzburg_atr; do
+    run_signoff "function $level" signoff/$level.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_$level
+  done
+}
 
-step lock signoff lock
-for level in ring_slice raster_crossbar gunzburg_atr; do
-  step "function $level" signoff_step build/ci/$level signoff/$level.toml --only lock,design,bench${CI_MUTANTS:+,mutants}
-done
+# Lane 2: flow and early sign-off
+flow_lane() {
+  step "ring_slice through placement" make --no-print-directory place-ring_slice FLOW_THREADS=4
+  step "flow checks see a bad slice" make --no-print-directory flow-checks-test FLOW_THREADS=4
+  step "floorplan check" make --no-print-directory check-floorplan-ring_slice
+  step "floorplan check sees a bad slice" make --no-print-directory check-floorplan-test
+  run_signoff "early ring_slice" signoff/ring_slice.toml --early build/flow/ring_slice/6_global_place.odb --out build/ci/early_ring_slice
+  for level in raster_crossbar gunzburg_atr; do
+    step "synthesis $level" make --no-print-directory synth-$level FLOW_THREADS=4
+    run_signoff "early $level" signoff/$level.toml --early build/flow/$level/1_synth.v --out build/ci/early_$level
+  done
+}
 
-step "slice through global placement" make --no-print-directory global-place-ring_slice
-step "floorplan check" make --no-print-directory check-floorplan
-step "floorplan check sees a bad input" make --no-print-directory check-floorplan-fault
-
-step "early ring_slice" signoff_step build/ci/ring_slice.early signoff/ring_slice.toml --early build/flow/ring_slice/6_global_place.odb
-for level in raster_crossbar gunzburg_atr; do
-  step "synthesis $level" make --no-print-directory synth-$level
-  step "early $level" signoff_step build/ci/$level.early signoff/$level.toml --early build/flow/$level/1_synth.v
-done
+function_lane > build/ci/function_lane.out 2>&1 &
+function_pid=$!
+flow_lane 2>&1 | tee build/ci/flow_lane.out
+wait $function_pid
+cat build/ci/function_lane.out
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
+cat "$results"
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
