@@ -33,6 +33,8 @@ package gunzburg_atr_pkg;
   localparam int RETIRE_QUEUE_DEPTH = 8;
   localparam int SLICE_READ_QUEUE_DEPTH = 8;
   localparam int RESPONSE_ENTRIES = 16;
+  // Response entry pools of a port, one per crossbar edge
+  localparam int RESPONSE_POOLS = 2;
   localparam int ENTRY_BITS = $clog2(RESPONSE_ENTRIES);
 
   // Reset pipeline: every level sees rst_n the same number of cycles after the pin

@@ -25,28 +25,34 @@ module queue_switch
 );
 
   // Input registers
-  logic [RASTERS-1:0]                  push;
-  logic [RASTERS-1:0][SLICE_BITS-1:0]  push_slice;
-  logic [RASTERS-1:0][WIDTH-1:0]       push_data;
+  // The slice field is decoded into one valid per queue ahead of the register.
+  // That costs one gate on the input path and keeps the decode off the arbiters,
+  // which then start at flops.
+  logic [RASTERS-1:0][SLICES-1:0]  push;
+  logic [RASTERS-1:0][WIDTH-1:0]   push_data;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      push <= '0;
-    end else begin
-      push <= in_valid;
+    for (int r = 0; r < RASTERS; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (reset) begin
+          push[r][s] <= 1'b0;
+        end else begin
+          push[r][s] <= in_valid[r] & (in_slice[r] == SLICE_BITS'(s));
+        end
+      end
     end
   end
 
   for (genvar r = 0; r < RASTERS; r++) begin : g_input
     gated_register #(
-      .WIDTH (SLICE_BITS + WIDTH)
+      .WIDTH (WIDTH)
     ) u_request (
       .clk         (clk),
       .reset       (reset),
       .scan_enable (scan_enable),
       .enable      (in_valid[r]),
-      .d           ({in_slice[r], in_data[r]}),
-      .q           ({push_slice[r], push_data[r]})
+      .d           (in_data[r]),
+      .q           (push_data[r])
     );
   end
 
@@ -57,10 +63,6 @@ module queue_switch
   // Queues
   for (genvar r = 0; r < RASTERS; r++) begin : g_port
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      logic queue_push;
-
-      assign queue_push = push[r] & (push_slice[r] == SLICE_BITS'(s));
-
       bypass_queue #(
         .WIDTH (WIDTH),
         .DEPTH (DEPTH)
@@ -68,7 +70,7 @@ module queue_switch
         .clk         (clk),
         .reset       (reset),
         .scan_enable (scan_enable),
-        .push        (queue_push),
+        .push        (push[r][s]),
         .push_data   (push_data[r]),
         .pop         (grant[s][r]),
         .head_valid  (head_valid[r][s]),

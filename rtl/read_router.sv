@@ -1,7 +1,8 @@
 // Raster reads to the slices. Reads wait in a queue per raster port and slice, and
 // each slice takes one read a cycle from its round-robin arbiter. A read leaves only
 // when the slice's read queue has room (a credit counter per slice) and its port has
-// a response entry picked for that slice, which travels with the read.
+// a response entry picked for that slice in the pool on the slice's side, which
+// travels with the read.
 module read_router
   import gunzburg_atr_pkg::*;
 (
@@ -63,28 +64,47 @@ module read_router
   end
 
   // Response entries picked per port and slice
+  // A port's entries are split into one pool per crossbar edge, and a slice takes
+  // its entries from the pool on its own side, so every entry is written by two
+  // slices at most. The entry sent with a read is the pool's base plus its index.
+  localparam int POOL_ENTRIES = RESPONSE_ENTRIES / RESPONSE_POOLS;
+  localparam int POOL_SLICES = SLICES / RESPONSE_POOLS;
+  localparam int POOL_INDEX_BITS = $clog2(POOL_ENTRIES);
+
   logic [SLICES-1:0][RASTERS-1:0]                  grant;
-  logic [RASTERS-1:0][SLICES-1:0]                  pick_valid;
   logic [RASTERS-1:0][SLICES-1:0][ENTRY_BITS-1:0]  pick_entry;
   logic [RASTERS-1:0][SLICES-1:0]                  eligible;
 
-  for (genvar r = 0; r < RASTERS; r++) begin : g_allocator
-    logic [SLICES-1:0] take;
+  for (genvar r = 0; r < RASTERS; r++) begin : g_port
+    for (genvar p = 0; p < RESPONSE_POOLS; p++) begin : g_pool
+      logic [POOL_SLICES-1:0]                       take;
+      logic [POOL_SLICES-1:0]                       pool_pick_valid;
+      logic [POOL_SLICES-1:0][POOL_INDEX_BITS-1:0]  pool_pick_entry;
+      logic                                         pool_release;
 
-    for (genvar s = 0; s < SLICES; s++) begin : g_take
-      assign take[s] = grant[s][r];
-      assign eligible[r][s] = pick_valid[r][s] & slice_has_credit[s];
+      for (genvar i = 0; i < POOL_SLICES; i++) begin : g_slice
+        localparam int SLICE = p * POOL_SLICES + i;
+
+        assign take[i] = grant[SLICE][r];
+        assign pick_entry[r][SLICE] = ENTRY_BITS'(p * POOL_ENTRIES) | ENTRY_BITS'(pool_pick_entry[i]);
+        assign eligible[r][SLICE] = pool_pick_valid[i] & slice_has_credit[SLICE];
+      end
+
+      assign pool_release = release_valid[r] & ((release_entry[r] >> POOL_INDEX_BITS) == ENTRY_BITS'(p));
+
+      entry_allocator #(
+        .ENTRIES (POOL_ENTRIES),
+        .USERS   (POOL_SLICES)
+      ) u_allocator (
+        .clk           (clk),
+        .reset         (reset),
+        .take          (take),
+        .pick_valid    (pool_pick_valid),
+        .pick_entry    (pool_pick_entry),
+        .release_valid (pool_release),
+        .release_entry (release_entry[r][POOL_INDEX_BITS-1:0])
+      );
     end
-
-    entry_allocator u_allocator (
-      .clk           (clk),
-      .reset         (reset),
-      .take          (take),
-      .pick_valid    (pick_valid[r]),
-      .pick_entry    (pick_entry[r]),
-      .release_valid (release_valid[r]),
-      .release_entry (release_entry[r])
-    );
   end
 
   // Queues and slice arbitration

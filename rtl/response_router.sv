@@ -25,29 +25,34 @@ module response_router
 );
 
   // Input registers
-  logic [SLICES-1:0]                   arrival_valid;
-  logic [SLICES-1:0][PORT_BITS-1:0]    arrival_port;
+  // The port field is decoded into one valid per port ahead of the register, one
+  // gate on the input path, so the bypass select of every port starts at a flop.
+  logic [SLICES-1:0][RASTERS-1:0]      arrival_valid;
   logic [SLICES-1:0][ENTRY_BITS-1:0]   arrival_entry;
   logic [SLICES-1:0][DATA_BITS-1:0]    arrival_data;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      arrival_valid <= '0;
-    end else begin
-      arrival_valid <= slice_response_valid;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < RASTERS; r++) begin
+        if (reset) begin
+          arrival_valid[s][r] <= 1'b0;
+        end else begin
+          arrival_valid[s][r] <= slice_response_valid[s] & (slice_response_port[s] == PORT_BITS'(r));
+        end
+      end
     end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_input
     gated_register #(
-      .WIDTH (PORT_BITS + ENTRY_BITS + DATA_BITS)
+      .WIDTH (ENTRY_BITS + DATA_BITS)
     ) u_arrival (
       .clk         (clk),
       .reset       (reset),
       .scan_enable (scan_enable),
       .enable      (slice_response_valid[s]),
-      .d           ({slice_response_port[s], slice_response_entry[s], slice_response_data[s]}),
-      .q           ({arrival_port[s], arrival_entry[s], arrival_data[s]})
+      .d           ({slice_response_entry[s], slice_response_data[s]}),
+      .q           ({arrival_entry[s], arrival_data[s]})
     );
   end
 
@@ -58,7 +63,7 @@ module response_router
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       assign port_reserve[s] = reserve_valid[s] & (reserve_port[s] == PORT_BITS'(r));
-      assign port_arrival[s] = arrival_valid[s] & (arrival_port[s] == PORT_BITS'(r));
+      assign port_arrival[s] = arrival_valid[s][r];
     end
 
     response_buffer u_buffer (
