@@ -19,3 +19,7 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL ties scan_out low"
+
+# The bench runs the whole block, so the slices' SRAMs need their model here too
+[[macro]]
+name = "fakeram_256x128"
