@@ -6,8 +6,9 @@ specification and the plan: once for ordinary operation, once for limits, errors
 changes, and once for the budgets. Each reading worked concrete cases through the plan and
 kept only the faults it could show (R1 to R12). A second reading of the plan found C1 to
 C4, one of them (C2) in the staggered reset release that the first readings had passed.
-The fixes are written into the Specification and into Interface. None of the covering
-runs has been made yet.
+The fixes are written into the Specification and into Interface. The covering runs
+named below are the testbench runs (``+test=NAME``) and the flow runs recorded in
+``runs/``. Results are those of the bench at commit 26d9456, where all eleven runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,9 @@ runs has been made yet.
      - High
      - Responses reserve one of 16 entries per port at dispatch. The crossbar is sized
        from its storage (about 110 x 120 um) and the die grows to about 706 x 136 um.
-     - Planned: first synthesis cell counts of ``raster_crossbar`` and its placed
-       utilization against 50%.
+     - First synthesis (run record r01): the storage is close to the estimate, but the
+       crossbar came to about 72,000 cells and needed about 186 um of width. Two pools of
+       8 entries per port brought it to 59,216 cells. Placed utilization in r03.
    * - R2
      - With 16 tags at 0.9 reads a cycle per port, the mean round trip may be 17.8 cycles.
        A 12-cycle path plus about 7 cycles of queueing needs 19, which gives 3.52 to 3.54
@@ -34,14 +36,17 @@ runs has been made yet.
      - High
      - A 5-bit tag (32 outstanding) and 16 response entries per port (3.88 reads a cycle
        estimated at 12 cycles). Any change to the path repeats the estimate.
-     - Planned: ``workload`` run, ``read_lines_per_cycle`` at least 3.6.
+     - ``workload`` run: 3.68 lines a cycle (3.64 to 3.70 over seven seeds) with 32 tags,
+       after the read queue depth was raised (run record r02).
    * - R3
      - ``raster<r>_read_ready`` can not see the slice, so it falls when any of the port's
        four queues nears full. With 4-deep queues the read rate fell to 3.00 to 3.36.
      - Medium
-     - Queues of 8 per port and slice in the crossbar and a slice read queue of 8. The
-       remaining head-of-line blocking is stated in Interface.
-     - Planned: ``workload`` and ``hot_slice`` runs.
+     - Queues per port and slice in the crossbar (16 deep, from the measured read rate)
+       and a slice read queue of 8. The remaining head-of-line blocking is stated in
+       Interface.
+     - ``workload`` run (8-deep queues gave 3.46 to 3.55, run record r02) and
+       ``one_slice`` run (all four ports on one slice).
    * - R4
      - Four raster units retiring one primitive a cycle at random load each slice's three
        decrements a cycle to 100%. The block reaches about 3.8 primitives a cycle, and a
@@ -49,8 +54,8 @@ runs has been made yet.
      - Medium
      - None to the count array, whose rate the specification fixes. The workload uses
        counts of realistic reuse and the saturated rate is recorded.
-     - Planned: ``workload`` run (``retire_primitives_per_cycle``) and
-       ``retire_saturate`` run.
+     - ``workload`` run (``retire_primitives_per_cycle``) and ``saturated_retire`` run,
+       which records the saturated rate.
    * - R5
      - Raster 0 reads slot 37 of slice 3, then retires the primitive that holds its last
        reference. The wave is released and reallocated while the read waits in a full
@@ -59,7 +64,9 @@ runs has been made yet.
      - A raster unit retires a primitive only after all responses to its reads of it have
        returned. The bench's raster models keep and check the rule, and the reference
        model flags a read of a released wave.
-     - Planned: ``overtake`` run, and the reference model check in every run.
+     - ``retire_overtake`` run, and the reference model check in every run. The flag is
+       shown to fire by the bench's self-test only, since the raster models keep the
+       rule.
    * - R6
      - A station's valid flop behind a clock gate enabled by valid never sees its
        synchronous reset, because the gate stays closed in reset. It keeps a random value
@@ -67,8 +74,8 @@ runs has been made yet.
      - High
      - Every ``clock_gate`` enable is ORed with its level's reset, and valid and state
        flops are never behind a data-dependent gate.
-     - Planned: four-state Icarus run (no control output unknown after reset) and
-       gate-level runs from random starts.
+     - Planned: the project's four-state Icarus run (no control output unknown after
+       reset) and sign-off's gate-level runs from random starts. Not run yet.
    * - R7
      - Retirement (3, 4, 40) arrives while slot 3 is already 0. Dropping all three leaves
        slots 4 and 40 at 1 for good, the tail stops and credits end within 8 waves. The
@@ -76,8 +83,8 @@ runs has been made yet.
      - Medium
      - Errors are handled per index inside each entry (saturate at zero, count), and the
        other indices still count.
-     - Planned: ``errors`` run with duplicate and underflowing retirements, then normal
-       traffic to completion.
+     - ``errors`` run: duplicate and underflowing retirements, then normal traffic to
+       completion.
    * - R8
      - An error pulse launched on a core edge that coincides with an ``aclk`` edge is gone
        before the next ``aclk`` edge and is never counted. Events in consecutive core
@@ -85,8 +92,8 @@ runs has been made yet.
      - Medium
      - Counters, sticky bits and watermark compares run on ``core_clk``. AXI reads their
        levels, and an AXI write becomes a one-core-cycle strobe.
-     - Planned: ``registers`` run (events in consecutive cycles and on both phases, a
-       sticky clear meeting an event).
+     - ``registers`` run: events in consecutive cycles and on both phases, a sticky
+       clear swept over the event's arrival.
    * - R9
      - During a core reset alone, an AXI write that clears a counter completes with OKAY
        and is lost. Small limit defaults after an AXI reset would stop credits, and large
@@ -94,16 +101,16 @@ runs has been made yet.
      - Medium
      - Core-domain registers answer SLVERR during a core reset. Limits reset to the full
        ring, and credits then follow the wider limits.
-     - Planned: ``core_reset`` and ``axi_reset`` runs, each in mid-traffic with an access
-       in the first cycle after the reset.
+     - ``core_reset`` and ``axi_reset`` runs, each in mid-traffic with an access in the
+       first cycle after the reset.
    * - R10
      - Only M3 and M5 leave the 10 um channel of a facing SRAM pair (about 485 tracks),
        and two banks with their own read and write buses need 532 signals.
      - Medium
      - One shared write bus in and one read bus out per channel after a 2:1 mux, about
        276 signals. The channel may grow to 12 um.
-     - Planned: slice placement and first global route (overflow and congestion in the
-       SRAM channels).
+     - Planned: the slice's first global route (overflow and congestion in the SRAM
+       channels). The slice is placed (r03) but not routed yet.
    * - R11
      - On a clock spine from the west edge, the ``rst_n`` register and the raster 3 station
        are about 465 um apart and their clock arrivals differ by 185 to 280 ps, against a
@@ -119,8 +126,9 @@ runs has been made yet.
      - Low
      - Slots at or above ``SLOTS`` are dropped and counted, a read of one gets a defined
        response, and the predecode is written from ``SLOTS``.
-     - Planned: ``errors`` run. At 256 slots every 8-bit slot exists, so the case can only
-       be driven if another ``SLOTS`` is chosen.
+     - ``errors`` run at ``SLOTS`` = 192: reads of slots 192 to 255 each get one
+       zero-data response and a read error, and retirements that carry such slots still
+       release their wave.
    * - C1
      - Four raster ports read one bank of slice 0 while engine 0 writes every cycle. The
        bank serves fewer than one read a cycle, the crossbar sends one a cycle with up to
@@ -128,8 +136,8 @@ runs has been made yet.
      - High
      - The crossbar holds a credit for each slice read queue and dispatches a read only
        with both a response entry and a queue credit.
-     - Planned: ``hot_slice`` run (one bank of slice 0 read by all ports under full
-       export).
+     - ``one_slice`` run: all four ports read one bank of slice 0 while engine 0 writes
+       it every cycle, then bank 0 of every slice at once, and every tag returns.
    * - C2
      - Levels leave core reset west to east. A port station already out of reset accepts a
        read for a slice still in reset, or a slice still running returns an old response
@@ -137,7 +145,8 @@ runs has been made yet.
      - High
      - Equal reset depth of 6 cycles to every level and port station, so all enter and
        leave core reset in one cycle.
-     - Planned: ``core_reset`` run with a one-cycle ``rst_n`` pulse.
+     - ``core_reset`` run with a one-cycle ``rst_n`` pulse and a long one in
+       mid-traffic.
    * - C3
      - Credits held across a core reset were unspecified. The slice starts again at entry
        0, and an engine that allocates with its old credit for entry 5 hands out slots of
@@ -146,13 +155,14 @@ runs has been made yet.
      - A core reset voids credits, waves, reads and retirements, and engines and raster
        units discard them. An allocation without a credit granted since the reset is
        ignored and counted.
-     - Planned: ``core_reset`` and ``errors`` runs.
+     - ``core_reset`` and ``errors`` runs.
    * - C4
      - Software writes a line limit of 128 or a wave limit of 0. No credit can be granted
        even on an empty ring, so the engine stops for good.
      - Low
      - Limits are clamped from below to one wave and 256 lines.
-     - Planned: ``ring_full`` run.
+     - ``ring_full`` and ``registers`` runs (every 4-bit WAVE_LIMIT value, line limits
+       below 256).
    * - O1
      - Scan chain lengths and hold in shift mode were not reached by the review.
      - Open
