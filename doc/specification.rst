@@ -22,12 +22,12 @@ Levels
      - Cell limit
    * - ``ring_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 20,000
+     - 20,000 (13,654 measured at 192 slots)
      - 4 x ``fakeram_256x128``
      - 40,000
    * - ``raster_crossbar``
      - ``u_crossbar``
-     - 30,000 (see Sizes and margins)
+     - 59,000 measured (30,000 planned, see Sizing parameter SLOTS)
      - none
      - 40,000
    * - ``gunzburg_atr``
@@ -73,14 +73,20 @@ Raster crossbar
 ^^^^^^^^^^^^^^^
 
 ``read_router``
-   An 8-deep queue for every pair of raster port and slice, and a round-robin arbiter per
+   A 16-deep queue for every pair of raster port and slice, and a round-robin arbiter per
    slice, so up to four reads leave a cycle. A port's registered ready falls when any of
-   its four queues could overflow.
+   its four queues could overflow. The plan had 8-deep queues, which held the workload at
+   3.46 to 3.55 reads a cycle (run record r02).
 
 ``response_router``
-   Sixteen response entries per raster port. A read is dispatched only when it has
-   reserved an entry at its port and holds a credit for the slice's read queue, so a
-   response is never dropped and a slice queue never overflows.
+   Sixteen response entries per raster port, in two pools of eight: one for slices 0 and
+   1 at the west edge and one for slices 2 and 3 at the east edge. A read is dispatched
+   only when it has reserved an entry in its slice's pool at its port and holds a credit
+   for the slice's read queue, so a response is never dropped and a slice queue never
+   overflows. With the pools each entry takes data from two slices, not four, which
+   saves about 17,000 cells of entry select against one shared pool. Each port sends one
+   response a cycle, entries already waiting first in round-robin order, and an arriving
+   response passes straight through when nothing waits.
 
 ``retire_router``
    Routes retirements to the owning slice with the same queue per pair (8 deep).
@@ -346,10 +352,11 @@ primitive per slice per cycle. The latency is measured by the ``far_read`` run a
      - at most 12
      - 9
 
-The ``retire_saturate`` run retires one primitive per raster unit per cycle and shows the
-saturated rate. None of these runs has been made yet, so every figure above is an
-estimate. The read estimate falls as the path grows, so any change to the latency budget
-repeats the throughput estimate.
+The ``saturated_retire`` run retires one primitive per raster unit per cycle and records
+the saturated rate. At commit 26d9456 the runs gave 4.000 lines written and 3.678 read a
+cycle, 0.775 primitives retired a cycle in the workload and 3.69 when saturated, and a far
+read of 9 cycles. The read rate falls as the path grows, so any change to the latency
+budget repeats the measurement.
 
 Sizing parameter SLOTS
 ----------------------
@@ -361,32 +368,43 @@ once at the first synthesis to bring the total nearest 110,000 cells. The count 
 its predecode scale with it, and the slot and ``credit_wave`` port widths follow it
 (``$clog2(SLOTS)`` and ``$clog2(WAVES)``).
 
-The counts measured at the first synthesis are recorded here.
+The counts measured at the first synthesis are recorded here (run record r01, standard
+cells from the flow's synthesis, macros aside). ``SLOTS`` only moves the slices, so 192,
+the smallest allowed size, is the one nearest 110,000 and was set in the package. The
+crossbar is far above its estimate, and its planned size is corrected to the measured
+figure after the response pools. The last column is the count at commit be94dbb.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - Measured at first synthesis
+     - First synthesis
+     - Planned now
    * - ``SLOTS``
      - 256
-     -
+     - 192 (chosen)
+     - 192
    * - ``ring_slice`` cells (each)
      - 20,000
-     -
+     - 16,701 at 256 slots, 13,309 at 192
+     - 13,654
    * - ``raster_crossbar`` cells
      - 30,000
-     -
+     - 71,863
+     - 59,216
    * - ``gunzburg_atr`` own cells
      - 10,000
-     -
+     - 11,115
+     - 11,115
    * - Total cells
      - 120,000
-     -
+     - 136,214 at 192 slots
+     - 124,947
 
-Note that the estimates add up to 120,000 at 256 slots since the crossbar grew from 20,000
-to about 30,000 cells.
+The total stays about 14% above the customer's figure of about 110,000 cells. Nothing is
+added or removed to reach it: the crossbar's storage is what the plan sized (about 19,000
+flops with the deeper read queues), and its entry selects and queue logic come on top.
 
 Clocks
 ------
