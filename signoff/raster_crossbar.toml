@@ -14,6 +14,31 @@ sdc = ["constraints/raster_crossbar.func.sdc"]
 name = "shift"
 sdc = ["constraints/raster_crossbar.shift.sdc"]
 
+# Port budgets, derived from the top floorplan (constraints/raster_crossbar.func.sdc):
+# every link pin faces a whole cycle of top wiring with 250 ps kept at each end,
+# and a chain leaves through a lockup latch.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.632]
+output_ns = [0.0, 0.632]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
