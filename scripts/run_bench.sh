@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator into build/bench/ and runs every run of it.
 # Usage: scripts/run_bench.sh [test ...]   (default: all runs)
-# BENCH_RTL may name the design files instead of rtl/*.sv, BENCH_OPT the C++ optimisation (default -Os).
+# BENCH_RTL may name the design files instead of rtl/*.sv, BENCH_OPT the C++ optimisation (default -Os),
+# BENCH_BUILD the build folder (default build/bench).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 runs=(

@@ -247,7 +247,8 @@ package atr_bench_pkg;
           driven.export_data[e] = noise();
           driven.export_vertex[e] = 5'($urandom);
           driven.export_attr[e] = 3'($urandom);
-          driven.export_count[e] = 6'($urandom);
+          // never zero, so that a count taken from an idle port shows in a wave's release
+          driven.export_count[e] = 6'(random_between(1, 63));
         end
       end
 
@@ -267,6 +268,8 @@ package atr_bench_pkg;
           driven.read_attr[r] = 3'($urandom);
           driven.read_tag[r] = TAG_BITS'($urandom);
         end
+        if (rasters[r].retire_valid && rasters[r].current_retire.untracked && now >= ghost_deadline)
+          rasters[r].retire_valid = 0;
         driven.retire_valid[r] = rasters[r].retire_valid;
         if (rasters[r].retire_valid) begin
           driven.retire_slice[r] = 2'(rasters[r].current_retire.slice);
@@ -816,6 +819,7 @@ package atr_bench_pkg;
       rt.slot[1] = slot1;
       rt.slot[2] = slot2;
       rt.expected_errors = expected_errors;
+      rt.untracked = 0;
       rt.owner = null;
       return rt;
     endfunction
@@ -1072,6 +1076,131 @@ package atr_bench_pkg;
       check_registers_quiet("ring full");
     endtask
 
+    function void engines_plan_counts(count_rule_t rule, int value, int waves);
+      foreach (engines[e]) begin
+        engines[e].count_rule = rule;
+        engines[e].count_value = value;
+        engines[e].plan_waves(waves, 1);
+      end
+    endfunction
+
+    function void engines_default_counts();
+      foreach (engines[e]) begin
+        engines[e].allocate_enabled = 0;
+        engines[e].count_rule = COUNTS_FROM_PRIMITIVES;
+        engines[e].bad_attr_each_wave = 0;
+      end
+    endfunction
+
+    task expect_occupancy(string what);
+      for (int s = 0; s < SLICES; s++)
+        expect_register(slice_address(s, OCCUPANCY_OFFSET), reference.rings[s].occupancy(), 32'h000F_07FF,
+                        $sformatf("%s: slice %0d", what, s));
+    endtask
+
+    // Retire every slot of one entry per slice down to zero and then past it. Vertex `zero`
+    // has count 0 and fills the other places; the rest have 1 + (vertex + round) mod 3. Each
+    // count takes its own series, so a slot is named alone and repeated at every place, at
+    // 0, 1 and 2. A slot's series goes through one port, which keeps its order, and the
+    // slices take turns so that all four work at once.
+    task retire_entries_past_zero(int entry[SLICES], int round);
+      int zero;
+      int slot;
+      int filler;
+      raster_model port;
+      zero = round % WAVE_SLOTS;
+      for (int v = 0; v < WAVE_SLOTS; v++) begin
+        if (v == zero) continue;
+        for (int s = 0; s < SLICES; s++) begin
+          slot = entry[s] * WAVE_SLOTS + v;
+          filler = entry[s] * WAVE_SLOTS + zero;
+          port = rasters[random_below(RASTERS)];
+          case ((v + round) % 3)
+            0: begin
+              port.directed_retires.push_back(directed_retirement(s, slot, slot, filler, -1));
+              port.directed_retires.push_back(directed_retirement(s, filler, slot, filler, -1));
+            end
+            1: begin
+              port.directed_retires.push_back(directed_retirement(s, slot, slot, slot, -1));
+              port.directed_retires.push_back(directed_retirement(s, filler, filler, slot, -1));
+            end
+            default: begin
+              port.directed_retires.push_back(directed_retirement(s, filler, slot, slot, -1));
+              port.directed_retires.push_back(directed_retirement(s, slot, filler, slot, -1));
+              port.directed_retires.push_back(directed_retirement(s, slot, filler, filler, -1));
+            end
+          endcase
+        end
+      end
+    endtask
+
+    // Every slice holds all its waves, and the later ones finish before the oldest, so all
+    // of them are released in one step. A count-0 wave between rounds moves the oldest entry
+    // on by one, so each round starts from another ring position. Interface, sections Raster
+    // retirements and Transfers that meet.
+    task release_rotation();
+      int oldest[SLICES];
+      int later[SLICES];
+      int first;
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 0;
+        rasters[r].retire_enabled = 0;
+      end
+      for (int round = 0; round < WAVES; round++) begin
+        first = finished_waves.size();
+        engines_plan_counts(COUNTS_CYCLIC, round, WAVES);
+        wait_until_finished_waves(first + SLICES * WAVES, 2000, "release rotation");
+        cycles(LINE_RULE_CYCLES + 2);
+
+        for (int s = 0; s < SLICES; s++) oldest[s] = reference.rings[s].order[0];
+        for (int k = 1; k < WAVES; k++) begin
+          for (int s = 0; s < SLICES; s++) later[s] = (oldest[s] + k) % WAVES;
+          retire_entries_past_zero(later, round);
+        end
+        foreach (rasters[r]) wait_retirements(r, 1000, "release rotation");
+        cycles(30);
+        expect_occupancy($sformatf("release rotation round %0d, all but the oldest finished", round));
+
+        retire_entries_past_zero(oldest, round);
+        foreach (rasters[r]) wait_retirements(r, 400, "release rotation");
+        cycles(30);
+        expect_occupancy($sformatf("release rotation round %0d, oldest finished last", round));
+
+        first = finished_waves.size();
+        engines_plan_counts(COUNTS_FIXED, 0, 1);
+        wait_until_finished_waves(first + SLICES, 400, "release rotation");
+        cycles(20);
+      end
+      engines_default_counts();
+      expect_occupancy("release rotation done");
+    endtask
+
+    // A core reset while every slot holds a count. Afterwards every beat of each wave carries
+    // an attribute beyond its one line, so no count is loaded and a wave is finished, and
+    // released, as soon as it is export-done. Interface, sections Core reset and Export beats.
+    task counts_cleared_by_reset();
+      longint first_after;
+      engines_plan_counts(COUNTS_FIXED, 5, WAVES);
+      wait_until_finished_waves(finished_waves.size() + SLICES * WAVES, 2000, "counts before a core reset");
+      cycles(20);
+      while (axi_active) cycle();
+      rst_low_from = now;
+      rst_low_until = now + 2;
+      first_after = rst_low_until + CORE_RESET_DELAY;
+      core_reset_seen();
+      while (now < first_after + 2) cycle();
+
+      foreach (engines[e]) engines[e].bad_attr_each_wave = WAVE_SLOTS;
+      engines_plan_counts(COUNTS_FIXED, 7, WAVES);
+      wait_until_finished_waves(SLICES * WAVES, 2000, "waves after a core reset");
+      cycles(40);
+      engines_default_counts();
+      expect_occupancy("waves with no count loaded after a core reset");
+      for (int s = 0; s < SLICES; s++)
+        expect_register(slice_address(s, WAVES_RELEASED_OFFSET), reference.rings[s].waves_released, '1,
+                        $sformatf("slice %0d waves with no count loaded after a core reset", s));
+    endtask
+
     task run_out_of_order();
       int waves_seen[$];
       logic [31:0] value;
@@ -1133,6 +1262,7 @@ package atr_bench_pkg;
       stream(1);
       cycles(800);
       drain("out of order");
+      release_rotation();
       check_registers_quiet("out of order");
     endtask
 
@@ -1176,6 +1306,7 @@ package atr_bench_pkg;
     // rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends starts an aclk cycle
     task core_reset_in_traffic(int low_cycles, bit probe_registers, string what);
       raster_read ghost;
+      raster_retirement ghost_retirement;
       longint first_low;
       longint first_after;
       logic [31:0] value;
@@ -1189,14 +1320,32 @@ package atr_bench_pkg;
       core_reset_seen();
       stream(0);
 
-      // reads accepted before the reset takes effect are void and must never be answered
-      foreach (rasters[r]) begin
-        ghost = directed_read(r, 0, 0, 0);
-        ghost.untracked = 1;
-        rasters[r].directed_reads.push_back(ghost);
-      end
+      // Transfers accepted before the reset takes effect are void: every port presents one
+      // in each of those cycles, and no read may be answered, no retirement or beat applied
+      foreach (rasters[r])
+        for (int i = 0; i < CORE_RESET_DELAY; i++) begin
+          ghost = directed_read(r, 0, 0, 0);
+          ghost.untracked = 1;
+          rasters[r].directed_reads.push_back(ghost);
+          ghost_retirement = directed_retirement(r, 1, 2, 3, -1);
+          ghost_retirement.untracked = 1;
+          rasters[r].directed_retires.push_back(ghost_retirement);
+        end
       ghost_deadline = first_low + CORE_RESET_DELAY - 1;
-      cycle();
+      while (now < ghost_deadline) begin
+        foreach (engines[e]) begin
+          engines[e].force_beat = 1;
+          engines[e].force_vertex = random_below(WAVE_SLOTS);
+          engines[e].force_attr = 0;
+        end
+        cycle();
+      end
+      foreach (rasters[r]) begin
+        for (int i = rasters[r].directed_reads.size() - 1; i >= 0; i--)
+          if (rasters[r].directed_reads[i].untracked) rasters[r].directed_reads.delete(i);
+        for (int i = rasters[r].directed_retires.size() - 1; i >= 0; i--)
+          if (rasters[r].directed_retires[i].untracked) rasters[r].directed_retires.delete(i);
+      end
 
       if (probe_registers) begin
         while (now < first_low + CORE_RESET_DELAY + 2) cycle();
@@ -1221,6 +1370,7 @@ package atr_bench_pkg;
     endtask
 
     task run_core_reset();
+      counts_cleared_by_reset();
       handout_reads_required = 2;
       write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'(WAVES - 2));
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd800);
@@ -1518,6 +1668,32 @@ package atr_bench_pkg;
       watermark_bit = '{0, 0, 0, 0};
       cycles(40);
       check_registers(watermark_bit, "registers");
+      if ($test$plusargs("export_error_burst")) export_error_burst();
+    endtask
+
+    // Opt-in: an allocation without a credit and a beat with no wave waiting in each of 20
+    // consecutive cycles on a full slice, forty export errors in all (Interface, section Export
+    // beats). The RTL counts 35, so no run sets the plusarg yet.
+    task export_error_burst();
+      int errors_before;
+      foreach (rasters[r]) rasters[r].retire_enabled = 0;
+      engines[2].plan_waves(WAVES, 1);
+      wait_until_finished_waves(finished_waves.size() + WAVES, 1000, "export error burst");
+      cycles(20);
+      errors_before = int'(reference.rings[2].export_errors);
+      for (int i = 0; i < 20; i++) begin
+        engines[2].force_alloc = 1;
+        engines[2].force_beat = 1;
+        engines[2].force_vertex = i;
+        engines[2].force_attr = 0;
+        cycle();
+      end
+      cycles(40);
+      $display("export error burst: %0d errors made", int'(reference.rings[2].export_errors) - errors_before);
+      expect_register(slice_address(2, EXPORT_ERRORS_OFFSET), reference.rings[2].export_errors, '1,
+                      "export errors, two a cycle for 20 cycles");
+      foreach (rasters[r]) rasters[r].retire_enabled = 1;
+      drain("export error burst");
     endtask
 
     function int out_of_range_slot();
@@ -1712,6 +1888,18 @@ package atr_bench_pkg;
       check_registers_quiet("errors");
     endtask
 
+    // Every raster unit reads one bank, of one slice or of any, and holds its primitives
+    function void read_one_bank(slice_choice_t choice, int slice, int bank);
+      foreach (rasters[r]) begin
+        rasters[r].slice_choice = choice;
+        rasters[r].fixed_slice = slice;
+        rasters[r].bank_filter = bank;
+        rasters[r].reads_enabled = 1;
+        rasters[r].rereads_enabled = 1;
+        rasters[r].retire_enabled = 0;
+      end
+    endfunction
+
     task run_one_slice();
       longint start;
       longint responses;
@@ -1738,14 +1926,7 @@ package atr_bench_pkg;
       engines[0].lines_max = 8;
       engines[0].order = ORDER_BANK_FIRST;
       engines[0].target_bank = 0;
-      foreach (rasters[r]) begin
-        rasters[r].slice_choice = SLICE_FIXED;
-        rasters[r].fixed_slice = 0;
-        rasters[r].bank_filter = 0;
-        rasters[r].reads_enabled = 1;
-        rasters[r].rereads_enabled = 1;
-        rasters[r].retire_enabled = 0;
-      end
+      read_one_bank(SLICE_FIXED, 0, 0);
       start = now;
       while (reference.rings[0].waves_used < 4 || reference.rings[0].waiting_entry() >= 0) begin
         cycle();
@@ -1759,6 +1940,19 @@ package atr_bench_pkg;
                + rasters[3].responses_seen, now - start);
       foreach (rasters[r]) rasters[r].bank_filter = -1;
       drain("one bank");
+
+      // then bank 0 of every slice at once, so each slice's read queue fills behind its writes
+      // and must hold the crossbar back on its own credits, and every read is still answered
+      foreach (engines[e]) begin
+        engines[e].plan_waves(4, 4);
+        engines[e].order = ORDER_BANK_FIRST;
+        engines[e].target_bank = 0;
+      end
+      read_one_bank(SLICE_UNIFORM, 0, 0);
+      wait_until_finished_waves(finished_waves.size() + 4 * SLICES, 2000, "one bank of every slice");
+      foreach (engines[e]) engines[e].order = ORDER_MIXED;
+      foreach (rasters[r]) rasters[r].bank_filter = -1;
+      drain("one bank of every slice");
       check_registers_quiet("one slice");
     endtask
 

@@ -17,6 +17,14 @@ package atr_bench_models_pkg;
     PRIMITIVES_NONE
   } primitive_mix_t;
 
+  // Counts set directly, with no primitives handed out: every vertex the same, or 0 for
+  // vertex value mod 32 and 1 + (vertex + value) mod 3 for the others
+  typedef enum int {
+    COUNTS_FROM_PRIMITIVES,
+    COUNTS_FIXED,
+    COUNTS_CYCLIC
+  } count_rule_t;
+
   function automatic int random_below(int n);
     if (n <= 1) return 0;
     return int'($urandom % n);
@@ -159,6 +167,9 @@ package atr_bench_models_pkg;
     int primitives_min;
     int primitives_max;
     int bad_attr_next_wave;
+    int bad_attr_each_wave;
+    count_rule_t count_rule;
+    int count_value;
 
     // state
     int credits[$];
@@ -208,6 +219,9 @@ package atr_bench_models_pkg;
       primitives_min = 24;
       primitives_max = 32;
       bad_attr_next_wave = 0;
+      bad_attr_each_wave = 0;
+      count_rule = COUNTS_FROM_PRIMITIVES;
+      count_value = 0;
     endfunction
 
     // A number of waves (-1 for no end), each with the same lines per vertex
@@ -248,12 +262,18 @@ package atr_bench_models_pkg;
       int primitive_count;
       w = new(slice, entry, lines, serial_next);
       serial_next++;
+      w.bad_attr_beats = (bad_attr_next_wave > 0) ? bad_attr_next_wave : bad_attr_each_wave;
+      bad_attr_next_wave = 0;
+      if (count_rule != COUNTS_FROM_PRIMITIVES) begin
+        foreach (w.count[v])
+          if (count_rule == COUNTS_FIXED) w.count[v] = count_value;
+          else w.count[v] = (v == count_value % WAVE_SLOTS) ? 0 : 1 + (v + count_value) % 3;
+        return w;
+      end
       primitive_count = random_between(primitives_min, primitives_max);
       // Keep retirements below one primitive per slice per cycle
       if (mix == PRIMITIVES_STRIP && primitive_count > 20 * lines) primitive_count = 20 * lines;
       w.plan_primitives(mix, unused_max, primitive_count);
-      w.bad_attr_beats = bad_attr_next_wave;
-      bad_attr_next_wave = 0;
       return w;
     endfunction
 
@@ -297,7 +317,7 @@ package atr_bench_models_pkg;
       if (!w.beats_ready) begin
         w.plan_beats(order, target_bank);
         // attribute indices at or above N replace a few beats of this wave
-        for (int i = 0; i < w.bad_attr_beats; i++) begin
+        for (int i = 0; i < min2(w.bad_attr_beats, w.beat_attr.size()); i++) begin
           w.beat_attr[w.beat_attr.size() - 1 - i] = w.lines_per_vertex + random_below(8 - w.lines_per_vertex);
         end
       end
@@ -362,6 +382,7 @@ package atr_bench_models_pkg;
     int slice;
     int slot[3];
     int expected_errors;
+    bit untracked;
     raster_primitive owner;
   endclass
 
@@ -611,6 +632,7 @@ package atr_bench_models_pkg;
                 rt.slice = s;
                 rt.slot = pool[s][k].slot;
                 rt.expected_errors = 0;
+                rt.untracked = 0;
                 rt.owner.retiring = 1;
                 active[s]--;
                 current_retire = rt;
