@@ -30,6 +30,7 @@ flow_libs = $(foreach vt,$(FLOW_VT),$(foreach family,$(FLOW_LIB_FAMILIES),\
               $(firstword $(sort $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))))
 FLOW_SLOW_LIBS := $(call flow_libs,SS) $(FLOW_SRAM_LIB)
 FLOW_FAST_LIBS := $(call flow_libs,FF) $(FLOW_SRAM_LIB)
+FLOW_TYPICAL_LIBS := $(call flow_libs,TT) $(FLOW_SRAM_LIB)
 
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) \
            FLOW_LEFS="$(FLOW_LEFS) $(FLOW_BLOCK_LEFS_$(1))" \
@@ -89,7 +90,7 @@ FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
 
 # The top is placed with the partitions' abstracts and timing views
 FLOW_BLOCK_VIEWS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),\
-  $(addprefix $(FLOW_BUILD)/$(level)/views/$(level),.lef _slow.lib _fast.lib))
+  $(addprefix $(FLOW_BUILD)/$(level)/views/$(level),.lef _slow.lib _fast.lib _typical.lib))
 
 FLOW_COMMON_INPUTS = flow/stages/common.tcl flow/levels/$(1).tcl \
                      $(wildcard constraints/$(1).*.sdc) constraints/environment.sdc \
@@ -137,6 +138,7 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/8_views_$(3).stamp \
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),SLOW,slow)))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),FAST,fast)))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),TYPICAL,typical)))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(FLOW_BUILD)/$(level)/views/$(level).lef: $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib))
 
 .PHONY: views-ring_slice views-raster_crossbar
