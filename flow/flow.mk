@@ -19,7 +19,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_S
 FLOW_VT       := LVT RVT SLVT
 FLOW_VT_TAGS  := $(patsubst %VT,%,$(FLOW_VT))
 
-# Views at the slow corner
+# Kit views
 FLOW_SRAM_LEF := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 FLOW_SRAM_LIB := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -31,13 +31,6 @@ flow_libs = $(foreach vt,$(FLOW_VT),$(foreach family,$(FLOW_LIB_FAMILIES),\
 FLOW_SLOW_LIBS := $(call flow_libs,SS) $(FLOW_SRAM_LIB)
 FLOW_FAST_LIBS := $(call flow_libs,FF) $(FLOW_SRAM_LIB)
 FLOW_TYPICAL_LIBS := $(call flow_libs,TT) $(FLOW_SRAM_LIB)
-
-FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) \
-           FLOW_LEFS="$(FLOW_LEFS) $(FLOW_BLOCK_LEFS_$(1))" \
-           FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS) $(FLOW_BLOCK_SLOW_LIBS_$(1))" \
-           FLOW_PLATFORM=$(FLOW_PLATFORM) \
-           FLOW_LEVEL=$(1) \
-           FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
 
 .PHONY: flow-force
 flow-force:
@@ -119,6 +112,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+$(FLOW_BUILD)/gunzburg_atr/2_scan.stamp: $(FLOW_BLOCK_VIEWS_gunzburg_atr)
 
 # Timing views and abstract of a partition, one corner per session
 # Each view is written alone, because with several corners loaded every view

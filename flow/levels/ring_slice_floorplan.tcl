@@ -1,8 +1,8 @@
 # Ring slice macros: four SRAMs in one row on the south core edge
 
 # Two facing pairs (MY, channel, R0), so that each bank's pin edge faces the
-# channel that holds both banks' data registers. The logic fills the band
-# above and the column on the east (link) side.
+# channel between the pair. The logic fills the band above and the column on
+# the east (link) side.
 set channel 10.044
 set sram_width [expr {[[[lindex [instances_of fakeram_256x128] 0] getMaster] getWidth] / double($micron)}]
 set x $core_margin
