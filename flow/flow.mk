@@ -42,7 +42,7 @@ $(FLOW_BUILD)/$(1)/1_synth.stamp: flow-force
 	  constraints/$(1).func.sdc constraints/environment.sdc -- "$(FLOW_DONT_USE)" "$(FLOW_VT)" "$(FLOW_RTL)"
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.stamp
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk PROJECT_ROOT=$(CURDIR) \
 	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=base \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
