@@ -17,7 +17,7 @@ set core [at_mean_arrival core_clk]
 
 # Engine export
 # The export pins sit right under the top's north pins. The top keeps 40 ps
-# for its port buffer and about 16 um of wire, on top of its own 360 ps in
+# for its port buffer and about 6 um of wire, on top of its own 360 ps in
 # and 400 ps out.
 set export_inputs [get_ports {export_alloc_valid export_alloc_lines* export_valid export_data* export_vertex* export_attr* export_count*}]
 set export_outputs [get_ports {export_ready export_credit export_credit_wave*}]
