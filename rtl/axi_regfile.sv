@@ -47,7 +47,7 @@ module axi_regfile
   input  logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] event_waves_released,
   input  logic [SLICES-1:0][1:0]                 event_retire_errors,
   input  logic [SLICES-1:0]                      event_read_error,
-  input  logic [SLICES-1:0]                      event_export_error,
+  input  logic [SLICES-1:0][1:0]                 event_export_error,
   input  logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] status_waves_used,
   input  logic [SLICES-1:0][LINE_COUNT_BITS-1:0] status_lines_used
 );

@@ -44,11 +44,10 @@ module export_writer
   output logic [DATA_BITS-1:0]                write_data,
 
   output logic                                event_line_write,
-  output logic                                event_export_error
+  output logic [1:0]                          event_export_error
 );
 
   localparam int BEAT_BITS = VERTEX_BITS + 3;
-  localparam int BACKLOG_BITS = 4;
   localparam int BANK_BITS = $clog2(BANKS);
 
   // Leaf reset
@@ -222,26 +221,12 @@ module export_writer
   end
 
   // Export errors
-  // An allocation error and a beat error can fall in one cycle, and the event is one bit,
-  // so we hold a small backlog and report one error a cycle.
-  logic [BACKLOG_BITS-1:0] backlog;
-  logic [BACKLOG_BITS:0]   errors_pending;
-  logic [BACKLOG_BITS:0]   errors_left;
-
-  assign errors_pending = (BACKLOG_BITS + 1)'(backlog) + (BACKLOG_BITS + 1)'(beat_error) + (BACKLOG_BITS + 1)'(alloc_error);
-  assign errors_left = errors_pending - (BACKLOG_BITS + 1)'(errors_pending != '0);
-
+  // An allocation error and a beat error can fall in one cycle, so the event counts both.
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      backlog <= '0;
-      event_export_error <= 1'b0;
+      event_export_error <= '0;
     end else begin
-      event_export_error <= errors_pending != '0;
-      if (errors_left[BACKLOG_BITS]) begin
-        backlog <= '1;
-      end else begin
-        backlog <= errors_left[BACKLOG_BITS-1:0];
-      end
+      event_export_error <= 2'(alloc_error) + 2'(beat_error);
     end
   end
 

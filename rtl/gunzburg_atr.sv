@@ -187,7 +187,7 @@ module gunzburg_atr
   localparam int BLOCK_BITS = LINE_COUNT_BITS - BLOCK_SHIFT;
   localparam int CONFIG_BITS = WAVE_COUNT_BITS + BLOCK_BITS;
   localparam int STATUS_BITS = WAVE_COUNT_BITS + BLOCK_BITS;
-  localparam int EVENT_BITS = 3 + WAVE_COUNT_BITS + 2 + 2;
+  localparam int EVENT_BITS = 3 + WAVE_COUNT_BITS + 2 + 1 + 2;
 
   localparam int READ_BITS = SLOT_BITS + ATTR_BITS + TAG_BITS;
   localparam int RETIRE_BITS = 3 * SLOT_BITS;
@@ -385,7 +385,7 @@ module gunzburg_atr
   logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] slice_event_waves_released;
   logic [SLICES-1:0][1:0]                 slice_event_retire_errors;
   logic [SLICES-1:0]                      slice_event_read_error;
-  logic [SLICES-1:0]                      slice_event_export_error;
+  logic [SLICES-1:0][1:0]                 slice_event_export_error;
 
   ring_slice u_slice0 (
     .clk                  (clk),
@@ -570,7 +570,7 @@ module gunzburg_atr
   logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] event_waves_released;
   logic [SLICES-1:0][1:0]                 event_retire_errors;
   logic [SLICES-1:0]                      event_read_error;
-  logic [SLICES-1:0]                      event_export_error;
+  logic [SLICES-1:0][1:0]                 event_export_error;
   logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] status_waves_used;
   logic [SLICES-1:0][LINE_COUNT_BITS-1:0] status_lines_used;
 

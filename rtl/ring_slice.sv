@@ -53,7 +53,7 @@ module ring_slice
   output logic [WAVE_COUNT_BITS-1:0] event_waves_released,
   output logic [1:0]               event_retire_errors,
   output logic                     event_read_error,
-  output logic                     event_export_error
+  output logic [1:0]               event_export_error
 );
 
   localparam int BLOCK_BITS = LINE_BITS - VERTEX_BITS;

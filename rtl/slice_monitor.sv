@@ -15,7 +15,7 @@ module slice_monitor
   input  logic [WAVE_COUNT_BITS-1:0] event_waves_released,
   input  logic [1:0]                 event_retire_errors,
   input  logic                       event_read_error,
-  input  logic                       event_export_error,
+  input  logic [1:0]                 event_export_error,
   input  logic [WAVE_COUNT_BITS-1:0] status_waves_used,
   input  logic [LINE_COUNT_BITS-1:0] status_lines_used,
 
@@ -50,7 +50,7 @@ module slice_monitor
   assign status_set[0] = lines_used >= watermark;
   assign status_set[1] = event_valid & (event_retire_errors != '0);
   assign status_set[2] = event_valid & event_read_error;
-  assign status_set[3] = event_valid & event_export_error;
+  assign status_set[3] = event_valid & (event_export_error != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1668,12 +1668,12 @@ package atr_bench_pkg;
       watermark_bit = '{0, 0, 0, 0};
       cycles(40);
       check_registers(watermark_bit, "registers");
-      if ($test$plusargs("export_error_burst")) export_error_burst();
+      export_error_burst();
     endtask
 
-    // Opt-in: an allocation without a credit and a beat with no wave waiting in each of 20
+    // An allocation without a credit and a beat with no wave waiting in each of 20
     // consecutive cycles on a full slice, forty export errors in all (Interface, section Export
-    // beats). The RTL counts 35, so no run sets the plusarg yet.
+    // beats).
     task export_error_burst();
       int errors_before;
       foreach (rasters[r]) rasters[r].retire_enabled = 0;
