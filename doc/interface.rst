@@ -72,9 +72,11 @@ cycle is accepted. A core reset voids everything that was in flight: credits tha
 engine holds, waves allocated and not yet released, reads whose response has not been
 driven and retirements not yet applied. Transfers accepted in the six cycles between
 ``rst_n`` falling and the reset taking effect are void too. Engines and raster units must
-discard credits, waves and read tags when they see ``rst_n`` low, and start again from the
-first credit after the reset. An allocation that arrives without a credit granted since
-the reset is ignored and counted as an export error.
+discard credits, waves, read tags and the primitives they hold when they see ``rst_n``
+low, and start again from the first credit after the reset. A raster unit must never
+retire a primitive of a wave from before the reset. An allocation that arrives while the
+slice has no credit outstanding, for example one made with a credit from before the
+reset, is ignored and counted as an export error.
 
 AXI reset
 ^^^^^^^^^
@@ -192,7 +194,8 @@ cycle.
 
 Export errors, each counted in ``EXPORT_ERRORS``:
 
-* an allocation without a credit held is ignored;
+* an allocation while the slice has no credit outstanding is ignored (an allocation
+  beyond the credits granted can not be told apart while one is outstanding);
 * a beat with no allocated wave waiting for beats is dropped;
 * a beat with ``attr`` at or above ``N`` is not written, but it counts toward the wave's
   ``32 * N`` beats.
