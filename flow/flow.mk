@@ -36,19 +36,27 @@ FLOW_TYPICAL_LIBS := $(call flow_libs,TT) $(FLOW_SRAM_LIB)
 flow-force:
 
 # Synthesis (ORFS)
+# The stamp hashes ORFS's elaborated design (its canonical RTLIL, written
+# without source positions), so a level is synthesized again only when its own
+# logic changed, not when another level's RTL did.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=base \
+  VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(FLOW_VT)"
+
 define flow_synth
 $(FLOW_BUILD)/$(1)/1_synth.stamp: flow-force
-	@flow/stamp.sh $$@ $(FLOW_RTL) flow/orfs/common.mk flow/orfs/$(1).mk \
-	  constraints/$(1).func.sdc constraints/environment.sdc -- "$(FLOW_DONT_USE)" "$(FLOW_VT)" "$(FLOW_RTL)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@$(call FLOW_ORFS,$(1)) do-yosys-canonicalize > $(FLOW_BUILD)/$(1)/logs/1_canonical.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/1_canonical.log; exit 1; }
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil \
+	  flow/orfs/common.mk flow/orfs/$(1).mk constraints/$(1).func.sdc constraints/environment.sdc \
+	  -- "$(FLOW_DONT_USE)" "$(FLOW_VT)"
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.stamp
-	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk PROJECT_ROOT=$(CURDIR) \
-	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs FLOW_VARIANT=base \
-	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ASAP7_USE_VT="$(FLOW_VT)" \
-	  do-yosys-canonicalize do-yosys
-	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	$(call FLOW_ORFS,$(1)) do-yosys
+	tclsh flow/plain_netlist.tcl $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	tclsh flow/cell_count.tcl $$@ > $(FLOW_BUILD)/$(1)/1_synth.cells
 
 .PHONY: synth-$(1)

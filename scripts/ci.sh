@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing check: lock, design, bench and mutants at every level, the slice
 # through placement with the flow's own checks, early sign-off on every level
-# and the floorplan check. Two lanes run side by side.
+# and the floorplan check. Three lanes run side by side, then the top.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,22 +53,36 @@ function_lane() {
   done
 }
 
-# Lane 2: flow and early sign-off
-flow_lane() {
+# Lane 2: the slice through placement, the flow's checks and early sign-off
+slice_lane() {
   step "ring_slice through placement" make --no-print-directory place-ring_slice FLOW_THREADS=4
   step "flow checks see a bad slice" make --no-print-directory flow-checks-test FLOW_THREADS=4
   step "floorplan check" make --no-print-directory check-floorplan-ring_slice
   step "floorplan check sees a bad slice" make --no-print-directory check-floorplan-test
   run_signoff "early ring_slice" signoff/ring_slice.toml --early build/flow/ring_slice/6_global_place.odb --out build/ci/early_ring_slice
-  for level in raster_crossbar gunzburg_atr; do
-    step "synthesis $level" make --no-print-directory synth-$level FLOW_THREADS=4
-    run_signoff "early $level" signoff/$level.toml --early build/flow/$level/1_synth.v --out build/ci/early_$level
-  done
+  step "ring_slice views" make --no-print-directory views-ring_slice FLOW_THREADS=4
+}
+
+# Lane 3: the crossbar, whose views the top's early run reads
+crossbar_lane() {
+  step "synthesis raster_crossbar" make --no-print-directory synth-raster_crossbar FLOW_THREADS=4
+  run_signoff "early raster_crossbar" signoff/raster_crossbar.toml --early build/flow/raster_crossbar/1_synth.v --out build/ci/early_raster_crossbar
+  step "raster_crossbar views" make --no-print-directory views-raster_crossbar FLOW_THREADS=4
+}
+
+top_lane() {
+  step "synthesis gunzburg_atr" make --no-print-directory synth-gunzburg_atr FLOW_THREADS=4
+  run_signoff "early gunzburg_atr" signoff/gunzburg_atr.toml --early build/flow/gunzburg_atr/1_synth.v --out build/ci/early_gunzburg_atr
 }
 
 function_lane > build/ci/function_lane.out 2>&1 &
 function_pid=$!
-flow_lane 2>&1 | tee build/ci/flow_lane.out
+crossbar_lane > build/ci/crossbar_lane.out 2>&1 &
+crossbar_pid=$!
+slice_lane 2>&1 | tee build/ci/slice_lane.out
+wait $crossbar_pid
+cat build/ci/crossbar_lane.out
+top_lane 2>&1 | tee build/ci/top_lane.out
 wait $function_pid
 cat build/ci/function_lane.out
 
