@@ -77,6 +77,8 @@ FLOW_PREVIOUS_4_tapcell      := 3_floorplan
 FLOW_PREVIOUS_5_pdn          := 4_tapcell
 FLOW_PREVIOUS_6_global_place := 5_pdn
 FLOW_PREVIOUS_7_detail_place := 6_global_place
+FLOW_INPUT_2_scan = 1_synth.v
+$(foreach stage,$(filter-out 2_scan,$(FLOW_STAGES)),$(eval FLOW_INPUT_$(stage) = $(FLOW_PREVIOUS_$(stage)).stamp))
 
 FLOW_SCRIPT_2_scan         = flow/stages/scan.tcl
 FLOW_SCRIPT_3_floorplan    = flow/stages/floorplan.tcl
@@ -105,9 +107,11 @@ FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" \
            FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
 
 # $(1) level, $(2) stage
+# The scan stage hashes the netlist itself, so that a synthesis that gives the
+# same netlist again stops there.
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).stamp: flow-force $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).stamp
-	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).stamp \
+$(FLOW_BUILD)/$(1)/$(2).stamp: flow-force $(FLOW_BUILD)/$(1)/$(FLOW_INPUT_$(2))
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/$(FLOW_INPUT_$(2)) \
 	  $(call FLOW_SCRIPT_$(2),$(1)) $(call FLOW_INPUTS_$(2),$(1)) $(call FLOW_COMMON_INPUTS,$(1)) \
 	  -- $(FLOW_SETTINGS)
 
