@@ -1,5 +1,6 @@
 # Gunzburg-ATR build
-# `make` builds every level to its hand-off views; `make ci` is the landing check.
+# `make` builds every level as far as the flow goes (placement and the
+# partitions' views); `make ci` is the landing check.
 
 SHELL := /bin/bash
 LEVELS := ring_slice raster_crossbar gunzburg_atr
@@ -8,6 +9,9 @@ LEVELS := ring_slice raster_crossbar gunzburg_atr
 all: views
 
 include flow/flow.mk
+
+# Every level as far as the flow goes
+views: views-ring_slice views-raster_crossbar place-gunzburg_atr image-gunzburg_atr
 
 # Protocol models (outside CI)
 model:
