@@ -321,6 +321,18 @@ module gunzburg_atr
   logic [SLICES-1:0][ATTR_BITS-1:0]   slice_read_attr;
   logic [SLICES-1:0][PORT_BITS-1:0]   slice_read_port;
   logic [SLICES-1:0][ENTRY_BITS-1:0]  slice_read_entry;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]  slice_entry;
+
+  // Response pools
+  // The crossbar reserves a slice's responses in the pool at that slice's edge, so the
+  // pool bits of the entry are fixed for each slice. We tie them here, because the
+  // crossbar's timing view has no arc for an output that never changes.
+  localparam int POOL_INDEX_BITS = $clog2(RESPONSE_ENTRIES / RESPONSE_POOLS);
+  localparam int POOL_SLICES = SLICES / RESPONSE_POOLS;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pool_entry
+    assign slice_entry[s] = {(ENTRY_BITS - POOL_INDEX_BITS)'(s / POOL_SLICES), slice_read_entry[s][POOL_INDEX_BITS-1:0]};
+  end
   logic [SLICES-1:0]                  slice_read_credit;
   logic [SLICES-1:0]                  slice_response_valid;
   logic [SLICES-1:0][DATA_BITS-1:0]   slice_response_data;
@@ -407,7 +419,7 @@ module gunzburg_atr
     .read_slot            (slice_read_slot[0]),
     .read_attr            (slice_read_attr[0]),
     .read_port            (slice_read_port[0]),
-    .read_entry           (slice_read_entry[0]),
+    .read_entry           (slice_entry[0]),
     .read_credit          (slice_read_credit[0]),
     .response_valid       (slice_response_valid[0]),
     .response_data        (slice_response_data[0]),
@@ -450,7 +462,7 @@ module gunzburg_atr
     .read_slot            (slice_read_slot[1]),
     .read_attr            (slice_read_attr[1]),
     .read_port            (slice_read_port[1]),
-    .read_entry           (slice_read_entry[1]),
+    .read_entry           (slice_entry[1]),
     .read_credit          (slice_read_credit[1]),
     .response_valid       (slice_response_valid[1]),
     .response_data        (slice_response_data[1]),
@@ -493,7 +505,7 @@ module gunzburg_atr
     .read_slot            (slice_read_slot[2]),
     .read_attr            (slice_read_attr[2]),
     .read_port            (slice_read_port[2]),
-    .read_entry           (slice_read_entry[2]),
+    .read_entry           (slice_entry[2]),
     .read_credit          (slice_read_credit[2]),
     .response_valid       (slice_response_valid[2]),
     .response_data        (slice_response_data[2]),
@@ -536,7 +548,7 @@ module gunzburg_atr
     .read_slot            (slice_read_slot[3]),
     .read_attr            (slice_read_attr[3]),
     .read_port            (slice_read_port[3]),
-    .read_entry           (slice_read_entry[3]),
+    .read_entry           (slice_entry[3]),
     .read_credit          (slice_read_credit[3]),
     .response_valid       (slice_response_valid[3]),
     .response_data        (slice_response_data[3]),
