@@ -98,6 +98,7 @@ proc expected_side {name} {
     gunzburg_atr {
       if {[string match export* $name]} { return north }
       if {[string match raster* $name]} { return south }
+      if {[string match scan_out* $name]} { return east }
       return west
     }
   }

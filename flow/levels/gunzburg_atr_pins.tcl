@@ -3,8 +3,13 @@ array set pin_layers {horizontal M4 vertical {M5 M7}}
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set quarter [expr {($die_right - $die_left) / 4}]
 
-# Clocks, resets, AXI and scan on the west edge
-set_io_pin_constraint -pin_names [port_names clk aclk rst_n aresetn s_axi_* scan_*] -region left:*
+# Clocks, resets, AXI and scan inputs on the west edge
+set_io_pin_constraint -pin_names [port_names clk aclk rst_n aresetn s_axi_* scan_enable scan_in*] -region left:*
+
+# Scan outputs on the east edge
+# Every top chain ends in slice 3's lockup latch at the east end of the strip, and
+# the scan ports keep a 455 ps budget in the functional mode too.
+set_io_pin_constraint -pin_names [port_names scan_out*] -region right:*
 
 # Engine export above its slice's centre, inside the engine's quarter. The
 # span matches the slice's own export pins, so the wires drop straight down.
