@@ -57,8 +57,12 @@ for ``SLOTS`` = 256.
      - about 530 to 550
    * - West
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``s_axi_*``, ``scan_enable``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 127
+       ``scan_in[7:0]``
+     - 119
+     - along the edge
+   * - East
+     - ``scan_out[7:0]``, where every top chain ends in slice 3
+     - 8
      - along the edge
 
 The exact pin coordinates and layers are produced by the floorplan scripts and listed in

@@ -461,7 +461,7 @@ Scan
 Scan is full. After synthesis every flop is swapped to an ``SDFHx*`` scan flop and the
 chains are stitched by location. Each level has eight chains. Top chain ``k`` enters at
 ``scan_in[k]``, threads its own segment, then slice 0, slice 1, the crossbar, slice 2 and
-slice 3, and returns to ``scan_out[k]`` on the west edge. A lockup latch sits at every level
+slice 3, and leaves at ``scan_out[k]`` on the east edge. A lockup latch sits at every level
 boundary and wherever the clock changes.
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
@@ -534,8 +534,9 @@ Pins
 Each engine's span is one quarter of the die width (176.5 um). Engine ``e``'s export pins
 sit on the north edge within its span, right above the export pins on slice ``e``'s north
 edge, whose centre falls inside that span. Each raster unit's pins sit on the south edge at
-the end of its span nearest the crossbar. ``clk``, ``aclk``, the resets, AXI4-Lite and scan
-enter on the west edge. The spans are listed in Integration, Pin placement.
+the end of its span nearest the crossbar. ``clk``, ``aclk``, the resets, AXI4-Lite and the
+scan inputs enter on the west edge, and the scan outputs leave on the east edge next to
+slice 3, where the chains end. The spans are listed in Integration, Pin placement.
 
 A slice's link pins (read requests, retirements, responses, configuration and events,
 reset, scan and clock) sit on its east edge in R0, so the mirrored slices 2 and 3 face the
