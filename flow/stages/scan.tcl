@@ -1,17 +1,7 @@
 # Netlist and scan flop swap
 source flow/stages/common.tcl
 
-# Synthesis leaves each black box's own parameters on its instances, which
-# OpenSTA's reader refuses. No instance overrides them, so they are dropped.
-set channel [open $build/1_synth.v]
-set netlist [read $channel]
-close $channel
-regsub -all {(\n\s+\w+) #\((?:\n\s+\.\w+\([^)]*\),?)*\n\s+\)} $netlist {\1} netlist
-set channel [open $build/1_synth_plain.v w]
-puts -nonewline $channel $netlist
-close $channel
-
-read_verilog $build/1_synth_plain.v
+read_verilog $build/1_synth.v
 link_design $level
 read_constraints constraints/$level.func.sdc
 
