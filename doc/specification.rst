@@ -22,7 +22,7 @@ Levels
      - Cell limit
    * - ``ring_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 20,000 (13,654 measured at 192 slots)
+     - 20,000 (13,609 measured at 192 slots)
      - 4 x ``fakeram_256x128``
      - 40,000
    * - ``raster_crossbar``
@@ -372,7 +372,8 @@ The counts measured at the first synthesis are recorded here (run record r01, st
 cells from the flow's synthesis, macros aside). ``SLOTS`` only moves the slices, so 192,
 the smallest allowed size, is the one nearest 110,000 and was set in the package. The
 crossbar is far above its estimate, and its planned size is corrected to the measured
-figure after the response pools. The last column is the count at commit be94dbb.
+figure after the response pools. The last column is the count of the flow's synthesis
+at commit 792f5a8.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ figure after the response pools. The last column is the count at commit be94dbb.
    * - ``ring_slice`` cells (each)
      - 20,000
      - 16,701 at 256 slots, 13,309 at 192
-     - 13,654
+     - 13,609
    * - ``raster_crossbar`` cells
      - 30,000
      - 71,863
@@ -396,13 +397,13 @@ figure after the response pools. The last column is the count at commit be94dbb.
    * - ``gunzburg_atr`` own cells
      - 10,000
      - 11,115
-     - 11,115
+     - 10,564
    * - Total cells
      - 120,000
      - 136,214 at 192 slots
-     - 124,947
+     - 124,216
 
-The total stays about 14% above the customer's figure of about 110,000 cells. Nothing is
+The total stays about 13% above the customer's figure of about 110,000 cells. Nothing is
 added or removed to reach it: the crossbar's storage is what the plan sized (about 19,000
 flops with the deeper read queues), and its entry selects and queue logic come on top.
 

@@ -70,5 +70,24 @@ slice 3. Everything else met (raster responses +39 ps, retire credits +33 ps, AX
 data +172 ps). The crossbar's width also put slice 2's centre 4.2 um outside engine 2's
 quarter of the die; the narrower two-pool crossbar removes that.
 
+The top was placed again at commit 792f5a8 on the two-pool crossbar and the slice with
+its 2-bit export error event, with the scan outputs on the east edge::
+
+    setup_wns_ps -51.2
+    setup_tns_ps -51.2
+    hold_wns_ps 19.5
+    core_um 804.384 x 133.920
+    cells 13428 (standard cells less taps)
+    SLVT 1 (0.0%)
+
+The die is now 808.7 x 138.2 um and the floorplan check passes (0 failed), engine pins
+included. The one failing path runs in the functional mode from the top's lockup latch
+(``scan_lockup_7_clk``, open from the falling edge and borrowing 285 ps) into
+``u_slice0/scan_in[7]``. The slice's timing view keeps the setup check of its scan input
+in the functional mode, where the scan enable holds the chain idle, so the miss is of a
+path that only the shift mode uses. It is left as it is for now: the fix belongs with the
+clock tree (a lockup latch placed at the slice's pin, or the scan input's check taken
+from the shift mode alone, with its reason).
+
 Not run: clock trees, routing, the typical and fast corners, and the shift mode beyond
 the constraints check.
