@@ -71,8 +71,8 @@ The test command is
 which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` at every
 level, the slice through placement with the flow's own checks and their bad-input tests,
 the floorplan and scan check and its bad-input test, the crossbar's placement for the
-partition views, and `signoff run --early` at every level. It takes about 45 minutes on
-this machine.
+partition views, and `signoff run --early` at every level. It took 30 minutes on this
+machine at commit e535e36 (14 passed, 0 failed).
 
 Other targets: `make bench` (the eleven bench runs on the RTL with Verilator), `make model`
 and `make model-faults` (the Murphi models and their faulty variants, outside CI),
