@@ -59,7 +59,15 @@ Open:
 - The slice's SRAM channels hold no logic after placement; the bank data registers sit in
   the main logic block, unlike the plan's channel registers (R10, open until routing).
 - Timing before the clock tree uses ideal clocks and estimated parasitics, so the placed
-  slack figures are estimates.
+  slack figures are estimates. The partitions' timing views were written before their
+  clock trees and carry a clock latency of 414 ps at most and 0 at least from the
+  unbuffered clock net, so the top's figures, the -51.2 ps among them, are not reliable
+  until the views are written again after the partitions' trees.
+- ASAP7's scan flop has no conditional timing arcs, so holding `scan_enable` low does not
+  remove scan paths from the functional mode. A chain's end at slice 3 may still miss the
+  455 ps functional budget of `scan_out` in flat timing (about 640 ps estimated). Either
+  each top chain ends in its own flops next to the pins, or the functional mode gets a
+  written exception on the scan data pins with its proof.
 - No check fails among those that are run, so `signoff/pending` is empty.
 
 ## Build and test
