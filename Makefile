@@ -9,6 +9,7 @@ LEVELS := ring_slice raster_crossbar gunzburg_atr
 all: views
 
 include flow/flow.mk
+include $(sort $(wildcard scripts/*.mk))
 
 # Every level as far as the flow goes
 views: views-ring_slice views-raster_crossbar place-gunzburg_atr image-gunzburg_atr
