@@ -186,9 +186,9 @@ proc chain_sinks {net} {
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" && [string match SDF* $master]} {
-      lappend found [list flop [[$inst findITerm QN] getNet]]
+      lappend found [list flop [[$inst findITerm QN] getNet] "flops on [clock_port $inst]"]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
-      lappend found [list latch [[$inst findITerm Q] getNet]]
+      lappend found [list latch [[$inst findITerm Q] getNet] latch]
     } elseif {[$inst isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
       lappend found [list level [[$inst findITerm scan_out$bit] getNet] [$inst getName]]
     } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
@@ -202,6 +202,27 @@ proc chain_sinks {net} {
   }
   return $found
 }
+
+# The port that clocks a flop, back through buffers and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "no port"
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [expr {$net eq "NULL" ? "no port" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+# The top's chains thread the partitions west to east and then its own
+# segment, so that each leaves through a core_clk flop near the east-edge
+# scan_out pins: scan_in, the partitions, axi_clk flops and a lockup latch
+# (where the chain holds any), core_clk flops, scan_out.
+set top_order {^u_slice0, u_slice1, u_crossbar, u_slice2, u_slice3, (flops on aclk, latch, )?flops on clk$}
 set on_chain 0
 set chains 0
 foreach bterm [$block getBTerms] {
@@ -209,30 +230,33 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set ends "nothing"
-  set levels {}
+  set order {}
+  set last ""
   while {$net ne "NULL"} {
     set sinks [chain_sinks $net]
     if {[llength $sinks] != 1} {
       set ends "[llength $sinks] sinks on [$net getName]"
       break
     }
-    lassign [lindex $sinks 0] kind next partition
-    if {$kind eq "level"} {
-      lappend levels $partition
-    }
+    lassign [lindex $sinks 0] kind next element
     if {$kind eq "end"} {
       set ends $next
       incr chains
       break
     }
+    if {$kind ne "flop" || $element ne [lindex $order end]} {
+      lappend order $element
+    }
     if {$kind eq "flop"} {
       incr length
     }
+    set last [expr {$kind eq "level" ? $element : $kind}]
     set net $next
   }
   check {![string match "* sinks *" $ends] && $ends ne "nothing"} "chain $index ends at $ends after $length own flops"
   if {$level eq "gunzburg_atr"} {
-    check {$levels eq {u_slice0 u_slice1 u_crossbar u_slice2 u_slice3}} "chain $index threads [join $levels {, }]"
+    check {[regexp $top_order [join $order {, }]]} "chain $index threads [join $order {, }]"
+    check {$last eq "flop"} "chain $index leaves through a flop, not a latch ($last before $ends)"
   }
   incr on_chain $length
 }
