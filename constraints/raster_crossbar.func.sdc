@@ -20,18 +20,20 @@ set core [at_mean_arrival core_clk]
 # of which the top's repeated wire (up to 200 um) takes 382 and each end keeps
 # 250 for its clock to output or setup and its route to the pin.
 # Outside the crossbar: 250 + 382 = 632.
-set link_inputs [all_inputs -no_clocks]
+set link_inputs [get_ports -filter "direction == input" {raster_* slice_* rst_n scan_enable}]
 set link_outputs [get_ports -filter "direction == output" {raster_* slice_*}]
 set_input_delay {*}$core -max 632 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 632 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# Scan outputs
+# Scan ports
 # A chain leaves through a lockup latch at its scan_out pin, which opens at the
-# falling edge (454 ps). The next level's first flop takes the rest of the
-# cycle: 882 - 454 - 100 for the latch and its pin = 328, taken as 320 outside.
-# Scan inputs come from the previous level's latch after 454 + 100 + the top
-# wire, which the 632 above covers.
-set_output_delay {*}$core -max 320 [get_ports scan_out*]
+# falling edge (454 ps), so a boundary between two levels has 882 - 454 = 428 ps
+# for the latch and its pin (137), the top's wire (158) and the next level's
+# route from scan_in to its first flop (133). Outside: 882 - 454 - 137 = 290
+# for scan_out, 882 - 133 = 750 for scan_in.
+set_input_delay {*}$core -max 750 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 290 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

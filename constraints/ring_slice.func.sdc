@@ -40,11 +40,13 @@ set_output_delay {*}$core -min 0 $link_outputs
 
 # Scan ports
 # A chain leaves through a lockup latch at its scan_out pin, which opens at the
-# falling edge (454 ps). The next level's first flop takes the rest of the
-# cycle: 882 - 454 - 100 for the latch and its pin = 328, taken as 320 outside.
-# Seen from scan_in, the previous level's latch arrives after 454 + 100 + the
-# top wire, which the link's 632 covers.
-set_input_delay {*}$core -max 632 [get_ports {scan_enable scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_enable scan_in*}]
-set_output_delay {*}$core -max 320 [get_ports scan_out*]
+# falling edge (454 ps), so a boundary between two levels has 882 - 454 = 428 ps
+# for the latch and its pin (137), the top's wire (158) and the next level's
+# route from scan_in to its first flop (133). Outside: 882 - 454 - 137 = 290
+# for scan_out, 882 - 133 = 750 for scan_in.
+set_input_delay {*}$core -max 632 [get_ports scan_enable]
+set_input_delay {*}$core -min 0 [get_ports scan_enable]
+set_input_delay {*}$core -max 750 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 290 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

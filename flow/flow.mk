@@ -69,7 +69,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
 # A stage's stamp holds the hash of the previous stamp, its scripts and
 # settings, so a stage reruns exactly when one of them changed.
 FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-FLOW_STAGES := 2_scan 3_floorplan 4_tapcell 5_pdn 6_global_place 7_detail_place
+FLOW_STAGES := 2_scan 3_floorplan 4_tapcell 5_pdn 6_global_place 7_detail_place \
+               8_cts 9_global_route 10_detail_route 11_finish
 
 FLOW_PREVIOUS_2_scan         := 1_synth
 FLOW_PREVIOUS_3_floorplan    := 2_scan
@@ -77,6 +78,10 @@ FLOW_PREVIOUS_4_tapcell      := 3_floorplan
 FLOW_PREVIOUS_5_pdn          := 4_tapcell
 FLOW_PREVIOUS_6_global_place := 5_pdn
 FLOW_PREVIOUS_7_detail_place := 6_global_place
+FLOW_PREVIOUS_8_cts          := 7_detail_place
+FLOW_PREVIOUS_9_global_route := 8_cts
+FLOW_PREVIOUS_10_detail_route := 9_global_route
+FLOW_PREVIOUS_11_finish      := 10_detail_route
 FLOW_INPUT_2_scan = 1_synth.v
 $(foreach stage,$(filter-out 2_scan,$(FLOW_STAGES)),$(eval FLOW_INPUT_$(stage) = $(FLOW_PREVIOUS_$(stage)).stamp))
 
@@ -86,10 +91,17 @@ FLOW_SCRIPT_4_tapcell      = flow/stages/tapcell.tcl
 FLOW_SCRIPT_5_pdn          = flow/stages/pdn.tcl
 FLOW_SCRIPT_6_global_place = flow/stages/global_place.tcl
 FLOW_SCRIPT_7_detail_place = flow/stages/detail_place.tcl
+FLOW_SCRIPT_8_cts          = flow/stages/clock_tree.tcl
+FLOW_SCRIPT_9_global_route = flow/stages/global_route.tcl
+FLOW_SCRIPT_10_detail_route = flow/stages/detail_route.tcl
+FLOW_SCRIPT_11_finish      = flow/stages/finish.tcl
 
 FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/levels/$(1)_pins.tcl
 FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl flow/stages/stitch.tcl flow/stages/checks.tcl
 FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
+FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
+FLOW_INPUTS_9_global_route = flow/stages/report_timing.tcl
+FLOW_INPUTS_11_finish      = flow/stages/report_timing.tcl
 
 # The top is placed with the partitions' abstracts and timing views
 FLOW_BLOCK_VIEWS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),\
@@ -103,6 +115,7 @@ FLOW_SETTINGS = "$(FLOW_VT)" "$(FLOW_PLACE_DONT_USE)" "$(FLOW_THREADS)"
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" \
            FLOW_LEFS="$(FLOW_LEFS) $(filter %.lef,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_LIBS="$(FLOW_$(or $(2),SLOW)_LIBS) $(filter %_$(or $(3),slow).lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
+           FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) $(filter %_fast.lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_PLACE_DONT_USE="$(FLOW_PLACE_DONT_USE)" \
            FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
 
@@ -128,19 +141,23 @@ $(FLOW_BUILD)/gunzburg_atr/2_scan.stamp: $(FLOW_BLOCK_VIEWS_gunzburg_atr)
 
 # Timing views and abstract of a partition, one corner per session
 # Each view is written alone, because with several corners loaded every view
-# gets the slow corner's clock to output.
+# gets the slow corner's clock to output. They come from the routed database
+# with its extracted parasitics; FLOW_VIEW_STAGE=8_cts gives early views from
+# the clock tree, with estimated parasitics, so that the top can start.
+FLOW_VIEW_STAGE ?= 11_finish
 define flow_views
-$(FLOW_BUILD)/$(1)/8_views_$(3).stamp: flow-force $(FLOW_BUILD)/$(1)/7_detail_place.stamp
-	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/7_detail_place.stamp flow/stages/views.tcl \
-	  $(call FLOW_COMMON_INPUTS,$(1)) -- $(FLOW_SETTINGS)
+$(FLOW_BUILD)/$(1)/12_views_$(3).stamp: flow-force $(FLOW_BUILD)/$(1)/$(FLOW_VIEW_STAGE).stamp
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/$(FLOW_VIEW_STAGE).stamp flow/stages/views.tcl \
+	  $(call FLOW_COMMON_INPUTS,$(1)) -- $(FLOW_SETTINGS) $(FLOW_VIEW_STAGE)
 
-$(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/8_views_$(3).stamp \
-    | $(FLOW_BUILD)/$(1)/7_detail_place.odb
+$(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/12_views_$(3).stamp \
+    | $(FLOW_BUILD)/$(1)/$(FLOW_VIEW_STAGE).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/views
-	@echo "$(1): $(3) views"
-	@$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) $(FLOW_OPENROAD) flow/stages/views.tcl \
-	  > $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log 2>&1 \
-	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/8_views_$(3).log; rm -f $$@; exit 1; }
+	@echo "$(1): $(3) views from $(FLOW_VIEW_STAGE)"
+	@$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) \
+	  $(FLOW_OPENROAD) flow/stages/views.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),SLOW,slow)))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),FAST,fast)))
@@ -150,6 +167,29 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(FLOW_BUILD)/$(level)/views/$(level).
 .PHONY: views-ring_slice views-raster_crossbar
 views-ring_slice: $(filter $(FLOW_BUILD)/ring_slice/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
 views-raster_crossbar: $(filter $(FLOW_BUILD)/raster_crossbar/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
+
+# GDS: the routed DEF streamed with the cells' layouts (and, at the top, the
+# partitions' GDS). The fakeram SRAMs have an abstract only, so their cells
+# stay empty.
+FLOW_GDS := $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+FLOW_BLOCK_GDS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.gds)
+define flow_gds
+$(FLOW_BUILD)/$(1)/12_gds.stamp: flow-force $(FLOW_BUILD)/$(1)/11_finish.stamp $(FLOW_BLOCK_GDS_$(1))
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/11_finish.stamp $(FLOW_BLOCK_GDS_$(1)) -- $(FLOW_SETTINGS)
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/12_gds.stamp | $(FLOW_BUILD)/$(1)/11_finish.odb
+	@echo "$(1): GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1) \
+	  --lef-files $(FLOW_LEFS) $(filter %.lef,$(FLOW_BLOCK_VIEWS_$(1))) \
+	  > $(FLOW_BUILD)/$(1)/logs/12_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+	  -rd in_files="$(FLOW_GDS) $(FLOW_BLOCK_GDS_$(1))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(FLOW_BUILD)/$(1)/logs/12_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/12_gds.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
 # Layout picture of a placed level
 define flow_image
@@ -167,7 +207,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
 
 # Stage targets by level
 define flow_targets
-.PHONY: scan-$(1) floorplan-$(1) tapcell-$(1) pdn-$(1) global-place-$(1) place-$(1) image-$(1)
+.PHONY: scan-$(1) floorplan-$(1) tapcell-$(1) pdn-$(1) global-place-$(1) place-$(1) image-$(1) \
+        cts-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
 scan-$(1): $(FLOW_BUILD)/$(1)/2_scan.odb
 floorplan-$(1): $(FLOW_BUILD)/$(1)/3_floorplan.odb
 tapcell-$(1): $(FLOW_BUILD)/$(1)/4_tapcell.odb
@@ -175,6 +216,14 @@ pdn-$(1): $(FLOW_BUILD)/$(1)/5_pdn.odb
 global-place-$(1): $(FLOW_BUILD)/$(1)/6_global_place.odb
 place-$(1): $(FLOW_BUILD)/$(1)/7_detail_place.odb
 	@cat $(FLOW_BUILD)/$(1)/reports/7_place_summary.txt
+cts-$(1): $(FLOW_BUILD)/$(1)/8_cts.odb
+	@cat $(FLOW_BUILD)/$(1)/reports/8_cts_summary.txt
+global-route-$(1): $(FLOW_BUILD)/$(1)/9_global_route.odb
+	@cat $(FLOW_BUILD)/$(1)/reports/9_global_route_summary.txt
+route-$(1): $(FLOW_BUILD)/$(1)/10_detail_route.odb
+finish-$(1): $(FLOW_BUILD)/$(1)/11_finish.odb
+	@cat $(FLOW_BUILD)/$(1)/reports/11_finish_summary.txt
+gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 image-$(1): runs/img/$(1)_place.png
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_targets,$(level))))

@@ -16,11 +16,17 @@ sdc = ["constraints/raster_crossbar.shift.sdc"]
 
 # Port budgets, derived from the top floorplan (constraints/raster_crossbar.func.sdc):
 # every link pin faces a whole cycle of top wiring with 250 ps kept at each end,
-# and a chain leaves through a lockup latch.
+# and a chain leaves through a lockup latch (half a cycle split between the
+# two levels and the top's wire).
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["*"]

@@ -17,7 +17,8 @@ sdc = ["constraints/ring_slice.shift.sdc"]
 # Port budgets, derived from the top floorplan (constraints/ring_slice.func.sdc):
 # export pins sit under the top's north pins (the top's 360 ps in and 400 ps out
 # plus its port buffer and wire), every link pin faces a whole cycle of top wiring
-# with 250 ps kept at each end, and a chain leaves through a lockup latch.
+# with 250 ps kept at each end, and a chain leaves through a lockup latch
+# (half a cycle split between the two levels and the top's wire).
 [[timing.port]]
 name = ["export_ready", "export_credit", "export_credit_wave*"]
 modes = ["func"]
@@ -31,7 +32,12 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.32]
+output_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["*"]

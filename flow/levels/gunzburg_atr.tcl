@@ -29,3 +29,8 @@ set remove_synthesis_buffers 1
 
 # Placement
 set place_density 0.50
+
+# Clock tree and routing
+# Hold is repaired with some margin, since flat timing reads a few ps worse
+# than the level alone.
+set hold_margin 10

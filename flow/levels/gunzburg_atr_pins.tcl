@@ -4,10 +4,12 @@ lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set quarter [expr {($die_right - $die_left) / 4}]
 
 # Clocks, resets, AXI and scan inputs on the west edge
-set_io_pin_constraint -pin_names [port_names clk aclk rst_n aresetn s_axi_* scan_enable scan_in*] -region left:*
+# The clock enters level with the south band, where its trunk runs.
+set_io_pin_constraint -pin_names clk -region left:3-9
+set_io_pin_constraint -pin_names [port_names aclk rst_n aresetn s_axi_* scan_enable scan_in*] -region left:*
 
 # Scan outputs on the east edge
-# Every top chain ends in slice 3's lockup latch at the east end of the strip, and
+# Every top chain ends in the top's own flops at the east end of the strip, and
 # the scan ports keep a 455 ps budget in the functional mode too.
 set_io_pin_constraint -pin_names [port_names scan_out*] -region right:*
 

@@ -9,8 +9,20 @@ source $platform/liberty_suppressions.tcl
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, a stage repairs setup at the slow corner and hold at
+# both (two_corners).
+if {[info exists ::two_corners] && $::two_corners} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 source flow/levels/$level.tcl
 
@@ -37,10 +49,16 @@ proc read_constraints {path} {
   }
 }
 
-proc load_stage {name} {
+# From the clock tree on, the clocks are propagated and the port budgets count
+# from the registers' mean clock arrival (at_mean_arrival in the constraints).
+proc load_stage {name {clock_tree_built 0}} {
+  set ::clock_tree_built $clock_tree_built
   read_db $::build/$name.odb
   read_constraints constraints/$::level.func.sdc
   source $::platform/setRC.tcl
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {

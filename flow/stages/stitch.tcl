@@ -5,10 +5,13 @@
 # the strips run across, one per chain, and each chain follows its strip from
 # the input edge. Within a chain the flops are grouped by
 # clock, and a lockup latch follows each group, so that the next group or level
-# gets half a cycle of hold. A chain starts at its scan_in port and ends at
-# what that port drove (the first partition, at the top) or at its scan_out port.
-# The last latch opens half a cycle late, so it is placed at the chain's output
-# to leave the rest of that half cycle to the wire beyond.
+# gets half a cycle of hold. In a partition a chain runs from its scan_in port
+# to its scan_out port, and the last latch opens half a cycle late, so it is
+# placed at the chain's output to leave the rest of that half cycle to the wire
+# beyond. At the top the partitions come first and the top's own segment last:
+# it starts at the last partition's chain output and ends in a rising-edge
+# flop, with no latch, because scan_out keeps a 455 ps budget in the functional
+# mode, which a latch that opens at the falling edge can never meet.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains [llength [port_names scan_in*]]
@@ -68,23 +71,26 @@ set chained {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-  # Chain input, and what it drove before
+  # Chain input: the scan_in port, or at the top the last partition's output
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    $scan_in connect $previous
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set last_level {}
+  if {[$scan_out getNet] ne "NULL"} {
+    set last_level [lmap iterm [[$scan_out getNet] getITerms] {
+      expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
   }
-  set next_level [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  foreach iterm $next_level {
-    $iterm disconnect
-  }
-  if {[llength $next_level]} {
-    set output_location [lrange [[lindex $next_level 0] getAvgXY] 1 2]
+  if {[llength $last_level]} {
+    set previous [$scan_out getNet]
+    $scan_out disconnect
   } else {
-    set box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
-    set output_location [list [$box xMin] [$box yMin]]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_in_$chain]
+      $scan_in connect $previous
+    }
   }
+  set box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+  set output_location [list [$box xMin] [$box yMin]]
 
   set lengths {}
   set chain_flops {}
@@ -111,6 +117,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # Lockup latch on the group's last clock pin
     set last [lindex $ordered end 2]
+    if {[llength $last_level] && $clock eq [lindex $clocks end]} {
+      lappend lengths "[llength $ordered] on $clock"
+      break
+    }
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$clock]
     if {$clock eq [lindex $clocks end]} {
       $latch setLocation {*}$output_location
@@ -125,13 +135,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths "[llength $ordered] on $clock"
   }
 
-  # Chain output: the next level, or the scan_out port in place of its constant
-  if {[llength $next_level]} {
-    foreach iterm $next_level {
-      $iterm connect $previous
-    }
+  # Chain output: the scan_out port, in place of the constant of a partition
+  if {[llength $last_level]} {
+    $scan_out connect $previous
   } else {
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set constant [$scan_out getNet]
     $scan_out disconnect
     if {$constant ne "NULL" && ![llength [$constant getBTerms]]} {

@@ -3,8 +3,13 @@
 # write_timing_model would add the clock driver's delay to every arc.
 set ::timing_view 1
 source flow/stages/common.tcl
-load_stage 7_detail_place
-estimate_parasitics -placement
+set stage $::env(FLOW_VIEW_STAGE)
+load_stage $stage 1
+if {$stage eq "11_finish"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(FLOW_CORNER)
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib

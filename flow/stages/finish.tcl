@@ -1,0 +1,24 @@
+# Fill, final database, netlist, DEF and extracted parasitics
+# Only plain fillers go in after routing: they carry nothing but the rails,
+# where decap cells could break spacing to the wires already there.
+set ::two_corners 1
+source flow/stages/common.tcl
+load_stage 10_detail_route 1
+
+filler_placement [lmap name {FILLER FILLERxp5} {expr {"${name}_ASAP7_75t_$vt_tag"}}]
+global_connect
+check_placement -verbose
+
+# The database and DEF go out before extraction, which drops the router's patches
+save_stage 11_finish
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+source flow/stages/report_timing.tcl
+report_timing_stage 11_finish

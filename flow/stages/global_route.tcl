@@ -1,0 +1,34 @@
+# Global routing, then electrical and timing repair on its parasitics
+set ::two_corners 1
+source flow/stages/common.tcl
+load_stage 8_cts 1
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+
+set layers [join $routing_layers -]
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers 0.25
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/9_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repairs, each followed by an incremental route of what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/9_congestion_timing.rpt
+global_connect
+
+save_stage 9_global_route
+
+estimate_parasitics -global_routing
+source flow/stages/report_timing.tcl
+report_timing_stage 9_global_route
