@@ -265,3 +265,9 @@ flow-checks-test: $(FLOW_BUILD)/ring_slice/6_global_place.odb
 	  && grep -q "FAILED: .* overlaps " $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && grep -q "FAILED: .*/VDD is not on a POWER net" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && echo "the flow checks stopped on every fault of the bad slice"
+
+# Bump feed points of the top for sign-off's IR drop analysis (committed)
+.PHONY: bumps
+bumps: $(FLOW_BUILD)/gunzburg_atr/5_pdn.odb
+	@$(call FLOW_ENV,gunzburg_atr) BUMPS_DB=$< BUMPS_TOML=signoff/gunzburg_atr.bumps.toml \
+	  openroad -no_splash -no_init -exit scripts/bumps.tcl 2>&1 | grep -v "^\[INFO ODB"

@@ -1,4 +1,4 @@
-include = "signoff/gunzburg_atr.limits.toml"
+include = ["signoff/gunzburg_atr.limits.toml", "signoff/gunzburg_atr.bumps.toml"]
 design = "designs/gunzburg_atr.json"
 
 [files]
