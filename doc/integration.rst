@@ -61,7 +61,7 @@ for ``SLOTS`` = 256.
      - 119
      - along the edge
    * - East
-     - ``scan_out[7:0]``, where every top chain ends in slice 3
+     - ``scan_out[7:0]``, where every top chain ends in the top's own flops
      - 8
      - along the edge
 
@@ -140,8 +140,8 @@ reset). ``scan_enable`` must be low while ``rst_n`` is asserted, because a flop 
 takes its scan input and ignores the reset.
 
 In ``shift`` mode ``scan_enable`` is 1 and both clocks run at 100 MHz. There are eight
-chains, ``scan_in[k]`` to ``scan_out[k]``, and each runs through the top and all five
-partitions. The ASAP7 scan flop has only an inverted output, so the chains invert data
+chains, ``scan_in[k]`` to ``scan_out[k]``, and each runs through all five partitions
+and then the top's own flops. The ASAP7 scan flop has only an inverted output, so the chains invert data
 from flop to flop, and a pattern leaves a chain inverted when the chain holds an odd
 number of flops. The polarity and length of each chain are to be confirmed by the scan
 shift simulation.

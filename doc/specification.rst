@@ -461,9 +461,18 @@ Scan
 
 Scan is full. After synthesis every flop is swapped to an ``SDFHx*`` scan flop and the
 chains are stitched by location. Each level has eight chains. Top chain ``k`` enters at
-``scan_in[k]``, threads its own segment, then slice 0, slice 1, the crossbar, slice 2 and
-slice 3, and leaves at ``scan_out[k]`` on the east edge. A lockup latch sits at every level
-boundary and wherever the clock changes.
+``scan_in[k]``, threads slice 0, slice 1, the crossbar, slice 2 and slice 3, then the top's
+own segment, and leaves at ``scan_out[k]`` on the east edge. A lockup latch sits at every
+level boundary and wherever the clock changes, except at the chain's very end.
+
+The top's segment comes last because ``scan_out`` keeps its 455 ps budget in the
+functional mode too. ASAP7's scan flop has no timing arcs conditional on ``SE``, so the
+path from a chain's last element to ``scan_out`` is timed in the functional mode as well.
+A lockup latch opens at the falling edge (454.5 ps) and can never meet that budget, so
+each top chain ends in a rising-edge ``core_clk`` flop of the south band near the east
+edge. Inside a partition a chain still ends in its lockup latch, next to the ``scan_out``
+pin, and the half cycle after it is split between the two levels and the top wire
+(Sizes and margins, Scan boundary).
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
 the data passed to the next. The polarity seen at each ``scan_out`` is to be confirmed by
@@ -618,6 +627,21 @@ SRAM channel
 Top buses
    A 120 um partition has 120 / 0.064 = 1,875 M6 tracks. The busiest stretch, over slice 1
    or slice 2, carries one slice link and one raster port, about 360 wires (19%).
+
+Partition links
+   A link between a partition register and a top station or another partition has a
+   whole cycle, 909 - 27 = 882 ps. Each end keeps 250 ps for its clock to output or
+   setup and its route to the pin, and the top's repeated M6/M7 wire (up to 200 um) takes
+   the other 382, so each partition sees 632 ps outside its link pins. Export pins sit
+   right under the top's north pins and keep the top's 360 and 400 ps plus 40 ps for the
+   top's port buffer and wire.
+
+Scan boundary
+   A partition's chain leaves through a lockup latch that opens at the falling edge, so a
+   boundary between two levels has 882 - 454.5 = 428 ps. The latch and its route to
+   ``scan_out`` take 137, the top wire 158 and the next level's route from ``scan_in`` to
+   its first flop 133. A partition therefore sees 290 ps outside ``scan_out`` and 750 ps
+   outside ``scan_in``.
 
 Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip
