@@ -1,9 +1,9 @@
 # Scan chains, stitched by location
-# Where the chains enter and leave on one edge, the flops are cut into one
-# vertical strip per chain, and each chain snakes through its strip in bands of
-# 5.4 um. Where they cross the level (in on one edge, out on the opposite one),
-# the strips run across, one per chain, and each chain follows its strip from
-# the input edge. Within a chain the flops are grouped by
+# The flops are cut into one horizontal strip per chain. Where the chains cross
+# the level (in on one edge, out on the opposite one), each chain follows its
+# strip from the input edge. Where they enter and leave on one edge, each chain
+# runs out along the lower half of its strip and back along the upper half, so
+# that both its ends lie at the pins. Within a chain the flops are grouped by
 # clock, and a lockup latch follows each group, so that the next group or level
 # gets half a cycle of hold. In a partition a chain runs from its scan_in port
 # to its scan_out port, and the last latch opens half a cycle late, so it is
@@ -15,7 +15,6 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains [llength [port_names scan_in*]]
-set band [expr {round(5.4 * $micron)}]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt_tag]
 
 # The clock port behind a clock pin, through clock gates and buffers
@@ -52,18 +51,23 @@ proc pin_point {name} {
 }
 lassign [pin_point {scan_in[0]}] in_x in_y
 lassign [pin_point {scan_out[0]}] out_x out_y
-set across [expr {abs($out_x - $in_x) > [[$block getCoreArea] dx] / 2}]
-set from_east [expr {$across && $in_x > $out_x}]
+set core [$block getCoreArea]
+set across [expr {abs($out_x - $in_x) > [$core dx] / 2}]
+if {$across} {
+  set flip [expr {$in_x > $out_x}]
+} else {
+  set flip [expr {$in_x < ([$core xMin] + [$core xMax]) / 2}]
+}
 
 set flops {}
 foreach flop [instances_of SDF*] {
   lassign [$flop getLocation] x y
-  if {$from_east} {
+  if {$flip} {
     set x [expr {-$x}]
   }
   lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]]]
 }
-set flops [lsort -integer -index [expr {$across ? 1 : 0}] $flops]
+set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 set report {}
@@ -100,13 +104,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$across} {
       set ordered [lsort -integer -index 0 $group]
     } else {
-      set ordered [lsort -command [list apply {{band a b} {
-        set band_a [expr {[lindex $a 1] / $band}]
-        set band_b [expr {[lindex $b 1] / $band}]
-        if {$band_a != $band_b} { return [expr {$band_a - $band_b}] }
-        set sense [expr {$band_a % 2 ? -1 : 1}]
-        return [expr {$sense * ([lindex $a 0] - [lindex $b 0])}]
-      }} $band] $group]
+      set by_height [lsort -integer -index 1 $group]
+      set half [expr {[llength $by_height] / 2}]
+      set out [lsort -integer -decreasing -index 0 [lrange $by_height 0 [expr {$half - 1}]]]
+      set back [lsort -integer -index 0 [lrange $by_height $half end]]
+      set ordered [concat $out $back]
     }
     foreach entry $ordered {
       set flop [lindex $entry 2]
