@@ -1,0 +1,65 @@
+# Targets that sign-off does not measure: SLVT share, clock skew and insertion delay
+# They only read a level's databases, so a missing one is a failure here and
+# never starts a flow stage. The database written last among the stages that
+# fit is read, so a clock tree built again after routing is the one checked;
+# TARGETS_STAGE=8_cts (for example) picks one.
+TARGETS_BUILD   := build/targets
+TARGETS_OPENROAD = openroad -no_splash -no_init -threads 2 -exit
+TARGETS_CLOCK_STAGES := 11_finish 10_detail_route 9_global_route 8_cts
+TARGETS_CELLS_STAGES := $(TARGETS_CLOCK_STAGES) 7_detail_place
+targets_found = $(wildcard $(patsubst %,$(FLOW_BUILD)/$(1)/%.odb,$(2)))
+targets_newest = $(if $(call targets_found,$(1),$(2)),$(firstword $(shell ls -t $(call targets_found,$(1),$(2)))))
+targets_database = $(if $(TARGETS_STAGE),$(FLOW_BUILD)/$(1)/$(TARGETS_STAGE).odb,$(or \
+  $(call targets_newest,$(1),$(2)),$(FLOW_BUILD)/$(1)/$(lastword $(2)).odb))
+
+# SLVT share: routed, clock tree or placed database
+.PHONY: check-cells-test check-clock-test
+check-cells-%:
+	@mkdir -p $(TARGETS_BUILD)/$*
+	@$(call FLOW_ENV,$*) CHECK_DB=$(call targets_database,$*,$(TARGETS_CELLS_STAGES)) \
+	  $(TARGETS_OPENROAD) scripts/check_cells.tcl 2>&1 | grep -v "^\[INFO ODB" \
+	  | tee $(TARGETS_BUILD)/$*/check_cells.txt; exit $${PIPESTATUS[0]}
+
+# Clock tree: routed or clock tree database, slow then fast corner
+check-clock-%:
+	@mkdir -p $(TARGETS_BUILD)/$*
+	@$(call FLOW_ENV,$*,SLOW,slow) CHECK_CORNER=slow CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
+	  $(TARGETS_OPENROAD) scripts/check_clock.tcl 2>&1 | grep -v "^\[INFO ODB" \
+	  | tee $(TARGETS_BUILD)/$*/check_clock_slow.txt; slow=$${PIPESTATUS[0]}; \
+	$(call FLOW_ENV,$*,FAST,fast) CHECK_CORNER=fast CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
+	  $(TARGETS_OPENROAD) scripts/check_clock.tcl 2>&1 | grep -v "^\[INFO ODB" \
+	  | tee $(TARGETS_BUILD)/$*/check_clock_fast.txt; fast=$${PIPESTATUS[0]}; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+# The checks must catch a bad database (tests/cases)
+check-cells-test:
+	@mkdir -p $(TARGETS_BUILD)/ring_slice
+	@$(call FLOW_ENV,ring_slice) CHECK_MUTATION=tests/cases/cells_bad_slvt.tcl \
+	  CHECK_DB=$(call targets_database,ring_slice,$(TARGETS_CELLS_STAGES)) \
+	  $(TARGETS_OPENROAD) scripts/check_cells.tcl > $(TARGETS_BUILD)/ring_slice/check_cells_bad.txt 2>&1; \
+	  status=$$?; grep -E "^(FAIL|info  mutation)" $(TARGETS_BUILD)/ring_slice/check_cells_bad.txt; \
+	  test $$status -ne 0 \
+	  && grep -q "^FAIL  SLVT 4[0-9]\.[0-9]% of the cells" $(TARGETS_BUILD)/ring_slice/check_cells_bad.txt \
+	  && echo "check_cells caught the SLVT share of the bad slice"
+
+check-clock-test: $(addprefix $(TARGETS_BUILD)/clock-test-,ring_slice gunzburg_atr)
+	@echo "check_clock caught the delayed clock pin at every level tried"
+
+# A slice register, and at the top an AXI read data register (a port
+# register that crosses from core_clk), each clocked late by a buffer chain.
+# The delayed register must lead the list of those outside the window.
+$(TARGETS_BUILD)/clock-test-%: flow-force
+	@mkdir -p $(TARGETS_BUILD)/$*
+	@report=$(TARGETS_BUILD)/$*/check_clock_bad.txt; \
+	$(call FLOW_ENV,$*,SLOW,slow) CHECK_CORNER=slow CHECK_MUTATION=tests/cases/clock_bad_delay.tcl \
+	  CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
+	  $(TARGETS_OPENROAD) scripts/check_clock.tcl > $$report 2>&1; \
+	  status=$$?; grep -E "^(FAIL|info  mutation)" $$report; \
+	  delayed=$$(sed -n "s/^info  mutation: \(.*\) clocked through .*/\1/p" $$report); \
+	  test $$status -ne 0 && test -n "$$delayed" \
+	  && if [ $* = gunzburg_atr ]; then \
+	    grep "^FAIL  axi_clk: .* port registers" $$report | grep -qF "outside: $$delayed +" \
+	    && grep "^FAIL  axi_clk at .* crossing pairs" $$report | grep -qF "worst $$delayed to"; \
+	  else \
+	    grep "^FAIL  core_clk: .* registers within" $$report | grep -qF "outside: $$delayed +"; \
+	  fi
