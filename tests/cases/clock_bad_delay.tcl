@@ -3,11 +3,13 @@
 # from core_clk counters. In a partition it is the first scan flop by name.
 set block [ord::get_db_block]
 if {$level eq "gunzburg_atr"} {
-  set name [get_full_name [get_cells -of_objects [get_fanin -to [get_ports {s_axi_rdata[0]}] -startpoints_only -flat]]]
+  set cell [get_cells -of_objects [get_fanin -to [get_ports {s_axi_rdata[0]}] -startpoints_only -flat]]
+  set register [sta::sta_to_db_inst $cell]
+  set name [get_full_name $cell]
 } else {
   set name [lindex [lsort [lmap inst [instances_of SDF*] {$inst getName}]] 0]
+  set register [$block findInst $name]
 }
-set register [$block findInst $name]
 set clock_pin [$register findITerm CLK]
 set net [$clock_pin getNet]
 $clock_pin disconnect
