@@ -202,13 +202,17 @@ module read_server
 
   // Bank data select
   // Banks that were not read give undefined data, so only the bank read last cycle is
-  // selected, and a read that needed no bank selects none and returns zero.
+  // selected, and a read that needed no bank selects none and returns zero. Each facing
+  // pair of banks is merged on its own and kept apart, so that the merge sits in the
+  // channel between the pair and one 128-bit bus leaves each channel.
+  (* keep *) logic [BANKS/2-1:0][DATA_BITS-1:0] pair_data;
   logic [DATA_BITS-1:0] selected_data;
 
   always_comb begin
     selected_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      selected_data = selected_data | (pending_bank[b] ? bank_data[b] : '0);
+    for (int p = 0; p < BANKS / 2; p++) begin
+      pair_data[p] = (pending_bank[2*p] ? bank_data[2*p] : '0) | (pending_bank[2*p+1] ? bank_data[2*p+1] : '0);
+      selected_data = selected_data | pair_data[p];
     end
   end
 
