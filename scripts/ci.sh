@@ -49,7 +49,7 @@ run_signoff() {
 # Lane 1: function at every level
 function_lane() {
   for level in ring_slice raster_crossbar gunzburg_atr; do
-    run_signoff "function $level" signoff/$level.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_$level
+    run_signoff "function $level" signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function_$level
   done
 }
 
