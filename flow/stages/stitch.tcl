@@ -3,7 +3,9 @@
 # the level (in on one edge, out on the opposite one), each chain follows its
 # strip from the input edge. Where they enter and leave on one edge, each chain
 # runs out along the lower half of its strip and back along the upper half, so
-# that both its ends lie at the pins. Within a chain the flops are grouped by
+# that both its ends lie at the pins. Along its way a chain takes the flops of
+# one clock gate one after another, so that most scan paths stay inside one
+# branch of the clock tree, where the skew is small and hold needs no buffer. Within a chain the flops are grouped by
 # clock, and a lockup latch follows each group, so that the next group or level
 # gets half a cycle of hold. In a partition a chain runs from its scan_in port
 # to its scan_out port, and the last latch opens half a cycle late, so it is
@@ -65,7 +67,28 @@ foreach flop [instances_of SDF*] {
   if {$flip} {
     set x [expr {-$x}]
   }
-  lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]]]
+  set clock_net [[$flop findITerm CLK] getNet]
+  lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]] [$clock_net getName]]
+}
+
+# Flops in order along x, taken a clock gate at a time: the gates in order of
+# their flops' mean x
+proc by_gate {entries decreasing} {
+  set sense [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set gates {}
+  foreach entry $entries {
+    dict lappend gates [lindex $entry 4] $entry
+  }
+  set keyed {}
+  dict for {gate members} $gates {
+    set xs [lmap entry $members {lindex $entry 0}]
+    lappend keyed [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -real $sense -index 0 $keyed] {
+    lappend ordered {*}[lsort -integer $sense -index 0 [lindex $item 1]]
+  }
+  return $ordered
 }
 set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
@@ -102,12 +125,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
     if {$across} {
-      set ordered [lsort -integer -index 0 $group]
+      set ordered [by_gate $group 0]
     } else {
       set by_height [lsort -integer -index 1 $group]
       set half [expr {[llength $by_height] / 2}]
-      set out [lsort -integer -decreasing -index 0 [lrange $by_height 0 [expr {$half - 1}]]]
-      set back [lsort -integer -index 0 [lrange $by_height $half end]]
+      set out [by_gate [lrange $by_height 0 [expr {$half - 1}]] 1]
+      set back [by_gate [lrange $by_height $half end] 0]
       set ordered [concat $out $back]
     }
     foreach entry $ordered {
