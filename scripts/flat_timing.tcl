@@ -178,10 +178,26 @@ if {$failures} {
 # boundary net that the top's began, while the top's replaces what was there.
 # All are read again after the SDC, because a port load set later is timed
 # wrongly until the parasitics are read once more.
+# Names in a SPEF are split at its own divider.
 proc read_parasitics {} {
-  read_spef $::spef($::top)
+  set files [list {} $::spef($::top)]
   foreach {instance level} $::partitions {
-    read_spef -path $instance $::spef($level)
+    lappend files $instance $::spef($level)
+  }
+  foreach {instance file} $files {
+    set channel [open $file]
+    set divider /
+    while {[gets $channel line] >= 0 && ![regexp {^\*NAME_MAP|^\*PORTS|^\*D_NET} $line]} {
+      regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    }
+    close $channel
+    sta::set_path_divider $divider
+    if {$instance eq ""} {
+      read_spef $file
+    } else {
+      read_spef -path $instance $file
+    }
+    sta::set_path_divider /
   }
 }
 
