@@ -565,9 +565,10 @@ proc boundary_slacks {instance hier_pin direction budget mean period uncertainty
   return $result
 }
 
-# Mean register clock arrival of each partition, as its own SDC counts it
-# The SDC helper leaves macros out only under openroad, so the SRAMs are named here.
-proc partition_means {} {
+# Mean register clock arrival of each partition and of the top's own
+# registers, as each level's own SDC counts it. The SDC helper leaves macros
+# out only under openroad, so the SRAMs are named here.
+proc level_means {} {
   set memories {}
   foreach cell [get_lib_cells */*] {
     if {[get_property $cell is_memory]} {
@@ -578,10 +579,9 @@ proc partition_means {} {
   set sums {}
   dict for {clock pins} [::clock_arrival::latencies $memories] {
     dict for {pin corners} $pins {
-      set name [get_full_name $pin]
-      set instance [lindex [split $name /] 0]
+      set instance [lindex [split [get_full_name $pin] /] 0]
       if {![dict exists $::partitions $instance]} {
-        continue
+        set instance $::top
       }
       dict for {scene time} $corners {
         dict lappend sums $instance,$clock $time
@@ -596,7 +596,22 @@ proc partition_means {} {
 
 set clock_names [lmap clock [all_clocks] { get_name $clock }]
 sta::find_requireds
-set means [expr {$clocks eq "ideal" ? {} : [partition_means]}]
+set means [expr {$clocks eq "ideal" ? {} : [level_means]}]
+
+# The top's SDC counts its port budgets from the register nearest the mean of
+# every register in the flat design, which its own sign-off takes over the
+# top's registers alone. A balanced tree keeps the two close.
+if {[llength $means]} {
+  set listed {}
+  dict for {key time} $means {
+    lappend listed "[string map {, " "} $key] [ns $time]"
+  }
+  info_line "mean register clock arrival (ns): [join $listed {, }]"
+  foreach key [array names ::clock_arrival::chosen] {
+    regexp {^([^,]*),(.*)$} $key -> clock pin
+    info_line "the top's port budgets on $clock count from $pin"
+  }
+}
 set report [open $out/boundary.rpt w]
 puts $report "Partition pins: inside slack against the partition's budget (ns)"
 puts $report "Input: required time at the boundary net's driver for the loads inside, less the mean register clock arrival and the outside budget."
