@@ -39,19 +39,22 @@ SCAN_SHIFT_NETLISTS_gunzburg_atr    = $(SCAN_SHIFT_NETLIST_gunzburg_atr) \
 
 # Cell models
 # Functional models from the SS Liberty files. Clock gates have a state table
-# that yosys skips, so scripts/scan_shift.py adds their model.
+# that yosys skips, so scripts/scan_shift.py adds their model. Each flop model
+# carries a second register for its internal IQNN, which is purged, because it
+# slows the simulation by a quarter.
 SCAN_SHIFT_LIBS := $(filter-out $(FLOW_SRAM_LIB),$(FLOW_SLOW_LIBS))
 
-$(SCAN_SHIFT_MODELS): $(SCAN_SHIFT_LIBS)
+$(SCAN_SHIFT_MODELS): $(SCAN_SHIFT_LIBS) scripts/scan_shift.mk
 	@mkdir -p $(SCAN_SHIFT_BUILD)/lib
-	for lib in $^; do \
+	for lib in $(SCAN_SHIFT_LIBS); do \
 	  case $$lib in \
 	    *.gz) zcat $$lib > $(SCAN_SHIFT_BUILD)/lib/$$(basename $$lib .gz) ;; \
 	    *) cp $$lib $(SCAN_SHIFT_BUILD)/lib/ ;; \
 	  esac; \
 	done
 	yosys -q -l $(SCAN_SHIFT_BUILD)/cells.log \
-	  -p "$(foreach lib,$(notdir $(SCAN_SHIFT_LIBS:.gz=)),read_liberty -ignore_miss_func $(SCAN_SHIFT_BUILD)/lib/$(lib);) write_verilog -noattr $@"
+	  -p "$(foreach lib,$(notdir $(SCAN_SHIFT_LIBS:.gz=)),read_liberty -ignore_miss_func $(SCAN_SHIFT_BUILD)/lib/$(lib);) \
+	      opt_merge; opt_clean -purge; write_verilog -noattr $@"
 
 SCAN_SHIFT_RUN = $(SCAN_SHIFT_PYTHON) scripts/scan_shift.py --level $(1) --cells $(SCAN_SHIFT_MODELS) \
   --blackbox $(SCAN_SHIFT_SRAM) --testbench tb/scan_shift_tb.sv --build $(SCAN_SHIFT_BUILD)/$(2) \
