@@ -232,6 +232,8 @@ if {$extra ne ""} {
 }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+  set ideal [lmap clock [all_clocks] { expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]} }]
+  verdict [expr {![llength $ideal]}] "clocks propagated ([llength $ideal] ideal $ideal)"
 } else {
   info_line "clocks ideal: the placed netlists have no clock tree"
 }
