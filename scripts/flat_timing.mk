@@ -62,8 +62,8 @@ flat-timing-estimate: $(FLAT_PLACED_NETLISTS)
 # Bad inputs
 # An estimate with 2 ns added in the cell behind slice 1's retire_valid pin,
 # and with a crossbar whose slice read outputs keep 0.85 ns outside, must fail
-# both partitions at those pins. A sign-off run without one
-# slice SPEF must fail on the missing file.
+# both partitions at those pins. A sign-off run without the slice's SPEF must
+# fail on the missing file.
 FLAT_TEST := $(FLAT_BUILD)/test
 
 flat-timing-test: $(FLAT_PLACED_NETLISTS)
