@@ -15,7 +15,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every port, half the shift cycle outside
+# A chain leaves through a lockup latch that opens at the falling edge (5 ns),
+# so scan_out keeps 500 ps of the second half for the latch and its pin.
 set_input_delay {*}$core -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -max 4500 [get_ports scan_out*]

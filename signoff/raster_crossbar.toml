@@ -35,6 +35,11 @@ input_ns = [0.0, 0.632]
 output_ns = [0.0, 0.632]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
