@@ -1,18 +1,28 @@
 # Gunzburg-ATR build
-# `make` builds every level as far as the flow goes (placement and the
-# partitions' views); `make ci` is the landing check.
+# `make` builds every level to GDS with its hand-off views, `make signoff`
+# adds sign-off and the project's own checks, `make ci` is the landing check.
 
 SHELL := /bin/bash
 LEVELS := ring_slice raster_crossbar gunzburg_atr
 
-.PHONY: all views model bench ci signoff lock early-% signoff-%
-all: views
+.PHONY: all handoff model bench ci signoff lock signoff-%
+all: handoff
 
 include flow/flow.mk
 include $(sort $(wildcard scripts/*.mk))
 
-# Every level as far as the flow goes
-views: views-ring_slice views-raster_crossbar place-gunzburg_atr image-gunzburg_atr
+# Hand-off views of every level: GDS, abstract, timing views at three corners,
+# netlist, DEF, extracted parasitics and the constraints of both modes
+HANDOFF := build/handoff
+handoff: $(addprefix handoff-,$(LEVELS))
+
+handoff-%: gds-% views-%
+	@mkdir -p $(HANDOFF)/$*
+	@for kind in gds v def spef; do cp $(FLOW_BUILD)/$*/final.$$kind $(HANDOFF)/$*/$*.$$kind; done
+	@cp $(FLOW_BUILD)/$*/views/$*.lef $(FLOW_BUILD)/$*/views/$*_*.lib $(HANDOFF)/$*/
+	@cp constraints/$*.*.sdc constraints/environment.sdc $(HANDOFF)/$*/
+	@if [ "$*" != gunzburg_atr ]; then cp constraints/partition.shift.sdc $(HANDOFF)/$*/; fi
+	@echo "$*: hand-off views in $(HANDOFF)/$*"
 
 # Protocol models (outside CI)
 model:
@@ -29,7 +39,9 @@ lock:
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
 
-signoff: $(addprefix signoff-,$(LEVELS))
+# Every level rebuilt to GDS, then sign-off and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # Landing check
 ci:

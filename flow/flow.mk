@@ -159,14 +159,15 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/12_views_$(3).stamp \
 	  > $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log; rm -f $$@; exit 1; }
 endef
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),SLOW,slow)))
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),FAST,fast)))
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level),TYPICAL,typical)))
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(FLOW_BUILD)/$(level)/views/$(level).lef: $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),SLOW,slow)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),FAST,fast)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),TYPICAL,typical)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_BUILD)/$(level)/views/$(level).lef: $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib))
 
-.PHONY: views-ring_slice views-raster_crossbar
-views-ring_slice: $(filter $(FLOW_BUILD)/ring_slice/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
-views-raster_crossbar: $(filter $(FLOW_BUILD)/raster_crossbar/%,$(FLOW_BLOCK_VIEWS_gunzburg_atr))
+# The top's own views are for hand-off only
+.PHONY: $(addprefix views-,$(FLOW_LEVELS))
+$(foreach level,$(FLOW_LEVELS),$(eval views-$(level): \
+  $(addprefix $(FLOW_BUILD)/$(level)/views/$(level),.lef _slow.lib _fast.lib _typical.lib)))
 
 # GDS: the routed DEF streamed with the cells' layouts (and, at the top, the
 # partitions' GDS). The fakeram SRAMs have an abstract only, so their cells

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing check: lock, design, bench and mutants at every level, the slice
-# through placement with the flow's own checks, early sign-off on every level
-# and the floorplan check. Three lanes run side by side, then the top.
+# Landing check: lock, design, bench, coverage and mutants at every level, the
+# slice through placement with the flow's own checks, early sign-off on every
+# level, the floorplan check and the four-state reset run. Three lanes run side
+# by side, then the top.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,16 +61,18 @@ slice_lane() {
   step "floorplan check" make --no-print-directory check-floorplan-ring_slice
   step "floorplan check sees a bad slice" make --no-print-directory check-floorplan-test
   run_signoff "early ring_slice" signoff/ring_slice.toml --early build/flow/ring_slice/6_global_place.odb --out build/ci/early_ring_slice
-  step "ring_slice views" make --no-print-directory views-ring_slice FLOW_THREADS=4
 }
 
-# Lane 3: the crossbar, whose views the top's early run reads
+# Lane 3: the crossbar and the four-state reset run
 crossbar_lane() {
   step "synthesis raster_crossbar" make --no-print-directory synth-raster_crossbar FLOW_THREADS=4
   run_signoff "early raster_crossbar" signoff/raster_crossbar.toml --early build/flow/raster_crossbar/1_synth.v --out build/ci/early_raster_crossbar
-  step "raster_crossbar views" make --no-print-directory views-raster_crossbar FLOW_THREADS=4
+  step "four-state reset check" make --no-print-directory xcheck
+  step "four-state check sees bad inputs" make --no-print-directory xcheck-test
 }
 
+# The top's early run has no partition views in CI (they need routed
+# partitions), so paths into and out of the partitions are left out there.
 top_lane() {
   step "synthesis gunzburg_atr" make --no-print-directory synth-gunzburg_atr FLOW_THREADS=4
   run_signoff "early gunzburg_atr" signoff/gunzburg_atr.toml --early build/flow/gunzburg_atr/1_synth.v --out build/ci/early_gunzburg_atr
