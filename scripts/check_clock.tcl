@@ -201,8 +201,14 @@ if {$level eq "gunzburg_atr"} {
   set partitions {}
   foreach master [dict keys $insertion] {
     foreach inst [get_cells -filter "ref_name == $master" *] {
-      lappend partitions [get_full_name $inst]
-      dict set on_ports [get_full_name $inst] [dict get $register_clock [get_full_name $inst]]
+      set name [get_full_name $inst]
+      if {![dict exists $register_clock $name]} continue
+      set clock [dict get $register_clock $name]
+      set total [dict get $arrivals $clock $name]
+      set inside [lindex [dict values [dict get $insertion $master]] 0]
+      puts [format "info  %s: %s %.1f at its clock pin, %.1f inside from its view, %.1f in all" $name $clock [expr {$total - $inside}] $inside $total]
+      lappend partitions $name
+      dict set on_ports $name $clock
     }
   }
   foreach clock [dict keys $arrivals] {
