@@ -131,7 +131,7 @@ def parse_verilog(path, modules):
                 if len(target) != len(source):
                     raise NetlistError(f"{path}: assign of {len(source)} bits to {len(target)}")
                 module.assigns += list(zip(target, source))
-            elif token in ("always", "initial", "reg", "function", "task"):
+            elif token in ("always", "initial", "function", "task"):
                 raise NetlistError(f"{path}: behavioural code in {module.name}")
             else:
                 master = name_of(token)
@@ -286,10 +286,10 @@ def extra_models(modules, directions):
     masters = {}
     for module in modules.values():
         for master, pins in module.instances.values():
-            masters[master] = masters.get(master, False) or bool(pins)
+            masters.setdefault(master, set()).update(pins)
     text = []
     missing = []
-    for master, connected in sorted(masters.items()):
+    for master, pins in sorted(masters.items()):
         if master in modules or master in directions:
             continue
         # Clock gate, whose Liberty model is a state table that yosys skips.
@@ -307,9 +307,11 @@ def extra_models(modules, directions):
 endmodule
 """)
             directions[master] = {"GCLK": "output", "ENA": "input", "SE": "input", "CLK": "input"}
-        elif re.match(r"(TAPCELL|FILLER|DECAP)", master) and not connected:
-            text.append(f"module {master} ();\nendmodule\n")
-            directions[master] = {}
+        # Physical cells, which at most join the supplies
+        elif re.match(r"(TAPCELL|FILLER|DECAP)", master) and pins <= {"VDD", "VSS"}:
+            ports = ", ".join(sorted(pins))
+            text.append(f"module {master} ({ports});\n" + (f"  inout {ports};\n" if pins else "") + "endmodule\n")
+            directions[master] = {pin: "inout" for pin in pins}
         else:
             missing.append(master)
     if missing:
