@@ -10,6 +10,9 @@ place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical)
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 global_placement -timing_driven -density $place_density
+if {[file exists flow/levels/${level}_place.tcl]} {
+  source flow/levels/${level}_place.tcl
+}
 
 source flow/stages/stitch.tcl
 
