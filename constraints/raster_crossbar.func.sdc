@@ -16,15 +16,17 @@ set core [at_mean_arrival core_clk]
 
 # Raster stations and slices
 # Every port meets a register at the far end of a whole cycle of top wiring
-# (a raster station in the south band, or a slice): 882 ps after uncertainty,
-# of which the top's repeated wire (up to 200 um) takes 382 and each end keeps
-# 250 for its clock to output or setup and its route to the pin.
-# Outside the crossbar: 250 + 382 = 632.
+# (a raster station in the south band, or a slice): 882 ps after uncertainty.
+# The far end keeps 250 for its clock to output or setup and its route to the
+# pin, and the top's repeated wire takes at most 200: the farthest partner in
+# the placed top is about 170 um away (raster 0's station, slice 0's and
+# slice 3's link edges). Outside the crossbar: 250 + 200 = 450, which leaves
+# 432 inside, where a clock gate's enable sees the gate's early clock.
 set link_inputs [get_ports -filter "direction == input" {raster_* slice_* rst_n scan_enable}]
 set link_outputs [get_ports -filter "direction == output" {raster_* slice_*}]
-set_input_delay {*}$core -max 632 $link_inputs
+set_input_delay {*}$core -max 450 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max 632 $link_outputs
+set_output_delay {*}$core -max 450 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # Scan ports

@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/raster_crossbar.shift.sdc"]
 
 # Port budgets, derived from the top floorplan (constraints/raster_crossbar.func.sdc):
-# every link pin faces a whole cycle of top wiring with 250 ps kept at each end,
+# every link pin faces a whole cycle with 250 ps kept at the far end and at most
+# 200 ps of top wire (the farthest partner is about 170 um away),
 # and a chain leaves through a lockup latch (half a cycle split between the
 # two levels and the top's wire).
 [[timing.port]]
@@ -31,8 +32,8 @@ input_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.632]
-output_ns = [0.0, 0.632]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["scan_out*"]
