@@ -109,8 +109,11 @@ named below are the testbench runs (``+test=NAME``) and the flow runs recorded i
      - Medium
      - One shared write bus in and one read bus out per channel after a 2:1 mux, about
        276 signals. The channel may grow to 12 um.
-     - Planned: the slice's first global route (overflow and congestion in the SRAM
-       channels). The slice is placed (r03) but not routed yet.
+     - The slice's first global route overflowed in the channel of banks 2 and 3, which
+       carried both banks' data, the merged pair of banks 0 and 1 and the final merge,
+       about 404 signals. Each pair is now merged on its own (``pair_data``, kept) and the
+       final merge is moved above the SRAMs after global placement. The next global route
+       had no overflow (run record r04).
    * - R11
      - On a clock spine from the west edge, the ``rst_n`` register and the raster 3 station
        are about 465 um apart and their clock arrivals differ by 185 to 280 ps, against a
