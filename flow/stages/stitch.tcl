@@ -47,6 +47,36 @@ proc scan_net {iterm name} {
   return $net
 }
 
+# What drove a scan output's constant: the tie cell and any synthesis buffer
+# whose output now drives nothing goes, and a net that still serves other
+# ports (the slice's constant status bits) is renamed, so that the netlist
+# never writes it as the scan port.
+proc drop_constant {net new_name} {
+  set first 1
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+      if {$first} {
+        $net rename $new_name
+      }
+      return
+    }
+    set first 0
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc pin_point {name} {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
   return [list [$box xMin] [$box yMin]]
@@ -155,7 +185,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     [$latch findITerm D] connect $previous
-    set previous [odb::dbNet_create $block scan_lockup_${chain}_$clock]
+    set previous [odb::dbNet_create $block scan_lockup_${chain}_${clock}_q]
     [$latch findITerm Q] connect $previous
     lappend lengths "[llength $ordered] on $clock"
   }
@@ -166,15 +196,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   } else {
     set constant [$scan_out getNet]
     $scan_out disconnect
-    if {$constant ne "NULL" && ![llength [$constant getBTerms]]} {
-      foreach iterm [$constant getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {![llength [$constant getITerms]]} {
-        odb::dbNet_destroy $constant
-      }
+    if {$constant ne "NULL"} {
+      drop_constant $constant "scan_out_${chain}_constant"
     }
     $scan_out connect $previous
   }
@@ -197,7 +220,7 @@ while {[llength $loads] > 32} {
     set group [lrange $loads $first [expr {$first + 31}]]
     set name scan_enable_tree_${depth}_[llength $drivers]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $net
     set xs [lmap load $group {lindex [$load getAvgXY] 1}]
     set ys [lmap load $group {lindex [$load getAvgXY] 2}]
