@@ -1,14 +1,24 @@
 # Top clock structure
 # core_clk enters on the west edge and runs unloaded along the south band to
-# the die centre, where the tree is built, so that its branches east and west
-# are balanced. The partitions' clock pins are sinks of that tree, and the
-# builder counts their views' insertion delay. The trunk is our own, so the
+# the die centre, where the tree of the top's own registers is built, so that
+# its branches east and west are balanced. The trunk is our own, so the
 # builder gets the nets below it by name (it would buffer the trunk again).
+# The partitions' clock pins stay off that tree: the builder gave the clock
+# gates the partitions' insertion delay but the other registers none, 600 ps
+# apart. Each partition pin joins the trunk afterwards through its own delay,
+# so that its view's insertion delay lands on the top registers' mean.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_tag]
 set trunk_spacing 100.0
 set trunk_y [expr {round(($core_margin + 5 * 0.27) * $micron)}]
+
+set partition_clocks {}
+foreach inst [concat [instances_of ring_slice] [instances_of raster_crossbar]] {
+  set pin [$inst findITerm clk]
+  lappend partition_clocks $pin
+  $pin disconnect
+}
 
 set clock_net [[$block findBTerm clk] getNet]
 set sinks [$clock_net getITerms]
@@ -38,6 +48,108 @@ foreach gate [instances_of ICG*] {
 set clock_tree_args [list -clk_nets [join $clock_tree_nets " "]]
 puts "core_clk trunk: $trunk_buffers buffers to x [format %.1f $centre] um"
 
+# Clock arrival at a pin: the mean of its early and late rising arrival, in
+# ps, at each corner
+proc pin_arrival {pin_name clock} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [lmap corner {slow fast} {expr {[dict get $times $clock $corner] * 1e12}}]
+}
+
+# Insertion delay of a partition's view: the mean of its earliest and latest
+# register, rising, in ps
+proc view_insertion {master corner} {
+  set variable [expr {$corner eq "slow" ? "FLOW_LIBS" : "FLOW_FAST_LIBS"}]
+  set path [lsearch -inline -glob $::env($variable) "*/${master}_$corner.lib"]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    set at [string first "values(\"" $text $start]
+    if {$start < 0 || $at < 0} {
+      error "$path has no $kind clock tree path"
+    }
+    set first [expr {$at + 8}]
+    lappend values [string range $text $first [expr {[string first "\"" $text $first] - 1}]]
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Partition clock pins
+# Each pin joins the trunk buffer nearest in x and gets delay buffers until
+# its arrival plus its view's insertion delay meets the top registers' mean at
+# the slow corner. Where a pin cannot be early enough, the top's tree is
+# delayed at its root instead.
+proc balance_partitions {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set trunk_end core_clk_trunk_$::trunk_buffers
+  set roots [lmap iterm [[$block findNet $trunk_end] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+
+  # Taps
+  foreach pin $::partition_clocks {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    for {set index 1} {$index <= $::trunk_buffers} {incr index} {
+      set buffer [$block findInst core_clk_trunk_$index]
+      set distance [expr {abs([lindex [$buffer getLocation] 0] - $pin_x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    $pin connect [$block findNet core_clk_trunk_$best]
+  }
+  estimate_parasitics -placement
+
+  # Targets, and the root delay that the latest partition needs
+  set names [lmap pin $::partition_clocks {expr {"[[$pin getInst] getName]/clk"}}]
+  set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
+  set deficit 0.0
+  foreach name $names pin $::partition_clocks {
+    set insertion [view_insertion [[[$pin getInst] getMaster] getName] slow]
+    dict set targets $name [expr {$top_mean - $insertion}]
+    set early [lindex [pin_arrival $name core_clk] 0]
+    set deficit [expr {max($deficit, $early - ($top_mean - $insertion))}]
+  }
+  set root_buffers 0
+  while {$deficit > 12.0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $roots] \
+      -buffer_name core_clk_root_delay_$root_buffers -net_name core_clk_root_delayed_$root_buffers
+    incr root_buffers
+    estimate_parasitics -placement
+    set before $top_mean
+    set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
+    set deficit [expr {$deficit - ($top_mean - $before)}]
+    set roots [list "core_clk_root_delay_[expr {$root_buffers - 1}]/A"]
+  }
+  puts [format "core_clk top registers: mean %.1f ps at the slow corner after %d root delay buffers" \
+    $top_mean $root_buffers]
+
+  # Delay on each pin
+  foreach name $names pin $::partition_clocks {
+    set insertion [view_insertion [[[$pin getInst] getMaster] getName] slow]
+    set target [expr {$top_mean - $insertion}]
+    set added 0
+    while {$added < 60} {
+      set arrival [lindex [pin_arrival $name core_clk] 0]
+      if {$arrival > $target - 12.0} break
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $name] \
+        -buffer_name [string map {/ _} $name]_delay_$added -net_name [string map {/ _} $name]_delayed_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    lassign [pin_arrival $name core_clk] slow fast
+    set fast_target [expr {[lindex [clock_means [::clock_arrival::latencies] core_clk ""] 1] \
+      - [view_insertion [[[$pin getInst] getMaster] getName] fast]}]
+    puts [format "%s: %d delay buffers, arrival %.1f ps (target %.1f) slow, %.1f ps (target %.1f) fast" \
+      $name $added $slow $target $fast $fast_target]
+  }
+}
+
 # axi_clk against core_clk
 # The AXI registers cross to core_clk registers of the register file in the
 # west region, so axi_clk gets delay buffers at its root to bring its mean
@@ -60,6 +172,7 @@ proc clock_means {arrivals clock west_limit} {
 }
 
 proc balance_clocks {} {
+  balance_partitions
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set west_limit [expr {round($::slice_west * $micron)}]
@@ -67,9 +180,8 @@ proc balance_clocks {} {
   set box [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
   set location [list [expr {[$box xMax] / double($micron) + 2.0}] [expr {[$box yMin] / double($micron)}]]
 
-  set steps {}
   set added 0
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set arrivals [::clock_arrival::latencies]
     set gaps [lmap core [clock_means $arrivals core_clk $west_limit] axi [clock_means $arrivals axi_clk ""] {
@@ -77,15 +189,14 @@ proc balance_clocks {} {
     }]
     puts [format "axi_clk balance, %d buffers: core_clk minus axi_clk %.1f ps slow, %.1f ps fast" $added {*}$gaps]
 
-    # The first buffer measures one step at each corner; then the count that
-    # minimizes the larger gap is added at once.
+    # The first buffer measures one step at each corner, each batch after it
+    # measures again, and the count that brings the two gaps to the same size
+    # is added at once.
     if {$added == 0} {
       if {[tcl::mathfunc::min {*}$gaps] <= 0} break
       set count 1
     } else {
-      if {$round == 1} {
-        set steps [lmap before $gaps_before now $gaps {expr {$before - $now}}]
-      }
+      set steps [lmap before $gaps_before now $gaps {expr {($before - $now) / $count}}]
       lassign $gaps slow fast
       lassign $steps slow_step fast_step
       set count [expr {round(($slow + $fast) / ($slow_step + $fast_step))}]

@@ -77,6 +77,22 @@ proc drop_constant {net new_name} {
   }
 }
 
+# The partition output behind a net, through synthesis buffers, if any
+proc level_output {net} {
+  while {$net ne "NULL"} {
+    set driver [lsearch -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+    if {$driver eq ""} break
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return $driver
+    }
+    if {![string match BUF* [$master getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
 proc pin_point {name} {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
   return [list [$box xMin] [$box yMin]]
@@ -131,11 +147,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Chain input: the scan_in port, or at the top the last partition's output
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set last_level {}
-  if {[$scan_out getNet] ne "NULL"} {
-    set last_level [lmap iterm [[$scan_out getNet] getITerms] {
-      expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
-  }
+  set last_level [level_output [$scan_out getNet]]
   if {[llength $last_level]} {
     set previous [$scan_out getNet]
     $scan_out disconnect
