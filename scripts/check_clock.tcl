@@ -7,7 +7,7 @@ if {![file exists $database]} {
 }
 source flow/stages/common.tcl
 read_db $database
-if {[info exists ::env(CHECK_MUTATION)]} {
+if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} {
   source $::env(CHECK_MUTATION)
 }
 # Port delays count from the registers' mean clock arrival once a tree is built

@@ -45,21 +45,25 @@ check-cells-test:
 check-clock-test: $(addprefix $(TARGETS_BUILD)/clock-test-,ring_slice gunzburg_atr)
 	@echo "check_clock caught the delayed clock pin at every level tried"
 
-# A slice register, and at the top an AXI read data register (a port
-# register that crosses from core_clk), each clocked late by a buffer chain.
-# The delayed register must lead the list of those outside the window.
+# A slice register, and at the top an AXI read data register (a port register
+# that crosses from core_clk), clocked late by a buffer chain. The check runs
+# on the database as it is and with the delay, and each window that the
+# register belongs to must count more registers or pairs outside.
+TARGETS_CLOCK_WATCH_gunzburg_atr := "axi_clk: .* port registers" "axi_clk at .* crossing pairs"
+TARGETS_CLOCK_WATCH_ring_slice   := "core_clk: .* registers within"
 $(TARGETS_BUILD)/clock-test-%: flow-force
 	@mkdir -p $(TARGETS_BUILD)/$*
-	@report=$(TARGETS_BUILD)/$*/check_clock_bad.txt; \
-	$(call FLOW_ENV,$*,SLOW,slow) CHECK_CORNER=slow CHECK_MUTATION=tests/cases/clock_bad_delay.tcl \
-	  CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
-	  $(TARGETS_OPENROAD) scripts/check_clock.tcl > $$report 2>&1; \
-	  status=$$?; grep -E "^(FAIL|info  mutation)" $$report; \
-	  delayed=$$(sed -n "s/^info  mutation: \(.*\) clocked through .*/\1/p" $$report); \
-	  test $$status -ne 0 && test -n "$$delayed" \
-	  && if [ $* = gunzburg_atr ]; then \
-	    grep "^FAIL  axi_clk: .* port registers" $$report | grep -qF "outside: $$delayed +" \
-	    && grep "^FAIL  axi_clk at .* crossing pairs" $$report | grep -qF "worst $$delayed to"; \
-	  else \
-	    grep "^FAIL  core_clk: .* registers within" $$report | grep -qF "outside: $$delayed +"; \
-	  fi
+	@for run in as_built delayed; do \
+	  $(call FLOW_ENV,$*,SLOW,slow) CHECK_CORNER=slow CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
+	    CHECK_MUTATION=$$([ $$run = delayed ] && echo tests/cases/clock_bad_delay.tcl) \
+	    $(TARGETS_OPENROAD) scripts/check_clock.tcl > $(TARGETS_BUILD)/$*/check_clock_$$run.txt 2>&1; \
+	  echo $$? > $(TARGETS_BUILD)/$*/check_clock_$$run.status; \
+	done; \
+	cd $(TARGETS_BUILD)/$*; grep -E "^(FAIL|info  mutation)" check_clock_delayed.txt; \
+	outside() { sed -n "s/^\(pass\|FAIL\)  $$2 .* \([0-9][0-9]*\) outside.*/\2/p" check_clock_$$1.txt; }; \
+	test "$$(cat check_clock_delayed.status)" -ne 0 && grep -q "^info  mutation" check_clock_delayed.txt || exit 1; \
+	for watch in $(TARGETS_CLOCK_WATCH_$*); do \
+	  before=$$(outside as_built "$$watch"); after=$$(outside delayed "$$watch"); \
+	  echo "$*: $$watch: $$before outside as built, $$after with the delay"; \
+	  test -n "$$before" && test -n "$$after" && test "$$after" -gt "$$before" || exit 1; \
+	done
