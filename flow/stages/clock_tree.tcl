@@ -28,11 +28,8 @@ if {[file exists flow/levels/${level}_clock.tcl]} {
 }
 
 set clock_buffers [lmap size {4 8 12} {expr {"BUFx${size}_ASAP7_75t_$vt_tag"}}]
-# Levels are balanced across the clock gates, or the gated branches (hundreds
-# in the crossbar) arrive tens of ps apart and every scan path between them
-# needs hold buffers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt_tag -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels {*}$clock_tree_args
+  -sink_clustering_enable {*}$clock_tree_args
 
 # Each SRAM joins the leaf buffer nearest its clock pin
 set leaves {}
