@@ -111,43 +111,54 @@ proc balance_partitions {} {
   set deficit 0.0
   foreach name $names pin $::partition_clocks {
     set insertion [view_insertion [[[$pin getInst] getMaster] getName] slow]
-    dict set targets $name [expr {$top_mean - $insertion}]
     set early [lindex [pin_arrival $name core_clk] 0]
     set deficit [expr {max($deficit, $early - ($top_mean - $insertion))}]
   }
-  set root_buffers 0
-  while {$deficit > 12.0} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $roots] \
-      -buffer_name core_clk_root_delay_$root_buffers -net_name core_clk_root_delayed_$root_buffers
-    incr root_buffers
-    estimate_parasitics -placement
-    set before $top_mean
-    set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
-    set deficit [expr {$deficit - ($top_mean - $before)}]
-    set roots [list "core_clk_root_delay_[expr {$root_buffers - 1}]/A"]
-  }
+  set root_buffers [delay_until $roots core_clk_root_delay $deficit {
+    lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0
+  }]
+  set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
   puts [format "core_clk top registers: mean %.1f ps at the slow corner after %d root delay buffers" \
     $top_mean $root_buffers]
 
   # Delay on each pin
+  set fast_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 1]
   foreach name $names pin $::partition_clocks {
-    set insertion [view_insertion [[[$pin getInst] getMaster] getName] slow]
-    set target [expr {$top_mean - $insertion}]
-    set added 0
-    while {$added < 60} {
-      set arrival [lindex [pin_arrival $name core_clk] 0]
-      if {$arrival > $target - 12.0} break
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $name] \
-        -buffer_name [string map {/ _} $name]_delay_$added -net_name [string map {/ _} $name]_delayed_$added
-      incr added
-      estimate_parasitics -placement
-    }
+    set master [[$pin getInst] getMaster]
+    set target [expr {$top_mean - [view_insertion [$master getName] slow]}]
+    set needed [expr {$target - [lindex [pin_arrival $name core_clk] 0]}]
+    set added [delay_until [list $name] [string map {/ _} $name]_delay $needed \
+      [list apply {{name} {lindex [pin_arrival $name core_clk] 0}} $name]]
     lassign [pin_arrival $name core_clk] slow fast
-    set fast_target [expr {[lindex [clock_means [::clock_arrival::latencies] core_clk ""] 1] \
-      - [view_insertion [[[$pin getInst] getMaster] getName] fast]}]
+    set fast_target [expr {$fast_mean - [view_insertion [$master getName] fast]}]
     puts [format "%s: %d delay buffers, arrival %.1f ps (target %.1f) slow, %.1f ps (target %.1f) fast" \
       $name $added $slow $target $fast $fast_target]
   }
+}
+
+# Delay buffers in front of the given pins until what the measure returns
+# (in ps, at the slow corner) has grown by the needed delay, to within half a
+# buffer: one buffer measures the step, then the rest go in at once.
+proc delay_until {pins prefix needed measure} {
+  set added 0
+  set start [uplevel #0 $measure]
+  set step 0.0
+  while {$added < 80} {
+    set grown [expr {[uplevel #0 $measure] - $start}]
+    set missing [expr {$needed - $grown}]
+    if {$added > 0} {
+      set step [expr {$grown / $added}]
+    }
+    if {$missing <= ($added > 0 ? $step / 2 : 12.0)} break
+    set count [expr {$added > 0 && $step > 1.0 ? max(1, round($missing / $step)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $pins] \
+        -buffer_name ${prefix}_$added
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  return $added
 }
 
 # axi_clk against core_clk
