@@ -19,8 +19,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_design.rpt
 
+# Hold is repaired on placement parasitics: on the global route's, every
+# inserted buffer waits for an incremental route, and the slice's 390 hold
+# endpoints had not finished in 20 minutes.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
