@@ -51,6 +51,7 @@ puts "core_clk trunk: $trunk_buffers buffers to x [format %.1f $centre] um"
 # Clock arrival at a pin: the mean of its early and late rising arrival, in
 # ps, at each corner
 proc pin_arrival {pin_name clock} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
   return [lmap corner {slow fast} {expr {[dict get $times $clock $corner] * 1e12}}]
@@ -77,57 +78,82 @@ proc view_insertion {master corner} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
+# One buffer in front of the given pins, at a location in dbu
+proc buffer_in_front {iterms name x y {size 4}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$::vt_tag] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 # Partition clock pins
-# Each pin joins the trunk buffer nearest in x and gets delay buffers until
-# its arrival plus its view's insertion delay meets the top registers' mean at
-# the slow corner. Where a pin cannot be early enough, the top's tree is
-# delayed at its root instead.
+# Each pin joins the trunk buffer nearest in x through repeaters (as strong
+# as the trunk's) at most 80 um apart, then gets delay buffers until its arrival plus its view's
+# insertion delay meets the top registers' mean at the slow corner. Where a
+# pin cannot be early enough, the top's tree is delayed at its root instead.
 proc balance_partitions {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set trunk_end core_clk_trunk_$::trunk_buffers
-  set roots [lmap iterm [[$block findNet $trunk_end] getITerms] {
-    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+  set trunk_end [$block findNet core_clk_trunk_$::trunk_buffers]
+  set roots [lmap iterm [$trunk_end getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
-  # Taps
+  # Taps and repeaters
   foreach pin $::partition_clocks {
+    set name [[$pin getInst] getName]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     for {set index 1} {$index <= $::trunk_buffers} {incr index} {
-      set buffer [$block findInst core_clk_trunk_$index]
-      set distance [expr {abs([lindex [$buffer getLocation] 0] - $pin_x)}]
-      if {$best eq "" || $distance < $best_distance} {
+      lassign [[$block findInst core_clk_trunk_$index] getLocation] x y
+      if {$best eq "" || abs($x - $pin_x) < abs($best_x - $pin_x)} {
         set best $index
-        set best_distance $distance
+        set best_x $x
+        set best_y $y
       }
     }
     $pin connect [$block findNet core_clk_trunk_$best]
+    set length [expr {(abs($best_x - $pin_x) + abs($best_y - $pin_y)) / double($micron)}]
+    set repeaters [expr {int($length / 80.0)}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set fraction [expr {double($index) / ($repeaters + 1)}]
+      buffer_in_front [list $pin] ${name}_clock_repeater_$index \
+        [expr {$best_x + $fraction * ($pin_x - $best_x)}] [expr {$best_y + $fraction * ($pin_y - $best_y)}] 12
+    }
   }
   estimate_parasitics -placement
 
-  # Targets, and the root delay that the latest partition needs
-  set names [lmap pin $::partition_clocks {expr {"[[$pin getInst] getName]/clk"}}]
+  # The root delay that the latest partition needs
   set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
   set deficit 0.0
-  foreach name $names pin $::partition_clocks {
+  foreach pin $::partition_clocks {
+    set name "[[$pin getInst] getName]/clk"
     set insertion [view_insertion [[[$pin getInst] getMaster] getName] slow]
-    set early [lindex [pin_arrival $name core_clk] 0]
-    set deficit [expr {max($deficit, $early - ($top_mean - $insertion))}]
+    set deficit [expr {max($deficit, [lindex [pin_arrival $name core_clk] 0] + $insertion - $top_mean)}]
   }
-  set root_buffers [delay_until $roots core_clk_root_delay $deficit {
+  lassign [[lindex $roots 0] getAvgXY] found root_x root_y
+  set root_buffers [delay_until $roots core_clk_root_delay $root_x $root_y $deficit {
     lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0
   }]
-  set top_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 0]
-  puts [format "core_clk top registers: mean %.1f ps at the slow corner after %d root delay buffers" \
-    $top_mean $root_buffers]
+  lassign [clock_means [::clock_arrival::latencies] core_clk ""] top_mean fast_mean
+  puts [format "core_clk top registers: mean %.1f ps slow, %.1f ps fast, after %d root delay buffers" \
+    $top_mean $fast_mean $root_buffers]
 
   # Delay on each pin
-  set fast_mean [lindex [clock_means [::clock_arrival::latencies] core_clk ""] 1]
-  foreach name $names pin $::partition_clocks {
+  foreach pin $::partition_clocks {
+    set name "[[$pin getInst] getName]/clk"
     set master [[$pin getInst] getMaster]
     set target [expr {$top_mean - [view_insertion [$master getName] slow]}]
     set needed [expr {$target - [lindex [pin_arrival $name core_clk] 0]}]
-    set added [delay_until [list $name] [string map {/ _} $name]_delay $needed \
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set added [delay_until [list $pin] [string map {/ _} $name]_delay $pin_x $pin_y $needed \
       [list apply {{name} {lindex [pin_arrival $name core_clk] 0}} $name]]
     lassign [pin_arrival $name core_clk] slow fast
     set fast_target [expr {$fast_mean - [view_insertion [$master getName] fast]}]
@@ -139,7 +165,7 @@ proc balance_partitions {} {
 # Delay buffers in front of the given pins until what the measure returns
 # (in ps, at the slow corner) has grown by the needed delay, to within half a
 # buffer: one buffer measures the step, then the rest go in at once.
-proc delay_until {pins prefix needed measure} {
+proc delay_until {iterms prefix x y needed measure} {
   set added 0
   set start [uplevel #0 $measure]
   set step 0.0
@@ -152,8 +178,7 @@ proc delay_until {pins prefix needed measure} {
     if {$missing <= ($added > 0 ? $step / 2 : 12.0)} break
     set count [expr {$added > 0 && $step > 1.0 ? max(1, round($missing / $step)) : 1}]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -load_pins [get_pins $pins] \
-        -buffer_name ${prefix}_$added
+      buffer_in_front $iterms ${prefix}_$added $x $y
       incr added
     }
     estimate_parasitics -placement
