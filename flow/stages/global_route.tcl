@@ -21,12 +21,13 @@ global_route -end_incremental -congestion_report_file $build/reports/9_congestio
 
 # Hold is repaired on placement parasitics: on the global route's, every
 # inserted buffer waits for an incremental route, and the slice's 390 hold
-# endpoints had not finished in 20 minutes.
+# endpoints had not finished in 20 minutes. The incremental route starts
+# first, so that it knows the hold buffers' nets when they move.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_timing.rpt
 global_connect
