@@ -3,7 +3,8 @@
 # the level (in on one edge, out on the opposite one), each chain follows its
 # strip from the input edge. Where they enter and leave on one edge, each chain
 # runs out along the lower half of its strip and back along the upper half, so
-# that both its ends lie at the pins. Along its way a chain takes the flops of
+# that both its ends lie at the pins. The top's own segment does the same from
+# the east, since it starts at slice 3 and ends at the east edge. Along its way a chain takes the flops of
 # one clock gate one after another, so that most scan paths stay inside one
 # branch of the clock tree, where the skew is small and hold needs no buffer. Within a chain the flops are grouped by
 # clock, and a lockup latch follows each group, so that the next group or level
@@ -166,7 +167,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set clocks [lsort -unique [lmap entry $strip {lindex $entry 3}]]
   foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
-    if {$across} {
+    if {$across && ![llength $last_level]} {
       set ordered [by_gate $group 0]
     } else {
       set by_height [lsort -integer -index 1 $group]
