@@ -1304,7 +1304,10 @@ package atr_bench_pkg;
     endtask
 
     // rst_n low for a number of cycles in mid-traffic; the first cycle after the reset ends starts an aclk cycle
-    task core_reset_in_traffic(int low_cycles, bit probe_registers, string what);
+    // every_void_cycle: each port must take a void read and retirement in every cycle before the
+    // deadline, which needs a quiet ring with the readies high. Raster r sends them to slice
+    // (r + slice_offset) mod 4.
+    task core_reset_in_traffic(int low_cycles, bit probe_registers, bit every_void_cycle, int slice_offset, string what);
       raster_read ghost;
       raster_retirement ghost_retirement;
       longint first_low;
@@ -1324,10 +1327,10 @@ package atr_bench_pkg;
       // in each of those cycles, and no read may be answered, no retirement or beat applied
       foreach (rasters[r])
         for (int i = 0; i < CORE_RESET_DELAY; i++) begin
-          ghost = directed_read(r, 0, 0, 0);
+          ghost = directed_read((r + slice_offset) % SLICES, 0, 0, 0);
           ghost.untracked = 1;
           rasters[r].directed_reads.push_back(ghost);
-          ghost_retirement = directed_retirement(r, 1, 2, 3, -1);
+          ghost_retirement = directed_retirement((r + slice_offset) % SLICES, 1, 2, 3, -1);
           ghost_retirement.untracked = 1;
           rasters[r].directed_retires.push_back(ghost_retirement);
         end
@@ -1339,6 +1342,11 @@ package atr_bench_pkg;
           engines[e].force_attr = 0;
         end
         cycle();
+        if (every_void_cycle)
+          foreach (rasters[r])
+            if (last_read_cycle[r] != now - 1 || last_retire_cycle[r] != now - 1)
+              fail($sformatf("%s: raster %0d took no void read or retirement in cycle %0d (last read %0d, last retirement %0d)",
+                             what, r, now - 1, last_read_cycle[r], last_retire_cycle[r]));
       end
       foreach (rasters[r]) begin
         for (int i = rasters[r].directed_reads.size() - 1; i >= 0; i--)
@@ -1378,11 +1386,20 @@ package atr_bench_pkg;
       write_register(slice_address(3, WAVE_LIMIT_OFFSET), 32'(WAVES - 1));
       stream(1);
       cycles(700);
-      core_reset_in_traffic(1, 0, "one-cycle core reset");
+      core_reset_in_traffic(1, 0, 0, 0, "one-cycle core reset");
       cycles(600);
-      core_reset_in_traffic(60, 1, "long core reset");
+      core_reset_in_traffic(60, 1, 0, 0, "long core reset");
       cycles(600);
       drain("core reset");
+
+      // The last void transfers reach the crossbar's input registers as a one-cycle reset
+      // takes effect, and none may come out after it. Each round sends them to other slices,
+      // so every pair of port and slice gets one.
+      for (int offset = 0; offset < SLICES; offset++) begin
+        core_reset_in_traffic(1, 0, 1, offset, $sformatf("one-cycle core reset on a quiet ring, void transfers to slice r + %0d", offset));
+        cycles(100);
+        drain("core reset");
+      end
       check_registers_quiet("core reset");
     endtask
 
@@ -1888,6 +1905,101 @@ package atr_bench_pkg;
       check_registers_quiet("errors");
     endtask
 
+    // A read of any line of a finished wave
+    function raster_read wave_read(export_wave w);
+      return directed_read(w.slice, w.entry * WAVE_SLOTS + random_below(WAVE_SLOTS), random_below(w.lines_per_vertex), 0);
+    endfunction
+
+    // Reads of one slice that a raster unit has presented, queued or not yet had answered
+    function int reads_outstanding(int raster, int slice);
+      int n;
+      n = 0;
+      foreach (rasters[raster].tag_read[t])
+        if (rasters[raster].tag_busy[t] && rasters[raster].tag_read[t] != null && rasters[raster].tag_read[t].slice == slice) n++;
+      foreach (rasters[raster].directed_reads[i]) if (rasters[raster].directed_reads[i].slice == slice) n++;
+      if (rasters[raster].read_valid && rasters[raster].current_read != null && rasters[raster].current_read.slice == slice) n++;
+      return n;
+    endfunction
+
+    // One port at a time reads slices 0 to 2 as fast as it can, and now and then reads slice 3,
+    // which nothing else reads. A port sends its responses from sixteen entries, those already
+    // waiting first in round-robin order (Specification, section Units, response_router). The
+    // line of the lone read is stored, chosen a cycle ahead and sent after at most fifteen
+    // others, so it may take up to seventeen cycles longer than on a quiet port, never more.
+    // It reaches its entry as early as on a quiet port, because its slice and queue are idle
+    // and slice 2 is kept to six reads outstanding, which leaves an entry free in the pool that
+    // slices 2 and 3 share. A wave exported bank-first into slice 0 while the port reads that
+    // bank backs the port's reads up, so that its entries stay busy.
+    task lone_read_on_busy_port();
+      export_wave held[SLICES];
+      raster_read lone;
+      raster_read lone_reads[$];
+      raster_read flood;
+      int quiet_latency;
+      int latency;
+      int worst;
+      int slice;
+      longint start;
+
+      handout_reads_required = 0;
+      foreach (rasters[r]) begin
+        rasters[r].reads_enabled = 0;
+        rasters[r].retire_enabled = 1;
+      end
+      foreach (reference.rings[s]) allow_retire_slice(s, 0);
+      foreach (engines[e]) engines[e].plan_waves(1, 1);
+      wait_until_finished_waves(finished_waves.size() + SLICES, 2000, "busy port");
+      for (int i = finished_waves.size() - SLICES; i < finished_waves.size(); i++)
+        held[finished_waves[i].slice] = finished_waves[i];
+      foreach (reference.rings[s]) begin
+        allow_retire_slice(s, 1);
+        allow_retire(s, held[s].entry, 0);
+      end
+      cycles(LINE_RULE_CYCLES + 2);
+
+      for (int p = 0; p < RASTERS; p++) begin
+        lone = wave_read(held[3]);
+        rasters[p].directed_reads.push_back(lone);
+        wait_responses(p, 200, "busy port");
+        quiet_latency = int'(lone.response_cycle - lone.accept_cycle);
+
+        engines[0].plan_waves(1, 4);
+        engines[0].order = ORDER_BANK_FIRST;
+        engines[0].target_bank = 1;
+        lone_reads.delete();
+        start = now;
+        while (now - start < 600) begin
+          while (rasters[p].directed_reads.size() < 2) begin
+            slice = random_below(3);
+            if (slice == 2 && reads_outstanding(p, 2) >= 6) slice = random_below(2);
+            flood = wave_read(held[slice]);
+            if (slice == 0) flood.slot = (flood.slot & ~3) | ((1 - held[0].base / WAVE_SLOTS - flood.attr) & 3);
+            rasters[p].directed_reads.push_back(flood);
+          end
+          if ((now - start) % 37 == 0) begin
+            lone = wave_read(held[3]);
+            lone_reads.push_back(lone);
+            rasters[p].directed_reads.push_back(lone);
+          end
+          cycle();
+        end
+        wait_responses(p, 1000, "busy port");
+        engines[0].order = ORDER_MIXED;
+
+        worst = 0;
+        foreach (lone_reads[i]) begin
+          latency = int'(lone_reads[i].response_cycle - lone_reads[i].accept_cycle);
+          if (latency > worst) worst = latency;
+          if (lone_reads[i].response_cycle < 0 || latency > quiet_latency + RESPONSE_ENTRIES + 1)
+            fail($sformatf("busy port: raster %0d read of slice 3 in cycle %0d took %0d cycles, %0d on a quiet port, bound %0d",
+                           p, lone_reads[i].accept_cycle, latency, quiet_latency, quiet_latency + RESPONSE_ENTRIES + 1));
+        end
+        $display("busy port %0d: %0d lone reads of slice 3 answered in %0d cycles at most, %0d on a quiet port",
+                 p, lone_reads.size(), worst, quiet_latency);
+      end
+      foreach (reference.rings[s]) allow_retire_slice(s, 1);
+    endtask
+
     // Every raster unit reads one bank, of one slice or of any, and holds its primitives
     function void read_one_bank(slice_choice_t choice, int slice, int bank);
       foreach (rasters[r]) begin
@@ -1953,6 +2065,9 @@ package atr_bench_pkg;
       foreach (engines[e]) engines[e].order = ORDER_MIXED;
       foreach (rasters[r]) rasters[r].bank_filter = -1;
       drain("one bank of every slice");
+
+      lone_read_on_busy_port();
+      drain("busy port");
       check_registers_quiet("one slice");
     endtask
 

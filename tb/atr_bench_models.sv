@@ -376,6 +376,8 @@ package atr_bench_models_pkg;
     bit expect_error;
     bit untracked;
     raster_primitive owner;
+    longint accept_cycle = -1;
+    longint response_cycle = -1;
   endclass
 
   class raster_retirement;
@@ -397,6 +399,7 @@ package atr_bench_models_pkg;
     raster_read directed_reads[$];
     raster_retirement directed_retires[$];
     raster_primitive tag_owner[1 << TAG_BITS];
+    raster_read tag_read[1 << TAG_BITS];
     bit tag_busy[1 << TAG_BITS];
     longint tag_cycle[1 << TAG_BITS];
     int outstanding;
@@ -457,6 +460,7 @@ package atr_bench_models_pkg;
       foreach (tag_busy[t]) begin
         tag_busy[t] = 0;
         tag_owner[t] = null;
+        tag_read[t] = null;
         tag_cycle[t] = 0;
       end
       outstanding = 0;
@@ -648,8 +652,10 @@ package atr_bench_models_pkg;
     function void on_read_accepted(longint now);
       read_valid = 0;
       if (current_read.untracked) return;
+      current_read.accept_cycle = now;
       tag_busy[read_tag] = 1;
       tag_owner[read_tag] = current_read.owner;
+      tag_read[read_tag] = current_read;
       tag_cycle[read_tag] = now;
       outstanding++;
       if (current_read.owner == null) directed_outstanding++;
@@ -664,9 +670,11 @@ package atr_bench_models_pkg;
       responses_seen++;
       if (!tag_busy[tag]) return;
       latency_last = int'(now - tag_cycle[tag]);
+      tag_read[tag].response_cycle = now;
       p = tag_owner[tag];
       tag_busy[tag] = 0;
       tag_owner[tag] = null;
+      tag_read[tag] = null;
       outstanding--;
       if (p != null) begin
         p.outstanding--;
