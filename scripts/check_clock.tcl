@@ -15,23 +15,38 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl
 
-# Parasitics: extracted where the database is routed, otherwise estimated from
-# placement. The clocks are propagated first, because an ideal clock net gets
-# no estimate and would time as if it had no wire.
+# Parasitics: extracted where the database is routed, from the global routes
+# where it has them, otherwise estimated from placement (or as CHECK_PARASITICS
+# says, for a test case whose new nets have no routes). The clocks are
+# propagated first, because an ideal clock net gets no estimate and would time
+# as if it had no wire.
 set_propagated_clock [all_clocks]
-set routed 0
+set routing "placement"
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
-    set routed 1
+    set routing "wires"
     break
   }
+  if {[llength [$net getGuides]]} {
+    set routing "guides"
+  }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics "extracted"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+if {[info exists ::env(CHECK_PARASITICS)]} {
+  set routing $::env(CHECK_PARASITICS)
+}
+switch $routing {
+  wires {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted"
+  }
+  guides {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routes"
+  }
+  default {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
 }
 puts "info  $level at the $corner corner, $database ([clock format [file mtime $database] -format {%Y-%m-%d %H:%M} -gmt 1] UTC), parasitics $parasitics"
 puts "info  figures are late arrivals of the rising clock edge in ps, with the 5% OCV derate"
@@ -251,8 +266,9 @@ if {$level eq "gunzburg_atr"} {
     set outside [lsearch -all -inline -not -exact [lmap pair $pairs {
       expr {abs([lindex $pair 0]) > $crossing_limit ? $pair : ""}}] ""]
     set worst [expr {abs([lindex $pairs 0 0]) > abs([lindex $pairs end 0]) ? [lindex $pairs 0] : [lindex $pairs end]}]
-    report [expr {![llength $outside]}] [format "axi_clk at %d crossing pairs within %.1f of core_clk at the other end (from %+.1f to %+.1f, worst %s to %s, %d outside)" \
-      [llength $pairs] $crossing_limit [lindex $pairs 0 0] [lindex $pairs end 0] [lindex $worst 1] [lindex $worst 2] [llength $outside]]
+    set mean [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 0}]] / [llength $pairs]}]
+    report [expr {![llength $outside]}] [format "axi_clk at %d crossing pairs within %.1f of core_clk at the other end (from %+.1f to %+.1f, mean %+.2f, worst %s to %s, %d outside)" \
+      [llength $pairs] $crossing_limit [lindex $pairs 0 0] [lindex $pairs end 0] $mean [lindex $worst 1] [lindex $worst 2] [llength $outside]]
   }
 } else {
   foreach clock [dict keys $arrivals] {

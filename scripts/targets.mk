@@ -47,23 +47,27 @@ check-clock-test: $(addprefix $(TARGETS_BUILD)/clock-test-,ring_slice gunzburg_a
 
 # A slice register, and at the top an AXI read data register (a port register
 # that crosses from core_clk), clocked late by a buffer chain. The check runs
-# on the database as it is and with the delay, and each window that the
-# register belongs to must count more registers or pairs outside.
+# on the database as it is and with the delay: each window that the register
+# belongs to must count more registers outside, and the crossing pairs must
+# move later on average (a tree that fails every pair already leaves no count
+# to grow). Both runs estimate parasitics from placement, since the new nets
+# have no routes.
 TARGETS_CLOCK_WATCH_gunzburg_atr := "axi_clk: .* port registers" "axi_clk at .* crossing pairs"
 TARGETS_CLOCK_WATCH_ring_slice   := "core_clk: .* registers within"
 $(TARGETS_BUILD)/clock-test-%: flow-force
 	@mkdir -p $(TARGETS_BUILD)/$*
 	@for run in as_built delayed; do \
 	  $(call FLOW_ENV,$*,SLOW,slow) CHECK_CORNER=slow CHECK_DB=$(call targets_database,$*,$(TARGETS_CLOCK_STAGES)) \
-	    CHECK_MUTATION=$$([ $$run = delayed ] && echo tests/cases/clock_bad_delay.tcl) \
+	    CHECK_MUTATION=$$([ $$run = delayed ] && echo tests/cases/clock_bad_delay.tcl) CHECK_PARASITICS=placement \
 	    $(TARGETS_OPENROAD) scripts/check_clock.tcl > $(TARGETS_BUILD)/$*/check_clock_$$run.txt 2>&1; \
 	  echo $$? > $(TARGETS_BUILD)/$*/check_clock_$$run.status; \
 	done; \
 	cd $(TARGETS_BUILD)/$*; grep -E "^(FAIL|info  mutation)" check_clock_delayed.txt; \
-	outside() { sed -n "s/^\(pass\|FAIL\)  $$2 .* \([0-9][0-9]*\) outside.*/\2/p" check_clock_$$1.txt; }; \
+	figure() { sed -n "s/^\(pass\|FAIL\)  $$2 .*[ (]\([-+0-9.]*\) $$3.*/\2/p; s/^\(pass\|FAIL\)  $$2 .*$$3 \([-+0-9.]*\).*/\2/p" check_clock_$$1.txt; }; \
 	test "$$(cat check_clock_delayed.status)" -ne 0 && grep -q "^info  mutation" check_clock_delayed.txt || exit 1; \
 	for watch in $(TARGETS_CLOCK_WATCH_$*); do \
-	  before=$$(outside as_built "$$watch"); after=$$(outside delayed "$$watch"); \
-	  echo "$*: $$watch: $$before outside as built, $$after with the delay"; \
-	  test -n "$$before" && test -n "$$after" && test "$$after" -gt "$$before" || exit 1; \
+	  field=$$(case "$$watch" in *crossing*) echo mean;; *) echo outside;; esac); \
+	  before=$$(figure as_built "$$watch" $$field); after=$$(figure delayed "$$watch" $$field); \
+	  echo "$*: $$watch: $$field $$before as built, $$after with the delay"; \
+	  test -n "$$before" && test -n "$$after" && awk "BEGIN { exit !($$after > $$before) }" || exit 1; \
 	done
