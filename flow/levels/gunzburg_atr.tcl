@@ -12,7 +12,10 @@ set routing_layers {M2 M7}
 set slice_west 40.0
 set channel 10.044
 set south_band_rows 40
-set north_band_rows 12
+# The north band is wide enough for the engine ports' jog from the top's pins
+# to a slice's: engine 2's span ends 18 um short of slice 2's export pins, and
+# 12 rows overflowed there at the first global route.
+set north_band_rows 30
 
 set slice [[ord::get_db] findMaster ring_slice]
 set crossbar [[ord::get_db] findMaster raster_crossbar]
