@@ -647,6 +647,36 @@ Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip
    station or a second arbitration stage.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit bdace5d, the last RTL change (the read data merge of each
+facing bank pair, R10). A later change needs a reason from a report, a review or a
+failing test, and is made as an ECO. The outlines that the measured utilization gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization at the start
+   * - ``ring_slice``
+     - 130.464 x 119.880
+     - 126.144 x 115.560
+     - 52.0%
+   * - ``raster_crossbar``
+     - 204.336 x 119.880
+     - 200.016 x 115.560
+     - 50.0%
+   * - ``gunzburg_atr``
+     - 808.704 x 143.100
+     - 804.384 x 138.780
+     - partitions as blocks, 40-row south band, 30-row north band
+
+The die is 5.65 times as long as it is tall, against about five in the plan, because the
+crossbar is 200 um wide, not 110.
+
 Settled decisions
 -----------------
 
