@@ -69,7 +69,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair may stop at its buffer limit (RSZ-0060); what it leaves shows in
+# the stage's reports, and the global route stage repairs again.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "WARNING: hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose
