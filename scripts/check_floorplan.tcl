@@ -220,9 +220,10 @@ proc clock_port {inst} {
 
 # The top's chains thread the partitions west to east and then its own
 # segment, so that each leaves through a core_clk flop near the east-edge
-# scan_out pins: scan_in, the partitions, axi_clk flops and a lockup latch
-# (where the chain holds any), core_clk flops, scan_out.
-set top_order {^u_slice0, u_slice1, u_crossbar, u_slice2, u_slice3, (flops on aclk, latch, )?flops on clk$}
+# scan_out pins: scan_in, the partitions, core_clk flops out to the west, where
+# the chain holds any axi_clk flops between two lockup latches, core_clk flops
+# back to the east, scan_out.
+set top_order {^u_slice0, u_slice1, u_crossbar, u_slice2, u_slice3, (flops on clk, latch, flops on aclk, latch, )?flops on clk$}
 set on_chain 0
 set chains 0
 foreach bterm [$block getBTerms] {

@@ -165,32 +165,56 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set lengths {}
   set chain_flops {}
   set clocks [lsort -unique [lmap entry $strip {lindex $entry 3}]]
+  set main [lindex $clocks end]
+  set segments {}
   foreach clock $clocks {
     set group [lsearch -all -inline -index 3 -exact $strip $clock]
     if {$across && ![llength $last_level]} {
-      set ordered [by_gate $group 0]
+      dict set halves $clock [list [by_gate $group 0] {}]
     } else {
       set by_height [lsort -integer -index 1 $group]
       set half [expr {[llength $by_height] / 2}]
-      set out [by_gate [lrange $by_height 0 [expr {$half - 1}]] 1]
-      set back [by_gate [lrange $by_height $half end] 0]
-      set ordered [concat $out $back]
+      dict set halves $clock [list [by_gate [lrange $by_height 0 [expr {$half - 1}]] 1] \
+        [by_gate [lrange $by_height $half end] 0]]
     }
+  }
+
+  # At the top the AXI flops sit at the turn of the core flops' loop, next to
+  # them in the west region, since a latch into them has half a core cycle.
+  if {[llength $last_level] && [llength $clocks] > 1} {
+    lappend segments $main [lindex [dict get $halves $main] 0]
+    foreach clock [lrange $clocks 0 end-1] {
+      lappend segments $clock [concat {*}[dict get $halves $clock]]
+    }
+    lappend segments $main [lindex [dict get $halves $main] 1]
+  } else {
+    foreach clock $clocks {
+      lappend segments $clock [concat {*}[dict get $halves $clock]]
+    }
+  }
+
+  set count [expr {[llength $segments] / 2}]
+  set index 0
+  foreach {clock ordered} $segments {
+    incr index
+    if {![llength $ordered]} continue
     foreach entry $ordered {
       set flop [lindex $entry 2]
       lappend chain_flops $flop
       [$flop findITerm SI] connect $previous
       set previous [scan_net [$flop findITerm QN] [$flop getName]_scan]
     }
+    lappend lengths "[llength $ordered] on $clock"
+    if {[llength $last_level] && $index == $count} break
 
-    # Lockup latch on the group's last clock pin
+    # Lockup latch on the segment's last clock pin
     set last [lindex $ordered end 2]
-    if {[llength $last_level] && $clock eq [lindex $clocks end]} {
-      lappend lengths "[llength $ordered] on $clock"
-      break
+    set name scan_lockup_${chain}_$clock
+    if {[$block findInst $name] ne "NULL"} {
+      append name _$index
     }
-    set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$clock]
-    if {$clock eq [lindex $clocks end]} {
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    if {$index == $count} {
       $latch setLocation {*}$output_location
     } else {
       $latch setLocation {*}[$last getLocation]
@@ -198,9 +222,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     [$latch findITerm D] connect $previous
-    set previous [odb::dbNet_create $block scan_lockup_${chain}_${clock}_q]
+    set previous [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $previous
-    lappend lengths "[llength $ordered] on $clock"
   }
 
   # Chain output: the scan_out port, in place of the constant of a partition
