@@ -187,7 +187,7 @@ proc chain_sinks {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" && [string match SDF* $master]} {
       lappend found [list flop [[$inst findITerm QN] getNet] "flops on [clock_port $inst]"]
-    } elseif {$pin eq "D" && [string match DLL* $master]} {
+    } elseif {$pin eq "D" && [regexp {^D[LH]L} $master]} {
       lappend found [list latch [[$inst findITerm Q] getNet] latch]
     } elseif {[$inst isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
       lappend found [list level [[$inst findITerm scan_out$bit] getNet] [$inst getName]]
@@ -220,10 +220,10 @@ proc clock_port {inst} {
 
 # The top's chains thread the partitions west to east and then its own
 # segment, so that each leaves through a core_clk flop near the east-edge
-# scan_out pins: scan_in, the partitions, core_clk flops out to the west, where
+# scan_out pins: scan_in, the partitions, an entry latch, core_clk flops out to the west, where
 # the chain holds any axi_clk flops between two lockup latches, core_clk flops
 # back to the east, scan_out.
-set top_order {^u_slice0, u_slice1, u_crossbar, u_slice2, u_slice3, (flops on clk, latch, flops on aclk, latch, )?flops on clk$}
+set top_order {^u_slice0, u_slice1, u_crossbar, u_slice2, u_slice3, latch, (flops on clk, latch, flops on aclk, latch, )?flops on clk$}
 set on_chain 0
 set chains 0
 foreach bterm [$block getBTerms] {

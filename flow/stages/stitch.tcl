@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chains [llength [port_names scan_in*]]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt_tag]
+set entry_master [[ord::get_db] findMaster DHLx1_ASAP7_75t_$vt_tag]
 
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -191,6 +192,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach clock $clocks {
       lappend segments $clock [concat {*}[dict get $halves $clock]]
     }
+  }
+
+  # Entry latch of the top's segment
+  # The last partition's chain ends in a latch that opens at the falling edge,
+  # so a flop of the top would have half a cycle for the route from slice 3's
+  # pin. A latch open while the clock is high, next to that pin, passes the
+  # data on at the rising edge and gives the route to the first flop a whole
+  # cycle.
+  if {[llength $last_level]} {
+    set first [lindex [lsearch -inline -not [lmap {clock ordered} $segments {set ordered}] {}] 0 2]
+    set entry [odb::dbInst_create $block $entry_master scan_entry_$chain]
+    $entry setLocation {*}[lrange [[lindex $last_level 0] getAvgXY] 1 2]
+    $entry setPlacementStatus PLACED
+    [$entry findITerm CLK] connect [[$first findITerm CLK] getNet]
+    [$entry findITerm D] connect $previous
+    set previous [odb::dbNet_create $block scan_entry_${chain}_q]
+    [$entry findITerm Q] connect $previous
   }
 
   set count [expr {[llength $segments] / 2}]
