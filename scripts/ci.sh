@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing check: lock, design, bench, coverage and mutants at every level, the
 # slice through placement with the flow's own checks, early sign-off on every
-# level, the floorplan check and the four-state reset run. Three lanes run side
+# level, the floorplan, SLVT and scan checks with their bad inputs and the
+# four-state reset run. Three lanes run side
 # by side, then the top.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -61,6 +62,9 @@ slice_lane() {
   step "floorplan check" make --no-print-directory check-floorplan-ring_slice
   step "floorplan check sees a bad slice" make --no-print-directory check-floorplan-test
   run_signoff "early ring_slice" signoff/ring_slice.toml --early build/flow/ring_slice/6_global_place.odb --out build/ci/early_ring_slice
+  step "SLVT share" make --no-print-directory check-cells-ring_slice
+  step "SLVT check sees a bad slice" make --no-print-directory check-cells-test
+  step "scan shift sees a broken chain" make --no-print-directory scan-shift-test
 }
 
 # Lane 3: the crossbar and the four-state reset run
