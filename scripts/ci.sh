@@ -2,8 +2,7 @@
 # Landing check: lock, design, bench, coverage and mutants at every level, the
 # slice through placement with the flow's own checks, early sign-off on every
 # level, the floorplan, SLVT and scan checks with their bad inputs and the
-# four-state reset run. Three lanes run side
-# by side, then the top.
+# four-state reset run. Three lanes run side by side, then the top.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
