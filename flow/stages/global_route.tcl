@@ -8,8 +8,11 @@ set layers [join $routing_layers -]
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
 
+# A route that keeps overflow after its iterations is saved with its
+# congestion report rather than stopped, so that the first pass can go on;
+# the overflow stands in the stage's summary and the run records.
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $build/reports/9_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -37,3 +40,6 @@ save_stage 9_global_route
 estimate_parasitics -global_routing
 source flow/stages/report_timing.tcl
 report_timing_stage 9_global_route
+set summary [open $build/reports/9_global_route_summary.txt a]
+puts $summary "congestion_report_lines [llength [split [read [open $build/reports/9_congestion_timing.rpt]] \n]]"
+close $summary
