@@ -40,6 +40,3 @@ save_stage 9_global_route
 estimate_parasitics -global_routing
 source flow/stages/report_timing.tcl
 report_timing_stage 9_global_route
-set summary [open $build/reports/9_global_route_summary.txt a]
-puts $summary "congestion_report_lines [llength [split [read [open $build/reports/9_congestion_timing.rpt]] \n]]"
-close $summary
