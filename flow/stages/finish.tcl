@@ -5,7 +5,12 @@ set ::two_corners 1
 source flow/stages/common.tcl
 load_stage 10_detail_route 1
 
-filler_placement [lmap name {FILLER FILLERxp5} {expr {"${name}_ASAP7_75t_$vt_tag"}}]
+# Each threshold flavour needs its own fillers next to its cells
+set fillers {}
+foreach flavour [string map {VT {}} $::env(FLOW_VT)] {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
