@@ -39,3 +39,10 @@ reason = "scan flops, lockup latches and the top's chain segments are added afte
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores address bits 1:0"
+
+# Scan stitching puts a lockup latch between clock groups, and a latch open
+# while the clock is high at the entry of the top's own segment.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_entry_*"]
+reason = "lockup and entry latches of the scan chains, added at stitching"

@@ -60,3 +60,10 @@ reason = "scan flops are swapped in and chained after placement; the RTL ties sc
 # The bench runs the whole block, so the slices' SRAMs need their model here too
 [[macro]]
 name = "fakeram_256x128"
+
+# Scan stitching puts a lockup latch at each chain's end (and between clock
+# groups), so that the next level's first flop gets half a cycle of hold.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added at stitching; transparent only while the clock is low"

@@ -81,3 +81,10 @@ reason = "lines are allocated in blocks of 32; the low five bits of the limit ca
 what = "constant_output"
 names = ["status_lines_used[0]", "status_lines_used[1]", "status_lines_used[2]", "status_lines_used[3]", "status_lines_used[4]"]
 reason = "occupancy is counted in blocks of 32 lines, so its low five bits are zero"
+
+# Scan stitching puts a lockup latch at each chain's end (and between clock
+# groups), so that the next level's first flop gets half a cycle of hold.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added at stitching; transparent only while the clock is low"
