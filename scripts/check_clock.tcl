@@ -36,7 +36,13 @@ if {[info exists ::env(CHECK_PARASITICS)]} {
 }
 switch $routing {
   wires {
+    # The extractor keeps its result in the database, so it goes to timing
+    # through a SPEF
+    set spef build/targets/$level/check_clock_$corner.spef
+    file mkdir [file dirname $spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted"
   }
   guides {
