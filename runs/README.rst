@@ -87,5 +87,176 @@ from routing, which no run has reached yet.
      - 804.4 x 133.9 (die 808.7 x 138.2), partitions as macros
      - r03
 
+   * - c1
+     - 7f059a2
+     - ``ring_slice``
+     - clock tree
+     - -13.2
+     - -25.1
+     - +10.0
+     - 
+     - 
+     - 126.1 x 115.6
+     - r04
+   * - c2
+     - 3650251
+     - ``ring_slice`` (scan budgets split, chains out and back)
+     - clock tree
+     - +0.7
+     - 0
+     - -18.7
+     - 
+     - 
+     - 126.1 x 115.6
+     - r04
+   * - g1
+     - 3650251
+     - ``ring_slice``
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - did not converge in 50 iterations
+     - 
+     - 126.1 x 115.6
+     - r04
+   * - g2
+     - bdace5d
+     - ``ring_slice`` (bank pairs merged apart)
+     - global route (scratch)
+     - 
+     - 
+     - 
+     - M2 4,534, M4 2,073
+     - 
+     - 126.1 x 115.6
+     - r04
+   * - g3
+     - b3fff99
+     - ``ring_slice`` (final merge above the SRAMs)
+     - global route
+     - +1.8
+     - 0
+     - -23.6 (SS and FF)
+     - 0
+     - 
+     - 126.1 x 115.6
+     - r04
+   * - d1
+     - cae5844
+     - ``ring_slice``
+     - detailed route, fill, GDS
+     - -13.6 (extracted)
+     - -13.6
+     - -22.5 (extracted)
+     - 0
+     - 0 router violations
+     - 126.1 x 115.6
+     - README
+   * - s1
+     - cae5844
+     - ``ring_slice``
+     - whole sign-off run
+     - -13.6
+     - 
+     - -19.9 (FF)
+     - 
+     - clean (LVS clean)
+     - 126.1 x 115.6
+     - README
+   * - c3
+     - 7f059a2
+     - ``raster_crossbar``
+     - clock tree (stopped)
+     - 
+     - 
+     - -51.3, 14,148 endpoints
+     - 
+     - 
+     - 200.0 x 115.6
+     - r04
+   * - c4
+     - 3650251
+     - ``raster_crossbar`` (chains by clock gate)
+     - clock tree
+     - -70.3
+     - -262.2
+     - -46.9
+     - 
+     - 
+     - 200.0 x 115.6
+     - r04
+   * - c5
+     - d736a8f
+     - ``raster_crossbar`` (450 ps link budget)
+     - clock tree
+     - -3.4
+     - -3.4
+     - -38.9
+     - 
+     - 
+     - 200.0 x 115.6
+     - r04
+   * - g4
+     - d736a8f
+     - ``raster_crossbar``
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - not converged after 50 iterations (70 min)
+     - 
+     - 200.0 x 115.6
+     - README
+   * - t1
+     - 7f059a2
+     - ``gunzburg_atr`` (on c2 and c4 views)
+     - clock tree
+     - -479.2
+     - -343,301
+     - -628.1
+     - 
+     - 
+     - 804.4 x 133.9
+     - r05
+   * - t2
+     - c220eb4
+     - ``gunzburg_atr`` (own partition branches, AXI flops at the turn)
+     - clock tree
+     - -526.9
+     - -5,837
+     - -5.4
+     - 
+     - 
+     - 804.4 x 138.8
+     - r05
+   * - t3
+     - 2f2c06e
+     - ``gunzburg_atr`` (entry latch)
+     - clock tree
+     - -83.0
+     - -1,999
+     - +1.0
+     -
+     -
+     - 804.4 x 138.8
+     - r05
+   * - t4
+     - 2f2c06e
+     - ``gunzburg_atr``
+     - global route
+     - -191.5 (after repair)
+     - -65,241
+     - 2,048 endpoints
+     - 0
+     - 
+     - 804.4 x 138.8 (die 808.7 x 143.1)
+     - r05
+
+Runs c1 onwards have propagated clocks; their slack is on placement or global route
+parasitics until the row says extracted. Hold is at SS and FF together.
+
 Run records: r01 first synthesis and the choice of ``SLOTS``, r02 read rate and the read
-queue depth, r03 first placement of every level.
+queue depth, r03 first placement of every level, r04 the partitions' first clock trees and
+global routes, r05 the top's clock tree. The slice's routed run and its sign-off are in
+the README until their record is written with the ECO that follows them.

@@ -16,59 +16,82 @@ band of raster port stations. The partitions' own pictures are in `runs/img/`.
 
 ## Status
 
-This is the trial netlist: the specification, the full RTL at `SLOTS` = 192, the
-testbench, constraints for both modes, and every level through detailed placement at
-0.909 ns. Nothing is routed and nothing is signed off. The figures come from commit
-792f5a8 (the RTL of dc42de5); the runs they come from are named.
+This is the first full pass, in progress. The RTL is frozen at bdace5d (`SLOTS` = 192) and
+every level has a clock tree. The slice is routed, streamed to GDS and has had its first
+whole `signoff run`. The crossbar's global route did not converge and the top has only
+been taken to global route on the partitions' clock tree views. Nothing is signed off.
+Figures come from the commits named in each row and from the runs in
+[runs](runs/README.rst).
 
-| Target (specification) | Goal | Measured | Run |
+| Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload` |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.678 (3.64 to 3.70 over seven seeds) | bench `workload`, [r02](runs/r02_read_queue_depth.rst) |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, RTL of bdace5d |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.678 (3.70 under sign-off's seed) | bench `workload` |
 | Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read` |
 | Retirements a cycle (recorded) | | 0.775, saturated 3.69 | bench `workload`, `saturated_retire` |
-| Cells, all levels | about 110,000 | 124,216 at synthesis (slice 13,609 each, crossbar 59,216, top 10,564) | [r01](runs/r01_first_synthesis.rst), p6 |
-| Slice utilization at the start | 52% | 52.0% (53.2% placed) | p4 |
-| Crossbar utilization at the start | 50% | 50.0% (51.0% placed) | p5 |
-| Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | p6 |
-| Placed setup slack at SS (ideal clocks) | better than -45 ps | slice +12.7, crossbar +2.5, top -51.2 (one scan path, see below) | p4, p5, p6 |
-| SLVT share at each level | at most 32% | 0.0%, 0.0%, 0.0% | p4, p5, p6 |
-| Mutants caught (sign-off) | 26 of 30 and 14 of 20 | slice 28 and 20, crossbar 29 and 19, top 28 and 18 | CI |
-| Setup and hold in every mode, routed, extracted | met | not run | |
-| Static IR drop per rail | at most 2.5% | not run | |
-| Sign-off at every level | SIGNOFF PASS | only lock, design, bench, mutants and the early checks run; they pass | CI |
+| Cells, all levels | about 110,000 | 124,663 standard cells at synthesis (slice 13,722 each, crossbar 59,216, top 10,559) | [r01](runs/r01_first_synthesis.rst), flow synthesis at bdace5d |
+| Slice utilization at the start | 52% | 52.0% | floorplan, cae5844 |
+| Crossbar utilization at the start | 50% | 50.0% | floorplan, 53f3bb7 |
+| Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan, 214d4d6 |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -13.6 ps (2 endpoints), hold -19.9 ps (6) before the ECO; crossbar and top not routed | sign-off of the slice at cae5844 |
+| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.6%, top 1.4% | `make check-cells-LEVEL` |
+| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice VDD 0.84% (fails its 0.75% share), VSS within | sign-off of the slice |
+| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break | sign-off of the slice |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | CI |
+| Mutants caught | 85% of 30, 70% of 20 | slice 49 of 50, crossbar 49 of 50, top 47 of 50 (both sets together) | sign-off mutants at 740b3c8 |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (slack, electrical, clocks, gatesim, ir); crossbar and top not run in full | |
 
-Closed: the specification and interface with the review table, the Murphi models of the
-ring protocol and of the count and release pipeline (`make model`), the RTL of every
-unit, the self-checking testbench with eleven runs, constraints by level and mode, the
-flow from synthesis through detailed placement at every level, the floorplan and scan
-check with its bad-input test, and CI.
+The slice's first whole run (on its database before the ECO stage existed) passed lock,
+placement, size, equivalence, design, grid, crossings, parasitics, corners, LVS,
+exceptions, constrained, SDC, coverage, routing, macros, bench, DRC, power and mutants.
+It failed these:
+
+- slack: setup -13.6 ps on two SRAM read paths and hold -17 to -20 ps on paths from
+  `scan_in` to a chain's first flop, at SS, TT and FF, in both modes.
+- electrical: 55 pins over the 0.32 ns slew limit (worst 0.412 ns).
+- clocks: two clock pins at 66 ps of slew at TT (at most 60).
+- gatesim: every run fails from the random starts, since a `bypass_queue` assertion in
+  the crossbar's RTL checks its state before the reset pipeline has reached it.
+- ir: VDD drops 0.84% against the slice's 0.75% share, at the north end of the first SRAM
+  channel.
+- structure: the lockup latches were not listed; the configuration now lists them.
+
+Closed in this pass: clock trees at every level (the top's with its own trunk and balanced
+partition branches, record [r05](runs/r05_top_clock_tree.rst)), the SRAM channels of R10
+(the slice's global route has no overflow, record [r04](runs/r04_first_clock_tree_and_route.rst)),
+the slice routed with no router violation and streamed to GDS, the partitions' views from
+routed databases, scan chains ending in the top's own flops, the scan shift simulation
+(`make scan-shift-LEVEL`, all eight chains of the routed slice pass), the four-state reset
+run (`make xcheck`), the SLVT and clock checks (`make check-cells-LEVEL`,
+`make check-clock-LEVEL`), flat timing (`make flat-timing`, run so far only on placed
+netlists as an estimate), coverage in CI, `make signoff` and the hand-off views target,
+and the RTL freeze with the outlines (Specification, RTL freeze).
 
 Open:
-- Clock trees, routing, GDS, the full `signoff run` at every level, flat timing across
-  both levels, the scan shift simulation, the four-state Icarus run, IR drop and the
-  hand-off views other than the partitions' LEF and Liberty. `make` stops at placement.
-- The cell total is 13% above the customer's figure of about 110,000, almost all of it
-  in the crossbar (59,216 cells against an estimate of 30,000). `SLOTS` is at its
-  smallest allowed value. The specification records the corrected planned size.
-- The top's placed worst slack is -51.2 ps, just past the -45 ps aim: one path in the
-  functional mode from the top's lockup latch into slice 0's `scan_in[7]`, which only
-  shift mode uses. The partition view times that pin's setup in the functional mode too.
-- The die is 808.7 x 138.2 um, nearer six times as long as it is tall than five, because
-  of the crossbar's width (200 um against the plan's 110).
-- The slice's SRAM channels hold no logic after placement; the bank data registers sit in
-  the main logic block, unlike the plan's channel registers (R10, open until routing).
-- Timing before the clock tree uses ideal clocks and estimated parasitics, so the placed
-  slack figures are estimates. The partitions' timing views were written before their
-  clock trees and carry a clock latency of 414 ps at most and 0 at least from the
-  unbuffered clock net, so the top's figures, the -51.2 ps among them, are not reliable
-  until the views are written again after the partitions' trees.
-- ASAP7's scan flop has no conditional timing arcs, so holding `scan_enable` low does not
-  remove scan paths from the functional mode. A chain's end at slice 3 may still miss the
-  455 ps functional budget of `scan_out` in flat timing (about 640 ps estimated). Either
-  each top chain ends in its own flops next to the pins, or the functional mode gets a
-  written exception on the scan data pins with its proof.
-- No check fails among those that are run, so `signoff/pending` is empty.
+- The crossbar's global route kept overflow after 50 iterations (70 minutes), and was
+  stopped. It needs a less crowded placement or more routing room before detailed routing.
+- The top is routed only globally (no overflow with a 30-row north band), on the
+  partitions' clock tree views: setup -191.5 ps after repair, mostly clock gate enables
+  fed from partition outputs and ports, and 2,048 hold endpoints. Its clock tree leaves
+  the top's registers 473 ps apart at SS (gated branches against the others) and
+  `axi_clk` 56 ps off `core_clk` at each corner (the project's clock check fails both).
+- The crossbar's clock tree puts 1,194 registers outside a 45 ps window around its mean.
+- The slice's ECO stage (extraction, slew, setup and hold repair, incremental route) is
+  written and running; the hold misses at `scan_in` may stay, since the first flop sits on
+  a gated branch after the mean and the 133 ps inside the `scan_in` budget leaves no room.
+- Gate-level simulation from random starts fails on an RTL assertion (above).
+- The cell total is 13% above about 110,000, almost all in the crossbar (59,216 cells
+  against an estimate of 30,000), with `SLOTS` at its smallest value.
+- The die is 808.7 x 143.1 um, 5.65 times as long as it is tall, because the crossbar is
+  200 um wide.
+- Seven mutants survived the first mutant runs; two now have tests, three are equivalent,
+  and two only change the wait of a read in a slice queue, for which the specification
+  gives no rule (no oldest-first order and no bound). Nothing states when a counter clear
+  takes effect relative to the AXI write.
+- Sign-off's coverage measure drops branches inside functions that end in `return` and
+  gives no point to some `?:` operators; those arms run in passing bench checks but are not
+  measured.
+- `signoff/pending` lists every miss with its figure.
 
 ## Build and test
 
