@@ -121,8 +121,11 @@ named below are the testbench runs (``+test=NAME``) and the flow runs recorded i
      - Medium
      - The clock runs unloaded to the die centre, then in balanced branches, with every
        top sink and partition clock pin at one insertion delay.
-     - Planned: top clock tree, checked by the sign-off clock check at port registers and
-       the project's skew script.
+     - The top's trunk runs to the die centre and each partition pin gets its own branch
+       balanced to its view's insertion delay, within 18 ps at SS and 33 ps at FF (run
+       record r05). Still open: the project's clock check finds the top's own registers
+       473 ps apart at SS (gated branches against the others), far outside the 45 ps
+       window, on the clock tree views (``signoff/pending``).
    * - R12
      - At 192 slots, slot values 192 to 255 fit the port but name wave entries that do not
        exist (X in simulation). At 320 slots two groups of 16 do not cover the indices.
