@@ -76,8 +76,15 @@ lockup latch each, 298 on chain 7), and the project's clock check passes at SS a
 ECO stage
 ---------
 
-The ECO stage (``flow/stages/eco.tcl``) was written after this run: it extracts the routed
-database, repairs slew, setup and hold on those parasitics, and routes again only the nets
-whose pins changed or moved. On this database hold repair added 50 buffers and left the
-worst hold path unchanged at -22.5 ps (``scan_in[1]`` into ``u_count_array.count[1][16]``),
-as the setup budget of ``scan_in`` leaves no room; 489 nets were routed again.
+An ECO stage was written after this run and tried once on this database: extraction,
+``repair_design``, setup and hold repair on the extracted parasitics, the wires of the
+489 nets whose pins changed or moved destroyed, an incremental global route and a detailed
+route. Hold repair added 50 buffers and left the worst hold path unchanged at -22.5 ps
+(``scan_in[1]`` into ``u_count_array.count[1][16]``), since the setup budget of
+``scan_in`` leaves no room. The detailed route then reported::
+
+    Completing 40% with 248536 violations.
+
+so the incremental route had not given the router what it needed for the untouched nets.
+The run was stopped and the stage taken out of the flow; the cause is not found. The
+slice's database is the one of this record, and its misses stand in ``signoff/pending``.
