@@ -76,9 +76,11 @@ Open:
   the top's registers 473 ps apart at SS (gated branches against the others) and
   `axi_clk` 56 ps off `core_clk` at each corner (the project's clock check fails both).
 - The crossbar's clock tree puts 1,194 registers outside a 45 ps window around its mean.
-- The slice's ECO stage (extraction, slew, setup and hold repair, incremental route) is
-  written and running; the hold misses at `scan_in` may stay, since the first flop sits on
-  a gated branch after the mean and the 133 ps inside the `scan_in` budget leaves no room.
+- The slice needs a repair on its extracted parasitics. The first ECO stage, tried once,
+  left the router with 248,536 violations and was taken out of the flow
+  ([r06](runs/r06_slice_first_full_pass.rst)). The hold misses at `scan_in` may stay even
+  then, since the first flop sits on a gated branch after the mean and the 133 ps inside
+  the `scan_in` budget leaves no room.
 - Gate-level simulation from random starts fails on an RTL assertion (above).
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,216 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value.
