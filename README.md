@@ -54,7 +54,8 @@ It failed these:
   the crossbar's RTL checks its state before the reset pipeline has reached it.
 - ir: VDD drops 0.84% against the slice's 0.75% share, at the north end of the first SRAM
   channel.
-- structure: the lockup latches were not listed; the configuration now lists them.
+- structure: the lockup latches were not listed; the configuration now lists them, and
+  the check passes when run again alone.
 
 Closed in this pass: clock trees at every level (the top's with its own trunk and balanced
 partition branches, record [r05](runs/r05_top_clock_tree.rst)), the SRAM channels of R10
