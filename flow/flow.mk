@@ -192,19 +192,21 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/12_gds.stamp | $(FLOW_BUILD)/$(
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
-# Layout picture of a placed level
+# Layout pictures of a placed and a routed level (committed with the run records)
+# $(1) level, $(2) stage, $(3) picture name
 define flow_image
-$(FLOW_BUILD)/$(1)/9_image.stamp: flow-force $(FLOW_BUILD)/$(1)/7_detail_place.stamp
-	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/7_detail_place.stamp flow/stages/image.tcl -- $(FLOW_SETTINGS)
+$(FLOW_BUILD)/$(1)/image_$(3).stamp: flow-force $(FLOW_BUILD)/$(1)/$(2).stamp
+	@flow/stamp.sh $$@ $(FLOW_BUILD)/$(1)/$(2).stamp flow/stages/image.tcl -- $(FLOW_SETTINGS)
 
-runs/img/$(1)_place.png: $(FLOW_BUILD)/$(1)/9_image.stamp | $(FLOW_BUILD)/$(1)/7_detail_place.odb
+runs/img/$(1)_$(3).png: $(FLOW_BUILD)/$(1)/image_$(3).stamp | $(FLOW_BUILD)/$(1)/$(2).odb
 	@mkdir -p runs/img
-	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$(CURDIR)/$$@ QT_QPA_PLATFORM=offscreen \
+	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$(CURDIR)/$$@ FLOW_IMAGE_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/stages/image.tcl \
-	  > $(FLOW_BUILD)/$(1)/logs/9_image.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/9_image.log; exit 1; }
+	  > $(FLOW_BUILD)/$(1)/logs/image_$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/image_$(3).log; exit 1; }
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level),7_detail_place,place)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level),11_finish,route)))
 
 # Stage targets by level
 define flow_targets
@@ -226,6 +228,7 @@ finish-$(1): $(FLOW_BUILD)/$(1)/11_finish.odb
 	@cat $(FLOW_BUILD)/$(1)/reports/11_finish_summary.txt
 gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 image-$(1): runs/img/$(1)_place.png
+route-image-$(1): runs/img/$(1)_route.png
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_targets,$(level))))
 

@@ -1,7 +1,7 @@
-# Layout picture of a placed level: 0.25 um a pixel, at most 1200 pixels wide,
-# without the grid and the layers inside the cells
+# Layout picture of a placed or routed level: 0.25 um a pixel, at most 1200
+# pixels wide, without the grid and the layers inside the cells
 source flow/stages/common.tcl
-read_db $build/7_detail_place.odb
+read_db $build/$::env(FLOW_IMAGE_STAGE).odb
 
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
