@@ -4,6 +4,11 @@ Slice: first routed database and sign-off run
 The slice went from its global route (run g3) through detailed routing, fill and GDS at
 commit cae5844, four threads, and then through a whole ``signoff run``.
 
+.. image:: img/ring_slice_route.png
+
+The picture shows M4 (horizontal) and M5 (vertical) over the four SRAMs, facing in pairs
+across the two channels that carry each pair's buses, and the link pins on the east edge.
+
 Detailed routing
 ----------------
 
