@@ -13,7 +13,11 @@ set routing_layers {M2 M5}
 set remove_synthesis_buffers 0
 
 # Placement
-set place_density 0.60
+# The crossbar routes its 128-bit buses on four layers (M2 to M5): at a target
+# density of 0.60 its global route kept overflow after 50 iterations, so the
+# cells are spread as in the slice and placement is routability driven.
+set place_density 0.55
+set place_routability 1
 
 # Clock tree and routing
 # Hold is repaired with some margin, since flat timing reads a few ps worse
