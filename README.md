@@ -10,9 +10,10 @@ at the top.
 
 ![gunzburg_atr placed](runs/img/gunzburg_atr_place.png)
 
-The picture is the top after detailed placement (run p6 in [runs](runs/README.rst)):
-slices 0 and 1, the crossbar, and the mirrored slices 2 and 3 in one row above the south
-band of raster port stations. The partitions' own pictures are in `runs/img/`.
+The picture is the top after detailed placement (run t4 in [runs](runs/README.rst), commit
+2f2c06e): slices 0 and 1, the crossbar, and the mirrored slices 2 and 3 in one row between
+the south band of raster port stations and the north band of engine port buffers. The
+routed slice is in `runs/img/ring_slice_route.png`.
 
 ## Status
 
@@ -102,23 +103,32 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` at every
-level, the slice through placement with the flow's own checks and their bad-input tests,
-the floorplan and scan check and its bad-input test, the crossbar's placement for the
-partition views, and `signoff run --early` at every level. It took 30 minutes on this
-machine at commit e535e36 (14 passed, 0 failed).
+which `.ci/run` calls. It runs `signoff run --only lock,design,bench,coverage,mutants` at
+every level; the slice through placement with the flow's own checks and their bad-input
+tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
+bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
+`signoff run --early` at every level (the top's without partition views, which need routed
+partitions, so paths into the partitions are left out there). CI_RESULT
 
-Other targets: `make bench` (the eleven bench runs on the RTL with Verilator), `make model`
-and `make model-faults` (the Murphi models and their faulty variants, outside CI),
-`make synth-LEVEL`, `make place-LEVEL`, `make image-LEVEL`, `make check-floorplan-LEVEL`
-and `make signoff-LEVEL`, where LEVEL is `ring_slice`, `raster_crossbar` or
-`gunzburg_atr`. `make` builds every level through placement and writes the partitions'
-LEF and Liberty views.
+`make` builds every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, FF and
+TT, netlist, DEF, SPEF and both modes' SDC) under `build/handoff/LEVEL`. `make signoff`
+does that and then runs `signoff run` at every level and the project's own checks
+(`scripts/signoff.sh`); it takes hours. The hand-off SDC sources `/opt/signoff/sdc.tcl`
+for the port budgets' reference register.
+
+Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`:
+`make bench` (the eleven bench runs with Verilator), `make model` and `make model-faults`
+(outside CI), `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`,
+`route-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
+`route-image-LEVEL`, the checks `check-floorplan-LEVEL`, `check-cells-LEVEL`,
+`check-clock-LEVEL`, `scan-shift-LEVEL`, `xcheck`, `flat-timing`, their bad-input tests
+(`*-test`), `make bumps` (the top's bump feed points for IR drop) and `make signoff-LEVEL`.
+Flow stages always run at `FLOW_THREADS=4`, which their content stamps hold.
 
 The project needs these installed tools: `signoff` (the project's sign-off command),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, and Debian's `rumur` for `make model`.
-`build/` holds every result and is never committed.
+`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+and Debian's `rumur` for `make model`. `build/` holds every result and is never committed.
 
 ## Layout
 
@@ -128,9 +138,9 @@ OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys
 | `tb/` | Top-level testbench, reference model, bus models, SRAM model |
 | `model/` | Murphi models of the ring protocol and the count and release pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS synthesis settings and the own Tcl stages from scan to placement |
+| `flow/` | ORFS synthesis settings and the own Tcl stages from scan to GDS and views |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits |
-| `scripts/` | Bench runner, floorplan and scan check, CI |
+| `scripts/` | Bench runner, CI, sign-off run, and the own checks: floorplan and scan, SLVT, clock, scan shift, four-state reset, flat timing, bump points |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records and layout pictures |
 | `tests/cases/` | Inputs that the project's own checks must reject |
