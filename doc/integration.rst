@@ -159,7 +159,12 @@ estimates.
 Hand-off views
 --------------
 
-The Makefile builds every view from the final databases of each level.
+``make`` builds every view from the final database of each level and collects them in
+``build/handoff/LEVEL``. The timing views are written one corner per OpenROAD session (SS,
+FF and TT), from the routed database with its extracted parasitics and from constraints
+without driving cells. The SDC files source the sign-off tool's ``sdc.tcl``, whose
+``at_mean_arrival`` puts each port budget against the register nearest the mean clock
+arrival, so they need that file where they are read.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +174,14 @@ The Makefile builds every view from the final databases of each level.
    * - GDS
      - Assembled layout of the block
    * - LEF
-     - Abstracts of the block and of each partition, with pins and blockages
+     - Abstracts of the block and of each partition, with pins and blockages on every
+       layer they use
    * - Liberty
      - Timing views of the block and of each partition
    * - Netlist
      - Verilog netlist of each level, with its scan chains
+   * - DEF
+     - Routed layout of each level
    * - SPEF
      - Extracted parasitics of each level
    * - SDC
