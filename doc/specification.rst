@@ -474,6 +474,14 @@ edge. Inside a partition a chain still ends in its lockup latch, next to the ``s
 pin, and the half cycle after it is split between the two levels and the top wire
 (Sizes and margins, Scan boundary).
 
+The top's segment starts at slice 3's chain output with a latch that is open while the
+clock is high, placed next to that pin, so the route to the first top flop has a whole
+cycle. The segment then runs west along the lower half of its strip, takes the chain's
+``axi_clk`` flops in the west region between two lockup latches, and comes back east
+along the upper half to ``scan_out``. A partition's chain that enters and leaves on one
+edge runs the same way out and back, and every chain takes the flops of one clock gate
+after another, so that most scan paths stay inside one branch of the clock tree.
+
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
 the data passed to the next. The polarity seen at each ``scan_out`` is to be confirmed by
 the scan shift simulation.
