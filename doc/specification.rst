@@ -483,8 +483,10 @@ edge runs the same way out and back, and every chain takes the flops of one cloc
 after another, so that most scan paths stay inside one branch of the clock tree.
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
-the data passed to the next. The polarity seen at each ``scan_out`` is to be confirmed by
-the scan shift simulation.
+the data passed to the next. The scan shift simulation (``make scan-shift-LEVEL``) finds
+all eight chains of the routed slice non-inverting at ``scan_out`` (an even number of
+flops each). The top's polarity is measured once it is routed; the earlier stitching gave
+one inverting chain of eight.
 
 Power
 -----
