@@ -6,24 +6,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-results=build/ci/results
-: > "$results"
-
-step() {
-  local name=$1
-  shift
-  local log="build/ci/${name// /_}.log"
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$log" 2>&1; then
-    echo "pass $name ($((SECONDS - start)) s)" >> "$results"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), log $log" >> "$results"
-    tail -20 "$log"
-  fi
-  grep -E '^(PASS|FAIL|OPEN|SIGNOFF) |fail ' "$log" | head -20 || true
-}
+step_dir=build/ci
+source scripts/steps.sh
 
 # The verdict line decides; OPEN and PARTIAL keep listed misses visible
 verdict_ok() {
@@ -92,9 +76,4 @@ top_lane 2>&1 | tee build/ci/top_lane.out
 wait $function_pid
 cat build/ci/function_lane.out
 
-echo
-cat "$results"
-passed=$(grep -c '^pass ' "$results")
-failed=$(grep -c '^FAIL ' "$results")
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

@@ -5,23 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff
-results=build/signoff/results
-: > "$results"
-
-step() {
-  local name=$1
-  shift
-  local log="build/signoff/${name// /_}.log"
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$log" 2>&1; then
-    echo "pass $name ($((SECONDS - start)) s)" >> "$results"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), log $log" >> "$results"
-    tail -5 "$log"
-  fi
-}
+step_dir=build/signoff
+source scripts/steps.sh
 
 # Only SIGNOFF PASS signs a level off; OPEN is reported with its pending rows
 run_signoff() {
@@ -54,9 +39,4 @@ done
 step "four-state reset run" make --no-print-directory xcheck
 step "flat timing" make --no-print-directory flat-timing
 
-echo
-cat "$results"
-passed=$(grep -c '^pass ' "$results")
-failed=$(grep -c '^FAIL ' "$results")
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps
