@@ -252,6 +252,17 @@ from routing, which no run has reached yet.
      - 
      - 804.4 x 138.8 (die 808.7 x 143.1)
      - r05
+   * - p7
+     - af1c2a2
+     - ``raster_crossbar`` (density 0.55, routability-driven placement)
+     - detailed placement
+     - +4.7
+     - 0
+     - +20.5 (ideal clock)
+     -
+     -
+     - 200.0 x 115.6, 50.0% start, 50.7% placed
+     - README
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
