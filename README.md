@@ -34,7 +34,7 @@ Figures come from the commits named in each row and from the runs in
 | Slice utilization at the start | 52% | 52.0% | floorplan, cae5844 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan, 53f3bb7 |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan, 214d4d6 |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -13.6 ps (2 endpoints), hold -19.9 ps (6) before the ECO; crossbar and top not routed | sign-off of the slice at cae5844 |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -13.6 ps (2 endpoints), hold -19.9 ps (6); crossbar and top not routed | sign-off of the slice at cae5844 |
 | SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.6%, top 1.4% | `make check-cells-LEVEL` |
 | Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice VDD 0.84% (fails its 0.75% share), VSS within | sign-off of the slice |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break | sign-off of the slice |
@@ -42,7 +42,7 @@ Figures come from the commits named in each row and from the runs in
 | Mutants caught | 85% of 30, 70% of 20 | slice 49 of 50, crossbar 49 of 50, top 47 of 50 (both sets together) | sign-off mutants at 740b3c8 |
 | Sign-off at every level | SIGNOFF PASS | slice FAIL (slack, electrical, clocks, gatesim, ir); crossbar and top not run in full | |
 
-The slice's first whole run (on its database before the ECO stage existed) passed lock,
+The slice's first whole run (its database of cae5844) passed lock,
 placement, size, equivalence, design, grid, crossings, parasitics, corners, LVS,
 exceptions, constrained, SDC, coverage, routing, macros, bench, DRC, power and mutants.
 It failed these:
@@ -61,8 +61,8 @@ It failed these:
 Closed in this pass: clock trees at every level (the top's with its own trunk and balanced
 partition branches, record [r05](runs/r05_top_clock_tree.rst)), the SRAM channels of R10
 (the slice's global route has no overflow, record [r04](runs/r04_first_clock_tree_and_route.rst)),
-the slice routed with no router violation and streamed to GDS, the partitions' views from
-routed databases, scan chains ending in the top's own flops, the scan shift simulation
+the slice routed with no router violation and streamed to GDS, the slice's views from its
+routed database, scan chains ending in the top's own flops, the scan shift simulation
 (`make scan-shift-LEVEL`, all eight chains of the routed slice pass), the four-state reset
 run (`make xcheck`), the SLVT and clock checks (`make check-cells-LEVEL`,
 `make check-clock-LEVEL`), flat timing (`make flat-timing`, run so far only on placed
