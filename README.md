@@ -72,7 +72,9 @@ and the RTL freeze with the outlines (Specification, RTL freeze).
 Open:
 - The crossbar's global route kept overflow after 50 iterations (70 minutes), and was
   stopped. It was placed again at a density of 0.55 with routability-driven placement
-  (run p7, +4.7 ps placed); its clock tree and global route were running at this commit.
+  (run p7, +4.7 ps placed; clock tree -22.6 ps setup, -35.0 ps hold), and its global route
+  again kept overflow after its first pass and went into extra iterations. The cause is
+  not found yet: the congestion report of a finished route is needed.
 - The top is routed only globally (no overflow with a 30-row north band), on the
   partitions' clock tree views: setup -191.5 ps after repair, mostly clock gate enables
   fed from partition outputs and ports, and 2,048 hold endpoints. Its clock tree leaves
