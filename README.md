@@ -111,7 +111,11 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). CI_RESULT
+partitions, so paths into the partitions are left out there). At commit e25bf2c it
+took 29 minutes on this machine with an empty build folder and an empty HOME, while a
+flow run shared the cores (17 passed, 0 failed). It aims at 20 minutes; the function
+lane (lock, design, bench, coverage and mutants at the top alone take 18 minutes) sets
+its length.
 
 `make` builds every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, FF and
 TT, netlist, DEF, SPEF and both modes' SDC) under `build/handoff/LEVEL`. `make signoff`
