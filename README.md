@@ -81,6 +81,10 @@ Open:
   the top's registers 473 ps apart at SS (gated branches against the others) and
   `axi_clk` 56 ps off `core_clk` at each corner (the project's clock check fails both).
 - The crossbar's clock tree puts 1,194 registers outside a 45 ps window around its mean.
+- The top's placed worst slack (ideal clocks, run t4) is -84.8 ps, past the -45 ps aim:
+  chain 7 of the top's own segment ends in a register file counter in the west region, so
+  its path to `scan_out[7]` on the east edge crosses the die. The chain order must end
+  each chain at the strip's east-most flop.
 - The slice needs a repair on its extracted parasitics. The first ECO stage, tried once,
   left the router with 248,536 violations and was taken out of the flow
   ([r06](runs/r06_slice_first_full_pass.rst)). The hold misses at `scan_in` may stay even
