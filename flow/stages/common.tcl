@@ -61,6 +61,14 @@ proc load_stage {name {clock_tree_built 0}} {
   }
 }
 
+# A level's own additions to a stage, where it has any
+proc level_hook {name} {
+  set path flow/levels/${::level}_$name.tcl
+  if {[file exists $path]} {
+    uplevel #0 [list source $path]
+  }
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
 }

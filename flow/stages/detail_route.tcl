@@ -3,6 +3,7 @@ source flow/stages/common.tcl
 load_stage 9_global_route 1
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+level_hook detail_route
 detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 

@@ -5,6 +5,8 @@ set ::two_corners 1
 source flow/stages/common.tcl
 load_stage 10_detail_route 1
 
+level_hook finish
+
 # Each threshold flavour needs its own fillers next to its cells
 set fillers {}
 foreach flavour [string map {VT {}} $::env(FLOW_VT)] {

@@ -33,6 +33,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_timing.rpt
+level_hook global_route
 global_connect
 
 save_stage 9_global_route

@@ -44,6 +44,7 @@ if {[llength $partitions]} {
   add_pdn_connect -grid partitions -layers {M5 M8}
 }
 
+level_hook pdn
 pdngen
 
 save_stage 5_pdn
