@@ -1,5 +1,7 @@
 // Request queue that hands its input straight to the head while empty
-module bypass_queue #(
+module bypass_queue
+  import gunzburg_atr_pkg::*;
+#(
   parameter int WIDTH = 16,
   parameter int DEPTH = 8
 ) (
@@ -73,9 +75,20 @@ module bypass_queue #(
     );
   end
 
+  // Checks wait for a reset longer than the reset pipeline, because the leaf
+  // first carries the pipeline's random power-up contents. Only the checks read
+  // the count, so synthesis removes it.
+  int reset_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles <= RESET_STAGES) begin
+      reset_cycles <= reset ? reset_cycles + 1 : 0;
+    end
+  end
+
   // Credits upstream keep a push off a full queue
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles > RESET_STAGES) begin
       assert (!(push && level[DEPTH-1]));
       assert (!(pop && !head_valid));
       assert ((level & (level + 1'b1)) == '0);

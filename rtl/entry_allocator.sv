@@ -4,7 +4,9 @@
 // searching. A slot that is used or empty is refilled from the head of the list in
 // the same cycle, lower users first. Entries come back to the tail when their
 // response is sent.
-module entry_allocator #(
+module entry_allocator
+  import gunzburg_atr_pkg::*;
+#(
   parameter int ENTRIES = 8,
   parameter int USERS = 2,
   localparam int INDEX_BITS = $clog2(ENTRIES)
@@ -143,9 +145,20 @@ module entry_allocator #(
     end
   end
 
+  // Checks wait for a reset longer than the reset pipeline, because the leaf
+  // first carries the pipeline's random power-up contents. Only the checks read
+  // the count, so synthesis removes it.
+  int reset_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles <= RESET_STAGES) begin
+      reset_cycles <= reset ? reset_cycles + 1 : 0;
+    end
+  end
+
   // Only a picked entry can be taken
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles > RESET_STAGES) begin
       assert ((take & ~pick_valid) == '0);
       assert (!(release_valid && current_count == LIST_COUNT_BITS'(ENTRIES)));
       assert (consumed != '0 && (consumed & (consumed - 1'b1)) == '0);

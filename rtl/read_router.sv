@@ -164,9 +164,20 @@ module read_router
     );
   end
 
+  // Checks wait for a reset longer than the reset pipeline, because the leaf
+  // first carries the pipeline's random power-up contents. Only the checks read
+  // the count, so synthesis removes it.
+  int reset_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles <= RESET_STAGES) begin
+      reset_cycles <= reset ? reset_cycles + 1 : 0;
+    end
+  end
+
   // The slice returns a credit only for a read it took
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles > RESET_STAGES) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!(credit_return[s] && !dispatch[s] && slice_credits[s] == CREDIT_BITS'(SLICE_READ_QUEUE_DEPTH)));
         assert (slice_has_credit[s] == (slice_credits[s] != '0));

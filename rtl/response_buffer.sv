@@ -55,6 +55,17 @@ module response_buffer
   logic [RESPONSE_ENTRIES-1:0]  bypassed;
   logic [RESPONSE_ENTRIES-1:0]  arrival_choice;
 
+  // Checks wait for a reset longer than the reset pipeline, because the leaf
+  // first carries the pipeline's random power-up contents. Only the checks read
+  // the count, so synthesis removes it.
+  int reset_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles <= RESET_STAGES) begin
+      reset_cycles <= reset ? reset_cycles + 1 : 0;
+    end
+  end
+
   // Entry storage
   // The reservation also records which of the pool's two slices will answer, so
   // the 2:1 data select of every entry comes from a register and only the gate
@@ -112,7 +123,7 @@ module response_buffer
 
     // The answer comes from the slice the read was sent to
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_cycles > RESET_STAGES) begin
         assert ((write_select[e] & ~source) == '0);
       end
     end
@@ -269,7 +280,7 @@ module response_buffer
   // A response lands only in a reserved entry, never in one still waiting, and
   // every slice names entries of its own pool
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_cycles > RESET_STAGES) begin
       assert ((write & ready) == '0);
       assert (chosen_valid == (ready != '0));
       for (int s = 0; s < SLICES; s++) begin
