@@ -7,7 +7,6 @@ set_dont_use $::env(FLOW_PLACE_DONT_USE)
 set layers [join $routing_layers -]
 set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment $layers 0.25
-file delete {*}[glob -nocomplain $build/reports/9_congestion*.rpt]
 
 # A route that keeps overflow after its iterations is saved with its
 # congestion report rather than stopped, so that the first pass can go on;
@@ -19,11 +18,13 @@ estimate_parasitics -global_routing
 
 # Repairs, each followed by an incremental route of what moved
 # An incremental route keeps the overflow that the repairs' buffers bring
-# (the crossbar's first one left some), and a full route at the end clears it.
+# (without -allow_congestion the crossbar's first one stopped the stage with
+# GRT-0116). It writes no congestion report, so that overflow is not measured
+# here: the detailed route's violations show it.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_design.rpt
+global_route -end_incremental -allow_congestion
 
 # Hold is repaired on placement parasitics: on the global route's, every
 # inserted buffer waits for an incremental route, and the slice's 390 hold
@@ -35,22 +36,8 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/9_congestion_timing.rpt
+global_route -end_incremental -allow_congestion
 level_hook global_route
-
-# The router writes a congestion report only where a route kept overflow
-set overflow 0
-foreach report {9_congestion_design.rpt 9_congestion_timing.rpt} {
-  if {![file exists $build/reports/$report]} continue
-  set channel [open $build/reports/$report]
-  incr overflow [regexp -all {violation type} [read $channel]]
-  close $channel
-}
-if {$overflow} {
-  puts "Overflow after the incremental routes ($overflow reported edges): routing again"
-  global_route -congestion_iterations 50 -verbose -allow_congestion \
-    -congestion_report_file $build/reports/9_congestion_final.rpt
-}
 global_connect
 
 save_stage 9_global_route
