@@ -263,11 +263,44 @@ from routing, which no run has reached yet.
      -
      - 200.0 x 115.6, 50.0% start, 50.7% placed
      - README
+   * - p8
+     - 6f0b872
+     - ``raster_crossbar`` (data pins by bit)
+     - detailed placement
+     - +17.9
+     - 0
+     - +19.5 (ideal clock)
+     -
+     -
+     - 200.0 x 115.6, 50.0% start
+     - r07
+   * - c6
+     - 6f0b872
+     - ``raster_crossbar``
+     - clock tree
+     - -15.1
+     - -36.5
+     - -33.7
+     -
+     -
+     - 200.0 x 115.6
+     - r07
+   * - g5
+     - bbb601a
+     - ``raster_crossbar``
+     - global route
+     - -2.6
+     - -4.0
+     - -61.7 (42 endpoints)
+     - 0 after 30 iterations; not measured after the incremental routes
+     -
+     - 200.0 x 115.6
+     - r07
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
 
 Run records: r01 first synthesis and the choice of ``SLOTS``, r02 read rate and the read
 queue depth, r03 first placement of every level, r04 the partitions' first clock trees and
-global routes, r05 the top's clock tree. The slice's routed run and its sign-off are in
-the README until their record is written with the ECO that follows them.
+global routes, r05 the top's clock tree, r06 the slice's first routed database and
+sign-off run, r07 the crossbar's pins by data bit and its first converged global route.
