@@ -139,6 +139,22 @@ proc by_gate {entries decreasing} {
   return $ordered
 }
 set flops [lsort -integer -index 1 $flops]
+
+# Chain ends at the top
+# Every scan_out pin is on the east edge, and a strip of the north band ends
+# up to 500 um short of it, more than the scan_out budget covers. So at the top
+# the main clock's east-most flops stay out of the strips, and each chain ends
+# in one of them, the lowest chain in the lowest.
+set top_segment [llength [level_output [[$block findBTerm {scan_out[0]}] getNet]]]
+set chain_ends {}
+if {$top_segment} {
+  set main_clock [lindex [lsort -unique [lmap entry $flops {lindex $entry 3}]] end]
+  set by_x [lsort -integer -decreasing -index 0 [lsearch -all -inline -index 3 -exact $flops $main_clock]]
+  set chain_ends [lsort -integer -index 1 [lrange $by_x 0 [expr {$chains - 1}]]]
+  foreach entry $chain_ends {
+    set flops [lsearch -all -inline -not -exact $flops $entry]
+  }
+}
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 set report {}
@@ -153,6 +169,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength $last_level]} {
     set previous [$scan_out getNet]
     $scan_out disconnect
+    # The net keeps the port's name, which the netlist would write as the
+    # port itself, a second driver of scan_out
+    $previous rename scan_entry_${chain}_d
   } else {
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
@@ -191,6 +210,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   } else {
     foreach clock $clocks {
       lappend segments $clock [concat {*}[dict get $halves $clock]]
+    }
+  }
+  if {[llength $last_level]} {
+    if {[lindex $segments end-1] eq $main_clock} {
+      lset segments end [concat [lindex $segments end] [lrange $chain_ends $chain $chain]]
+    } else {
+      lappend segments $main_clock [lrange $chain_ends $chain $chain]
     }
   }
 
