@@ -661,8 +661,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit bdace5d, the last RTL change (the read data merge of each
-facing bank pair, R10). A later change needs a reason from a report, a review or a
-failing test, and is made as an ECO. The outlines that the measured utilization gives:
+facing bank pair, R10). A later change needs a reason from a report, a review or a failing
+test, and is made as an ECO. One change followed, for a failing test, in the RTL itself
+and not as an ECO, since it touches only assertions: at e9f4766 the assertions of the
+crossbar's queues, allocator, read router and response buffer wait until reset has been
+held for longer than the reset pipeline, because sign-off's gate-level runs start every
+register at random and the assertions fired before reset had reached them. The change adds
+no logic, but synthesis of the crossbar now names and orders its cells differently and
+gives 59,054 cells in place of 59,216, with the same 19,054 flops and 536 clock gates. The
+outlines that the measured utilization gives:
 
 .. list-table::
    :header-rows: 1
