@@ -10,88 +10,84 @@ at the top.
 
 ![gunzburg_atr placed](runs/img/gunzburg_atr_place.png)
 
-The picture is the top after detailed placement (run t4 in [runs](runs/README.rst), commit
-2f2c06e): slices 0 and 1, the crossbar, and the mirrored slices 2 and 3 in one row between
+The picture is the top after detailed placement at commit 18b579d, on the slice's routed
+views and the crossbar's clock tree views: slices 0 and 1, the crossbar, and the mirrored slices 2 and 3 in one row between
 the south band of raster port stations and the north band of engine port buffers. The
 routed slice is in `runs/img/ring_slice_route.png`.
 
 ## Status
 
-This is the first full pass, in progress. The RTL is frozen at bdace5d (`SLOTS` = 192) and
-every level has a clock tree. The slice is routed, streamed to GDS and has had its first
-whole `signoff run`. The crossbar's global route did not converge and the top has only
-been taken to global route on the partitions' clock tree views. Nothing is signed off.
-Figures come from the commits named in each row and from the runs in
-[runs](runs/README.rst).
+This is the first full pass, in progress. Every level was built again from synthesis at
+the commits below (the build folder started empty). The RTL is frozen at bdace5d
+(`SLOTS` = 192), with one change to assertions only at e9f4766 (Specification, RTL
+freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`. The
+crossbar's global route now converges and its detailed route was still running at this
+commit. The top has a new clock tree and is routed globally on the crossbar's clock tree
+views. Nothing is signed off. Figures come from the commits named in each row and from
+the runs in [runs](runs/README.rst).
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, RTL of bdace5d |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.678 (3.70 under sign-off's seed) | bench `workload` |
-| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read` |
-| Retirements a cycle (recorded) | | 0.775, saturated 3.69 | bench `workload`, `saturated_retire` |
-| Cells, all levels | about 110,000 | 124,663 standard cells at synthesis (slice 13,722 each, crossbar 59,216, top 10,559) | [r01](runs/r01_first_synthesis.rst), flow synthesis at bdace5d |
-| Slice utilization at the start | 52% | 52.0% | floorplan, cae5844 |
-| Crossbar utilization at the start | 50% | 50.0% | floorplan, 53f3bb7 |
-| Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan, 214d4d6 |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -13.6 ps (2 endpoints), hold -19.9 ps (6); crossbar and top not routed | sign-off of the slice at cae5844 |
-| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.6%, top 1.4% | `make check-cells-LEVEL` |
-| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice VDD 0.84% (fails its 0.75% share), VSS within | sign-off of the slice |
-| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break | sign-off of the slice |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | CI |
-| Mutants caught | 85% of 30, 70% of 20 | slice 49 of 50, crossbar 49 of 50, top 47 of 50 (both sets together) | sign-off mutants at 740b3c8 |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (slack, electrical, clocks, gatesim, ir); crossbar and top not run in full | |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off of the slice (database of 6f0b872) |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, same run |
+| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, same run |
+| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, same run |
+| Cells, all levels | about 110,000 | 124,501 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 10,559) | flow synthesis at e9f4766, [r01](runs/r01_first_synthesis.rst) |
+| Slice utilization at the start | 52% | 52.0% | floorplan |
+| Crossbar utilization at the start | 50% | 50.0% | floorplan |
+| Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); crossbar and top not routed | sign-off of the slice (database of 6f0b872) |
+| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.0% placed, top 2.3% | `make check-cells-LEVEL`, flow summaries |
+| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | sign-off of the slice (database of 6f0b872) |
+| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | CI at 19d4bd2 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | sign-off of the slice, CI at 19d4bd2 |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); crossbar and top not run in full | |
 
-The slice's first whole run (its database of cae5844) passed lock,
-placement, size, equivalence, design, grid, crossings, parasitics, corners, LVS,
-exceptions, constrained, SDC, coverage, routing, macros, bench, DRC, power and mutants.
-It failed these:
+The slice's whole run (database of 6f0b872) passed lock, design, bench, coverage, mutants, size,
+equivalence, RTL, structure, crossings, placement, macros, grid, power, IR, DRC, LVS,
+corners, parasitics, SDC, constrained, exceptions and record. Gate-level simulation now
+passes every run, and IR drop is 0.225% with the second set of M5 straps; both checks
+still failed only because their pending rows were left in. It failed:
 
-- slack: setup -13.6 ps on two SRAM read paths and hold -17 to -20 ps on paths from
-  `scan_in` to a chain's first flop, at SS, TT and FF, in both modes.
-- electrical: 55 pins over the 0.32 ns slew limit (worst 0.412 ns).
-- clocks: two clock pins at 66 ps of slew at TT (at most 60).
-- gatesim: every run fails from the random starts, since a `bypass_queue` assertion in
-  the crossbar's RTL checks its state before the reset pipeline has reached it.
-- ir: VDD drops 0.84% against the slice's 0.75% share, at the north end of the first SRAM
-  channel.
-- structure: the lockup latches were not listed; the configuration now lists them, and
-  the check passes when run again alone.
+- routing: one M4 short between an SRAM (`g_bank[2].u_bank.u_ram`) and a signal net at
+  (62.4, 71.5) um, which the router did not report.
+- slack: setup -23.6 ps at SS on read server paths into `response_data`, hold -11.4 ps at
+  SS from `scan_in` to a chain's first flop and -16.1 ps at FF (67 endpoints), in both
+  modes.
+- clocks: two clock pins at 65.8 ps of slew at TT (at most 60).
+- electrical: 46 pins over the 0.32 ns slew limit at SS, worst 0.575 ns.
 
-Closed in this pass: clock trees at every level (the top's with its own trunk and balanced
-partition branches, record [r05](runs/r05_top_clock_tree.rst)), the SRAM channels of R10
-(the slice's global route has no overflow, record [r04](runs/r04_first_clock_tree_and_route.rst)),
-the slice routed with no router violation and streamed to GDS, the slice's views from its
-routed database, scan chains ending in the top's own flops, the scan shift simulation
-(`make scan-shift-LEVEL`, all eight chains of the routed slice pass), the four-state reset
-run (`make xcheck`), the SLVT and clock checks (`make check-cells-LEVEL`,
-`make check-clock-LEVEL`), flat timing (`make flat-timing`, run so far only on placed
-netlists as an estimate), coverage in CI, `make signoff` and the hand-off views target,
-and the RTL freeze with the outlines (Specification, RTL freeze).
+Closed in this pass: clock trees at every level (the top's, record
+[r05](runs/r05_top_clock_tree.rst), now built below its own trunk by the stock builder and
+padded on global routes to one insertion delay, commit 18b579d), the SRAM channels of R10
+(record [r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's global route
+(no overflow after 30 iterations with its data pins placed by bit, record
+[r07](runs/r07_crossbar_route.rst)), the crossbar's clock window (all 19,062 registers
+within 45.45 ps of the mean at SS and FF on its clock tree), the top's chain ends (its
+placed worst slack went from -84.8 to +6.8 ps), gate-level simulation from random starts,
+the slice's IR drop, the slice routed and streamed to GDS with its views, the scan shift
+simulation (`make scan-shift-LEVEL`), the four-state reset run (`make xcheck`), the SLVT
+and clock checks (`make check-cells-LEVEL`, `make check-clock-LEVEL`), flat timing
+(`make flat-timing`, run so far only on placed netlists as an estimate), coverage in CI,
+`make signoff` and the hand-off views target, and the RTL freeze with the outlines
+(Specification, RTL freeze).
 
 Open:
-- The crossbar's global route kept overflow after 50 iterations (70 minutes), and was
-  stopped. It was placed again at a density of 0.55 with routability-driven placement
-  (run p7, +4.7 ps placed; clock tree -22.6 ps setup, -35.0 ps hold), and its global route
-  again kept overflow after its first pass and went into extra iterations. The cause is
-  not found yet: the congestion report of a finished route is needed.
-- The top is routed only globally (no overflow with a 30-row north band), on the
-  partitions' clock tree views: setup -191.5 ps after repair, mostly clock gate enables
-  fed from partition outputs and ports, and 2,048 hold endpoints. Its clock tree leaves
-  the top's registers 473 ps apart at SS (gated branches against the others) and
-  `axi_clk` 56 ps off `core_clk` at each corner (the project's clock check fails both).
-- The crossbar's clock tree puts 1,194 registers outside a 45 ps window around its mean.
-- The top's placed worst slack (ideal clocks, run t4) is -84.8 ps, past the -45 ps aim:
-  chain 7 of the top's own segment ends in a register file counter in the west region, so
-  its path to `scan_out[7]` on the east edge crosses the die. The chain order must end
-  each chain at the strip's east-most flop.
-- The slice needs a repair on its extracted parasitics. The first ECO stage, tried once,
-  left the router with 248,536 violations and was taken out of the flow
-  ([r06](runs/r06_slice_first_full_pass.rst)). The hold misses at `scan_in` may stay even
-  then, since the first flop sits on a gated branch after the mean and the 133 ps inside
-  the `scan_in` budget leaves no room.
-- Gate-level simulation from random starts fails on an RTL assertion (above).
-- The cell total is 13% above about 110,000, almost all in the crossbar (59,216 cells
+- The crossbar's detailed route: its first pass ended near 48,000 violations and it was
+  still running at this commit. The incremental routes after the global route's repairs
+  (432 buffers, 1,270 hold buffers) do not report their overflow.
+- The crossbar after global route: setup -2.6 ps (2 endpoints) and hold -61.7 ps
+  (42 endpoints) on global route parasitics.
+- The top is routed only globally, on the crossbar's clock tree views: setup -135.2 ps
+  (152 endpoints) and hold -72.8 ps (908 endpoints) after repair. Its clock tree leaves
+  27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
+  `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
+  `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
+- The top's scan shift check counted slice 3's lockup latch and the top's entry latch as
+  no cycle, though together they act as a flop, so chains 0 to 6 read one cycle long.
+- The slice needs a repair on its extracted parasitics (above).
+- The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value.
 - The die is 808.7 x 143.1 um, 5.65 times as long as it is tall, because the crossbar is
   200 um wide.
@@ -115,11 +111,10 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). At commit e25bf2c it
-took 29 minutes on this machine with an empty build folder and an empty HOME, while a
-flow run shared the cores (17 passed, 0 failed). It aims at 20 minutes; the function
-lane (lock, design, bench, coverage and mutants at the top alone take 18 minutes) sets
-its length.
+partitions, so paths into the partitions are left out there). At commit 19d4bd2 it
+took 14.5 minutes on this machine with an empty build folder and an empty HOME, while a
+flow run shared the cores (17 passed, 0 failed). It aims at 20 minutes; the top's function
+checks (15 minutes, most of it in its mutant proofs) set its length.
 
 `make` builds every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, FF and
 TT, netlist, DEF, SPEF and both modes' SDC) under `build/handoff/LEVEL`. `make signoff`
