@@ -296,6 +296,50 @@ from routing, which no run has reached yet.
      -
      - 200.0 x 115.6
      - r07
+   * - d2
+     - 6f0b872
+     - ``ring_slice`` (rebuilt, second set of M5 straps)
+     - detailed route, fill, GDS
+     - -23.6 (extracted)
+     - -46.3
+     - -16.4 (extracted, 69 endpoints)
+     - 0
+     - 1 router violation (M4 short at an SRAM)
+     - 126.1 x 115.6
+     - README
+   * - s2
+     - 6f0b872
+     - ``ring_slice``
+     - whole sign-off run
+     - -23.6
+     -
+     - -16.1 (FF, 67 endpoints)
+     -
+     - LVS clean, 1 short
+     - 126.1 x 115.6
+     - README
+   * - t5
+     - 18b579d
+     - ``gunzburg_atr`` (stock tree below the trunk, branches padded; slice views of d2, crossbar views of c6)
+     - clock tree
+     - -145.1
+     - -16,340
+     - -107.3 (371 endpoints)
+     -
+     -
+     - 804.0 x 138.8
+     - README
+   * - t6
+     - 18b579d
+     - ``gunzburg_atr``
+     - global route
+     - -135.2 (after repair)
+     - -6,786
+     - -72.8 (908 endpoints)
+     - 0
+     -
+     - 804.0 x 138.8
+     - README
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

@@ -51,7 +51,7 @@ passes every run, and IR drop is 0.225% with the second set of M5 straps; both c
 still failed only because their pending rows were left in. It failed:
 
 - routing: one M4 short between an SRAM (`g_bank[2].u_bank.u_ram`) and a signal net at
-  (62.4, 71.5) um, which the router did not report.
+  (62.4, 71.5) um, the one violation that the detailed route ended with.
 - slack: setup -23.6 ps at SS on read server paths into `response_data`, hold -11.4 ps at
   SS from `scan_in` to a chain's first flop and -16.1 ps at FF (67 endpoints), in both
   modes.
