@@ -121,11 +121,12 @@ named below are the testbench runs (``+test=NAME``) and the flow runs recorded i
      - Medium
      - The clock runs unloaded to the die centre, then in balanced branches, with every
        top sink and partition clock pin at one insertion delay.
-     - The top's trunk runs to the die centre and each partition pin gets its own branch
-       balanced to its view's insertion delay, within 18 ps at SS and 33 ps at FF (run
-       record r05). Still open: the project's clock check finds the top's own registers
-       473 ps apart at SS (gated branches against the others), far outside the 45 ps
-       window, on the clock tree views (``signoff/pending``).
+     - The top's trunk runs to the die centre, the stock builder builds below it, and every
+       branch, partition pin and the ``axi_clk`` root are padded to one insertion delay
+       on global routes (run record r05, runs t5 and t6 at 18b579d). The top's registers
+       now spread 123 ps at SS and 87 ps at FF after global route, against 473 ps before.
+       Still open: 27 port registers outside the 45 ps window at SS, none at FF
+       (``signoff/pending``).
    * - R12
      - At 192 slots, slot values 192 to 255 fit the port but name wave entries that do not
        exist (X in simulation). At 320 slots two groups of 16 do not cover the indices.
