@@ -206,14 +206,14 @@ class Tracer:
 
     # Walk back from a net to the input port feeding it. Returns the port bit,
     # the scan flops passed (hierarchical names, last first), the number of
-    # inversions and of lockup latches.
+    # inversions and the kinds of flops and latches passed, last first.
     def trace(self, module_name, bit):
         key = (module_name, bit)
         if key in self.memo:
             return self.memo[key]
         module = self.modules[module_name]
         drivers = self.driver_map(module)
-        flops, inversions, latches = [], 0, 0
+        flops, inversions, elements = [], 0, []
         seen = set()
         while True:
             if bit in seen:
@@ -245,20 +245,21 @@ class Tracer:
             if master in self.modules:
                 child = self.modules[master]
                 child_bit = child.bits(pin)[position]
-                origin, child_flops, child_inversions, child_latches = self.trace(master, child_bit)
+                origin, child_flops, child_inversions, child_elements = self.trace(master, child_bit)
                 flops += [f"{instance}/{flop}" for flop in child_flops]
                 inversions += child_inversions
-                latches += child_latches
+                elements += child_elements
                 port = origin.split("[")[0]
                 if not pins.get(port):
                     raise NetlistError(f"{module_name}: {instance} has {port} open")
                 bit = pins[port][child.bits(port).index(origin)]
             elif master.startswith("SDF"):
                 flops.append(instance)
+                elements.append("flop")
                 inversions += pin == "QN"
                 bit = follow("SI")
             elif re.match(r"D[HL]Lx", master):
-                latches += 1
+                elements.append(master[:3])
                 bit = follow("D")
             elif re.match(r"(BUF|HB)", master):
                 bit = follow("A")
@@ -267,7 +268,7 @@ class Tracer:
                 bit = follow("A")
             else:
                 raise NetlistError(f"{module_name}: scan path passes {instance} ({master}/{pin})")
-        result = (bit, flops, inversions, latches)
+        result = (bit, flops, inversions, elements)
         self.memo[key] = result
         return result
 
@@ -341,6 +342,13 @@ def rename_instances(path, modules, copy):
     return renamed
 
 
+# A low latch whose output reaches a high latch through buffers or inverters
+# only forms a flop with it and delays the chain by a cycle. The list runs
+# last first.
+def latch_pairs(elements):
+    return sum(later == "DHL" and earlier == "DLL" for later, earlier in zip(elements, elements[1:]))
+
+
 def harness(module):
     connections = []
     for port in module.ports:
@@ -401,10 +409,10 @@ def main():
     traced = {}
     for chain in range(CHAINS):
         try:
-            origin, flops, inversions, latches = tracer.trace(options.level, f"scan_out[{chain}]")
+            origin, flops, inversions, elements = tracer.trace(options.level, f"scan_out[{chain}]")
             if origin != f"scan_in[{chain}]":
                 raise NetlistError(f"starts at {origin}")
-            traced[chain] = (flops, inversions % 2, latches)
+            traced[chain] = (flops, inversions % 2, elements)
         except NetlistError as error:
             traced[chain] = str(error)
 
@@ -422,9 +430,9 @@ def main():
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain (first {off_chain[0]})")
 
-    # Stimulus: random bits, longer than the longest chain by the margin
-    lengths = [len(result[0]) for result in traced.values() if isinstance(result, tuple)]
-    cycles = max(lengths + [len(all_flops) // CHAINS]) + MARGIN
+    # Stimulus: random bits, longer than the slowest chain by the margin
+    latencies = [len(result[0]) + latch_pairs(result[2]) for result in traced.values() if isinstance(result, tuple)]
+    cycles = max(latencies + [len(all_flops) // CHAINS]) + MARGIN
     generator = random.Random(SEED)
     stimulus = [[generator.randint(0, 1) for _ in range(CHAINS)] for _ in range(cycles)]
     stimulus_file = os.path.join(options.build, "stimulus.txt")
@@ -470,11 +478,13 @@ def main():
         failures.append(f"simulation wrote {len(response)} of {cycles} cycles")
         response = []
 
-    # Length and polarity come from the traced netlist, and the simulation
+    # Latency and polarity come from the traced netlist, and the simulation
     # must show exactly them. Each output bit is the input bit of L cycles
     # before, inverted if an odd number of QN outputs and inverters lie on the
-    # chain. It is sampled at the end of the cycle, so lockup latches add no
-    # cycle. The first L bits are the chain's unknown contents and are skipped.
+    # chain. L is the number of scan flops plus one for each low latch that
+    # feeds a high latch. Other lockup latches add no cycle, since scan_out is
+    # sampled while the clock is low. The first L bits are the chain's unknown
+    # contents and are skipped.
     passed = 0
     for chain in range(CHAINS):
         sent = "".join(str(row[chain]) for row in stimulus)
@@ -495,29 +505,33 @@ def main():
         if not isinstance(result, tuple):
             print(f"chain {chain}: trace failed ({result}), {measured}: FAIL")
             continue
-        flops, parity, latches = result
+        flops, parity, elements = result
         length = len(flops)
+        latches = len(elements) - length
+        pairs = latch_pairs(elements)
+        latency = length + pairs
         polarity = "inverted" if parity else "true"
         verdict = "PASS"
         detail = ""
         if not seen:
             verdict = "FAIL"
         else:
-            expected = [str(int(bit) ^ parity) for bit in sent[:cycles - length]]
-            observed = seen[length:]
+            expected = [str(int(bit) ^ parity) for bit in sent[:cycles - latency]]
+            observed = seen[latency:]
             unknown = sum(bit not in "01" for bit in observed)
             wrong = sum(a != b for a, b in zip(observed, expected))
-            if unknown or wrong or not measured.startswith(f"measured {length} {polarity}"):
+            if unknown or wrong or not measured.startswith(f"measured {latency} {polarity}"):
                 verdict = "FAIL"
                 first = next(i for i, (a, b) in enumerate(zip(observed, expected)) if a != b) if wrong else None
                 detail = f", {wrong} of {len(observed)} bits wrong ({unknown} X or Z)"
                 if first is not None:
-                    detail += f", first at cycle {first + length}"
+                    detail += f", first at cycle {first + latency}"
             else:
                 detail = f", {len(observed)} bits match"
         if verdict == "PASS":
             passed += 1
-        print(f"chain {chain}: {length} scan flops, {latches} lockup latch{'' if latches == 1 else 'es'}, {polarity} at scan_out, "
+        print(f"chain {chain}: {length} scan flops, {latches} lockup latch{'' if latches == 1 else 'es'}, "
+              f"{pairs} low-high latch pair{'' if pairs == 1 else 's'}, latency {latency} {polarity} at scan_out, "
               f"{measured}{detail}: {verdict}")
 
     for failure in failures:
