@@ -67,7 +67,9 @@ padded on global routes to one insertion delay, commit 18b579d), the SRAM channe
 within 45.45 ps of the mean at SS and FF on its clock tree), the top's chain ends (its
 placed worst slack went from -84.8 to +6.8 ps), gate-level simulation from random starts,
 the slice's IR drop, the slice routed and streamed to GDS with its views, the scan shift
-simulation (`make scan-shift-LEVEL`), the four-state reset run (`make xcheck`), the SLVT
+simulation (`make scan-shift-LEVEL`: every chain passes at every level, the top's on its
+placed netlist, now that the check counts a low-level lockup latch followed by the top's
+high-level entry latch as one cycle, 97a7fef), the four-state reset run (`make xcheck`), the SLVT
 and clock checks (`make check-cells-LEVEL`, `make check-clock-LEVEL`), flat timing
 (`make flat-timing`, run so far only on placed netlists as an estimate), coverage in CI,
 `make signoff` and the hand-off views target, and the RTL freeze with the outlines
@@ -84,8 +86,6 @@ Open:
   27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
   `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
   `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
-- The top's scan shift check counted slice 3's lockup latch and the top's entry latch as
-  no cycle, though together they act as a flop, so chains 0 to 6 read one cycle long.
 - The slice needs a repair on its extracted parasitics (above).
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value.
