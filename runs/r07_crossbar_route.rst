@@ -81,3 +81,17 @@ parasitics, and the incremental route after it stopped the stage::
 Both incremental routes now take ``-allow_congestion``. An incremental route writes no
 congestion report, so the overflow that the repair buffers left was not measured at this
 stage; the detailed route's violations show it.
+
+Detailed route
+--------------
+
+A first detailed route of this database ran the stage's commands in a scratch folder at
+four threads. Its first pass went slowly and its violation count grew through it::
+
+    Completing 50% with 17950 violations.
+    Completing 80% with 48432 violations.
+    Completing 90% with 48432 violations.
+    elapsed time = 01:31:09, memory = 25325.81 (MB).
+
+The kernel then stopped it for lack of memory (another run held 20 GB of the 48). The
+flow's own stage was started again; its result belongs to the next record.

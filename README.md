@@ -76,9 +76,11 @@ and clock checks (`make check-cells-LEVEL`, `make check-clock-LEVEL`), flat timi
 (Specification, RTL freeze).
 
 Open:
-- The crossbar's detailed route: its first pass ended near 48,000 violations and it was
-  still running at this commit. The incremental routes after the global route's repairs
-  (432 buffers, 1,270 hold buffers) do not report their overflow.
+- The crossbar's detailed route: a first run on its global route database reached 90% of
+  its first pass (48,432 violations so far) in 1.5 hours at four threads, holding 25 GB,
+  and was stopped by the kernel when memory ran out beside another 20 GB run. The stage
+  was started again and was running at this commit. The incremental routes after the
+  global route's repairs (432 buffers, 1,270 hold buffers) do not report their overflow.
 - The crossbar after global route: setup -2.6 ps (2 endpoints) and hold -61.7 ps
   (42 endpoints) on global route parasitics.
 - The top is routed only globally, on the crossbar's clock tree views: setup -135.2 ps
