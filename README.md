@@ -37,7 +37,7 @@ the runs in [runs](runs/README.rst).
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); crossbar and top not routed | sign-off of the slice (database of 6f0b872) |
-| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.0% placed, top 2.3% | `make check-cells-LEVEL`, flow summaries |
+| SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
 | Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | sign-off of the slice (database of 6f0b872) |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at 19d4bd2 |
