@@ -340,6 +340,17 @@ from routing, which no run has reached yet.
      -
      - 804.0 x 138.8
      - README
+   * - d3
+     - 7fdfcd9
+     - ``gunzburg_atr`` (on the crossbar's clock tree views)
+     - detailed route, fill
+     - -329.0 (extracted)
+     - -200,494
+     - -213.4 (extracted, 1,046 endpoints)
+     - 0
+     - 0 router violations
+     - 804.0 x 138.8
+     - README
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

@@ -22,8 +22,8 @@ the commits below (the build folder started empty). The RTL is frozen at bdace5d
 (`SLOTS` = 192), with one change to assertions only at e9f4766 (Specification, RTL
 freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`. The
 crossbar's global route now converges and its detailed route was still running at this
-commit. The top has a new clock tree and is routed globally on the crossbar's clock tree
-views. Nothing is signed off. Figures come from the commits named in each row and from
+commit. The top has a new clock tree and is routed (no router violation) on the slice's
+routed views and the crossbar's clock tree views, so its timing is an estimate. Nothing is signed off. Figures come from the commits named in each row and from
 the runs in [runs](runs/README.rst).
 
 | Target (specification) | Goal | Measured | Run, commit |
@@ -36,7 +36,7 @@ the runs in [runs](runs/README.rst).
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); crossbar and top not routed | sign-off of the slice (database of 6f0b872) |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); top (on the crossbar's clock tree views, flow's extracted report): setup -329.0 ps, hold -213.4 ps; crossbar not routed | sign-off of the slice (database of 6f0b872) |
 | SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
 | Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | sign-off of the slice (database of 6f0b872) |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
@@ -83,8 +83,13 @@ Open:
   global route's repairs (432 buffers, 1,270 hold buffers) do not report their overflow.
 - The crossbar after global route: setup -2.6 ps (2 endpoints) and hold -61.7 ps
   (42 endpoints) on global route parasitics.
-- The top is routed only globally, on the crossbar's clock tree views: setup -135.2 ps
-  (152 endpoints) and hold -72.8 ps (908 endpoints) after repair. Its clock tree leaves
+- The top, routed on the crossbar's clock tree views (run d3), times at -329.0 ps setup
+  (1,048 endpoints) and -213.4 ps hold (1,046) on its extracted parasitics, against
+  -135.2 and -72.8 ps at global route. The worst setup paths run from the register file's
+  AXI write address (`axi_clk`, west region) to the event counters of slices 2 and 3
+  (`core_clk`), placed about 600 um east, in one core cycle; the worst hold paths run
+  from those counters back to the AXI read data register, across the two clocks' 123 ps
+  spread. Neither has a fix yet, and no ECO has run on the top. Its clock tree leaves
   27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
   `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
   `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
