@@ -11,9 +11,10 @@ at the top.
 ![gunzburg_atr placed](runs/img/gunzburg_atr_place.png)
 
 The picture is the top after detailed placement at commit 18b579d, on the slice's routed
-views and the crossbar's clock tree views: slices 0 and 1, the crossbar, and the mirrored slices 2 and 3 in one row between
-the south band of raster port stations and the north band of engine port buffers. The
-routed slice is in `runs/img/ring_slice_route.png`.
+views and the crossbar's clock tree views: slices 0 and 1, the crossbar, and the mirrored
+slices 2 and 3 in one row between the south band of raster port stations and the north
+band of engine port buffers. The routed slice is in `runs/img/ring_slice_route.png`, the
+routed top in `runs/img/gunzburg_atr_route.png`.
 
 ## Status
 
