@@ -43,7 +43,7 @@ the runs in [runs](runs/README.rst).
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at 19d4bd2 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | sign-off of the slice, CI at 19d4bd2 |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); crossbar and top not run in full | |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); top FAIL in slack, clocks and electrical, the only checks run, on the crossbar's clock tree views; crossbar not run | sign-off of the slice (database of 6f0b872), of the top at 42840f1 |
 
 The slice's whole run (database of 6f0b872) passed lock, design, bench, coverage, mutants, size,
 equivalence, RTL, structure, crossings, placement, macros, grid, power, IR, DRC, LVS,
@@ -90,7 +90,12 @@ Open:
   AXI write address (`axi_clk`, west region) to the event counters of slices 2 and 3
   (`core_clk`), placed about 600 um east, in one core cycle; the worst hold paths run
   from those counters back to the AXI read data register, across the two clocks' 123 ps
-  spread. Neither has a fix yet, and no ECO has run on the top. Its clock tree leaves
+  spread. Neither has a fix yet, and no ECO has run on the top. Sign-off's slack, clocks
+  and electrical checks on this database agree (setup -329.0 ps, hold -227.3 ps at SS),
+  put 373 of 874 port registers outside the window (up to 106.4 ps) and 55 clock pins
+  over 60 ps of slew at TT (up to 209 ps), and find 531 pins over the slew limit, the
+  worst at 3.46 ns on the scan enable pins of the link stations' clock gates, which no
+  repair has buffered. Its clock tree leaves
   27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
   `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
   `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
