@@ -328,7 +328,7 @@ from routing, which no run has reached yet.
      -
      -
      - 804.0 x 138.8
-     - README
+     - r08
    * - t6
      - 18b579d
      - ``gunzburg_atr``
@@ -339,7 +339,7 @@ from routing, which no run has reached yet.
      - 0
      -
      - 804.0 x 138.8
-     - README
+     - r08
    * - d3
      - 7fdfcd9
      - ``gunzburg_atr`` (on the crossbar's clock tree views)
@@ -350,7 +350,7 @@ from routing, which no run has reached yet.
      - 0
      - 0 router violations
      - 804.0 x 138.8
-     - README
+     - r08
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -358,4 +358,5 @@ parasitics until the row says extracted. Hold is at SS and FF together.
 Run records: r01 first synthesis and the choice of ``SLOTS``, r02 read rate and the read
 queue depth, r03 first placement of every level, r04 the partitions' first clock trees and
 global routes, r05 the top's clock tree, r06 the slice's first routed database and
-sign-off run, r07 the crossbar's pins by data bit and its first converged global route.
+sign-off run, r07 the crossbar's pins by data bit and its first converged global route, r08
+the top's clock tree below its own trunk, its chain ends and its first route.
