@@ -94,4 +94,19 @@ four threads. Its first pass went slowly and its violation count grew through it
     elapsed time = 01:31:09, memory = 25325.81 (MB).
 
 The kernel then stopped it for lack of memory (another run held 20 GB of the 48). The
-flow's own stage was started again; its result belongs to the next record.
+flow's own stage was started again at four threads and ended its first pass after
+1 hour 57 minutes with 71,943 violations, nearly all on M2, M3 and M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0   1653      0    479      0
+    EOL                  0   2752      0   1425      0   1074      0     30
+    Metal Spacing     1524   4277      0   6140      0   2211      0     51
+    Recheck             17   4486      0   4235      0   1966      0    362
+    Short                0   7832    525   4113    120   2692     22     27
+    eolKeepOut           0  13140      0   5020      0   5653      0    117
+    Total wire length on LAYER M2 = 191946 um.
+    Total wire length on LAYER M5 = 83698 um.
+
+M5 carries 9% of the wire and almost no violation, while M2 carries the most of both, so
+the next global route should reserve more of M2 and less of M5 than the flat 25% it
+keeps now. The optimization iterations were running when this record was written.

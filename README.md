@@ -80,7 +80,9 @@ Open:
 - The crossbar's detailed route: a first run on its global route database reached 90% of
   its first pass (48,432 violations so far) in 1.5 hours at four threads, holding 25 GB,
   and was stopped by the kernel when memory ran out beside another 20 GB run. The stage
-  was started again and was running at this commit. The incremental routes after the
+  was started again, ended its first pass with 71,943 violations (nearly all on M2 to M4,
+  while M5 carries 9% of the wire) and was in its optimization iterations at this
+  commit. The incremental routes after the
   global route's repairs (432 buffers, 1,270 hold buffers) do not report their overflow.
 - The crossbar after global route: setup -2.6 ps (2 endpoints) and hold -61.7 ps
   (42 endpoints) on global route parasitics.
