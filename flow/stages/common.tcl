@@ -95,3 +95,15 @@ proc port_names {args} {
   }
   return $found
 }
+
+# Share of each routing layer that the global router keeps free: 25% unless a
+# level sets its own (layer_adjustments, layer and share in pairs)
+proc set_layer_adjustments {} {
+  set layers [join $::routing_layers -]
+  set_global_routing_layer_adjustment $layers 0.25
+  if {[info exists ::layer_adjustments]} {
+    foreach {layer adjustment} $::layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}

@@ -4,6 +4,9 @@ load_stage 9_global_route 1
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 level_hook detail_route
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
 detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 

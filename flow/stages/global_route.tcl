@@ -6,7 +6,7 @@ set_dont_use $::env(FLOW_PLACE_DONT_USE)
 
 set layers [join $routing_layers -]
 set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers 0.25
+set_layer_adjustments
 
 # A route that keeps overflow after its iterations is saved with its
 # congestion report rather than stopped, so that the first pass can go on;
