@@ -70,7 +70,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
 # settings, so a stage reruns exactly when one of them changed.
 FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 FLOW_STAGES := 2_scan 3_floorplan 4_tapcell 5_pdn 6_global_place 7_detail_place \
-               8_cts 9_global_route 10_detail_route 11_finish
+               8_cts 9_global_route 10_detail_route 10_eco 11_finish
 
 FLOW_PREVIOUS_2_scan         := 1_synth
 FLOW_PREVIOUS_3_floorplan    := 2_scan
@@ -81,7 +81,8 @@ FLOW_PREVIOUS_7_detail_place := 6_global_place
 FLOW_PREVIOUS_8_cts          := 7_detail_place
 FLOW_PREVIOUS_9_global_route := 8_cts
 FLOW_PREVIOUS_10_detail_route := 9_global_route
-FLOW_PREVIOUS_11_finish      := 10_detail_route
+FLOW_PREVIOUS_10_eco          := 10_detail_route
+FLOW_PREVIOUS_11_finish      := 10_eco
 FLOW_INPUT_2_scan = 1_synth.v
 $(foreach stage,$(filter-out 2_scan,$(FLOW_STAGES)),$(eval FLOW_INPUT_$(stage) = $(FLOW_PREVIOUS_$(stage)).stamp))
 
@@ -94,6 +95,7 @@ FLOW_SCRIPT_7_detail_place = flow/stages/detail_place.tcl
 FLOW_SCRIPT_8_cts          = flow/stages/clock_tree.tcl
 FLOW_SCRIPT_9_global_route = flow/stages/global_route.tcl
 FLOW_SCRIPT_10_detail_route = flow/stages/detail_route.tcl
+FLOW_SCRIPT_10_eco          = flow/stages/eco.tcl
 FLOW_SCRIPT_11_finish      = flow/stages/finish.tcl
 
 FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/levels/$(1)_pins.tcl
@@ -103,6 +105,7 @@ FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
 FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
 FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl) flow/stages/report_timing.tcl
 FLOW_INPUTS_10_detail_route = $(wildcard flow/levels/$(1)_detail_route.tcl)
+FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/report_timing.tcl
 FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl
 
 # The top is placed with the partitions' abstracts and timing views
@@ -213,7 +216,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_image,$(level),11_finish,route
 # Stage targets by level
 define flow_targets
 .PHONY: scan-$(1) floorplan-$(1) tapcell-$(1) pdn-$(1) global-place-$(1) place-$(1) image-$(1) \
-        cts-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
+        cts-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 scan-$(1): $(FLOW_BUILD)/$(1)/2_scan.odb
 floorplan-$(1): $(FLOW_BUILD)/$(1)/3_floorplan.odb
 tapcell-$(1): $(FLOW_BUILD)/$(1)/4_tapcell.odb
@@ -226,6 +229,7 @@ cts-$(1): $(FLOW_BUILD)/$(1)/8_cts.odb
 global-route-$(1): $(FLOW_BUILD)/$(1)/9_global_route.odb
 	@cat $(FLOW_BUILD)/$(1)/reports/9_global_route_summary.txt
 route-$(1): $(FLOW_BUILD)/$(1)/10_detail_route.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/10_eco.odb
 finish-$(1): $(FLOW_BUILD)/$(1)/11_finish.odb
 	@cat $(FLOW_BUILD)/$(1)/reports/11_finish_summary.txt
 gds-$(1): $(FLOW_BUILD)/$(1)/final.gds

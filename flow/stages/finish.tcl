@@ -3,7 +3,7 @@
 # where decap cells could break spacing to the wires already there.
 set ::two_corners 1
 source flow/stages/common.tcl
-load_stage 10_detail_route 1
+load_stage 10_eco 1
 
 level_hook finish
 

@@ -1,0 +1,209 @@
+# Repair on the routed database's extracted parasitics
+# A level takes part through its hook flow/levels/LEVEL_eco.tcl, which sets
+# eco_slew_margin, eco_cap_margin and eco_setup_margin and may define the
+# procs eco_edits (before the repairs) and eco_after_route. A level without
+# one passes its routed database through unchanged.
+set ::two_corners 1
+source flow/stages/common.tcl
+load_stage 10_detail_route 1
+if {![file exists flow/levels/${level}_eco.tcl]} {
+  save_stage 10_eco
+  exit
+}
+level_hook eco
+set block [ord::get_db_block]
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+source flow/stages/report_timing.tcl
+
+# Extracted parasitics
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# which left a first try's router with 248,536 violations. So it runs in a
+# session of its own on a copy of the database. Nets that are not routed
+# yet keep placement estimates.
+proc eco_extract {spef} {
+  write_db $::build/10_eco_copy.odb
+  set script [open $::build/10_eco_extract.tcl w]
+  puts $script "source flow/stages/common.tcl
+read_db $::build/10_eco_copy.odb
+source \$platform/setRC.tcl
+extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
+write_spef $spef"
+  close $script
+  exec openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit $::build/10_eco_extract.tcl \
+    > $::build/logs/10_eco_extract.log 2>@1
+  file delete $::build/10_eco_copy.odb
+  set ::eco_spef $spef
+  eco_parasitics
+}
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::eco_spef
+  read_spef -corner fast $::eco_spef
+}
+eco_extract $build/10_eco_before.spef
+report_timing_stage 10_eco_before
+
+# Where each cell stands, to find what the edits and repairs change
+proc eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+set cells_before [eco_cells $block]
+
+if {[info procs eco_edits] ne ""} {
+  eco_edits
+  eco_parasitics
+}
+
+# Electrical repair
+# Cells and nets (odb objects) that the level lists in eco_setup_exempt stay
+# out of design and setup repair; only hold repair may add to them.
+set layers [join $routing_layers -]
+set_routing_layers -signal $layers -clock $layers
+global_route -start_incremental
+if {![info exists eco_setup_exempt]} {
+  set eco_setup_exempt {}
+}
+foreach object $eco_setup_exempt {
+  $object setDoNotTouch 1
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Buffers on the old routes
+# repair_design places a buffer on the straight line between the pins, which
+# can cross a macro, and the legalizer then puts it beyond the macro. Each
+# buffer that it added moves to the nearest point of the global route of the
+# net that it splits.
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  while {![llength [$net getGuides]]} {
+    set driver [lindex [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || [dict exists $cells_before [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set point_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set point_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $point_x $point_y]
+    }
+  }
+  if {$nearest ne ""} {
+    $inst setLocation {*}[lrange $nearest 1 2]
+  }
+}
+eco_parasitics
+
+# Slews that repair_design leaves
+# On a net whose route runs much longer than its pins' spread, repair_design
+# estimates the net again and finds nothing to repair. The driver of each
+# such net takes the largest size of its family up to x4.
+tee -quiet -variable violators {report_check_types -max_slew -violators}
+set drivers {}
+foreach {match name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} continue
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+dict for {name inst} $drivers {
+  if {[$inst isDoNotTouch] || ![regexp {^(.+x)(\d+)(\w*_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> family drive flavour]} continue
+  foreach stronger {2 3 4} {
+    set master [[ord::get_db] findMaster $family$stronger$flavour]
+    if {$stronger > $drive && $master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+  puts "ECO: $name takes [[$inst getMaster] getName]"
+}
+eco_parasitics
+
+# Timing repair
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+foreach object $eco_setup_exempt {
+  $object setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# Legalization of new and resized cells only: every other cell is locked
+set locked {}
+dict for {name place} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] eq $place} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed 0
+dict for {name place} [eco_cells $block] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    incr changed
+  }
+}
+puts "ECO: $changed cells new, resized or moved"
+eco_parasitics
+report_timing_stage 10_eco_placed
+
+# Routing
+# Nets on changed cells get new global routes. The router then routes every
+# signal net again on its guides: it reads back a routed database with
+# violations that it cannot fix in nets it did not route, and a first try
+# that kept the untouched wires stopped at about 820 violations.
+global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Violations left
+# The router's last violations were a few shorts of one net's patch into an
+# SRAM's obstruction. The nets that it names lose their wires and are routed
+# again among the others, at most twice.
+foreach round {1 2} {
+  set report [read [set file [open $build/reports/10_eco_drc.rpt]]]
+  close $file
+  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+  set nets {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} break
+  puts "ECO: route again, round $round: [lmap net $nets {$net getName}]"
+  file copy -force $build/reports/10_eco_drc.rpt $build/reports/10_eco_drc_$round.rpt
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+global_connect
+
+# Level changes on the new wires, which may only swap cells for others of
+# the same layout
+if {[info procs eco_after_route] ne ""} {
+  eco_extract $build/10_eco_after.spef
+  eco_after_route
+}
+
+save_stage 10_eco
