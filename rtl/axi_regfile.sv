@@ -171,9 +171,11 @@ module axi_regfile
   logic [AXI_DATA_BITS-1:0]               read_value;
   logic [1:0]                             read_response;
   logic                                   core_in_reset;
+  logic                                   core_go;
   logic                                   core_write;
+  logic [SLICES-1:0][COUNTERS-1:0]        core_counter_write;
+  logic [SLICES-1:0][3:0]                 core_status_write;
   logic                                   core_write_seen;
-  logic                                   core_write_strobe;
   logic [SLICES-1:0][LINE_COUNT_BITS-1:0] watermark;
   logic [16*SLICES-1:0][AXI_DATA_BITS-1:0] block_words;
 
@@ -267,11 +269,27 @@ module axi_regfile
   end
 
   // Core-domain write strobe
+  // The counter or status bits that a write clears are decoded on aclk, into
+  // registers of their own beside core_write. The counters sit by their
+  // slices, up to 600 um east of the AXI registers, and the strobe gives them
+  // one core cycle; decoded after the register, the path took 750 ps of it.
+  assign core_go = write_go & (write_target == TARGET_CORE) & core_rst_early_n;
+
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
       core_write <= 1'b0;
+      core_counter_write <= '0;
+      core_status_write <= '0;
     end else begin
-      core_write <= write_go & (write_target == TARGET_CORE) & core_rst_early_n;
+      core_write <= core_go;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < COUNTERS; k++) begin
+          core_counter_write[s][k] <= core_go & (write_slice == SLICE_BITS'(s))
+                                      & (write_word == WORD_FIRST_COUNTER + WORD_BITS'(k));
+        end
+        core_status_write[s] <= (core_go && write_slice == SLICE_BITS'(s) && write_word == WORD_STATUS
+                                 && write_strobe[0]) ? write_data[3:0] : '0;
+      end
     end
   end
 
@@ -279,11 +297,8 @@ module axi_regfile
     core_write_seen <= core_write;
   end
 
-  assign core_write_strobe = core_write & ~core_write_seen;
-
   // Core-domain registers
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic                                   slice_strobe;
     logic [COUNTERS-1:0]                    counter_clear;
     logic [3:0]                             status_clear;
     logic [WAVE_COUNT_BITS-1:0]             waves_used;
@@ -291,13 +306,9 @@ module axi_regfile
     logic [3:0]                             status;
     logic [COUNTERS-1:0][AXI_DATA_BITS-1:0] counters;
 
-    assign slice_strobe = core_write_strobe & (write_slice == SLICE_BITS'(s));
-    assign status_clear = (slice_strobe && write_word == WORD_STATUS && write_strobe[0]) ? write_data[3:0] : '0;
-
     // Any write clears a counter, whatever its strobes
-    for (genvar k = 0; k < COUNTERS; k++) begin : g_clear
-      assign counter_clear[k] = slice_strobe & (write_word == WORD_FIRST_COUNTER + WORD_BITS'(k));
-    end
+    assign counter_clear = core_write_seen ? '0 : core_counter_write[s];
+    assign status_clear = core_write_seen ? '0 : core_status_write[s];
 
     slice_monitor #(
       .COUNTERS (COUNTERS)
