@@ -33,7 +33,10 @@ set trunk_buffers [expr {int(ceil($centre / $trunk_spacing))}]
 
 # The first buffer stands at the pin, so that the port's driver sees no long
 # wire: on aclk such a wire read 54 ps more at FF on the flow's global route
-# than on the route that the balance measured.
+# than on the route that the balance measured. The trunk's nets must not take
+# their buffers' names: the extracted parasitics then name a net's inner nodes
+# like the buffer's pins, which the timer cannot find, and the trunk read as
+# having no wires, 186 ps early at SS.
 set core_west [[$block getCoreArea] xMin]
 set previous $clock_net
 for {set index 0} {$index <= $trunk_buffers} {incr index} {
@@ -41,7 +44,7 @@ for {set index 0} {$index <= $trunk_buffers} {incr index} {
   $buffer setLocation [expr {round($core_west + ($centre * $micron - $core_west) * $index / $trunk_buffers)}] $trunk_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
-  set previous [odb::dbNet_create $block core_clk_trunk_$index]
+  set previous [odb::dbNet_create $block core_clk_trunk_${index}_out]
   [$buffer findITerm Y] connect $previous
 }
 foreach sink $sinks {
@@ -314,7 +317,7 @@ proc tap_partitions {} {
         set best_y $y
       }
     }
-    $pin connect [$block findNet core_clk_trunk_$best]
+    $pin connect [$block findNet core_clk_trunk_${best}_out]
     set length [expr {(abs($best_x - $pin_x) + abs($best_y - $pin_y)) / double($::micron)}]
     set repeaters [expr {int($length / 80.0) + 1}]
     for {set index $repeaters} {$index >= 0} {incr index -1} {
@@ -329,9 +332,19 @@ proc tap_partitions {} {
   }
 }
 
+# Global routes against extraction
+# The balance measures on global routes, whose estimate reads the register
+# tree's long wires slower than the extraction of the routed top does. On the
+# top of run d3, extracted, the core_clk registers came 151 ps (SS) and 111 ps
+# (FF) earlier than on its global routes, the partition pins 76 and 56 ps and
+# the axi_clk registers 10 and 4 ps. So the partition pins and axi_clk aim
+# below the registers' mean by the difference, slow then fast, in ps.
+set partition_excess {75.0 55.0}
+set axi_excess {141.0 107.0}
+
 proc balance_partitions {} {
   set block [ord::get_db_block]
-  set roots [tree_loads [$block findNet core_clk_trunk_$::trunk_buffers]]
+  set roots [tree_loads [$block findNet core_clk_trunk_${::trunk_buffers}_out]]
   set roots [lmap iterm $roots {expr {[string match *_clock_repeater_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
   route_for_timing
 
@@ -341,8 +354,8 @@ proc balance_partitions {} {
   foreach pin $::partition_clocks {
     set inst [$pin getInst]
     set arrival [pin_arrival [$inst getName]/clk core_clk]
-    set deficit [lmap corner {slow fast} mean $means now $arrival lack $deficit {
-      expr {max($lack, $now + [view_insertion [[$inst getMaster] getName] $corner] - $mean)}
+    set deficit [lmap corner {slow fast} mean $means now $arrival lack $deficit excess $::partition_excess {
+      expr {max($lack, $now + [view_insertion [[$inst getMaster] getName] $corner] - $mean + $excess)}
     }]
   }
   lassign [[lindex $roots 0] getAvgXY] found root_x root_y
@@ -356,8 +369,8 @@ proc balance_partitions {} {
   foreach pin $::partition_clocks {
     set inst [$pin getInst]
     set name [$inst getName]/clk
-    set targets [lmap corner {slow fast} mean $means {
-      expr {$mean - [view_insertion [[$inst getMaster] getName] $corner]}
+    set targets [lmap corner {slow fast} mean $means excess $::partition_excess {
+      expr {$mean - [view_insertion [[$inst getMaster] getName] $corner] - $excess}
     }]
     lassign [$pin getAvgXY] found pin_x pin_y
     set added [delay_to [list [dict get $::partition_drivers $pin]] [string map {/ _} $name]_delay \
@@ -405,7 +418,9 @@ proc balance_axi {} {
   set root [[$entry findITerm Y] getNet]
   balance_tree axi_clk $root
   lassign [crossing_registers] axi core
-  set targets [mean_arrival [register_arrivals core_clk] $core]
+  set targets [lmap mean [mean_arrival [register_arrivals core_clk] $core] excess $::axi_excess {
+    expr {$mean - $excess}
+  }]
   set gaps [lmap target $targets now [mean_arrival [register_arrivals axi_clk] $axi] {expr {$target - $now}}]
   puts [format "axi_clk: %d registers cross to %d core_clk registers, core_clk minus axi_clk %.1f ps slow, %.1f ps fast" \
     [llength $axi] [llength $core] {*}$gaps]
@@ -443,7 +458,7 @@ proc balance_clocks {} {
   global_route -congestion_iterations 50 -allow_congestion
   global_route -start_incremental
 
-  balance_tree core_clk [[ord::get_db_block] findNet core_clk_trunk_$::trunk_buffers]
+  balance_tree core_clk [[ord::get_db_block] findNet core_clk_trunk_${::trunk_buffers}_out]
   balance_partitions
   balance_axi
   route_for_timing
