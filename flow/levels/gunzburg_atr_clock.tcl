@@ -65,12 +65,11 @@ set clock_tree_args -no_obstruction_aware
 # partitions to the channels and the north band by routes that a placement
 # estimate does not see: on the routes the gated registers came 75 ps after
 # the others, where the estimate had balanced them. Each measure legalizes
-# what went in and routes it.
+# what went in and routes it. An incremental route may keep overflow: after
+# 272 padding buffers one stopped with GRT-0116 and left no routes to measure.
 proc route_for_timing {} {
   detailed_placement
-  if {[catch {global_route -end_incremental} message]} {
-    puts "WARNING: incremental route: $message"
-  }
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
