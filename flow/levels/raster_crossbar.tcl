@@ -19,18 +19,16 @@ set remove_synthesis_buffers 0
 set place_density 0.55
 set place_routability 1
 
-# Global route reserves
-# The first detailed route, on a global route that kept 25% of every layer,
-# left 71,943 violations, about 45% of them on M2 and 25% on M3, where the
-# cells' pins are reached, while M5 held 9% of the wire and almost none. M2 and
-# M3 now keep more room for pin access and M5 takes the longer vertical runs.
-set layer_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.05}
-
 # Clock tree and routing
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 # than the level alone.
 set hold_margin 10
 
 # The detailed route takes about two hours a pass at four threads; eight
-# halve that and stay within the machine's memory (28 GB peak at four).
+# halve that and stay within the machine's memory (28 GB peak at four). It
+# stops after the first pass and two optimization iterations: at four threads
+# the first of those had done 40% in 74 minutes with 58,662 violations left,
+# so the count cannot close in one run and the routed database goes on to
+# finish and sign-off with its violations listed.
 set route_threads 8
+set route_iterations 3

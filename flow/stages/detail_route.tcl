@@ -7,7 +7,10 @@ level_hook detail_route
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![info exists route_iterations]} {
+  set route_iterations 64
+}
+detailed_route -output_drc $build/reports/10_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 global_connect
 
 save_stage 10_detail_route
