@@ -461,7 +461,7 @@ proc balance_clocks {} {
   balance_partitions
   balance_axi
   route_for_timing
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   set block [ord::get_db_block]
   foreach port {clk aclk} {
     freeze_tree [[$block findBTerm $port] getNet]
