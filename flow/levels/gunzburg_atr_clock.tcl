@@ -331,16 +331,6 @@ proc tap_partitions {} {
   }
 }
 
-# Global routes against extraction
-# The balance measures on global routes, whose estimate reads the register
-# tree's long wires slower than the extraction of the routed top does. On the
-# top of run d3, extracted, the core_clk registers came 151 ps (SS) and 111 ps
-# (FF) earlier than on its global routes, the partition pins 76 and 56 ps and
-# the axi_clk registers 10 and 4 ps. So the partition pins and axi_clk aim
-# below the registers' mean by the difference, slow then fast, in ps.
-set partition_excess {75.0 55.0}
-set axi_excess {141.0 107.0}
-
 proc balance_partitions {} {
   set block [ord::get_db_block]
   set roots [tree_loads [$block findNet core_clk_trunk_${::trunk_buffers}_out]]
@@ -353,8 +343,8 @@ proc balance_partitions {} {
   foreach pin $::partition_clocks {
     set inst [$pin getInst]
     set arrival [pin_arrival [$inst getName]/clk core_clk]
-    set deficit [lmap corner {slow fast} mean $means now $arrival lack $deficit excess $::partition_excess {
-      expr {max($lack, $now + [view_insertion [[$inst getMaster] getName] $corner] - $mean + $excess)}
+    set deficit [lmap corner {slow fast} mean $means now $arrival lack $deficit {
+      expr {max($lack, $now + [view_insertion [[$inst getMaster] getName] $corner] - $mean)}
     }]
   }
   lassign [[lindex $roots 0] getAvgXY] found root_x root_y
@@ -368,8 +358,8 @@ proc balance_partitions {} {
   foreach pin $::partition_clocks {
     set inst [$pin getInst]
     set name [$inst getName]/clk
-    set targets [lmap corner {slow fast} mean $means excess $::partition_excess {
-      expr {$mean - [view_insertion [[$inst getMaster] getName] $corner] - $excess}
+    set targets [lmap corner {slow fast} mean $means {
+      expr {$mean - [view_insertion [[$inst getMaster] getName] $corner]}
     }]
     lassign [$pin getAvgXY] found pin_x pin_y
     set added [delay_to [list [dict get $::partition_drivers $pin]] [string map {/ _} $name]_delay \
@@ -417,9 +407,7 @@ proc balance_axi {} {
   set root [[$entry findITerm Y] getNet]
   balance_tree axi_clk $root
   lassign [crossing_registers] axi core
-  set targets [lmap mean [mean_arrival [register_arrivals core_clk] $core] excess $::axi_excess {
-    expr {$mean - $excess}
-  }]
+  set targets [mean_arrival [register_arrivals core_clk] $core]
   set gaps [lmap target $targets now [mean_arrival [register_arrivals axi_clk] $axi] {expr {$target - $now}}]
   puts [format "axi_clk: %d registers cross to %d core_clk registers, core_clk minus axi_clk %.1f ps slow, %.1f ps fast" \
     [llength $axi] [llength $core] {*}$gaps]
