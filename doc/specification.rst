@@ -694,6 +694,15 @@ outlines that the measured utilization gives:
 The die is 5.65 times as long as it is tall, against about five in the plan, because the
 crossbar is 200 um wide, not 110.
 
+A second change, at c22c180, answers the slack check of the routed top, whose worst setup
+path ran from the register file's AXI write address through the counter decode to the
+event counters of slices 2 and 3, about 600 um east, in the one core cycle of the write
+strobe. The counter and status bits that a write clears are now decoded in the ``aclk``
+cycle of the write and held in registers of their own (4 slices, 11 bits each), and the
+strobe only gates them. A clear acts on the same ``core_clk`` edge as before and the bench
+gives the same results. It was made in the RTL, since only the top's own logic changes
+and the top is built again from synthesis, where its layout was not final.
+
 Settled decisions
 -----------------
 
