@@ -115,6 +115,34 @@ proc scan_entry_buffers {port} {
 }
 
 proc eco_edits {} {
+  # SRAM pins reached along M4
+  # Each SRAM pin is a 24 nm square on the macro's edge, inside its M4
+  # obstruction. Where the router drops a via from M5 straight onto one, the
+  # M4 patch for minimum area reaches into that obstruction: the short at
+  # bank 2 that the first route and two ECO routes left. An M5 blockage over
+  # each pin column, taken off again after routing, makes the router reach
+  # every pin along M4 from the channel.
+  set block [ord::get_db_block]
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set margin [expr {[$block getDbUnitsPerMicron] * 40 / 1000}]
+  set ::sram_pin_blockages {}
+  foreach sram [instances_of fakeram_256x128] {
+    set column {}
+    foreach iterm [$sram getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      if {![llength $column]} {
+        set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign $column left bottom right top
+      set column [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+    lassign $column left bottom right top
+    lappend ::sram_pin_blockages [odb::dbObstruction_create $block $m5 \
+      [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
+  }
+
   set ::eco_setup_exempt {}
   foreach port [port_names scan_in*] {
     lappend ::eco_setup_exempt {*}[scan_entry_path $port]
@@ -162,6 +190,9 @@ proc eco_edits {} {
 # the threshold voltage that suits the new wires best: the layouts are the
 # same, so the wires stay.
 proc eco_after_route {} {
+  foreach blockage $::sram_pin_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   foreach port [port_names scan_in*] {
     set cells [scan_entry_buffers $port]
     set flop [lindex [scan_entry_path $port] end]

@@ -75,43 +75,54 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Buffers on the old routes
 # repair_design places a buffer on the straight line between the pins, which
 # can cross a macro, and the legalizer then puts it beyond the macro. Each
-# buffer that it added moves to the nearest point of the global route of the
-# net that it splits.
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  while {![llength [$net getGuides]]} {
-    set driver [lindex [lmap iterm [$net getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    if {$driver eq "" || [dict exists $cells_before [$driver getName]]} break
-    set net [[$driver findITerm A] getNet]
-  }
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set point_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
-    set point_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
-    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $point_x $point_y]
+# buffer that the stage added moves to the nearest point of the global route
+# of the net that it splits.
+proc eco_buffers_onto_routes {block cells_before} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    while {![llength [$net getGuides]]} {
+      set driver [lindex [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$driver eq "" || [dict exists $cells_before [$driver getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set point_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+      set point_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $point_x $point_y]
+      }
+    }
+    if {$nearest ne ""} {
+      $inst setLocation {*}[lrange $nearest 1 2]
     }
   }
-  if {$nearest ne ""} {
-    $inst setLocation {*}[lrange $nearest 1 2]
-  }
 }
+eco_buffers_onto_routes $block $cells_before
 eco_parasitics
 
 # Slews that repair_design leaves
 # On a net whose route runs much longer than its pins' spread, repair_design
 # estimates the net again and finds nothing to repair. The driver of each
 # such net takes the largest size of its family up to x4.
-tee -quiet -variable violators {report_check_types -max_slew -violators}
+proc eco_slew_violators {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+      dict set pins $name $pin
+    }
+  }
+  return $pins
+}
 set drivers {}
-foreach {match name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} continue
+dict for {name pin} [eco_slew_violators] {
   foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set drivers [[$iterm getInst] getName] [$iterm getInst]
@@ -128,6 +139,27 @@ dict for {name inst} $drivers {
   }
   puts "ECO: $name takes [[$inst getMaster] getName]"
 }
+eco_parasitics
+
+# Long routes
+# A load whose slew still misses sits at the end of a route far longer than
+# its pins' spread, around a macro, where a stronger driver is not enough.
+# It gets a buffer of its own halfway between its driver and itself, which
+# then moves onto the route.
+set micron [$block getDbUnitsPerMicron]
+dict for {name pin} [eco_slew_violators] {
+  set load [sta::sta_to_db_pin $pin]
+  if {![$load isInputSignal]} continue
+  set driver [lindex [lmap iterm [[$load getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$load getAvgXY] found load_x load_y
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_$vt_tag -buffer_name long_route \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+  puts "ECO: $name gets a buffer halfway along its route"
+}
+eco_buffers_onto_routes $block $cells_before
 eco_parasitics
 
 # Timing repair
@@ -165,19 +197,21 @@ report_timing_stage 10_eco_placed
 # Nets on changed cells get new global routes. The router then routes every
 # signal net again on its guides: it reads back a routed database with
 # violations that it cannot fix in nets it did not route, and a first try
-# that kept the untouched wires stopped at about 820 violations.
+# that kept the untouched wires stopped at about 820 violations. The slice's
+# first full run reached 8 violations in 13 iterations and 4 in 27, then
+# stayed at 4 for another 20 iterations of up to 15 minutes each, so the
+# route stops after 30 and the nets that it names are routed again.
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Violations left
-# The router's last violations were a few shorts of one net's patch into an
-# SRAM's obstruction. The nets that it names lose their wires and are routed
-# again among the others, at most twice.
+# The nets that the router still names lose their wires and are routed again
+# among the others, at most twice.
 foreach round {1 2} {
   set report [read [set file [open $build/reports/10_eco_drc.rpt]]]
   close $file
@@ -195,7 +229,7 @@ foreach round {1 2} {
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
 global_connect
 
