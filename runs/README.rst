@@ -351,6 +351,28 @@ from routing, which no run has reached yet.
      - 0 router violations
      - 804.0 x 138.8
      - r08
+   * - e1
+     - f3a0bba
+     - ``ring_slice`` (ECO stage on the database of d2)
+     - ECO repair, detailed route stopped after 47 iterations
+     - -1.1 (before the route)
+     - -1.1
+     - -0.9 (before the route, 1 endpoint)
+     - not reported
+     - 4 router violations when stopped
+     - 126.1 x 115.6
+     - r09
+   * - e2
+     - a5eec79
+     - ``ring_slice`` (SRAM pin columns blocked on M5, buffers along long routes)
+     - ECO repair, detailed route running at this commit
+     - -1.1 (before the route)
+     - -1.1
+     - -0.9 (before the route, 1 endpoint)
+     - not reported
+     -
+     - 126.1 x 115.6
+     - r09
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -359,4 +381,5 @@ Run records: r01 first synthesis and the choice of ``SLOTS``, r02 read rate and 
 queue depth, r03 first placement of every level, r04 the partitions' first clock trees and
 global routes, r05 the top's clock tree, r06 the slice's first routed database and
 sign-off run, r07 the crossbar's pins by data bit and its first converged global route, r08
-the top's clock tree below its own trunk, its chain ends and its first route.
+the top's clock tree below its own trunk, its chain ends and its first route, r09 the
+slice's ECO stage on its routed database.

@@ -21,7 +21,9 @@ routed top in `runs/img/gunzburg_atr_route.png`.
 This is the first full pass, in progress. Every level was built again from synthesis at
 the commits below (the build folder started empty). The RTL is frozen at bdace5d
 (`SLOTS` = 192), with one change to assertions only at e9f4766 (Specification, RTL
-freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`. The
+freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`; an ECO
+stage that repairs it on its extracted parasitics and routes it again was running at
+a5eec79 (record [r09](runs/r09_slice_eco.rst)). The
 crossbar's global route now converges and its detailed route was still running at this
 commit. The top has a new clock tree and is routed (no router violation) on the slice's
 routed views and the crossbar's clock tree views, so its timing is an estimate. Nothing is signed off. Figures come from the commits named in each row and from
@@ -38,6 +40,7 @@ the runs in [runs](runs/README.rst).
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); top (on the crossbar's clock tree views, flow's extracted report): setup -329.0 ps, hold -213.4 ps; crossbar not routed | sign-off of the slice (database of 6f0b872) |
+| Setup and hold on the slice's ECO, before its new route | met | setup -1.1 ps, hold -0.9 ps (1 endpoint each, `scan_in[1]`), no slew or capacitance miss; estimates on the old wires' parasitics | ECO run e2 at a5eec79 |
 | SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
 | Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | sign-off of the slice (database of 6f0b872) |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
@@ -101,7 +104,15 @@ Open:
   27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
   `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
   `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
-- The slice needs a repair on its extracted parasitics (above).
+- The slice's ECO stage (a5eec79) repairs on the extracted parasitics and then routes every
+  signal net again. Its first run reached 4 router violations after 27 iterations and
+  kept them for 20 more (2 hours at four threads on the shared machine), and was
+  stopped. The second run blocks M5 over the SRAM pin columns, where the one short of
+  every route so far sat, and bounds its iterations; it was routing at this commit, so
+  the slice's database, views and GDS are still those of 6f0b872. The path from
+  `scan_in[1]` to its chain's first flop misses both setup (-1.1 ps) and hold (-0.9 ps)
+  before the route, since that flop was clocked 37.6 ps after the registers' mean at FF
+  while its port budget counts from the mean.
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value.
 - The die is 808.7 x 143.1 um, 5.65 times as long as it is tall, because the crossbar is
@@ -140,7 +151,7 @@ for the port budgets' reference register.
 Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`:
 `make bench` (the eleven bench runs with Verilator), `make model` and `make model-faults`
 (outside CI), `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`,
-`route-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
+`route-LEVEL`, `eco-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
 `route-image-LEVEL`, the checks `check-floorplan-LEVEL`, `check-cells-LEVEL`,
 `check-clock-LEVEL`, `scan-shift-LEVEL`, `xcheck`, `flat-timing`, their bad-input tests
 (`*-test`), `make bumps` (the top's bump feed points for IR drop) and `make signoff-LEVEL`.
