@@ -373,6 +373,50 @@ from routing, which no run has reached yet.
      -
      - 126.1 x 115.6
      - r09
+   * - t7
+     - c4a6489
+     - ``gunzburg_atr`` (partition pins and ``axi_clk`` aimed for extraction, taken back)
+     - clock tree; global route stopped at the hold buffer cap (RSZ-0060)
+     - -279.1
+     - -26,528
+     - -273.9 (1,112 endpoints)
+     -
+     -
+     - 804.0 x 138.8
+     - r10
+   * - t8
+     - 80cdf85
+     - ``gunzburg_atr`` (register file clears decoded on ``aclk``, trunk nets renamed, scan enable repaired)
+     - clock tree
+     - -154.4
+     - -19,512
+     - -215.8 (504 endpoints)
+     -
+     -
+     - 804.0 x 138.8
+     - r10
+   * - g6
+     - 80cdf85
+     - ``gunzburg_atr``
+     - global route
+     - -251.8 (after repair)
+     - -48,134
+     - -134.8 (289 endpoints)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r10
+   * - d4
+     - 80cdf85
+     - ``gunzburg_atr``
+     - detailed route, stopped by the kernel (out of memory) after its first pass
+     -
+     -
+     -
+     - 0
+     - 8,500 after the first pass
+     - 804.0 x 138.8
+     - r10
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -382,4 +426,5 @@ queue depth, r03 first placement of every level, r04 the partitions' first clock
 global routes, r05 the top's clock tree, r06 the slice's first routed database and
 sign-off run, r07 the crossbar's pins by data bit and its first converged global route, r08
 the top's clock tree below its own trunk, its chain ends and its first route, r09 the
-slice's ECO stage on its routed database.
+slice's ECO stage on its routed database, r10 the routed top's own timing and electrical
+misses and the top built again with their fixes.

@@ -20,13 +20,16 @@ routed top in `runs/img/gunzburg_atr_route.png`.
 
 This is the first full pass, in progress. Every level was built again from synthesis at
 the commits below (the build folder started empty). The RTL is frozen at bdace5d
-(`SLOTS` = 192), with one change to assertions only at e9f4766 (Specification, RTL
-freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`; an ECO
+(`SLOTS` = 192), with one change to assertions only at e9f4766 and one to the register
+file's clear decode at c22c180 (Specification, RTL freeze). The slice is routed, streamed to GDS and has had a whole `signoff run`; an ECO
 stage that repairs it on its extracted parasitics and routes it again was running at
 a5eec79 (record [r09](runs/r09_slice_eco.rst)). The
 crossbar's global route now converges and its detailed route was still running at this
 commit. The top has a new clock tree and is routed (no router violation) on the slice's
-routed views and the crossbar's clock tree views, so its timing is an estimate. Nothing is signed off. Figures come from the commits named in each row and from
+routed views and the crossbar's clock tree views, so its timing is an estimate. Built
+again from synthesis at 80cdf85 with the fixes of record
+[r10](runs/r10_top_fixes.rst), it reached global route; its detailed route was stopped by
+the kernel when memory ran out beside the crossbar's. Nothing is signed off. Figures come from the commits named in each row and from
 the runs in [runs](runs/README.rst).
 
 | Target (specification) | Goal | Measured | Run, commit |
@@ -39,14 +42,14 @@ the runs in [runs](runs/README.rst).
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); top (on the crossbar's clock tree views, flow's extracted report): setup -329.0 ps, hold -213.4 ps; crossbar not routed | sign-off of the slice (database of 6f0b872) |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); top (on the crossbar's clock tree views, flow's extracted report): setup -329.0 ps, hold -213.4 ps, timed without the trunk's wires (-177.7 and -122.0 ps with them); top built again: setup -251.8 ps, hold -134.8 ps at global route; crossbar not routed | sign-off of the slice (database of 6f0b872); top runs d3 (7fdfcd9) and g6 (80cdf85) |
 | Setup and hold on the slice's ECO, before its new route | met | setup -1.1 ps, hold -0.9 ps (1 endpoint each, `scan_in[1]`), no slew or capacitance miss; estimates on the old wires' parasitics | ECO run e2 at a5eec79 |
 | SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
 | Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | sign-off of the slice (database of 6f0b872) |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM found by the routing check | sign-off of the slice (database of 6f0b872) |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at 19d4bd2 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | sign-off of the slice, CI at 19d4bd2 |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); top FAIL in slack, clocks and electrical, the only checks run, on the crossbar's clock tree views; crossbar not run | sign-off of the slice (database of 6f0b872), of the top at 42840f1 |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); top FAIL in slack, clocks and electrical, the only checks run, on the crossbar's clock tree views, with the trunk's wires dropped; the top built again at 80cdf85 not run; crossbar not run | sign-off of the slice (database of 6f0b872), of the top at 42840f1 |
 
 The slice's whole run (database of 6f0b872) passed lock, design, bench, coverage, mutants, size,
 equivalence, RTL, structure, crossings, placement, macros, grid, power, IR, DRC, LVS,
@@ -90,20 +93,32 @@ Open:
 - The crossbar after global route: setup -2.6 ps (2 endpoints) and hold -61.7 ps
   (42 endpoints) on global route parasitics.
 - The top, routed on the crossbar's clock tree views (run d3), times at -329.0 ps setup
-  (1,048 endpoints) and -213.4 ps hold (1,046) on its extracted parasitics, against
-  -135.2 and -72.8 ps at global route. The worst setup paths run from the register file's
-  AXI write address (`axi_clk`, west region) to the event counters of slices 2 and 3
-  (`core_clk`), placed about 600 um east, in one core cycle; the worst hold paths run
-  from those counters back to the AXI read data register, across the two clocks' 123 ps
-  spread. Neither has a fix yet, and no ECO has run on the top. Sign-off's slack, clocks
-  and electrical checks on this database agree (setup -329.0 ps, hold -227.3 ps at SS),
-  put 373 of 874 port registers outside the window (up to 106.4 ps) and 55 clock pins
-  over 60 ps of slew at TT (up to 209 ps), and find 531 pins over the slew limit, the
-  worst at 3.46 ns on the scan enable pins of the link stations' clock gates, which no
-  repair has buffered. Its clock tree leaves
-  27 port registers outside the 45.45 ps window at SS (none at FF), and the `axi_clk` to
-  `core_clk` crossing pairs run from -31 to +115 ps at SS against 8 ps, since the
-  `core_clk` registers alone spread 123 ps. Its insertion delay is about 1.24 ns at SS.
+  (1,048 endpoints) and -213.4 ps hold (1,046) on its extracted parasitics, and sign-off
+  agrees (setup -329.0 ps, hold -227.3 ps at SS, 373 of 874 port registers outside the
+  window, 55 clock pins over 60 ps of slew at TT, 531 pins over the slew limit). Record
+  [r10](runs/r10_top_fixes.rst) found the causes. The trunk's nets had their buffers'
+  names, so the extracted parasitics lost the trunk's wires and `core_clk` read 186 ps
+  early (with the nets renamed, d3 times at -177.7 and -122.0 ps). The clock tree stage
+  balances on the global routes' estimate, which read the register tree 151 ps later
+  than the extraction and `axi_clk` only 10 ps, register by register with 29 ps of
+  standard deviation at SS. The register file's counter clears took 750 ps of one core
+  cycle over 600 um. And `scan_enable`, a constant in the constraints, was never
+  buffered (3.46 ns of slew). The clears are now decoded on `aclk` (c22c180), the trunk
+  nets renamed and `scan_enable` repaired at global route (d77a4b4). The top built again
+  at 80cdf85 reached global route with no overflow: setup -251.8 ps (610 endpoints), hold
+  -134.8 ps (289), 43 pins over the slew limit (worst 0.60 ns, against 695 and 4.50 ns on
+  d3's global route), but 506 of 886 port registers outside the window at SS (worst
+  130.0 ps) and the `axi_clk` to `core_clk` crossing pairs from +15 to +109 ps at SS,
+  worse than d3's 27 registers and -31 to +115 ps. Its detailed route was stopped by the
+  kernel after its first pass (8,500 violations) when memory ran out beside the
+  crossbar's detailed route, so it has no routed database or sign-off run. Aiming the
+  partition pins and `axi_clk` at what the extraction would give was tried and taken
+  back, since the repairs after the tree then saw the offsets as skew and hold repair
+  stopped at its buffer cap. The window and the crossing can only close on extracted
+  parasitics, in an ECO of the top, which has not run; the scan chains' hand-off from
+  `core_clk` lockup latches to `axi_clk` flops and the counters' read data pull
+  `axi_clk` opposite ways. Clock pin slew at two stations and the `axi_clk` registers
+  has no fix.
 - The slice's ECO stage (a5eec79) repairs on the extracted parasitics and then routes every
   signal net again. Its first run reached 4 router violations after 27 iterations and
   kept them for 20 more (2 hours at four threads on the shared machine), and was
