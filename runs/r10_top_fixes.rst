@@ -97,9 +97,10 @@ Trunk net names (d77a4b4)
 Scan enable (d77a4b4)
    ``flow/levels/gunzburg_atr_global_route.tcl``, the top's hook at the end of the global
    route stage, lifts the case analysis on ``scan_enable``, runs ``repair_design`` and
-   an incremental route, and sets the case analysis again. On d3's global route database
-   this left 37 of 695 slew misses on the estimate, the worst 549 ps on SE pins below
-   the stitched tree's lower level.
+   an incremental route, and sets the case analysis again. On d3's global route database,
+   whose stage report listed 695 pins over their slew, capacitance or fanout limits, it
+   left 37 pins over the slew limit on the estimate, the worst 549 ps on SE pins below the
+   stitched tree's lower level.
 
 Incremental routes of the balance (af700a4, c4a6489)
    The new tree's core_clk branches took 272 padding buffers (mean 1,071 ps, latest
@@ -172,10 +173,10 @@ figures are on its global route database (commit 80cdf85), against d3's global r
      - -72.8 (908)
      -
      - -134.8 (289)
-   * - Slew misses at global route, worst
-     - 695, 4.50 ns (a clock gate's SE)
+   * - Electrical misses at global route, worst slew
+     - 695 (slew, capacitance and fanout together), 4.50 ns (a clock gate's SE)
      -
-     - 43, 0.60 ns (a counter's SE)
+     - 43, all slew, 0.60 ns
    * - Port registers outside 45.45 ps at SS, global route (own check)
      - 27 (worst 69.8 ps)
      -

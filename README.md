@@ -106,8 +106,8 @@ Open:
   buffered (3.46 ns of slew). The clears are now decoded on `aclk` (c22c180), the trunk
   nets renamed and `scan_enable` repaired at global route (d77a4b4). The top built again
   at 80cdf85 reached global route with no overflow: setup -251.8 ps (610 endpoints), hold
-  -134.8 ps (289), 43 pins over the slew limit (worst 0.60 ns, against 695 and 4.50 ns on
-  d3's global route), but 506 of 886 port registers outside the window at SS (worst
+  -134.8 ps (289), 43 pins over the slew limit (worst 0.60 ns; d3's global route had 695
+  electrical misses, the worst a slew of 4.50 ns), but 506 of 886 port registers outside the window at SS (worst
   130.0 ps) and the `axi_clk` to `core_clk` crossing pairs from +15 to +109 ps at SS,
   worse than d3's 27 registers and -31 to +115 ps. Its detailed route was stopped by the
   kernel after its first pass (8,500 violations) when memory ran out beside the
