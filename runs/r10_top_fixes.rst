@@ -201,8 +201,12 @@ Open, and what went unchecked
 
 * The rerun needs its detailed route, finish and sign-off, at a time when memory allows
   it (the top's detailed route holds up to 13 GB).
-* Its clock window is worse than d3's on the global routes. The balance's measure on
-  congested incremental routes is the likely cause, not measured apart.
+* Its clock window is worse than d3's on the global routes. There the registers behind
+  the stations' clock gates came early, up to 190 ps before the ungated ones (link event
+  station ``g_link[3].g_event[0]`` at a mean of 1,097 ps at SS, raster 3's response
+  station at 1,120 ps, ``g_link[0]``'s configuration station at 1,286 ps), so the gated
+  branches took too few padding buffers. The balance's measure on incremental routes
+  with overflow is the likely cause, not measured apart.
 * The estimate against extraction: the register-by-register error (29 ps standard
   deviation at SS on d3) is larger than the window allows, so the window and the
   crossing can only close on extracted parasitics, in the ECO stage (10_eco), which the
