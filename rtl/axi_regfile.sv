@@ -173,6 +173,8 @@ module axi_regfile
   logic                                   core_in_reset;
   logic                                   core_go;
   logic                                   core_write;
+  logic [SLICES-1:0][COUNTERS-1:0]        counter_write_decode;
+  logic [SLICES-1:0][3:0]                 status_write_decode;
   logic [SLICES-1:0][COUNTERS-1:0]        core_counter_write;
   logic [SLICES-1:0][3:0]                 core_status_write;
   logic                                   core_write_seen;
@@ -275,6 +277,15 @@ module axi_regfile
   // one core cycle; decoded after the register, the path took 750 ps of it.
   assign core_go = write_go & (write_target == TARGET_CORE) & core_rst_early_n;
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_write_decode
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      assign counter_write_decode[s][k] = core_go & (write_slice == SLICE_BITS'(s))
+                                          & (write_word == WORD_FIRST_COUNTER + WORD_BITS'(k));
+    end
+    assign status_write_decode[s] = (core_go && write_slice == SLICE_BITS'(s) && write_word == WORD_STATUS
+                                     && write_strobe[0]) ? write_data[3:0] : '0;
+  end
+
   always_ff @(posedge aclk) begin
     if (!axi_rst_n) begin
       core_write <= 1'b0;
@@ -282,14 +293,8 @@ module axi_regfile
       core_status_write <= '0;
     end else begin
       core_write <= core_go;
-      for (int s = 0; s < SLICES; s++) begin
-        for (int k = 0; k < COUNTERS; k++) begin
-          core_counter_write[s][k] <= core_go & (write_slice == SLICE_BITS'(s))
-                                      & (write_word == WORD_FIRST_COUNTER + WORD_BITS'(k));
-        end
-        core_status_write[s] <= (core_go && write_slice == SLICE_BITS'(s) && write_word == WORD_STATUS
-                                 && write_strobe[0]) ? write_data[3:0] : '0;
-      end
+      core_counter_write <= counter_write_decode;
+      core_status_write <= status_write_decode;
     end
   end
 
