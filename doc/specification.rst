@@ -702,6 +702,9 @@ cycle of the write and held in registers of their own (4 slices, 11 bits each), 
 strobe only gates them. A clear acts on the same ``core_clk`` edge as before and the bench
 gives the same results. It was made in the RTL, since only the top's own logic changes
 and the top is built again from synthesis, where its layout was not final.
+At d8cdf4e the same decode is written as continuous assignments ahead of those
+registers, with the same logic, because Icarus could not compile the first form and the
+four-state reset run failed on it.
 
 Settled decisions
 -----------------
