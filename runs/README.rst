@@ -365,6 +365,17 @@ from routing, which no run has reached yet.
    * - e2
      - a5eec79
      - ``ring_slice`` (SRAM pin columns blocked on M5, buffers along long routes)
+     - ECO repair, detailed route stopped at 44 violations after 12 iterations, when the session that ran it ended
+     - -1.1 (before the route)
+     - -1.1
+     - -0.9 (before the route, 1 endpoint)
+     - not reported
+     -
+     - 126.1 x 115.6
+     - r09
+   * - e3
+     - a5eec79 (run again at 53c9acf)
+     - ``ring_slice`` (as e2)
      - ECO repair, detailed route running at this commit
      - -1.1 (before the route)
      - -1.1
@@ -417,6 +428,39 @@ from routing, which no run has reached yet.
      - 8,500 after the first pass
      - 804.0 x 138.8
      - r10
+   * - g7
+     - eed754e
+     - ``raster_crossbar`` (global route keeps 50% of M2, 35% of M3, 25% of M4, 5% of M5)
+     - global route, stopped after 80 minutes
+     -
+     -
+     -
+     - not converged after 49 iterations and 12 of a second round
+     -
+     - 200.0 x 115.6
+     - r11
+   * - g8
+     - eed754e, with a placement change not kept
+     - ``raster_crossbar`` (as g7, and the same reserves in routability-driven placement)
+     - global route, stopped after 70 minutes
+     -
+     -
+     -
+     - not converged after 48 iterations
+     -
+     - 200.0 x 115.6
+     - r11
+   * - d5
+     - 9d8ccca
+     - ``raster_crossbar`` (global route of g5, eight threads, three iterations)
+     - detailed route, running at this commit
+     -
+     -
+     -
+     - 0 (g5)
+     - 22,101 after the first optimization iteration
+     - 200.0 x 115.6
+     - r11
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -427,4 +471,5 @@ global routes, r05 the top's clock tree, r06 the slice's first routed database a
 sign-off run, r07 the crossbar's pins by data bit and its first converged global route, r08
 the top's clock tree below its own trunk, its chain ends and its first route, r09 the
 slice's ECO stage on its routed database, r10 the routed top's own timing and electrical
-misses and the top built again with their fixes.
+misses and the top built again with their fixes, r11 the crossbar's stricter global route
+reserves and its bounded detailed route.

@@ -1,0 +1,76 @@
+Crossbar: stricter global route reserves, and a bounded detailed route
+=====================================================================
+
+The crossbar's first detailed route (record r07) ended its first pass with 71,943
+violations, 45% of them on M2 and 25% on M3, where the cells' pins are reached, while M5
+carried 9% of the wire. Its first optimization iteration had done 40% in 74 minutes at
+four threads, with 58,662 violations left, when the session ended.
+
+Stricter reserves
+-----------------
+
+The idea was that the global route had promised more of M2 and M3 than the detailed
+router could use next to the pins, so a global route that kept half of M2 and 35% of M3
+free (and only 5% of M5) would hand the detailed router guides it could keep. The stage
+ran with those reserves on the clock tree database (run g6), and a second copy (g7) also
+gave them to the routability-driven global placement. The router's resources fell to::
+
+    Layer     Direction    Original      Derated      Reduction (%)
+    M2         Horizontal     777003       369476          52.45%
+    M3         Vertical      1136969       703922          38.09%
+    M4         Horizontal     872601       648121          25.73%
+    M5         Vertical       841320       766707           8.87%
+
+Neither converged. Run g6 kept overflow through 49 extra iterations (about two minutes
+each by the end), then took the non-default rule off the clock root and began a second
+round of 50::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+
+Both were stopped after 80 minutes. The crossbar's buses run east and west, so all of
+its data wiring is on the horizontal layers (M2 and M4), and with half of M2 held back
+the horizontal demand of the flat 25% route (868,630 of 1,205,347 tracks, 72%) no longer
+fits. The reserves were taken out again (9d8ccca) and the detailed route started from
+the flat 25% global route of run g5, which had converged after 30 iterations.
+
+Detailed route
+--------------
+
+Run d5 is the stage ``10_detail_route`` on that database at eight threads
+(``route_threads``), bounded to the first pass and two optimization iterations
+(``route_iterations``), so that a routed database reaches finish, views and sign-off in
+one session. The first pass gave the same 71,943 violations as the four-thread run of
+r07, in 65 minutes instead of 117, and the first optimization iteration took 92 minutes
+and left 22,101 (peak memory 31.5 GB)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    699      0    344      0
+    EOL                  0    858      0    461      0    551      0     21
+    Metal Spacing     1103   1235      0   2757      0    949      0     34
+    Short                0   1631    106    926     20   1199      6     17
+    eolKeepOut           0   3870      0   1617      0   2784      0     90
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time at eight threads
+     - Wire (um)
+   * - first pass
+     - 71,943
+     - 65 min
+     - 907,557
+   * - first optimization
+     - 22,101
+     - 92 min
+     - 903,942
+   * - second optimization
+     - running at this record
+     -
+     -
+
+The count fell by 69% in the first optimization iteration, and most of what is left is
+end-of-line keep-out, spacing and shorts on M2 to M4 next to the cells' pins, the same
+classes as after the first pass. The M1 spacing markers are at pin access, since M1 is
+not routed. M5 kept under 10% of the wire throughout.
