@@ -458,7 +458,7 @@ from routing, which no run has reached yet.
      -
      -
      - 0 (g5)
-     - 22,101 after the first optimization iteration
+     - 19,755 after the second optimization iteration (22,101 after the first)
      - 200.0 x 115.6
      - r11
 

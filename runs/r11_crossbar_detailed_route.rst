@@ -37,18 +37,20 @@ Detailed route
 --------------
 
 Run d5 is the stage ``10_detail_route`` on that database at eight threads
-(``route_threads``), bounded to the first pass and two optimization iterations
-(``route_iterations``), so that a routed database reaches finish, views and sign-off in
-one session. The first pass gave the same 71,943 violations as the four-thread run of
-r07, in 65 minutes instead of 117, and the first optimization iteration took 92 minutes
-and left 22,101 (peak memory 31.5 GB)::
+(``route_threads``), bounded by ``route_iterations`` so that a routed database reaches
+finish, views and sign-off. The setting of 3 was meant as the first pass and two
+optimization iterations, but the router counts its first pass as iteration 0 and ran a
+third optimization iteration as well; the level's comment now says so. The first pass
+gave the same 71,943 violations as the four-thread run of r07, in 65 minutes instead of
+117. The first optimization iteration took 92 minutes and left 22,101, the second 90
+minutes and left 19,755 (peak memory 31.5 GB)::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-    CutSpcTbl            0      0      0      0    699      0    344      0
-    EOL                  0    858      0    461      0    551      0     21
-    Metal Spacing     1103   1235      0   2757      0    949      0     34
-    Short                0   1631    106    926     20   1199      6     17
-    eolKeepOut           0   3870      0   1617      0   2784      0     90
+    CutSpcTbl            0      0      0      0    669      0    293      0
+    EOL                  0    775      0    400      0    512      0     23
+    Metal Spacing     1071   1029      0   2481      0    822      0     30
+    Short                0   1350     58    800     11   1072      8     20
+    eolKeepOut           0   3414      0   1394      0   2518      0     96
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +68,21 @@ and left 22,101 (peak memory 31.5 GB)::
      - 92 min
      - 903,942
    * - second optimization
+     - 19,755
+     - 90 min
+     - 902,458
+   * - third optimization
      - running at this record
      -
      -
 
-The count fell by 69% in the first optimization iteration, and most of what is left is
-end-of-line keep-out, spacing and shorts on M2 to M4 next to the cells' pins, the same
-classes as after the first pass. The M1 spacing markers are at pin access, since M1 is
-not routed. M5 kept under 10% of the wire throughout.
+The count fell by 69% in the first optimization iteration and by only 11% in the second.
+What is left is end-of-line keep-out, spacing and shorts on M2 to M4 next to the cells'
+pins, the same classes as after the first pass, spread over the block. The M1 spacing
+markers are at pin access, since M1 is not routed. M5 kept under 10% of the wire
+throughout. A router that stalls at about 20,000 violations will not close this
+placement with more iterations: the pins of the crossbar's abutting cells need more room
+on M2 to M4 than the global route's model gives them, and the horizontal layers have no
+capacity to spare for detours. The next attempt has to change the placement (cell
+padding at detailed placement, which spreads abutting pins) and be judged by a detailed
+route, since the global route does not model pin access.
