@@ -453,12 +453,12 @@ from routing, which no run has reached yet.
    * - d5
      - 9d8ccca
      - ``raster_crossbar`` (global route of g5, eight threads, three iterations)
-     - detailed route, running at this commit
+     - detailed route (four passes)
      -
      -
      -
      - 0 (g5)
-     - 19,755 after the second optimization iteration (22,101 after the first)
+     - 4,399 router violations (71,943, 22,101 and 19,755 after the earlier passes)
      - 200.0 x 115.6
      - r11
 

@@ -43,14 +43,16 @@ optimization iterations, but the router counts its first pass as iteration 0 and
 third optimization iteration as well; the level's comment now says so. The first pass
 gave the same 71,943 violations as the four-thread run of r07, in 65 minutes instead of
 117. The first optimization iteration took 92 minutes and left 22,101, the second 90
-minutes and left 19,755 (peak memory 31.5 GB)::
+minutes and left 19,755, and the third 62 minutes and left 4,399 (5 h 10 min in all,
+peak memory 31.8 GB)::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
-    CutSpcTbl            0      0      0      0    669      0    293      0
-    EOL                  0    775      0    400      0    512      0     23
-    Metal Spacing     1071   1029      0   2481      0    822      0     30
-    Short                0   1350     58    800     11   1072      8     20
-    eolKeepOut           0   3414      0   1394      0   2518      0     96
+    CutSpcTbl            0      0      0      0    181      0     66      0
+    EOL                  0    131      0     68      0     89      0      7
+    Metal Spacing      183    388      0    602      0    233      0     13
+    Recheck              1     46      0     33      0      6      0      1
+    Short                0    398     14    210      6    232      1      1
+    eolKeepOut           0    648      0    300      0    517      0     24
 
 .. list-table::
    :header-rows: 1
@@ -72,17 +74,19 @@ minutes and left 19,755 (peak memory 31.5 GB)::
      - 90 min
      - 902,458
    * - third optimization
-     - running at this record
-     -
-     -
+     - 4,399
+     - 62 min
+     - 905,287
 
-The count fell by 69% in the first optimization iteration and by only 11% in the second.
-What is left is end-of-line keep-out, spacing and shorts on M2 to M4 next to the cells'
-pins, the same classes as after the first pass, spread over the block. The M1 spacing
-markers are at pin access, since M1 is not routed. M5 kept under 10% of the wire
-throughout. A router that stalls at about 20,000 violations will not close this
-placement with more iterations: the pins of the crossbar's abutting cells need more room
-on M2 to M4 than the global route's model gives them, and the horizontal layers have no
-capacity to spare for detours. The next attempt has to change the placement (cell
-padding at detailed placement, which spreads abutting pins) and be judged by a detailed
-route, since the global route does not model pin access.
+The count fell by 69% in the first optimization iteration, by 11% in the second and by
+78% in the third. The router's iterations differ in how far they rip up and in their
+cost settings, so a flat second iteration was not a stall, as this record first read it
+while the third was running. What is left is the same classes as after the first pass
+(end-of-line keep-out, spacing and shorts on M2 to M4 beside the cells' pins), spread over
+the block. The M1 spacing markers are at pin access, since M1 is not routed. M5 kept
+under 10% of the wire throughout.
+
+So the route converges, slowly: at this rate the remaining iterations should take a few
+hours more, which the next run can give it (a larger ``route_iterations``). Padding the
+cells at detailed placement, which spreads abutting pins, is the change to try if the
+count stops falling.

@@ -27,7 +27,7 @@ empty build folder and HOME, while two flow runs shared the machine).
 | Level | Reached | Result | Records |
 |---|---|---|---|
 | `ring_slice` | routed, GDS, views, whole `signoff run` (s2, database of 6f0b872); ECO stage on it (e3 running at this commit) | FAIL in routing, slack, clocks and electrical; the ECO's estimates before its route are setup -1.1 ps and hold -0.9 ps | r06, r09 |
-| `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5, in its last at this commit) | 71,943 violations after the first pass, 22,101 and 19,755 after the first two optimization iterations | r07, r11 |
+| `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5); finish, views, GDS and sign-off running at this commit | 4,399 router violations (71,943 after the first pass) | r07, r11 |
 | `gunzburg_atr` | routed on the crossbar's clock tree views (d3); built again with the fixes of r10 to global route (g6) | sign-off on d3: FAIL in slack, clocks and electrical, the only checks run; g6: setup -251.8 ps, hold -134.8 ps at global route | r08, r10 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)).
@@ -71,10 +71,10 @@ Open (every miss stands in `signoff/pending` with its figure):
   west, so the horizontal layers carry 72% of their capacity at global route and M5 only
   20%. Keeping half of M2 free for pin access made the global route diverge (g7, g8), so
   the detailed route runs on the flat 25% reserve and stops after four iterations with
-  its violations. It stalled near 20,000, mostly end-of-line keep-out, spacing and
-  shorts beside the cells' pins on M2 to M4, so the placement must change (cell padding
-  is next). Finish, views, GDS and sign-off of the crossbar follow the route, and then
-  the top must be built again on the crossbar's final views.
+  its violations: 4,399, falling 78% in its last iteration, mostly end-of-line keep-out,
+  spacing and shorts beside the cells' pins on M2 to M4. A longer route is next. Finish,
+  views, GDS and sign-off of the crossbar follow the route, and then the top must be
+  built again on the crossbar's final views.
 - The slice's ECO (e3) routes every signal net again; e1 kept 4 router violations for 20
   iterations and was stopped, e2 was lost when its session ended. Its new views and GDS
   replace those of 6f0b872 when it ends. `scan_in[1]` into its chain's first flop misses
