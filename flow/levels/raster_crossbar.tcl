@@ -27,9 +27,8 @@ set hold_margin 10
 # The detailed route takes about two hours a pass at four threads; eight
 # halve that and stay within the machine's memory (28 GB peak at four). The
 # router counts its first pass as iteration 0, so it stops after the first
-# pass and three optimization iterations: each took about 90 minutes at eight
-# threads with tens of thousands of violations left, so the count cannot
-# close in one run and the routed database goes on to finish and sign-off
+# pass and three optimization iterations (5 hours at eight threads, 4,399
+# violations left), and the routed database goes on to finish and sign-off
 # with its violations listed.
 set route_threads 8
 set route_iterations 3
