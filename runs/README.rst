@@ -376,12 +376,23 @@ from routing, which no run has reached yet.
    * - e3
      - a5eec79 (run again at 53c9acf)
      - ``ring_slice`` (as e2)
-     - ECO repair, detailed route running at this commit
-     - -1.1 (before the route)
-     - -1.1
-     - -0.9 (before the route, 1 endpoint)
+     - ECO repair and route, fill, GDS
+     - -12.6 (extracted)
+     - -66.3
+     - +5.0 (extracted)
      - not reported
+     - 7 router violations
+     - 126.1 x 115.6
+     - r09
+   * - s3
+     - a5eec79 (run again at 53c9acf)
+     - ``ring_slice`` (database of e3)
+     - whole sign-off run
+     - -1.2
      -
+     - -4.1 (FF, 2 endpoints)
+     -
+     - LVS clean, 2 spacing violations at an SRAM
      - 126.1 x 115.6
      - r09
    * - t7

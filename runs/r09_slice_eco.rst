@@ -9,8 +9,8 @@ crossbar's detailed route shared the machine at eight.
 
 .. image:: img/ring_slice_route.png
 
-The picture is still the routed slice of 6f0b872, before any ECO: the four SRAMs face in
-pairs across the two channels, whose pin edges hold every short discussed below.
+The picture is the slice after run e3's ECO and route: the four SRAMs face in pairs
+across the two channels, whose pin edges hold every short discussed below.
 
 Stage
 -----
@@ -128,13 +128,77 @@ route and its reroutes, and adds the buffers halfway along the two channel route
 slew upsizing left at 0.470 and 0.452 ns (``_13995_/A``, ``_13997_/A``, write data of
 bank 0 fed from above the SRAMs).
 
+Run e3
+------
+
+Run e2 was lost at 44 violations after 12 iterations, when the session that ran it ended,
+and e3 ran the same scripts again. Its route went from 7,425 violations after the first
+pass to 3 after 27 iterations, and its two reroutes of the named nets
+(``net3863``, ``net959``, ``net1125`` and two ``u_read_server.pair_data`` bits) ended at 5
+and 7. The M5 blockages did not clear the SRAM's pin edge: the violations are spacing and
+one short between ``g_bank[2].u_bank.u_ram`` and write data nets on M2 and M4 at
+x = 62.4 um, and one M2 short between the two read data bits::
+
+    violation type: Metal Spacing
+        srcs: net:net959 inst:g_bank\[2\].u_bank.u_ram
+        bbox = (62.4040, 84.6540) - (62.4190, 84.6720) on Layer M2
+    violation type: Short
+        srcs: net:u_read_server.pair_data\[227\] net:u_read_server.pair_data\[99\]
+        bbox = (61.4470, 88.7040) - (61.4930, 88.7220) on Layer M2
+
+On the new wires the ``scan_in`` paths lost up to 35 ps of hold at FF, and the hook's
+choice of threshold voltages for their buffers took most of it back::
+
+    scan_in[1]: worst slack -8.0 ps on the new wires, -6.4 with its threshold voltages chosen
+    scan_in[4]: worst slack -34.8 ps on the new wires, -4.6 with its threshold voltages chosen
+
+The whole sign-off run on e3's database (run s3, ``signoff run signoff/ring_slice.toml
+--out .../so_slice2 -j 4``) passed 24 checks, gate-level simulation, DRC (36 of 168
+windows, no marker outside the classes that stock blocks break), LVS and IR drop (0.19%)
+among them::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row ring_slice:electrical: remove the row
+    OPEN  slack        31 of 36 items passed
+            fail setup/func/SS: -0.001158 ns (at least 0), scan_in[2] to u_count_array.count[1][333]$_DFFE_PP_/SI
+            fail hold/func/FF: -0.004125 ns (at least 0), scan_in[1] to u_count_array.count[1][16]$_DFFE_PP_/SI; 2 of 5360 endpoints miss
+    OPEN  routing      5 of 7 items passed
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row ring_slice:clocks: remove the row
+    SIGNOFF FAIL ring_slice (not signed off): 24 passed; failed: clocks, electrical; open: routing, slack
+
+So the clock pin slew and every slew miss are closed, and their pending rows are
+removed. What is left is a few ps on the ``scan_in`` paths and the SRAM pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s2 (database of 6f0b872)
+     - s3 (e3)
+   * - Setup at SS
+     - -23.6 ps (4 endpoints)
+     - -1.2 ps (1, ``scan_in[2]``)
+   * - Hold at SS and FF
+     - -11.4 ps and -16.1 ps (67)
+     - -1.9 ps and -4.1 ps (2)
+   * - Slew, capacitance, fanout
+     - 46 pins over, worst 0.575 ns
+     - none
+   * - Clock pin slew at TT
+     - 2 pins at 65.8 ps
+     - none over 60 ps
+   * - Router violations (sign-off's routing check)
+     - 1
+     - 2
+   * - IR drop
+     - 0.225%
+     - 0.19%
+
 Open
 ----
 
-Run e2 was still in its detailed route when this record was written. Its route, the
-finish stage, views, GDS, the routed picture and a whole sign-off run of its database are
-not yet seen, so the slice's database, its GDS, views and picture
-(``img/ring_slice_route.png``) are still those of 6f0b872, and its misses stand in
-``signoff/pending`` with their sign-off figures. Whether the M5 blockages clear the SRAM
-pin shorts, and how much the ``scan_in`` hold paths move once the clock nets are routed
-again (an earlier trial lost up to 11 ps there after routing), is unchecked.
+The slice's ``scan_in`` paths miss by 1 to 4 ps, and its SRAM ``g_bank[2]`` keeps two
+spacing violations at its pin edge. Sign-off's figures of s3 were not written to
+``runs/signoff.csv`` (the run had no ``--record``). The slice's new views and GDS come
+from e3; the top has not been built on them.

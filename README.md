@@ -26,7 +26,7 @@ empty build folder and HOME, while two flow runs shared the machine).
 
 | Level | Reached | Result | Records |
 |---|---|---|---|
-| `ring_slice` | routed, GDS, views, whole `signoff run` (s2, database of 6f0b872); ECO stage on it (e3 running at this commit) | FAIL in routing, slack, clocks and electrical; the ECO's estimates before its route are setup -1.1 ps and hold -0.9 ps | r06, r09 |
+| `ring_slice` | routed, ECO stage on its extracted parasitics and routed again (e3), GDS, views, whole `signoff run` (s3) | FAIL: 24 checks pass; slack open at -1.2 ps setup and -4.1 ps hold on `scan_in` paths, routing open with 2 spacing violations at an SRAM's pins; clocks and electrical now pass (their rows were still listed) | r06, r09 |
 | `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5); finish, views, GDS and sign-off running at this commit | 4,399 router violations (71,943 after the first pass) | r07, r11 |
 | `gunzburg_atr` | routed on the crossbar's clock tree views (d3); built again with the fixes of r10 to global route (g6) | sign-off on d3: FAIL in slack, clocks and electrical, the only checks run; g6: setup -251.8 ps, hold -134.8 ps at global route | r08, r10 |
 
@@ -34,25 +34,24 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s2 of the slice |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s2 |
-| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s2 |
-| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s2 |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s3 of the slice |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s3 |
+| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s3 |
+| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s3 |
 | Cells, all levels | about 110,000 | 124,501 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 10,559) | flow synthesis at e9f4766, [r01](runs/r01_first_synthesis.rst) |
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -23.6 ps at SS (4 endpoints), hold -11.4 ps at SS and -16.1 ps at FF (67 endpoints); top d3 (crossbar clock tree views): setup -329.0 ps, hold -227.3 ps at SS, read without the clock trunk's wires (-177.7 and -122.0 ps with them); crossbar not extracted yet | s2; top sign-off on d3 at 42840f1, [r10](runs/r10_top_fixes.rst) |
+| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -1.2 ps at SS (1 endpoint), hold -1.9 ps at SS and -4.1 ps at FF (2 endpoints), all on `scan_in` paths, both modes; crossbar (flow's extracted report, with its router violations): setup -107.5 ps (128 endpoints), hold -51.6 ps (37); top d3 (crossbar clock tree views): setup -329.0 ps, hold -227.3 ps at SS, read without the clock trunk's wires (-177.7 and -122.0 ps with them) | s3; crossbar finish of d5; top sign-off on d3 at 42840f1, [r10](runs/r10_top_fixes.rst) |
 | SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
-| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.225% | s2 |
-| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break, one M4 short at an SRAM | s2 |
+| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.19% | s3 |
+| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break (36 of 168 windows), 2 router spacing violations at an SRAM's pins; crossbar: 4,399 router violations | s3, d5 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at d8cdf4e |
-| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | s2, CI at d8cdf4e |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing, slack, clocks, electrical); top FAIL in slack, clocks and electrical on d3; crossbar not run | s2, top at 42840f1 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | s3, CI at d8cdf4e |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing and slack open, clocks and electrical failed only on their listed rows); top FAIL in slack, clocks and electrical on d3; crossbar running at this commit | s3, top at 42840f1 |
 
-The slice's whole run s2 passed every other check. Gate-level simulation and IR drop met
-their limits there, and failed only because their pending rows were still listed; those
-rows are gone since.
+The slice's whole run s3 passed every other check, gate-level simulation, equivalence,
+DRC, LVS and IR drop among them.
 
 Closed in this pass: clock trees at every level (the top's below its own trunk, padded to
 one insertion delay, records [r05](runs/r05_top_clock_tree.rst) and
@@ -75,10 +74,11 @@ Open (every miss stands in `signoff/pending` with its figure):
   spacing and shorts beside the cells' pins on M2 to M4. A longer route is next. Finish,
   views, GDS and sign-off of the crossbar follow the route, and then the top must be
   built again on the crossbar's final views.
-- The slice's ECO (e3) routes every signal net again; e1 kept 4 router violations for 20
-  iterations and was stopped, e2 was lost when its session ended. Its new views and GDS
-  replace those of 6f0b872 when it ends. `scan_in[1]` into its chain's first flop misses
-  setup and hold by about 1 ps before the route.
+- The slice ([r09](runs/r09_slice_eco.rst)): after its ECO (e3) the `scan_in` paths into
+  chains' first flops miss by 1.2 ps (setup) to 4.1 ps (hold at FF), since those flops are
+  clocked after the registers' mean while the port budget counts from it, and SRAM
+  `g_bank[2]` keeps two spacing violations at its pin edge, which M5 blockages over the
+  pin columns did not clear.
 - The top ([r10](runs/r10_top_fixes.rst)). Its clock is balanced on global route
   estimates, which read the register tree 151 ps later than extraction and `axi_clk`
   only 10 ps, so 506 of 886 port registers sit outside the 45.45 ps window and the
