@@ -90,3 +90,29 @@ So the route converges, slowly: at this rate the remaining iterations should tak
 hours more, which the next run can give it (a larger ``route_iterations``). Padding the
 cells at detailed placement, which spreads abutting pins, is the change to try if the
 count stops falling.
+
+Finish and views
+----------------
+
+The routed database went through the ECO stage unchanged (the crossbar has no ECO hook
+yet), fill and extraction, then one timing view per corner, the abstract and GDS. The
+finish stage's report on the extracted parasitics, with the router's violations still in
+the wires::
+
+    level raster_crossbar
+    setup_wns_ps -107.5
+    setup_tns_ps -3438.1
+    hold_wns_ps -51.6
+    hold_tns_ps -363.1
+    setup_violators 128
+    hold_violators 37
+
+Setup lost about 105 ps against the global route's estimate (-2.6 ps), and hold stays
+about where it was (-61.7 ps on the global route, 42 endpoints, mostly ``scan_in`` into a
+chain's first flop). Both need an ECO that keeps the routed wires, since routing every
+signal net again, as the slice's ECO does, costs this block hours.
+
+.. image:: img/raster_crossbar_route.png
+
+The picture shows M4 and M5 over the whole block: the east and west edges hold the data
+pins, and M5 carries the vertical runs of the control signals.
