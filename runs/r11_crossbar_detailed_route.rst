@@ -108,8 +108,9 @@ the wires::
     hold_violators 37
 
 Setup lost about 105 ps against the global route's estimate (-2.6 ps), and hold stays
-about where it was (-61.7 ps on the global route, 42 endpoints, mostly ``scan_in`` into a
-chain's first flop). Both need an ECO that keeps the routed wires, since routing every
+about where it was (-61.7 ps on the global route, 42 endpoints). The worst hold paths
+at both corners run from ``scan_in`` into a chain's first flop (-51.6 ps from
+``scan_in[7]`` at SS, -39.2 ps at FF), as in the slice before its ECO. Both need an ECO that keeps the routed wires, since routing every
 signal net again, as the slice's ECO does, costs this block hours.
 
 .. image:: img/raster_crossbar_route.png
