@@ -27,7 +27,7 @@ empty build folder and HOME, while two flow runs shared the machine).
 | Level | Reached | Result | Records |
 |---|---|---|---|
 | `ring_slice` | routed, ECO stage on its extracted parasitics and routed again (e3), GDS, views, whole `signoff run` (s3) | FAIL: 24 checks pass; slack open at -1.2 ps setup and -4.1 ps hold on `scan_in` paths, routing open with 2 spacing violations at an SRAM's pins; clocks and electrical now pass (their rows were still listed) | r06, r09 |
-| `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5); finish, views, GDS and sign-off running at this commit | 4,399 router violations (71,943 after the first pass) | r07, r11 |
+| `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5), finish, views, GDS; whole `signoff run` (s4) still running at this commit | 4,399 router violations (71,943 after the first pass); s4 so far fails structure, LVS (325 shorts from the router's violations), electrical (unbuffered scan enable, 9.5 ns) and slack (setup -107.5 ps, hold -39.1 ps) | r07, r11 |
 | `gunzburg_atr` | routed on the crossbar's clock tree views (d3); built again with the fixes of r10 to global route (g6) | sign-off on d3: FAIL in slack, clocks and electrical, the only checks run; g6: setup -251.8 ps, hold -134.8 ps at global route | r08, r10 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)).
@@ -48,7 +48,7 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break (36 of 168 windows), 2 router spacing violations at an SRAM's pins; crossbar: 4,399 router violations | s3, d5 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at d8cdf4e |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | s3, CI at d8cdf4e |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing and slack open, clocks and electrical failed only on their listed rows); top FAIL in slack, clocks and electrical on d3; crossbar running at this commit | s3, top at 42840f1 |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing and slack open, clocks and electrical failed only on their listed rows, and pass without them); crossbar FAIL so far in structure, LVS, electrical and slack, run not ended at this commit; top FAIL in slack, clocks and electrical on d3 | s3, s4, top at 42840f1 |
 
 The slice's whole run s3 passed every other check, gate-level simulation, equivalence,
 DRC, LVS and IR drop among them.
@@ -86,8 +86,16 @@ Open (every miss stands in `signoff/pending` with its figure):
   to an ECO on extracted parasitics, which has not been written. The g6 detailed route
   was stopped by the kernel when memory ran out. Clock pin slew at two stations and at the
   `axi_clk` registers has no fix yet.
-- Flat timing across both levels has run only on placed netlists, as an estimate; it
-  needs the crossbar's extracted parasitics.
+- Flat timing (`make flat-timing`) ran across both levels with extracted parasitics for
+  the first time, on the slice of e3, the crossbar of d5 and the top of d3, and fails:
+  func SS setup -329 ps and hold -184 ps, func FF hold -207 ps, with slice pins up to
+  338 ps outside their budgets. The top's parasitics of d3 lack the clock trunk's wires
+  (2,379 drivers without parasitics), so the figures mean little until the top is built
+  again on the final partition views.
+- The crossbar's scan enable net is unbuffered (1,707 pins over the slew limit, 9.5 ns at
+  the clock gates' SE pins), as the top's was before d77a4b4, and the top bit of its
+  response entry field is constant or unread at the slice ports (sign-off's structure
+  check).
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.7 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
