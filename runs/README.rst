@@ -472,6 +472,17 @@ from routing, which no run has reached yet.
      - 4,399 router violations (71,943, 22,101 and 19,755 after the earlier passes)
      - 200.0 x 115.6
      - r11
+   * - s4
+     - fc90814
+     - ``raster_crossbar`` (database of d5)
+     - whole sign-off run, not ended at this commit
+     - -107.5
+     - 
+     - -39.1 (SS), -31.3 (FF, 27 endpoints)
+     -
+     - LVS 325 shorts
+     - 200.0 x 115.6
+     - r11
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
