@@ -89,7 +89,8 @@ Open (every miss stands in `signoff/pending` with its figure):
 - Flat timing (`make flat-timing`) ran across both levels with extracted parasitics for
   the first time, on the slice of e3, the crossbar of d5 and the top of d3, and fails:
   func SS setup -329 ps and hold -184 ps, func FF hold -207 ps, with slice pins up to
-  338 ps outside their budgets. The top's parasitics of d3 lack the clock trunk's wires
+  338 ps outside their budgets, and both shift sessions stopped with a segmentation
+  fault in sta after linking, whose cause is not found yet. The top's parasitics of d3 lack the clock trunk's wires
   (2,379 drivers without parasitics), so the figures mean little until the top is built
   again on the final partition views.
 - The crossbar's scan enable net is unbuffered (1,707 pins over the slew limit, 9.5 ns at
