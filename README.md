@@ -44,7 +44,7 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Setup and hold, every mode, SS and FF, extracted | met | slice: setup -1.2 ps at SS (1 endpoint), hold -1.9 ps at SS and -4.1 ps at FF (2 endpoints), all on `scan_in` paths, both modes; crossbar (flow's extracted report, with its router violations): setup -107.5 ps (128 endpoints), hold -51.6 ps (37); top d3 (crossbar clock tree views): setup -329.0 ps, hold -227.3 ps at SS, read without the clock trunk's wires (-177.7 and -122.0 ps with them) | s3; crossbar finish of d5; top sign-off on d3 at 42840f1, [r10](runs/r10_top_fixes.rst) |
 | SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
-| Static IR drop (slice share 0.75%) | at most 2.5% per rail | slice 0.19% | s3 |
+| Static IR drop (partition share 0.75%) | at most 2.5% per rail | slice 0.19%, crossbar 0.65% | s3, s4 |
 | DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break (36 of 168 windows), 2 router spacing violations at an SRAM's pins; crossbar: 4,399 router violations | s3, d5 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | CI at d8cdf4e |
 | Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | s3, CI at d8cdf4e |
