@@ -67,3 +67,18 @@ name = "fakeram_256x128"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, added at stitching; transparent only while the clock is low"
+
+# A port's 16 response entries form two pools of 8, one for each edge of the
+# crossbar. The slice carries the whole entry number through and back, so
+# that every slice has the same interface, and the edge that a slice stands
+# on implies the top bit: the west slices always get it as 0, and the
+# returning top bit is never read.
+[[allow]]
+what = "constant_output"
+names = ["slice_read_entry[3]", "slice_read_entry[7]"]
+reason = "the top bit of a response entry sent to slices 0 and 1 is 0, since their entries are in the west pool"
+
+[[allow]]
+what = "unread_input"
+names = ["slice_response_entry[3]", "slice_response_entry[7]", "slice_response_entry[11]", "slice_response_entry[15]"]
+reason = "a returning response's pool follows from the slice that returns it, so the top bit of its entry is not read"
