@@ -7,3 +7,4 @@
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
+set eco_unheld_ports {scan_enable}

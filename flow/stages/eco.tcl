@@ -71,15 +71,18 @@ foreach object $eco_setup_exempt {
   $object setDoNotTouch 1
 }
 
-# scan_enable is held at 0 by case analysis, and repair_design passes over a
-# net that carries a constant, so its tree is repaired with the case lifted.
-set case_ports [get_ports -quiet scan_enable]
-foreach port $case_ports {
-  unset_case_analysis $port
+# repair_design passes over a net that carries a constant, so the ports that
+# a level lists in eco_unheld_ports (scan_enable) lose their case analysis
+# for the repair alone.
+if {![info exists eco_unheld_ports]} {
+  set eco_unheld_ports {}
+}
+foreach port $eco_unheld_ports {
+  unset_case_analysis [get_ports $port]
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-foreach port $case_ports {
-  set_case_analysis 0 $port
+foreach port $eco_unheld_ports {
+  set_case_analysis 0 [get_ports $port]
 }
 
 # Buffers on the old routes
@@ -211,56 +214,31 @@ report_timing_stage 10_eco_placed
 # first full run reached 8 violations in 13 iterations and 4 in 27, then
 # stayed at 4 for another 20 iterations of up to 15 minutes each, so the
 # route stops after 30 and the nets that it names are routed again.
-# A level whose full route takes hours sets eco_keep_wires: only the nets on
-# new, resized or moved cells and the nets that the routed database's
-# violations name lose their wires, and the others stay as routed.
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-proc eco_nets_named {report_path} {
-  set file [open $report_path]
-  set report [read $file]
-  close $file
-  set nets {}
-  foreach name [lsort -unique [regexp -all -inline {net:\S+} $report]] {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  return $nets
-}
-if {[info exists eco_keep_wires] && $eco_keep_wires} {
-  set rerouted [eco_nets_named $build/reports/10_route_drc.rpt]
-  dict for {name place} [eco_cells $block] {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $place} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lappend rerouted $net
-      }
-    }
-  }
-  set rerouted [lsort -unique $rerouted]
-  puts "ECO: [llength $rerouted] nets routed again, the others keep their wires"
-} else {
-  set rerouted [lmap net [$block getNets] {
-    expr {![$net isSpecial] && [$net getWire] ne "NULL" ? $net : [continue]}}]
-}
-foreach net $rerouted {
-  odb::dbWire_destroy [$net getWire]
-}
-if {![info exists eco_route_iterations]} {
-  set eco_route_iterations 30
 }
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Violations left
 # The nets that the router still names lose their wires and are routed again
 # among the others, at most twice.
 foreach round {1 2} {
-  set nets [eco_nets_named $build/reports/10_eco_drc.rpt]
+  set report [read [set file [open $build/reports/10_eco_drc.rpt]]]
+  close $file
+  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+  set nets {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
   if {![llength $nets]} break
   puts "ECO: route again, round $round: [lmap net $nets {$net getName}]"
   file copy -force $build/reports/10_eco_drc.rpt $build/reports/10_eco_drc_$round.rpt
