@@ -37,3 +37,12 @@ set place_density 0.50
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 # than the level alone.
 set hold_margin 10
+
+# The top's clock branches run hundreds of microns, and the placement estimate
+# reads them differently from the global routes that the balance measured:
+# on the clock tree of run t9 the raster 2 station's gated registers came
+# 272 ps after the registers' mean at FF, and hold repair on that estimate
+# stopped at its buffer limit at both the clock tree (4,138 buffers) and the
+# global route stage (5,279 more). Hold is repaired once, on the extracted
+# parasitics of the ECO stage.
+set hold_after_route 1

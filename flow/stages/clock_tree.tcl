@@ -70,9 +70,12 @@ estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
 # Hold repair may stop at its buffer limit (RSZ-0060); what it leaves shows in
-# the stage's reports, and the global route stage repairs again.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "WARNING: hold repair stopped: $message"
+# the stage's reports, and the global route stage repairs again. A level that
+# sets hold_after_route repairs hold only on its extracted parasitics.
+if {!([info exists hold_after_route] && $hold_after_route)} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "WARNING: hold repair stopped: $message"
+  }
 }
 detailed_placement
 global_connect

@@ -180,7 +180,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 foreach object $eco_setup_exempt {
   $object setDoNotTouch 0
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+# Hold repair may stop at its buffer limit (RSZ-0060); what it leaves shows in
+# the stage's reports.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin} message]} {
+  puts "WARNING: hold repair stopped: $message"
+}
 
 # Legalization of new and resized cells only: every other cell is locked
 set locked {}

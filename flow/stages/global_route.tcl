@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+if {!([info exists hold_after_route] && $hold_after_route)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -allow_congestion
 level_hook global_route
