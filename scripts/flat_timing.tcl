@@ -205,6 +205,19 @@ if {!$estimate && [catch read_parasitics message]} {
   stop "parasitics: $message"
 }
 
+# Clock gates
+# OpenSTA drops the rising edge through a clock gate whose SE or ENA is held
+# at 1. In the shift mode that leaves the registers behind the gates without a
+# clock, and the top's scan entry latches behind one crash sta in its first
+# timing update. So we set the gates' SE pins to don't care before the SDC
+# holds scan_enable high. The rising edge then keeps its only arc, and the
+# falling edge is timed over all three arcs, a few tenths of a picosecond late
+# at worst. Every such pin would warn that scan_enable's 1 differs (1521).
+sta::suppress_msg_id 1521
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gate_enables [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+set_logic_dc $gate_enables
+
 # Constraints
 # The SRAMs come in with the slices, so their derate does too.
 source /opt/signoff/sdc.tcl
@@ -230,6 +243,35 @@ if {$extra ne ""} {
     stop "$extra: $message"
   }
 }
+
+# Every clock gate keeps the unconditional arc that carries its rising edge.
+# An ENA held at 1 would still take it away.
+set held_open {}
+set arcs 0
+foreach gate $clock_gates {
+  set name [get_full_name $gate]
+  set pin [sta::find_pin $name/GCLK]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge cond] ne ""} {
+        continue
+      }
+      incr arcs
+      if {[$edge is_disabled_constant]} {
+        lappend held_open $name
+      }
+    }
+    $edges finish
+  }
+}
+verdict [expr {$arcs == [llength $clock_gates] && ![llength $held_open]}] \
+  "clock gates pass the rising edge: [llength $held_open] of [llength $clock_gates] held open, $arcs unconditional arcs [lrange $held_open 0 4]"
+
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
   set ideal [lmap clock [all_clocks] { expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]} }]
@@ -328,7 +370,9 @@ if {[string trim $unconstrained_report] ne ""} {
   verdict [regexp {There are (\d+) unconstrained endpoints} $unconstrained_report -> unconstrained] \
     "unconstrained endpoint report read"
 }
-info_line "unconstrained endpoints: $unconstrained ($out/unconstrained.rpt)"
+set gate_enable_names [lmap pin $gate_enables { get_full_name $pin }]
+set at_gates [llength [lmap line [split $unconstrained_report \n] { expr {[string trim $line] in $gate_enable_names ? 1 : [continue]} }]]
+info_line "unconstrained endpoints: $unconstrained, $at_gates of them clock gates' SE pins ($out/unconstrained.rpt)"
 proc worst_endpoint {side} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
