@@ -176,7 +176,11 @@ eco_buffers_onto_routes $block $cells_before
 eco_parasitics
 
 # Timing repair
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# A level may add options to setup repair in eco_setup_options.
+if {![info exists eco_setup_options]} {
+  set eco_setup_options {}
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$eco_setup_options
 foreach object $eco_setup_exempt {
   $object setDoNotTouch 0
 }
