@@ -333,9 +333,10 @@ if {!$estimate} {
       lappend unparsed $name
       continue
     }
-    # A top port's net hangs on its terminal
+    # A top port's net hangs on its terminal. An output with no net, such as
+    # a dummy load of the clock tree (clkload*), drives nothing.
     set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
-    if {$net eq "NULL" || [llength [sta::net_load_pins $net]]} {
+    if {$net ne "NULL" && [llength [sta::net_load_pins $net]]} {
       lappend loaded $name
     }
   }
@@ -344,7 +345,7 @@ if {!$estimate} {
   verdict $parsed "annotation report read ([llength $unparsed] lines not understood [lrange $unparsed 0 2])"
   verdict [expr {$parsed && ![llength $loaded] && !$partial}] \
     "every loaded net annotated: [llength $loaded] drivers without parasitics [lrange $loaded 0 4],\
-     $partial partly annotated, [expr {[llength $bare] - [llength $loaded]}] ports that drive nothing"
+     $partial partly annotated, [expr {[llength $bare] - [llength $loaded]}] drivers of nothing"
 }
 
 # Whole-design timing
