@@ -125,8 +125,9 @@ named below are the testbench runs (``+test=NAME``) and the flow runs recorded i
        branch, partition pin and the ``axi_clk`` root are padded to one insertion delay
        on global routes (run record r05, runs t5 and t6 at 18b579d). The top's registers
        now spread 123 ps at SS and 87 ps at FF after global route, against 473 ps before.
-       Still open: 27 port registers outside the 45 ps window at SS, none at FF
-       (``signoff/pending``).
+       Still open: on the extracted parasitics of the routed top (run t10, record r13)
+       305 of 879 port registers lie outside the window at SS, worst 130.3 ps, and 13 at
+       FF, since the balance is measured on global routes (``signoff/pending``).
    * - R12
      - At 192 slots, slot values 192 to 255 fit the port but name wave entries that do not
        exist (X in simulation). At 320 slots two groups of 16 do not cover the indices.

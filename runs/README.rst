@@ -3,8 +3,8 @@ Runs
 
 One row for each run that reached a stage worth recording, newest last. Slack is at the
 slow corner (SS, 5% OCV, 27 ps setup uncertainty) with ideal clocks and placement
-parasitics, so every figure before the clock tree is an estimate. Overflow and DRC come
-from routing, which no run has reached yet.
+parasitics, so every figure before the clock tree is an estimate. Overflow comes from
+global routing and DRC from the detailed router or sign-off, as each row says.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,7 @@ from routing, which no run has reached yet.
    * - s4
      - fc90814
      - ``raster_crossbar`` (database of d5)
-     - whole sign-off run, not ended at this commit
+     - whole sign-off run, stopped by the session's end after its IR drop check (drc, gatesim, mutants, routing and clocks never reported)
      - -107.5
      - 
      - -39.1 (SS), -31.3 (FF, 27 endpoints)
@@ -483,6 +483,83 @@ from routing, which no run has reached yet.
      - LVS 325 shorts
      - 200.0 x 115.6
      - r11
+   * - e4
+     - e4789a8
+     - ``raster_crossbar`` (ECO on d5, wires kept)
+     - ECO repairs, then stopped at 60% of the route's first pass
+     - -48.4 (extracted, after repairs)
+     - -601.2
+     - -51.6 (8 endpoints)
+     - 
+     - 36,064 at 60% of the first pass (35,594 in d5's)
+     - 200.0 x 115.6
+     - r12
+   * - s5
+     - e4789a8
+     - ``raster_crossbar`` (database of d5)
+     - whole sign-off run: 19 pass, fails in drc and clocks, open in routing, LVS, slack and electrical
+     - -107.5
+     - 
+     - -39.1 (SS), -31.3 (FF)
+     - 
+     - 108 sign-off DRC markers in 51 of 252 windows, LVS 325 shorts
+     - 200.0 x 115.6
+     - r12
+   * - t9
+     - e4789a8
+     - ``gunzburg_atr`` (slice e3 and crossbar d5 views)
+     - clock tree; global route stopped by hold repair's buffer limit
+     - -201.1 (clock tree)
+     - -18,315.3
+     - -225.4 (clock tree, 4,138 hold buffers in)
+     - 
+     - 
+     - 804.0 x 138.8
+     - r13
+   * - t10
+     - ba3ab32, e319441
+     - ``gunzburg_atr`` (slice e3 and crossbar d5 views, hold repaired on extraction)
+     - detailed route (7 passes, 0 violations), ECO with 4,169 hold buffers and a new route (14 passes, 0 violations), finish, GDS
+     - -273.1 (extracted)
+     - -9,697.5
+     - -43.2 (extracted, 80 endpoints)
+     - 
+     - 0 router violations
+     - 804.0 x 138.8
+     - r13
+   * - s6
+     - fe137c2
+     - ``ring_slice`` (database of e3)
+     - whole sign-off run, recorded: 25 pass, open in routing and slack only
+     - -1.2
+     - -1.2
+     - -1.9 (SS), -4.1 (FF)
+     - 
+     - 2 router spacing violations, sign-off DRC clean in 36 of 168 windows, LVS clean
+     - 126.1 x 115.6
+     - r09
+   * - s7
+     - e319441
+     - ``gunzburg_atr`` (database of t10)
+     - whole sign-off run, recorded: fails in structure, IR drop and LVS, open in slack, clocks and electrical
+     - -273.1
+     - 
+     - -2.4 (SS), -48.8 (FF, 175 endpoints)
+     - 
+     - LVS 5 shorts
+     - 804.0 x 138.8
+     - r13
+   * - f2
+     - ef20e6a
+     - flat, both levels (slice e3, crossbar d5, top t10)
+     - flat timing, four sessions
+     - -272 (func SS)
+     - -43,586
+     - -5 (SS), -22 (FF)
+     - 
+     - 
+     - 
+     - r13
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -494,4 +571,6 @@ sign-off run, r07 the crossbar's pins by data bit and its first converged global
 the top's clock tree below its own trunk, its chain ends and its first route, r09 the
 slice's ECO stage on its routed database, r10 the routed top's own timing and electrical
 misses and the top built again with their fixes, r11 the crossbar's stricter global route
-reserves and its bounded detailed route.
+reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
+why its route costs a whole route, r13 the top built on the final partition views with its
+hold repair moved to extraction.

@@ -40,6 +40,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores address bits 1:0"
 
+# Every writable field lies in bits 10:0 (Interface specification, AXI4-Lite
+# register file), so the register file keeps only those bits of a write.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 10, so write data bits 31:11 and the strobes of bytes 2 and 3 are never read"
+
 # Scan stitching puts a lockup latch between clock groups, and a latch open
 # while the clock is high at the entry of the top's own segment.
 [[allow]]
