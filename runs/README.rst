@@ -541,12 +541,12 @@ global routing and DRC from the detailed router or sign-off, as each row says.
    * - s7
      - e319441
      - ``gunzburg_atr`` (database of t10)
-     - whole sign-off run, recorded: fails in structure, IR drop and LVS, open in slack, clocks and electrical
+     - whole sign-off run, recorded: 21 pass, fails in structure, IR drop, DRC, LVS and levels, open in slack, clocks and electrical
      - -273.1
      - 
      - -2.4 (SS), -48.8 (FF, 175 endpoints)
      - 
-     - LVS 5 shorts
+     - 1,227 sign-off DRC markers (1,153 of them M6 width at the grid's via stacks), LVS 5 shorts
      - 804.0 x 138.8
      - r13
    * - f2

@@ -133,8 +133,9 @@ the fourteenth (75 minutes at four threads, 14.1 GB at its peak).
 Sign-off s7
 -----------
 
-The whole ``signoff run`` on t10 passed routing, bench, gate-level simulation, equivalence,
-crossings, coverage, power and the constraints checks. It failed or left open:
+The whole ``signoff run`` on t10 (65 minutes, most of it in DRC) passed 21 checks, among
+them routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage,
+power and the constraints checks. It failed or left open:
 
 * slack and clocks, as above: 299 of 874 port registers outside 45.45 ps of their mean at
   SS, worst 95.9 ps, and clock pin slew up to 221.7 ps at TT on 53 pins;
@@ -144,9 +145,16 @@ crossings, coverage, power and the constraints checks. It failed or left open:
   structure check alone then passed;
 * IR drop: VSS 41.9% and VDD 2.58% against 1.75%, with the worst cells in the top row of
   the south band (y 11.88 um, 1,612 instances over) and of the north band (y 133.92 um,
-  1,473 over). Those rows abut the partitions' halos, and their outer rail gets no strap;
+  1,473 over). Those rows abut the partitions' halos. A look at the routed database
+  between x 380 and 470 um found the VSS rail on the south halo's edge (y 11.88 um) with
+  its M1 and M2 wires but no via up to the M5 straps, while the VDD rail one row below
+  has 17 via stacks there;
 * LVS: 5 shorts, VDD to VSS (the crossbar's d5 layout holds VDD to VSS shorts of its own)
-  and four groups of four ``slice_status_lines_used`` bits, not yet traced.
+  and four groups of four ``slice_status_lines_used`` bits, not yet traced;
+* DRC: 1,153 M6 shapes wider than 640 nm, all under the M8 straps, so at the grid's M5 to
+  M8 via stacks, and 74 M4, M5, V3 and V4 markers inside the crossbar at its router
+  violations;
+* levels: the crossbar's last sign-off run says FAIL and the slice's OPEN.
 
 The project's clock check on the same parasitics reads 305 port registers outside the
 window at SS (worst 130.3 ps, the partitions' clock pins through their views' insertion

@@ -8,102 +8,102 @@ in ASAP7 at 1.1 GHz as the top level `gunzburg_atr` with four `ring_slice` parti
 256 x 128 SRAMs each) and one `raster_crossbar` partition, with an AXI4-Lite register file
 at the top.
 
-![gunzburg_atr placed](runs/img/gunzburg_atr_place.png)
+![gunzburg_atr routed](runs/img/gunzburg_atr_route.png)
 
-The picture is the top after detailed placement at commit 18b579d, on the slice's routed
-views and the crossbar's clock tree views: slices 0 and 1, the crossbar, and the mirrored
-slices 2 and 3 in one row between the south band of raster port stations and the north
-band of engine port buffers. The routed slice is in `runs/img/ring_slice_route.png`, the
-routed top in `runs/img/gunzburg_atr_route.png`.
+The picture is the routed top of run t10 (commit e319441): slices 0 and 1, the crossbar,
+and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
+its raster port stations in the south band. The placed top is in
+`runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
+the routed crossbar in `runs/img/raster_crossbar_route.png`.
 
 ## Status
 
-This is the first full pass, in progress, and nothing is signed off. The RTL is frozen at
-bdace5d (`SLOTS` = 192). Three changes followed, each with its reason in the
-specification (Specification, RTL freeze): assertions at e9f4766, and the register file's
-clear decode at c22c180 and d8cdf4e. CI passed at d8cdf4e (17 of 17 steps, 10 minutes,
-empty build folder and HOME, while two flow runs shared the machine).
+This is the first full pass, and nothing is signed off. Every level is routed, has its GDS
+and has had a whole `signoff run`; flat timing has run across both levels in both modes.
+The RTL is frozen at bdace5d (`SLOTS` = 192). Three changes followed, each with its reason
+in the specification (Specification, RTL freeze): assertions at e9f4766, and the register
+file's clear decode at c22c180 and d8cdf4e. CI passed at fe137c2 (17 of 17 steps,
+10 minutes, empty build folder and HOME, while a flow run and a sign-off run shared the
+machine).
 
-| Level | Reached | Result | Records |
-|---|---|---|---|
-| `ring_slice` | routed, ECO stage on its extracted parasitics and routed again (e3), GDS, views, whole `signoff run` (s3) | FAIL: 24 checks pass; slack open at -1.2 ps setup and -4.1 ps hold on `scan_in` paths, routing open with 2 spacing violations at an SRAM's pins; clocks and electrical now pass (their rows were still listed) | r06, r09 |
-| `raster_crossbar` | detailed route of 9d8ccca, bounded to four iterations (d5), finish, views, GDS; whole `signoff run` (s4) still running at this commit | 4,399 router violations (71,943 after the first pass); s4 so far fails structure, LVS (325 shorts from the router's violations), electrical (unbuffered scan enable, 9.5 ns) and slack (setup -107.5 ps, hold -39.1 ps) | r07, r11 |
-| `gunzburg_atr` | routed on the crossbar's clock tree views (d3); built again with the fixes of r10 to global route (g6) | sign-off on d3: FAIL in slack, clocks and electrical, the only checks run; g6: setup -251.8 ps, hold -134.8 ps at global route | r08, r10 |
+| Level | Database | Sign-off run | Verdict | Records |
+|---|---|---|---|---|
+| `ring_slice` | e3: routed, ECO stage on its extracted parasitics and routed again | s6 (fe137c2) | OPEN: 25 checks pass, gate-level simulation, equivalence, DRC, LVS, clocks, electrical and IR drop among them; slack and routing open | r06, r09 |
+| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12 |
+| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation | s7 (e319441) | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); structure (passes since, with the unread AXI write bits listed), IR drop, DRC, LVS and levels fail; slack, clocks and electrical open | r13 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)).
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s3 of the slice |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s3 |
-| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s3 |
-| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s3 |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s6 of the slice (s5, s7 alike) |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s6 |
+| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s6 |
+| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s6 |
 | Cells, all levels | about 110,000 | 124,501 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 10,559) | flow synthesis at e9f4766, [r01](runs/r01_first_synthesis.rst) |
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup and hold, every mode, SS and FF, extracted | met | slice: setup -1.2 ps at SS (1 endpoint), hold -1.9 ps at SS and -4.1 ps at FF (2 endpoints), all on `scan_in` paths, both modes; crossbar (flow's extracted report, with its router violations): setup -107.5 ps (128 endpoints), hold -51.6 ps (37); top d3 (crossbar clock tree views): setup -329.0 ps, hold -227.3 ps at SS, read without the clock trunk's wires (-177.7 and -122.0 ps with them) | s3; crossbar finish of d5; top sign-off on d3 at 42840f1, [r10](runs/r10_top_fixes.rst) |
-| SLVT share at each level | at most 32% | slice 0.4% routed, crossbar 0.5% and top 2.3% after global route | `make check-cells-LEVEL` at 2ca1ea8 |
-| Static IR drop (partition share 0.75%) | at most 2.5% per rail | slice 0.19%, crossbar 0.65% | s3, s4 |
-| DRC and LVS | clean | slice: LVS clean, no DRC marker beyond the classes that stock blocks break (36 of 168 windows), 2 router spacing violations at an SRAM's pins; crossbar: 4,399 router violations | s3, d5 |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | CI at d8cdf4e |
-| Mutants caught | 85% of 30, 70% of 20 | slice 29 of 30 and 20 of 20; crossbar and top pass | s3, CI at d8cdf4e |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (routing and slack open, clocks and electrical failed only on their listed rows, and pass without them); crossbar FAIL so far in structure, LVS, electrical and slack, run not ended at this commit; top FAIL in slack, clocks and electrical on d3 | s3, s4, top at 42840f1 |
-
-The slice's whole run s3 passed every other check, gate-level simulation, equivalence,
-DRC, LVS and IR drop among them.
+| Setup, every mode, SS, extracted | met | slice -1.2 ps (1 endpoint, `scan_in`); crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s6, s5, s7, flat f2 |
+| Hold, every mode, SS and FF, extracted | met | slice -1.9 ps SS, -4.1 ps FF (`scan_in`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s6, s5, s7, f2 |
+| Partition-boundary paths inside their budgets (flat) | met | slice pins up to 343 ps outside at SS, crossbar pins up to 239 ps | f2 |
+| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.19%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% | s6, s5, s7 |
+| DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router spacing violations; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s6, s5, s7 |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at fe137c2 |
+| Mutants caught | 85% of 30, 70% of 20 | pass at every level | s5, s6, s7 |
+| Sign-off at every level | SIGNOFF PASS | slice OPEN, crossbar FAIL, top FAIL | s6, s5, s7 |
 
 Closed in this pass: clock trees at every level (the top's below its own trunk, padded to
 one insertion delay, records [r05](runs/r05_top_clock_tree.rst) and
 [r08](runs/r08_top_clock_and_route.rst)), the SRAM channels of R10
 ([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's global route with its
-data pins placed by bit ([r07](runs/r07_crossbar_route.rst)), the crossbar's clock window
-(all 19,062 registers within 45.45 ps at SS and FF), gate-level simulation from random
-starts, the slice's IR drop, the scan shift simulation at every level (`make
-scan-shift-LEVEL`, the top's on its placed netlist), the four-state reset run (`make
-xcheck`), the SLVT and clock checks, coverage in CI, the post-route ECO stage
-(`make eco-LEVEL`, [r09](runs/r09_slice_eco.rst)), `make signoff` and the hand-off views
+data pins placed by bit ([r07](runs/r07_crossbar_route.rst)), gate-level simulation from
+random starts, the slice's IR drop, DRC and LVS, the scan shift simulation at every level
+(`make scan-shift-LEVEL`, the top's on its placed netlist), the four-state reset run
+(`make xcheck`), the SLVT and clock checks, coverage in CI, the post-route ECO stage
+(`make eco-LEVEL`, [r09](runs/r09_slice_eco.rst)), the top routed on the final partition
+views with hold repaired on extraction ([r13](runs/r13_top_on_final_views.rst)), flat
+timing in both modes (the shift sessions had crashed sta at the scan entry latches behind
+clock gates whose SE the shift mode holds at 1), `make signoff` and the hand-off views
 target, and the RTL freeze with the outlines (Specification, RTL freeze).
 
 Open (every miss stands in `signoff/pending` with its figure):
-- Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst)). Its buses run east and
-  west, so the horizontal layers carry 72% of their capacity at global route and M5 only
-  20%. Keeping half of M2 free for pin access made the global route diverge (g7, g8), so
-  the detailed route runs on the flat 25% reserve and stops after four iterations with
-  its violations: 4,399, falling 78% in its last iteration, mostly end-of-line keep-out,
-  spacing and shorts beside the cells' pins on M2 to M4. A longer route is next. Finish,
-  views, GDS and sign-off of the crossbar follow the route, and then the top must be
-  built again on the crossbar's final views.
-- The slice ([r09](runs/r09_slice_eco.rst)): after its ECO (e3) the `scan_in` paths into
-  chains' first flops miss by 1.2 ps (setup) to 4.1 ps (hold at FF), since those flops are
-  clocked after the registers' mean while the port budget counts from it, and SRAM
-  `g_bank[2]` keeps two spacing violations at its pin edge, which M5 blockages over the
-  pin columns did not clear.
-- The top ([r10](runs/r10_top_fixes.rst)). Its clock is balanced on global route
-  estimates, which read the register tree 151 ps later than extraction and `axi_clk`
-  only 10 ps, so 506 of 886 port registers sit outside the 45.45 ps window and the
-  `axi_clk` to `core_clk` pairs spread +15 to +109 ps at SS in g6. The balance must move
-  to an ECO on extracted parasitics, which has not been written. The g6 detailed route
-  was stopped by the kernel when memory ran out. Clock pin slew at two stations and at the
-  `axi_clk` registers has no fix yet.
-- Flat timing (`make flat-timing`) ran across both levels with extracted parasitics for
-  the first time, on the slice of e3, the crossbar of d5 and the top of d3, and fails:
-  func SS setup -329 ps and hold -184 ps, func FF hold -207 ps, with slice pins up to
-  338 ps outside their budgets, and both shift sessions stopped with a segmentation
-  fault in sta after linking, whose cause is not found yet. The top's parasitics of d3 lack the clock trunk's wires
-  (2,379 drivers without parasitics), so the figures mean little until the top is built
-  again on the final partition views.
-- The crossbar's scan enable net is unbuffered (1,707 pins over the slew limit, 9.5 ns at
-  the clock gates' SE pins), as the top's was before d77a4b4, and the top bit of its
-  response entry field is constant or unread at the slice ports (sign-off's structure
-  check).
+- Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
+  [r12](runs/r12_crossbar_eco_attempt.rst)). Its route stops after four passes with 4,399
+  violations (mostly end-of-line keep-out, spacing and shorts beside the cells' pins on M2
+  to M4), which cause its LVS shorts and DRC markers. An ECO route of it is no shortcut,
+  since the router's first passes tear up and reroute every net as a fresh route does.
+  The crossbar's repairs (its `scan_enable` tree, 1,707 pins over the slew limit and 9.5
+  ns at the clock gates' SE pins; setup -107.5 ps) belong before its detailed route, which
+  then needs a session-long run.
+- The top's clock balance (r13). On extracted parasitics 305 of 879 port registers sit
+  outside the 45.45 ps window at SS (worst 130.3 ps, the partitions through their views),
+  the `axi_clk` to `core_clk` crossing pairs spread +55 to +245 ps at SS, and setup misses
+  by 273 ps at a clock gate's enable, which sees the gate's early clock. The balance is
+  measured on global routes, and the placement estimate reads the long clock branches
+  hundreds of picoseconds off, so it must move to extracted parasitics.
+- The top's IR drop (41.9% on VSS): the worst cells sit in the rows that abut the
+  partitions' halos. Between x 380 and 470 um the VSS rail on the south halo's edge
+  (y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
+  one row below has 17 such via stacks. The top's DRC finds 1,153 M6 shapes wider than 640 nm,
+  all under the M8 straps, so at the grid's M5 to M8 via stacks. The top's LVS shorts (VDD to VSS, which the crossbar's
+  own shorts explain, and four groups of status bits) are not traced yet.
+- The slice ([r09](runs/r09_slice_eco.rst)): the `scan_in` paths into chains' first flops
+  miss by 1.2 ps (setup) to 4.1 ps (hold at FF), and SRAM `g_bank[2]` keeps two spacing
+  violations at its pin edge.
+- Flat timing (f2): setup -272 ps at SS at the same clock gate enable, hold -5 ps at SS
+  and -22 ps at FF, and partition pins outside their budgets by up to 343 ps, the
+  partitions' clock pins arriving late among them.
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
-  against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.7 x
+  against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.3 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
-- Two surviving mutants only change the wait of a read in a slice queue, for which the
-  specification gives no rule. Sign-off's coverage measure drops branches inside
-  functions that end in `return` and some `?:` arms; those run in passing bench checks but
-  are not measured.
+- Surviving mutants: in the slice (s6), one changes only which queued read goes first,
+  for which the specification gives no rule; in the crossbar (s5), one writes the free
+  list at its tail position on every cycle. By our reading that position never holds a
+  listed entry, since the pick slots hold the others, but no proof or test covers it. Sign-off's coverage measure drops branches
+  inside functions that end in `return` and some `?:` arms; those run in passing bench
+  checks but are not measured.
 
 ## Build and test
 
