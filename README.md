@@ -22,9 +22,8 @@ This is the first full pass, and nothing is signed off. Every level is routed, h
 and has had a whole `signoff run`; flat timing has run across both levels in both modes.
 The RTL is frozen at bdace5d (`SLOTS` = 192). Three changes followed, each with its reason
 in the specification (Specification, RTL freeze): assertions at e9f4766, and the register
-file's clear decode at c22c180 and d8cdf4e. CI passed at fe137c2 (17 of 17 steps,
-10 minutes, empty build folder and HOME, while a flow run and a sign-off run shared the
-machine).
+file's clear decode at c22c180 and d8cdf4e. CI passed at c9c4436 (17 of 17 steps,
+13 minutes, empty build folder and HOME).
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
@@ -50,7 +49,7 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 | SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.19%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% | s6, s5, s7 |
 | DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router spacing violations; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s6, s5, s7 |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at fe137c2 |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at c9c4436 |
 | Mutants caught | 85% of 30, 70% of 20 | pass at every level | s5, s6, s7 |
 | Sign-off at every level | SIGNOFF PASS | slice OPEN, crossbar FAIL, top FAIL | s6, s5, s7 |
 
@@ -86,24 +85,25 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The top's IR drop (41.9% on VSS): the worst cells sit in the rows that abut the
   partitions' halos. Between x 380 and 470 um the VSS rail on the south halo's edge
   (y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
-  one row below has 17 such via stacks. The top's DRC finds 1,153 M6 shapes wider than 640 nm,
-  all under the M8 straps, so at the grid's M5 to M8 via stacks. The top's LVS shorts (VDD to VSS, which the crossbar's
-  own shorts explain, and four groups of status bits) are not traced yet.
+  one row below has 17 such via stacks. The top's DRC finds 1,153 M6 shapes wider than
+  640 nm, all under the M8 straps, so at the grid's M5 to M8 via stacks. The top's LVS
+  shorts (VDD to VSS, which the crossbar's own shorts explain, and four groups of status
+  bits) are not traced yet.
 - The slice ([r09](runs/r09_slice_eco.rst)): the `scan_in` paths into chains' first flops
   miss by 1.2 ps (setup) to 4.1 ps (hold at FF), and SRAM `g_bank[2]` keeps two spacing
   violations at its pin edge.
 - Flat timing (f2): setup -272 ps at SS at the same clock gate enable, hold -5 ps at SS
-  and -22 ps at FF, and partition pins outside their budgets by up to 343 ps, the
-  partitions' clock pins arriving late among them.
+  and -22 ps at FF, and partition pins outside their budgets by up to 343 ps. The
+  partitions' registers are clocked 56 to 93 ps after the top's at SS (mean arrivals).
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.3 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
 - Surviving mutants: in the slice (s6), one changes only which queued read goes first,
   for which the specification gives no rule; in the crossbar (s5), one writes the free
   list at its tail position on every cycle. By our reading that position never holds a
-  listed entry, since the pick slots hold the others, but no proof or test covers it. Sign-off's coverage measure drops branches
-  inside functions that end in `return` and some `?:` arms; those run in passing bench
-  checks but are not measured.
+  listed entry, since the pick slots hold the others, but no proof or test covers it.
+  Sign-off's coverage measure drops branches inside functions that end in `return` and
+  some `?:` arms; those run in passing bench checks but are not measured.
 
 ## Build and test
 
@@ -116,10 +116,10 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). At commit d8cdf4e it
-took 10 minutes on this machine with an empty build folder and an empty HOME, while two
-flow runs shared the cores (17 passed, 0 failed). It aims at 20 minutes; the top's function
-checks (15 minutes, most of it in its mutant proofs) set its length.
+partitions, so paths into the partitions are left out there). At commit c9c4436 it
+took 13 minutes on this machine with an empty build folder and an empty HOME (17 passed,
+0 failed). It aims at 20 minutes; the top's function checks (13 minutes, most of it in
+its mutant proofs) set its length.
 
 `make` builds every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, FF and
 TT, netlist, DEF, SPEF and both modes' SDC) under `build/handoff/LEVEL`. `make signoff`
