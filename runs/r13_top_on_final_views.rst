@@ -150,7 +150,10 @@ power and the constraints checks. It failed or left open:
   its M1 and M2 wires but no via up to the M5 straps, while the VDD rail one row below
   has 17 via stacks there;
 * LVS: 5 shorts, VDD to VSS (the crossbar's d5 layout holds VDD to VSS shorts of its own)
-  and four groups of four ``slice_status_lines_used`` bits, not yet traced;
+  and four groups of four ``slice_status_lines_used`` bits. Those are each slice's
+  constant low bits, which its netlist drives from one tie net
+  (``scan_out_7_constant``), so their pins are one net inside the slice while the top
+  names them apart;
 * DRC: 1,153 M6 shapes wider than 640 nm, all under the M8 straps, so at the grid's M5 to
   M8 via stacks, and 74 M4, M5, V3 and V4 markers inside the crossbar at its router
   violations;

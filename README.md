@@ -86,9 +86,9 @@ Open (every miss stands in `signoff/pending` with its figure):
   partitions' halos. Between x 380 and 470 um the VSS rail on the south halo's edge
   (y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
   one row below has 17 such via stacks. The top's DRC finds 1,153 M6 shapes wider than
-  640 nm, all under the M8 straps, so at the grid's M5 to M8 via stacks. The top's LVS
-  shorts (VDD to VSS, which the crossbar's own shorts explain, and four groups of status
-  bits) are not traced yet.
+  640 nm, all under the M8 straps, so at the grid's M5 to M8 via stacks. Of the top's five LVS
+  shorts, VDD to VSS comes with the crossbar's own shorts, and the other four join each
+  slice's constant status bits 0 to 3, which the slice drives from one tie net.
 - The slice ([r09](runs/r09_slice_eco.rst)): the `scan_in` paths into chains' first flops
   miss by 1.2 ps (setup) to 4.1 ps (hold at FF), and SRAM `g_bank[2]` keeps two spacing
   violations at its pin edge.
