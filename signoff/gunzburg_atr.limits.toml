@@ -92,3 +92,8 @@ min = 3.6
 [[goal]]
 figure = "bench_far_read_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 808.704 x 143.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 115730

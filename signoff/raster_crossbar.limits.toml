@@ -1,7 +1,7 @@
 # Raster crossbar partition: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 40000                    # twice the estimate of 20,000
+cells = 60000                    # planned size, corrected at first synthesis from the estimate of 20,000
 
 [limits]
 ir_drop_pct = 0.75               # partition share of the 2.5% per rail; the top keeps 1.75%
@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 204.336 x 119.880 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24500

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 130.464 x 119.880 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15650
