@@ -16,37 +16,49 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Engine export
-# The export pins sit right under the top's north pins. The top keeps 40 ps
-# for its port buffer and about 6 um of wire, on top of its own 360 ps in
-# and 400 ps out.
 set export_inputs [get_ports {export_alloc_valid export_alloc_lines* export_valid export_data* export_vertex* export_attr* export_count*}]
 set export_outputs [get_ports {export_ready export_credit export_credit_wave*}]
-set_input_delay {*}$core -max 400 $export_inputs
-set_input_delay {*}$core -min 0 $export_inputs
+set_input_delay {*}$core -max 425 $export_inputs
+set_input_delay {*}$core -min 10 $export_inputs
 set_output_delay {*}$core -max 440 $export_outputs
-set_output_delay {*}$core -min 0 $export_outputs
+set_output_delay {*}$core -min 20 $export_outputs
 
-# Crossbar and register file link
-# A whole cycle of top wiring runs between a crossbar or station register and
-# the slice register: 882 ps after uncertainty, of which the top's repeated
-# M6/M7 wire (up to 200 um) takes 382 and each end keeps 250 for its clock to
-# output or setup and its route to the pin. Outside the slice: 250 + 382 = 632.
-set link_inputs [get_ports {rst_n read_valid read_slot* read_attr* read_port* read_entry* retire_* limit_*}]
-set link_outputs [get_ports {read_credit response_* status_* event_*}]
-set_input_delay {*}$core -max 632 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max 632 $link_outputs
-set_output_delay {*}$core -min 0 $link_outputs
+# Crossbar link
+# The crossbar's pins drive these without a repeater over up to 240 ps of top
+# wire, so the outside part also holds that wire's load on the far driver and
+# its slow edge at our pin, which our own timing with a BUFx4 and 10 fF misses.
+set read_inputs [get_ports {read_valid read_slot* read_attr* read_port* read_entry*}]
+set retire_inputs [get_ports {retire_valid retire_slot*}]
+set response_outputs [get_ports {response_valid response_data* response_port* response_entry*}]
+set_input_delay {*}$core -max 720 $read_inputs
+set_input_delay {*}$core -min 0 $read_inputs
+set_input_delay {*}$core -max 715 $retire_inputs
+set_input_delay {*}$core -min 5 $retire_inputs
+set_output_delay {*}$core -max 645 [get_ports read_credit]
+set_output_delay {*}$core -min 0 [get_ports read_credit]
+set_output_delay {*}$core -max 740 $response_outputs
+set_output_delay {*}$core -min 0 $response_outputs
+
+# Register file link
+# Status and events meet the first event station's clock gate enable, whose
+# clock runs 81.5 ps ahead of the station's registers.
+set limit_inputs [get_ports {limit_waves* limit_lines*}]
+set status_outputs [get_ports {status_* event_*}]
+set_input_delay {*}$core -max 395 $limit_inputs
+set_input_delay {*}$core -min 30 $limit_inputs
+set_output_delay {*}$core -max 545 $status_outputs
+set_output_delay {*}$core -min -5 $status_outputs
+
+# Core reset
+set_input_delay {*}$core -max 110 [get_ports rst_n]
+set_input_delay {*}$core -min 30 [get_ports rst_n]
 
 # Scan ports
-# A chain leaves through a lockup latch at its scan_out pin, which opens at the
-# falling edge (454 ps), so a boundary between two levels has 882 - 454 = 428 ps
-# for the latch and its pin (137), the top's wire (158) and the next level's
-# route from scan_in to its first flop (133). Outside: 882 - 454 - 137 = 290
-# for scan_out, 882 - 133 = 750 for scan_in.
+# A chain leaves through a lockup latch that opens at the falling edge, and
+# scan_enable is held by case analysis in this mode.
 set_input_delay {*}$core -max 632 [get_ports scan_enable]
 set_input_delay {*}$core -min 0 [get_ports scan_enable]
-set_input_delay {*}$core -max 750 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 290 [get_ports scan_out*]
+set_input_delay {*}$core -max 760 [get_ports scan_in*]
+set_input_delay {*}$core -min 20 [get_ports scan_in*]
+set_output_delay {*}$core -max 345 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -638,20 +638,277 @@ Top buses
    A 120 um partition has 120 / 0.064 = 1,875 M6 tracks. The busiest stretch, over slice 1
    or slice 2, carries one slice link and one raster port, about 360 wires (19%).
 
-Partition links
-   A link between a partition register and a top station or another partition has a
-   whole cycle, 909 - 27 = 882 ps. Each end keeps 250 ps for its clock to output or
-   setup and its route to the pin, and the top's repeated M6/M7 wire (up to 200 um) takes
-   the other 382, so each partition sees 632 ps outside its link pins. Export pins sit
-   right under the top's north pins and keep the top's 360 and 400 ps plus 40 ps for the
-   top's port buffer and wire.
+Port budgets
+   A partition's budget at a port is the part of the cycle that lies outside it, counted
+   from the mean clock arrival of its own registers, as its own sign-off counts it (a
+   ``BUFx4`` driving every input, 10 fF on every output). The partition keeps the rest,
+   909 - 27 - budget = 882 - budget ps. The budgets below are measured on the top as
+   placed and routed in run t10 (on the views of slice e3 and crossbar d5), timed on its
+   extracted parasitics with the partitions' timing views at SS and FF, as the top's own
+   sign-off times it. For each port group we took the pin with the largest top part at SS.
 
-Scan boundary
-   A partition's chain leaves through a lockup latch that opens at the falling edge, so a
-   boundary between two levels has 882 - 454.5 = 428 ps. The latch and its route to
-   ``scan_out`` take 137, the top wire 158 and the next level's route from ``scan_in`` to
-   its first flop 133. A partition therefore sees 290 ps outside ``scan_out`` and 750 ps
-   outside ``scan_in``.
+   Where the other end is a top register (a station or the reset pipeline) or a top port,
+   the top's part is the register's clock to output, or the port's own budget and input
+   driver, plus the top's wire and logic up to the pin. Toward a top register it is the
+   wire and logic from the pin plus the register's setup, and at a clock gate's enable also
+   the lead of the gate's clock over its registers. The budget is that part rounded up to
+   5 ps. The ``-min`` budget is the smallest top part at FF or SS, rounded down, and 0 on
+   an output that drives another partition.
+
+   The crossbar and the slices drive each other's pins directly, with no repeater on the
+   top's M6 and M7 wire, and the wire costs more than its own delay (W). It loads the
+   sending partition's driver with up to 65 fF, which adds ΔA over its delay at 10 fF (from
+   the sender's timing view), and it reaches the far pin with a slow edge (up to 714 ps at
+   SS), which slows the first stage behind it by ΔB. We took ΔB as the receiving pin's own
+   slack on its own parasitics less its inside slack in flat run f2, less W. The top's part
+   of such a link is E = W + ΔA + ΔB, the two budgets add up to 882 + E, and the rest of the
+   cycle, 882 - E, is shared in proportion to what each side takes at that group today
+   (e3 and d5 on their own parasitics). A group on several links takes the largest budget
+   that any of them gives.
+
+   .. list-table:: Links between the partitions (ps, SS)
+      :header-rows: 1
+
+      * - Link
+        - W
+        - ΔA + ΔB
+        - E
+        - Taken today (sender, receiver)
+        - Budgets (sender, receiver)
+      * - crossbar ``slice_read_*`` to slice ``read_*``
+        - 211.1
+        - 65.2 + 141.0
+        - 417.3
+        - 401.8, 222.0
+        - 585, 720
+      * - crossbar ``slice_retire_*`` to slice ``retire_*``
+        - 237.8
+        - 62.8 + 152.3
+        - 452.9
+        - 343.1, 229.2
+        - 625, 715
+      * - slice ``response_*`` to crossbar ``slice_response_*``
+        - 228.0
+        - 71.4 + 122.8
+        - 422.2
+        - 196.1, 431.5
+        - 740, 570
+      * - slice ``read_credit`` to crossbar ``slice_read_credit``
+        - 131.3
+        - 55.8 + 78.7
+        - 265.8
+        - 176.9, 279.1
+        - 645, 505
+      * - slice ``scan_out`` to slice ``scan_in``
+        - 99.1
+        - 37.8 + 82.8
+        - 219.7
+        - 581.9, 133.1
+        - 345, 760
+      * - slice ``scan_out`` to crossbar ``scan_in``
+        - 30.7
+        - 19.5 + 16.9
+        - 67.1
+        - 581.9, 132.7
+        - 220 (345 taken), 735
+      * - crossbar ``scan_out`` to slice ``scan_in``
+        - 45.0
+        - 26.6 + 55.3
+        - 126.9
+        - 583.1, 133.1
+        - 270, 745 (760 taken)
+
+   .. list-table:: Port budgets in ps, -max / -min in the functional mode
+      :header-rows: 1
+
+      * - Level, port group
+        - Other end
+        - Before
+        - Now
+        - Top wire and logic, SS / FF
+        - Station, port or gate
+        - Top's part, SS
+      * - slice ``export_*`` inputs
+        - top port
+        - 400 / 0
+        - 425 / 10
+        - 58.5 / 31.4
+        - 360 port, 5.6 driver
+        - 424.1
+      * - slice ``export_ready``, ``export_credit*``
+        - top port
+        - 440 / 0
+        - 440 / 20
+        - 47.4 / 24.7
+        - 400 port, ΔA -9.9
+        - 437.5
+      * - slice ``read_*`` inputs
+        - crossbar
+        - 632 / 0
+        - 720 / 0
+        - 211.1 / 200.3
+        - see links
+        - 417.3
+      * - slice ``retire_*``
+        - crossbar
+        - 632 / 0
+        - 715 / 5
+        - 237.8 / 229.0
+        - see links
+        - 452.9
+      * - slice ``read_credit``
+        - crossbar
+        - 632 / 0
+        - 645 / 0
+        - 131.3 / 118.2
+        - see links
+        - 265.8
+      * - slice ``response_*``
+        - crossbar
+        - 632 / 0
+        - 740 / 0
+        - 228.0 / 218.4
+        - see links
+        - 422.2
+      * - slice ``limit_*``
+        - configuration station
+        - 632 / 0
+        - 395 / 30
+        - 305.9 / 196.2
+        - 88.7 clock to output
+        - 394.6
+      * - slice ``status_*``, ``event_*``
+        - first event station
+        - 632 / 0
+        - 545 / -5
+        - 495.0 / 329.6
+        - 18.1 setup, ΔA 28.6
+        - 541.7
+      * - slice ``rst_n``
+        - reset pipeline
+        - 632 / 0
+        - 110 / 30
+        - 30.7 / 14.6
+        - 77.7 clock to output
+        - 108.3
+      * - slice ``scan_in*``, ``scan_out*``
+        - slice, crossbar, top
+        - 750 / 0, 290 / 0
+        - 760 / 20, 345 / 0
+        - 99.1 / 93.6
+        - see links
+        - 219.7
+      * - crossbar ``raster_read_*`` inputs
+        - read stations
+        - 450 / 0
+        - 320 / 45
+        - 191.2 / 113.1
+        - 127.7 clock to output
+        - 318.9
+      * - crossbar ``raster_retire_*`` inputs
+        - retire stations
+        - 450 / 0
+        - 350 / 40
+        - 266.5 / 147.1
+        - 79.9 clock to output
+        - 346.3
+      * - crossbar ``raster_read_credit``, ``raster_retire_credit``
+        - read and retire stations
+        - 450 / 0
+        - 180 / 10
+        - 118.0 / 89.1
+        - 26.2 setup, ΔA 33.0
+        - 177.2
+      * - crossbar ``raster_response_valid``
+        - response station's clock gate
+        - 450 / 0
+        - 430 / 50
+        - 180.4 / 128.0
+        - 66.4 setup, 186.7 gate lead, ΔA -5.4
+        - 428.0
+      * - crossbar ``raster_response_data``, ``raster_response_tag``
+        - response stations
+        - 450 / 0
+        - 150 / -10
+        - 62.0 / 57.7
+        - 46.6 setup, ΔA 39.7
+        - 148.3
+      * - crossbar ``slice_read_*`` outputs
+        - slices
+        - 450 / 0
+        - 585 / 0
+        - 211.1 / 200.3
+        - see links
+        - 417.3
+      * - crossbar ``slice_retire_*``
+        - slices
+        - 450 / 0
+        - 625 / 0
+        - 237.8 / 229.0
+        - see links
+        - 452.9
+      * - crossbar ``slice_read_credit``
+        - slices
+        - 450 / 0
+        - 505 / 5
+        - 131.3 / 118.2
+        - see links
+        - 265.8
+      * - crossbar ``slice_response_*``
+        - slices
+        - 450 / 0
+        - 570 / 0
+        - 228.0 / 218.4
+        - see links
+        - 422.2
+      * - crossbar ``rst_n``
+        - reset pipeline
+        - 450 / 0
+        - 225 / 85
+        - 54.6 / 20.6
+        - 166.8 clock to output
+        - 221.4
+      * - crossbar ``scan_in*``, ``scan_out*``
+        - slice 1, slice 2
+        - 750 / 0, 290 / 0
+        - 735 / 10, 270 / 0
+        - 30.7 and 45.0 / 29.4 and 42.1
+        - see links
+        - 67.1, 126.9
+
+   ``scan_enable`` keeps 632 ps at the slice and 450 ps at the crossbar, since case
+   analysis holds it in the functional mode. The shift mode keeps half its 10 ns cycle
+   outside every port.
+
+   Three things are assumed here, and the next flat run checks them.
+
+   * The clock term of every link is zero. The top's tree is being rebuilt so that every
+     top register cluster and partition clock pin is balanced to one insertion delay (Clock
+     tree), with the port registers of each level inside the 45.45 ps window (5% of the
+     period) around their level's mean, which each level's own sign-off holds. On t10 the
+     partitions' registers run 56 to 93 ps after the top's at SS and 39 to 66 ps at FF
+     (flat run f2, mean arrivals of 1,258 ps at the top, 1,316 in the crossbar and 1,314
+     to 1,351 in the slices at SS, and 800, 839 and 840 to 866 ps at FF), and the budgets
+     do not cover that.
+   * A data clock gate on a port path leads its registers by its own branch only: 81.5 ps
+     at the event stations' gates and 186.7 ps at the response stations' at SS, as t10
+     gives them where no delay buffer sits below the gate. Below the gates of link 3's
+     event station and raster 3's response station t10 has padding (239.9 and 303.1 ps),
+     which the rebuilt tree must put above them.
+   * The hold buffers that t10 has on the links into the partitions are left out of the
+     top's part. Hold repair put them there against the t10 tree (up to 300 ps at SS on
+     the export inputs, 62 ps on ``rst_n`` and 151 ps on ``scan_in``). With one insertion
+     delay and the ``-min`` budgets above, those links need none.
+
+   On their own parasitics the present builds are short of these budgets on the links
+   between them: the slice by 60 ps at ``read_*``, 62 at ``retire_*``, 54 at
+   ``response_*``, 45 at ``scan_out`` and 11 at ``scan_in``, the crossbar by 105 ps at
+   ``slice_read_*``, 86 at ``slice_retire_*`` and 120 at ``slice_response_*``. Every other
+   group fits, the crossbar's ``scan_in`` and ``scan_out`` with 14 and 29 ps and the rest
+   with at least 60 ps. Repeaters in the channels on those links would give back most of
+   ΔA + ΔB, up to 215 ps a link. Hold fits every group of both builds at SS and FF, except
+   the crossbar's ``scan_in[7]`` into its chain's first flop (29 ps short at SS, 21 at FF,
+   10 ps better than against the earlier budget).
 
 Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip

@@ -14,21 +14,69 @@ sdc = ["constraints/raster_crossbar.func.sdc"]
 name = "shift"
 sdc = ["constraints/raster_crossbar.shift.sdc"]
 
-# Port budgets, derived from the top floorplan (constraints/raster_crossbar.func.sdc):
-# every link pin faces a whole cycle with 250 ps kept at the far end and at most
-# 200 ps of top wire (the farthest partner is about 170 um away),
-# and a chain leaves through a lockup latch (half a cycle split between the
-# two levels and the top's wire).
+# Port budgets (constraints/raster_crossbar.func.sdc), derived from the routed
+# top (Specification, Sizes and margins). The first entry that matches binds.
+[[timing.port]]
+name = ["raster_read_credit*", "raster_retire_credit*"]
+modes = ["func"]
+output_ns = [0.01, 0.18]
+
+[[timing.port]]
+name = ["raster_read_*"]
+modes = ["func"]
+input_ns = [0.045, 0.32]
+
+[[timing.port]]
+name = ["raster_retire_*"]
+modes = ["func"]
+input_ns = [0.04, 0.35]
+
+[[timing.port]]
+name = ["raster_response_valid*"]
+modes = ["func"]
+output_ns = [0.05, 0.43]
+
+[[timing.port]]
+name = ["raster_response_*"]
+modes = ["func"]
+output_ns = [-0.01, 0.15]
+
+[[timing.port]]
+name = ["slice_read_credit*"]
+modes = ["func"]
+input_ns = [0.005, 0.505]
+
+[[timing.port]]
+name = ["slice_read_*"]
+modes = ["func"]
+output_ns = [0.0, 0.585]
+
+[[timing.port]]
+name = ["slice_retire_*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["slice_response_*"]
+modes = ["func"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.085, 0.225]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.29]
+output_ns = [0.0, 0.27]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.01, 0.735]
 
+# scan_enable, held by case analysis in this mode
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

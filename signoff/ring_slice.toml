@@ -14,31 +14,64 @@ sdc = ["constraints/ring_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_slice.shift.sdc"]
 
-# Port budgets, derived from the top floorplan (constraints/ring_slice.func.sdc):
-# export pins sit under the top's north pins (the top's 360 ps in and 400 ps out
-# plus its port buffer and wire), every link pin faces a whole cycle of top wiring
-# with 250 ps kept at each end, and a chain leaves through a lockup latch
-# (half a cycle split between the two levels and the top's wire).
+# Port budgets (constraints/ring_slice.func.sdc), derived from the routed top
+# (Specification, Sizes and margins). The first entry that matches binds.
 [[timing.port]]
 name = ["export_ready", "export_credit", "export_credit_wave*"]
 modes = ["func"]
-output_ns = [0.0, 0.44]
+output_ns = [0.02, 0.44]
 
 [[timing.port]]
 name = ["export_*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.01, 0.425]
+
+[[timing.port]]
+name = ["read_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.645]
+
+[[timing.port]]
+name = ["read_*"]
+modes = ["func"]
+input_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = ["retire_*"]
+modes = ["func"]
+input_ns = [0.005, 0.715]
+
+[[timing.port]]
+name = ["response_*"]
+modes = ["func"]
+output_ns = [0.0, 0.74]
+
+[[timing.port]]
+name = ["limit_*"]
+modes = ["func"]
+input_ns = [0.03, 0.395]
+
+[[timing.port]]
+name = ["status_*", "event_*"]
+modes = ["func"]
+output_ns = [-0.005, 0.545]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.03, 0.11]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.29]
+output_ns = [0.0, 0.345]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.76]
 
+# scan_enable, held by case analysis in this mode
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
