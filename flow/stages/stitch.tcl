@@ -119,8 +119,11 @@ foreach flop [instances_of SDF*] {
   lappend flops [list $x $y $flop [clock_port [$flop findITerm CLK]] [$clock_net getName]]
 }
 
-# Flops in order along x, taken a clock gate at a time: the gates in order of
-# their flops' mean x
+# Flops taken a clock gate at a time, the gates in order of their flops' mean
+# x. Inside a gate the chain walks to the nearest flop not yet taken: ordered
+# by x alone, the flops of a gate that spans many rows (a crossbar entry's
+# 128 data bits) were visited up and down the rows, and the chains' wire was a
+# fifth of the crossbar's.
 proc by_gate {entries decreasing} {
   set sense [expr {$decreasing ? "-decreasing" : "-increasing"}]
   set gates {}
@@ -133,8 +136,30 @@ proc by_gate {entries decreasing} {
     lappend keyed [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] $members]
   }
   set ordered {}
+  set here {}
   foreach item [lsort -real $sense -index 0 $keyed] {
-    lappend ordered {*}[lsort -integer $sense -index 0 [lindex $item 1]]
+    set left [lsort -integer $sense -index 0 [lindex $item 1]]
+    if {![llength $here]} {
+      set here [lrange [lindex $left 0] 0 1]
+    }
+    while {[llength $left]} {
+      lassign $here x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach entry $left {
+        set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set entry [lindex $left $best]
+      lappend ordered $entry
+      set here [lrange $entry 0 1]
+      set left [lreplace $left $best $best]
+    }
   }
   return $ordered
 }
@@ -290,9 +315,22 @@ puts "Stitched scan chains:\n[join $report \n]"
 # The flops' SE pins join scan_enable through a tree of buffers, one for each
 # run of 32 flops along the chains and again above them, so that placement
 # never has to buffer one net of ten thousand loads.
+# The clock gates' test enables join the tree too, in rows of 32 from south
+# to north: left on the port's net, the crossbar's 1,700 of them reached a
+# slew of 9.5 ns, and repair_design passes over the net as a constant.
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set loads [lmap flop $chained {$flop findITerm SE}]
+set gate_enables {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $loads $iterm] < 0} {
+    lassign [$iterm getAvgXY] found x y
+    lappend gate_enables [list [expr {int($y / (20 * $micron))}] $x $iterm]
+  }
+}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_enables]] {
+  lappend loads [lindex $entry 2]
+}
 set depth 0
 while {[llength $loads] > 32} {
   set drivers {}
