@@ -11,18 +11,24 @@ all: handoff
 include flow/flow.mk
 include $(sort $(wildcard scripts/*.mk))
 
-# Hand-off views of every level: GDS, abstract, timing views at three corners,
-# netlist, DEF, extracted parasitics and the constraints of both modes
-HANDOFF := build/handoff
+# Hand-off views: the assembled GDS, the top's netlist, parasitics and
+# constraints, and each partition's abstract, timing views at SS, FF and TT,
+# netlist, parasitics and port budgets, every SDC for both modes and standing
+# alone (scripts/handoff.mk)
+.PHONY: $(addprefix handoff-,$(LEVELS))
 handoff: $(addprefix handoff-,$(LEVELS))
 
-handoff-%: gds-% views-%
-	@mkdir -p $(HANDOFF)/$*
-	@for kind in gds v def spef; do cp $(FLOW_BUILD)/$*/final.$$kind $(HANDOFF)/$*/$*.$$kind; done
-	@cp $(FLOW_BUILD)/$*/views/$*.lef $(FLOW_BUILD)/$*/views/$*_*.lib $(HANDOFF)/$*/
-	@cp constraints/$*.*.sdc constraints/environment.sdc $(HANDOFF)/$*/
-	@if [ "$*" != gunzburg_atr ]; then cp constraints/partition.shift.sdc $(HANDOFF)/$*/; fi
-	@echo "$*: hand-off views in $(HANDOFF)/$*"
+handoff-gunzburg_atr: gds-gunzburg_atr $(call handoff_sdcs,gunzburg_atr)
+	@for kind in gds v spef; do cp $(FLOW_BUILD)/gunzburg_atr/final.$$kind $(HANDOFF)/gunzburg_atr/gunzburg_atr.$$kind; done
+	@echo "gunzburg_atr: hand-off views in $(HANDOFF)/gunzburg_atr"
+
+define handoff_partition
+handoff-$(1): views-$(1) $(FLOW_BUILD)/$(1)/11_finish.odb $(call handoff_sdcs,$(1))
+	@for kind in v spef; do cp $(FLOW_BUILD)/$(1)/final.$$$$kind $(HANDOFF)/$(1)/$(1).$$$$kind; done
+	@cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_*.lib $(HANDOFF)/$(1)/
+	@echo "$(1): hand-off views in $(HANDOFF)/$(1)"
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call handoff_partition,$(level))))
 
 # Protocol models (outside CI)
 model:
