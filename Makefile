@@ -14,9 +14,9 @@ include $(sort $(wildcard scripts/*.mk))
 # Hand-off views: the assembled GDS, the top's netlist, parasitics and
 # constraints, and each partition's abstract, timing views at SS, FF and TT,
 # netlist, parasitics and port budgets, every SDC for both modes and standing
-# alone (scripts/handoff.mk)
+# alone (scripts/handoff.mk); then the pin orders under doc/
 .PHONY: $(addprefix handoff-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS)) pin-orders
 
 handoff-gunzburg_atr: gds-gunzburg_atr $(call handoff_sdcs,gunzburg_atr)
 	@for kind in gds v spef; do cp $(FLOW_BUILD)/gunzburg_atr/final.$$kind $(HANDOFF)/gunzburg_atr/gunzburg_atr.$$kind; done

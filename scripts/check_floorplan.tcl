@@ -109,8 +109,10 @@ foreach bterm [$block getBTerms] {
 }
 set wrong_side {}
 set wrong_layer {}
+# Each engine's and raster unit's span is a quarter of the built die's width,
+# west to east from the die's own origin.
 set out_of_span {}
-set quarter [expr {[$die dx] / 4.0}]
+set span [expr {[$die dx] / 4.0}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -125,8 +127,9 @@ foreach bterm [$block getBTerms] {
     lappend wrong_side "$name ($where)"
   }
   if {$level eq "gunzburg_atr" && [regexp {^(?:export|raster)(\d)_} $name -> unit]} {
-    if {[$box xMin] < $unit * $quarter || [$box xMax] > ($unit + 1) * $quarter} {
-      lappend out_of_span $name
+    set low [expr {[$die xMin] + $unit * $span}]
+    if {[$box xMin] < $low || [$box xMax] > $low + $span} {
+      lappend out_of_span "$name (x [um [$box xMin]] to [um [$box xMax]])"
     }
   }
   set layer [[$box getTechLayer] getName]
@@ -138,7 +141,8 @@ foreach bterm [$block getBTerms] {
 check {![llength $wrong_side]} "pins on their planned edges [lrange $wrong_side 0 4]"
 check {![llength $wrong_layer]} "pins on M4 east and west, M5 north and south [lrange $wrong_layer 0 4]"
 if {$level eq "gunzburg_atr"} {
-  check {![llength $out_of_span]} "engine and raster pins inside their unit's quarter of the edge [lrange $out_of_span 0 4]"
+  check {![llength $out_of_span]} [format "engine and raster pins inside their unit's span of %.3f um %s" \
+    [um $span] [lrange $out_of_span 0 4]]
 }
 
 # Macro placement and orientation
