@@ -263,6 +263,13 @@ least 8 cycles before the read was accepted. For a beat accepted less than 8 cyc
 before, the read may return either the old or the new data. Two reads of one line, from
 one port or several, each get the line, in either order.
 
+Reads that meet on one bank of a slice, from one port or several, are served one a cycle,
+and the order among them is free. The slice usually serves the oldest read whose bank is
+free, but a read that arrived later can go first (for example, a read that joined the
+queue in the last cycle issues ahead of an older one that the pick left out), and a write
+to the bank holds all of them back. Each read still returns the line it names with its own
+tag, so a raster unit must match responses by tag and never by the order of its requests.
+
 Read errors, each counted in ``READ_ERRORS`` and still answered with one response:
 
 * a slot whose wave entry is not allocated, or ``attr`` at or above its wave's ``N``:
@@ -472,6 +479,8 @@ Transfers that meet
      - Old or new data (the 8-cycle rule above)
    * - Two reads of one line, in one cycle or in any order
      - Both get the line, responses in either order
+   * - Two or more reads of one bank of a slice, queued together
+     - Served one a cycle in an order that is free, each with its own line and tag
    * - Three retirement slots naming one slot
      - The count drops by three, saturating at zero with one retire error per slot missing
    * - Retirements of one slot from several ports in one cycle
