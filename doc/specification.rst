@@ -22,17 +22,17 @@ Levels
      - Cell limit
    * - ``ring_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 20,000 (13,609 measured at 192 slots)
+     - 20,000 (13,722 at RTL freeze, 192 slots)
      - 4 x ``fakeram_256x128``
      - 40,000
    * - ``raster_crossbar``
      - ``u_crossbar``
-     - 59,000 measured (30,000 planned, see Sizing parameter SLOTS)
+     - 20,000, corrected to 60,000 (59,054 at RTL freeze)
      - none
-     - 40,000
+     - 60,000
    * - ``gunzburg_atr``
      - top
-     - 10,000
+     - 10,000 (10,559 at RTL freeze)
      - none of its own
      - 20,000
 
@@ -447,8 +447,10 @@ registered at the west edge and passes through four stages in the top ahead of e
 partition, then through two stages inside the partition that feed its own reset tree. The
 top's own logic and every port station are tapped at the same depth. Every level and port
 station therefore enters and leaves core reset exactly 6 cycles after the pin, in the same
-cycle. The farthest partition pin (slice 3's link edge at x 574 um) is about 570 um from the
-west register, so each of the four hops up to a partition's first stage is under 150 um.
+cycle. The farthest partition pin, slice 3's link edge at x 675.6 um, is about 670 um from
+the west register. As built in run t10, the placer put the second stage at the west edge
+(x 3.5 um), so it drives the third stage of every site directly, up to 538 um away (slices
+2 and 3 split at x 527.4 um), and the last hop to slice 3's pin is 146 um.
 
 What a core reset alone does is given in Interface, Core reset. In short, the rings,
 counts, queues and counters are cleared, every engine and raster port is held not ready,
@@ -511,68 +513,169 @@ the levels because their drops add. Power enters at bumps modelled as sources on
 every 50 um in x and y for each rail, with the two rails 25 um apart. Each SRAM is assumed
 to draw 2 mW.
 
+Grid as built
+^^^^^^^^^^^^^
+
+Every level has VDD and VSS rails on M1 and M2 along its rows (18 nm wide, 0.54 um pitch)
+and 0.12 um straps on M5 every 5.4 um, joined by vias from M2 to M5. In a partition the M5
+straps are the power pins. The slice has a second set of M5 straps halfway between the
+first, because with one set its VDD drop reached 0.84% at the north end of its first SRAM
+channel, and each SRAM's M4 rails join the straps that pass over it. The top adds a mesh of
+1.6 um straps on M8 and M9 at a 12.5 um pitch, a quarter of the bump pitch, which reaches
+its own M5 straps and, through via stacks, the M5 straps of every partition. The bumps are
+given to sign-off as 144 feed points on M9 for each rail (``make bumps``).
+
+The static drops below come from the sign-off runs of the last databases: s6 (slice e3),
+s5 (crossbar d5) and s7 (top t10). A partition is analysed with ideal supplies at its M5
+pins, and the top with its bumps and the partitions' own power. The SRAM model is
+typical-only, so every figure that includes SRAM power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Rail
+     - Static drop
+     - Share
+     - Worst instance, x and y (um)
+   * - ``ring_slice`` (s6)
+     - VDD
+     - 0.152% (1.06 mV)
+     - 0.75%
+     - Clock buffer of the export writer's data, 44.8, 113.1
+   * - ``ring_slice`` (s6)
+     - VSS
+     - 0.188% (1.32 mV)
+     - 0.75%
+     - Root clock buffer of the registers, 70.8, 71.3
+   * - ``raster_crossbar`` (s5)
+     - VDD
+     - 0.641% (4.48 mV)
+     - 0.75%
+     - Clock buffer of response input 3, 201.2, 77.0 (east edge)
+   * - ``raster_crossbar`` (s5)
+     - VSS
+     - 0.654% (4.58 mV)
+     - 0.75%
+     - Clock buffer of response input 2, 201.2, 76.7 (east edge)
+   * - ``gunzburg_atr`` (s7)
+     - VDD
+     - 2.583% (18.1 mV)
+     - 1.75%
+     - ``u_slice1`` clock delay buffer, 312.7, 19.2
+   * - ``gunzburg_atr`` (s7)
+     - VSS
+     - 41.873% (293 mV)
+     - 1.75%
+     - Register clock buffer below the trunk, 429.2, 11.9 (top row of the south band)
+
+Both partitions keep their shares. The top misses its share on both rails. Its VSS drop
+has a cause in the layout: between x 380 and 470 um the VSS rail on the south halo's edge
+(y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
+one row below has 17 via stacks there. The same run counts 1,612 instances over the limit
+in that row and 1,473 in the top row of the north band, which abuts the partitions'
+halos too. The power that sign-off estimates for the workload is 30.8 mW for a slice,
+30.7 mW for the crossbar and 170.0 mW for the top with its partitions (s6, s5, s7).
+
 Floorplan
 ---------
 
-The die is a strip of about 706 x 136 um (5.2 to 1) between the shader-engine row to the
-north and the raster row to the south. The outline is fixed at RTL freeze from the measured
-cell area, so the figures below are estimates until then.
+The die is a strip of 808.3 x 143.1 um (5.65 to 1) between the shader-engine row to the
+north and the raster row to the south, as built in run t10. The plan had about
+706 x 136 um, and the strip grew because the crossbar came out 200 um wide, not 110. The
+outline at RTL freeze is 808.7 um wide (RTL freeze), and the 0.4 um between the two is
+the crossbar's width, 203.9 um as built (d5) against 204.3 um. The origin is the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - x (um)
+     - x (um), run t10
      - Orientation
    * - Top region (``axi_regfile``, clock and reset entry)
-     - 0 to 30
+     - 0 to 40.0
      -
    * - ``u_slice0``
-     - 40 to 168
+     - 40.0 to 170.5
      - R0
    * - ``u_slice1``
-     - 178 to 306
+     - 180.6 to 311.0
      - R0
    * - ``u_crossbar``
-     - 316 to 426
+     - 321.1 to 525.0
      - R0
    * - ``u_slice2``
-     - 436 to 564
+     - 535.0 to 665.5
      - MY
    * - ``u_slice3``
-     - 574 to 702
+     - 675.6 to 806.0
      - MY
 
-Every partition is 120 um tall and the plain channels between them are 10 um wide (the
-specification allows 12 at most). A top band about 10 um tall runs along the south edge
-under all partitions. It holds the raster port stations, repeaters, the branches of the
-clock tree, and the reset and configuration stations.
+Every partition is 119.9 um tall and stands at y 13.0 to 132.8 um with a 1.08 um halo.
+The plain channels between them are 10.08, 10.04, 10.04 and 10.08 um wide, west to east
+(the specification allows 12 at most), and 2.2 um remain east of slice 3. The top's own
+rows form a south band of 40 rows (y 2.2 to 13.0 um) under all partitions, which holds the
+raster port stations, repeaters, the clock tree's trunk and branches, and the reset and
+configuration stations, and a north band of 30 rows (y 132.8 to 140.9 um) for the engine
+port buffers and the jog from the top's export pins to a slice's.
 
 Pins
 ^^^^
 
-Each engine's span is one quarter of the die width (176.5 um). Engine ``e``'s export pins
-sit on the north edge within its span, right above the export pins on slice ``e``'s north
-edge, whose centre falls inside that span. Each raster unit's pins sit on the south edge at
-the end of its span nearest the crossbar. ``clk``, ``aclk``, the resets, AXI4-Lite and the
-scan inputs enter on the west edge, and the scan outputs leave on the east edge next to
-slice 3, where the chains end. The spans are listed in Integration, Pin placement.
+Each engine's and raster unit's span is one quarter of the die width, 202.07 um on the
+built die, from x = 202.07 * e to 202.07 * (e + 1) um. Engine ``e``'s export pins sit on
+the north edge within its span, above the export pins on slice ``e``'s north edge. Each
+raster unit's pins sit on the south edge at the end of its span nearest the crossbar. The
+ranges as built are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Span, x (um)
+     - Engine export pins, x (um)
+     - Raster pins, x (um)
+   * - 0
+     - 0 to 202.07
+     - 81.3 to 129.2
+     - 187.9 to 202.0
+   * - 1
+     - 202.07 to 404.14
+     - 221.9 to 269.8
+     - 381.2 to 398.6
+   * - 2
+     - 404.14 to 606.20
+     - 576.3 to 606.2
+     - 406.7 to 426.1
+   * - 3
+     - 606.20 to 808.27
+     - 716.8 to 764.7
+     - 606.3 to 623.6
+
+``clk``, ``aclk``, the resets, AXI4-Lite and the scan inputs enter on the west edge, with
+``clk`` at y 8.9 um, level with the south band where the trunk runs. The scan outputs leave
+on the east edge at y 39.5 to 40.4 um, next to slice 3, where the chains end. Every pin,
+with its layer and position, is listed in Integration, Pin placement.
 
 A slice's link pins (read requests, retirements, responses, configuration and events,
 reset, scan and clock) sit on its east edge in R0, so the mirrored slices 2 and 3 face the
 crossbar with the same pin placement. The crossbar's west edge serves slices 0 and 1 and
 rasters 0 and 1, and its east edge serves slices 2 and 3 and rasters 2 and 3, so no top
-bus crosses it.
+bus crosses it. A slice's export pins are centred on its north edge, which puts them
+inside the engine's span in slices 0, 1 and 3. Slice 2's centre (x 600.3 um) is inside
+engine 2's span, but its pins run on to x 624.2 um, 18 um past the span's end, so the top
+jogs those wires in its north band.
 
 SRAMs
 ^^^^^
 
 A slice's four SRAMs stand in one row flush with the south core edge as two facing pairs
-(MY, channel, R0). The SRAM pins are on one short side, so each pair's pins face a 10 um
-channel (12 if the first placement needs it) that holds both banks' data registers. Only
-M3 and M5 leave such a channel, so each carries one shared 128-bit write bus in and one
-128-bit read bus out after a 2:1 mux in the channel. The logic fills the band above the
-SRAMs and the column on the link side.
+(MY, channel, R0). The SRAM pins are on one short side, so each pair's pins face a
+channel, 10.06 um wide as built, that holds both banks' data registers. Only M3 and M5
+leave such a channel, so each carries one shared 128-bit write bus in and one 128-bit read
+bus out after a 2:1 mux in the channel. The logic fills the band above the SRAMs and the
+column on the link side.
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -590,8 +693,8 @@ Routing layers
      - M1, M2 and M5
    * - Top
      - M1 to M7, the eight 128-bit buses on M6 and M7 over the partitions
-     - set by the floorplan scripts
-     - M8 and M9
+     - M4 on the west and east edges, M5 and M7 on the north and south edges
+     - M1, M2, M5, M8 and M9
 
 Repeaters on the top buses are placed only in the channels and bands.
 
@@ -605,28 +708,98 @@ pin (through the insertion delay in the partition's timing view) is balanced to 
 insertion delay. A linear spine from the west edge would spread the top's port registers
 by about 200 ps, far outside the 45 ps window (5% of the period) at port registers.
 
+As built in run t10, ``core_clk`` runs from ``clk`` on six ``BUFx12`` trunk buffers, the
+first at the pin, along the south band to x 404.1 um. The tool's tree grows below the
+trunk's end, one tree for the 32 clock gates and one for the 1,199 other registers, each
+in H-tree form. Delay buffers then pad the branches to one insertion delay: 329 in four
+rounds for the registers, and 26 to 45 at each partition clock pin, whose target is the
+registers' mean arrival less the partition's own insertion delay. The partitions' clock
+pins sit low on their link edges (y 18.9 um), next to the south band. ``axi_clk`` has its
+own tree from ``aclk``, padded by 135 buffers and then by 47 at its root to the
+``core_clk`` insertion delay. Inside a partition the tool builds the tree alone from the
+clock pin (604 clock tree cells in the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``core_clk`` mean arrival at the top's registers (ps)
+     - 1,258.0
+     - 967.6
+     - 799.6
+     - s7
+   * - ``axi_clk`` mean arrival at the register file (ps)
+     - 1,374.0
+     - 1,061.3
+     - 884.3
+     - s7
+   * - Slice, mean arrival at its registers from its clock pin (ps)
+     - 273.2
+     - 206.7
+     - 170.8
+     - s6
+   * - Crossbar, mean arrival at its registers from its clock pin (ps)
+     - 403.2
+     - 305.1
+     - 250.2
+     - s5
+   * - Slice timing view, clock pin to registers, rising edge (ps)
+     - 187.8 to 255.8
+     - 145.8 to 205.1
+     - 121.1 to 176.4
+     - e3
+   * - Crossbar timing view, clock pin to registers, rising edge (ps)
+     - 335.6 to 432.8
+     - 260.3 to 338.8
+     - 216.0 to 283.7
+     - d5
+
+The balance was measured on global routes at the clock tree stage (``core_clk`` registers
+at 1,390.5 ps at SS there), and extraction reads the long branches differently. On
+extracted parasitics 299 of the top's 874 port registers lie outside the 45.45 ps window
+at SS (worst 95.9 ps, s7), and 53 clock pins have a slew over 60 ps at TT (worst
+221.7 ps). The slice's port registers are within 36.9 ps of their mean at SS (s6), and
+the crossbar's within 48.8 ps, with 2 of 1,483 outside (s5). In the top the ``axi_clk``
+mean reads 116 ps later than the ``core_clk`` mean at SS, where the plan balanced the two.
+
 Sizes and margins
 -----------------
 
 Slice
-   The four SRAMs take 4 x 16.72 x 84 = 5,618 um². About one cell in ten is a scan flop
-   (the count array alone holds 256 x 6 = 1,536), so 2,000 ``SDFHx1`` at 0.365 um² and
-   18,000 other cells at an assumed 0.09 um² give 730 + 1,620 = 2,350 um². At 52%,
-   (5,618 + 2,350) / 0.52 = 15,320 um², which is 128 x 120 um at the partition height.
-   The SRAM row is 2 x (2 x 16.72 + 10) = 86.9 um wide, which leaves about 41 um for the
-   link-side column and a 36 um band above the SRAMs (120 - 84).
+   The four SRAMs take 4 x 16.72 x 84 = 5,618 um². At RTL freeze the slice synthesized to
+   13,722 standard cells, of them 2,398 flops and 4 clock gates, which take 1,958 um² once
+   the flops are scan flops (floorplan of run e3). With the SRAMs that is 7,576 um², and at
+   52% it gives a core of 126.1 x 115.6 um and a die of 130.5 x 119.9 um. Routed, the
+   standard cells take 2,390 um² (s6). The SRAM row is 2 x (2 x 16.72 + 10.06) = 87.0 um
+   wide, which leaves a 39.1 um column on the link side and a 31.6 um band above the SRAMs
+   (115.6 - 84).
 
 Crossbar
-   The storage is 4 x 4 x 8 x 16 = 2,048 read queue bits (slot, attribute, tag),
-   4 x 16 x 133 = 8,512 response bits (line and tag) and 4 x 4 x 8 x 24 = 3,072 retire
-   bits (three slots), 13,632 in all and about 14,000 flops with pointers and credits. At
-   0.365 um² each they take 5,110 um². With about 16,000 other cells at 0.09 um² the
-   crossbar needs 6,550 um², and (6,550 / 0.50) / 120 = 109 um, rounded to 110 x 120 um.
+   The plan sized the crossbar from its storage, about 14,000 flops with 8-deep read
+   queues, at about 110 x 120 um. At RTL freeze it synthesized to 59,054 standard cells, of
+   them 19,054 flops and 536 clock gates: the 16-deep read queues and the two response
+   pools hold about 19,000 flops, and their entry selects and queue logic come on top.
+   The planned size is therefore corrected to 60,000 cells, which the sign-off limits
+   hold. The cells take 11,520 um² with scan flops (floorplan of run d5), and at 50% they
+   give a core of 199.6 x 115.6 um and a die of 203.9 x 119.9 um. Routed, they take
+   12,945 um² (s5).
+
+Top
+   The top's own logic synthesized to 10,559 cells at RTL freeze and 10,613 after the
+   register file's clear decode (c22c180), of them 2,443 flops and 32 clock gates. Its
+   cells take 1,582 um² (floorplan of run t10) beside the partitions' 87,004 um² in a
+   core of 804.0 x 138.8 um, and 2,693 um² routed (s7). The total is 124,501
+   standard cells at RTL freeze and 124,555 now.
 
 Die
-   Widths from west to east are 30 (top region) + 5 x 10 (channels) + 4 x 128 (slices)
-   + 110 (crossbar) + 4 (east margin) = 706 um. Heights from south to north are 10 (band)
-   + 120 (partitions) + 6 (north margin) = 136 um.
+   Widths from west to east are 40.0 (top region) + 4 x 130.5 (slices) + 203.9
+   (crossbar) + 10.08 + 10.04 + 10.04 + 10.08 (channels) + 2.2 (east margin) = 808.3 um.
+   Heights from south to north are 2.16 (core margin) + 10.8 (south band, 40 rows) +
+   119.9 (partitions) + 8.1 (north band, 30 rows) + 2.16 = 143.1 um.
 
 SRAM channel
    A 10 um channel holds 10 / 0.036 = 277 M3 tracks and 10 / 0.048 = 208 M5 tracks, 485
