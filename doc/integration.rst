@@ -1,72 +1,136 @@
 Integration
 ===========
 
-Gunzburg-ATR is a strip of about 706 x 136 um placed between the shader-engine row to the
-north and the raster row to the south, and neither row moves. Its origin is the south-west
-corner. The four ring slices sit under the engines they serve, and the raster crossbar sits
-in the middle of the strip, between slice 1 and slice 2 (Specification, Floorplan). The
-outline is fixed at RTL freeze from the measured cell area, so the sizes on this page are
-estimates until then.
+Gunzburg-ATR is a strip of 808.3 x 143.1 um, as built in run t10, placed between the
+shader-engine row to the north and the raster row to the south, and neither row moves. Its
+origin is the south-west corner. The four ring slices sit under the engines they serve,
+the raster crossbar sits in the middle of the strip between slice 1 and slice 2, and the
+top's own rows run in a band along the south edge and a narrow one along the north edge
+(Specification, Floorplan). The outline at RTL freeze is 808.7 um wide. The built die is
+0.4 um narrower, and so is its crossbar.
 
 Pin placement
 -------------
 
-Engine ``e``'s span is one quarter of the die width, from x = 176.5 * e to
-176.5 * (e + 1) um. Its export pins are centred over slice ``e``, and raster ``r``'s pins
-sit at the end of its span nearest the crossbar. The east edge has no pins. Pin counts are
-for ``SLOTS`` = 256.
+Each engine and each raster unit owns a quarter of the die width, 202.07 um on the built
+die: unit ``e`` from x = 202.07 * e to 202.07 * (e + 1) um. Engine ``e``'s export pins sit
+on the north edge over slice ``e``, and raster ``r``'s pins sit on the south edge at the
+end of its span nearest the crossbar. The floorplan check (``make check-floorplan-LEVEL``)
+holds every engine and raster pin inside its unit's span, and that test passes on the
+routed top of run t10. Pin counts are for ``SLOTS`` = 192, which gives the same widths
+as 256 (``$clog2`` of both is 8, and ``credit_wave`` has 3 bits at 6 and at 8 waves).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Count
+     - Count (in, out)
      - Span, x (um)
+     - Pins as built, x (um)
    * - North
      - ``export0_*``
-     - 152
-     - 0 to 176.5, centred near 104
+     - 152 (147, 5)
+     - 0 to 202.07
+     - 81.3 to 129.2
    * - North
      - ``export1_*``
-     - 152
-     - 176.5 to 353, centred near 242
+     - 152 (147, 5)
+     - 202.07 to 404.14
+     - 221.9 to 269.8
    * - North
      - ``export2_*``
-     - 152
-     - 353 to 529.5, centred near 500
+     - 152 (147, 5)
+     - 404.14 to 606.20
+     - 576.3 to 606.2
    * - North
      - ``export3_*``
-     - 152
-     - 529.5 to 706, centred near 638
+     - 152 (147, 5)
+     - 606.20 to 808.27
+     - 716.8 to 764.7
    * - South
      - ``raster0_*``
-     - 182
-     - about 150 to 176
+     - 182 (46, 136)
+     - 0 to 202.07
+     - 187.9 to 202.0
    * - South
      - ``raster1_*``
-     - 182
-     - about 330 to 353
+     - 182 (46, 136)
+     - 202.07 to 404.14
+     - 381.2 to 398.6
    * - South
      - ``raster2_*``
-     - 182
-     - about 353 to 375
+     - 182 (46, 136)
+     - 404.14 to 606.20
+     - 406.7 to 426.1
    * - South
      - ``raster3_*``
-     - 182
-     - about 530 to 550
+     - 182 (46, 136)
+     - 606.20 to 808.27
+     - 606.3 to 623.6
    * - West
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``s_axi_*``, ``scan_enable``,
        ``scan_in[7:0]``
-     - 119
+     - 119 (78, 41)
      - along the edge
+     - y 8.9 to 141.0
    * - East
-     - ``scan_out[7:0]``, where every top chain ends in the top's own flops
-     - 8
+     - ``scan_out[7:0]``
+     - 8 (0, 8)
      - along the edge
+     - y 39.5 to 40.4
 
-The exact pin coordinates and layers are produced by the floorplan scripts and listed in
-the hand-off views. The port list and the transfer rules are in Interface.
+Engine and raster pins are on M5 and M7, and the west and east pins on M4.
+The scan outputs leave on the east edge because every top chain ends in the top's own
+flops at the east end of the strip, next to slice 3, and the scan ports keep their 455 ps
+budget in the functional mode too. Every pin's name, direction, layer and position, west
+to east, is given for the shader-engine team in `Engine export pins <pins_north.rst>`_ and
+for the raster team in `Raster unit pins <pins_south.rst>`_. Both tables are written from
+the routed top by ``scripts/pin_order.tcl`` (``make pin-orders``, part of ``make``), so
+they follow the layout, and they name the run they come from. The port list and the
+transfer rules are in Interface.
+
+One slice, four placements
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four slices are one partition with one pin placement, placed in R0 west of the
+crossbar and mirrored (MY) east of it. `Slice pins in the top <pins_slices.rst>`_ lists
+every slice pin where it lands in the routed top for each instance. In short (run t10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Export pins (152), x (um)
+     - Link pins (236) and clock pin
+     - Link edge faces
+   * - ``u_slice0``
+     - R0
+     - 81.3 to 129.2, inside engine 0's span
+     - East edge, x 170.5, y 15.0 to 117.9, clock at y 18.9
+     - ``u_slice1`` across a 10.08 um channel
+   * - ``u_slice1``
+     - R0
+     - 221.9 to 269.8, inside engine 1's span
+     - East edge, x 311.0
+     - ``u_crossbar`` across 10.04 um
+   * - ``u_slice2``
+     - MY
+     - 576.3 to 624.2, 18 um past engine 2's span
+     - West edge, x 535.1
+     - ``u_crossbar`` across 10.04 um
+   * - ``u_slice3``
+     - MY
+     - 716.8 to 764.7, inside engine 3's span
+     - West edge, x 675.6
+     - ``u_slice2`` across 10.08 um
+
+The link pins and the clock pin land at the same heights in all four instances, on the
+edge that faces the crossbar, and the export pins stay on the north edge under the
+engine row. Slice 2's export pins are centred on the slice, whose centre (x 600.3 um) is
+inside engine 2's span, but they run 18 um past its end, so the top jogs those wires in
+its north band to its own pins, which stay inside the span.
 
 Port budgets
 ------------
@@ -131,58 +195,199 @@ edge of ``aclk`` on a rising edge of ``clk``. The block times the crossings betw
 as single-cycle synchronous paths, so any other relation breaks them. Uncertainty is
 27 ps for setup and 8 ps for hold.
 
+Both clocks enter on the west edge on M4: ``clk`` at y 8.9 um, level with the south band
+where the ``core_clk`` trunk runs to the die centre, and ``aclk`` at y 133.2 um beside the
+AXI pins. Inside the block each partition's clock pin sits low on its link edge (y 18.9 um)
+and is fed from the top's tree, so an integrator sees only the two top pins. The top's
+tree is padded so that every partition clock pin arrives at the top registers' mean
+arrival less the partition's own insertion delay (Specification, Clock tree). That
+insertion delay, from the clock pin to the partition's registers, is in each timing view
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. In the views of the last
+runs (rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition (run)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``ring_slice`` (e3)
+     - 187.8 to 255.8
+     - 145.8 to 205.1
+     - 121.1 to 176.4
+   * - ``raster_crossbar`` (d5)
+     - 335.6 to 432.8
+     - 260.3 to 338.8
+     - 216.0 to 283.7
+
+On extracted parasitics the top's ``core_clk`` registers are clocked at 1,258.0 ps at SS,
+967.6 ps at TT and 799.6 ps at FF after ``clk`` on average, and the ``axi_clk`` registers
+at 1,374.0, 1,061.3 and 884.3 ps after ``aclk`` (sign-off s7). The top's clock balance is
+not closed: 299 of its 874 port registers lie outside the 45.45 ps window at SS.
+
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``aresetn`` to
-``aclk``. A core reset takes effect 6 ``clk`` cycles after ``rst_n`` is first sampled low
-and ends 6 cycles after it is sampled high, and a one-cycle pulse is enough. Engines and
-raster units must drop their credits, waves and read tags when they see ``rst_n`` low
-(Interface, Core reset). An AXI reset acts after 2 ``aclk`` cycles (Interface, AXI
-reset). ``scan_enable`` must be low while ``rst_n`` is asserted, because a flop in shift
-takes its scan input and ignores the reset.
+``aclk``, and both enter on the west edge (y 92.7 and 141.0 um). A core reset takes effect
+6 ``clk`` cycles after ``rst_n`` is first sampled low and ends 6 cycles after it is sampled
+high, and a one-cycle pulse is enough. Engines and raster units must drop their credits,
+waves and read tags when they see ``rst_n`` low (Interface, Core reset). An AXI reset acts
+after 2 ``aclk`` cycles (Interface, AXI reset). ``scan_enable`` must be low while
+``rst_n`` is asserted, because a flop in shift takes its scan input and ignores the reset.
 
 In ``shift`` mode ``scan_enable`` is 1 and both clocks run at 100 MHz. There are eight
-chains, ``scan_in[k]`` to ``scan_out[k]``, and each runs through all five partitions
-and then the top's own flops. The ASAP7 scan flop has only an inverted output, so the chains invert data
-from flop to flop, and a pattern leaves a chain inverted when the chain holds an odd
-number of flops. The polarity and length of each chain are to be confirmed by the scan
-shift simulation.
+chains, ``scan_in[k]`` to ``scan_out[k]``, and each runs through all five partitions and
+then the top's own flops (306 in chains 0 to 6 and 301 in chain 7, run t10). The ASAP7
+scan flop has only an inverted output, so the chains invert data from flop to flop, and a
+pattern leaves a chain inverted when the chain holds an odd number of flops. The scan
+shift simulation (``make scan-shift-gunzburg_atr``) shifts a pattern through every chain of
+the top's netlist and prints each chain's length, latency and polarity at ``scan_out``.
 
 Power
 -----
 
-M8 and M9 carry power over the whole block and the top routes no signals above M7.
-Supplies are taken at bumps every 50 um in x and y for each rail, with VDD and VSS 25 um
-apart. The specification's limit of 2.5% static IR drop per rail is shared as 0.75% inside
-each partition and 1.75% in the top. The analysis assumes 2 mW per SRAM macro, 32 mW for
-the 16 macros. The SRAM model is typical-only, so power figures that rest on it are
-estimates.
+M8 and M9 carry power over the whole block and the top routes no signals above M7. The
+top's mesh is 1.6 um straps on M8 and M9 at a 12.5 um pitch, joined through via stacks to
+the partitions' M5 straps and to the top's own M5 straps over its rows, whose M1 and M2
+rails feed the cells. Supplies are taken at bumps every 50 um in x and y for each rail,
+with VDD and VSS 25 um apart, given to sign-off as 144 feed points on M9 for each rail.
+The specification's limit of 2.5% static IR drop per rail (15.75 mV at 0.63 V) is shared
+as 0.75% inside each partition and 1.75% in the top, because the drops of the two levels
+add. The analysis assumes 2 mW per SRAM macro, 32 mW for the 16 macros. The SRAM model is
+typical-only, so power and IR figures that rest on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - VDD drop
+     - VSS drop
+     - Share
+   * - ``ring_slice`` (s6)
+     - 0.152%
+     - 0.188%
+     - 0.75%
+   * - ``raster_crossbar`` (s5)
+     - 0.641%
+     - 0.654%
+     - 0.75%
+   * - ``gunzburg_atr`` (s7)
+     - 2.583%
+     - 41.873%
+     - 1.75%
+
+Added up, the VDD drop reaches 2.74% under a slice and 3.22% under the crossbar, over the
+2.5% limit because of the top's share. The top's VSS drop comes from a missing via stack
+between the VSS rail on the south halo's edge and the M5 straps (Specification, Power)
+and is open.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the final database of each level and collects them in
-``build/handoff/LEVEL``. The timing views are written one corner per OpenROAD session (SS,
-FF and TT), from the routed database with its extracted parasitics and from constraints
-without driving cells. The SDC files source the sign-off tool's ``sdc.tcl``, whose
-``at_mean_arrival`` puts each port budget against the register nearest the mean clock
-arrival, so they need that file where they are read.
+``make`` builds every level and collects its hand-off views in ``build/handoff/LEVEL``.
+They come from the routed database of each level (``final.odb``) and the parasitics that
+the finish stage extracts from it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - ``gunzburg_atr``
+     - ``ring_slice``, ``raster_crossbar``
    * - GDS
-     - Assembled layout of the block
+     - ``gunzburg_atr.gds``, the assembled layout with both partitions' layouts
+     -
    * - LEF
-     - Abstracts of the block and of each partition, with pins and blockages on every
-       layer they use
+     -
+     - ``LEVEL.lef``, abstract with pins and blockages on every layer it uses
    * - Liberty
-     - Timing views of the block and of each partition
+     -
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib`` (SS, FF, TT)
    * - Netlist
-     - Verilog netlist of each level, with its scan chains
-   * - DEF
-     - Routed layout of each level
+     - ``gunzburg_atr.v``, with the partitions as instances
+     - ``LEVEL.v``, with its scan chains
    * - SPEF
-     - Extracted parasitics of each level
+     - ``gunzburg_atr.spef``, the top's own nets
+     - ``LEVEL.spef``
    * - SDC
-     - Constraints for ``func`` and ``shift``, with the partition port budgets
+     - ``gunzburg_atr.func.sdc``, ``gunzburg_atr.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, the port budgets
+
+The fakeram SRAMs have an abstract only, so their cells in the GDS are empty. Each timing
+view is written in an OpenROAD session of its own with one corner loaded, from
+constraints without the input driving cells, because the timing model would otherwise add
+the clock pin's driver delay to every arc. A view holds the partition's clock insertion
+delay (Clocks and resets) and its setup, hold and clock-to-output arcs at its pins.
+
+Reading the constraints
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every SDC stands alone: it sources no other file. The budgets count from each clock's
+mean arrival at the level's own registers, so each SDC creates a virtual clock for every
+clock it budgets (``core_clk_reference``, and ``axi_clk_reference`` at the top), with the
+same period, waveform and uncertainty, whose latency is that mean arrival. The generator
+(``scripts/handoff_sdc.tcl``) measures it on the routed database with its extracted
+parasitics at SS, FF and TT and writes all three into the file. A reader picks one by
+setting ``::handoff_corner`` to ``slow``, ``fast`` or ``typical`` before reading the file,
+to match the Liberty in use, and ``slow`` is taken when it is not set. The file propagates
+the real clocks itself, and the reference clocks must stay ideal, because a propagated
+virtual clock loses its latency. With the kit's FF cell libraries and the SRAM model read,
+a session on the slice at FF continues:
+
+.. code-block:: tcl
+
+   set ::handoff_corner fast
+   read_verilog ring_slice.v
+   link_design ring_slice
+   read_sdc ring_slice.func.sdc
+   read_spef ring_slice.spef
+
+The top is read the same way with ``ring_slice_fast.lib`` and ``raster_crossbar_fast.lib``
+beside the cell libraries, and for flat timing each partition's netlist is read as well and
+its SPEF onto each instance (``read_spef -path u_slice0 ring_slice.spef``). The netlists
+hold the filler and tap cells, which a timer without their Liberty takes as black boxes.
+Read this way at SS in a plain ``sta`` session with an empty environment, the top's views
+and its functional SDC give setup -273.1 ps and hold -2.4 ps with no ``check_setup``
+finding, as sign-off s7. The reference latencies written from the last databases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC (database)
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``ring_slice``, both modes (e3)
+     - ``core_clk``
+     - 273.2
+     - 206.7
+     - 170.8
+   * - ``raster_crossbar``, both modes (d5)
+     - ``core_clk``
+     - 403.2
+     - 305.1
+     - 250.2
+   * - ``gunzburg_atr``, both modes (t10)
+     - ``core_clk``
+     - 1,258.0
+     - 967.6
+     - 799.6
+   * - ``gunzburg_atr``, both modes (t10)
+     - ``axi_clk``
+     - 1,374.0
+     - 1,061.3
+     - 884.3
+
+They agree with the mean arrivals that the sign-off runs s6, s5 and s7 record, to 0.1 ps.
+Sign-off itself puts a budget on the register nearest the mean, whose own clock path
+carries the 5% on-chip variation, so its reference lies later for setup and earlier for
+hold by half the derate spread. Timed on the slice (e3) with the same parasitics, the
+worst port slacks from the hand-off SDC are 18.3 to 18.4 ps better on inputs and as much
+worse on outputs at SS than from the flow's constraints, and 11.3 to 11.4 ps at FF.
+
+OpenSTA needs one more command for the shift mode. With ``scan_enable`` held at 1 it
+drops the rising edge through every clock gate, so the registers behind the gates lose
+their clock, and at the top the scan entry latches behind one crash its first timing
+update. Setting the gates' ``SE`` pins to don't care before the SDC is read avoids both
+(``set_logic_dc`` on the ``SE`` pins of the ``ICG*`` cells), as the generator and the
+project's flat timing do.
