@@ -16,22 +16,7 @@ its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
 the routed crossbar in `runs/img/raster_crossbar_route.png`.
 
-## Status
-
-This is the first full pass, and nothing is signed off. Every level is routed, has its GDS
-and has had a whole `signoff run`; flat timing has run across both levels in both modes.
-The RTL is frozen at bdace5d (`SLOTS` = 192). Three changes followed, each with its reason
-in the specification (Specification, RTL freeze): assertions at e9f4766, and the register
-file's clear decode at c22c180 and d8cdf4e. CI passed at c9c4436 (17 of 17 steps,
-13 minutes, empty build folder and HOME).
-
-| Level | Database | Sign-off run | Verdict | Records |
-|---|---|---|---|---|
-| `ring_slice` | e3: routed, ECO stage on its extracted parasitics and routed again | s6 (fe137c2) | OPEN: 25 checks pass, gate-level simulation, equivalence, DRC, LVS, clocks, electrical and IR drop among them; slack and routing open | r06, r09 |
-| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12 |
-| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation | s7 (e319441) | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); structure (passes since, with the unread AXI write bits listed), IR drop, DRC, LVS and levels fail; slack, clocks and electrical open | r13 |
-
-Figures come from the runs named in each row (see [runs](runs/README.rst)).
+## Targets
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -52,6 +37,27 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at c9c4436 |
 | Mutants caught | 85% of 30, 70% of 20 | pass at every level | s5, s6, s7 |
 | Sign-off at every level | SIGNOFF PASS | slice OPEN, crossbar FAIL, top FAIL | s6, s5, s7 |
+
+Figures come from the runs named in each row (see [runs](runs/README.rst)).
+
+## Status of each level
+
+This is the first full pass. Every level is routed, has its GDS and has had a whole
+`signoff run`; flat timing has run across both levels in both modes. The RTL is frozen at
+bdace5d (`SLOTS` = 192). Three changes followed, each with its reason in the
+specification (Specification, RTL freeze): assertions at e9f4766, and the register file's
+clear decode at c22c180 and d8cdf4e. CI passed at c9c4436 (17 of 17 steps, 13 minutes,
+empty build folder and HOME).
+
+| Level | Database | Sign-off run | Verdict | Records |
+|---|---|---|---|---|
+| `ring_slice` | e3: routed, ECO stage on its extracted parasitics and routed again | s6 (fe137c2) | OPEN: 25 checks pass, gate-level simulation, equivalence, DRC, LVS, clocks, electrical and IR drop among them; slack and routing open | r06, r09 |
+| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12 |
+| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation | s7 (e319441) | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); structure (passes since, with the unread AXI write bits listed), IR drop, DRC, LVS and levels fail; slack, clocks and electrical open | r13 |
+
+## Signed off and open
+
+Nothing is signed off: no level has reached SIGNOFF PASS.
 
 Closed in this pass: clock trees at every level (the top's below its own trunk, padded to
 one insertion delay, records [r05](runs/r05_top_clock_tree.rst) and
@@ -98,14 +104,16 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.3 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
-- Surviving mutants: in the slice (s6), one changes only which queued read goes first,
-  for which the specification gives no rule; in the crossbar (s5), one writes the free
+- Surviving mutants: in the slice (s6), one changes only which queued read goes first.
+  The interface leaves that order free where reads meet on one bank (Interface, Raster
+  reads and responses), and the bench matches responses by tag, so no port-level test
+  can tell the mutant from the design. In the crossbar (s5), one writes the free
   list at its tail position on every cycle. By our reading that position never holds a
   listed entry, since the pick slots hold the others, but no proof or test covers it.
   Sign-off's coverage measure drops branches inside functions that end in `return` and
   some `?:` arms; those run in passing bench checks but are not measured.
 
-## Build and test
+## Test
 
 The test command is
 
@@ -121,11 +129,25 @@ took 13 minutes on this machine with an empty build folder and an empty HOME (17
 0 failed). It aims at 20 minutes; the top's function checks (13 minutes, most of it in
 its mutant proofs) set its length.
 
-`make` builds every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, FF and
-TT, netlist, DEF, SPEF and both modes' SDC) under `build/handoff/LEVEL`. `make signoff`
-does that and then runs `signoff run` at every level and the project's own checks
-(`scripts/signoff.sh`); it takes hours. The hand-off SDC sources `/opt/signoff/sdc.tcl`
-for the port budgets' reference register.
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off command),
+OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+and Debian's `rumur` for `make model`. `build/` holds every result and is never committed.
+
+## Build and hand-off
+
+`make` builds every level to GDS and collects the hand-off views under
+`build/handoff/LEVEL`: the assembled top's GDS, netlist, SPEF and an SDC for each mode,
+and each partition's LEF abstract, Liberty at SS, FF and TT, netlist, SPEF and its port
+budgets as an SDC for each mode. Every SDC stands alone: `scripts/handoff_sdc.tcl` writes
+the port budgets' reference, the registers' mean clock arrival, as a virtual clock whose
+latency it measures on the routed database at each corner. `make pin-orders`, part of
+the hand-off, writes the pin tables for the neighbouring rows under `doc/` from the
+routed top (Integration, Pin placement). `make signoff` builds everything and then runs
+`signoff run` at every level and the project's own checks (`scripts/signoff.sh`); it
+takes hours.
 
 Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`:
 `make bench` (the eleven bench runs with Verilator), `make model` and `make model-faults`
@@ -133,14 +155,11 @@ Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`
 `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
 `route-image-LEVEL`, the checks `check-floorplan-LEVEL`, `check-cells-LEVEL`,
 `check-clock-LEVEL`, `scan-shift-LEVEL`, `xcheck`, `flat-timing`, their bad-input tests
-(`*-test`), `make bumps` (the top's bump feed points for IR drop) and `make signoff-LEVEL`.
+(`*-test`, among them `check-floorplan-spans-test` for the top's pin spans), `make bumps`
+(the top's bump feed points for IR drop), `make handoff-LEVEL`, `make pin-orders` and
+`make signoff-LEVEL`.
 Flow stages run at `FLOW_THREADS=4`, which their content stamps hold; the crossbar's
 detailed route sets eight threads in its level settings.
-
-The project needs these installed tools: `signoff` (the project's sign-off command),
-OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-and Debian's `rumur` for `make model`. `build/` holds every result and is never committed.
 
 ## Layout
 
@@ -152,7 +171,7 @@ and Debian's `rumur` for `make model`. `build/` holds every result and is never 
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the own Tcl stages from scan to GDS and views |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits |
-| `scripts/` | Bench runner, CI, sign-off run, and the own checks: floorplan and scan, SLVT, clock, scan shift, four-state reset, flat timing, bump points |
-| `doc/` | Specification, interface, design review, integration notes |
+| `scripts/` | Bench runner, CI, sign-off run, hand-off SDC and pin order generators, and the own checks: floorplan and scan, SLVT, clock, scan shift, four-state reset, flat timing, bump points |
+| `doc/` | Specification, interface, design review, integration notes and the generated pin tables |
 | `runs/` | Table of runs, run records and layout pictures |
 | `tests/cases/` | Inputs that the project's own checks must reject |
