@@ -303,7 +303,8 @@ module gunzburg_atr
     );
 
     bus_station #(
-      .WIDTH (RESPONSE_BITS)
+      .WIDTH (RESPONSE_BITS),
+      .GATED (1'b0)
     ) u_response_station (
       .clk         (clk),
       .rst_n       (site_rst_n[raster_site(r)]),
@@ -616,7 +617,8 @@ module gunzburg_atr
     assign slice_limit_lines[s] = {config_link_data[STAGES][BLOCK_BITS-1:0], BLOCK_SHIFT'(0)};
 
     // Events and occupancy back to the register file, with one more station
-    // at its end so that the counters start from a local register
+    // at its end so that the counters start from a local register. The first
+    // station's valid is formed from the slice's outputs, so it is not gated.
     logic [STATUS_BITS-1:0]                         status_in;
     logic [EVENT_BITS-1:0]                          events_in;
     logic [STAGES+1:0]                              event_link_valid;
@@ -635,7 +637,8 @@ module gunzburg_atr
       localparam bit WEST = 2 * j > STAGES;
 
       bus_station #(
-        .WIDTH (STATUS_BITS + EVENT_BITS)
+        .WIDTH (STATUS_BITS + EVENT_BITS),
+        .GATED (j > 0)
       ) u_station (
         .clk         (clk),
         .rst_n       (WEST ? regfile_rst_n[s] : site_rst_n[slice_site(s)]),

@@ -40,7 +40,8 @@ module request_station
 
   // Request register
   bus_station #(
-    .WIDTH (SLICE_BITS + PAYLOAD_BITS)
+    .WIDTH (SLICE_BITS + PAYLOAD_BITS),
+    .GATED (1'b0)
   ) u_request (
     .clk         (clk),
     .rst_n       (rst_n),
