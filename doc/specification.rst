@@ -100,7 +100,13 @@ Top
    ``core_clk``, because a half-rate sampler misses a one-cycle core event.
 
 ``bus_station``
-   A pipeline register on the long buses, with its data clock-gated on valid.
+   A pipeline register on the long buses. Where its valid comes from a top register (the
+   configuration links and every event station after the first), its data is clock-gated
+   on valid. Where valid comes straight from a partition output or a top input (the read,
+   retire and response stations at the raster ports and each link's first event station),
+   the data is held by a load enable on the ungated clock instead, because a gate's enable
+   is timed to the gate's own clock, which arrives ahead of the registers' clock. Every
+   clock gate of the top is therefore enabled from a top register.
 
 ``reset_pipe``
    The core reset pipeline (see Resets).
@@ -313,6 +319,48 @@ on ``raster0_response_``.
 Nine cycles are planned against the specification's bound of 12. Up to two more may go to
 a mid-strip station or a second arbitration stage, decided from the first placed timing.
 The SRAM access time comes from the typical-only SRAM model and is an estimate.
+
+Response entry allocation
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each pool of a port (8 entries, served by 2 slices) has an ``entry_allocator``. Free
+entries wait in an 8-position circular list, and each slice has one pick slot that holds
+an entry taken from the list ahead of need. A slot that is used or empty is refilled from
+the front of the list in the same cycle, and the list is advanced past those entries at
+the start of the next cycle. A released entry is written at the tail position, and the
+tail moves on by one. We show that the tail position never holds a listed entry, so that
+a write there without a release (sign-off's surviving crossbar mutant) changes nothing
+that any port can see.
+
+In a cycle let ``L`` be the number of listed entries (``current_count``, after the
+advance), ``P`` the number of full pick slots, and ``F`` the number of entries reserved by
+a read whose response has not yet been sent.
+
+1. The tail equals ``current_head + L`` modulo 8. At reset the head is 0, ``L`` is 6 and
+   the tail is 6. The advance moves the head forward and ``L`` back by the same number,
+   and a release adds one to both the count and the tail.
+2. ``L + P + F = 8``. At reset this is 6 + 2 + 0. A refill that finds a listed entry moves
+   it from the list to a slot, a read moves it from its slot to reserved, and a release
+   moves it from reserved back to the list. A release always names a reserved entry,
+   because a response lands only in the entry that its read reserved (asserted in
+   ``response_buffer``), each read returns exactly once, and the entry is released when
+   its response is sent.
+3. ``L`` is never 8. By (2) that needs ``P = 0`` and ``F = 0`` in some cycle ``t + 1``.
+   A read that reserves an entry in cycle ``t`` leaves it reserved in ``t + 1``, so no
+   read took an entry in ``t``. Both slots are then empty in ``t + 1`` only if both were
+   empty in ``t`` and neither refill found an entry. Empty slots always refill, so the
+   list was empty in ``t``, and in ``t + 1`` it holds at most the one entry released in
+   ``t``.
+
+The listed positions run from ``current_head`` to ``current_head + L - 1``, so by (1) and
+(3) the tail is never one of them. A position past the tail joins the list only through a
+release, which writes it first. The list window does read positions past the listed
+ones, but a refill from such a position leaves its slot empty, and an empty slot's entry
+is never used: a read is granted only with a full slot (asserted in ``entry_allocator``),
+and the read's entry register loads only on dispatch or in reset. The mutant therefore changes no
+port in any legal run, and no test at the crossbar's ports can catch it. The
+allocator's own assertion that no release arrives while all 8 entries are listed checks
+(3) in every cycle with a release of every bench run.
 
 Throughput
 ----------
@@ -705,6 +753,28 @@ and the top is built again from synthesis, where its layout was not final.
 At d8cdf4e the same decode is written as continuous assignments ahead of those
 registers, with the same logic, because Icarus could not compile the first form and the
 four-state reset run failed on it.
+
+A third change, at 8f2721e, answers the slack check of the top routed in run t10
+(sign-off s7). Its worst setup path, -273.1 ps at SS, ran from ``u_slice3/event_read_error``
+through the link word's valid logic into the enable of link 3's first event station's
+clock gate. A gate's enable is timed to the gate's own clock, which the tree delivers well
+ahead of the registers' clock (835 ps against 1,446 ps at the slice's launching register
+in flat run f2). A path from a partition output or a top input to a gate enable therefore
+never gets the whole cycle that a partition link is budgeted with (Sizes and margins,
+Partition links), and no repair of the routed top can give it one. We listed the
+startpoints of every gate enable of the synthesized top. Of its 32 gates, 16 were enabled
+straight from a partition output or a top input: each link's first event station (from the
+slice's event and occupancy outputs), the four response stations (from the crossbar's
+response valid) and the eight read and retire port stations (from the raster units' valid
+pins). These stations now hold their data by a load enable on the ungated clock
+(``bus_station`` with ``GATED`` = 0). It loads on valid or reset, as the gate opened, so
+every port sees the same values in every cycle, and no cycle count in Interface changes.
+The valid flops stay as they were, outside any gate, and the other 16 gates are enabled
+from top registers. Synthesis of the top gives 12,441 cells in place of 10,618 (16 clock
+gates in place of 32, the same 2,443 flops), most of the difference being the load
+enables of 788 data bits. The change was made in the RTL, as at c22c180, because only the
+top's own logic changes and the top is built again from synthesis. The routed top of run
+t10 predates it.
 
 Settled decisions
 -----------------

@@ -20,10 +20,12 @@ the routed crossbar in `runs/img/raster_crossbar_route.png`.
 
 This is the first full pass, and nothing is signed off. Every level is routed, has its GDS
 and has had a whole `signoff run`; flat timing has run across both levels in both modes.
-The RTL is frozen at bdace5d (`SLOTS` = 192). Three changes followed, each with its reason
-in the specification (Specification, RTL freeze): assertions at e9f4766, and the register
-file's clear decode at c22c180 and d8cdf4e. CI passed at c9c4436 (17 of 17 steps,
-13 minutes, empty build folder and HOME).
+The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
+in the specification (Specification, RTL freeze): assertions at e9f4766, the register
+file's clear decode at c22c180 and d8cdf4e, and at 8f2721e the top stations whose valid
+comes from a partition output or a top input, which now hold their data by a load enable
+instead of a clock gate. The routed top (t10) and its sign-off run s7 predate 8f2721e.
+CI passed at c9c4436 (17 of 17 steps, 13 minutes, empty build folder and HOME).
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
@@ -79,7 +81,8 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The top's clock balance (r13). On extracted parasitics 305 of 879 port registers sit
   outside the 45.45 ps window at SS (worst 130.3 ps, the partitions through their views),
   the `axi_clk` to `core_clk` crossing pairs spread +55 to +245 ps at SS, and setup misses
-  by 273 ps at a clock gate's enable, which sees the gate's early clock. The balance is
+  by 273 ps at a clock gate's enable, which sees the gate's early clock (no top gate is
+  enabled from a partition or a top input since 8f2721e, not yet rebuilt). The balance is
   measured on global routes, and the placement estimate reads the long clock branches
   hundreds of picoseconds off, so it must move to extracted parasitics.
 - The top's IR drop (41.9% on VSS): the worst cells sit in the rows that abut the
@@ -100,8 +103,10 @@ Open (every miss stands in `signoff/pending` with its figure):
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
 - Surviving mutants: in the slice (s6), one changes only which queued read goes first,
   for which the specification gives no rule; in the crossbar (s5), one writes the free
-  list at its tail position on every cycle. By our reading that position never holds a
-  listed entry, since the pick slots hold the others, but no proof or test covers it.
+  list at its tail position on every cycle. That position never holds a listed entry
+  (proof in Specification, Response entry allocation), so no port shows the mutant. At
+  the top, one makes each slice's event link send a word every cycle, which only costs
+  power, and sign-off's proof does not decide it within its minute.
   Sign-off's coverage measure drops branches inside functions that end in `return` and
   some `?:` arms; those run in passing bench checks but are not measured.
 
