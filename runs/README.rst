@@ -560,6 +560,17 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 
      - 
      - r13
+   * - t11
+     - 8f2721e
+     - ``gunzburg_atr`` (slice e3 and crossbar d5 views)
+     - clock tree
+     - -174.0 (clock tree)
+     - -4,068.2
+     - -177.8 (clock tree, no hold repair before extraction)
+     - 
+     - 
+     - 804.0 x 138.8
+     - r14
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -573,4 +584,5 @@ slice's ECO stage on its routed database, r10 the routed top's own timing and el
 misses and the top built again with their fixes, r11 the crossbar's stricter global route
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
-hold repair moved to extraction.
+hold repair moved to extraction, r14 the top's stations whose valid comes from a partition
+or a pin, built without a clock gate.
