@@ -357,10 +357,10 @@ The listed positions run from ``current_head`` to ``current_head + L - 1``, so b
 release, which writes it first. The list window does read positions past the listed
 ones, but a refill from such a position leaves its slot empty, and an empty slot's entry
 is never used: a read is granted only with a full slot (asserted in ``entry_allocator``),
-and the read's entry register loads only on dispatch or in reset. The mutant therefore changes no
-port in any legal run, and no test at the crossbar's ports can catch it. The
+and the read's entry register loads only on dispatch or in reset. The mutant therefore
+changes no port in any legal run, and no test at the crossbar's ports can catch it. The
 allocator's own assertion that no release arrives while all 8 entries are listed checks
-(3) in every cycle with a release of every bench run.
+(3) in every cycle that has a release, in every bench run.
 
 Throughput
 ----------
