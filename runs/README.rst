@@ -563,11 +563,11 @@ global routing and DRC from the detailed router or sign-off, as each row says.
    * - t11
      - 8f2721e
      - ``gunzburg_atr`` (slice e3 and crossbar d5 views)
-     - clock tree
-     - -174.0 (clock tree)
-     - -4,068.2
-     - -177.8 (clock tree, no hold repair before extraction)
-     - 
+     - global route
+     - -204.1 (global route)
+     - -3,289.1
+     - -168.8 (global route, no hold repair before extraction)
+     - 0
      - 
      - 804.0 x 138.8
      - r14

@@ -41,13 +41,16 @@ At 8f2721e those 16 stations hold their data by a load enable on the ungated clo
 gates, all enabled from top registers. The bench, coverage and mutants pass as before, and
 the four-state reset run passes with its bad inputs.
 
-Run t11: the top to the clock tree
-----------------------------------
+Run t11: the top to global route
+--------------------------------
 
-The top was built from synthesis to the clock tree on the same partition views as t10
-(``make $O build/flow/gunzburg_atr/8_cts.odb``, FLOW_THREADS=4, the eight view files held
-old with ``-o``). It was not routed, because the top's routes need more memory than this
-run had. Slack below is on the placement estimate at SS with propagated clocks.
+The top was built from synthesis to global route on the same partition views as t10
+(``make $O build/flow/gunzburg_atr/9_global_route.odb``, FLOW_THREADS=4, the eight view
+files held old with ``-o``). It was not routed further, because the top's detailed route
+needs more memory than this run had (14.1 GB in t10). The per-pin figures come from an
+OpenROAD session with the top's flow settings on each run's global route database, with
+the global route parasitics at SS and propagated clocks. The same session reads t10's
+gate path at -229.3 ps, as its stage report does.
 
 .. list-table::
    :header-rows: 1
@@ -61,30 +64,37 @@ run had. Slack below is on the placement estimate at SS with propagated clocks.
    * - cells after placement, less taps
      - 13,296
      - 15,105
-   * - setup WNS after placement, ideal clocks (ps)
-     - +19.4
-     - +4.9 (a held event station's flop to ``scan_out[1]``)
-   * - setup WNS at the clock tree (ps)
-     - -201.1 (36 endpoints)
-     - -174.0 (45 endpoints)
-   * - worst gate enable at the clock tree (ps)
-     - +14.7 (``g_link[3].g_event[3]``)
-     - -55.0 (``g_link[3].g_config[2]``)
-   * - worst data pin of the held stations at the clock tree (ps)
+   * - setup WNS, TNS at the clock tree (ps)
+     - -201.1, -3,566.3 (36 endpoints)
+     - -174.0, -4,068.2 (45 endpoints)
+   * - setup WNS, TNS at global route (ps)
+     - -229.3, -2,959.3 (38 endpoints)
+     - -204.1, -3,289.1 (40 endpoints)
+   * - worst top gate enable at global route (ps)
+     - -229.3 (``g_link[3].g_event[0]``, from ``u_slice3``)
+     - -18.1 (``g_link[3].g_config[2]``, from the reset leaf)
+   * - worst data pin of the held stations at global route (ps)
      - 
-     - +180.4 (response), +236.0 (read), +323.3 (first event), +326.2 (retire)
+     - +2.7 (first event), +83.8 (response), +198.1 (read), +316.1 (retire)
 
-Both worst paths at the clock tree run from the scan lockup latches into the register
-file's ``axi_clk`` registers, as in t10. The two gates that now miss, ``g_link[3]``'s
-``g_config[2]`` (-55.0 ps) and ``g_event[1]`` (-52.0 ps), are reached from the reset leaf
-``u_reset_pipe.site_rst_n[4]`` through the reset that every gate enable is ORed with. The
-leaf is clocked 1,509 ps after the edge and the gates 832 ps after it, so a path from a
-top register to a gate enable also has only about 230 ps, less the gate's 69 ps setup.
+The worst path of t11 at global route runs from a scan lockup latch into the register
+file's ``axi_clk`` registers, a path that t10 had too (-201.1 ps at its clock tree). The
+held event station of link 3 meets by only 2.7 ps. Its path starts at ``u_slice3``'s
+``event_export_error[1]``, which the slice's timing view gives 406 ps after its clock pin
+against the 250 ps that a partition keeps at its end of a link, and then passes the link
+word's valid logic (four OR levels) and the load enable.
+
+Two remaining gates miss, ``g_link[3]``'s ``g_config[2]`` (-18.1 ps) and ``g_event[1]``
+(-11.6 ps). Both are reached from the reset leaf ``u_reset_pipe.site_rst_n[4]`` through the
+reset that every gate enable is ORed with. The leaf is clocked 1,518 ps after the edge and
+the gates 900 ps after it, so a path from a top register to a gate enable has only about
+290 ps, less the gate's setup of about 65 ps.
 
 What was not checked
 --------------------
 
-The estimate does not show the gates' early clock as extraction does: t10's clock tree
-stage read +211.4 ps at the gate where its routed database failed by 273 ps. The change
-is judged on the routed top only once it is routed again, and the reset paths into the
-remaining gates need a look then.
+The top was not routed, extracted or signed off on this RTL. In t10 the gate path lost
+another 44 ps from global route to extraction, so the held event station of link 3 and
+the reset paths into the two link gates may miss once routed. Gate-level simulation ran on
+the synthesized netlist only, and equivalence, which compares the final netlist with it,
+did not run.
