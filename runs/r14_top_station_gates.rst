@@ -4,7 +4,7 @@ Top: stations whose valid comes from a partition or a pin, without a clock gate
 Sign-off s7 on the routed top of run t10 failed setup by -273.1 ps at SS, from
 ``u_slice3/event_read_error`` into the enable of link 3's first event station's clock gate.
 Flat run f2 shows why: the gate's clock arrives 835 ps after the edge at SS, the slice's
-launching register 1,446 ps after it, so the enable has about 300 ps of the cycle for the
+launching register 1,446 ps after it, so the enable has about 260 ps of the cycle for the
 slice's output buffer, 200 um of top wire and the link word's valid logic::
 
     1445.751 1445.751   clock network delay (propagated)
