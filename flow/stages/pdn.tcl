@@ -39,8 +39,13 @@ if {[llength $partitions]} {
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
   add_pdn_connect -grid core -layers {M5 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # pdngen keeps every shape off a partition's obstruction grown by this halo.
+  # At the rows' own halo the outermost rail of a band lost its stacks to M5
+  # wherever the abstract's obstruction comes within 0.1 um of the partition's
+  # edge, so the grid's halo is half the rows'.
   define_pdn_grid -name partitions -macro -cells {ring_slice raster_crossbar} \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 [expr {$macro_halo / 2}]]
   add_pdn_connect -grid partitions -layers {M5 M8}
 }
 
@@ -48,3 +53,4 @@ level_hook pdn
 pdngen
 
 save_stage 5_pdn
+source flow/stages/grid_checks.tcl
