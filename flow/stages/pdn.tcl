@@ -33,10 +33,14 @@ if {[llength [instances_of fakeram_256x128]]} {
 
 # Top mesh
 # Each rail's bumps are 50 um apart and the two rails 25 um apart, so the
-# straps repeat at a quarter of that. M8 to M9 vias need the wider cut pitch.
+# straps repeat at an eighth of that and a 16 um bump lands on two or three
+# M9 straps of its net. At a quarter of it (12.5 um) the partitions' VSS pins
+# dropped 2.7%. The spacing is what the pitch leaves, since pdngen wants a
+# pitch of at least twice width and spacing. M8 to M9 vias need the wider cut
+# pitch.
 if {[llength $partitions]} {
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
   add_pdn_connect -grid core -layers {M5 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
