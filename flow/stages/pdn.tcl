@@ -41,7 +41,13 @@ if {[llength [instances_of fakeram_256x128]]} {
 if {[llength $partitions]} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
-  add_pdn_connect -grid core -layers {M5 M8}
+
+  # The M5 to M8 stacks get one cut per M6 pad, the pads 96 nm apart. An
+  # array as tall as the M8 strap makes an M6 pad wider than the deck's 640 nm
+  # (M6.W.2), and its V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3). The
+  # pads are 54 nm square, so 96 nm leaves them the 32 nm that M6 needs.
+  set stack_cuts {M6 0.096}
+  add_pdn_connect -grid core -layers {M5 M8} -split_cuts $stack_cuts
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # pdngen keeps every shape off a partition's obstruction grown by this halo.
@@ -50,7 +56,7 @@ if {[llength $partitions]} {
   # edge, so the grid's halo is half the rows'.
   define_pdn_grid -name partitions -macro -cells {ring_slice raster_crossbar} \
     -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-  add_pdn_connect -grid partitions -layers {M5 M8}
+  add_pdn_connect -grid partitions -layers {M5 M8} -split_cuts $stack_cuts
 }
 
 level_hook pdn
