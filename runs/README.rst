@@ -560,6 +560,17 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 
      - 
      - r13
+   * - g9
+     - a065a11
+     - ``gunzburg_atr`` (slice e3 and crossbar d5 views, new power grid)
+     - global route; IR estimate and grid DRC on the power grid stage
+     - -235.1
+     - -4,517.2
+     - -211.7 (not repaired before the ECO stage)
+     - 0
+     - grid alone: no M6.W.2, V6.S.1-2-3 or M8.S.8
+     - 804.0 x 138.8
+     - r16
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -573,4 +584,5 @@ slice's ECO stage on its routed database, r10 the routed top's own timing and el
 misses and the top built again with their fixes, r11 the crossbar's stricter global route
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
-hold repair moved to extraction.
+hold repair moved to extraction, r16 the top's power grid (the band rails' via stacks,
+the mesh pitch and the M6 pads of the stacks).
