@@ -22,4 +22,31 @@ $moved setPlacementStatus FIRM
 set cell [lindex [instances_of INVx*] 0]
 [$cell findITerm VDD] disconnect
 
+# A rail without its stacks: the V4 cuts over the first VSS rail removed
+set rail_y {}
+set cuts {}
+foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {$rail_y eq "" && ![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+      set rail_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+foreach swire [[[ord::get_db_block] findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] || ([$box yMin] + [$box yMax]) / 2 != $rail_y} continue
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    if {[[$via getBottomLayer] getName] eq "M4"} {
+      lappend cuts $box
+    }
+  }
+}
+foreach box $cuts {
+  odb::dbSBox_destroy $box
+}
+catch {source flow/stages/grid_checks.tcl}
+
 source flow/stages/checks.tcl
