@@ -99,7 +99,7 @@ FLOW_SCRIPT_10_eco          = flow/stages/eco.tcl
 FLOW_SCRIPT_11_finish      = flow/stages/finish.tcl
 
 FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/levels/$(1)_pins.tcl
-FLOW_INPUTS_5_pdn          = $(wildcard flow/levels/$(1)_pdn.tcl)
+FLOW_INPUTS_5_pdn          = $(wildcard flow/levels/$(1)_pdn.tcl) flow/stages/grid_checks.tcl
 FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl $(wildcard flow/levels/$(1)_datapath.tcl) $(wildcard flow/levels/$(1)_place.tcl) flow/stages/stitch.tcl flow/stages/checks.tcl
 FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
 FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
@@ -274,6 +274,7 @@ flow-checks-test: $(FLOW_BUILD)/ring_slice/6_global_place.odb
 	  && grep -q "FAILED: check_setup: .*unconstrained endpoints" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && grep -q "FAILED: .* overlaps " $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && grep -q "FAILED: .*/VDD is not on a POWER net" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && grep -q "FAILED: VSS rail at y .* no via stack to M5" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && echo "the flow checks stopped on every fault of the bad slice"
 
 # Bump feed points of the top for sign-off's IR drop analysis (committed)

@@ -33,18 +33,34 @@ if {[llength [instances_of fakeram_256x128]]} {
 
 # Top mesh
 # Each rail's bumps are 50 um apart and the two rails 25 um apart, so the
-# straps repeat at a quarter of that. M8 to M9 vias need the wider cut pitch.
+# straps repeat at an eighth of that and a 16 um bump lands on two or three
+# M9 straps of its net. At a quarter of it (12.5 um) the partitions' VSS pins
+# dropped 2.7%. The spacing is what the pitch leaves, since pdngen wants a
+# pitch of at least twice width and spacing. M8 to M9 vias need the wider cut
+# pitch.
 if {[llength $partitions]} {
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-  add_pdn_connect -grid core -layers {M5 M8}
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
+
+  # The M5 to M8 stacks get one cut per M6 pad, the pads 96 nm apart. An
+  # array as tall as the M8 strap makes an M6 pad wider than the deck's 640 nm
+  # (M6.W.2), and its V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3). The
+  # pads are 54 nm square, so 96 nm leaves them the 32 nm that M6 needs.
+  set stack_cuts {M6 0.096}
+  add_pdn_connect -grid core -layers {M5 M8} -split_cuts $stack_cuts
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # pdngen keeps every shape off a partition's obstruction grown by this halo.
+  # At the rows' own halo the outermost rail of a band lost its stacks to M5
+  # wherever the abstract's obstruction comes within 0.1 um of the partition's
+  # edge, so the grid's halo is half the rows'.
   define_pdn_grid -name partitions -macro -cells {ring_slice raster_crossbar} \
-    -halo [lrepeat 4 $macro_halo]
-  add_pdn_connect -grid partitions -layers {M5 M8}
+    -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+  add_pdn_connect -grid partitions -layers {M5 M8} -split_cuts $stack_cuts
 }
 
 level_hook pdn
 pdngen
 
 save_stage 5_pdn
+source flow/stages/grid_checks.tcl
