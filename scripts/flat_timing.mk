@@ -61,20 +61,21 @@ flat-timing-estimate: $(FLAT_PLACED_NETLISTS)
 
 # Bad inputs
 # An estimate with 2 ns added in the cell behind slice 1's retire_valid pin,
-# and with a crossbar whose slice read outputs keep 0.85 ns outside, must fail
-# both partitions at those pins. A sign-off run without the slice's SPEF must
-# fail on the missing file.
+# with a crossbar whose slice read outputs get 0.1 ns outside and with slices
+# whose read_credit gets 0.1 ns outside must fail those groups. A sign-off run
+# without the slice's SPEF must fail on the missing file.
 FLAT_TEST := $(FLAT_BUILD)/test
 
 flat-timing-test: $(FLAT_PLACED_NETLISTS)
 	@mkdir -p $(FLAT_TEST)
 	@FLAT_LIBS="$(FLAT_LIBS_SS)" $(FLAT_ESTIMATE_ENV) FLAT_EXTRA_SDC=tests/cases/flat_boundary_delay.sdc \
-	  FLAT_CONFIG_raster_crossbar=tests/cases/flat_tight_crossbar.toml \
+	  FLAT_CONFIG_raster_crossbar=tests/cases/flat_tight_crossbar.toml FLAT_CONFIG_ring_slice=tests/cases/flat_tight_slice.toml \
 	  scripts/flat_timing.sh run func SS $(FLAT_TEST)/budgets > $(FLAT_TEST)/budgets.txt; \
 	  status=$$?; grep -E "^FAIL" $(FLAT_TEST)/budgets.txt; \
 	  test $$status -ne 0 \
-	  && grep -q "^FAIL .* u_slice1 inputs inside budget (setup): .* at retire_valid," $(FLAT_TEST)/budgets.txt \
-	  && grep -q "^FAIL .* u_crossbar outputs inside budget (setup): .* at slice_read_" $(FLAT_TEST)/budgets.txt \
+	  && grep -q "^FAIL .* u_slice1 retire_\* in (budget .*): setup [-0-9.]* at retire_valid," $(FLAT_TEST)/budgets.txt \
+	  && grep -q "^FAIL .* u_crossbar slice_read_\* out (budget 0.000 / 0.100 ns): setup" $(FLAT_TEST)/budgets.txt \
+	  && grep -q "^FAIL .* u_slice2 read_credit out (budget 0.000 / 0.100 ns): setup" $(FLAT_TEST)/budgets.txt \
 	  || { echo "FAIL flat timing test: the boundary faults were not caught"; exit 1; }
 	@FLAT_LIBS="$(FLAT_LIBS_SS)" FLAT_SPEF_ring_slice=$(FLAT_TEST)/absent.spef \
 	  scripts/flat_timing.sh run func SS $(FLAT_TEST)/inputs > $(FLAT_TEST)/inputs.txt; \
@@ -82,4 +83,4 @@ flat-timing-test: $(FLAT_PLACED_NETLISTS)
 	  test $$status -ne 0 \
 	  && grep -q "^FAIL .* parasitics of ring_slice: $(FLAT_TEST)/absent.spef is missing" $(FLAT_TEST)/inputs.txt \
 	  || { echo "FAIL flat timing test: the missing SPEF was not caught"; exit 1; }
-	@echo "PASS flat timing test: both boundary faults and the missing SPEF were caught"
+	@echo "PASS flat timing test: the boundary faults and the missing SPEF were caught"

@@ -26,6 +26,15 @@ run)
   mkdir -p "$out"
   log=$out/flat_timing.log
   start=$SECONDS
+
+  # Each partition alone first, with its own constraints
+  for level in ring_slice raster_crossbar; do
+    rm -f "$out/alone_$level.tsv"
+    FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out \
+      sta -no_splash -threads 4 -exit scripts/flat_partition.tcl > "$out/alone_$level.log" 2>&1 \
+      || tail -5 "$out/alone_$level.log"
+  done
+
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out \
     sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
   status=$?

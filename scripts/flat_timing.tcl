@@ -1,6 +1,6 @@
 # Flat timing of the top with its partitions' own netlists and parasitics
 # Method: every level is read from its own netlist and SPEF and timed with the top's SDC. At each partition pin that
-# a path crosses, the part inside (boundary net included) must fit the partition's budget, as its own SDC counts it.
+# a path crosses, the part outside the partition, as its own SDC counts it, must fit the partition's budget.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -487,7 +487,7 @@ proc binding {entries table name keys} {
     }
     foreach key $keys {
       if {[dict exists $fields $key]} {
-        return [list $key [dict get $fields $key]]
+        return [list $key [dict get $fields $key] [dict get $fields name]]
       }
     }
   }
@@ -495,18 +495,19 @@ proc binding {entries table name keys} {
 }
 
 # Budgets
-# The outside part in seconds, {min max} from the partition's configuration.
-# Pin timing (against = "pin") counts from another reference, which this
-# check does not model, so such a port is left without a budget.
+# The outside part in seconds, {group min max} from the partition's
+# configuration, where the group is the names of the entry that binds. Pin
+# timing (against = "pin") counts from another reference, which this check
+# does not model, so such a port is left without a budget.
 proc outside {entries port direction period} {
   set found [binding $entries timing.port $port [list ${direction}_ns ${direction}_pct]]
-  set reference [binding $entries timing.port $port {against both_edges}]
+  set reference [lrange [binding $entries timing.port $port {against both_edges}] 0 1]
   if {![llength $found] || $reference in {{against pin} {both_edges 1}}} {
     return {}
   }
-  lassign $found key values
+  lassign $found key values names
   set scale [expr {[string match *_pct $key] ? $period / 100.0 : 1e-9}]
-  return [lmap value $values { expr {$value * $scale} }]
+  return [list $names {*}[lmap value $values { expr {$value * $scale} }]]
 }
 
 # Arrival paths at a pin: {tag {arrival required}} for each data tag of one
@@ -544,72 +545,103 @@ proc leaf_pins {net} {
   return $found
 }
 
-# Boundary check of one partition pin
-# Input: inside slack = required at the boundary net's driver for the inside
-# loads, less (mean arrival + outside budget). Output: inside slack = (next
-# edge + mean arrival - outside budget - uncertainty) less the arrival at the
-# far end of the net. Hold alike, on the same edge and with the hold budget.
-# Returns {setup_slack hold_slack} in seconds, "" where no path crosses.
-proc boundary_slacks {instance hier_pin direction budget mean period uncertainty} {
+# Partitions alone
+# {port {max {slack delay} min {slack delay}}} from the partition's session
+# with its own constraints, "clock" for its clock port. A side without a path
+# is left out.
+proc read_alone {level} {
+  set path $::out/alone_$level.tsv
+  if {![file isfile $path]} {
+    error "$path is missing, see $::out/alone_$level.log"
+  }
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {![string match "# end*" [lindex $lines end]]} {
+    error "$path ends early, see $::out/alone_$level.log"
+  }
+  set ports {}
+  foreach line [lrange $lines 1 end-1] {
+    set fields [split $line \t]
+    lassign $fields port direction side slack delay
+    if {$side eq "clock"} {
+      dict set ports $port clock
+    } elseif {$side in {max min} && $slack eq "none"} {
+      dict set ports $port $side {}
+    } elseif {$side in {max min} && [string is double -strict $slack] && [string is double -strict $delay]} {
+      dict set ports $port $side [list $slack $delay]
+    } else {
+      error "$path: can't read '$line'"
+    }
+  }
+  return $ports
+}
+
+# Flat slack of one side at the leaf pins beyond a partition pin, "" where no
+# constrained path reaches them. Tags of the clock network and those without
+# a clock of the SDC are left out, as are clock pins.
+proc vertex_slack {pins side} {
+  set slack ""
+  foreach pin $pins {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    dict for {tag times} [pin_paths $pin $side] {
+      lassign $times arrival required
+      if {abs($required) > 1.0} {
+        continue
+      }
+      set value [expr {$side eq "max" ? $required - $arrival : $arrival - $required}]
+      set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+# The same from the worst path through them. It takes clock reconvergence
+# pessimism off, which the slack at a pin keeps.
+proc path_slack {pins side} {
+  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  set slack ""
+  foreach end $ends {
+    set slack [expr {$slack eq "" ? [$end slack] : min($slack, [$end slack])}]
+  }
+  return $slack
+}
+
+# Leaf pins beyond a partition pin: the loads inside for an input, outside
+# for an output
+proc pins_beyond {instance hier_pin direction} {
   set net [$hier_pin net]
   if {$net eq "NULL"} {
-    return {"" ""}
+    return {}
   }
-  set inside {}
-  set outside_pins {}
-  set driver ""
+  set found {}
   foreach pin [leaf_pins $net] {
-    if {[$pin is_driver]} {
-      set driver $pin
+    if {![$pin is_load]} {
+      continue
     }
-    if {[$pin is_load]} {
-      if {[string first $instance/ [get_full_name $pin]] == 0} {
-        lappend inside $pin
-      } else {
-        lappend outside_pins $pin
-      }
+    set inside [expr {[string first $instance/ [get_full_name $pin]] == 0}]
+    if {$inside == ($direction eq "input")} {
+      lappend found $pin
     }
   }
-  if {$driver eq ""} {
-    return {"" ""}
+  return $found
+}
+
+# Logic value of a pin's net, where the mode's case analysis holds it
+proc held_value {hier_pin} {
+  set net [$hier_pin net]
+  if {$net eq "NULL"} {
+    return ""
   }
-  lassign $budget outside_min outside_max
-  set result {}
-  foreach side {max min} {
-    set slack ""
-    if {$direction eq "input"} {
-      set at_driver [pin_paths $driver $side]
-      foreach load $inside {
-        if {[sta::is_clock $load]} {
-          continue
-        }
-        dict for {tag times} [pin_paths $load $side] {
-          lassign $times arrival required
-          if {abs($required) > 1.0} {
-            continue
-          }
-          if {![dict exists $at_driver $tag]} {
-            error "[get_full_name $load]: no path at the driver [get_full_name $driver] for tag $tag"
-          }
-          set required [expr {$required - ($arrival - [lindex [dict get $at_driver $tag] 0])}]
-          set value [expr {$side eq "max" ? $required - $mean - $outside_max : $mean + $outside_min - $required}]
-          set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
-        }
-      }
-    } else {
-      foreach load $outside_pins {
-        dict for {tag times} [pin_paths $load $side] {
-          lassign $times arrival
-          lassign $uncertainty hold_uncertainty setup_uncertainty
-          set value [expr {$side eq "max" ? $period + $mean - $setup_uncertainty - $outside_max - $arrival
-                                           : $arrival - ($mean - $outside_min + $hold_uncertainty)}]
-          set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
-        }
-      }
+  foreach pin [leaf_pins $net] {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      return $value
     }
-    lappend result $slack
   }
-  return $result
+  return ""
 }
 
 # Mean register clock arrival of each partition and of the top's own
@@ -659,88 +691,199 @@ if {[llength $means]} {
     info_line "the top's port budgets on $clock count from $pin"
   }
 }
+# Boundary check
+# The outside part of a partition pin is the port delay that the partition's
+# own constraints would need to give the slack that the flat design has there:
+# its own delay, plus its slack alone, less the flat slack (setup), or plus the
+# flat slack, less its slack alone (hold). What the partition keeps is timed
+# alone as its sign-off times it, so the outside part holds everything else:
+# the far side, the top's wire, the wire's load on the driver and its edge at
+# the receiver, and the clock against the partition's reference register. A
+# group is within its budget where the setup figure is at most the -max budget
+# and the hold figure at least the -min budget.
+# The flat slack is the least slack at the pins beyond, which keeps the clock
+# reconvergence pessimism. The worst pins of each group are timed again along
+# their worst path, until the next pin's figure can't be worse.
 set report [open $out/boundary.rpt w]
-puts $report "Partition pins: inside slack against the partition's budget (ns)"
-puts $report "Input: required time at the boundary net's driver for the loads inside, less the mean register clock arrival and the outside budget."
-puts $report "Output: the next edge plus the mean arrival, less the outside budget and uncertainty, less the arrival at the far end of the net.\n"
-puts $report [format "%-12s %-40s %-6s %8s %8s %8s %9s %9s" instance pin dir mean out_min out_max setup hold]
-set total_checked 0
+puts $report "Partition pins: outside part and margin against the partition's budget (ns)"
+puts $report "setup: outside = delay alone + slack alone - flat slack, margin = budget max - outside"
+puts $report "hold:  outside = delay alone - slack alone + flat slack, margin = outside - budget min\n"
+puts $report [format "%-12s %-32s %-3s %-28s %7s %7s  %8s %8s %8s %8s  %8s %8s %8s %8s" instance pin dir group \
+  min max flat alone outside margin flat alone outside margin]
+set groups_report [open $out/groups.rpt w]
+puts $groups_report [format "%-12s %-40s %-3s %7s %7s  %8s %8s %-28s  %8s %8s %-28s  %5s" instance group dir \
+  min max setup margin pin hold margin pin pins]
+set figures {}
 foreach {instance level} $partitions {
   set config [setting FLAT_CONFIG_$level signoff/$level.toml]
   if {[catch {read_config $config} entries]} {
     verdict 0 "$instance budgets: $entries"
     continue
   }
-  set clock core_clk
-  set period [[get_clocks $clock] period]
-  set found [binding $entries timing.clock $clock uncertainty_ns]
-  if {![llength $found]} {
-    verdict 0 "$instance budgets: $config gives no uncertainty for $clock in $mode"
+  if {[catch {read_alone $level} alone]} {
+    verdict 0 "$instance alone: $alone"
     continue
   }
-  set uncertainty [lmap value [lindex $found 1] { expr {$value * 1e-9} }]
-  # Ideal clocks count from the edge itself, as the helper does before the tree
-  if {$clocks eq "ideal"} {
-    set mean 0.0
-  } elseif {[dict exists $means $instance,$clock]} {
-    set mean [dict get $means $instance,$clock]
-  } else {
-    verdict 0 "$instance budgets: no register of $instance is clocked by $clock"
-    continue
-  }
-  set worst {}
-  set counts {}
-  set errors {}
+  set period [[get_clocks core_clk] period]
+  set groups {}
+  set budgets {}
+  set members {}
   set unbudgeted {}
+  set unknown {}
   foreach hier_pin [get_pins $instance/*] {
     set port [lindex [split [get_full_name $hier_pin] /] end]
     set direction [get_property $hier_pin direction]
     if {$direction ni {input output}} {
       continue
     }
+    if {![dict exists $alone $port]} {
+      lappend unknown $port
+      continue
+    }
+    if {[dict get $alone $port] eq "clock"} {
+      continue
+    }
     set budget [outside $entries $port $direction $period]
-    if {[llength $budget] != 2} {
+    if {[llength $budget] != 3} {
       lappend unbudgeted $port
       continue
     }
-    if {[catch {boundary_slacks $instance $hier_pin $direction $budget $mean $period $uncertainty} slacks]} {
-      lappend errors "$port: $slacks"
-      continue
+    lassign $budget names outside_min outside_max
+    set group [list $names $direction]
+    if {![dict exists $groups $group]} {
+      dict set groups $group {}
     }
-    puts $report [format "%-12s %-40s %-6s %8s %8s %8s %9s %9s" $instance $port $direction [ns $mean] \
-      [ns [lindex $budget 0]] [ns [lindex $budget 1]] \
-      {*}[lmap slack $slacks { expr {$slack eq "" ? "-" : [ns $slack]} }]]
-    foreach check {setup hold} slack $slacks {
-      if {$slack eq ""} {
-        dict incr counts $direction,$check,untimed
+    dict set budgets $group [list $outside_min $outside_max]
+    dict lappend members [list $group pins] $port
+    set beyond [pins_beyond $instance $hier_pin $direction]
+    set row [list $instance $port [string range $direction 0 2] [join $names ,] [ns $outside_min] [ns $outside_max]]
+    foreach side {max min} {
+      set flat [vertex_slack $beyond $side]
+      set own [expr {[dict exists $alone $port $side] ? [dict get $alone $port $side] : {}}]
+      if {$flat eq "" && ![llength $own]} {
+        dict lappend members [list $group $side,pathless] $port
+        lappend row - - - -
         continue
       }
-      dict incr counts $direction,$check,timed
-      incr total_checked
-      set key $direction,$check
-      if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-        dict set worst $key [list $slack $port [lindex $budget [expr {$check eq "setup"}]]]
+      if {$flat eq ""} {
+        dict lappend members [list $group $side,unused] $port
+        lappend row - [ns [lindex $own 0]] - -
+        continue
       }
+      if {![llength $own]} {
+        dict lappend members [list $group $side,unmeasured] $port
+        lappend row [ns $flat] - - -
+        continue
+      }
+      lassign $own own_slack own_delay
+      if {$side eq "max"} {
+        set figure [expr {$own_delay + $own_slack - $flat}]
+        set margin [expr {$outside_max - $figure}]
+      } else {
+        set figure [expr {$own_delay - $own_slack + $flat}]
+        set margin [expr {$figure - $outside_min}]
+      }
+      dict lappend members [list $group $side,measured] [list $margin $figure $flat $port $beyond]
+      lappend row [ns $flat] [ns $own_slack] [ns $figure] [ns $margin]
     }
+    puts $report [format "%-12s %-32s %-3s %-28s %7s %7s  %8s %8s %8s %8s  %8s %8s %8s %8s" {*}$row]
   }
   verdict [expr {![llength $unbudgeted]}] \
     "$instance has a budget for every pin in $config ([llength $unbudgeted] without [lrange $unbudgeted 0 4])"
-  verdict [expr {![llength $errors]}] "$instance pins timed ([llength $errors] errors [lrange $errors 0 1])"
-  foreach direction {input output} {
-    foreach check {setup hold} {
-      set key $direction,$check
-      set timed [expr {[dict exists $counts $key,timed] ? [dict get $counts $key,timed] : 0}]
-      set untimed [expr {[dict exists $counts $key,untimed] ? [dict get $counts $key,untimed] : 0}]
-      if {!$timed} {
-        verdict 0 "$instance ${direction}s inside budget ($check): no $direction pin is timed ($untimed without a path)"
-        continue
-      }
-      lassign [dict get $worst $key] slack port budget
-      verdict [expr {$slack >= 0}] [format "%s %ss inside budget (%s): worst %s ns at %s, %s ns outside, %d pins (%d without a path)" \
-        $instance $direction $check [ns $slack] $port [ns $budget] $timed $untimed]
-    }
-  }
+  verdict [expr {![llength $unknown]}] \
+    "$instance pins all timed alone ([llength $unknown] not in $out/alone_$level.tsv [lrange $unknown 0 4])"
+  dict set figures $instance [list $groups $budgets $members]
 }
 close $report
-verdict [expr {$total_checked > 0}] "boundary report written ($out/boundary.rpt)"
+
+# Groups
+# Every pin is read above before any search with -through, since such a search
+# leaves the arrivals and required times at the pins incomplete.
+set recheck_limit 12
+set measured_groups 0
+dict for {instance lists} $figures {
+  lassign $lists groups budgets members
+  foreach group [dict keys $groups] {
+    lassign $group names direction
+    lassign [dict get $budgets $group] outside_min outside_max
+    set fields {}
+    dict for {key values} $members {
+      if {[lindex $key 0] eq $group} {
+        dict set fields [lindex $key 1] $values
+      }
+    }
+    set pins [llength [dict get $fields pins]]
+    set label "$instance [join $names {, }] [expr {$direction eq "input" ? "in" : "out"}]"
+    set sides {}
+    set passed 1
+    set row [list $instance [join $names ,] [string range $direction 0 2] [ns $outside_min] [ns $outside_max]]
+    foreach side {max min} check {setup hold} {
+      set measured [expr {[dict exists $fields $side,measured] ? [dict get $fields $side,measured] : {}}]
+      set counts {}
+      foreach kind {pathless unused unmeasured} {
+        set count [expr {[dict exists $fields $side,$kind] ? [llength [dict get $fields $side,$kind]] : 0}]
+        if {$count} {
+          lappend counts "$count $kind"
+        }
+      }
+      set unmeasured [expr {[dict exists $fields $side,unmeasured] ? [dict get $fields $side,unmeasured] : {}}]
+      if {[llength $unmeasured]} {
+        set passed 0
+        lappend sides "$check can't be measured at [lrange $unmeasured 0 2] (timed flat, not alone)"
+        lappend row - - -
+        continue
+      }
+      if {![llength $measured]} {
+        set held [lsort -unique [lmap port [dict get $fields pins] { held_value [get_pins $instance/$port] }]]
+        if {[llength $held] == 1 && $held in {0 1}} {
+          lappend sides "$check: no path, held at $held in $mode"
+          lappend row held - -
+        } else {
+          set passed 0
+          lappend sides "$check can't be measured: no pin has a path at both levels ([join $counts {, }])"
+          lappend row - - -
+        }
+        continue
+      }
+
+      # Worst pin, timed again along its path
+      set ranked [lsort -real -index 0 $measured]
+      set worst ""
+      set rechecked 0
+      foreach item $ranked {
+        lassign $item margin figure flat port beyond
+        if {$worst ne "" && ($margin >= [lindex $worst 0] || $rechecked == $recheck_limit)} {
+          if {$margin < [lindex $worst 0]} {
+            set worst [list $margin $figure $port]
+          }
+          break
+        }
+        set exact [path_slack $beyond $side]
+        incr rechecked
+        if {$exact ne ""} {
+          set shift [expr {$side eq "max" ? $flat - $exact : $exact - $flat}]
+          set figure [expr {$figure + $shift}]
+          set margin [expr {$margin + ($side eq "max" ? -$shift : $shift)}]
+        }
+        if {$worst eq "" || $margin < [lindex $worst 0]} {
+          set worst [list $margin $figure $port]
+        }
+      }
+      lassign $worst margin figure port
+      if {$margin < 0} {
+        set passed 0
+      }
+      set paths [llength $measured]
+      lappend sides [format "%s %s at %s, margin %s (%d of %d pins%s)" $check [ns $figure] $port [ns $margin] \
+        $paths $pins [expr {[llength $counts] ? ", [join $counts {, }]" : ""}]]
+      lappend row [ns $figure] [ns $margin] $port
+    }
+    incr measured_groups
+    lappend row $pins
+    puts $groups_report [format "%-12s %-40s %-3s %7s %7s  %8s %8s %-28s  %8s %8s %-28s  %5s" {*}$row]
+    verdict $passed [format "%s (budget %s / %s ns): %s" $label [ns $outside_min] [ns $outside_max] [join $sides {; }]]
+  }
+}
+close $groups_report
+verdict [expr {$measured_groups > 0}] "boundary reports written ($out/groups.rpt, $out/boundary.rpt)"
 finish
