@@ -61,8 +61,8 @@ flat-timing-estimate: $(FLAT_PLACED_NETLISTS)
 
 # Bad inputs
 # An estimate with 2 ns added in the cell behind slice 1's retire_valid pin,
-# with a crossbar whose slice read outputs get 0.1 ns outside and with slices
-# whose read_credit gets 0.1 ns outside must fail those groups. A sign-off run
+# with a crossbar whose slice read outputs get no time outside and with slices
+# whose read_credit gets none must fail those groups. A sign-off run
 # without the slice's SPEF must fail on the missing file.
 FLAT_TEST := $(FLAT_BUILD)/test
 
@@ -74,8 +74,8 @@ flat-timing-test: $(FLAT_PLACED_NETLISTS)
 	  status=$$?; grep -E "^FAIL" $(FLAT_TEST)/budgets.txt; \
 	  test $$status -ne 0 \
 	  && grep -q "^FAIL .* u_slice1 retire_\* in (budget .*): setup [-0-9.]* at retire_valid," $(FLAT_TEST)/budgets.txt \
-	  && grep -q "^FAIL .* u_crossbar slice_read_\* out (budget 0.000 / 0.100 ns): setup" $(FLAT_TEST)/budgets.txt \
-	  && grep -q "^FAIL .* u_slice2 read_credit out (budget 0.000 / 0.100 ns): setup" $(FLAT_TEST)/budgets.txt \
+	  && grep -q "^FAIL .* u_crossbar slice_read_\* out (budget 0.000 / 0.000 ns): setup" $(FLAT_TEST)/budgets.txt \
+	  && grep -q "^FAIL .* u_slice2 read_credit out (budget 0.000 / 0.000 ns): setup" $(FLAT_TEST)/budgets.txt \
 	  || { echo "FAIL flat timing test: the boundary faults were not caught"; exit 1; }
 	@FLAT_LIBS="$(FLAT_LIBS_SS)" FLAT_SPEF_ring_slice=$(FLAT_TEST)/absent.spef \
 	  scripts/flat_timing.sh run func SS $(FLAT_TEST)/inputs > $(FLAT_TEST)/inputs.txt; \

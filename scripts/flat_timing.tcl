@@ -579,13 +579,10 @@ proc read_alone {level} {
 
 # Flat slack of one side at the leaf pins beyond a partition pin, "" where no
 # constrained path reaches them. Tags of the clock network and those without
-# a clock of the SDC are left out, as are clock pins.
+# a clock of the SDC are left out.
 proc vertex_slack {pins side} {
   set slack ""
   foreach pin $pins {
-    if {[sta::is_clock $pin]} {
-      continue
-    }
     dict for {tag times} [pin_paths $pin $side] {
       lassign $times arrival required
       if {abs($required) > 1.0} {
@@ -610,7 +607,7 @@ proc path_slack {pins side} {
 }
 
 # Leaf pins beyond a partition pin: the loads inside for an input, outside
-# for an output
+# for an output. Clock pins are left out, since the budgets cover data only.
 proc pins_beyond {instance hier_pin direction} {
   set net [$hier_pin net]
   if {$net eq "NULL"} {
@@ -618,7 +615,7 @@ proc pins_beyond {instance hier_pin direction} {
   }
   set found {}
   foreach pin [leaf_pins $net] {
-    if {![$pin is_load]} {
+    if {![$pin is_load] || [sta::is_clock $pin]} {
       continue
     }
     set inside [expr {[string first $instance/ [get_full_name $pin]] == 0}]
