@@ -1083,6 +1083,17 @@ Port budgets
    the crossbar's ``scan_in[7]`` into its chain's first flop (29 ps short at SS, 21 at FF,
    10 ps better than against the earlier budget).
 
+   Flat timing holds every group of every partition instance to these budgets. It counts
+   a pin's outside part as the port delay that the partition's own constraints would need
+   to give the flat slack there, so the top's wire and its ΔA and ΔB fall outside both
+   partitions of a link, and the clock term falls outside too. On the present builds (flat
+   run f3) the data links between the partitions come within 79 ps of their budgets at SS,
+   the scan links miss by up to 251 ps, and the top-facing groups miss most. The export
+   inputs read 723 to 798 ps outside, where t10 keeps its hold buffers, and link 3's events
+   991 ps. In the shift mode the top's ports and the partitions' pins each keep 5 ns
+   outside, which a path between them cannot meet at both ends, so the shift budgets still
+   need one share of the cycle between the levels.
+
 Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip
    station or a second arbitration stage.

@@ -560,6 +560,17 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 
      - 
      - r13
+   * - f3
+     - fbe615b
+     - flat, both levels (slice e3, crossbar d5, top t10)
+     - flat timing, four sessions, with every partition port group against its derived budget (44 of 61 groups outside in the functional mode, 12 of 15 in the shift mode)
+     - -272 (func SS)
+     - -43,586
+     - -5 (SS), -22 (FF)
+     - 
+     - 
+     - 
+     - r14
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -573,4 +584,5 @@ slice's ECO stage on its routed database, r10 the routed top's own timing and el
 misses and the top built again with their fixes, r11 the crossbar's stricter global route
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
-hold repair moved to extraction.
+hold repair moved to extraction, r14 flat timing of every partition port group against the
+budgets derived from t10.

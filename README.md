@@ -28,9 +28,9 @@ the routed crossbar in `runs/img/raster_crossbar_route.png`.
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup, every mode, SS, extracted | met | slice -1.2 ps (1 endpoint, `scan_in`); crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s6, s5, s7, flat f2 |
-| Hold, every mode, SS and FF, extracted | met | slice -1.9 ps SS, -4.1 ps FF (`scan_in`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s6, s5, s7, f2 |
-| Partition-boundary paths inside their budgets (flat) | met | slice pins up to 343 ps outside at SS, crossbar pins up to 239 ps | f2 |
+| Setup, every mode, SS, extracted | met | slice -1.2 ps (1 endpoint, `scan_in`); crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s6, s5, s7, flat f3 |
+| Hold, every mode, SS and FF, extracted | met | slice -1.9 ps SS, -4.1 ps FF (`scan_in`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s6, s5, s7, f3 |
+| Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode, worst slice 3 `event_*` 446 ps over at SS, data links between partitions within 79 ps, scan links 251 ps over; 12 of 15 in the shift mode | f3, [r14](runs/r14_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.19%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% | s6, s5, s7 |
 | DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router spacing violations; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s6, s5, s7 |
@@ -98,9 +98,11 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The slice ([r09](runs/r09_slice_eco.rst)): the `scan_in` paths into chains' first flops
   miss by 1.2 ps (setup) to 4.1 ps (hold at FF), and SRAM `g_bank[2]` keeps two spacing
   violations at its pin edge.
-- Flat timing (f2): setup -272 ps at SS at the same clock gate enable, hold -5 ps at SS
-  and -22 ps at FF, and partition pins outside their budgets by up to 343 ps. The
-  partitions' registers are clocked 56 to 93 ps after the top's at SS (mean arrivals).
+- Flat timing (f3, [r14](runs/r14_flat_boundary_budgets.rst)): setup -272 ps at SS at the
+  same clock gate enable, hold -5 ps at SS and -22 ps at FF, and 44 of 61 partition port
+  groups outside their budgets, worst at the top-facing export, event and reset pins. The
+  partitions' registers are clocked 56 to 93 ps after the top's at SS (mean arrivals). In
+  the shift mode the top and the partitions each keep half the cycle outside their ports.
 - The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
   against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.3 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
