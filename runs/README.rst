@@ -582,6 +582,17 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - grid alone: no M6.W.2, V6.S.1-2-3 or M8.S.8
      - 804.0 x 138.8
      - r16
+   * - f3
+     - fbe615b
+     - flat, both levels (slice e3, crossbar d5, top t10)
+     - flat timing, four sessions, with every partition port group against its derived budget (44 of 61 groups outside in the functional mode, 12 of 15 in the shift mode)
+     - -272 (func SS)
+     - -43,586
+     - -5 (SS), -22 (FF)
+     - 
+     - 
+     - 
+     - r18
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -596,6 +607,6 @@ misses and the top built again with their fixes, r11 the crossbar's stricter glo
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
 hold repair moved to extraction, r15 the top's stations whose valid comes from a partition
-or a pin, built without a clock gate,
-r16 the top's power grid (the band rails' via stacks,
-the mesh pitch and the M6 pads of the stacks).
+or a pin, built without a clock gate, r16 the top's power grid (the band rails' via
+stacks, the mesh pitch and the M6 pads of the stacks), r18 flat timing of every partition
+port group against the budgets derived from t10.
