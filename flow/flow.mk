@@ -122,7 +122,8 @@ FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" \
            FLOW_LIBS="$(FLOW_$(or $(2),SLOW)_LIBS) $(filter %_$(or $(3),slow).lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) $(filter %_fast.lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_PLACE_DONT_USE="$(FLOW_PLACE_DONT_USE)" \
-           FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1)
+           FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) \
+           QT_QPA_PLATFORM=offscreen
 
 # $(1) level, $(2) stage
 # The scan stage hashes the netlist itself, so that a synthesis that gives the

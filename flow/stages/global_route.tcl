@@ -16,6 +16,25 @@ global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $build/reports/9_congestion.rpt
 estimate_parasitics -global_routing
 
+# Congestion map of each layer, for the run records
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+gui::set_heatmap Routing ShowLegend 1
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer [lindex $routing_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
+foreach layer [lmap layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    expr {$level >= $lowest && $level <= $highest ? [$layer getName] : [continue]}
+  }] {
+  gui::set_heatmap Routing Layer $layer
+  gui::set_heatmap Routing rebuild
+  save_image -resolution [expr {$width / 600}] \
+    -display_option [list {Heat Maps/Routing Congestion} true] \
+    {*}[concat {*}[lmap nets {Signal Clock Power Ground} {list -display_option [list Nets/$nets false]}]] \
+    $build/reports/9_congestion_$layer.png
+}
+
 # Repairs, each followed by an incremental route of what moved
 # An incremental route keeps the overflow that the repairs' buffers bring
 # (without -allow_congestion the crossbar's first one stopped the stage with
