@@ -5,7 +5,7 @@ FLOW_LEVELS     := ring_slice raster_crossbar gunzburg_atr
 FLOW_PARTITIONS := ring_slice raster_crossbar
 FLOW_BUILD      := build/flow
 FLOW_THREADS    ?= 4
-FLOW_OPENROAD   ?= openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD   ?= openroad -no_splash -no_init -threads $(call flow_threads,$(1)) -exit
 FLOW_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
 FLOW_RTL ?= rtl/gunzburg_atr_pkg.sv $(filter-out rtl/gunzburg_atr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -117,7 +117,19 @@ FLOW_COMMON_INPUTS = flow/stages/common.tcl flow/levels/$(1).tcl \
                      $(FLOW_BLOCK_VIEWS_$(1))
 FLOW_SETTINGS = "$(FLOW_VT)" "$(FLOW_PLACE_DONT_USE)" "$(FLOW_THREADS)"
 
-FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" \
+# Threads of one level
+# FLOW_THREADS_LEVEL (for example FLOW_THREADS_raster_crossbar=8) gives a level
+# its own count. The stamps keep FLOW_THREADS alone, so that a level's own
+# count never reruns its stages. Stage and view recipes expand it when they
+# run, so that a makefile read later can set it too (scripts/rebuild.mk).
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
+
+# Wall time and peak memory of one stage, in logs/STAGE.time
+# $(1) level, $(2) stage, $(3) threads when not the level's
+flow_time = /usr/bin/time -o $(FLOW_BUILD)/$(1)/logs/$(2).time \
+  -f "wall_s %e\npeak_kb %M\nthreads $(or $(3),$(call flow_threads,$(1)))\nexit %x"
+
+FLOW_ENV = FLOW_THREADS=$(call flow_threads,$(1)) FLOW_VT="$(FLOW_VT)" \
            FLOW_LEFS="$(FLOW_LEFS) $(filter %.lef,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_LIBS="$(FLOW_$(or $(2),SLOW)_LIBS) $(filter %_$(or $(3),slow).lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
            FLOW_FAST_LIBS="$(FLOW_FAST_LIBS) $(filter %_fast.lib,$(FLOW_BLOCK_VIEWS_$(1)))" \
@@ -138,7 +150,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp \
     | $(FLOW_BUILD)/$(1)/$(FLOW_PREVIOUS_$(2)).$(if $(filter 2_scan,$(2)),v,odb)
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	@echo "$(1): $(2)"
-	@$(call FLOW_ENV,$(1)) $(FLOW_OPENROAD) $(call FLOW_SCRIPT_$(2),$(1)) \
+	@$$(call FLOW_ENV,$(1)) $$(call flow_time,$(1),$(2)) $$(call FLOW_OPENROAD,$(1)) $(call FLOW_SCRIPT_$(2),$(1)) \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; rm -f $$@; exit 1; }
 endef
@@ -160,8 +172,8 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(3).lib: $(FLOW_BUILD)/$(1)/12_views_$(3).stamp \
     | $(FLOW_BUILD)/$(1)/$(FLOW_VIEW_STAGE).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/views
 	@echo "$(1): $(3) views from $(FLOW_VIEW_STAGE)"
-	@$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) \
-	  $(FLOW_OPENROAD) flow/stages/views.tcl \
+	@$$(call FLOW_ENV,$(1),$(2),$(3)) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) \
+	  $$(call flow_time,$(1),12_views_$(3)) $$(call FLOW_OPENROAD,$(1)) flow/stages/views.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/12_views_$(3).log; rm -f $$@; exit 1; }
 endef
@@ -190,7 +202,7 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/12_gds.stamp | $(FLOW_BUILD)/$(
 	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1) \
 	  --lef-files $(FLOW_LEFS) $(filter %.lef,$(FLOW_BLOCK_VIEWS_$(1))) \
 	  > $(FLOW_BUILD)/$(1)/logs/12_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(call flow_time,$(1),12_gds,1) klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
 	  -rd in_files="$(FLOW_GDS) $(FLOW_BLOCK_GDS_$(1))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
 	  >> $(FLOW_BUILD)/$(1)/logs/12_gds.log 2>&1 \
@@ -207,7 +219,7 @@ $(FLOW_BUILD)/$(1)/image_$(3).stamp: flow-force $(FLOW_BUILD)/$(1)/$(2).stamp
 runs/img/$(1)_$(3).png: $(FLOW_BUILD)/$(1)/image_$(3).stamp | $(FLOW_BUILD)/$(1)/$(2).odb
 	@mkdir -p runs/img
 	@$(call FLOW_ENV,$(1)) FLOW_IMAGE=$(CURDIR)/$$@ FLOW_IMAGE_STAGE=$(2) QT_QPA_PLATFORM=offscreen \
-	  $(FLOW_OPENROAD) flow/stages/image.tcl \
+	  $(call FLOW_OPENROAD,$(1)) flow/stages/image.tcl \
 	  > $(FLOW_BUILD)/$(1)/logs/image_$(3).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/image_$(3).log; exit 1; }
 endef
@@ -267,7 +279,7 @@ ci-flow: global-place-ring_slice
 # The flow checks must stop on each kind of fault (tests/cases)
 .PHONY: flow-checks-test
 flow-checks-test: $(FLOW_BUILD)/ring_slice/6_global_place.odb
-	@$(call FLOW_ENV,ring_slice) $(FLOW_OPENROAD) tests/cases/flow_checks_bad_slice.tcl \
+	@$(call FLOW_ENV,ring_slice) $(call FLOW_OPENROAD,ring_slice) tests/cases/flow_checks_bad_slice.tcl \
 	  > $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt 2>&1; \
 	  status=$$?; grep "FLOW CHECK FAILED" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt; \
 	  test $$status -ne 0 \
