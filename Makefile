@@ -45,9 +45,11 @@ lock:
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*
 
-# Every level rebuilt to GDS, then sign-off and the project's own checks
+# Every level rebuilt to GDS, with sign-off and the project's own checks, each
+# as soon as its inputs exist (scripts/rebuild.mk). With -n the schedule is
+# printed and nothing runs.
 signoff:
-	scripts/signoff.sh
+	+@scripts/signoff.sh $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 # Landing check
 ci:

@@ -1,42 +1,44 @@
 #!/usr/bin/env bash
-# Full sign-off: every level to GDS with its hand-off views, sign-off at every
-# level (partitions first, since the top's check of levels reads their runs),
-# then the project's own checks. Takes hours; not part of CI.
+# Full rebuild with sign-off and the own checks (make signoff), outside CI
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Schedule only (-n)
+if [ "${1:-}" = -n ]; then
+  exec make --no-print-directory -n -k -j rebuild
+fi
+
+# One sign-off run (level LEVEL CORES), a step of the schedule
+# Only SIGNOFF PASS passes; OPEN fails here too, with its pending rows in the log.
+if [ "${1:-}" = level ]; then
+  level=$2
+  cores=$3
+  mkdir -p build/signoff
+  rm -f "build/signoff/$level/report.json"
+  /usr/bin/time -o "build/signoff/$level.time" -f "wall_s %e\npeak_kb %M\nthreads $cores\nexit %x" \
+    signoff run "signoff/$level.toml" -j "$cores" --out "build/signoff/$level"
+  status=$?
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+    "build/signoff/$level/report.json") || verdict="no report"
+  echo "verdict of signoff $level: $verdict (exit $status)"
+  [ "$status" -eq 0 ] && [ "$verdict" = PASS ]
+  exit
+fi
+
+# Every level to GDS with its hand-off views, sign-off at every level and the
+# own checks, side by side as scripts/rebuild.mk schedules them
 step_dir=build/signoff
 source scripts/steps.sh
 
-# Only SIGNOFF PASS signs a level off; OPEN is reported with its pending rows
-run_signoff() {
-  local level=$1
-  local log="build/signoff/signoff_$level.log"
-  local start=$SECONDS
-  echo "=== signoff $level"
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" > "$log" 2>&1
-  local verdict
-  verdict=$(tail -n 1 "$log")
-  if [[ "$verdict" == "SIGNOFF PASS"* ]]; then
-    echo "pass signoff $level ($((SECONDS - start)) s)" >> "$results"
-  else
-    echo "FAIL signoff $level ($((SECONDS - start)) s): $verdict" >> "$results"
-  fi
-  grep -E '^(FAIL|OPEN) ' "$log" | head -30 || true
-}
-
-step "build and hand-off views" make --no-print-directory handoff FLOW_THREADS=4
-for level in ring_slice raster_crossbar gunzburg_atr; do
-  run_signoff "$level"
-done
-
-for level in ring_slice raster_crossbar gunzburg_atr; do
-  step "floorplan check $level" make --no-print-directory "check-floorplan-$level"
-  step "SLVT share $level" make --no-print-directory "check-cells-$level"
-  step "clock skew and insertion delay $level" make --no-print-directory "check-clock-$level"
-  step "scan shift $level" make --no-print-directory "scan-shift-$level"
-done
-step "four-state reset run" make --no-print-directory xcheck
-step "flat timing" make --no-print-directory flat-timing
+# The flow's targets fail make, the steps never do: a failed build leaves its
+# steps out, and make's log names every target that it could not make.
+start=$SECONDS
+make --no-print-directory -k -j rebuild 2>&1 | tee "$step_dir/rebuild.log"
+if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+  echo "pass build and hand-off views ($((SECONDS - start)) s in all)" >> "$results"
+else
+  echo "FAIL build and hand-off views ($((SECONDS - start)) s in all): steps that need a failed target did not run, log $step_dir/rebuild.log" >> "$results"
+fi
+tclsh scripts/stage_times.tcl > "$step_dir/stage_times.md" || echo "FAIL stage times: see $step_dir/stage_times.md" >> "$results"
 
 finish_steps

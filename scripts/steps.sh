@@ -1,9 +1,7 @@
-# Steps of a long check run, each with its log under $step_dir and a line in
-# $step_dir/results; sourced by ci.sh and signoff.sh
-mkdir -p "$step_dir"
-results=$step_dir/results
-: > "$results"
+#!/usr/bin/env bash
+# Steps of a long check run, each with a log and a line in the results
 
+# One step: its log under $step_dir and a line in $step_dir/results
 step() {
   local name=$1
   shift
@@ -29,3 +27,20 @@ finish_steps() {
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
+
+# Run as a command (scripts/steps.sh DIR NAME COMMAND...), one step is added to
+# DIR's results. It always exits 0, so that make goes on with the steps after
+# it; its line in the results carries the verdict.
+if [ "${BASH_SOURCE[0]}" = "$0" ]; then
+  step_dir=$1
+  shift
+  mkdir -p "$step_dir"
+  results=$step_dir/results
+  step "$@"
+  exit 0
+fi
+
+# Sourced by ci.sh and signoff.sh, it starts an empty list
+mkdir -p "$step_dir"
+results=$step_dir/results
+: > "$results"
