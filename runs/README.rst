@@ -5,6 +5,8 @@ One row for each run that reached a stage worth recording, newest last. Slack is
 slow corner (SS, 5% OCV, 27 ps setup uncertainty) with ideal clocks and placement
 parasitics, so every figure before the clock tree is an estimate. Overflow comes from
 global routing and DRC from the detailed router or sign-off, as each row says.
+Wall time and peak memory of a run's stages come from ``tclsh scripts/stage_times.tcl rst``,
+which reads the records that every stage leaves in its level's ``logs`` folder.
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,8 @@ its mutant proofs) set its length.
 The project needs these installed tools: `signoff` (the project's sign-off command),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-and Debian's `rumur` for `make model`. `build/` holds every result and is never committed.
+GNU `time` and `flock` for the flow's stage records and the rebuild, and Debian's `rumur`
+for `make model`. `build/` holds every result and is never committed.
 
 ## Build and hand-off
 
@@ -153,9 +154,7 @@ budgets as an SDC for each mode. Every SDC stands alone: `scripts/handoff_sdc.tc
 the port budgets' reference, the registers' mean clock arrival, as a virtual clock whose
 latency it measures on the routed database at each corner. `make pin-orders`, part of
 the hand-off, writes the pin tables for the neighbouring rows under `doc/` from the
-routed top (Integration, Pin placement). `make signoff` builds everything and then runs
-`signoff run` at every level and the project's own checks (`scripts/signoff.sh`); it
-takes hours.
+routed top (Integration, Pin placement).
 
 Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`:
 `make bench` (the eleven bench runs with Verilator), `make model` and `make model-faults`
@@ -166,8 +165,58 @@ Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`
 (`*-test`, among them `check-floorplan-spans-test` for the top's pin spans), `make bumps`
 (the top's bump feed points for IR drop), `make handoff-LEVEL`, `make pin-orders` and
 `make signoff-LEVEL`.
-Flow stages run at `FLOW_THREADS=4`, which their content stamps hold; the crossbar's
-detailed route sets eight threads in its level settings.
+`FLOW_THREADS` (4 by default) sets OpenROAD's threads and is held in the stages' content
+stamps. `FLOW_THREADS_LEVEL` gives one level its own count without rerunning its stages.
+The crossbar's detailed route sets eight threads in its level settings.
+
+### Full rebuild and sign-off
+
+`make signoff` rebuilds every level to GDS with its hand-off views, runs `signoff run`
+at every level and the project's own checks, and prints a pass or FAIL line for each
+(`build/signoff/results`). It runs `make -k -j rebuild` (`scripts/signoff.sh`), whose
+schedule `scripts/rebuild.mk` gives. Work runs side by side as follows:
+
+| Work | Threads | Starts |
+|---|---|---|
+| `ring_slice` flow | 4 | at once |
+| `raster_crossbar` flow | 8 | at once |
+| `gunzburg_atr` flow | 8 | when both partitions' views exist |
+| sign-off runs, one at a time | `-j 4` for a partition, `-j 12` for the top | when the level's views and GDS exist; the top's also after both partitions' runs |
+| own checks, one at a time | 2 | a level's floorplan, SLVT, clock and scan shift checks once it is handed off; the four-state reset run at once |
+| flat timing | 4 | after the three sign-off runs |
+
+A level writes its timing views one corner at a time, then its GDS and hand-off SDCs, so
+that it never runs more than its own threads. In the expected order, where the slice is
+done hours before the crossbar, at most 14 threads run at any time. Note that `signoff` starts a tool that asks for several cores as soon as one is
+free, so a sign-off run can briefly hold more than its `-j`. The slice's sign-off waits
+for the end of the crossbar's detailed route (31.8 GB at eight threads in run d5), since
+runs beside that route were stopped by the kernel for lack of memory before (r07, r10).
+The largest planned overlaps are that route beside the slice's ECO route (9.8 GB in run
+e3), about 42 GB of the machine's 47, and the top's routes (14.1 GB at four threads in
+t10, not yet measured at eight) beside the crossbar's sign-off, whose memory is not
+measured yet. The plan assumes that no other runs share the machine. `make -n signoff`
+prints the schedule and runs nothing.
+
+Every stage writes its wall time, the peak memory of its largest process and its
+threads to `build/flow/LEVEL/logs/STAGE.time`, and each sign-off run of the rebuild to
+`build/signoff/LEVEL.time`. `tclsh scripts/stage_times.tcl` collects them into a table
+(`rst` as its argument gives the runs table's format), which `make signoff` writes to
+`build/signoff/stage_times.md`.
+
+The wall time of a clean `make signoff` has not been measured yet, so the table below
+is empty. From earlier runs' stage times (the crossbar's detailed route took 5 h 10 min in
+d5, the top's two routes 53 and 75 minutes at four threads in t10, and the sign-off runs
+13, 31 and 65 minutes in s6, s5 and s7), the schedule comes to about nine hours, an
+estimate. The crossbar's flow, the top's flow and the top's sign-off lie on its critical
+path, and the crossbar's detailed route alone takes more than half of it. The rebuild
+will end within six hours only once that route takes about two hours.
+
+| Level | Wall time of the last clean run |
+|---|---|
+| `ring_slice` | not measured yet |
+| `raster_crossbar` | not measured yet |
+| `gunzburg_atr` | not measured yet |
+| `make signoff` in all | not measured yet |
 
 ## Layout
 
