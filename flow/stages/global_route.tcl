@@ -24,8 +24,8 @@ set tech [ord::get_db_tech]
 set lowest [[$tech findLayer [lindex $routing_layers 0]] getRoutingLevel]
 set highest [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
 foreach layer [lmap layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    expr {$level >= $lowest && $level <= $highest ? [$layer getName] : [continue]}
+    set routing_level [$layer getRoutingLevel]
+    expr {$routing_level >= $lowest && $routing_level <= $highest ? [$layer getName] : [continue]}
   }] {
   gui::set_heatmap Routing Layer $layer
   gui::set_heatmap Routing rebuild
