@@ -100,7 +100,7 @@ FLOW_SCRIPT_11_finish      = flow/stages/finish.tcl
 
 FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/levels/$(1)_pins.tcl
 FLOW_INPUTS_5_pdn          = $(wildcard flow/levels/$(1)_pdn.tcl) flow/stages/grid_checks.tcl
-FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl $(wildcard flow/levels/$(1)_datapath.tcl) $(wildcard flow/levels/$(1)_place.tcl) flow/stages/stitch.tcl flow/stages/checks.tcl
+FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl $(wildcard flow/levels/$(1)_place.tcl) flow/stages/stitch.tcl flow/stages/checks.tcl
 FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
 FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
 FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl) flow/stages/report_timing.tcl

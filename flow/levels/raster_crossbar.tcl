@@ -19,11 +19,6 @@ set remove_synthesis_buffers 0
 set place_density 0.55
 set place_routability 1
 
-# Every legalization leaves a free site east of each cell, to give the
-# router room at the pins: the violations that run d5's detailed route left
-# were end-of-line and spacing faults on M2 to M4 beside abutting cells' pins.
-set place_padding 1
-
 # Clock tree and routing
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 # than the level alone.

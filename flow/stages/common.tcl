@@ -54,9 +54,6 @@ proc read_constraints {path} {
 proc load_stage {name {clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_db $::build/$name.odb
-  if {[info exists ::place_padding]} {
-    set_placement_padding -global -right $::place_padding
-  }
   read_constraints constraints/$::level.func.sdc
   source $::platform/setRC.tcl
   if {$clock_tree_built} {

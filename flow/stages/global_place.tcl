@@ -9,20 +9,11 @@ source flow/levels/${level}_pins.tcl
 place_pins -hor_layers $pin_layers(horizontal) -ver_layers $pin_layers(vertical) \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
-# Cells that a level places by script stay fixed through global placement
-# only, so that detailed placement can still legalize them.
-level_hook datapath
-
 set place_options [list -timing_driven -density $place_density]
 if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
 global_placement {*}$place_options
-if {[info exists datapath_cells]} {
-  foreach inst $datapath_cells {
-    $inst setPlacementStatus PLACED
-  }
-}
 if {[file exists flow/levels/${level}_place.tcl]} {
   source flow/levels/${level}_place.tcl
 }
