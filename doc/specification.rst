@@ -530,7 +530,12 @@ cycle. The segment then runs west along the lower half of its strip, takes the c
 ``axi_clk`` flops in the west region between two lockup latches, and comes back east
 along the upper half to ``scan_out``. A partition's chain that enters and leaves on one
 edge runs the same way out and back, and every chain takes the flops of one clock gate
-after another, so that most scan paths stay inside one branch of the clock tree.
+after another, so that most scan paths stay inside one branch of the clock tree. Within a
+gate's flops the chain steps to the nearest flop not yet taken.
+
+``scan_enable`` reaches every flop's and every clock gate's ``SE`` pin through a buffer
+tree built at stitching, 32 loads to a buffer. It is held constant in both modes, so the
+tree is the only thing that keeps its slew within the limit.
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
 the data passed to the next. The scan shift simulation (``make scan-shift-LEVEL``) finds
