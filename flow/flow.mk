@@ -274,6 +274,7 @@ flow-checks-test: $(FLOW_BUILD)/ring_slice/6_global_place.odb
 	  && grep -q "FAILED: check_setup: .*unconstrained endpoints" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && grep -q "FAILED: .* overlaps " $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && grep -q "FAILED: .*/VDD is not on a POWER net" $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
+	  && grep -q "FAILED: outputs .* share net " $(FLOW_BUILD)/ring_slice/reports/flow_checks_bad.txt \
 	  && echo "the flow checks stopped on every fault of the bad slice"
 
 # Bump feed points of the top for sign-off's IR drop analysis (committed)

@@ -19,6 +19,17 @@ if {[catch {read_constraints constraints/$level.shift.sdc} message]} {
   lappend failures $message
 }
 
+# Outputs: never two on one net
+# The level above names every output pin apart, so two outputs on one net
+# are a short in its LVS.
+foreach net [$block getNets] {
+  set outputs [lmap bterm [$net getBTerms] {
+    expr {[$bterm getIoType] eq "OUTPUT" ? [$bterm getName] : [continue]}}]
+  if {[llength $outputs] > 1} {
+    lappend failures "outputs [join $outputs {, }] share net [$net getName]"
+  }
+}
+
 # Macros: placed and fixed, inside the core, on the manufacturing grid, no overlaps
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]

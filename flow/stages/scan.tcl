@@ -11,13 +11,40 @@ if {$remove_synthesis_buffers} {
   remove_buffers {*}[lmap inst [instances_of BUF*] {$inst getName}]
 }
 
+# Tie cells of constant outputs
+# Synthesis drives every constant output through a buffer of its own from one
+# tie cell, and without the buffers those outputs become one net, which the
+# level above sees as shorted pins. Each such output gets a tie cell of its own.
+set block [ord::get_db_block]
+foreach tie [concat [instances_of TIELO*] [instances_of TIEHI*]] {
+  set output [lindex [lmap iterm [$tie getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set pin [[$output getMTerm] getName]
+  foreach bterm [$net getBTerms] {
+    set name [$bterm getName]
+    $bterm disconnect
+    set own [odb::dbInst_create $block [$tie getMaster] "constant_[string map {\[ _ \] {}} $name]"]
+    set own_net [odb::dbNet_create $block $name]
+    if {$own_net eq "NULL"} {
+      set own_net [odb::dbNet_create $block "[$own getName]_net"]
+    }
+    [$own findITerm $pin] connect $own_net
+    $bterm connect $own_net
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
 # Scan flop swap
 # Each DFFHQNxN becomes SDFHxN of the same threshold voltage. Both store D and
 # drive QN, so the logic keeps its polarity and only SE and SI are new. A flop
 # with Q (DFFHQx4, barred in synthesis) gets SDFHx4 and an inverter on QN.
 # SE and SI stay open until the chains are stitched after global placement.
 set db [ord::get_db]
-set block [ord::get_db_block]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -18,6 +18,12 @@ $moved setPlacementStatus PLACED
 $moved setLocation {*}[[[ord::get_db_block] findInst [lindex $banks 0]] getLocation]
 $moved setPlacementStatus FIRM
 
+# Two outputs on one net
+set block [ord::get_db_block]
+set joined [$block findBTerm {event_waves_released[1]}]
+$joined disconnect
+$joined connect [[$block findBTerm {event_waves_released[0]}] getNet]
+
 # An unconnected supply
 set cell [lindex [instances_of INVx*] 0]
 [$cell findITerm VDD] disconnect
