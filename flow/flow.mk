@@ -103,7 +103,8 @@ FLOW_INPUTS_5_pdn          = $(wildcard flow/levels/$(1)_pdn.tcl)
 FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl $(wildcard flow/levels/$(1)_place.tcl) flow/stages/stitch.tcl flow/stages/checks.tcl
 FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
 FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
-FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl) flow/stages/report_timing.tcl
+FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl flow/levels/$(1)_route_setup.tcl) \
+                             flow/stages/report_timing.tcl
 FLOW_INPUTS_10_detail_route = $(wildcard flow/levels/$(1)_detail_route.tcl)
 FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/report_timing.tcl
 FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl

@@ -7,6 +7,7 @@ set_dont_use $::env(FLOW_PLACE_DONT_USE)
 set layers [join $routing_layers -]
 set_routing_layers -signal $layers -clock $layers
 set_layer_adjustments
+level_hook route_setup
 
 # A route that keeps overflow after its iterations is saved with its
 # congestion report rather than stopped, so that the first pass can go on;
