@@ -10,6 +10,9 @@ set routing_layers {M2 M5}
 # Netlist
 set remove_synthesis_buffers 1
 
+# Scan
+set scan_heads_at_pins 1
+
 # Placement
 set place_density 0.55
 

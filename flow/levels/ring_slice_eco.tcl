@@ -42,15 +42,13 @@ proc scan_entry_path {port} {
 }
 
 # Scan entry balance
-# The scan_in budget counts from the registers' mean clock arrival, and the
-# east leaves, where most chains start, arrive about 10 ps after it. So the
-# first flops missed hold by up to 16 ps with 18 to 26 ps of setup, and a
-# hold buffer there costs about twice at SS what it gains at FF. Instead, the
-# buffers on each scan_in path take the size and threshold voltage that leave
-# the most of the worst of hold at FF, hold at SS and setup at SS. Where that
-# is under the setup margin, the first flop also tries a clock buffer of its
-# own fed from the net above its leaf, closer to the mean, and keeps it if
-# that leaves more.
+# Each chain starts at the flop next to its scan_in pin (scan_heads_at_pins),
+# one of the response data registers, so the path is the port buffer and any
+# hold buffers, and a buffer there costs about twice at SS what it gains at
+# FF. The buffers take the size and threshold voltage that leave the most of
+# the worst of hold at FF, hold at SS and setup at SS. Where that is under the
+# setup margin, the first flop also tries a clock buffer of its own fed from
+# the net above its leaf, and keeps it if that leaves more.
 proc scan_entry_worst {port} {
   set worst {}
   foreach {scene delay} {fast min slow min slow max} {
@@ -115,37 +113,10 @@ proc scan_entry_buffers {port} {
 }
 
 proc eco_edits {} {
-  # SRAM pins reached along M4
-  # Each SRAM pin is a 24 nm square on the macro's edge, inside its M4
-  # obstruction. Where the router drops a via from M5 straight onto one, the
-  # M4 patch for minimum area reaches into that obstruction: the short at
-  # bank 2 that the first route and two ECO routes left. An M5 blockage over
-  # each pin column, taken off again after routing, makes the router reach
-  # every pin along M4 from the channel.
-  set block [ord::get_db_block]
-  set m5 [[[ord::get_db] getTech] findLayer M5]
-  set margin [expr {[$block getDbUnitsPerMicron] * 40 / 1000}]
-  set ::sram_pin_blockages {}
-  foreach sram [instances_of fakeram_256x128] {
-    set column {}
-    foreach iterm [$sram getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      set box [$iterm getBBox]
-      if {![llength $column]} {
-        set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-      lassign $column left bottom right top
-      set column [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
-        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
-    }
-    lassign $column left bottom right top
-    lappend ::sram_pin_blockages [odb::dbObstruction_create $block $m5 \
-      [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
-  }
-
+  # The chain heads stay free for setup repair of their response paths
   set ::eco_setup_exempt {}
   foreach port [port_names scan_in*] {
-    lappend ::eco_setup_exempt {*}[scan_entry_path $port]
+    lappend ::eco_setup_exempt {*}[lrange [scan_entry_path $port] 0 end-1]
   }
 
   foreach sram [instances_of fakeram_256x128] {
@@ -190,7 +161,8 @@ proc eco_edits {} {
 # the threshold voltage that suits the new wires best: the layouts are the
 # same, so the wires stay.
 proc eco_after_route {} {
-  foreach blockage $::sram_pin_blockages {
+  # The route setup's blockages along the SRAM pin edges
+  foreach blockage [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $blockage
   }
   foreach port [port_names scan_in*] {

@@ -155,6 +155,29 @@ if {$top_segment} {
     set flops [lsearch -all -inline -not -exact $flops $entry]
   }
 }
+
+# Chain heads at the scan_in pins
+# A level that sets scan_heads_at_pins starts each chain at the flop nearest
+# its scan_in pin, out of the strips, so that the path from the pin is one
+# port buffer and a few um of wire, whose delay the route hardly changes.
+# The long way to the strip then lies between two flops of the level.
+set chain_heads {}
+if {!$top_segment && [info exists scan_heads_at_pins] && $scan_heads_at_pins} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [pin_point "scan_in\[$chain\]"] pin_x pin_y
+    set nearest {}
+    foreach entry $flops {
+      lassign [[lindex $entry 2] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $entry]
+      }
+    }
+    set head [lindex $nearest 1]
+    dict set chain_heads $chain $head
+    set flops [lsearch -all -inline -not -exact $flops $head]
+  }
+}
 set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
 
 set report {}
@@ -235,6 +258,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$entry findITerm D] connect $previous
     set previous [odb::dbNet_create $block scan_entry_${chain}_q]
     [$entry findITerm Q] connect $previous
+  }
+
+  if {[dict exists $chain_heads $chain]} {
+    set head [dict get $chain_heads $chain]
+    if {[lindex $segments 0] eq [lindex $head 3]} {
+      lset segments 1 [linsert [lindex $segments 1] 0 $head]
+    } else {
+      set segments [linsert $segments 0 [lindex $head 3] [list $head]]
+    }
   }
 
   set count [expr {[llength $segments] / 2}]
