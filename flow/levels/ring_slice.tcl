@@ -13,6 +13,22 @@ set remove_synthesis_buffers 1
 # Scan
 set scan_heads_at_pins 1
 
+# From a scan_in port to its chain's first flop: the nets and cells on the
+# way, the flop last
+proc scan_entry_path {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set path {}
+  while 1 {
+    set load [lindex [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lappend path $net [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $path
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
 # Placement
 set place_density 0.55
 

@@ -1,4 +1,4 @@
-# Ring slice: chain end latches one buffer up the main clock tree
+# Ring slice: scan chain ends at the ports
 
 # Chain end latches
 # A chain leaves through a lockup latch that opens at the falling edge, so of
@@ -9,6 +9,7 @@
 # SS) ahead of the mean, even where its chain's last flops sit behind a clock
 # gate, whose branch runs later. Its hold is not at stake, since it launches
 # at the falling edge and its chain's last flop is clocked after it.
+
 # Leaves whose way up to the clk port is buffers only
 proc ungated_leaves {} {
   set leaves {}
@@ -18,8 +19,8 @@ proc ungated_leaves {} {
     set net [[$inst findITerm A] getNet]
     if {$output eq "NULL" || $net eq "NULL"} continue
     set sinks [lmap iterm [$output getITerms] {
-      expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" ?
-            $iterm : [continue]}}]
+      set flop [string match SDF* [[[$iterm getInst] getMaster] getName]]
+      expr {$flop && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]
     if {![llength $sinks]} continue
     set gated 0
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -64,5 +65,16 @@ proc balance_clocks {} {
     $pin disconnect
     $pin connect [[[lindex $nearest 1] findITerm A] getNet]
     puts "$port: [$driver getName] on [[$pin getNet] getName]"
+  }
+
+  # Scan entry paths
+  # Hold repair on estimated parasitics put two hold buffers on each scan_in
+  # path, 58 ps at SS against a setup window of about 60 (run d6's global
+  # route), so the paths' nets and buffers stay as they are until the ECO stage
+  # balances them on extracted parasitics.
+  foreach port [port_names scan_in*] {
+    foreach object [lrange [scan_entry_path $port] 0 end-1] {
+      $object setDoNotTouch 1
+    }
   }
 }

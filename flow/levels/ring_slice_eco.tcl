@@ -25,22 +25,6 @@ proc clock_buffer_of_its_own {pin master name} {
   return [list $pin $leaf $buffer $net]
 }
 
-# From a scan_in port to its chain's first flop: the nets and cells on the
-# way, the flop last
-proc scan_entry_path {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set path {}
-  while 1 {
-    set load [lindex [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    lappend path $net [$load getInst]
-    if {[[$load getMTerm] getName] eq "SI"} {
-      return $path
-    }
-    set net [[[$load getInst] findITerm Y] getNet]
-  }
-}
-
 # Scan entry balance
 # Each chain starts at the flop next to its scan_in pin (scan_heads_at_pins),
 # one of the response data registers, so the path is the port buffer and any
@@ -113,10 +97,14 @@ proc scan_entry_buffers {port} {
 }
 
 proc eco_edits {} {
-  # The chain heads stay free for setup repair of their response paths
+  # The clock tree stage left the scan_in paths dont_touch. The chain heads
+  # stay free for setup repair of their response paths.
   set ::eco_setup_exempt {}
   foreach port [port_names scan_in*] {
-    lappend ::eco_setup_exempt {*}[lrange [scan_entry_path $port] 0 end-1]
+    foreach object [lrange [scan_entry_path $port] 0 end-1] {
+      $object setDoNotTouch 0
+      lappend ::eco_setup_exempt $object
+    }
   }
 
   foreach sram [instances_of fakeram_256x128] {
