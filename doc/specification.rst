@@ -522,7 +522,7 @@ A lockup latch opens at the falling edge (454.5 ps) and can never meet that budg
 each top chain ends in a rising-edge ``core_clk`` flop of the south band near the east
 edge. Inside a partition a chain still ends in its lockup latch, next to the ``scan_out``
 pin, and the half cycle after it is split between the two levels and the top wire
-(Sizes and margins, Scan boundary).
+(Sizes and margins, Port budgets).
 
 The top's segment starts at slice 3's chain output with a latch that is open while the
 clock is high, placed next to that pin, so the route to the first top flop has a whole
@@ -531,6 +531,10 @@ cycle. The segment then runs west along the lower half of its strip, takes the c
 along the upper half to ``scan_out``. A partition's chain that enters and leaves on one
 edge runs the same way out and back, and every chain takes the flops of one clock gate
 after another, so that most scan paths stay inside one branch of the clock tree.
+
+In the slice each chain starts at the flop nearest its ``scan_in`` pin, taken out of the
+strips, and its last lockup latch is clocked from the ungated tree one buffer above the
+leaves. Sizes and margins (Slice scan ports) gives the reasons.
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
 the data passed to the next. The scan shift simulation (``make scan-shift-LEVEL``) finds
@@ -1130,6 +1134,35 @@ Port budgets
    ΔA + ΔB, up to 215 ps a link. Hold fits every group of both builds at SS and FF, except
    the crossbar's ``scan_in[7]`` into its chain's first flop (29 ps short at SS, 21 at FF,
    10 ps better than against the earlier budget).
+
+Slice scan ports
+   Both scan budgets count from the mean clock arrival of the slice's registers. A port's
+   reference and the clock of the register behind it share no path in the timing, so the
+   5% derates take a tenth of the insertion delay from the window, about 29 ps at SS and
+   18 ps at FF for a register clocked at the mean, whose insertion delays are about 290 and
+   180 ps (run d7).
+
+   Behind ``scan_in`` the slice keeps 882 - 760 = 122 ps. Setup at SS leaves 122 - 29 - 20
+   (setup time at ``SI``) = 73 ps for the path and the first flop's clock offset from the
+   mean, and hold at FF needs 8 + 18 + 5 (hold time) - 20 (the ``-min`` budget) = 11 ps of
+   them. A path of cells is about twice as slow at SS as at FF, so both hold only while the
+   path is known to a few ps. In run e3 the chains started 30 to 110 um from the pins, the
+   route's delay moved by up to 35 ps between the ECO stage's estimate and its route, and
+   the paths missed by 1 to 4 ps. Each chain now starts at the flop nearest its pin, a
+   response data register 5 to 8 um from it, behind the port buffer alone, and the ECO
+   stage gives that flop a clock buffer of its own fed from the net above its leaf where
+   that leaves more, which sets its offset once the path is known. In run d7 the worst of
+   setup at SS and hold at SS and FF leaves 2.9 to 12.6 ps on the eight chains, on the
+   ECO stage's extraction after its route.
+
+   Ahead of ``scan_out`` the slice keeps 882 - 345 = 537 ps. The chain's last lockup latch
+   opens at the falling edge, 454.5 ps, which leaves 82 ps, less 29 for the derates at SS,
+   for the latch's clock to output (about 55 ps at SS) and the port buffer (25 to 45 ps).
+   The latch is therefore clocked from the input of the nearest leaf of the ungated tree,
+   about 35 ps ahead of the mean at SS, which keeps it inside the 45.45 ps window around
+   the mean that the clock check holds at port registers. It launches at the falling edge,
+   so its hold is not at stake. In run d7 the worst ``scan_out`` path has
+   11.1 ps of setup at SS, with its latch about 38 ps ahead of the mean.
 
 Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip
