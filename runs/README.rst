@@ -571,6 +571,39 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 
      - 804.0 x 138.8
      - r15
+   * - d6
+     - 38b12d8, d7ae14d
+     - ``ring_slice`` (port budgets of 717dcc6, chain heads at the ``scan_in`` pins, end latches one buffer up, blockages along the SRAM pin edges)
+     - global route; stopped in the detailed route when the stitch change of 8dd84a5 came
+     - -56.3 (global route, ``scan_in``)
+     - -442.9
+     - -44.4 (global route, 360 endpoints)
+     - 0
+     - not routed
+     - 126.1 x 115.6
+     - r15
+   * - d7
+     - 08643fb
+     - ``ring_slice`` (as d6, with the stitch change of 8dd84a5 and the ``scan_in`` paths held from the clock tree to the ECO stage)
+     - detailed route, ECO repair and route, fill, GDS, views
+     - +0.4 (extracted)
+     - 0
+     - -12.0 (extracted, 17 endpoints, ``read_*`` inputs)
+     - 0
+     - 7 router violations, all at bank 2's north-east corner
+     - 126.1 x 115.6
+     - r15
+   * - s8
+     - 120681d
+     - ``ring_slice`` (database of d7)
+     - whole sign-off run, recorded: 25 pass, fails in electrical (3 slew misses), open in routing and slack
+     - +0.4
+     - 0
+     - -18.4 (shift SS, ``scan_in``), -13.9 (func FF, ``read_slot``)
+     -
+     - 2 router violations (bank 2's north-east corner), sign-off DRC clean in 36 of 168 windows, LVS clean
+     - 126.1 x 115.6
+     - r15
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -585,4 +618,5 @@ misses and the top built again with their fixes, r11 the crossbar's stricter glo
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
 hold repair moved to extraction, r15 the top's stations whose valid comes from a partition
-or a pin, built without a clock gate.
+or a pin, built without a clock gate, r15 (slice closure) the slice's constant outputs,
+scan ports and SRAM pin edge, rebuilt under the port budgets of the routed top.
