@@ -3,7 +3,7 @@
 # the 32 entry clock gates of its pool. Those gates take the clock ahead of
 # the flops below them, while the index flops sat three buffer levels down the
 # arrival register's own gated tree, so the decode lost about 110 ps and
-# missed setup by up to 115 ps at global route (run g11). A copy of the
+# missed setup by up to 115 ps at global route (run g12). A copy of the
 # arrival register's gate, with the same clock, enable and test enable, now
 # clocks the index flops alone, next to them.
 set block [ord::get_db_block]
