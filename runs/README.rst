@@ -628,6 +628,50 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 2 router violations (bank 2's north-east corner), sign-off DRC clean in 36 of 168 windows, LVS clean
      - 126.1 x 115.6
      - r15
+   * - g11
+     - 8dd84a5
+     - ``raster_crossbar`` (response entries as a datapath, padding, nearest-flop scan order, budgets of a1f04ab)
+     - global route (stopped after its routing, before its repairs)
+     - not read
+     - 
+     - 
+     - 11 after 100 iterations (M2 4, M4 7)
+     - 
+     - 199.6 x 115.6
+     - r14
+   * - g12
+     - e747b80 without the datapath hook
+     - ``raster_crossbar`` (free placement, padding, nearest-flop scan order, budgets of a1f04ab)
+     - global route
+     - -115.3
+     - -1,937.8
+     - -64.7
+     - 0 after 66 iterations
+     - 
+     - 199.6 x 115.6
+     - r14
+   * - d8
+     - e747b80 without the datapath hook
+     - ``raster_crossbar`` (database of g12)
+     - the router's first pass alone, 44 min at eight threads, 28.8 GB
+     - 
+     - 
+     - 
+     - 
+     - 75,265 router violations
+     - 199.6 x 115.6
+     - r14
+   * - g13
+     - 78d9de0
+     - ``raster_crossbar`` (free placement, the entry index flops on a copy of their gate)
+     - global route
+     - -80.0
+     - -1,189.3
+     - -36.1
+     - 0 after 65 iterations
+     - 
+     - 199.6 x 115.6
+     - r14
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

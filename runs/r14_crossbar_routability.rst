@@ -132,3 +132,118 @@ also feeds logic with that logic)::
 So the wire is set by the logic, not by where the placer puts it. The response entries
 and their send select carry half of it, almost all on the horizontal layers, and in a
 core of 200 x 115.6 um at 50% no placement found so far fits it with room for the router.
+
+The router's first pass
+-----------------------
+
+Run d8 is the router's first pass alone (``detailed_route -droute_end_iter 0``, eight
+threads) on g12's database, with the padding, the new scan order and the new budgets. A
+first try was stopped at 60% by the machine running out of memory beside other runs; the
+second ran alone::
+
+    [INFO DRT-0199]   Number of violations = 75265.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0      0   1528      0    581      0
+    EOL                  0      0   2858      0   1301      0   1158      0     38
+    Metal Spacing     1431      0   4684      0   5887      0   2530      0     60
+    Recheck             35      0   5028      0   4960      0   2415      0    554
+    Short                0      1   8162    466   3752    132   3090     43     37
+    eolKeepOut           0      0  13503      0   4807      0   6062      0    162
+    [INFO DRT-0267] cpu time = 05:33:51, elapsed time = 00:44:06, memory = 26564.48 (MB), peak = 28803.92 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - d5 (before)
+     - d8
+   * - Global route
+     - g5, free placement
+     - g12, free placement, padding, new scan order
+   * - Violations
+     - 71,943
+     - 75,265
+   * - Time at eight threads
+     - 65 min
+     - 44 min
+   * - Peak memory
+     - 31.8 GB
+     - 28.8 GB
+   * - Wire M2 / M3 / M4 / M5 (mm)
+     - 907.6 in all
+     - 197.6 / 306.9 / 317.7 / 76.5 (898.7)
+
+The first pass is as bad as d5's. The two ran beside different loads on the machine, so
+their times compare only roughly. The padding was taken out with the datapath (c706cd8).
+
+Setup at global route
+---------------------
+
+Under the derived budgets, g12 missed setup by 115.3 ps at global route (49 endpoints),
+all but one into the entry data clock gates' enables::
+
+    u_response_router.g_input[3].u_arrival.q[128]$_DFF_P_/CLK   434.4   (three buffers below its gate)
+    ...
+    u_response_router.g_port[1].u_buffer.g_entry[14].u_data.u_gate.u_icg/ENA   1197.1
+    u_response_router.g_port[1].u_buffer.g_entry[14].u_data.u_gate.u_icg/CLK   1162.2 - 909 = 253.2
+    slack (VIOLATED)   -115.3
+
+The entry index of an arrival register is launched 181 ps after the clock reaches the
+entry gates that it enables. It is d5's worst path too (-107.5 ps extracted). The gate's
+early clock is structural; the index flops' late clock is not, since they only sit three
+buffer levels down the arrival register's own gated tree with its 128 data flops. A copy
+of the arrival register's gate (same clock, enable and test enable) now clocks the four
+index flops alone, next to them (``flow/levels/raster_crossbar_place.tcl``).
+
+Run g13 is g12 without the padding and with the copied gate, to global route::
+
+    M2              557357        403555           72.41%             0 /  0 /  0
+    M3              844798        510519           60.43%             0 /  0 /  0
+    M4              648121        486230           75.02%             0 /  0 /  0
+    M5              623999        106065           17.00%             0 /  0 /  0
+    Total          2674275       1506369           56.33%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1076290 um
+
+It converged after 65 iterations. The entry gates' enables are out of the ten worst paths,
+and the worst setup is -80.0 ps (70 endpoints, -1,189 ps in all, against -115.3 ps and
+-1,938 ps in g12). What is left is the new budgets: ``slice_read_valid[3]`` (-80.0 ps, a
+register 374 ps from its pin against the 297 ps that its 585 ps budget leaves) and port
+1's response register (-38.7 ps). Hold is -36.1 ps at global route before the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - g5
+     - g12
+     - g13
+   * - Setup at SS
+     - -2.6 ps (old budgets)
+     - -115.3 ps (49)
+     - -80.0 ps (70)
+   * - Worst class
+     - 
+     - entry gate enables
+     - ``slice_read_*`` outputs
+   * - Overflow, iterations
+     - 0, 30
+     - 0, 66
+     - 0, 65
+
+Not checked: the copied gate has not been through a routed database, equivalence or the
+scan shift simulation yet; the next crossbar build carries it.
+
+What is open
+------------
+
+Three attempts at the crossbar's routing have now failed to change its first pass: the
+stricter global route reserves (r11), the datapath placement and the padding (this
+record). The guides by group show why: the response entries, their send select and the
+read and retire queues are what the wire is, wherever they are placed, and in a core of
+200 x 115.6 um at 50% their demand on M2 and M4 leaves the router too little room. The
+outline is the specification's (its die area goal and starting utilization), and the
+partition routes M2 to M5. What remains is the logic: the response entries (4 ports x 16
+x 128 bits) were sized for a 12-cycle far read in the throughput model, and the far read
+is 9 cycles as built, so fewer entries per port may hold the read rate. That is a change
+of the microarchitecture, which needs the throughput model run again and the design
+review held again before any RTL.
