@@ -204,7 +204,12 @@ Run g13 is g12 without the padding and with the copied gate, to global route::
     Total          2674275       1506369           56.33%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1076290 um
 
-It converged after 65 iterations. The entry gates' enables are out of the ten worst paths,
+It converged after 65 iterations. Its congestion (the flow's global route stage now draws
+it, in the same order as above) looks as g5's:
+
+.. image:: img/raster_crossbar_g13_congestion.png
+
+The entry gates' enables are out of the ten worst paths,
 and the worst setup is -80.0 ps (70 endpoints, -1,189 ps in all, against -115.3 ps and
 -1,938 ps in g12). What is left is the new budgets: ``slice_read_valid[3]`` (-80.0 ps, a
 register 374 ps from its pin against the 297 ps that its 585 ps budget leaves) and port
