@@ -34,6 +34,10 @@ set remove_synthesis_buffers 1
 set place_density 0.50
 
 # Clock tree and routing
+# The clock distribution (trunk, branches, risers and their feeds) is routed on
+# the two upper layers, the local trees on the signal layers.
+set clock_routing_layers {M6 M7}
+
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 # than the level alone.
 set hold_margin 10

@@ -1,111 +1,261 @@
 # Top clock structure
-# core_clk runs unloaded on our own trunk from the west edge to the die centre
-# and the builder grows the tree below it. Every branch, partition pin and the
-# axi_clk root then gets delay buffers up to one insertion delay, since the
-# builder's branches reach the bands and channels by ways of different length.
+# core_clk runs unloaded on its own trunk from the west pin to the die centre,
+# then in branches of equal length east and west along the south band, with
+# risers up the west region and the channels to the north band. axi_clk runs
+# from its pin along the north band. Every partition clock pin, clock gate and
+# cluster of top registers hangs on a tap buffer of its own, and the tree
+# builder grows local trees below the taps only.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_tag]
-set trunk_spacing 100.0
-set trunk_y [expr {round(($core_margin + 5 * 0.27) * $micron)}]
+set node_master BUFx12_ASAP7_75t_$vt_tag
+set tap_master BUFx4_ASAP7_75t_$vt_tag
+set node_spacing 100.0
+set riser_spacing 65.0
+set cluster_span 64.0
+
+# Floorplan
+set core [$block getCoreArea]
+set core_west [$core xMin]
+set core_east [$core xMax]
+set core_south [$core yMin]
+set core_north [$core yMax]
+set halo [expr {round($macro_halo * $micron)}]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [concat [instances_of ring_slice] [instances_of raster_crossbar]]]
+set south_top [expr {[tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]] - $halo}]
+set north_bottom [expr {[tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]] + $halo}]
+set trunk_y [expr {$core_south + 5 * $row}]
+set branch_y [expr {$south_top - 12 * $row}]
+set north_y [expr {($north_bottom + $core_north) / 2}]
+lassign [ord::get_die_area] die_left die_bottom die_right die_top
+set centre [expr {round(($die_left + $die_right) / 2 * $micron)}]
+
+# Columns free of partitions from the south band to the north band: the west
+# region and the channels
+set columns {}
+set west $core_west
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box xMin] - $halo - $west > 4 * $micron} {
+    lappend columns [list $west [expr {[$box xMin] - $halo}]]
+  }
+  set west [expr {[$box xMax] + $halo}]
+}
+if {$core_east - $west > 4 * $micron} {
+  lappend columns [list $west $core_east]
+}
+
+# Clock nets
+# The distribution's nets get double spacing on every layer and are routed on
+# M6 and M7 (clock_routing_layers), which leaves the local trees' nets, whose
+# sinks are registers, on the signal layers.
+set clock_rule [odb::dbTechNonDefaultRule_create $block top_clock]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set layer_rule [odb::dbTechLayerRule_create $clock_rule $layer]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+
+# One buffer at a location in dbu, its input on the given net. Its output net
+# must not take the buffer's name: the extracted parasitics would then name
+# the net's inner nodes like the buffer's pins, which the timer cannot find.
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc output_net {inst} {
+  [$inst findITerm Y] getNet
+}
+
+# Distribution buffer: its output net is long and gets the rule
+proc node_buffer {name x y input} {
+  set inst [clock_buffer $name $::node_master $x $y $input]
+  [output_net $inst] setNonDefaultRule $::clock_rule
+  return $inst
+}
 
 # Partition clock pins
-# They stay off the tree while it is built: the builder gave the clock gates
-# the partitions' insertion delay but the other registers none, 600 ps apart.
+# They stay off the tree builder's nets, which would give them no insertion
+# delay of their own.
 set partition_clocks {}
-set partition_drivers {}
-foreach inst [concat [instances_of ring_slice] [instances_of raster_crossbar]] {
+foreach inst $partitions {
   set pin [$inst findITerm clk]
   lappend partition_clocks $pin
   $pin disconnect
 }
 
-# Trunk
-# The builder gets no list of nets: it passes over each trunk net, which has
-# one sink, and balances the clock gates' branches against the ungated
-# registers below the trunk's end. Given the nets by name, it built each
-# gate's branch alone, and the gated registers came 233 ps before the others.
-set clock_net [[$block findBTerm clk] getNet]
-set sinks [$clock_net getITerms]
-lassign [ord::get_die_area] die_left die_bottom die_right die_top
-set centre [expr {($die_left + $die_right) / 2}]
-set trunk_buffers [expr {int(ceil($centre / $trunk_spacing))}]
-
+# core_clk trunk
 # The first buffer stands at the pin, so that the port's driver sees no long
-# wire: on aclk such a wire read 54 ps more at FF on the flow's global route
-# than on the route that the balance measured. The trunk's nets must not take
-# their buffers' names: the extracted parasitics then name a net's inner nodes
-# like the buffer's pins, which the timer cannot find, and the trunk read as
-# having no wires, 186 ps early at SS.
-set core_west [[$block getCoreArea] xMin]
+# wire, and the last one at the die centre.
+set clock_net [[$block findBTerm clk] getNet]
+$clock_net setSigType CLOCK
+set core_sinks [$clock_net getITerms]
+foreach sink $core_sinks {
+  $sink disconnect
+}
+set trunk_buffers [expr {int(ceil(($centre - $core_west) / ($node_spacing * $micron)))}]
 set previous $clock_net
 for {set index 0} {$index <= $trunk_buffers} {incr index} {
-  set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$index]
-  $buffer setLocation [expr {round($core_west + ($centre * $micron - $core_west) * $index / $trunk_buffers)}] $trunk_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  set previous [odb::dbNet_create $block core_clk_trunk_${index}_out]
-  [$buffer findITerm Y] connect $previous
+  set x [expr {$core_west + ($centre - $core_west) * $index / $trunk_buffers}]
+  set previous [output_net [node_buffer core_clk_trunk_$index $x $trunk_y $previous]]
 }
-foreach sink $sinks {
-  $sink disconnect
-  $sink connect $previous
-}
+puts "core_clk trunk: [expr {$trunk_buffers + 1}] buffers from the pin to x [format %.1f [expr {$centre / double($micron)}]] um"
 
-puts "core_clk trunk: [expr {$trunk_buffers + 1}] buffers from the pin to x [format %.1f $centre] um"
-
-# The builder places its buffers as if the partitions were not there, and the
-# legalizer moves them to the nearest rows. Routed round the partitions, as by
-# default, its branches wandered between the bands and the channels, and
-# clocked the top's registers 490 ps apart at SS, against 215 ps this way.
-set clock_tree_args -no_obstruction_aware
-
-# Parasitics for the balance
-# The trees are measured on global routes, since their branches cross the
-# partitions to the channels and the north band by routes that a placement
-# estimate does not see: on the routes the gated registers came 75 ps after
-# the others, where the estimate had balanced them. Each measure legalizes
-# what went in and routes it. An incremental route may keep overflow: after
-# 272 padding buffers one stopped with GRT-0116 and left no routes to measure.
-proc route_for_timing {} {
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-
-# Clock arrival of every register of a clock, in ps, at each corner: the mean
-# of its early and late arrival. The partitions are left out, and so are the
-# scan latches, which take the falling edge or follow their chain.
-proc register_arrivals {clock} {
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[regexp {^D[HL]L} [[$inst getMaster] getName]]} continue
-    dict set found [$inst getName] [lmap corner {slow fast} {expr {[dict get $corners $corner] * 1e12}}]
+# Slots
+# A slot is a buffer whose output net is short, so that delay buffers can go
+# in front of its loads without changing a long net. The balance fills the
+# slots from the root down. Each node of the distribution has a line buffer,
+# which drives the next node, and beside it a slot and a feed buffer, whose
+# output net reaches the node's taps.
+set slots {}
+proc feed_of {node} {
+  if {![dict exists $::feeds $node]} {
+    lassign [$node getLocation] x y
+    set name [$node getName]
+    set slot [clock_buffer ${name}_slot $::tap_master [expr {$x + 2 * $::row}] $y [output_net $node]]
+    lappend ::slots [list ${name}_slot $slot shared]
+    dict set ::feeds $node [node_buffer ${name}_feed [expr {$x + 4 * $::row}] $y [output_net $slot]]
   }
-  return $found
+  return [output_net [dict get $::feeds $node]]
+}
+set feeds {}
+
+# core_clk branches
+# A slot beside the trunk's end holds the delay that every sink below it
+# shares. The west branch ends in the middle of the west region, and the east
+# one as far from the centre.
+set trunk_end [$block findInst core_clk_trunk_$trunk_buffers]
+set root [clock_buffer core_clk_root $tap_master [expr {$centre + 2 * $row}] $trunk_y [output_net $trunk_end]]
+lappend slots [list core_clk_root $root shared]
+set branch_root [node_buffer core_clk_branch [expr {$centre + 4 * $row}] $branch_y [output_net $root]]
+
+set west_end [expr {([lindex $columns 0 0] + [lindex $columns 0 1]) / 2}]
+set branch_nodes [expr {int(ceil(($centre - $west_end) / ($node_spacing * $micron)))}]
+set branch_step [expr {($centre - $west_end) / double($branch_nodes)}]
+set line_nodes {}
+foreach {side sign} {west -1 east 1} {
+  set previous [output_net $branch_root]
+  for {set index 1} {$index <= $branch_nodes} {incr index} {
+    set node [node_buffer core_clk_${side}_$index [expr {$centre + $sign * $index * $branch_step}] $branch_y $previous]
+    lappend line_nodes $node
+    set previous [output_net $node]
+  }
 }
 
-proc mean_arrival {arrivals {names {}}} {
-  if {![llength $names]} {
-    set names [dict keys $arrivals]
+# Risers up every column to the north band, each hung on the branch node
+# nearest in x
+proc nearest {nodes x y} {
+  set best ""
+  foreach node $nodes {
+    lassign [$node getLocation] node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
   }
-  set means {}
-  foreach index {0 1} {
-    set times [lmap name $names {lindex [dict get $arrivals $name] $index}]
-    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
+  return $best
 }
 
-# Clock arrival at a pin, as above
-proc pin_arrival {pin_name clock} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [lmap corner {slow fast} {expr {[dict get $times $clock $corner] * 1e12}}]
+set riser_nodes {}
+set top_nodes {}
+foreach column $columns {
+  set x [expr {([lindex $column 0] + [lindex $column 1]) / 2 - 2 * $row}]
+  set count [expr {int(ceil(($north_y - $branch_y) / ($riser_spacing * $micron)))}]
+  set previous [output_net [nearest $line_nodes $x $branch_y]]
+  for {set index 0} {$index <= $count} {incr index} {
+    set y [expr {$branch_y + ($north_y - $branch_y) * $index / $count}]
+    set node [node_buffer core_clk_riser_[expr {round($x / $micron)}]_$index $x $y $previous]
+    lappend riser_nodes $node
+    set previous [output_net $node]
+  }
+  lappend top_nodes $node
 }
+
+# Taps
+# Each clock gate gets a tap of its own. The other sinks join the nearest node
+# (in the south band a branch node, in a column or the north band a riser
+# node) and are cut into clusters of at most cluster_span along the longer
+# side of their spread, each with a tap at its centre.
+proc sink_node {iterm line riser top} {
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $::south_top} {
+    return [nearest $line $x $y]
+  }
+  if {$y > $::north_bottom} {
+    return [nearest $top $x $y]
+  }
+  return [nearest $riser $x $y]
+}
+
+proc tap {name x y input loads} {
+  set buffer [clock_buffer $name $::tap_master $x $y $input]
+  foreach load $loads {
+    $load disconnect
+    $load connect [output_net $buffer]
+  }
+  lappend ::slots [list $name $buffer tap]
+  return $buffer
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc build_taps {clock sinks line riser top} {
+  set groups {}
+  set gates 0
+  foreach sink $sinks {
+    set node [sink_node $sink $line $riser $top]
+    lassign [$sink getAvgXY] found x y
+    if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+      tap ${clock}_gate_tap_$gates $x $y [feed_of $node] [list $sink]
+      incr gates
+    } else {
+      dict lappend groups $node [list $x $y $sink]
+    }
+  }
+
+  set clusters 0
+  set tap_nets {}
+  dict for {node members} $groups {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set axis [expr {[spread $xs] >= [spread $ys] ? 0 : 1}]
+    set start ""
+    set cluster {}
+    foreach member [concat [lsort -real -index $axis $members] {{}}] {
+      if {$member eq "" || ($start ne "" && [lindex $member $axis] - $start > $::cluster_span * $::micron)} {
+        set count [llength $cluster]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / $count}]
+        set buffer [tap ${clock}_tap_$clusters $x $y [feed_of $node] [lmap entry $cluster {lindex $entry 2}]]
+        lappend tap_nets [[output_net $buffer] getName]
+        incr clusters
+        set cluster {}
+        set start ""
+      }
+      if {$member eq ""} break
+      if {$start eq ""} {
+        set start [lindex $member $axis]
+      }
+      lappend cluster $member
+    }
+  }
+  puts "$clock: $clusters register clusters and $gates clock gates on taps"
+  return $tap_nets
+}
+set tap_nets [build_taps core_clk $core_sinks $line_nodes $riser_nodes $top_nodes]
 
 # Insertion delay of a partition's view: the mean of its earliest and latest
 # register, rising, in ps
@@ -128,340 +278,316 @@ proc view_insertion {master corner} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# One buffer in front of the given pins, at a location in dbu
-proc buffer_in_front {iterms name x y {master ""}} {
-  if {$master eq ""} {
-    set master BUFx4_ASAP7_75t_$::vt_tag
-  }
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm Y] connect $net
-  return $buffer
+# Partition taps hang on the branch node nearest their pin, ahead of its
+# feed's slot, since a partition's own tree holds much of its insertion delay.
+# The partition with the largest insertion delay sets the target, so it taps
+# the trunk's end, ahead of the root's slot, which can then hold the delay
+# that every other sink shares.
+set deepest [lindex [lsort -real -decreasing -index 1 [lmap pin $partition_clocks {
+  list $pin [view_insertion [[[$pin getInst] getMaster] getName] slow]
+}]] 0 0]
+foreach pin $partition_clocks {
+  lassign [$pin getAvgXY] found x y
+  set node [expr {$pin eq $deepest ? $trunk_end : [nearest $line_nodes $x $y]}]
+  set name [[$pin getInst] getName]_clock_tap
+  set buffer [clock_buffer $name $tap_master $x [expr {$y - 4 * $row}] [output_net $node]]
+  $pin connect [output_net $buffer]
+  lappend slots [list $name $buffer tap]
 }
 
-# Delay of buffers on a clock, slow and fast, in ps
-proc buffer_delay {buffers clock} {
-  set delays [lmap buffer $buffers {
-    set name [$buffer getName]
-    lmap output [pin_arrival $name/Y $clock] input [pin_arrival $name/A $clock] {expr {$output - $input}}
-  }]
-  return [lmap index {0 1} {expr {[tcl::mathop::+ {*}[lmap delay $delays {lindex $delay $index}]] / [llength $delays]}}]
+# axi_clk from its pin along the north band
+set axi_net [[$block findBTerm aclk] getNet]
+$axi_net setSigType CLOCK
+set axi_sinks [$axi_net getITerms]
+foreach sink $axi_sinks {
+  $sink disconnect
+}
+set axi_entry [node_buffer axi_clk_entry $core_west $north_y $axi_net]
+set axi_root [node_buffer axi_clk_root [expr {$core_west + 2 * $row}] $north_y [output_net $axi_entry]]
+lappend slots [list axi_clk_entry $axi_entry shared]
+set axi_east [tcl::mathfunc::max {*}[lmap sink $axi_sinks {lindex [$sink getAvgXY] 1}]]
+set axi_count [expr {max(1, int(ceil(($axi_east - $core_west) / ($node_spacing * $micron))))}]
+set axi_nodes {}
+set previous [output_net $axi_root]
+for {set index 1} {$index <= $axi_count} {incr index} {
+  set x [expr {$core_west + ($axi_east - $core_west) * ($index - 0.5) / $axi_count}]
+  set node [node_buffer axi_clk_line_$index $x $north_y $previous]
+  lappend axi_nodes $node
+  set previous [output_net $node]
+}
+lappend tap_nets {*}[build_taps axi_clk $axi_sinks $axi_nodes $axi_nodes $axi_nodes]
+
+# Line nodes that reach no tap keep no output net. The east branch's last
+# node, past every sink, stays only as the load that matches the west one's.
+foreach node [concat $line_nodes $riser_nodes $axi_nodes] {
+  set net [output_net $node]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbNet_destroy $net
+  }
 }
 
-# Delay buffers in front of the given pins until what the measure returns (in
-# ps, slow and fast) meets the targets at both corners. The delay of an RVT
-# BUFx2 grows about 1.78 times from FF to SS and that of an SLVT BUFx12 about
-# 1.46 times, and a tree with its wires lies between, so a mix of the two
-# meets both corners. Each round solves for the count of each with the delays
-# that those in place measure (the library's at first), and adds at most as
-# many as are in, since a buffer also unloads the net ahead of it.
-set delay_cells {BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_SL}
-set delay_estimates {{28.0 16.0} {21.0 14.0}}
-proc delay_to {iterms prefix x y clock targets measure} {
-  set inserted {}
-  for {set round 0} {$round < 16} {incr round} {
-    route_for_timing
-    lassign [lmap target $targets now [uplevel #0 $measure] {expr {$target - $now}}] slow fast
-    lassign [lmap cell $::delay_cells estimate $::delay_estimates {
-      expr {[dict exists $inserted $cell] ? [buffer_delay [dict get $inserted $cell] $clock] : $estimate}
-    }] steep flat
-    lassign $steep steep_slow steep_fast
-    lassign $flat flat_slow flat_fast
-
-    # Counts that meet both corners, or the one cell that comes nearest
-    set determinant [expr {$steep_slow * $flat_fast - $flat_slow * $steep_fast}]
-    set steep [expr {($slow * $flat_fast - $flat_slow * $fast) / $determinant}]
-    set flat [expr {($steep_slow * $fast - $slow * $steep_fast) / $determinant}]
-    if {$steep < 0} {
-      lassign [list 0 [expr {($slow + $fast) / ($flat_slow + $flat_fast)}]] steep flat
-    } elseif {$flat < 0} {
-      lassign [list [expr {($slow + $fast) / ($steep_slow + $steep_fast)}] 0] steep flat
-    }
-    set limit [expr {max(2.0, [llength [concat {*}[dict values $inserted]]])}]
-    set scale [expr {min(1.0, $limit / max(1.0, $steep + $flat))}]
-    set counts [lmap count [list $steep $flat] {expr {max(0, round($count * $scale))}}]
-    puts [format "%s: misses %.1f and %.1f ps, adding %d and %d" $prefix $slow $fast {*}$counts]
-    if {[tcl::mathop::+ {*}$counts] == 0} break
-    foreach cell $::delay_cells count $counts {
-      for {set index 0} {$index < $count} {incr index} {
-        set name ${prefix}_[llength [concat {*}[dict values $inserted]]]
-        dict lappend inserted $cell [buffer_in_front $iterms $name $x $y $cell]
-      }
-    }
+# Local trees
+# The builder gets the taps' nets and every clock gate's output, so that it
+# builds below the taps and never buffers the distribution again.
+foreach inst [instances_of ICG*] {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    $gated setSigType CLOCK
+    lappend tap_nets [$gated getName]
   }
-  return [llength [concat {*}[dict values $inserted]]]
 }
+# The names go as one string, since the builder splits it at spaces and the
+# escaped brackets of a list would reach it in braces.
+set clock_tree_args [list -clk_nets [join $tap_nets " "]]
 
-# Register trees
-# The builder balances the clock gates' branches, but its branches reach the
-# bands and channels round the partitions by ways of different length. Each
-# branch whose latest register is early gets delay buffers in front, so that
-# its latest register meets the latest of all, the highest branch that can
-# take them first. The first round counts buffers of an assumed delay and
-# rounds down, the next ones take the delay that those buffers measured.
-proc tree_loads {net} {
-  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
-}
-
-proc tree_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
-
-# Earliest and latest register below an input pin of the tree, slow then fast
-proc tree_span {iterm arrivals} {
-  set inst [$iterm getInst]
-  if {[dict exists $arrivals [$inst getName]]} {
-    lassign [dict get $arrivals [$inst getName]] slow fast
-    return [list $slow $slow $fast $fast]
-  }
-  set net [tree_output $inst]
-  if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] || $net eq ""} {
-    return {}
-  }
-  set spans {}
-  foreach load [tree_loads $net] {
-    set span [tree_span $load $arrivals]
-    if {[llength $span]} {
-      lappend spans $span
-    }
-  }
-  if {![llength $spans]} {
-    return {}
-  }
+# Measures
+# Clock arrival of every register of a clock, in ps, at each corner: the mean
+# of its early and late arrival. The partitions are left out, and so are the
+# scan latches, which take the falling edge or follow their chain.
+proc register_arrivals {clock} {
   set found {}
-  foreach index {0 1 2 3} extreme {min max min max} {
-    lappend found [tcl::mathfunc::$extreme {*}[lmap span $spans {lindex $span $index}]]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {^D[HL]L} [[$inst getMaster] getName]]} continue
+    dict set found [$inst getName] [lmap corner {slow fast} {expr {[dict get $corners $corner] * 1e12}}]
   }
   return $found
 }
 
-proc pad_tree {net clock targets steps arrivals rounding} {
-  set added 0
-  foreach load [tree_loads $net] {
-    set span [tree_span $load $arrivals]
-    if {![llength $span]} continue
-    lassign $span slow_early slow_late fast_early fast_late
-    lassign $targets slow_target fast_target
-    set count [expr {max(0, int($rounding + ($slow_target - $slow_late + $fast_target - $fast_late) / [tcl::mathop::+ {*}$steps]))}]
-    lassign [$load getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      lappend ::pad_buffers($clock) [buffer_in_front [list $load] ${clock}_pad_[llength $::pad_buffers($clock)] $x $y]
-      incr added
+# Clock arrival at a pin, as above
+proc pin_arrival {pin_name clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [lmap corner {slow fast} {expr {[dict get $times $clock $corner] * 1e12}}]
+}
+
+# Every sink's arrival, slow and fast: the registers of both clocks, and each
+# partition's clock pin with its view's insertion delay
+proc sink_arrivals {} {
+  set arrivals [dict merge [register_arrivals core_clk] [register_arrivals axi_clk]]
+  foreach pin $::partition_clocks {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    dict set arrivals [$inst getName] [lmap corner {slow fast} time [pin_arrival [$inst getName]/clk core_clk] {
+      expr {$time + [view_insertion $master $corner]}
+    }]
+  }
+  return $arrivals
+}
+
+# Sinks below an instance of the tree
+proc sinks_below {inst arrivals} {
+  if {[dict exists $arrivals [$inst getName]]} {
+    return [list [$inst getName]]
+  }
+  if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        lappend found {*}[sinks_below [$load getInst] $arrivals]
+      }
     }
-    set inst [$load getInst]
-    if {$slow_late - $slow_early > $::pad_tolerance && ![dict exists $arrivals [$inst getName]]} {
-      set shifted [lmap target $targets step $steps {expr {$target - $count * $step}}]
-      incr added [pad_tree [tree_output $inst] $clock $shifted $steps $arrivals $rounding]
+  }
+  return $found
+}
+
+# Delay buffers
+# The delay of an RVT BUFx2 grows about 1.78 times from FF to SS and that of
+# an SLVT BUFx12 about 1.46 times, and a tree with its wires lies between, so
+# a mix of the two meets both corners.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_SL}
+set delay_estimates {{28.0 16.0} {21.0 14.0}}
+
+# Counts of each delay cell for a delay at both corners, never above either
+proc delay_counts {needs estimates rounding} {
+  lassign $needs slow fast
+  if {$slow <= 0 || $fast <= 0} {
+    return {0 0}
+  }
+  lassign $estimates steep flat
+  lassign $steep steep_slow steep_fast
+  lassign $flat flat_slow flat_fast
+  set determinant [expr {$steep_slow * $flat_fast - $flat_slow * $steep_fast}]
+  set steep [expr {($slow * $flat_fast - $flat_slow * $fast) / $determinant}]
+  set flat [expr {($steep_slow * $fast - $slow * $steep_fast) / $determinant}]
+  if {$steep < 0} {
+    lassign [list 0 [expr {min($slow / $flat_slow, $fast / $flat_fast)}]] steep flat
+  } elseif {$flat < 0} {
+    lassign [list [expr {min($slow / $steep_slow, $fast / $steep_fast)}] 0] steep flat
+  }
+  return [lmap count [list $steep $flat] {expr {max(0, int(floor($count + $rounding)))}}]
+}
+
+# Delay buffers in front of every load of a slot's output
+proc delay_slot {name driver counts} {
+  set loads [lmap iterm [[output_net $driver] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$driver getLocation] x y
+  set added 0
+  foreach cell $::delay_cells count $counts {
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [clock_buffer ${name}_delay_[incr ::delay_index] $cell $x $y [[lindex $loads 0] getNet]]
+      foreach load $loads {
+        $load disconnect
+        $load connect [output_net $buffer]
+      }
+      lappend ::delay_buffers $buffer
+      incr added
     }
   }
   return $added
 }
+set delay_index 0
+set delay_buffers {}
 
-set pad_tolerance 10.0
-proc balance_tree {clock root} {
-  route_for_timing
-  set arrivals [register_arrivals $clock]
-  set targets [lmap index {0 1} {tcl::mathfunc::max {*}[lmap times [dict values $arrivals] {lindex $times $index}]}]
-  puts [format "%s registers: mean %.1f ps slow, %.1f ps fast, latest %.1f and %.1f" \
-    $clock {*}[mean_arrival $arrivals] {*}$targets]
-
-  set ::pad_buffers($clock) {}
-  set steps {30.0 17.0}
-  set rounding 0.0
-  for {set round 1} {$round <= 4} {incr round} {
-    set added [pad_tree $root $clock $targets $steps $arrivals $rounding]
-    if {!$added} break
-    route_for_timing
-    set arrivals [register_arrivals $clock]
-    set steps [buffer_delay [lrange $::pad_buffers($clock) 0 99] $clock]
-    set rounding 0.5
-    puts [format "%s padding round %d: %d buffers, mean %.1f ps slow, %.1f ps fast, buffer %.1f and %.1f ps" \
-      $clock $round $added {*}[mean_arrival $arrivals] {*}$steps]
+# Clock-first route
+# The clock nets (every net of type CLOCK, the ports' nets too) are routed
+# alone on a copy of the database, in a session of its own, with every other
+# net taken out, and extracted. The balance then
+# reads those parasitics instead of an estimate. A pass of the router over
+# the clock nets alone takes about ten minutes at four threads, so it stops
+# after two: the spacing violations left among them change little of their
+# resistance and capacitance.
+proc route_clocks {spef} {
+  write_db $::build/8_cts_clocks.odb
+  set script [open $::build/8_cts_clocks.tcl w]
+  puts $script "source flow/stages/common.tcl
+read_db $::build/8_cts_clocks.odb
+foreach net \[\[ord::get_db_block\] getNets\] {
+  if {!\[\$net isSpecial\] && \[\$net getSigType\] ne \"CLOCK\"} {
+    odb::dbNet_destroy \$net
   }
 }
+set_routing_layers -signal [join $::routing_layers -] -clock [join $::clock_routing_layers -]
+global_route -allow_congestion
+detailed_route -droute_end_iter 1 -verbose 1
+extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
+write_spef $spef"
+  close $script
+  exec openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit $::build/8_cts_clocks.tcl \
+    > $::build/logs/8_cts_clocks.log 2>@1
+  file delete $::build/8_cts_clocks.odb
+}
 
-# Partition clock pins
-# Each pin taps the trunk buffer nearest in x through a buffer beside it, so
-# that the pin's 24 fF never load the trunk, through repeaters as strong as
-# the trunk's at most 80 um apart, and a last one at the pin. The taps go in
-# before the register tree is measured. Each pin then gets delay buffers ahead
-# of its last repeater until its arrival plus its view's insertion delay
-# meets the top registers' mean at both corners. Where a pin cannot be early
-# enough, the register tree is delayed at its root.
-proc tap_partitions {} {
-  set block [ord::get_db_block]
-  foreach pin $::partition_clocks {
-    set name [[$pin getInst] getName]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    for {set index 1} {$index <= $::trunk_buffers} {incr index} {
-      lassign [[$block findInst core_clk_trunk_$index] getLocation] x y
-      if {$best eq "" || abs($x - $pin_x) < abs($best_x - $pin_x)} {
-        set best $index
-        set best_x $x
-        set best_y $y
-      }
-    }
-    $pin connect [$block findNet core_clk_trunk_${best}_out]
-    set length [expr {(abs($best_x - $pin_x) + abs($best_y - $pin_y)) / double($::micron)}]
-    set repeaters [expr {int($length / 80.0) + 1}]
-    for {set index $repeaters} {$index >= 0} {incr index -1} {
-      set fraction [expr {1.0 - double($index) / $repeaters}]
-      set repeater [buffer_in_front [list $pin] ${name}_clock_repeater_$index \
-        [expr {$best_x + $fraction * ($pin_x - $best_x)}] [expr {$best_y + $fraction * ($pin_y - $best_y)}] \
-        BUFx12_ASAP7_75t_$::vt_tag]
-      if {$index == 0} {
-        dict set ::partition_drivers $pin [$repeater findITerm A]
+# Balance
+# The distribution and the local trees are measured once, on the clock-first
+# route's parasitics. The target at each corner is the latest tap's mean, a
+# partition's through its view. Every slot, from the root down, takes the
+# delay that all taps below it still need, so the common part goes in once,
+# and each tap takes the rest. The delay buffers' own effect is measured on
+# the placement estimate, where only short nets change, and added to the
+# extracted arrivals; a second round settles what the first one missed.
+proc mean_of {arrivals sinks index} {
+  expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [dict get $arrivals $sink] $index}]] / [llength $sinks]}
+}
+
+proc balance_report {round added arrivals taps} {
+  set means [lmap index {0 1} {mean_of $arrivals [dict keys $arrivals] $index}]
+  set offsets [lmap index {0 1} {
+    set values [lmap {tap sinks} $taps {mean_of $arrivals $sinks $index}]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }]
+  puts [format "clock balance round %d: %d delay buffers, sinks' mean %.1f ps slow, %.1f ps fast, tap means %.1f to %.1f slow, %.1f to %.1f fast" \
+    $round $added {*}$means {*}[join $offsets]]
+}
+
+proc balance_clocks {} {
+  detailed_placement
+  route_clocks $::build/8_cts_clocks.spef
+  estimate_parasitics -placement
+  set estimated [sink_arrivals]
+  read_spef -corner slow $::build/8_cts_clocks.spef
+  read_spef -corner fast $::build/8_cts_clocks.spef
+  set extracted [sink_arrivals]
+
+  # Each slot's sinks, and the taps among the slots
+  set below {}
+  set taps {}
+  set tap_of {}
+  foreach slot $::slots {
+    lassign $slot name driver kind
+    set sinks [sinks_below $driver $extracted]
+    dict set below $name $sinks
+    if {$kind eq "tap" && [llength $sinks]} {
+      dict set taps $name $sinks
+      foreach sink $sinks {
+        dict set tap_of $sink $name
       }
     }
   }
-}
+  set target [lmap index {0 1} {
+    tcl::mathfunc::max {*}[lmap {tap sinks} $taps {mean_of $extracted $sinks $index}]
+  }]
+  puts [format "clock balance: %d taps, target %.1f ps slow, %.1f ps fast" [dict size $taps] {*}$target]
+  balance_report 0 0 $extracted $taps
 
-proc balance_partitions {} {
-  set block [ord::get_db_block]
-  set roots [tree_loads [$block findNet core_clk_trunk_${::trunk_buffers}_out]]
-  set roots [lmap iterm $roots {expr {[string match *_clock_repeater_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
-  route_for_timing
+  set arrivals $extracted
+  foreach round {1 2} {
+    set shift {}
+    set added 0
+    foreach slot $::slots {
+      lassign $slot name driver kind
+      set sinks [dict get $below $name]
+      if {![llength $sinks]} continue
+      set names [lsort -unique [lmap sink $sinks {dict get $tap_of $sink}]]
+      set needs [lmap index {0 1} aim $target {
+        set latest [tcl::mathfunc::max {*}[lmap tap $names {
+          set sinks_of_tap [dict get $taps $tap]
+          expr {[mean_of $arrivals $sinks_of_tap $index] + ([dict exists $shift $tap] ? [lindex [dict get $shift $tap] $index] : 0.0)}
+        }]]
+        expr {$aim - $latest}
+      }]
+      set counts [delay_counts $needs $::delay_estimates [expr {$kind eq "tap" ? 0.5 : 0.0}]]
+      if {[tcl::mathop::+ {*}$counts] == 0} continue
+      incr added [delay_slot $name $driver $counts]
+      set delay [lmap index {0 1} {
+        expr {[lindex $counts 0] * [lindex $::delay_estimates 0 $index] + [lindex $counts 1] * [lindex $::delay_estimates 1 $index]}
+      }]
+      foreach tap $names {
+        set before {0.0 0.0}
+        if {[dict exists $shift $tap]} {
+          set before [dict get $shift $tap]
+        }
+        dict set shift $tap [lmap now $before more $delay {expr {$now + $more}}]
+      }
+    }
 
-  # The root delay that the latest partition needs
-  set means [mean_arrival [register_arrivals core_clk]]
-  set deficit {0.0 0.0}
-  foreach pin $::partition_clocks {
-    set inst [$pin getInst]
-    set arrival [pin_arrival [$inst getName]/clk core_clk]
-    set deficit [lmap corner {slow fast} mean $means now $arrival lack $deficit {
-      expr {max($lack, $now + [view_insertion [[$inst getMaster] getName] $corner] - $mean)}
+    # What the delay buffers changed, on the estimate, added to the extraction
+    detailed_placement
+    estimate_parasitics -placement
+    set now [sink_arrivals]
+    set arrivals [dict map {sink times} $extracted {
+      lmap time $times after [dict get $now $sink] before [dict get $estimated $sink] {expr {$time + $after - $before}}
     }]
+    balance_report $round $added $arrivals $taps
   }
-  lassign [[lindex $roots 0] getAvgXY] found root_x root_y
-  set root_buffers [delay_to $roots core_clk_root_delay $root_x $root_y core_clk \
-    [lmap mean $means lack $deficit {expr {$mean + $lack}}] {mean_arrival [register_arrivals core_clk]}]
-  set means [mean_arrival [register_arrivals core_clk]]
-  puts [format "core_clk registers: mean %.1f ps slow, %.1f ps fast, after %d root delay buffers" \
-    {*}$means $root_buffers]
+  puts "clock balance: [llength $::delay_buffers] delay buffers in all"
 
-  # Delay on each pin
-  foreach pin $::partition_clocks {
-    set inst [$pin getInst]
-    set name [$inst getName]/clk
-    set targets [lmap corner {slow fast} mean $means {
-      expr {$mean - [view_insertion [[$inst getMaster] getName] $corner]}
-    }]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set added [delay_to [list [dict get $::partition_drivers $pin]] [string map {/ _} $name]_delay \
-      $pin_x $pin_y core_clk $targets [list pin_arrival $name core_clk]]
-    puts [format "%s: %d delay buffers, arrival %.1f ps slow, %.1f ps fast (targets %.1f and %.1f)" \
-      $name $added {*}[pin_arrival $name core_clk] {*}$targets]
+  # The stage's repairs estimate clock wires on the distribution's layers
+  set_wire_rc -clock -layers $::clock_routing_layers
+  foreach port {clk aclk} {
+    freeze_tree [[[ord::get_db_block] findBTerm $port] getNet]
   }
-}
-
-# axi_clk against core_clk
-# The AXI registers cross to core_clk registers of the register file and the
-# configuration stations. axi_clk gets a buffer at its pin, like core_clk's
-# trunk, and its tree is padded like core_clk's, then delayed at its root
-# until its crossing registers' mean meets core_clk's at the other ends.
-proc crossing_registers {} {
-  set core [register_arrivals core_clk]
-  set axi {}
-  set other {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] axi_clk] {
-    set cell [$pin instance]
-    set reached [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
-    set data [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
-    if {[llength $data]} {
-      lappend reached {*}[get_fanin -to $data -startpoints_only -flat]
-    }
-    foreach end $reached {
-      set end_cell [get_cells -quiet -of_objects $end]
-      if {![llength $end_cell] || [get_property $end lib_pin_name] in {SI SE}} continue
-      set name [[sta::sta_to_db_inst $end_cell] getName]
-      if {[dict exists $core $name]} {
-        dict set axi [[sta::sta_to_db_inst $cell] getName] 1
-        dict set other $name 1
-      }
-    }
-  }
-  return [list [dict keys $axi] [dict keys $other]]
-}
-
-proc balance_axi {} {
-  set block [ord::get_db_block]
-  set root [[$block findBTerm aclk] getNet]
-  set box [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
-  set entry [buffer_in_front [tree_loads $root] axi_clk_entry [[$block getCoreArea] xMin] [$box yMin] \
-    BUFx12_ASAP7_75t_$::vt_tag]
-  set root [[$entry findITerm Y] getNet]
-  balance_tree axi_clk $root
-  lassign [crossing_registers] axi core
-  set targets [mean_arrival [register_arrivals core_clk] $core]
-  set gaps [lmap target $targets now [mean_arrival [register_arrivals axi_clk] $axi] {expr {$target - $now}}]
-  puts [format "axi_clk: %d registers cross to %d core_clk registers, core_clk minus axi_clk %.1f ps slow, %.1f ps fast" \
-    [llength $axi] [llength $core] {*}$gaps]
-
-  set roots [tree_loads $root]
-  lassign [[lindex $roots 0] getAvgXY] found x y
-  set added [delay_to $roots axi_clk_delay $x $y axi_clk $targets \
-    [list apply {{names} {mean_arrival [register_arrivals axi_clk] $names}} $axi]]
-  set gaps [lmap target $targets now [mean_arrival [register_arrivals axi_clk] $axi] {expr {$target - $now}}]
-  puts [format "axi_clk: %d delay buffers, core_clk minus axi_clk %.1f ps slow, %.1f ps fast" $added {*}$gaps]
 }
 
 # Every buffer and gate of a tree stays where it was measured: the hold
 # buffers that repair adds later pushed unfixed clock buffers up to 53 um
-# away, and axi_clk came 100 ps late on the global route.
+# away.
 proc freeze_tree {net} {
-  foreach load [tree_loads $net] {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
     set inst [$load getInst]
-    set output [tree_output $inst]
     if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus FIRM
-      if {$output ne ""} {
-        freeze_tree $output
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          freeze_tree [$iterm getNet]
+        }
       }
     }
   }
-}
-
-proc balance_clocks {} {
-  tap_partitions
-  detailed_placement
-  set layers [join $::routing_layers -]
-  set_routing_layers -signal $layers -clock $layers
-  set_global_routing_layer_adjustment $layers 0.25
-  global_route -congestion_iterations 50 -allow_congestion
-  global_route -start_incremental
-
-  balance_tree core_clk [[ord::get_db_block] findNet core_clk_trunk_${::trunk_buffers}_out]
-  balance_partitions
-  balance_axi
-  route_for_timing
-  global_route -end_incremental -allow_congestion
-  set block [ord::get_db_block]
-  foreach port {clk aclk} {
-    freeze_tree [[$block findBTerm $port] getNet]
-  }
-
-  # The stage repairs on placement estimates. Its routes go, since the repairs
-  # change the nets and the global route stage routes them all again. Its
-  # clock wires are estimated as the platform does, not as M5: on that
-  # estimate the balanced axi_clk read 114 ps late against core_clk, on the
-  # platform's 4 ps, as on the routes.
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  source $::platform/setRC.tcl
 }

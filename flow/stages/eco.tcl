@@ -62,7 +62,11 @@ if {[info procs eco_edits] ne ""} {
 # Cells and nets (odb objects) that the level lists in eco_setup_exempt stay
 # out of design and setup repair; only hold repair may add to them.
 set layers [join $routing_layers -]
-set_routing_layers -signal $layers -clock $layers
+set clock_layers $layers
+if {[info exists clock_routing_layers]} {
+  set clock_layers [join $clock_routing_layers -]
+}
+set_routing_layers -signal $layers -clock $clock_layers
 global_route -start_incremental
 if {![info exists eco_setup_exempt]} {
   set eco_setup_exempt {}

@@ -5,7 +5,11 @@ load_stage 8_cts 1
 set_dont_use $::env(FLOW_PLACE_DONT_USE)
 
 set layers [join $routing_layers -]
-set_routing_layers -signal $layers -clock $layers
+set clock_layers $layers
+if {[info exists clock_routing_layers]} {
+  set clock_layers [join $clock_routing_layers -]
+}
+set_routing_layers -signal $layers -clock $clock_layers
 set_layer_adjustments
 
 # A route that keeps overflow after its iterations is saved with its
