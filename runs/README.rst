@@ -560,6 +560,39 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 
      - 
      - r13
+   * - t11
+     - c47f059
+     - ``gunzburg_atr`` (own clock distribution and taps, balanced on the extraction of a clock-first route; slice e3 and crossbar d5 views)
+     - clock tree
+     - -71.7
+     - -180.4
+     - -94.1 (664 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t12
+     - c47f059
+     - ``gunzburg_atr``
+     - global route
+     - -86.9
+     - -219.8
+     - -128.0 (830 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t13
+     - c47f059
+     - ``gunzburg_atr`` (database of t12; sign-off clocks run on it)
+     - detailed route (7 passes, 0 violations); no ECO, finish or GDS
+     - -24.5 (extracted)
+     -
+     - -62.7 (extracted, before repair; 1,229 hold buffers in a session of its own)
+     - 0 (t12)
+     - 0 router violations
+     - 804.0 x 138.8
+     - r17
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -573,4 +606,5 @@ slice's ECO stage on its routed database, r10 the routed top's own timing and el
 misses and the top built again with their fixes, r11 the crossbar's stricter global route
 reserves and its bounded detailed route, r12 the crossbar's ECO on its routed database and
 why its route costs a whole route, r13 the top built on the final partition views with its
-hold repair moved to extraction.
+hold repair moved to extraction, r17 the top's clock distribution built from the floorplan
+and balanced on a clock-first route.
