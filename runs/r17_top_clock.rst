@@ -165,6 +165,22 @@ held it there while the legalizer moved the logic stopped the legalizer's checks
 (``DPL-0033``): the cells met the edge tap cells, the flow's cell padding and, through a
 sorting fault in the try, each other. It was not taken further.
 
+The cause is the builder's trees for the two stations' gates, not the legalizer: with the
+logic lifted out, the builder's buffers legalized close to where it put them, and still 18
+stood more than 40 um from a sink, since each station's 133 gated registers spread along
+the channel and the south band and the builder's H-tree over that L shape made leaves that
+span both. In a session of its own (not committed, no balance or route), the gated
+registers were cut into clusters below their gate like the others, each with a tap, the
+builder got those taps' nets in place of the gates' outputs, and clusters were cut at
+40 um on both sides. On the placement estimate at SS::
+
+    as committed:                  worst 144.3 ps (raster 3's response station), 58 clock pins over 80 ps, 18 buffers over 40 um from a sink
+    gated clusters, 64 um one way: worst 137.1 ps (raster 2's response station), 8 over 80 ps, 6 buffers
+    gated clusters, 40 um both ways: worst 79.4 ps (u_slice0/clk behind its BUFx4 tap), 0 over 80 ps, 0 buffers
+
+That, with a stronger last buffer ahead of each partition pin, is the next change to run
+through the clock tree and route stages.
+
 On the routed top ``core_clk`` came out about 49 ps later at SS than the balance predicted
 (729 against 680 ps), ``axi_clk`` about 17 ps later, so ``axi_clk`` runs 30 ps ahead of
 ``core_clk`` at SS and 20 ps at FF. The clock-first route carries no coupling to signal
