@@ -149,13 +149,13 @@ What is left
 The port window misses at SS by 0.7 ps, on seven registers of raster 3's response
 station, and the clock pin slew at TT misses on 69 pins: 60 of raster 3's response
 station, 7 of raster 2's, ``u_slice0/clk`` (113.4 ps) and two scan entry latches. Both
-stations' registers sit in the channels beside the crossbar, which placement fills, and
-the builder's buffers for their gated trees were moved far by legalization: the leaf buffer
-of raster 3's station stands at x 608 um, 80 um east of its 18 registers at x 524 to 534,
-and one leaf of raster 2's station drives 8 registers spread over 75 by 48 um. The slice 0
+stations' gated registers spread along a channel beside the crossbar and the south band,
+and the builder's trees for them have leaves far from their registers: the leaf buffer of
+raster 3's station stands at x 608 um, 80 um east of its 18 registers at x 524 to 534, and
+one leaf of raster 2's station drives 8 registers spread over 75 by 48 um. The slice 0
 tap took one delay buffer, and a ``BUFx2`` then drives the partition's clock pin. A tap
-needs a strong last buffer ahead of a partition pin, and the gated trees of the stations
-need room for their buffers in the channels; neither is done.
+needs a strong last buffer ahead of a partition pin, and the stations' gated registers need
+trees of their own size; neither is in the flow yet.
 
 The same shows on the placement estimate of the clock tree stage: in a session that
 repeats the stage up to the legalization, 18 of the builder's buffers stood more than
