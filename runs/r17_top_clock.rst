@@ -165,8 +165,8 @@ held it there while the legalizer moved the logic stopped the legalizer's checks
 (``DPL-0033``): the cells met the edge tap cells, the flow's cell padding and, through a
 sorting fault in the try, each other. It was not taken further.
 
-The cause is the builder's trees for the two stations' gates, not the legalizer: with the
-logic lifted out, the builder's buffers legalized close to where it put them, and still 18
+The cause is the builder's trees for the two stations' gates, not the logic round them:
+with the logic lifted out while the clock cells alone were legalized, the same 18 buffers
 stood more than 40 um from a sink, since each station's 133 gated registers spread along
 the channel and the south band and the builder's H-tree over that L shape made leaves that
 span both. In a session of its own (not committed, no balance or route), the gated
