@@ -11,7 +11,7 @@ set node_master BUFx12_ASAP7_75t_$vt_tag
 set tap_master BUFx4_ASAP7_75t_$vt_tag
 set node_spacing 100.0
 set riser_spacing 65.0
-set cluster_span 64.0
+set cluster_span 40.0
 
 # Floorplan
 set core [$block getCoreArea]
@@ -185,8 +185,11 @@ foreach column $columns {
 # Taps
 # Each clock gate gets a tap of its own. The other sinks join the nearest node
 # (in the south band a branch node, in a column or the north band a riser
-# node) and are cut into clusters of at most cluster_span along the longer
-# side of their spread, each with a tap at its centre.
+# node), and a gate's registers join the gate. Each group is cut into
+# clusters at most cluster_span long on both sides, each with a tap at its
+# centre. The builder's own tree over a station's 133 gated registers, spread
+# along a channel and the south band, had leaves up to 80 um from their
+# registers and 196 ps of clock pin slew at TT (run t13).
 proc sink_node {iterm line riser top} {
   lassign [$iterm getAvgXY] found x y
   if {$y < $::south_top} {
@@ -198,18 +201,40 @@ proc sink_node {iterm line riser top} {
   return [nearest $riser $x $y]
 }
 
-proc tap {name x y input loads} {
+proc tap {name x y input loads {kind tap}} {
   set buffer [clock_buffer $name $::tap_master $x $y $input]
   foreach load $loads {
     $load disconnect
     $load connect [output_net $buffer]
   }
-  lappend ::slots [list $name $buffer tap]
+  lappend ::slots [list $name $buffer $kind]
   return $buffer
 }
 
-proc spread {values} {
-  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+# Members {x y iterm} cut into pieces at most cluster_span long in x, then in y
+proc cut_clusters {members} {
+  set pieces [list $members]
+  foreach axis {0 1} {
+    set cut {}
+    foreach piece $pieces {
+      set start ""
+      set current {}
+      foreach member [lsort -real -index $axis $piece] {
+        if {$start ne "" && [lindex $member $axis] - $start > $::cluster_span * $::micron} {
+          lappend cut $current
+          set current {}
+          set start ""
+        }
+        if {$start eq ""} {
+          set start [lindex $member $axis]
+        }
+        lappend current $member
+      }
+      lappend cut $current
+    }
+    set pieces $cut
+  }
+  return $pieces
 }
 
 proc build_taps {clock sinks line riser top} {
@@ -219,42 +244,49 @@ proc build_taps {clock sinks line riser top} {
     set node [sink_node $sink $line $riser $top]
     lassign [$sink getAvgXY] found x y
     if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
-      tap ${clock}_gate_tap_$gates $x $y [feed_of $node] [list $sink]
+      tap ${clock}_gate_tap_$gates $x $y [feed_of $node] [list $sink] shared
       incr gates
     } else {
       dict lappend groups $node [list $x $y $sink]
     }
   }
 
+  # Gated registers, below the taps of this clock's gates. A BUFx12 beside
+  # the gate drives the taps, since an ICGx1 driving them read up to 109 ps
+  # late on the global routes.
+  foreach inst [instances_of ICG*] {
+    set gated [[$inst findITerm GCLK] getNet]
+    set input [[$inst findITerm CLK] getNet]
+    if {$gated eq "NULL" || $input eq "NULL"} continue
+    if {![llength [lmap iterm [$input getITerms] {
+      expr {[string match ${clock}_gate_tap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]]} continue
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [$inst getLocation] x y
+    set feed [node_buffer ${clock}_gated_feed_[incr ::gated_feeds] $x [expr {$y + 4 * $::row}] $gated]
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      dict lappend groups [output_net $feed] [list $x $y $load]
+    }
+  }
+
   set clusters 0
   set tap_nets {}
-  dict for {node members} $groups {
-    set xs [lmap member $members {lindex $member 0}]
-    set ys [lmap member $members {lindex $member 1}]
-    set axis [expr {[spread $xs] >= [spread $ys] ? 0 : 1}]
-    set start ""
-    set cluster {}
-    foreach member [concat [lsort -real -index $axis $members] {{}}] {
-      if {$member eq "" || ($start ne "" && [lindex $member $axis] - $start > $::cluster_span * $::micron)} {
-        set count [llength $cluster]
-        set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / $count}]
-        set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / $count}]
-        set buffer [tap ${clock}_tap_$clusters $x $y [feed_of $node] [lmap entry $cluster {lindex $entry 2}]]
-        lappend tap_nets [[output_net $buffer] getName]
-        incr clusters
-        set cluster {}
-        set start ""
-      }
-      if {$member eq ""} break
-      if {$start eq ""} {
-        set start [lindex $member $axis]
-      }
-      lappend cluster $member
+  dict for {source members} $groups {
+    set input [expr {[string match *dbNet $source] ? $source : [feed_of $source]}]
+    foreach cluster [cut_clusters $members] {
+      set count [llength $cluster]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / $count}]
+      set buffer [tap ${clock}_tap_$clusters $x $y $input [lmap entry $cluster {lindex $entry 2}]]
+      lappend tap_nets [[output_net $buffer] getName]
+      incr clusters
     }
   }
   puts "$clock: $clusters register clusters and $gates clock gates on taps"
   return $tap_nets
 }
+set gated_feeds 0
 set tap_nets [build_taps core_clk $core_sinks $line_nodes $riser_nodes $top_nodes]
 
 # Insertion delay of a partition's view: the mean of its earliest and latest
@@ -280,6 +312,8 @@ proc view_insertion {master corner} {
 
 # Partition taps hang on the branch node nearest their pin, ahead of its
 # feed's slot, since a partition's own tree holds much of its insertion delay.
+# A BUFx12 beside the tap drives the pin: with a BUFx2 delay buffer last,
+# slice 0's pin read 113 ps of slew at TT (run t13).
 # The partition with the largest insertion delay sets the target, so it taps
 # the trunk's end, ahead of the root's slot, which can then hold the delay
 # that every other sink shares.
@@ -291,8 +325,9 @@ foreach pin $partition_clocks {
   set node [expr {$pin eq $deepest ? $trunk_end : [nearest $line_nodes $x $y]}]
   set name [[$pin getInst] getName]_clock_tap
   set buffer [clock_buffer $name $tap_master $x [expr {$y - 4 * $row}] [output_net $node]]
-  $pin connect [output_net $buffer]
   lappend slots [list $name $buffer tap]
+  set driver [clock_buffer [[$pin getInst] getName]_clock_driver $node_master $x [expr {$y - 8 * $row}] [output_net $buffer]]
+  $pin connect [output_net $driver]
 }
 
 # axi_clk from its pin along the north band
@@ -327,13 +362,12 @@ foreach node [concat $line_nodes $riser_nodes $axi_nodes] {
 }
 
 # Local trees
-# The builder gets the taps' nets and every clock gate's output, so that it
-# builds below the taps and never buffers the distribution again.
+# The builder gets the taps' nets only, so that it builds below the taps and
+# never buffers the distribution or a gate's output again.
 foreach inst [instances_of ICG*] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
     $gated setSigType CLOCK
-    lappend tap_nets [$gated getName]
   }
 }
 # The names go as one string, since the builder splits it at spaces and the
@@ -397,11 +431,11 @@ proc sinks_below {inst arrivals} {
 }
 
 # Delay buffers
-# The delay of an RVT BUFx2 grows about 1.78 times from FF to SS and that of
-# an SLVT BUFx12 about 1.46 times, and a tree with its wires lies between, so
-# a mix of the two meets both corners.
+# The delay of an RVT BUFx2 grows about 1.7 times from FF to SS and that of
+# an SLVT BUFx12 about 1.4 times (in chains of run t11), and a tree with its
+# wires lies between, so a mix of the two meets both corners.
 set delay_cells {BUFx2_ASAP7_75t_R BUFx12_ASAP7_75t_SL}
-set delay_estimates {{28.0 16.0} {21.0 14.0}}
+set delay_estimates {{22.0 13.0} {17.6 12.8}}
 
 # Counts of each delay cell for a delay at both corners, never above either
 proc delay_counts {needs estimates rounding} {
