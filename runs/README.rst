@@ -593,6 +593,50 @@ global routing and DRC from the detailed router or sign-off, as each row says.
      - 0 router violations
      - 804.0 x 138.8
      - r17
+   * - t14
+     - c47f059 with the gated clusters of 0d95be5, no BUFx12 after the gates (not kept)
+     - ``gunzburg_atr`` (a gate's registers in 40 um clusters below it, each with a tap)
+     - clock tree
+     - -24.9
+     - -47.1
+     - -139.4 (1,111 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t15
+     - as t14 (not kept)
+     - ``gunzburg_atr``
+     - global route
+     - -12.0
+     - -20.1
+     - -216.3 (1,250 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t16
+     - 0d95be5
+     - ``gunzburg_atr`` (as t14, a BUFx12 beside each gate drives its clusters' taps, a BUFx12 drives each partition pin)
+     - clock tree
+     - -10.6
+     - -18.6
+     - -83.9 (583 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t17
+     - 0d95be5
+     - ``gunzburg_atr``
+     - global route (not routed further)
+     - -33.9
+     - -64.2
+     - -120.4 (1,143 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

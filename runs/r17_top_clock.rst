@@ -4,7 +4,8 @@ Top clock built from the floorplan
 The top's clock structure is now placed by its own script from the floorplan, and it is
 balanced once, on the extracted parasitics of a route of the clock nets alone, made before
 any signal net is routed. Runs t11 to t13 are the top on the slice's e3 and the crossbar's
-d5 views, at four threads, from commit c47f059.
+d5 views, at four threads, from commit c47f059, and t14 to t17 the clock tree and global
+route stages of the next change.
 
 Cause
 -----
@@ -155,7 +156,8 @@ raster 3's station stands at x 608 um, 80 um east of its 18 registers at x 524 t
 one leaf of raster 2's station drives 8 registers spread over 75 by 48 um. The slice 0
 tap took one delay buffer, and a ``BUFx2`` then drives the partition's clock pin. A tap
 needs a strong last buffer ahead of a partition pin, and the stations' gated registers need
-trees of their own size; neither is in the flow yet.
+trees of their own size; both went into the flow afterwards (t14 to t17, below), which
+has not been routed yet.
 
 The same shows on the placement estimate of the clock tree stage: in a session that
 repeats the stage up to the legalization, 18 of the builder's buffers stood more than
@@ -178,8 +180,55 @@ builder got those taps' nets in place of the gates' outputs, and clusters were c
     gated clusters, 64 um one way: worst 137.1 ps (raster 2's response station), 8 over 80 ps, 6 buffers
     gated clusters, 40 um both ways: worst 79.4 ps (u_slice0/clk behind its BUFx4 tap), 0 over 80 ps, 0 buffers
 
-That, with a stronger last buffer ahead of each partition pin, is the next change to run
-through the clock tree and route stages.
+Gated clusters (t14 to t17)
+---------------------------
+
+The script now does the same in the flow (0d95be5): a gate's registers are cut into
+clusters below it, each with a tap, the builder gets only taps' nets, every group is cut at
+40 um on both sides, and a ``BUFx12`` beside each partition's tap drives its pin. In t14
+the gates (``ICGx1``) drove their clusters' taps themselves, and on t15's global routes the
+taps of raster 2's response station read 109 ps late; the balance's target had risen to
+733 ps at SS. A ``BUFx12`` beside each gate now drives those taps (t16, t17)::
+
+    clock balance: 76 taps, target 686.8 ps slow, 433.3 ps fast
+    clock balance round 1: 269 delay buffers, sinks' mean 701.1 ps slow, 428.2 ps fast, tap means 682.4 to 758.6 slow, 413.6 to 443.0 fast
+    clock balance round 2: 0 delay buffers, sinks' mean 701.1 ps slow, 428.2 ps fast, tap means 682.4 to 758.6 slow, 413.6 to 443.0 fast
+
+The first round overshoots at SS on some taps by up to 72 ps, more than half a delay
+buffer, and the second round cannot take delay out. Which taps those are was not read;
+the overshoot is four times larger at SS than at FF, as chains of ``BUFx2`` driving longer
+wires would be.
+
+The same measures on the global routes of t12 and t17, clock pin slew in a session of its
+own and the project's clock check (both on the global routes' estimate, which read the
+routed t13 about 80 ps late at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - t12 (c47f059)
+     - t15
+     - t17 (0d95be5)
+   * - Clock pin slew, worst over corners (pins over 60 ps)
+     - 245.8 ps (96)
+     - 38.5 ps (0)
+     - 39.2 ps (0)
+   * - ``core_clk`` port registers outside 45.45 ps, SS / FF
+     - 29 / 27, worst 80.3 / 75.7 ps
+     - 154 / 94, worst 116.8 / 58.9 ps
+     - 1 / 2, worst 52.1 / 53.2 ps
+   * - ``axi_clk`` minus ``core_clk`` at the crossing pairs, mean, SS / FF (ps)
+     - -103.6 / -68.0
+     - -37.3 / -81.3
+     - -67.5 / -77.6
+   * - Setup, hold at global route (ps, endpoints)
+     - -86.9 (5), -128.0 (830)
+     - -12.0 (2), -216.3 (1,250)
+     - -33.9 (5), -120.4 (1,143)
+
+t17 was not routed: its detailed route, sign-off's clocks check and hold repair on
+extraction are the next runs.
 
 On the routed top ``core_clk`` came out about 49 ps later at SS than the balance predicted
 (729 against 680 ps), ``axi_clk`` about 17 ps later, so ``axi_clk`` runs 30 ps ahead of
@@ -196,7 +245,7 @@ Hold repair took 1,229 buffers, under a third of t10's 4,169, which stopped at i
 but not the few hundred aimed at; which endpoints took them was not read.
 
 Not checked: the ECO stage (10_eco), which repairs hold on extraction and routes again,
-and the finish stage were not run on t13, so the hold figure is a repair in a session of
+and the finish stage were not run on t13 or t17, so the hold figure is a repair in a session of
 its own without the new routes, and no whole sign-off run, flat timing or GDS exists for
 t13. Slack, electrical and the other checks of sign-off were not run on it, and the
 clocks run read a ``final.odb`` that was t13's routed database copied in place, not a
