@@ -227,7 +227,7 @@ routed t13 about 80 ps late at SS):
      - -12.0 (2), -216.3 (1,250)
      - -33.9 (5), -120.4 (1,143)
 
-t17 was not routed: its detailed route, sign-off's clocks check and hold repair on
+t17 has no routed result yet: its detailed route, sign-off's clocks check and hold repair on
 extraction are the next runs.
 
 On the routed top ``core_clk`` came out about 49 ps later at SS than the balance predicted
