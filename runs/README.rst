@@ -563,6 +563,83 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 
      - r13
    * - t11
+     - c47f059
+     - ``gunzburg_atr`` (own clock distribution and taps, balanced on the extraction of a clock-first route; slice e3 and crossbar d5 views)
+     - clock tree
+     - -71.7
+     - -180.4
+     - -94.1 (664 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t12
+     - c47f059
+     - ``gunzburg_atr``
+     - global route
+     - -86.9
+     - -219.8
+     - -128.0 (830 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t13
+     - c47f059
+     - ``gunzburg_atr`` (database of t12; sign-off clocks run on it)
+     - detailed route (7 passes, 0 violations); no ECO, finish or GDS
+     - -24.5 (extracted)
+     -
+     - -62.7 (extracted, before repair; 1,229 hold buffers in a session of its own)
+     - 0 (t12)
+     - 0 router violations
+     - 804.0 x 138.8
+     - r17
+   * - t14
+     - c47f059 with the gated clusters of 0d95be5, no BUFx12 after the gates (not kept)
+     - ``gunzburg_atr`` (a gate's registers in 40 um clusters below it, each with a tap)
+     - clock tree
+     - -24.9
+     - -47.1
+     - -139.4 (1,111 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t15
+     - as t14 (not kept)
+     - ``gunzburg_atr``
+     - global route
+     - -12.0
+     - -20.1
+     - -216.3 (1,250 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t16
+     - 0d95be5
+     - ``gunzburg_atr`` (as t14, a BUFx12 beside each gate drives its clusters' taps, a BUFx12 drives each partition pin)
+     - clock tree
+     - -10.6
+     - -18.6
+     - -83.9 (583 endpoints, hold left to extraction)
+     -
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t17
+     - 0d95be5
+     - ``gunzburg_atr``
+     - global route (not routed further)
+     - -33.9
+     - -64.2
+     - -120.4 (1,143 endpoints, hold left to extraction)
+     - 0
+     -
+     - 804.0 x 138.8
+     - r17
+   * - t19
      - 8f2721e
      - ``gunzburg_atr`` (slice e3 and crossbar d5 views)
      - global route
@@ -688,6 +765,7 @@ why its route costs a whole route, r13 the top built on the final partition view
 hold repair moved to extraction, r14 the crossbar's wire by net group, its datapath
 placement and global routes, r15 the slice's constant outputs, scan ports and SRAM pin edge,
 rebuilt under the port budgets of the routed top, r16 the top's power grid (the band rails'
-via stacks, the mesh pitch and the M6 pads of the stacks), r18 flat timing of every
+via stacks, the mesh pitch and the M6 pads of the stacks), r17 the top's clock distribution
+built from the floorplan and balanced on a clock-first route, r18 flat timing of every
 partition port group against the budgets derived from t10, r19 the top's stations whose
 valid comes from a partition or a pin, built without a clock gate.

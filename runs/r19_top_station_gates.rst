@@ -41,7 +41,7 @@ At 8f2721e those 16 stations hold their data by a load enable on the ungated clo
 gates, all enabled from top registers. The bench, coverage and mutants pass as before, and
 the four-state reset run passes with its bad inputs.
 
-Run t11: the top to global route
+Run t19: the top to global route
 --------------------------------
 
 The top was built from synthesis to global route on the same partition views as t10
@@ -57,7 +57,7 @@ gate path at -229.3 ps, as its stage report does.
 
    * - Figure
      - t10
-     - t11
+     - t19
    * - cells at synthesis (clock gates)
      - 10,618 (32)
      - 12,441 (16)
@@ -77,7 +77,7 @@ gate path at -229.3 ps, as its stage report does.
      - 
      - +2.7 (first event), +83.8 (response), +198.1 (read), +316.1 (retire)
 
-The worst path of t11 at global route runs from a scan lockup latch into the register
+The worst path of t19 at global route runs from a scan lockup latch into the register
 file's ``axi_clk`` registers, a path that t10 had too (-201.1 ps at its clock tree). The
 held event station of link 3 meets by only 2.7 ps. Its path starts at ``u_slice3``'s
 ``event_export_error[1]``, which the slice's timing view gives 406 ps after its clock pin
