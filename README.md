@@ -24,45 +24,48 @@ the routed crossbar in `runs/img/raster_crossbar_route.png`.
 | Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s6 |
 | Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s6 |
 | Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s6 |
-| Cells, all levels | about 110,000 | 124,501 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 10,559) | flow synthesis at e9f4766, [r01](runs/r01_first_synthesis.rst) |
+| Cells, all levels | about 110,000 | 126,383 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 12,441) | flow synthesis at e9f4766, the top's at 8f2721e ([r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst)) |
 | Slice utilization at the start | 52% | 52.0% | floorplan |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Setup, every mode, SS, extracted | met | slice -1.2 ps (1 endpoint, `scan_in`); crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s6, s5, s7, flat f3 |
-| Hold, every mode, SS and FF, extracted | met | slice -1.9 ps SS, -4.1 ps FF (`scan_in`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s6, s5, s7, f3 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s8); crossbar 24,444 and top 115,664 from their databases' dies (d5, t10), not yet read by sign-off | s8, d5, t10 |
+| Setup, every mode, SS, extracted | met | slice +0.4 ps; crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s8, s5, s7, flat f3 |
+| Hold, every mode, SS and FF, extracted | met | slice -18.4 ps SS (shift, `scan_in[3]`), -13.9 ps FF (func, `read_slot`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s8, s5, s7, f3 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode, worst slice 3 `event_*` 446 ps over at SS, data links between partitions within 79 ps, scan links 251 ps over; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.19%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% | s6, s5, s7 |
-| DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router spacing violations; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s6, s5, s7 |
+| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 (d7 not yet) |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.18%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% (the grid of a065a11 reads VSS 0.80% and VDD 1.17% in an own estimate, g9) | s8, s5, s7, [r16](runs/r16_top_power_grid.rst) |
+| DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router violations at SRAM `g_bank[2]`'s corner; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s8, s5, s7 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at c9c4436 |
 | Mutants caught | 85% of 30, 70% of 20 | pass at every level | s5, s6, s7 |
-| Sign-off at every level | SIGNOFF PASS | slice OPEN, crossbar FAIL, top FAIL | s6, s5, s7 |
+| Sign-off at every level | SIGNOFF PASS | slice FAIL (electrical: 3 slew misses), crossbar FAIL, top FAIL | s8, s5, s7 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)).
 
 ## Status of each level
 
-This is the first full pass. Every level is routed, has its GDS and has had a whole
-`signoff run`; flat timing has run across both levels in both modes. The RTL is frozen at
-bdace5d (`SLOTS` = 192). Four changes followed, each with its reason in the
-specification (Specification, RTL freeze): assertions at e9f4766, the register file's
-clear decode at c22c180 and d8cdf4e, and at 8f2721e the top stations whose valid comes
-from a partition output or a top input, which now hold their data by a load enable
-instead of a clock gate. The routed top (t10) and its sign-off run s7 predate 8f2721e.
-CI passed at c9c4436 (17 of 17 steps, 13 minutes,
-empty build folder and HOME).
+Every level is routed, has its GDS and has had a whole `signoff run`, and flat timing has
+run across both levels in both modes. The slice has been rebuilt under the port budgets
+derived from the routed top (d7, sign-off s8). The crossbar and the top still stand at
+the databases of the first pass (d5, t10), and their next builds carry this pass's
+changes: the crossbar's scan order, `scan_enable` tree and entry index gate, and the top's
+clock distribution, power grid and stations. The RTL is frozen at bdace5d (`SLOTS` = 192).
+Four changes followed, each with its reason in the specification (Specification, RTL
+freeze): assertions at e9f4766, the register file's clear decode at c22c180 and d8cdf4e,
+and at 8f2721e the top stations whose valid comes from a partition output or a top input,
+which now hold their data by a load enable instead of a clock gate. CI passed at 78d9de0
+(17 of 17 steps, 13 minutes, empty build folder and HOME).
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | e3: routed, ECO stage on its extracted parasitics and routed again | s6 (fe137c2) | OPEN: 25 checks pass, gate-level simulation, equivalence, DRC, LVS, clocks, electrical and IR drop among them; slack and routing open | r06, r09 |
-| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12 |
-| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation | s7 (e319441) | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); structure (passes since, with the unread AXI write bits listed), IR drop, DRC, LVS and levels fail; slack, clocks and electrical open | r13 |
+| `ring_slice` | d7: rebuilt under the derived port budgets, one tie cell for each constant output, chains from the flop nearest each `scan_in`, blockages along the SRAM pin edges, ECO stage and routed again | s8 (120681d) | FAIL: 25 checks pass (LVS, DRC, IR drop, clocks, gate-level simulation, equivalence, mutants, coverage, bench, die area among them); electrical fails (3 slew misses, worst 0.343 ns); slack (hold -18.4 ps in shift at `scan_in[3]`, -13.9 ps at FF on `read_slot`) and routing (2 violations at SRAM `g_bank[2]`'s corner) open | r15 |
+| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO. This pass: global routes g11 to g13 and the router's first pass d8 | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14 |
+| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation. This pass: the own clock distribution routed to 0 violations (t13), the new grid to global route (g9), the new stations to global route (t19) | s7 (e319441); clocks alone on t13 | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); IR drop, DRC, LVS and levels fail; slack, clocks and electrical open. On t13 the clocks check reads 46.1 ps at port registers (7 of 874 over 45.45) and 195.8 ps clock pin slew at TT | r13, r16, r17, r19 |
 
 ## Signed off and open
 
 Nothing is signed off: no level has reached SIGNOFF PASS.
 
-Closed in this pass: clock trees at every level (the top's below its own trunk, padded to
+Closed in the first pass: clock trees at every level (the top's below its own trunk, padded to
 one insertion delay, records [r05](runs/r05_top_clock_tree.rst) and
 [r08](runs/r08_top_clock_and_route.rst)), the SRAM channels of R10
 ([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's global route with its
@@ -76,39 +79,56 @@ timing in both modes (the shift sessions had crashed sta at the scan entry latch
 clock gates whose SE the shift mode holds at 1), `make signoff` and the hand-off views
 target, and the RTL freeze with the outlines (Specification, RTL freeze).
 
+Closed in the closure pass, each with its record: the crossbar's wire measured by net group at
+global route with its congestion pictures ([r14](runs/r14_crossbar_routability.rst)), the
+scan chains' nearest-flop order and the `scan_enable` tree over every clock gate's test
+enable, the crossbar's entry index flops on a gate of their own (its -115 ps class at global
+route), the port budgets of both partitions derived from the routed top (Specification,
+Port budgets) with flat timing holding every partition port group to them
+([r18](runs/r18_flat_boundary_budgets.rst)), the slice's shared tie net, its chain heads
+and its SRAM pin edge ([r15](runs/r15_slice_closure.rst)), the top's power grid, whose band
+rails lacked their via stacks ([r16](runs/r16_top_power_grid.rst)), the top's clock built
+from the floorplan and balanced on a clock-first route ([r17](runs/r17_top_clock.rst)), the
+top stations that a partition output or a pin enabled ([r19](runs/r19_top_station_gates.rst)),
+the hand-off views standing alone and the pin orders for both neighbour teams
+(`doc/pins_north.rst`, `doc/pins_south.rst`, `doc/pins_slices.rst`), and `make signoff`
+laid out to run the levels side by side.
+
 Open (every miss stands in `signoff/pending` with its figure):
 - Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
-  [r12](runs/r12_crossbar_eco_attempt.rst)). Its route stops after four passes with 4,399
-  violations (mostly end-of-line keep-out, spacing and shorts beside the cells' pins on M2
-  to M4), which cause its LVS shorts and DRC markers. An ECO route of it is no shortcut,
-  since the router's first passes tear up and reroute every net as a fresh route does.
-  The crossbar's repairs (its `scan_enable` tree, 1,707 pins over the slew limit and 9.5
-  ns at the clock gates' SE pins; setup -107.5 ps) belong before its detailed route, which
-  then needs a session-long run.
-- The top's clock balance (r13). On extracted parasitics 305 of 879 port registers sit
-  outside the 45.45 ps window at SS (worst 130.3 ps, the partitions through their views),
-  the `axi_clk` to `core_clk` crossing pairs spread +55 to +245 ps at SS, and setup misses
-  by 273 ps at a clock gate's enable, which sees the gate's early clock (no top gate is
-  enabled from a partition or a top input since 8f2721e, not yet rebuilt). The balance is
-  measured on global routes, and the placement estimate reads the long clock branches
-  hundreds of picoseconds off, so it must move to extracted parasitics.
-- The top's IR drop (41.9% on VSS): the worst cells sit in the rows that abut the
-  partitions' halos. Between x 380 and 470 um the VSS rail on the south halo's edge
-  (y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
-  one row below has 17 such via stacks. The top's DRC finds 1,153 M6 shapes wider than
-  640 nm, all under the M8 straps, so at the grid's M5 to M8 via stacks. Of the top's five LVS
-  shorts, VDD to VSS comes with the crossbar's own shorts, and the other four join each
-  slice's constant status bits 0 to 3, which the slice drives from one tie net.
-- The slice ([r09](runs/r09_slice_eco.rst)): the `scan_in` paths into chains' first flops
-  miss by 1.2 ps (setup) to 4.1 ps (hold at FF), and SRAM `g_bank[2]` keeps two spacing
-  violations at its pin edge.
-- Flat timing (f3, [r18](runs/r18_flat_boundary_budgets.rst)): setup -272 ps at SS at the
-  same clock gate enable, hold -5 ps at SS and -22 ps at FF, and 44 of 61 partition port
-  groups outside their budgets, worst at the top-facing export, event and reset pins. The
-  partitions' registers are clocked 56 to 93 ps after the top's at SS (mean arrivals). In
-  the shift mode the top and the partitions each keep half the cycle outside their ports.
-- The cell total is 13% above about 110,000, almost all in the crossbar (59,054 cells
-  against an estimate of 30,000), with `SLOTS` at its smallest value. The die is 808.3 x
+  [r14](runs/r14_crossbar_routability.rst)). Its route of d5 stops after four passes with
+  4,399 violations, which cause its LVS shorts and DRC markers. Three attempts have not
+  changed the router's first pass: stricter global route reserves, the response entries
+  placed as a datapath, and cell padding (75,265 violations after the first pass of d8,
+  against 71,943 in d5). The wire is set by the logic: the response entries, their send
+  select and the queues carry most of it, on the horizontal layers. The next step is the
+  logic (fewer response entries per port, now that the far read takes 9 cycles, with the
+  throughput model and the design review held again), not the placement.
+- The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13,
+  `slice_read_valid[3]` against 585 ps outside), and a whole crossbar build takes longer
+  than the six hours that `make signoff` must fit.
+- The top's clock (r17): on the routed t13 the clocks check misses the port register window
+  by 0.7 ps at SS (7 of 874) and clock pin slew at TT on 69 pins (195.8 ps), and hold
+  repair took 1,229 buffers. The script's fix for the slew (40 um clusters below each gate)
+  reads 39.2 ps worst at global route (t17); its route is not measured yet. The
+  `axi_clk` to `core_clk` crossing pairs sit -85 to -7 ps apart, and two crossing paths
+  miss setup by 24.5 ps.
+- The top's grid (r16): VSS 0.80% and VDD 1.17% in an own estimate on t10's placement, and
+  no M6 width or V6 spacing marker on the grid alone; sign-off's IR and DRC wait for a top
+  routed on it. The top's LVS waits for the rebuilt slice views (its shared tie net is gone
+  in d7) and for a crossbar without router violations.
+- The slice (r15): 3 slew misses at the read data merge, hold -18.4 ps in the shift mode at
+  `scan_in[3]` (the shift constraints keep `-min 0` where the functional ones give 20 ps),
+  -13.9 ps at FF on `read_slot` under its new 0 ps budget, and 2 router violations at SRAM
+  `g_bank[2]`'s north-east corner.
+- Flat timing (f3, [r18](runs/r18_flat_boundary_budgets.rst)), on the first pass's
+  databases: setup -272 ps, hold -5 ps at SS and -22 ps at FF, and 44 of 61 partition port
+  groups outside their budgets, worst at the top-facing export, event and reset pins. In
+  the shift mode the top and the partitions each keep half the cycle outside their ports,
+  so the shift budgets still need one share of the cycle between the levels.
+- The cell total is 15% above about 110,000 (126,383 at synthesis), almost all in the
+  crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
+  limits), with `SLOTS` at its smallest value. The die is 808.3 x
   143.1 um (5.65 to 1), because the crossbar is 200 um wide.
 - Surviving mutants: in the slice (s6), one changes only which queued read goes first.
   The interface leaves that order free where reads meet on one bank (Interface, Raster
