@@ -1147,9 +1147,23 @@ Port budgets
    run f3) the data links between the partitions come within 79 ps of their budgets at SS,
    the scan links miss by up to 251 ps, and the top-facing groups miss most. The export
    inputs read 723 to 798 ps outside, where t10 keeps its hold buffers, and link 3's events
-   991 ps. In the shift mode the top's ports and the partitions' pins each keep 5 ns
-   outside, which a path between them cannot meet at both ends, so the shift budgets still
-   need one share of the cycle between the levels.
+   991 ps. In run f3 the shift mode gave the top's ports and the partitions' pins 5 ns
+   outside each, which a path between them cannot meet at both ends: the partitions'
+   inputs read 5.20 to 5.56 ns outside and their outputs 5.02 to 5.07 ns.
+
+Shift budgets
+   At 100 MHz the shift cycle is 10 ns. The top keeps 5 ns outside its own ports, as the
+   plan sets them, and its wire and buffers to a partition pin took up to 0.56 ns more in
+   run f3. A partition pin therefore keeps 6 ns outside and 4 ns inside, which is far more
+   than any partition path from a pin to its first flop or from its last flop to a pin
+   needs. ``scan_out`` keeps its 4.5 ns, since the chain's last lockup latch opens at the
+   falling edge. On a link between two partitions each end keeps 4 ns inside, which
+   leaves 2 ns of the cycle for the top's wire between them.
+   The minimum budgets of ``scan_in`` and ``rst_n`` are the functional mode's (slice 20
+   and 30 ps, crossbar 10 and 85 ps), because the top's shortest paths to those pins are
+   the same wires and buffers in both modes. Every other input keeps 0 so far, and the
+   same argument holds for them: on d7 (sign-off s9, slack alone) the shift mode then
+   misses hold by 14.9 ps at FF at ``limit_waves[0]``, whose functional minimum is 30 ps.
 
 Slice scan ports
    Both scan budgets count from the mean clock arrival of the slice's registers. A port's

@@ -89,10 +89,20 @@ modes = ["shift"]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.010, 6.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.085, 6.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]
