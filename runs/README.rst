@@ -749,6 +749,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 
      - 199.6 x 115.6
      - r14
+   * - s9
+     - 50ede29
+     - ``ring_slice`` (database of d7, shift budgets split between the levels)
+     - sign-off, slack alone: open
+     - +0.4
+     - 0
+     - -8.1 (SS, ``read_slot``), -14.9 (shift FF, ``limit_waves[0]``)
+     - 
+     - 
+     - 126.1 x 115.6
+     - r15
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
