@@ -30,7 +30,7 @@ the routed crossbar in `runs/img/raster_crossbar_route.png`.
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s8); crossbar 24,444 and top 115,664 from their databases' dies (d5, t10), not yet read by sign-off | s8, d5, t10 |
 | Setup, every mode, SS, extracted | met | slice +0.4 ps; crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s8, s5, s7, flat f3 |
-| Hold, every mode, SS and FF, extracted | met | slice -18.4 ps SS (shift, `scan_in[3]`), -13.9 ps FF (func, `read_slot`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s8, s5, s7, f3 |
+| Hold, every mode, SS and FF, extracted | met | slice -8.1 ps SS, -14.9 ps FF (shift, `limit_waves[0]`; func -13.9 ps, `read_slot`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s9, s5, s7, f3 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode, worst slice 3 `event_*` 446 ps over at SS, data links between partitions within 79 ps, scan links 251 ps over; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 (d7 not yet) |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.18%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% (the grid of a065a11 reads VSS 0.80% and VDD 1.17% in an own estimate, g9) | s8, s5, s7, [r16](runs/r16_top_power_grid.rst) |
@@ -57,7 +57,7 @@ which now hold their data by a load enable instead of a clock gate. CI passed at
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | d7: rebuilt under the derived port budgets, one tie cell for each constant output, chains from the flop nearest each `scan_in`, blockages along the SRAM pin edges, ECO stage and routed again | s8 (120681d) | FAIL: 25 checks pass (LVS, DRC, IR drop, clocks, gate-level simulation, equivalence, mutants, coverage, bench, die area among them); electrical fails (3 slew misses, worst 0.343 ns); slack (hold -18.4 ps in shift at `scan_in[3]`, -13.9 ps at FF on `read_slot`) and routing (2 violations at SRAM `g_bank[2]`'s corner) open | r15 |
+| `ring_slice` | d7: rebuilt under the derived port budgets, one tie cell for each constant output, chains from the flop nearest each `scan_in`, blockages along the SRAM pin edges, ECO stage and routed again | s8 (120681d), s9 (slack alone, 50ede29) | FAIL: 25 checks pass (LVS, DRC, IR drop, clocks, gate-level simulation, equivalence, mutants, coverage, bench, die area among them); electrical fails (3 slew misses, worst 0.343 ns); slack (s8: hold -18.4 ps in shift at `scan_in[3]`, -13.9 ps at FF on `read_slot`; s9 with the split shift budgets: -14.9 ps in shift at FF on `limit_waves[0]`) and routing (2 violations at SRAM `g_bank[2]`'s corner) open | r15 |
 | `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO. This pass: global routes g11 to g13 and the router's first pass d8 | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14 |
 | `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation. This pass: the own clock distribution routed to 0 violations (t13), the new grid to global route (g9), the new stations to global route (t19) | s7 (e319441); clocks alone on t13 | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); IR drop, DRC, LVS and levels fail; slack, clocks and electrical open. On t13 the clocks check reads 46.1 ps at port registers (7 of 874 over 45.45) and 195.8 ps clock pin slew at TT | r13, r16, r17, r19 |
 
@@ -117,15 +117,16 @@ Open (every miss stands in `signoff/pending` with its figure):
   no M6 width or V6 spacing marker on the grid alone; sign-off's IR and DRC wait for a top
   routed on it. The top's LVS waits for the rebuilt slice views (its shared tie net is gone
   in d7) and for a crossbar without router violations.
-- The slice (r15): 3 slew misses at the read data merge, hold -18.4 ps in the shift mode at
-  `scan_in[3]` (the shift constraints keep `-min 0` where the functional ones give 20 ps),
-  -13.9 ps at FF on `read_slot` under its new 0 ps budget, and 2 router violations at SRAM
-  `g_bank[2]`'s north-east corner.
+- The slice (r15): 3 slew misses at the read data merge, hold -13.9 ps at FF on
+  `read_slot` under its new 0 ps budget, and 2 router violations at SRAM `g_bank[2]`'s
+  north-east corner. The shift budgets are now split between the levels (Specification,
+  Shift budgets), which took away the shift misses at `scan_in` and `rst_n` (s9); the other
+  inputs still keep a shift minimum of 0, so `limit_waves[0]` misses by 14.9 ps at FF.
 - Flat timing (f3, [r18](runs/r18_flat_boundary_budgets.rst)), on the first pass's
   databases: setup -272 ps, hold -5 ps at SS and -22 ps at FF, and 44 of 61 partition port
-  groups outside their budgets, worst at the top-facing export, event and reset pins. In
-  the shift mode the top and the partitions each keep half the cycle outside their ports,
-  so the shift budgets still need one share of the cycle between the levels.
+  groups outside their budgets, worst at the top-facing export, event and reset pins. It
+  ran before the shift budgets were split, so its 12 of 15 shift groups outside are not
+  read against the new budgets yet.
 - The cell total is 15% above about 110,000 (126,383 at synthesis), almost all in the
   crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
   limits), with `SLOTS` at its smallest value. The die is 808.3 x
