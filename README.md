@@ -52,8 +52,9 @@ clock distribution, power grid and stations. The RTL is frozen at bdace5d (`SLOT
 Four changes followed, each with its reason in the specification (Specification, RTL
 freeze): assertions at e9f4766, the register file's clear decode at c22c180 and d8cdf4e,
 and at 8f2721e the top stations whose valid comes from a partition output or a top input,
-which now hold their data by a load enable instead of a clock gate. CI passed at 78d9de0
-(17 of 17 steps, 13 minutes, empty build folder and HOME).
+which now hold their data by a load enable instead of a clock gate. CI passed at 231a879
+(17 of 17 steps, 8 minutes, empty build folder and HOME); the commits after it change
+only the README.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
