@@ -207,3 +207,47 @@ the skewed bank map, write rotation in either export order, count-0 vertices and
 matches on one slot, slice utilization, pin counts on the crossbar and slice edges, M6
 tracks over the slices, each latency hop, the SRAM read cycle, the count loop (about
 400 ps) and the port budgets.
+
+Review of a proposed change: one response pool per slice
+----------------------------------------------------------
+
+Because the crossbar did not route (run records r11 and r14), we proposed splitting each
+raster port's 16 response entries into four pools of 4, one pool per slice, in place of
+two pools of 8 per crossbar edge. Only one slice would then write an entry, which removes
+the 2:1 data select in front of each of the 8,192 entry bits and half of the loads on each
+slice's response bus. The change was read once more, with only the customer's
+specification and the changed plan. On the sustained workload it read 3.66 to 3.71 lines
+a cycle over seven seeds, against 3.64 to 3.70 with the edge pools, so the workload could
+not tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Raster 0 alone streams reads into slice 3, one a cycle. Its pool of 4 at that slice
+       is empty after four reads, and an entry returns only when its response is sent, 7
+       cycles after its read left. The pair then carries 4 reads in 7 cycles, and every
+       fourth read waits 3 cycles longer than the one before, so the 12-cycle bound breaks
+       from the ninth read on with no other traffic. Uniform reads ask each pair for about
+       0.23 lines a cycle, which 4 entries hold, so the workload does not show it.
+     - High
+     - The change was not made. The crossbar keeps two pools of 8 per port, which cover
+       the 7-cycle turnaround of one pair at a read a cycle.
+     - ``far_read`` run, stream phase: raster 0 sends 64 reads into slice 3 back to back
+       and every read must return within 12 cycles. The edge pools take 73 cycles, worst
+       read 9 cycles. The per-slice pools, built as a package copy, take 118 cycles with a
+       worst read of 32, and the run fails.
+   * - P2
+     - The two entry bits that name the pool would be tied at the top, so the slice carries
+       bits that only ever hold constants through its read queue and response path.
+     - Low
+     - Not made, with P1. With the edge pools the top ties the one pool bit in the same
+       way.
+     - The crossbar asserts in every bench run that each response names an entry of its
+       own slice's pool.

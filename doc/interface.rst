@@ -285,7 +285,9 @@ flagged at the port.
 
 Latency. Without contention, a read of slice 3 by raster 0 returns its response at most
 12 cycles after the request's handshake cycle, counted from that cycle to the cycle in
-which ``raster0_response_valid`` is high.
+which ``raster0_response_valid`` is high. This holds for every read of a stream that one
+raster unit sends into one slice at one read a cycle while no other port reads that slice,
+since a port's reads never wait for response entries held by its own earlier reads.
 
 Raster retirements
 ------------------

@@ -13,6 +13,7 @@ package atr_bench_pkg;
     localparam int READ_WAIT_LIMIT = 3000;
     localparam int AXI_WAIT_LIMIT = 400;
     localparam int FAR_READ_BOUND = 12;
+    localparam int FAR_STREAM_READS = 64;
     localparam int PORT_SLOTS = 1 << SLOT_BITS;
 
     // Ports: inputs are driven just after a rising clk edge, outputs sampled just before the next
@@ -927,6 +928,9 @@ package atr_bench_pkg;
       int vertex;
       int base;
       int far;
+      longint stream_seen;
+      longint stream_start;
+      int stream_worst;
       // One wave of eight lines per vertex in every slice
       handout_reads_required = 0;
       foreach (engines[e]) begin
@@ -969,6 +973,36 @@ package atr_bench_pkg;
         if (latency[r][s] > far)
           fail($sformatf("raster %0d read of slice %0d took %0d cycles, more than the farthest read's %0d",
                          r, s, latency[r][s], far));
+
+      // Raster 0 alone streams reads into slice 3, one a cycle over the four banks. Nothing
+      // else runs, so no read may wait behind the port's own earlier reads.
+      foreach (finished_waves[i]) if (finished_waves[i].slice == SLICES - 1) begin
+        entry = finished_waves[i].entry;
+        base = finished_waves[i].base;
+      end
+      for (int k = 0; k < FAR_STREAM_READS; k++) begin
+        attr = random_below(8);
+        vertex = (random_below(WAVE_SLOTS) & ~3) | (((k % BANKS) - (base / WAVE_SLOTS) - attr) & 3);
+        rasters[0].directed_reads.push_back(directed_read(SLICES - 1, entry * WAVE_SLOTS + vertex, attr, 0));
+      end
+      stream_seen = rasters[0].responses_seen;
+      stream_start = now;
+      stream_worst = 0;
+      while (!rasters[0].directed_reads_done()) begin
+        cycle();
+        if (rasters[0].responses_seen != stream_seen) begin
+          stream_seen = rasters[0].responses_seen;
+          if (rasters[0].latency_last > stream_worst) stream_worst = rasters[0].latency_last;
+        end
+        if (now - stream_start > 20 * FAR_STREAM_READS) begin
+          fail("far read stream: reads still outstanding");
+          break;
+        end
+      end
+      $display("raster 0 streaming into slice 3: %0d reads in %0d cycles, worst latency %0d cycles",
+               FAR_STREAM_READS, now - stream_start, stream_worst);
+      if (stream_worst > FAR_READ_BOUND)
+        fail($sformatf("raster 0 streaming into slice 3: a read took %0d cycles, bound %0d", stream_worst, FAR_READ_BOUND));
       drain("far read");
       check_registers_quiet("far read");
     endtask
