@@ -14,51 +14,33 @@ source [file join [file dirname [info script]] environment.sdc]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
+source [file join [file dirname [info script]] ring_slice.ports.sdc]
 
 # Engine export
-set export_inputs [get_ports {export_alloc_valid export_alloc_lines* export_valid export_data* export_vertex* export_attr* export_count*}]
-set export_outputs [get_ports {export_ready export_credit export_credit_wave*}]
 set_input_delay {*}$core -max 425 $export_inputs
-set_input_delay {*}$core -min 10 $export_inputs
 set_output_delay {*}$core -max 440 $export_outputs
-set_output_delay {*}$core -min 20 $export_outputs
 
 # Crossbar link
 # The crossbar's pins drive these without a repeater over up to 240 ps of top
 # wire, so the outside part also holds that wire's load on the far driver and
 # its slow edge at our pin, which our own timing with a BUFx4 and 10 fF misses.
-set read_inputs [get_ports {read_valid read_slot* read_attr* read_port* read_entry*}]
-set retire_inputs [get_ports {retire_valid retire_slot*}]
-set response_outputs [get_ports {response_valid response_data* response_port* response_entry*}]
 set_input_delay {*}$core -max 720 $read_inputs
-set_input_delay {*}$core -min 0 $read_inputs
 set_input_delay {*}$core -max 715 $retire_inputs
-set_input_delay {*}$core -min 5 $retire_inputs
 set_output_delay {*}$core -max 645 [get_ports read_credit]
-set_output_delay {*}$core -min 0 [get_ports read_credit]
 set_output_delay {*}$core -max 740 $response_outputs
-set_output_delay {*}$core -min 0 $response_outputs
 
 # Register file link
 # Status and events meet the first event station's clock gate enable, whose
 # clock runs 81.5 ps ahead of the station's registers.
-set limit_inputs [get_ports {limit_waves* limit_lines*}]
-set status_outputs [get_ports {status_* event_*}]
 set_input_delay {*}$core -max 395 $limit_inputs
-set_input_delay {*}$core -min 30 $limit_inputs
 set_output_delay {*}$core -max 545 $status_outputs
-set_output_delay {*}$core -min -5 $status_outputs
 
 # Core reset
 set_input_delay {*}$core -max 110 [get_ports rst_n]
-set_input_delay {*}$core -min 30 [get_ports rst_n]
 
 # Scan ports
 # A chain leaves through a lockup latch that opens at the falling edge, and
 # scan_enable is held by case analysis in this mode.
 set_input_delay {*}$core -max 632 [get_ports scan_enable]
-set_input_delay {*}$core -min 0 [get_ports scan_enable]
 set_input_delay {*}$core -max 760 [get_ports scan_in*]
-set_input_delay {*}$core -min 20 [get_ports scan_in*]
 set_output_delay {*}$core -max 345 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]

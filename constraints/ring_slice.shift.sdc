@@ -1,9 +1,4 @@
 # Ring slice, scan shift mode
 source [file join [file dirname [info script]] ring_slice.sram.sdc]
 source [file join [file dirname [info script]] partition.shift.sdc]
-
-# Top-facing minimum budgets
-# The top's shortest paths to these pins are the same wires and buffers in both
-# modes, so they keep the functional mode's minimum budgets.
-set_input_delay {*}$core -min 20 [get_ports scan_in*]
-set_input_delay {*}$core -min 30 [get_ports rst_n]
+source [file join [file dirname [info script]] ring_slice.ports.sdc]

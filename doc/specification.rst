@@ -1107,8 +1107,8 @@ Port budgets
         - 67.1, 126.9
 
    ``scan_enable`` keeps 632 ps at the slice and 450 ps at the crossbar, since case
-   analysis holds it in the functional mode. The shift mode keeps half its 10 ns cycle
-   outside every port.
+   analysis holds it in the functional mode. The shift mode's budgets follow under Shift
+   budgets.
 
    Three things are assumed here, and the next flat run checks them.
 
@@ -1159,11 +1159,20 @@ Shift budgets
    needs. ``scan_out`` keeps its 4.5 ns, since the chain's last lockup latch opens at the
    falling edge. On a link between two partitions each end keeps 4 ns inside, which
    leaves 2 ns of the cycle for the top's wire between them.
-   The minimum budgets of ``scan_in`` and ``rst_n`` are the functional mode's (slice 20
-   and 30 ps, crossbar 10 and 85 ps), because the top's shortest paths to those pins are
-   the same wires and buffers in both modes. Every other input keeps 0 so far, and the
-   same argument holds for them: on d7 (sign-off s9, slack alone) the shift mode then
-   misses hold by 14.9 ps at FF at ``limit_waves[0]``, whose functional minimum is 30 ps.
+
+   The minimum budget of a group is the top's shortest part of a path to or from its
+   pins, and that part is the same wires, buffers and registers in both modes. Only the
+   clock period and ``scan_enable`` change between the modes, and neither shortens a
+   hold path outside a partition pin. So every input and output group of the slice keeps
+   its functional minimum in the shift mode too: 10 ps at the ``export_*`` inputs and
+   20 ps at their outputs, 5 ps at ``retire_*``, 30 ps at ``limit_*`` and ``rst_n``,
+   -5 ps at ``status_*`` and ``event_*``, 20 ps at ``scan_in``, and 0 at ``read_*``,
+   ``read_credit``, ``response_*`` and ``scan_out``. Both of the slice's modes read them
+   from one file, ``constraints/ring_slice.ports.sdc``. Before that the shift mode kept
+   0 at every input but ``scan_in`` and ``rst_n``, and on d7 (sign-off s9, slack alone)
+   it missed hold by 14.9 ps at FF at ``limit_waves[0]``, whose functional minimum is
+   30 ps. The crossbar's shift constraints keep its functional minimum at ``scan_in``
+   (10 ps) and ``rst_n`` (85 ps), and 0 at its other pins.
 
 Slice scan ports
    Both scan budgets count from the mean clock arrival of the slice's registers. A port's

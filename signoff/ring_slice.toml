@@ -78,6 +78,38 @@ modes = ["func"]
 input_ns = [0.0, 0.632]
 output_ns = [0.0, 0.632]
 
+# Shift mode: 6 ns outside every port, 4.5 at scan_out, and the functional
+# mode's minimum budgets (Specification, Shift budgets)
+[[timing.port]]
+name = ["export_ready", "export_credit", "export_credit_wave*"]
+modes = ["shift"]
+output_ns = [0.02, 6.0]
+
+[[timing.port]]
+name = ["export_*"]
+modes = ["shift"]
+input_ns = [0.01, 6.0]
+
+[[timing.port]]
+name = ["retire_*"]
+modes = ["shift"]
+input_ns = [0.005, 6.0]
+
+[[timing.port]]
+name = ["limit_*"]
+modes = ["shift"]
+input_ns = [0.03, 6.0]
+
+[[timing.port]]
+name = ["status_*", "event_*"]
+modes = ["shift"]
+output_ns = [-0.005, 6.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.03, 6.0]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
@@ -86,13 +118,9 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.020, 6.0]
+input_ns = [0.02, 6.0]
 
-[[timing.port]]
-name = ["rst_n"]
-modes = ["shift"]
-input_ns = [0.030, 6.0]
-
+# read_*, read_credit, response_* and scan_enable
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
