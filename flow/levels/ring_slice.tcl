@@ -36,3 +36,4 @@ set place_density 0.55
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 # than the level alone.
 set hold_margin 10
+set repair_on_platform_clock_wires 1

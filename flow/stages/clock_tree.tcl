@@ -66,6 +66,16 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+
+# A level that sets repair_on_platform_clock_wires has the repairs time the
+# tree with the platform's clock wires again. M5's resistance suits the
+# builder, but the slice's routed tree came out closer to the platform's: on
+# its read link registers M5's wires read hold 9 ps better at FF than their
+# extraction (run d7), and the later stages could no longer mend that within
+# setup.
+if {[info exists repair_on_platform_clock_wires] && $repair_on_platform_clock_wires} {
+  source $platform/setRC.tcl
+}
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
