@@ -138,14 +138,57 @@ proc eco_slew_violators {} {
   }
   return $pins
 }
-set drivers {}
-dict for {name pin} [eco_slew_violators] {
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+proc eco_slew_drivers {pins} {
+  set drivers {}
+  dict for {name pin} $pins {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
     }
   }
+  return $drivers
 }
+
+# Long nets
+# The route below can take a long net well past the length that these repairs
+# see. In run d7 the slews on nets whose pins spread over 80 um grew by up to
+# 30% in that route, and three read data nets of about 100 um went from 264 to
+# 278 ps at SS to 321 to 343, against 320. On such nets a load counts as a
+# miss from 20% under the limit.
+proc eco_long_net_pins {} {
+  set limit [sta::max_slew_check_limit]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$span < 80} continue
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 0.8 * $limit} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $pins
+}
+set drivers [eco_slew_drivers [dict merge [eco_slew_violators] [eco_long_net_pins]]]
 dict for {name inst} $drivers {
   if {[$inst isDoNotTouch] || ![regexp {^(.+x)(\d+)(\w*_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> family drive flavour]} continue
   foreach stronger {2 3 4} {
@@ -236,6 +279,17 @@ if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
 detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# Slews on the new wires
+# Whatever the route still took past the limit, the driver takes the fastest
+# threshold voltage of its size, which keeps its layout and the wires.
+eco_extract $build/10_eco_route.spef
+dict for {name inst} [eco_slew_drivers [eco_slew_violators]] {
+  set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+  if {[$inst isDoNotTouch] || $master eq "NULL" || $master eq [$inst getMaster]} continue
+  $inst swapMaster $master
+  puts "ECO: $name takes [$master getName] on the new wires"
+}
 
 # Violations left
 # The nets that the router still names lose their wires and are routed again
