@@ -17,7 +17,10 @@
 # the M4 tracks just above its edge. Those tracks lie within the 72 nm that
 # M4 must keep from a wide shape such as the macro's obstruction, and the
 # ECO's route left a short and a spacing violation there. They are now
-# blocked along each macro's north and south edges.
+# blocked along each macro's north edge. The router keeps the same 72 nm from
+# such a blockage, so none lies along the south edge, where the lowest pins
+# stand 48 nm above the macro's edge (run d8's first detailed route kept one
+# violation at each bank's rd_out[0] there).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set strip [expr {round(0.2 * $micron)}]
@@ -47,5 +50,4 @@ foreach sram [instances_of fakeram_256x128] {
   set west [expr {min($left, [$macro xMin])}]
   set east [expr {max($right, [$macro xMax])}]
   odb::dbObstruction_create $block $edge_layer $west [$macro yMax] $east [expr {[$macro yMax] + $edge}]
-  odb::dbObstruction_create $block $edge_layer $west [expr {[$macro yMin] - $edge}] $east [$macro yMin]
 }
