@@ -760,6 +760,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 
      - 126.1 x 115.6
      - r15
+   * - t20
+     - 231a879
+     - ``gunzburg_atr`` (slice d7 and crossbar d5 views; new clock, grid and stations)
+     - detailed route (the ECO stage was cut off when the machine was replaced)
+     - 0 (global route)
+     - 0
+     - -95 (global route, 529 endpoints, left to the ECO stage)
+     - 0
+     - 0 router violations
+     - 804.0 x 138.8
+     - r20
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -779,4 +790,5 @@ rebuilt under the port budgets of the routed top, r16 the top's power grid (the 
 via stacks, the mesh pitch and the M6 pads of the stacks), r17 the top's clock distribution
 built from the floorplan and balanced on a clock-first route, r18 flat timing of every
 partition port group against the budgets derived from t10, r19 the top's stations whose
-valid comes from a partition or a pin, built without a clock gate.
+valid comes from a partition or a pin, built without a clock gate, r20 the top with its
+new clock, grid and stations routed together (t20).

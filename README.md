@@ -43,6 +43,17 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 
 ## Status of each level
 
+A clean rebuild (`make signoff`, run m1) started at e555f6a on an empty build folder. At
+the time of this commit the slice is routed with no router violation after its ECO stage
+(flow timing at SS and FF: setup +6.4 ps, hold -1.6 ps on 2 endpoints) and passes the
+four-state, scan shift, floorplan, clock and SLVT checks; its sign-off run and the
+crossbar's detailed route (74,210 violations after its first pass) were still running, and
+the top had not started. Its stage times so far: slice 4 h 2 min to its views at four
+threads (global route 11 min, detailed route 55 min, ECO stage 2 h 15 min), crossbar
+global placement 17 min and global route 88 min at eight threads. The figures below
+predate it. The top's run t20 (record r20) reached a detailed route with no violation on
+the new clock, grid and stations, and was lost with its machine before its ECO stage.
+
 Every level is routed, has its GDS and has had a whole `signoff run`, and flat timing has
 run across both levels in both modes. The slice has been rebuilt under the port budgets
 derived from the routed top (d7, sign-off s8). The crossbar and the top still stand at
