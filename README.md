@@ -46,9 +46,12 @@ Figures come from the runs named in each row (see [runs](runs/README.rst)).
 A clean rebuild (`make signoff`, run m1) started at e555f6a on an empty build folder. At
 the time of this commit the slice is routed with no router violation after its ECO stage
 (flow timing at SS and FF: setup +6.4 ps, hold -1.6 ps on 2 endpoints) and passes the
-four-state, scan shift, floorplan, clock and SLVT checks; its sign-off run and the
-crossbar's detailed route (74,210 violations after its first pass) were still running, and
-the top had not started. Its stage times so far: slice 4 h 2 min to its views at four
+four-state, scan shift, floorplan, clock and SLVT checks; its sign-off run s10 (at
+e555f6a) says FAIL only because the pending routing row is now clean (DRC, LVS, IR drop,
+clocks, bench, gate-level simulation, equivalence, coverage and mutants pass), with hold
+-2.3 ps at FF on 10 endpoints (`retire_slot1[3]`) and one pin 15 ps over the slew limit
+still open. The crossbar's detailed route (74,210 violations after its first pass) was
+still running, and the top had not started. Its stage times so far: slice 4 h 2 min to its views at four
 threads (global route 11 min, detailed route 55 min, ECO stage 2 h 15 min), crossbar
 global placement 17 min and global route 88 min at eight threads. The figures below
 predate it. The top's run t20 (record r20) reached a detailed route with no violation on
