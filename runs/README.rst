@@ -771,6 +771,39 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 0 router violations
      - 804.0 x 138.8
      - r20
+   * - m1
+     - e555f6a
+     - ``ring_slice`` (clean rebuild, empty build folder, four threads)
+     - finish and views (ECO stage 0 router violations)
+     - +6.4 (flow, extracted)
+     - 0
+     - -1.6 (flow, FF, 2 endpoints)
+     - 0
+     - 0 router violations
+     - 126.1 x 115.6
+     - r21
+   * - s10
+     - e555f6a
+     - ``ring_slice`` (database of m1)
+     - whole sign-off run: 25 pass, FAIL only because the routing row in pending was clean, open in slack and electrical
+     - +1.9
+     - 0
+     - -2.3 (FF, both modes, 10 endpoints, ``retire_slot1[3]``)
+     -
+     - sign-off DRC and LVS clean
+     - 126.1 x 115.6
+     - r21
+   * - m1
+     - e555f6a
+     - ``raster_crossbar`` (clean rebuild, eight threads)
+     - detailed route, second pass (stopped with the session)
+     - -80.0 (global route)
+     -
+     - -36.1 (global route)
+     - 0
+     - 74,210 after the first pass, 23,465 after the second
+     - 199.6 x 115.6
+     - r21
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -791,4 +824,5 @@ via stacks, the mesh pitch and the M6 pads of the stacks), r17 the top's clock d
 built from the floorplan and balanced on a clock-first route, r18 flat timing of every
 partition port group against the budgets derived from t10, r19 the top's stations whose
 valid comes from a partition or a pin, built without a clock gate, r20 the top with its
-new clock, grid and stations routed together (t20).
+new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and the
+slice's sign-off s10 on it.

@@ -206,19 +206,22 @@ eco_parasitics
 # its pins' spread, around a macro, where a stronger driver is not enough.
 # It gets a buffer of its own halfway between its driver and itself, which
 # then moves onto the route.
-set micron [$block getDbUnitsPerMicron]
-dict for {name pin} [eco_slew_violators] {
-  set load [sta::sta_to_db_pin $pin]
-  if {![$load isInputSignal]} continue
-  set driver [lindex [lmap iterm [[$load getNet] getITerms] {
-    expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$load getAvgXY] found load_x load_y
-  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_$vt_tag -buffer_name long_route \
-    -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
-  puts "ECO: $name gets a buffer halfway along its route"
+proc eco_long_route_buffers {buffer_name} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name pin} [eco_slew_violators] {
+    set load [sta::sta_to_db_pin $pin]
+    if {![$load isInputSignal]} continue
+    set driver [lindex [lmap iterm [[$load getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -buffer_name $buffer_name \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+    puts "ECO: $name gets a buffer halfway along its route"
+  }
 }
+eco_long_route_buffers long_route
 eco_buffers_onto_routes $block $cells_before
 eco_parasitics
 
@@ -237,20 +240,30 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_set
   puts "WARNING: hold repair stopped: $message"
 }
 
-# Legalization of new and resized cells only: every other cell is locked
-set locked {}
-dict for {name place} $cells_before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] eq $place} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalization of new and resized cells only: every other cell is locked.
+# Where the new cells find no room among locked neighbours, the neighbours
+# may move too, and the routing below takes their nets again.
+proc eco_legalize {cells_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name place} $cells_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] eq $place} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch detailed_placement message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "WARNING: legalization among locked cells failed ($message), all cells may move"
+    detailed_placement
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $cells_before
 set changed 0
 dict for {name place} [eco_cells $block] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
@@ -294,24 +307,88 @@ dict for {name inst} [eco_slew_drivers [eco_slew_violators]] {
 # Violations left
 # The nets that the router still names lose their wires and are routed again
 # among the others, at most twice.
-foreach round {1 2} {
-  set report [read [set file [open $build/reports/10_eco_drc.rpt]]]
-  close $file
-  set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
-  set nets {}
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
+proc eco_route_named_nets {} {
+  set block [ord::get_db_block]
+  foreach round {1 2} {
+    set report [read [set file [open $::build/reports/10_eco_drc.rpt]]]
+    close $file
+    set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} break
+    puts "ECO: route again, round $round: [lmap net $nets {$net getName}]"
+    file copy -force $::build/reports/10_eco_drc.rpt $::build/reports/10_eco_drc_$round.rpt
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $::build/reports/10_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  }
+}
+eco_route_named_nets
+
+# Hold and slew on the new wires
+# The route above takes every net again, so what the repairs before it left
+# reads differently once extracted: in run m1 the slice kept hold -1.6 ps at
+# FF on two count array index registers (sign-off read -2.3 ps on ten) and one
+# pin 15 ps over the slew limit. Those get hold buffers and long-route buffers
+# here, and only the nets whose pins changed are routed again. Hold is
+# repaired to 4 ps, since sign-off read m1's slice 0.7 ps worse than this
+# stage did.
+set eco_final_hold_margin 4
+eco_extract $build/10_eco_final.spef
+report_timing_stage 10_eco_final_before
+proc eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+set cells_routed [eco_cells $block]
+set net_pins_routed [eco_net_pins $block]
+global_route -start_incremental
+eco_long_route_buffers long_route_final
+eco_buffers_onto_routes $block $cells_routed
+eco_parasitics
+if {[catch {repair_timing -hold -hold_margin $eco_final_hold_margin -setup_margin 0} message]} {
+  puts "WARNING: hold repair on the new wires stopped: $message"
+}
+eco_legalize $cells_routed
+global_route -end_incremental -congestion_report_file $build/reports/10_eco_final_congestion.rpt
+set touched {}
+dict for {name pins} [eco_net_pins $block] {
+  if {![dict exists $net_pins_routed $name] || [dict get $net_pins_routed $name] ne $pins} {
+    lappend touched $name
+  }
+}
+dict for {name place} [eco_cells $block] {
+  if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
     }
   }
-  if {![llength $nets]} break
-  puts "ECO: route again, round $round: [lmap net $nets {$net getName}]"
-  file copy -force $build/reports/10_eco_drc.rpt $build/reports/10_eco_drc_$round.rpt
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+}
+set touched [lsort -unique $touched]
+puts "ECO: [llength $touched] nets routed again for hold and slew on the new wires"
+if {[llength $touched]} {
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  eco_route_named_nets
 }
 global_connect
 
