@@ -804,6 +804,28 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 74,210 after the first pass, 23,465 after the second
      - 199.6 x 115.6
      - r21
+   * - a1
+     - 1a3042b
+     - ``ring_slice`` (six threads; ECO stage with hold and slew repaired on its new route)
+     - finish
+     - +6.4 (flow, extracted)
+     - 0
+     - +2.2 (flow, FF)
+     - 0
+     - 0 router violations
+     - 126.1 x 115.6
+     - r22
+   * - s11
+     - 1a3042b
+     - ``ring_slice`` (database of a1)
+     - whole sign-off run: 26 pass, electrical clean (FAIL only because its pending row is now clean), slack open
+     - +1.7
+     - 0
+     - -2.2 (FF, both modes, 8 endpoints, ``retire_slot1[3]``)
+     -
+     - sign-off DRC and LVS clean
+     - 126.1 x 115.6
+     - r22
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

@@ -360,6 +360,75 @@ eco_parasitics
 if {[catch {repair_timing -hold -hold_margin $eco_final_hold_margin -setup_margin 0} message]} {
   puts "WARNING: hold repair on the new wires stopped: $message"
 }
+# Input paths against sign-off's reference
+# The port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival). With both corners loaded, one register serves both, and
+# at FF it sits a few ps late of the FF mean from which sign-off, one corner
+# at a time, counts (5.0 ps in the slice, which read hold +2.2 ps here and
+# -2.2 ps in sign-off on retire_slot1[3]). Those input paths hold only about
+# 20 ps of setup at SS, too little for a hold buffer, so the buffers already
+# on them take the size and threshold voltage that leave the most of FF hold
+# less that offset, SS hold and SS setup.
+proc eco_reference_offset {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "no mean arrival of $clock at $corner"
+  }
+  set offset 0
+  foreach key [array names ::clock_arrival::chosen $name,*] {
+    set arrival [dict get [dict get $pins $::clock_arrival::chosen($key)] $corner]
+    set offset [expr {max($offset, [sta::time_sta_ui [expr {$arrival - [dict get $means $corner]}]])}]
+  }
+  return $offset
+}
+proc eco_input_worst {port offset} {
+  set worst {}
+  foreach {scene delay shift} [list fast min $offset slow min 0 slow max $::eco_setup_margin] {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay -scenes $scene] 0]
+    if {$path ne ""} {
+      lappend worst [expr {[get_property $path slack] - $shift}]
+    }
+  }
+  return [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : 1e9}]
+}
+proc eco_input_buffers {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffers {}
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $buffers
+}
+set offset [eco_reference_offset core_clk fast]
+puts [format "ECO: the ports' reference register sits %.1f ps from the FF mean arrival" $offset]
+foreach port [lmap port [all_inputs] {get_full_name $port}] {
+  set before [eco_input_worst $port $offset]
+  if {$before >= $eco_final_hold_margin} continue
+  set best $before
+  foreach buffer [eco_input_buffers $port] {
+    foreach size {2 3 4 4f 5 6f} {
+      foreach flavour {L R SL} {
+        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} continue
+        set kept [$buffer getMaster]
+        $buffer swapMaster $master
+        set worst [eco_input_worst $port $offset]
+        if {$worst > $best} {
+          set best $worst
+        } else {
+          $buffer swapMaster $kept
+        }
+      }
+    }
+  }
+  puts [format "ECO: %s: worst %.1f ps, %.1f with its buffers sized" $port $before $best]
+}
 eco_legalize $cells_routed
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_final_congestion.rpt
 set touched {}
