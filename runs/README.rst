@@ -847,4 +847,5 @@ built from the floorplan and balanced on a clock-first route, r18 flat timing of
 partition port group against the budgets derived from t10, r19 the top's stations whose
 valid comes from a partition or a pin, built without a clock gate, r20 the top with its
 new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and the
-slice's sign-off s10 on it.
+slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's route and
+the ports' FF reference.
