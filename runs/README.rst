@@ -826,6 +826,72 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - sign-off DRC and LVS clean
      - 126.1 x 115.6
      - r22
+   * - x1
+     - 1a3042b
+     - ``raster_crossbar`` (eight threads, for early views only)
+     - clock tree, views from it
+     - -4.9 (clock tree)
+     - -4.9
+     - -10.5 (clock tree)
+     - not routed
+     - not routed
+     - 199.6 x 115.6
+     - r23
+   * - a2
+     - abd71ab
+     - ``ring_slice`` (six threads; ECO stage sizing input paths against the FF reference)
+     - finish
+     - +0.5 (flow, extracted)
+     - 0
+     - +4.3 (flow, FF)
+     - 0
+     - 0 router violations
+     - 126.1 x 115.6
+     - r22
+   * - s12
+     - abd71ab
+     - ``ring_slice`` (database of a2)
+     - whole sign-off run: 27 pass, FAIL only because the slack row in pending was clean
+     - +3.1
+     - 0
+     - +1.5 (FF), +2.1 (SS)
+     -
+     - sign-off DRC and LVS clean
+     - 126.1 x 115.6
+     - r22
+   * - t21
+     - 1a3042b (ECO stage's last round of abd71ab)
+     - ``gunzburg_atr`` (slice a1 and crossbar x1 views from their clock trees)
+     - finish
+     - 0.0 (flow, extracted)
+     - 0
+     - -14.5 (flow, 2 endpoints)
+     - 0
+     - 0 router violations
+     - 804.0 x 138.8
+     - r23
+   * - s13
+     - abd71ab
+     - ``gunzburg_atr`` (database of t21)
+     - whole sign-off run: 21 pass, clocks and electrical clean (FAIL only by their pending rows), slack open, power, IR drop, DRC, LVS and levels not run (no crossbar GDS), record fails
+     - 0.0
+     - 0
+     - -14.5 (SS, ``scan_entry_3``), -3.2 (FF, ``u_slice0/scan_in[2]``)
+     -
+     - not run
+     - 804.0 x 138.8
+     - r23
+   * - s14
+     - abd71ab
+     - ``ring_slice`` (database of a2, pending rows removed)
+     - whole sign-off run: SIGNOFF PASS, 29 checks pass
+     - +3.1
+     - 0
+     - +1.5 (FF), +2.1 (SS)
+     -
+     - sign-off DRC and LVS clean
+     - 126.1 x 115.6
+     - r22
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -848,4 +914,4 @@ partition port group against the budgets derived from t10, r19 the top's station
 valid comes from a partition or a pin, built without a clock gate, r20 the top with its
 new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and the
 slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's route and
-the ports' FF reference.
+the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13.

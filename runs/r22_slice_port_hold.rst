@@ -64,3 +64,60 @@ raises the worst of FF hold less the offset, SS hold and SS setup less 5 ps. On 
 finished database it took 38 inputs under the margin, ``retire_slot1[3]`` from -2.8 to +3.7 ps
 (setup at SS +8.7 ps) and the worst, ``read_attr[0]``, from -1.5 to +0.7 ps. The run a2
 below applies it inside the ECO stage, where the route that follows moves the figures again.
+
+Result: run a2 and sign-off at abd71ab
+--------------------------------------
+
+Run a2 took the slice from a1's routed database through the ECO stage again (70 min at
+six threads, 11.2 GB). Its last round sized the buffers of 38 inputs; the worst input,
+``read_attr[0]``, rose from -1.7 to +0.6 ps against the FF mean, and 160 nets were routed
+again to no violation. The stage's own timing read setup +0.5 ps and hold +4.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s10 (m1, e555f6a)
+     - s11 (a1, 1a3042b)
+     - s12 and s14 (a2, abd71ab)
+   * - setup WNS, SS (ps)
+     - +1.9
+     - +1.7
+     - +3.1
+   * - hold WNS, FF (ps)
+     - -2.3 (10 endpoints)
+     - -2.2 (8 endpoints)
+     - +1.5
+   * - hold WNS, SS (ps)
+     - met
+     - +6.3
+     - +2.1
+   * - pins over the slew limit
+     - 1 (0.335 ns)
+     - 0 (worst 0.2995 ns)
+     - 0 (worst 0.2995 ns)
+   * - IR drop VDD, VSS
+     - passed
+     - passed
+     - 0.152%, 0.174% (limit 0.75%)
+   * - power (mW)
+     - 31.239
+     - 31.243
+     - 31.249
+   * - verdict
+     - FAIL (stale routing row)
+     - FAIL (stale electrical row), slack open
+     - s12 FAIL (stale slack row); s14 SIGNOFF PASS
+
+Sign-off s12 (``--record``) failed only because the slack row in ``signoff/pending`` was
+now clean. With that row removed, s14 on the same database gave::
+
+    SIGNOFF PASS ring_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 9 minutes at ``-j 8``. The own checks on a2 passed too: floorplan and scan, SLVT share,
+clock skew and insertion delay, scan shift through every chain and the four-state reset
+run.
+
+Left unchecked: a2's margin to sign-off is small (hold +1.5 ps at FF), and the offset
+that the last round measures depends on which register ``at_mean_arrival`` picks, so a
+rebuild can move it by a few ps either way.
