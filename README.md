@@ -10,152 +10,137 @@ at the top.
 
 ![gunzburg_atr routed](runs/img/gunzburg_atr_route.png)
 
-The picture is the routed top of run t10 (commit e319441): slices 0 and 1, the crossbar,
+The picture is the routed top of run t21 (commit 1a3042b): slices 0 and 1, the crossbar,
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
-the routed crossbar in `runs/img/raster_crossbar_route.png`.
+the routed crossbar of run d5 in `runs/img/raster_crossbar_route.png`.
 
 ## Targets
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s6 of the slice (s5, s7 alike) |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s6 |
-| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s6 |
-| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s6 |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s14 of the slice (s13 of the top alike) |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s14 |
+| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s14 |
+| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s14 |
 | Cells, all levels | about 110,000 | 126,383 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 12,441) | flow synthesis at e9f4766, the top's at 8f2721e ([r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst)) |
-| Slice utilization at the start | 52% | 52.0% | floorplan |
+| Slice utilization at the start | 52% | 52.0% | floorplan check on a2 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s8); crossbar 24,444 and top 115,664 from their databases' dies (d5, t10), not yet read by sign-off | s8, d5, t10 |
-| Setup, every mode, SS, extracted | met | slice +0.4 ps; crossbar -107.5 ps (127); top -273.1 ps (214); flat -272 ps | s8, s5, s7, flat f3 |
-| Hold, every mode, SS and FF, extracted | met | slice -8.1 ps SS, -14.9 ps FF (shift, `limit_waves[0]`; func -13.9 ps, `read_slot`); crossbar -39.1 ps SS, -31.3 ps FF (`scan_in`); top -2.4 ps SS, -48.8 ps FF; flat -5 ps SS, -22 ps FF | s9, s5, s7, f3 |
-| Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode, worst slice 3 `event_*` 446 ps over at SS, data links between partitions within 79 ps, scan links 251 ps over; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 0.4%, crossbar 0.5%, top 2.6%, all routed | `make check-cells-LEVEL` on e3, d5, t10 (d7 not yet) |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice 0.18%, crossbar 0.65%, top VSS 41.9% and VDD 2.58% (the grid of a065a11 reads VSS 0.80% and VDD 1.17% in an own estimate, g9) | s8, s5, s7, [r16](runs/r16_top_power_grid.rst) |
-| DRC and LVS | clean | slice: DRC clean (36 of 168 windows), LVS clean, 2 router violations at SRAM `g_bank[2]`'s corner; crossbar: 108 DRC markers in 51 of 252 windows, LVS 325 shorts; top: 0 router violations, 1,153 M6 width markers at the power grid's via stacks and 74 inside the crossbar, LVS 5 shorts | s8, s5, s7 |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | s5, s6, s7, CI at c9c4436 |
-| Mutants caught | 85% of 30, 70% of 20 | pass at every level | s5, s6, s7 |
-| Sign-off at every level | SIGNOFF PASS | slice FAIL (electrical: 3 slew misses), crossbar FAIL, top FAIL | s8, s5, s7 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s14), top 115,664 (s13); crossbar 24,444 from d5's die, not read by sign-off since | s14, s13, d5 |
+| Setup, every mode, SS, extracted | met | slice +3.1 ps; top 0.0 ps on early partition views; crossbar -107.5 ps (d5); flat -272 ps (f3) | s14 at abd71ab, s13 at abd71ab, s5, f3 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.5 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -39.1 ps SS, -31.3 ps FF (d5); flat -5 ps SS, -22 ps FF | s14, s13, s5, f3 |
+| Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
+| SLVT share at each level | at most 32% | slice 3.1% (a2), top 2.3% (t21), crossbar 0.5% (d5) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar 0.65% (s5); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s14, s5, [r16](runs/r16_top_power_grid.rst) |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 108 DRC markers, LVS 325 shorts (d5); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s14, s5, s7 |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 46.6 ps; top 18.4 ps, 26.6 ps, insertion delay 0.847 ns at SS (t9: 1.39 ns) | s14, s13 |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | s14, s13, s5 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s14, s13 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL | s14 at abd71ab, s5, s13 |
 
-Figures come from the runs named in each row (see [runs](runs/README.rst)).
+Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
+of t21 and s13 rest on partition views written from each partition's clock tree stage,
+with placement parasitics, so they are estimates wherever a path crosses a partition pin.
 
 ## Status of each level
 
-A clean rebuild (`make signoff`, run m1) started at e555f6a on an empty build folder. At
-the time of this commit the slice is routed with no router violation after its ECO stage
-(flow timing at SS and FF: setup +6.4 ps, hold -1.6 ps on 2 endpoints) and passes the
-four-state, scan shift, floorplan, clock and SLVT checks; its sign-off run s10 (at
-e555f6a) says FAIL only because the pending routing row is now clean (DRC, LVS, IR drop,
-clocks, bench, gate-level simulation, equivalence, coverage and mutants pass), with hold
--2.3 ps at FF on 10 endpoints (`retire_slot1[3]`) and one pin 15 ps over the slew limit
-still open. The crossbar's detailed route (74,210 violations after its first pass) was
-still running, and the top had not started. Its stage times so far: slice 4 h 2 min to its views at four
-threads (global route 11 min, detailed route 55 min, ECO stage 2 h 15 min), crossbar
-global placement 17 min and global route 88 min at eight threads. The figures below
-predate it. The top's run t20 (record r20) reached a detailed route with no violation on
-the new clock, grid and stations, and was lost with its machine before its ECO stage.
+`ring_slice` is signed off: sign-off run s14 on run a2 (commit abd71ab, database built
+from synthesis in an empty build folder at six threads) says SIGNOFF PASS with all 29
+checks passing, and the own checks (floorplan and scan, SLVT share, clock skew and
+insertion delay, scan shift, four-state reset run) pass on the same database. Record
+[r22](runs/r22_slice_port_hold.rst) gives the two ECO stage changes that closed its last
+hold and slew misses.
 
-Every level is routed, has its GDS and has had a whole `signoff run`, and flat timing has
-run across both levels in both modes. The slice has been rebuilt under the port budgets
-derived from the routed top (d7, sign-off s8). The crossbar and the top still stand at
-the databases of the first pass (d5, t10), and their next builds carry this pass's
-changes: the crossbar's scan order, `scan_enable` tree and entry index gate, and the top's
-clock distribution, power grid and stations. The RTL is frozen at bdace5d (`SLOTS` = 192).
-Four changes followed, each with its reason in the specification (Specification, RTL
-freeze): assertions at e9f4766, the register file's clear decode at c22c180 and d8cdf4e,
-and at 8f2721e the top stations whose valid comes from a partition output or a top input,
-which now hold their data by a load enable instead of a clock gate. CI passed at 231a879
-(17 of 17 steps, 8 minutes, empty build folder and HOME); the commits after it change
-only the README.
+`gunzburg_atr` was built again from synthesis (run t21, record
+[r23](runs/r23_top_on_early_views.rst)) with the clock, grid and stations of records r16,
+r17 and r19, on partition views from the slice's and the crossbar's clock tree stages. It
+routed with no violation, and its sign-off s13 meets setup in both modes at every corner
+and passes the clocks and electrical checks; hold misses at one scan lockup latch (14.5 ps
+at SS) and one slice scan input (3.2 ps at FF). IR drop, DRC, LVS, power and the levels
+check need the crossbar's GDS, so they did not run.
+
+`raster_crossbar` was built only to its clock tree in this session (run x1), for the
+top's views. Its figures of record are still d5 and s5.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | d7: rebuilt under the derived port budgets, one tie cell for each constant output, chains from the flop nearest each `scan_in`, blockages along the SRAM pin edges, ECO stage and routed again | s8 (120681d), s9 (slack alone, 50ede29) | FAIL: 25 checks pass (LVS, DRC, IR drop, clocks, gate-level simulation, equivalence, mutants, coverage, bench, die area among them); electrical fails (3 slew misses, worst 0.343 ns); slack (s8: hold -18.4 ps in shift at `scan_in[3]`, -13.9 ps at FF on `read_slot`; s9 with the split shift budgets: -14.9 ps in shift at FF on `limit_waves[0]`) and routing (2 violations at SRAM `g_bank[2]`'s corner) open | r15 |
-| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left; no ECO. This pass: global routes g11 to g13 and the router's first pass d8 | s5 (e4789a8) | FAIL: 19 checks pass (bench, gate-level simulation, equivalence, mutants, coverage, IR drop); DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14 |
-| `gunzburg_atr` | t10: on the views of e3 and d5, routed, ECO with hold repair on extraction and routed again, no router violation. This pass: the own clock distribution routed to 0 violations (t13), the new grid to global route (g9), the new stations to global route (t19) | s7 (e319441); clocks alone on t13 | FAIL: 21 checks pass (routing, bench, gate-level simulation, equivalence, mutants, crossings, coverage, power); IR drop, DRC, LVS and levels fail; slack, clocks and electrical open. On t13 the clocks check reads 46.1 ps at port registers (7 of 874 over 45.45) and 195.8 ps clock pin slew at TT | r13, r16, r17, r19 |
+| `ring_slice` | a2 (abd71ab): clean rebuild, ECO stage with hold and slew repaired on its new route and input paths sized against sign-off's FF reference | s14 (abd71ab) | SIGNOFF PASS (29 checks) | r21, r22 |
+| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left, no ECO; x1 (1a3042b) to its clock tree for views | s5 (e4789a8) | FAIL: 19 checks pass; DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14, r21 |
+| `gunzburg_atr` | t21 (1a3042b, ECO stage's last round of abd71ab) on early views: routed, ECO stage, no router violation | s13 (abd71ab) | FAIL: 21 checks pass, clocks and electrical clean; slack open (2 hold endpoints); power, IR drop, DRC, LVS and levels not run | r20, r23 |
+
+The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
+in the specification (Specification, RTL freeze): assertions at e9f4766, the register
+file's clear decode at c22c180 and d8cdf4e, and at 8f2721e the top stations whose valid
+comes from a partition output or a top input. CI passed on the landing of 01bfe42 (1,270
+s, empty build folder and HOME).
 
 ## Signed off and open
 
-Nothing is signed off: no level has reached SIGNOFF PASS.
+Signed off: `ring_slice`, SIGNOFF PASS in s14 on a2 at abd71ab. The crossbar and the top
+are not signed off, so the block is not signed off.
 
-Closed in the first pass: clock trees at every level (the top's below its own trunk, padded to
-one insertion delay, records [r05](runs/r05_top_clock_tree.rst) and
-[r08](runs/r08_top_clock_and_route.rst)), the SRAM channels of R10
+Closed in the earlier passes: clock trees at every level, the SRAM channels of R10
 ([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's global route with its
 data pins placed by bit ([r07](runs/r07_crossbar_route.rst)), gate-level simulation from
-random starts, the slice's IR drop, DRC and LVS, the scan shift simulation at every level
-(`make scan-shift-LEVEL`, the top's on its placed netlist), the four-state reset run
-(`make xcheck`), the SLVT and clock checks, coverage in CI, the post-route ECO stage
-(`make eco-LEVEL`, [r09](runs/r09_slice_eco.rst)), the top routed on the final partition
-views with hold repaired on extraction ([r13](runs/r13_top_on_final_views.rst)), flat
-timing in both modes (the shift sessions had crashed sta at the scan entry latches behind
-clock gates whose SE the shift mode holds at 1), `make signoff` and the hand-off views
-target, and the RTL freeze with the outlines (Specification, RTL freeze).
+random starts, the scan shift simulation at every level, the four-state reset run, the
+SLVT and clock checks, coverage in CI, the post-route ECO stage
+([r09](runs/r09_slice_eco.rst)), flat timing in both modes, `make signoff` and the hand-off
+views target, the RTL freeze with the outlines, the crossbar's wire by net group
+([r14](runs/r14_crossbar_routability.rst)), the scan chains' nearest-flop order and the
+`scan_enable` tree, the port budgets derived from the routed top (Specification, Port
+budgets), the slice's shared tie net, chain heads and SRAM pin edge
+([r15](runs/r15_slice_closure.rst)), the top's band rails' via stacks
+([r16](runs/r16_top_power_grid.rst)), the top's clock built from the floorplan
+([r17](runs/r17_top_clock.rst)), the top stations that a partition output or a pin enabled
+([r19](runs/r19_top_station_gates.rst)), the hand-off views standing alone and the pin
+orders for both neighbour teams (`doc/pins_north.rst`, `doc/pins_south.rst`,
+`doc/pins_slices.rst`).
 
-Closed in the closure pass, each with its record: the crossbar's wire measured by net group at
-global route with its congestion pictures ([r14](runs/r14_crossbar_routability.rst)), the
-scan chains' nearest-flop order and the `scan_enable` tree over every clock gate's test
-enable, the crossbar's entry index flops on a gate of their own (its -115 ps class at global
-route), the port budgets of both partitions derived from the routed top (Specification,
-Port budgets) with flat timing holding every partition port group to them
-([r18](runs/r18_flat_boundary_budgets.rst)), the slice's shared tie net, its chain heads
-and its SRAM pin edge ([r15](runs/r15_slice_closure.rst)), the top's power grid, whose band
-rails lacked their via stacks ([r16](runs/r16_top_power_grid.rst)), the top's clock built
-from the floorplan and balanced on a clock-first route ([r17](runs/r17_top_clock.rst)), the
-top stations that a partition output or a pin enabled ([r19](runs/r19_top_station_gates.rst)),
-the hand-off views standing alone and the pin orders for both neighbour teams
-(`doc/pins_north.rst`, `doc/pins_south.rst`, `doc/pins_slices.rst`), and `make signoff`
-laid out to run the levels side by side.
+Closed in this pass: the slice's last slack and slew misses, and its sign-off
+([r22](runs/r22_slice_port_hold.rst)); the top's clock window and clock pin slew in
+sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst)).
 
 Open (every miss stands in `signoff/pending` with its figure):
 - Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
   [r14](runs/r14_crossbar_routability.rst)). Its route of d5 stops after four passes with
-  4,399 violations, which cause its LVS shorts and DRC markers. Three attempts have not
-  changed the router's first pass: stricter global route reserves, the response entries
-  placed as a datapath, and cell padding (75,265 violations after the first pass of d8,
-  against 71,943 in d5). The wire is set by the logic: the response entries, their send
-  select and the queues carry most of it, on the horizontal layers. The next step is the
-  logic (fewer response entries per port, now that the far read takes 9 cycles, with the
-  throughput model and the design review held again), not the placement.
-- The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13,
-  `slice_read_valid[3]` against 585 ps outside), and a whole crossbar build takes longer
-  than the six hours that `make signoff` must fit.
-- The top's clock (r17): on the routed t13 the clocks check misses the port register window
-  by 0.7 ps at SS (7 of 874) and clock pin slew at TT on 69 pins (195.8 ps), and hold
-  repair took 1,229 buffers. The script's fix for the slew (40 um clusters below each gate)
-  reads 39.2 ps worst at global route (t17); its route is not measured yet. The
-  `axi_clk` to `core_clk` crossing pairs sit -85 to -7 ps apart, and two crossing paths
-  miss setup by 24.5 ps.
-- The top's grid (r16): VSS 0.80% and VDD 1.17% in an own estimate on t10's placement, and
-  no M6 width or V6 spacing marker on the grid alone; sign-off's IR and DRC wait for a top
-  routed on it. The top's LVS waits for the rebuilt slice views (its shared tie net is gone
-  in d7) and for a crossbar without router violations.
-- The slice (r15): 3 slew misses at the read data merge, hold -13.9 ps at FF on
-  `read_slot` under its new 0 ps budget, and 2 router violations at SRAM `g_bank[2]`'s
-  north-east corner. The shift budgets are now split between the levels (Specification,
-  Shift budgets), which took away the shift misses at `scan_in` and `rst_n` (s9); the other
-  inputs still keep a shift minimum of 0, so `limit_waves[0]` misses by 14.9 ps at FF.
-- Flat timing (f3, [r18](runs/r18_flat_boundary_budgets.rst)), on the first pass's
+  4,399 violations, which cause its LVS shorts and DRC markers. Four attempts have not
+  changed the router's first pass much: stricter global route reserves, the response
+  entries placed as a datapath, cell padding (75,265 violations after the first pass of
+  d8, against 71,943 in d5), and one response pool per slice, which failed its design
+  review and was not built. The clean rebuild m1 read 74,210 after the first pass
+  ([r21](runs/r21_clean_rebuild.rst)). The wire is set by the logic, so the next step is
+  the logic (fewer response entries per port, with the throughput model and the design
+  review held again).
+- The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
+  m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
+  fit, so a clean rebuild of every level in one session is open.
+- The top's hold at two scan entry paths (s13), its IR drop, DRC, LVS and power on the new
+  grid, and its sign-off on final partition views, all of which wait for a routed
+  crossbar. The own clock check on t21 finds one partition clock pin 1 ps outside the
+  window at FF through its early view, and the `axi_clk` to `core_clk` crossing pairs
+  +16.6 to +79.0 ps apart at SS; the crossing paths meet setup and hold in sign-off.
+- Flat timing (f3, [r18](runs/r18_flat_boundary_budgets.rst)) on the first pass's
   databases: setup -272 ps, hold -5 ps at SS and -22 ps at FF, and 44 of 61 partition port
-  groups outside their budgets, worst at the top-facing export, event and reset pins. It
-  ran before the shift budgets were split, so its 12 of 15 shift groups outside are not
-  read against the new budgets yet.
+  groups outside their budgets. It waits for a routed crossbar and a top on final views.
 - The cell total is 15% above about 110,000 (126,383 at synthesis), almost all in the
   crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
-  limits), with `SLOTS` at its smallest value. The die is 808.3 x
-  143.1 um (5.65 to 1), because the crossbar is 200 um wide.
-- Surviving mutants: in the slice (s6), one changes only which queued read goes first.
-  The interface leaves that order free where reads meet on one bank (Interface, Raster
-  reads and responses), and the bench matches responses by tag, so no port-level test
-  can tell the mutant from the design. In the crossbar (s5), one writes the free list at
-  its tail position on every cycle. That position never holds a listed entry (proof in
-  Specification, Response entry allocation), so no port shows the mutant. At the top, one
-  makes each slice's event link send a word every cycle, which only costs power, and
-  sign-off's proof does not decide it within its minute.
-  Sign-off's coverage measure drops branches inside functions that end in `return` and
-  some `?:` arms; those run in passing bench checks but are not measured.
+  limits), with `SLOTS` at its smallest value. The die is 808.3 x 143.1 um (5.65 to 1),
+  because the crossbar is 200 um wide.
+- The slice's sign-off margin is small (hold +1.5 ps at FF in s14). The flow loads both
+  corners in one session, so the register that `at_mean_arrival` picks as the ports'
+  reference sits a few ps from the FF mean that sign-off counts from; the ECO stage
+  measures that offset and sizes the input paths against it, but other port paths
+  (outputs) are not corrected the same way.
+- Surviving mutants: in the slice, one changes only which queued read goes first. The
+  interface leaves that order free where reads meet on one bank (Interface, Raster reads
+  and responses), and the bench matches responses by tag, so no port-level test can tell
+  the mutant from the design. In the crossbar (s5), one writes the free list at its tail
+  position on every cycle. That position never holds a listed entry (proof in
+  Specification, Response entry allocation), so no port shows the mutant. Sign-off's
+  coverage measure drops branches inside functions that end in `return` and some `?:`
+  arms; those run in passing bench checks but are not measured.
 
 ## Test
 
@@ -247,12 +232,12 @@ estimate. The crossbar's flow, the top's flow and the top's sign-off lie on its 
 path, and the crossbar's detailed route alone takes more than half of it. The rebuild
 will end within six hours only once that route takes about two hours.
 
-| Level | Wall time of the last clean run |
+| Level | Wall time from an empty build folder, by stage records |
 |---|---|
-| `ring_slice` | not measured yet |
-| `raster_crossbar` | not measured yet |
-| `gunzburg_atr` | not measured yet |
-| `make signoff` in all | not measured yet |
+| `ring_slice` | 1 h 39 min to its finished database at six threads (a1's stages, a2's ECO stage of 70 min), sign-off 9 min at `-j 8` (s14) |
+| `raster_crossbar` | 13 min to its clock tree and views at eight threads (x1); its bounded route took 5 h 10 min in d5 |
+| `gunzburg_atr` | 3 h 3 min to its finished database at eight threads on early views (t21), sign-off 10 min at `-j 8` (s13) |
+| `make signoff` in all | not measured: no clean run has ended |
 
 ## Layout
 
