@@ -338,10 +338,10 @@ eco_route_named_nets
 # pin 15 ps over the slew limit. Those get hold buffers and long-route buffers
 # here, and only the nets whose pins changed are routed again. Hold is
 # repaired to 4 ps, since sign-off read m1's slice 0.7 ps worse than this
-# stage did.
+# stage did. That route moves the figures once more (the top of run t21 kept
+# -14.5 ps at a scan lockup latch that the round had repaired), so the round
+# repeats on each new extraction until it finds nothing, at most three times.
 set eco_final_hold_margin 4
-eco_extract $build/10_eco_final.spef
-report_timing_stage 10_eco_final_before
 proc eco_net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -351,15 +351,7 @@ proc eco_net_pins {block} {
   }
   return $pins
 }
-set cells_routed [eco_cells $block]
-set net_pins_routed [eco_net_pins $block]
-global_route -start_incremental
-eco_long_route_buffers long_route_final
-eco_buffers_onto_routes $block $cells_routed
-eco_parasitics
-if {[catch {repair_timing -hold -hold_margin $eco_final_hold_margin -setup_margin 0} message]} {
-  puts "WARNING: hold repair on the new wires stopped: $message"
-}
+
 # Input paths against sign-off's reference
 # The port budgets count from the register nearest the clock's mean arrival
 # (at_mean_arrival). With both corners loaded, one register serves both, and
@@ -405,59 +397,96 @@ proc eco_input_buffers {port} {
   }
   return $buffers
 }
-set offset [eco_reference_offset core_clk fast]
-puts [format "ECO: the ports' reference register sits %.1f ps from the FF mean arrival" $offset]
-foreach port [lmap port [all_inputs] {get_full_name $port}] {
-  set before [eco_input_worst $port $offset]
-  if {$before >= $eco_final_hold_margin} continue
-  set best $before
-  foreach buffer [eco_input_buffers $port] {
-    foreach size {2 3 4 4f 5 6f} {
-      foreach flavour {L R SL} {
-        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
-        if {$master eq "NULL"} continue
-        set kept [$buffer getMaster]
-        $buffer swapMaster $master
-        set worst [eco_input_worst $port $offset]
-        if {$worst > $best} {
-          set best $worst
-        } else {
-          $buffer swapMaster $kept
+
+# One round: 0 when the extracted route leaves nothing to repair
+proc eco_last_round {round} {
+  set block [ord::get_db_block]
+  set build $::build
+  eco_extract $build/10_eco_final_$round.spef
+  report_timing_stage 10_eco_final_$round
+  set offset [eco_reference_offset core_clk fast]
+  puts [format "ECO: the ports' reference register sits %.1f ps from the FF mean arrival" $offset]
+  set inputs_short {}
+  foreach port [lmap port [all_inputs] {get_full_name $port}] {
+    if {[eco_input_worst $port $offset] < 0} {
+      lappend inputs_short $port
+    }
+  }
+  set slews [dict size [eco_slew_violators]]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO: round %d finds hold %.1f ps, %d slew misses, %d inputs short of the FF reference" \
+    $round $hold $slews [llength $inputs_short]]
+  if {$hold >= 0 && !$slews && ![llength $inputs_short]} {
+    return 0
+  }
+
+  set cells_routed [eco_cells $block]
+  set net_pins_routed [eco_net_pins $block]
+  global_route -start_incremental
+  eco_long_route_buffers long_route_final
+  eco_buffers_onto_routes $block $cells_routed
+  eco_parasitics
+  if {[catch {repair_timing -hold -hold_margin $::eco_final_hold_margin -setup_margin 0} message]} {
+    puts "WARNING: hold repair on the new wires stopped: $message"
+  }
+  foreach port [lmap port [all_inputs] {get_full_name $port}] {
+    set before [eco_input_worst $port $offset]
+    if {$before >= $::eco_final_hold_margin} continue
+    set best $before
+    foreach buffer [eco_input_buffers $port] {
+      foreach size {2 3 4 4f 5 6f} {
+        foreach flavour {L R SL} {
+          set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+          if {$master eq "NULL"} continue
+          set kept [$buffer getMaster]
+          $buffer swapMaster $master
+          set worst [eco_input_worst $port $offset]
+          if {$worst > $best} {
+            set best $worst
+          } else {
+            $buffer swapMaster $kept
+          }
+        }
+      }
+    }
+    puts [format "ECO: %s: worst %.1f ps, %.1f with its buffers sized" $port $before $best]
+  }
+
+  eco_legalize $cells_routed
+  global_route -end_incremental -congestion_report_file $build/reports/10_eco_final_congestion.rpt
+  set touched {}
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $net_pins_routed $name] || [dict get $net_pins_routed $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  dict for {name place} [eco_cells $block] {
+    if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $place} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched [$net getName]
         }
       }
     }
   }
-  puts [format "ECO: %s: worst %.1f ps, %.1f with its buffers sized" $port $before $best]
-}
-eco_legalize $cells_routed
-global_route -end_incremental -congestion_report_file $build/reports/10_eco_final_congestion.rpt
-set touched {}
-dict for {name pins} [eco_net_pins $block] {
-  if {![dict exists $net_pins_routed $name] || [dict get $net_pins_routed $name] ne $pins} {
-    lappend touched $name
-  }
-}
-dict for {name place} [eco_cells $block] {
-  if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $place} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
+  set touched [lsort -unique $touched]
+  puts "ECO: [llength $touched] nets routed again for hold and slew on the new wires"
+  if {[llength $touched]} {
+    foreach name $touched {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
+    detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    eco_route_named_nets
   }
+
+  return 1
 }
-set touched [lsort -unique $touched]
-puts "ECO: [llength $touched] nets routed again for hold and slew on the new wires"
-if {[llength $touched]} {
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
-  eco_route_named_nets
+foreach round {1 2 3} {
+  if {![eco_last_round $round]} break
 }
 global_connect
 
