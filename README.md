@@ -61,6 +61,11 @@ and passes the clocks and electrical checks; hold misses at one scan lockup latc
 at SS) and one slice scan input (3.2 ps at FF). IR drop, DRC, LVS, power and the levels
 check need the crossbar's GDS, so they did not run.
 
+Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
+nothing to repair (at most three rounds). The slice's signed-off database a2 was built
+before that change, so the next rebuild runs the slice's ECO stage again and its sign-off
+must be run again on it.
+
 `raster_crossbar` was built only to its clock tree in this session (run x1), for the
 top's views. Its figures of record are still d5 and s5.
 
