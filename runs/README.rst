@@ -892,6 +892,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - sign-off DRC and LVS clean
      - 126.1 x 115.6
      - r22
+   * - t22
+     - b63cb8f
+     - ``gunzburg_atr`` (one more last round on t21's saved ECO database, in a session of its own)
+     - failed in the detailed route of 4 nets (625 violations after the first pass, then DRT-1231)
+     - 
+     - 
+     - -14.5 before the round
+     - 
+     - 625 router violations
+     - 804.0 x 138.8
+     - r24
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -914,4 +925,5 @@ partition port group against the budgets derived from t10, r19 the top's station
 valid comes from a partition or a pin, built without a clock gate, r20 the top with its
 new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and the
 slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's route and
-the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13.
+the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13, r24 a second last round
+tried on t21's saved ECO database (t22, failed).

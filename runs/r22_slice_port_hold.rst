@@ -1,5 +1,5 @@
 Slice: hold and slew after the ECO stage's route, and the ports' FF reference
-============================================================================
+=============================================================================
 
 Sign-off s10 on the clean rebuild m1 (record r21) left the slice with two misses: hold
 -2.3 ps at FF on ten endpoints behind ``retire_slot1[3]``, and one pin 15 ps over the slew

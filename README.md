@@ -64,7 +64,9 @@ check need the crossbar's GDS, so they did not run.
 Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
 nothing to repair (at most three rounds). The slice's signed-off database a2 was built
 before that change, so the next rebuild runs the slice's ECO stage again and its sign-off
-must be run again on it.
+must be run again on it. The repeating round has not run inside the stage yet: a second
+round tried on t21's saved ECO database in a session of its own failed in its route
+(t22, [r24](runs/r24_top_last_round_trial.rst)).
 
 `raster_crossbar` was built only to its clock tree in this session (run x1), for the
 top's views. Its figures of record are still d5 and s5.
