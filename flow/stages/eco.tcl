@@ -40,6 +40,58 @@ proc eco_parasitics {} {
   read_spef -corner slow $::eco_spef
   read_spef -corner fast $::eco_spef
 }
+
+# Detailed route of an ECO
+# On a database routed in another session the router can stop in its pin
+# access step (DRT-1231) at a pin whose net this stage did not touch. That
+# net loses its wires too and the route runs again. A pin that cannot be
+# found by name takes every signal wire with it, and the guides stay.
+proc eco_detailed_route {iterations} {
+  set block [ord::get_db_block]
+  foreach attempt {1 2 3} {
+    set failed [catch {tee -variable output \
+      {detailed_route -output_drc $::build/reports/10_eco_drc.rpt -droute_end_iter $iterations -verbose 1}} message]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt == 3} {
+      error $message
+    }
+    set nets {}
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set net NULL
+      foreach candidate [list $name [string map {\\ {}} $name]] {
+        set split [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+      if {$net eq "NULL"} {
+        set nets {}
+        break
+      }
+      lappend nets $net
+    }
+    if {![llength $nets]} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+    }
+    puts "ECO: DRT-1231 in attempt $attempt, [llength $nets] nets lose their wires"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 eco_extract $build/10_eco_before.spef
 report_timing_stage 10_eco_before
 
@@ -291,7 +343,7 @@ foreach net [$block getNets] {
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+eco_detailed_route 30
 
 # Slews on the new wires
 # Whatever the route still took past the limit, the driver takes the fastest
@@ -326,7 +378,7 @@ proc eco_route_named_nets {} {
     foreach net $nets {
       odb::dbWire_destroy [$net getWire]
     }
-    detailed_route -output_drc $::build/reports/10_eco_drc.rpt -droute_end_iter 10 -verbose 1
+    eco_detailed_route 10
   }
 }
 eco_route_named_nets
@@ -479,7 +531,7 @@ proc eco_last_round {round} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $build/reports/10_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    eco_detailed_route 30
     eco_route_named_nets
   }
 
