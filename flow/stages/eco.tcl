@@ -49,8 +49,8 @@ proc eco_parasitics {} {
 proc eco_detailed_route {iterations} {
   set block [ord::get_db_block]
   foreach attempt {1 2 3} {
-    set failed [catch {tee -variable output \
-      {detailed_route -output_drc $::build/reports/10_eco_drc.rpt -droute_end_iter $iterations -verbose 1}} message]
+    set route [list detailed_route -output_drc $::build/reports/10_eco_drc.rpt -droute_end_iter $iterations -verbose 1]
+    set failed [catch {tee -variable output $route} message]
     if {!$failed} {
       return
     }
