@@ -903,6 +903,28 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 625 router violations
      - 804.0 x 138.8
      - r24
+   * - a3
+     - d89a33b
+     - ``ring_slice`` (six threads; ECO stage, finish and views on a2's detailed route, last round repeated)
+     - finish (ECO stage 0 router violations, three last rounds)
+     - +6.4 (flow, extracted)
+     - 0
+     - +4.3 (flow, FF)
+     - 0
+     - 0 router violations
+     - 126.1 x 115.6
+     - r25
+   * - s15
+     - d89a33b
+     - ``ring_slice`` (database of a3)
+     - whole sign-off run: SIGNOFF PASS, 29 checks pass
+     - +3.8
+     - 0
+     - +1.6 (FF), +2.1 (SS)
+     -
+     - sign-off DRC and LVS clean
+     - 126.1 x 115.6
+     - r25
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -926,4 +948,5 @@ valid comes from a partition or a pin, built without a clock gate, r20 the top w
 new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and the
 slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's route and
 the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13, r24 a second last round
-tried on t21's saved ECO database (t22, failed).
+tried on t21's saved ECO database (t22, failed), r25 the ECO stage's route recovery and its
+repeating last round run inside the stage (slice a3, sign-off s15).

@@ -20,25 +20,25 @@ the routed crossbar of run d5 in `runs/img/raster_crossbar_route.png`.
 
 | Target (specification) | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s14 of the slice (s13 of the top alike) |
-| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s14 |
-| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s14 |
-| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s14 |
+| Line writes a cycle, sustained | 4.0 | 4.000 | bench `workload`, sign-off s15 of the slice (s13 of the top alike) |
+| Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s15 |
+| Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s15 |
+| Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s15 |
 | Cells, all levels | about 110,000 | 126,383 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 12,441) | flow synthesis at e9f4766, the top's at 8f2721e ([r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst)) |
-| Slice utilization at the start | 52% | 52.0% | floorplan check on a2 |
+| Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s14), top 115,664 (s13); crossbar 24,444 from d5's die, not read by sign-off since | s14, s13, d5 |
-| Setup, every mode, SS, extracted | met | slice +3.1 ps; top 0.0 ps on early partition views; crossbar -107.5 ps (d5); flat -272 ps (f3) | s14 at abd71ab, s13 at abd71ab, s5, f3 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.5 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -39.1 ps SS, -31.3 ps FF (d5); flat -5 ps SS, -22 ps FF | s14, s13, s5, f3 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s13); crossbar 24,444 from d5's die, not read by sign-off since | s15, s13, d5 |
+| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on early partition views; crossbar -107.5 ps (d5); flat -272 ps (f3) | s15 at d89a33b, s13 at abd71ab, s5, f3 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -39.1 ps SS, -31.3 ps FF (d5); flat -5 ps SS, -22 ps FF | s15, s13, s5, f3 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 3.1% (a2), top 2.3% (t21), crossbar 0.5% (d5) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar 0.65% (s5); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s14, s5, [r16](runs/r16_top_power_grid.rst) |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 108 DRC markers, LVS 325 shorts (d5); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s14, s5, s7 |
-| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 46.6 ps; top 18.4 ps, 26.6 ps, insertion delay 0.847 ns at SS (t9: 1.39 ns) | s14, s13 |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | s14, s13, s5 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s14, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL | s14 at abd71ab, s5, s13 |
+| SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.3% (t21), crossbar 0.5% (d5) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar 0.65% (s5); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s15, s5, [r16](runs/r16_top_power_grid.rst) |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 108 DRC markers, LVS 325 shorts (d5); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s15, s5, s7 |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top 18.4 ps, 26.6 ps, insertion delay 0.847 ns at SS (t9: 1.39 ns) | s15, s13 |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL | s15 at d89a33b, s5, s13 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 rest on partition views written from each partition's clock tree stage,
@@ -46,12 +46,14 @@ with placement parasitics, so they are estimates wherever a path crosses a parti
 
 ## Status of each level
 
-`ring_slice` is signed off: sign-off run s14 on run a2 (commit abd71ab, database built
-from synthesis in an empty build folder at six threads) says SIGNOFF PASS with all 29
-checks passing, and the own checks (floorplan and scan, SLVT share, clock skew and
-insertion delay, scan shift, four-state reset run) pass on the same database. Record
-[r22](runs/r22_slice_port_hold.rst) gives the two ECO stage changes that closed its last
-hold and slew misses.
+`ring_slice` is signed off: sign-off run s15 on run a3 (commit d89a33b) says SIGNOFF
+PASS with all 29 checks passing, and the own checks (floorplan and scan, SLVT share, clock
+skew and insertion delay, scan shift, four-state reset run) pass on the same database. a3
+reran the ECO stage, finish and views on the detailed route of a2, a clean rebuild from
+synthesis in an empty build folder at six threads (abd71ab, record
+[r22](runs/r22_slice_port_hold.rst)). Its ECO stage ran the repeating last round three
+times, and the third found nothing to repair (record
+[r25](runs/r25_last_round_in_stage.rst)).
 
 `gunzburg_atr` was built again from synthesis (run t21, record
 [r23](runs/r23_top_on_early_views.rst)) with the clock, grid and stations of records r16,
@@ -62,18 +64,17 @@ at SS) and one slice scan input (3.2 ps at FF). IR drop, DRC, LVS, power and the
 check need the crossbar's GDS, so they did not run.
 
 Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
-nothing to repair (at most three rounds). The slice's signed-off database a2 was built
-before that change, so the next rebuild runs the slice's ECO stage again and its sign-off
-must be run again on it. The repeating round has not run inside the stage yet: a second
-round tried on t21's saved ECO database in a session of its own failed in its route
-(t22, [r24](runs/r24_top_last_round_trial.rst)).
+nothing to repair (at most three rounds), and since b38b4c0 its routes recover from the
+router's pin access stop (DRT-1231) that ended the trial t22 on the top's saved database
+([r24](runs/r24_top_last_round_trial.rst)). The slice's a3 is the first run of both inside
+the stage. The top has not been rebuilt with them yet.
 
 `raster_crossbar` was built only to its clock tree in this session (run x1), for the
 top's views. Its figures of record are still d5 and s5.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | a2 (abd71ab): clean rebuild, ECO stage with hold and slew repaired on its new route and input paths sized against sign-off's FF reference | s14 (abd71ab) | SIGNOFF PASS (29 checks) | r21, r22 |
+| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
 | `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left, no ECO; x1 (1a3042b) to its clock tree for views | s5 (e4789a8) | FAIL: 19 checks pass; DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14, r21 |
 | `gunzburg_atr` | t21 (1a3042b, ECO stage's last round of abd71ab) on early views: routed, ECO stage, no router violation | s13 (abd71ab) | FAIL: 21 checks pass, clocks and electrical clean; slack open (2 hold endpoints); power, IR drop, DRC, LVS and levels not run | r20, r23 |
 
@@ -85,7 +86,7 @@ s, empty build folder and HOME).
 
 ## Signed off and open
 
-Signed off: `ring_slice`, SIGNOFF PASS in s14 on a2 at abd71ab. The crossbar and the top
+Signed off: `ring_slice`, SIGNOFF PASS in s15 on a3 at d89a33b. The crossbar and the top
 are not signed off, so the block is not signed off.
 
 Closed in the earlier passes: clock trees at every level, the SRAM channels of R10
@@ -135,7 +136,7 @@ Open (every miss stands in `signoff/pending` with its figure):
   crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
   limits), with `SLOTS` at its smallest value. The die is 808.3 x 143.1 um (5.65 to 1),
   because the crossbar is 200 um wide.
-- The slice's sign-off margin is small (hold +1.5 ps at FF in s14). The flow loads both
+- The slice's sign-off margin is small (hold +1.6 ps at FF in s15). The flow loads both
   corners in one session, so the register that `at_mean_arrival` picks as the ports'
   reference sits a few ps from the FF mean that sign-off counts from; the ECO stage
   measures that offset and sizes the input paths against it, but other port paths
@@ -241,7 +242,7 @@ will end within six hours only once that route takes about two hours.
 
 | Level | Wall time from an empty build folder, by stage records |
 |---|---|
-| `ring_slice` | 1 h 39 min to its finished database at six threads (a1's stages, a2's ECO stage of 70 min), sign-off 9 min at `-j 8` (s14) |
+| `ring_slice` | 1 h 49 min to its finished database at six threads (a1's stages up to the detailed route, a3's ECO stage of 80 min with three last rounds), sign-off 10 min at `-j 6` (s15) |
 | `raster_crossbar` | 13 min to its clock tree and views at eight threads (x1); its bounded route took 5 h 10 min in d5 |
 | `gunzburg_atr` | 3 h 3 min to its finished database at eight threads on early views (t21), sign-off 10 min at `-j 8` (s13) |
 | `make signoff` in all | not measured: no clean run has ended |
