@@ -575,16 +575,24 @@ Grid as built
 
 Every level has VDD and VSS rails on M1 and M2 along its rows (18 nm wide, 0.54 um pitch)
 and 0.12 um straps on M5 every 5.4 um, joined by vias from M2 to M5. In a partition the M5
-straps are the power pins. The slice has a second set of M5 straps halfway between the
-first, because with one set its VDD drop reached 0.84% at the north end of its first SRAM
-channel, and each SRAM's M4 rails join the straps that pass over it. The top adds a mesh of
-1.6 um straps on M8 and M9 at a 12.5 um pitch, a quarter of the bump pitch, which reaches
-its own M5 straps and, through via stacks, the M5 straps of every partition. The bumps are
-given to sign-off as 144 feed points on M9 for each rail (``make bumps``).
+straps are the power pins. The slice and the top have a second set of M5 straps halfway
+between the first, because with one set the slice's VDD drop reached 0.84% at the north
+end of its first SRAM channel, and each SRAM's M4 rails join the straps that pass over it.
+The top adds a mesh of 1.6 um straps on M8 and M9 every 6.25 um, an eighth of the bump
+pitch, so each bump lands on two or three M9 straps of its net. The mesh reaches the top's
+own M5 straps and, through via stacks, the M5 straps of every partition. Each stack gives
+every V5 and V6 cut its own M6 pad, 96 nm apart, which keeps M6 under its width limit and
+the V6 cuts at their spacing. The grid keeps 0.54 um off each partition, half of the
+partitions' placement halo, so the rails along the bands keep their stacks. The pdn stage checks that every M1 rail of the
+level has a full stack to M5 at least once per spacing of its net's M5 straps, and fails
+otherwise. The bumps are given to sign-off as 288 VDD and 432 VSS feed points on M9 for the
+48 bumps of each rail (``make bumps``).
 
-The static drops below come from the sign-off runs of the last databases: s6 (slice e3),
-s5 (crossbar d5) and s7 (top t10). A partition is analysed with ideal supplies at its M5
-pins, and the top with its bumps and the partitions' own power. The SRAM model is
+The static drops below come from sign-off runs: s15 (slice a3) and s5 (crossbar d5). A
+partition is analysed with ideal supplies at its M5 pins. The top's sign-off on this grid
+needs a routed crossbar's GDS and has not run; its row gives the project's own estimate
+on the placement and activity of run t10 with the bumps as the only sources (run g9,
+record r16), and the figures of sign-off s7 on t10's earlier grid. The SRAM model is
 typical-only, so every figure that includes SRAM power is an estimate.
 
 .. list-table::
@@ -595,16 +603,16 @@ typical-only, so every figure that includes SRAM power is an estimate.
      - Static drop
      - Share
      - Worst instance, x and y (um)
-   * - ``ring_slice`` (s6)
+   * - ``ring_slice`` (s15)
      - VDD
-     - 0.152% (1.06 mV)
+     - 0.152% (1.07 mV)
      - 0.75%
-     - Clock buffer of the export writer's data, 44.8, 113.1
-   * - ``ring_slice`` (s6)
+     - SRAM clock buffer ``sram_clk_0``, 41.4, 91.0
+   * - ``ring_slice`` (s15)
      - VSS
-     - 0.188% (1.32 mV)
+     - 0.174% (1.22 mV)
      - 0.75%
-     - Root clock buffer of the registers, 70.8, 71.3
+     - SRAM clock buffer ``sram_clk_1``, 41.4, 90.7
    * - ``raster_crossbar`` (s5)
      - VDD
      - 0.641% (4.48 mV)
@@ -615,24 +623,33 @@ typical-only, so every figure that includes SRAM power is an estimate.
      - 0.654% (4.58 mV)
      - 0.75%
      - Clock buffer of response input 2, 201.2, 76.7 (east edge)
-   * - ``gunzburg_atr`` (s7)
+   * - ``gunzburg_atr``, own estimate (g9)
+     - VDD
+     - 1.17% (8.2 mV)
+     - 1.75%
+     -
+   * - ``gunzburg_atr``, own estimate (g9)
+     - VSS
+     - 0.80% (5.6 mV)
+     - 1.75%
+     -
+   * - ``gunzburg_atr`` (s7, earlier grid)
      - VDD
      - 2.583% (18.1 mV)
      - 1.75%
      - ``u_slice1`` clock delay buffer, 312.7, 19.2
-   * - ``gunzburg_atr`` (s7)
+   * - ``gunzburg_atr`` (s7, earlier grid)
      - VSS
      - 41.873% (293 mV)
      - 1.75%
      - Register clock buffer below the trunk, 429.2, 11.9 (top row of the south band)
 
-Both partitions keep their shares. The top misses its share on both rails. Its VSS drop
-has a cause in the layout: between x 380 and 470 um the VSS rail on the south halo's edge
-(y 11.88 um) has its M1 and M2 wires but no via up to the M5 straps, while the VDD rail
-one row below has 17 via stacks there. The same run counts 1,612 instances over the limit
-in that row and 1,473 in the top row of the north band, which abuts the partitions'
-halos too. The power that sign-off estimates for the workload is 30.8 mW for a slice,
-30.7 mW for the crossbar and 170.0 mW for the top with its partitions (s6, s5, s7).
+Both partitions keep their shares. On t10's grid the top's VSS rail along the south halo's
+edge (y 11.88 um) had no stack up to the M5 straps under the crossbar, because that grid
+kept the full 1.08 um halo off each partition and the stack reached past it, and the mesh
+was too sparse for the partitions' pins and the channels. The grid above fixes both in the estimate, which is not sign-off's figure. The
+power that sign-off estimates for the workload is 31.25 mW for a slice (s15), 30.7 mW for
+the crossbar (s5) and 170.0 mW for the top with its partitions (s7).
 
 Floorplan
 ---------
@@ -765,63 +782,79 @@ pin (through the insertion delay in the partition's timing view) is balanced to 
 insertion delay. A linear spine from the west edge would spread the top's port registers
 by about 200 ps, far outside the 45 ps window (5% of the period) at port registers.
 
-As built in run t10, ``core_clk`` runs from ``clk`` on six ``BUFx12`` trunk buffers, the
-first at the pin, along the south band to x 404.1 um. The tool's tree grows below the
-trunk's end, one tree for the 32 clock gates and one for the 1,199 other registers, each
-in H-tree form. Delay buffers then pad the branches to one insertion delay: 329 in four
-rounds for the registers, and 26 to 45 at each partition clock pin, whose target is the
-registers' mean arrival less the partition's own insertion delay. The partitions' clock
-pins sit low on their link edges (y 18.9 um), next to the south band. ``axi_clk`` has its
-own tree from ``aclk``, padded by 135 buffers and then by 47 at its root to the
-``core_clk`` insertion delay. Inside a partition the tool builds the tree alone from the
-clock pin (604 clock tree cells in the slice).
+As built in run t21, ``core_clk`` runs from ``clk`` on six ``BUFx12`` trunk buffers along
+the south band to the die centre, with no load on the way. Two branches of four nodes each
+run east and west from there, mirrored about the centre, and a riser of three nodes goes up
+each column free of partitions (the west region and the four channels) to the north band.
+``axi_clk`` runs from ``aclk`` along the north band on four nodes. The script
+``flow/levels/gunzburg_atr_clock.tcl`` finds these places by query and puts a tap buffer
+at each partition clock pin, each clock gate and each cluster of top registers. A register
+joins the nearest node, and each node's registers are cut into clusters of at most 40 um
+both ways. In t21 that gave 53 ``core_clk`` register clusters, 16 clock gates and 6
+``axi_clk`` clusters. A ``BUFx12`` beside each partition's tap drives its clock pin, and
+one beside each clock gate drives the taps of that gate's clusters. The crossbar, which has
+the largest insertion delay in its view, hangs directly on the trunk's end.
+
+The distribution nets are routed on M6 and M7 with double spacing. The tool builds only the
+local trees below the taps. The stage then routes the clock nets alone, extracts them and
+balances once on those parasitics, before any signal net is routed. Each tap is brought to
+the latest tap's mean with delay buffers in short-net slots, a partition counted through the
+mean of its view's earliest and latest register. In t21 the balance had 58 taps and a
+target of 790.0 ps at SS and 526.4 ps at FF, and its first round placed 313 delay buffers;
+the second found nothing to add.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (ps)
      - SS
      - TT
      - FF
      - Run
-   * - ``core_clk`` mean arrival at the top's registers (ps)
-     - 1,258.0
-     - 967.6
-     - 799.6
-     - s7
-   * - ``axi_clk`` mean arrival at the register file (ps)
-     - 1,374.0
-     - 1,061.3
-     - 884.3
-     - s7
-   * - Slice, mean arrival at its registers from its clock pin (ps)
-     - 273.2
-     - 206.7
-     - 170.8
-     - s6
-   * - Crossbar, mean arrival at its registers from its clock pin (ps)
-     - 403.2
-     - 305.1
-     - 250.2
-     - s5
-   * - Slice timing view, clock pin to registers, rising edge (ps)
-     - 187.8 to 255.8
-     - 145.8 to 205.1
-     - 121.1 to 176.4
-     - e3
-   * - Crossbar timing view, clock pin to registers, rising edge (ps)
-     - 335.6 to 432.8
-     - 260.3 to 338.8
-     - 216.0 to 283.7
-     - d5
+   * - ``core_clk`` mean arrival at the top's port registers
+     - 846.6
+     - 644.8
+     - 529.6
+     - s13
+   * - ``axi_clk`` mean arrival at the register file's port registers
+     - 898.4
+     - 677.2
+     - 551.9
+     - s13
+   * - ``core_clk`` at the slice clock pins
+     - 538.5 to 575.6
+     -
+     -
+     - t21
+   * - ``core_clk`` at the crossbar clock pin
+     - 461.8
+     -
+     -
+     - t21
+   * - Slice timing view, clock tree path at ``clk``, early view (a1, clock tree stage)
+     - 343.6
+     -
+     - 243.3
+     - t21
+   * - Slice timing view, clock tree path at ``clk``, final view (a3)
+     - 294.7
+     -
+     - 202.9
+     - a3
+   * - Crossbar timing view, clock tree path at ``clk``, early view (x1, clock tree stage)
+     - 420.1
+     -
+     - 286.9
+     - t21
 
-The balance was measured on global routes at the clock tree stage (``core_clk`` registers
-at 1,390.5 ps at SS there), and extraction reads the long branches differently. On
-extracted parasitics 299 of the top's 874 port registers lie outside the 45.45 ps window
-at SS (worst 95.9 ps, s7), and 53 clock pins have a slew over 60 ps at TT (worst
-221.7 ps). The slice's port registers are within 36.9 ps of their mean at SS (s6), and
-the crossbar's within 48.8 ps, with 2 of 1,483 outside (s5). In the top the ``axi_clk``
-mean reads 116 ps later than the ``core_clk`` mean at SS, where the plan balanced the two.
+On extracted parasitics (sign-off s13) all 873 ``core_clk`` port registers lie within
+18.4 ps of their mean at SS (window 45.45 ps), and the worst clock pin slew is 26.6 ps at
+TT (limit 60). The ``axi_clk`` registers of the 2,023 crossing pairs sit 16.6 to 79.0 ps
+after their ``core_clk`` ends at SS, and every crossing path meets setup and hold. These
+figures rest on the partitions' early views, whose clock tree path is about 40 to 50 ps
+longer than the routed partition's (the slice's 343.6 against 294.7 ps at SS). A top
+balanced to the early views therefore clocks the partitions' registers about 40 to 50 ps
+early against its own, and the balance must be run again on the final views.
 
 Sizes and margins
 -----------------
