@@ -198,12 +198,11 @@ as single-cycle synchronous paths, so any other relation breaks them. Uncertaint
 Both clocks enter on the west edge on M4: ``clk`` at y 8.9 um, level with the south band
 where the ``core_clk`` trunk runs to the die centre, and ``aclk`` at y 133.2 um beside the
 AXI pins. Inside the block each partition's clock pin sits low on its link edge (y 18.9 um)
-and is fed from the top's tree, so an integrator sees only the two top pins. The top's
-tree is padded so that every partition clock pin arrives at the top registers' mean
-arrival less the partition's own insertion delay (Specification, Clock tree). That
-insertion delay, from the clock pin to the partition's registers, is in each timing view
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. In the views of the last
-runs (rising edge):
+and is fed from the top's distribution, so an integrator sees only the two top pins. The
+top balances every partition clock pin to the top registers' mean arrival less the
+partition's own insertion delay (Specification, Clock tree). That insertion delay, from the
+clock pin to the partition's registers, is in each timing view as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``clk``. In the views of the last runs (rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -212,19 +211,22 @@ runs (rising edge):
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``ring_slice`` (e3)
-     - 187.8 to 255.8
-     - 145.8 to 205.1
-     - 121.1 to 176.4
-   * - ``raster_crossbar`` (d5)
-     - 335.6 to 432.8
-     - 260.3 to 338.8
-     - 216.0 to 283.7
+   * - ``ring_slice`` (a3, routed)
+     - 217.5 to 294.7
+     - 172.4 to 236.3
+     - 144.1 to 202.9
+   * - ``raster_crossbar`` (x1, clock tree stage)
+     - 340.8 to 420.1
+     - 266.1 to 335.9
+     - 222.1 to 286.9
 
-On extracted parasitics the top's ``core_clk`` registers are clocked at 1,258.0 ps at SS,
-967.6 ps at TT and 799.6 ps at FF after ``clk`` on average, and the ``axi_clk`` registers
-at 1,374.0, 1,061.3 and 884.3 ps after ``aclk`` (sign-off s7). The top's clock balance is
-not closed: 299 of its 874 port registers lie outside the 45.45 ps window at SS.
+The crossbar's figures come from its clock tree stage, with placement parasitics, and are
+estimates. On extracted parasitics the top's ``core_clk`` port registers are clocked at
+846.6 ps at SS, 644.8 ps at TT and 529.6 ps at FF after ``clk`` on average, and the
+``axi_clk`` port registers at 898.4, 677.2 and 551.9 ps after ``aclk`` (sign-off s13 on
+run t21). Every port register lies within 18.4 ps of its clock's mean at SS. Run t21 was
+balanced to the partitions' views from their clock tree stages, and the balance is to be
+run again on the routed partitions' views.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``aresetn`` to
 ``aclk``, and both enter on the west edge (y 92.7 and 141.0 um). A core reset takes effect
@@ -246,10 +248,12 @@ Power
 -----
 
 M8 and M9 carry power over the whole block and the top routes no signals above M7. The
-top's mesh is 1.6 um straps on M8 and M9 at a 12.5 um pitch, joined through via stacks to
-the partitions' M5 straps and to the top's own M5 straps over its rows, whose M1 and M2
-rails feed the cells. Supplies are taken at bumps every 50 um in x and y for each rail,
-with VDD and VSS 25 um apart, given to sign-off as 144 feed points on M9 for each rail.
+top's mesh is 1.6 um straps on M8 and M9 every 6.25 um, joined through via stacks to the
+partitions' M5 straps and to the top's own M5 straps over its rows, whose M1 and M2 rails
+feed the cells. Supplies are taken at bumps every 50 um in x and y for each rail, with VDD
+and VSS 25 um apart, 48 bumps a rail. Each bump feeds the M9 straps of its net under its
+16 um pad, which sign-off reads as 288 VDD and 432 VSS feed points
+(``signoff/gunzburg_atr.bumps.toml``, from ``make bumps``).
 The specification's limit of 2.5% static IR drop per rail (15.75 mV at 0.63 V) is shared
 as 0.75% inside each partition and 1.75% in the top, because the drops of the two levels
 add. The analysis assumes 2 mW per SRAM macro, 32 mW for the 16 macros. The SRAM model is
@@ -262,23 +266,26 @@ typical-only, so power and IR figures that rest on it are estimates.
      - VDD drop
      - VSS drop
      - Share
-   * - ``ring_slice`` (s6)
+   * - ``ring_slice`` (s15)
      - 0.152%
-     - 0.188%
+     - 0.174%
      - 0.75%
    * - ``raster_crossbar`` (s5)
      - 0.641%
      - 0.654%
      - 0.75%
-   * - ``gunzburg_atr`` (s7)
-     - 2.583%
-     - 41.873%
+   * - ``gunzburg_atr``, own estimate on the current grid (g9)
+     - 1.17%
+     - 0.80%
      - 1.75%
 
-Added up, the VDD drop reaches 2.74% under a slice and 3.22% under the crossbar, over the
-2.5% limit because of the top's share. The top's VSS drop comes from a missing via stack
-between the VSS rail on the south halo's edge and the M5 straps (Specification, Power)
-and is open.
+The top's sign-off has not yet read its drop on the current grid, since that needs a
+routed crossbar's layout. The project's own estimate (run g9, on t10's placement and
+activity with the bumps as the only sources) is within the top's share on both rails.
+Added up with the partitions' figures, VDD reaches 1.32% under a slice and 1.81% under the
+crossbar, and VSS 0.97% and 1.45%, against 2.5%. Sign-off s7 on the earlier grid of run
+t10 read 2.58% (VDD) and 41.87% (VSS) at the top, from a missing via stack under the
+crossbar and a sparser mesh (Specification, Power).
 
 Hand-off views
 --------------

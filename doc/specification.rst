@@ -831,17 +831,17 @@ the second found nothing to add.
      -
      -
      - t21
-   * - Slice timing view, clock tree path at ``clk``, early view (a1, clock tree stage)
+   * - Slice timing view, ``max_clock_tree_path`` at ``clk``, early view (a1, clock tree stage)
      - 343.6
      -
      - 243.3
      - t21
-   * - Slice timing view, clock tree path at ``clk``, final view (a3)
+   * - Slice timing view, ``max_clock_tree_path`` at ``clk``, routed (a3)
      - 294.7
      -
      - 202.9
      - a3
-   * - Crossbar timing view, clock tree path at ``clk``, early view (x1, clock tree stage)
+   * - Crossbar timing view, ``max_clock_tree_path`` at ``clk``, early view (x1, clock tree stage)
      - 420.1
      -
      - 286.9
