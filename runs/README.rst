@@ -925,6 +925,39 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - sign-off DRC and LVS clean
      - 126.1 x 115.6
      - r25
+   * - x2
+     - d89a33b
+     - ``raster_crossbar`` (eight threads; continues x1 from its clock tree)
+     - global route; detailed route bounded to four passes, running at this record
+     - -80.0 (global route)
+     - -1,189.3
+     - -36.1 (global route)
+     - 0 after 66 iterations
+     - 74,210 after the first pass, 23,465 after the second
+     - 199.6 x 115.6
+     - r26
+   * - v1
+     - d89a33b (trial branch)
+     - ``raster_crossbar`` (six threads; response data pins by bit on the north and south edges)
+     - global route
+     - -92.9
+     - -379.1
+     - -77.2 (41 endpoints)
+     - 0 after 9 iterations
+     - not routed
+     - 199.6 x 115.6
+     - r26
+   * - v2
+     - d89a33b (trial branch)
+     - ``raster_crossbar`` (as v1, response controls at the middle of those edges)
+     - global route
+     - -169.8
+     - -1,644.8
+     - -125.4 (1,659 endpoints)
+     - 0 after 9 iterations
+     - not routed
+     - 199.6 x 115.6
+     - r26
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -949,4 +982,5 @@ new clock, grid and stations routed together (t20), r21 the clean rebuild m1 and
 slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's route and
 the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13, r24 a second last round
 tried on t21's saved ECO database (t22, failed), r25 the ECO stage's route recovery and its
-repeating last round run inside the stage (slice a3, sign-off s15).
+repeating last round run inside the stage (slice a3, sign-off s15), r26 the crossbar's
+response data turned across the block (v1, v2) and judged at global route.

@@ -1,5 +1,5 @@
 The ECO stage's repeating last round, run inside the stage (slice a3)
-====================================================================
+=====================================================================
 
 Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds no
 hold miss, no slew miss and no input short of the FF reference, at most three times. Its

@@ -69,8 +69,9 @@ router's pin access stop (DRT-1231) that ended the trial t22 on the top's saved 
 ([r24](runs/r24_top_last_round_trial.rst)). The slice's a3 is the first run of both inside
 the stage. The top has not been rebuilt with them yet.
 
-`raster_crossbar` was built only to its clock tree in this session (run x1), for the
-top's views. Its figures of record are still d5 and s5.
+`raster_crossbar` is being routed again at the current commit (run x2, from x1's clock
+tree, detailed route bounded to four passes as in d5), so that the top gets its routed
+views and GDS. Its figures of record are still d5 and s5.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
@@ -118,9 +119,15 @@ Open (every miss stands in `signoff/pending` with its figure):
   entries placed as a datapath, cell padding (75,265 violations after the first pass of
   d8, against 71,943 in d5), and one response pool per slice, which failed its design
   review and was not built. The clean rebuild m1 read 74,210 after the first pass
-  ([r21](runs/r21_clean_rebuild.rst)). The wire is set by the logic, so the next step is
-  the logic (fewer response entries per port, with the throughput model and the design
-  review held again).
+  ([r21](runs/r21_clean_rebuild.rst)). A fifth attempt turned the response data across
+  the block, with the data pins by bit on the north and south edges, so that each bit's
+  logic forms a column ([r26](runs/r26_crossbar_data_across.rst), trials v1 and v2 at
+  global route). It took 10 to 13% of the wire away and the global route converged in 9
+  iterations against 66, but M2 and M4 stay above 62% of their tracks and every clock
+  gate's tree then spans the block's width (hold -77.2 ps at global route). Its detailed
+  route has not run, and it would move the partition's response pins and the top's buses,
+  so it stays a trial until a first routing pass, the top's timing and a design review of
+  the pin plan have judged it.
 - The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
   m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
   fit, so a clean rebuild of every level in one session is open.
