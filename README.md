@@ -107,9 +107,13 @@ budgets), the slice's shared tie net, chain heads and SRAM pin edge
 orders for both neighbour teams (`doc/pins_north.rst`, `doc/pins_south.rst`,
 `doc/pins_slices.rst`).
 
-Closed in this pass: the slice's last slack and slew misses, and its sign-off
-([r22](runs/r22_slice_port_hold.rst)); the top's clock window and clock pin slew in
-sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst)).
+Closed in the last two passes: the slice's last slack and slew misses, and its sign-off
+([r22](runs/r22_slice_port_hold.rst)), signed off again at d89a33b with the ECO stage's
+repeating last round run inside the stage and its routes' recovery from the router's pin
+access stop ([r25](runs/r25_last_round_in_stage.rst)); the top's clock window and clock pin
+slew in sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst));
+the specification's clock tree and power grid, and the integration notes' clocks and power,
+as built.
 
 Open (every miss stands in `signoff/pending` with its figure):
 - Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
