@@ -928,12 +928,23 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - x2
      - d89a33b
      - ``raster_crossbar`` (eight threads; continues x1 from its clock tree)
-     - global route; detailed route bounded to four passes, running at this record
+     - finish (detailed route bounded to four passes, 4 h 5 min and 32.8 GB at eight threads), views and GDS
      - -80.0 (global route)
      - -1,189.3
      - -36.1 (global route)
      - 0 after 66 iterations
-     - 74,210 after the first pass, 23,465 after the second
+     - 5,738 router violations (74,210, 23,465, 21,189, 5,738)
+     - 199.6 x 115.6
+     - r26
+   * - s16
+     - d89a33b
+     - ``raster_crossbar`` (database of x2)
+     - whole sign-off run: FAIL, 21 pass; routing, DRC, LVS, slack, clocks and electrical open, record fails (figures moved from d5's)
+     - -85.6
+     -
+     - -18.1 (SS), -30.8 (FF)
+     -
+     - 216 DRC markers, LVS 420 shorts
      - 199.6 x 115.6
      - r26
    * - v1

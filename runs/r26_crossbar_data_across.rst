@@ -109,5 +109,53 @@ up to 200 um of top wire to each slice response, so it is not taken into the flo
 the detailed route's first pass, the top's timing and a design review of the new pin plan
 have judged it.
 
+The control: x2 routed and signed off (s16)
+-------------------------------------------
+
+x2 is the crossbar at d89a33b with the pins of HEAD, continued from x1's clock tree so that
+the top gets routed views. Its detailed route, bounded to four passes as in d5, took
+4 h 5 min and 32.8 GB at eight threads::
+
+    [INFO DRT-0199]   Number of violations = 74210.
+    [INFO DRT-0199]   Number of violations = 23465.
+    [INFO DRT-0199]   Number of violations = 21189.
+    [INFO DRT-0199]   Number of violations = 5738.
+
+Sign-off s16 (``signoff run signoff/raster_crossbar.toml -j 8``, 21 min) says FAIL with 21
+checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - d5, s5 (9d8ccca, e4789a8)
+     - x2, s16 (d89a33b)
+   * - Router violations left
+     - 4,399
+     - 5,738
+   * - Setup at SS; hold at SS and FF
+     - -107.5; -39.1, -31.3 ps
+     - -85.6 (201 endpoints); -18.1, -30.8 ps
+   * - Slew over 0.32 ns at SS
+     - 1,707 pins, worst 9.52 ns (clock gates' SE pins)
+     - 1,116 pins, worst 2.545 ns (inputs of the ``scan_enable`` tree's second level)
+   * - Clock pin slew at TT; port register skew at SS
+     - 79.4 ps; 48.8 ps
+     - 100.4 ps (10 pins); 42.0 ps (passes)
+   * - DRC markers beyond a stock block's; LVS shorts
+     - 108 in 5 rules; 325
+     - 216 in 8 rules; 420
+   * - IR drop VDD, VSS; power at TT
+     - 0.641%, 0.654%; 30.7 mW
+     - 0.647%, 0.567%; 30.96 mW
+
+The routed crossbar of x2 (M4 and up shown):
+
+.. image:: img/raster_crossbar_route.png
+
+The crossbar's ``scan_enable`` tree now reaches every clock gate's SE pin, but the inputs of
+its second level still see up to 2.5 ns of slew. Why the repairs leave those nets was not
+read in this pass.
+
 Not run: the detailed route on v1 or v2, the top with these pins, and a clock structure
 that gives each line's registers a tree per band of columns.

@@ -14,7 +14,7 @@ The picture is the routed top of run t21 (commit 1a3042b): slices 0 and 1, the c
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
-the routed crossbar of run d5 in `runs/img/raster_crossbar_route.png`.
+the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 
 ## Targets
 
@@ -28,17 +28,17 @@ the routed crossbar of run d5 in `runs/img/raster_crossbar_route.png`.
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s13); crossbar 24,444 from d5's die, not read by sign-off since | s15, s13, d5 |
-| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on early partition views; crossbar -107.5 ps (d5); flat -272 ps (f3) | s15 at d89a33b, s13 at abd71ab, s5, f3 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -39.1 ps SS, -31.3 ps FF (d5); flat -5 ps SS, -22 ps FF | s15, s13, s5, f3 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s13); crossbar 24,444 (s16) | s15, s13, s16 |
+| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on early partition views; crossbar -85.6 ps (x2); flat -272 ps (f3) | s15 at d89a33b, s13 at abd71ab, s16 at d89a33b, f3 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -5 ps SS, -22 ps FF | s15, s13, s16, f3 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.3% (t21), crossbar 0.5% (d5) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar 0.65% (s5); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s15, s5, [r16](runs/r16_top_power_grid.rst) |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 108 DRC markers, LVS 325 shorts (d5); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s15, s5, s7 |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s15, s16, [r16](runs/r16_top_power_grid.rst) |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s15, s16, s7 |
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top 18.4 ps, 26.6 ps, insertion delay 0.847 ns at SS (t9: 1.39 ns) | s15, s13 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL | s15 at d89a33b, s5, s13 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL | s15 at d89a33b, s16 at d89a33b, s13 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 rest on partition views written from each partition's clock tree stage,
@@ -69,14 +69,15 @@ router's pin access stop (DRT-1231) that ended the trial t22 on the top's saved 
 ([r24](runs/r24_top_last_round_trial.rst)). The slice's a3 is the first run of both inside
 the stage. The top has not been rebuilt with them yet.
 
-`raster_crossbar` is being routed again at the current commit (run x2, from x1's clock
-tree, detailed route bounded to four passes as in d5), so that the top gets its routed
-views and GDS. Its figures of record are still d5 and s5.
+`raster_crossbar` was routed again at d89a33b (run x2, from x1's clock tree, detailed
+route bounded to four passes as in d5), so that the top gets routed views and a GDS. It
+left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FAIL (record
+[r26](runs/r26_crossbar_data_across.rst)). The top has not been built on those views yet.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
-| `raster_crossbar` | d5: detailed route bounded to four passes, 4,399 router violations left, no ECO; x1 (1a3042b) to its clock tree for views | s5 (e4789a8) | FAIL: 19 checks pass; DRC and clocks fail; routing, LVS, electrical and slack open | r11, r12, r14, r21 |
+| `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
 | `gunzburg_atr` | t21 (1a3042b, ECO stage's last round of abd71ab) on early views: routed, ECO stage, no router violation | s13 (abd71ab) | FAIL: 21 checks pass, clocks and electrical clean; slack open (2 hold endpoints); power, IR drop, DRC, LVS and levels not run | r20, r23 |
 
 The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
@@ -254,7 +255,7 @@ will end within six hours only once that route takes about two hours.
 | Level | Wall time from an empty build folder, by stage records |
 |---|---|
 | `ring_slice` | 1 h 49 min to its finished database at six threads (a1's stages up to the detailed route, a3's ECO stage of 80 min with three last rounds), sign-off 10 min at `-j 6` (s15) |
-| `raster_crossbar` | 13 min to its clock tree and views at eight threads (x1); its bounded route took 5 h 10 min in d5 |
+| `raster_crossbar` | 5 h 6 min from the netlist to its finished database at eight threads (x1's stages to the clock tree, x2's global route 47 min and bounded detailed route 4 h 5 min), sign-off 21 min at `-j 8` (s16) |
 | `gunzburg_atr` | 3 h 3 min to its finished database at eight threads on early views (t21), sign-off 10 min at `-j 8` (s13) |
 | `make signoff` in all | not measured: no clean run has ended |
 
