@@ -157,5 +157,8 @@ The crossbar's ``scan_enable`` tree now reaches every clock gate's SE pin, but t
 its second level still see up to 2.5 ns of slew. Why the repairs leave those nets was not
 read in this pass.
 
+The own checks on x2 pass: floorplan and scan, SLVT 0.5% (330 of 67,484 cells) and the scan
+shift through all 8 chains (19,054 scan flops, 267 s).
+
 Not run: the detailed route on v1 or v2, the top with these pins, and a clock structure
 that gives each line's registers a tree per band of columns.

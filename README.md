@@ -32,7 +32,7 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 | Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on early partition views; crossbar -85.6 ps (x2); flat -272 ps (f3) | s15 at d89a33b, s13 at abd71ab, s16 at d89a33b, f3 |
 | Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -14.5 ps SS (`scan_entry_3`), -3.2 ps FF (`u_slice0/scan_in[2]`), one endpoint each; crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -5 ps SS, -22 ps FF | s15, s13, s16, f3 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.3% (t21), crossbar 0.5% (d5) | `make check-cells-LEVEL` |
+| SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.3% (t21), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top not measured on its new grid (sign-off needs the crossbar's GDS; own estimate VSS 0.80%, VDD 1.17%, g9) | s15, s16, [r16](runs/r16_top_power_grid.rst) |
 | DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top: not run on t21, which has no crossbar GDS (t10: 1,153 M6 width markers, LVS 5 shorts) | s15, s16, s7 |
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top 18.4 ps, 26.6 ps, insertion delay 0.847 ns at SS (t9: 1.39 ns) | s15, s13 |
