@@ -969,6 +969,39 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 199.6 x 115.6
      - r26
+   * - v1 route
+     - d89a33b (trial branch)
+     - ``raster_crossbar`` (four threads; v1's global route, the detailed route's first pass only)
+     - detailed route, first pass (97 min, 27.6 GB)
+     -
+     -
+     -
+     -
+     - 59,700 router violations (x2's first pass: 74,210)
+     - 199.6 x 115.6
+     - r27
+   * - x3
+     - d94a2e5 (with the crossbar's slew step)
+     - ``raster_crossbar`` (six threads; global route from x1's clock tree, slew repair with ``scan_enable`` unheld)
+     - global route
+     - -153.7
+     - -2,396.6
+     - -32.9 (65 endpoints)
+     - 0 after 66 iterations
+     - not routed
+     - 199.6 x 115.6
+     - r27
+   * - x4
+     - d94a2e5 (with the crossbar's slew, setup and slew steps)
+     - ``raster_crossbar`` (six threads; as x3, then setup repair and a second slew repair)
+     - global route (last incremental route with congestion, GRT-0115)
+     - -235.3
+     - -11,763.7
+     - -32.5 (42 endpoints)
+     - not measured after the last incremental route
+     - not routed
+     - 199.6 x 115.6
+     - r27
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -994,4 +1027,5 @@ slice's sign-off s10 on it, r22 the slice's hold and slew after the ECO stage's 
 the ports' FF reference, r23 the top on early partition views (t21) and its sign-off s13, r24 a second last round
 tried on t21's saved ECO database (t22, failed), r25 the ECO stage's route recovery and its
 repeating last round run inside the stage (slice a3, sign-off s15), r26 the crossbar's
-response data turned across the block (v1, v2) and judged at global route.
+response data turned across the block (v1, v2) and judged at global route, r27 v1's first
+routing pass and the crossbar's slew repair before routing (x3, x4).

@@ -126,13 +126,14 @@ Open (every miss stands in `signoff/pending` with its figure):
   review and was not built. The clean rebuild m1 read 74,210 after the first pass
   ([r21](runs/r21_clean_rebuild.rst)). A fifth attempt turned the response data across
   the block, with the data pins by bit on the north and south edges, so that each bit's
-  logic forms a column ([r26](runs/r26_crossbar_data_across.rst), trials v1 and v2 at
-  global route). It took 10 to 13% of the wire away and the global route converged in 9
-  iterations against 66, but M2 and M4 stay above 62% of their tracks and every clock
-  gate's tree then spans the block's width (hold -77.2 ps at global route). Its detailed
-  route has not run, and it would move the partition's response pins and the top's buses,
-  so it stays a trial until a first routing pass, the top's timing and a design review of
-  the pin plan have judged it.
+  logic forms a column ([r26](runs/r26_crossbar_data_across.rst), trials v1 and v2). It
+  took 10 to 13% of the wire away and the global route converged in 9 iterations against
+  66, and its detailed route's first pass left 59,700 violations against x2's 74,210
+  ([r27](runs/r27_crossbar_first_pass_and_slew.rst)): a fifth fewer, in the same classes
+  on M2 to M4, and five times the top's first pass (11,843, cleared in nine passes in t23).
+  So the pin plan is not what limits the route; the wire that the response storage needs on the two horizontal layers inside
+  the specification's outline does (M2 and M4 at 65 to 75% of their tracks with either
+  plan). v1 also widens every clock gate's tree to the block's width, so it stays a trial.
 - The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
   m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
   fit, so a clean rebuild of every level in one session is open.
