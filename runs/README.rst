@@ -1002,6 +1002,39 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 199.6 x 115.6
      - r27
+   * - t23
+     - d94a2e5 (flow of d89a33b)
+     - ``gunzburg_atr`` (eight threads; routed views of slice a3 and crossbar x2)
+     - finish (ECO stage three rounds, 0 router violations), GDS
+     - -57.9 (flow, extracted, against its pick of reference register)
+     - -3,098.1
+     - +4.4 (flow)
+     - 0 after 17 iterations
+     - 0 router violations (11,843 after the first pass)
+     - 804.0 x 138.8
+     - r28
+   * - s17
+     - d94a2e5
+     - ``gunzburg_atr`` (database of t23)
+     - sign-off run (``-j 12``): slack, clocks, routing, IR drop pass; LVS 1 short (VDD to VSS); the rest in record r28
+     - +19.5
+     - 0
+     - +33.3 (SS), +10.4 (FF)
+     -
+     - LVS 1 short
+     - 804.0 x 138.8
+     - r28
+   * - f4
+     - d94a2e5
+     - flat (a3/s15, x2/s16, t23/s17)
+     - functional mode at SS
+     - -103
+     - -3,747
+     - -96 (SS)
+     -
+     -
+     -
+     - r28
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1028,4 +1061,5 @@ the ports' FF reference, r23 the top on early partition views (t21) and its sign
 tried on t21's saved ECO database (t22, failed), r25 the ECO stage's route recovery and its
 repeating last round run inside the stage (slice a3, sign-off s15), r26 the crossbar's
 response data turned across the block (v1, v2) and judged at global route, r27 v1's first
-routing pass and the crossbar's slew repair before routing (x3, x4).
+routing pass and the crossbar's slew repair before routing (x3, x4), r28 the top on the
+routed partition views (t23), its sign-off s17 and flat timing f4.
