@@ -1016,12 +1016,12 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - s17
      - d94a2e5
      - ``gunzburg_atr`` (database of t23)
-     - sign-off run (``-j 12``): slack, clocks, routing, IR drop pass; LVS 1 short (VDD to VSS); the rest in record r28
-     - +19.5
-     - 0
-     - +33.3 (SS), +10.4 (FF)
+     - whole sign-off run (``-j 12``, 31 min): FAIL, 23 pass; slack, DRC, LVS, levels and record open
+     - -14.5
      -
-     - LVS 1 short
+     - -65.8 (SS), -59.9 (FF)
+     -
+     - 272 DRC markers (243 of 1,215 windows), LVS 1 short
      - 804.0 x 138.8
      - r28
    * - f4

@@ -75,7 +75,17 @@ Sign-off s17
 ------------
 
 ``signoff run signoff/gunzburg_atr.toml -j 12 --out build/signoff/gunzburg_atr_s17`` on t23,
-the first top sign-off with a crossbar GDS:
+the first top sign-off with a crossbar GDS, took 31 minutes and says FAIL: 23 checks pass;
+power and IR drop fail only because their pending rows were still listed; slack, DRC, LVS,
+levels and record are open::
+
+    fail setup/func/SS: -0.001818 ns, u_slice0/scan_out[7] to u_slice1/scan_in[7]; 1 of 6479 endpoints miss
+    fail output_setup/func/SS: -0.014485 ns, g_raster[0].u_response_station.out_data[120]$_DFFE_PP_/QN to raster0_response_data[115]; 2 of 613 endpoints miss
+    fail hold/func/SS: -0.065822 ns, raster2_retire_slot2[6] to g_raster[2].u_retire_station.u_request.out_data[6]$_DFFE_PP_/D; 149 of 6479 endpoints miss
+    fail hold/func/FF: -0.05993 ns, rst_n to u_reset_pipe.sampled$_DFF_P_/D; 218 of 6479 endpoints miss
+    fail rule/V4.S.1-2-3: 3 of 'Min. spacing between V4 : 33nm' at (452.69, 84.88) ...
+    fail rule/V7.M7.EN.1: 269 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (180.85, 134.06) ...
+    note: the deck ran on 243 of the die's 1215 windows; --seed draws others
 
 .. list-table::
    :header-rows: 1
@@ -83,27 +93,36 @@ the first top sign-off with a crossbar GDS:
    * - Check
      - s13 on t21 (early views)
      - s17 on t23 (routed views)
-   * - Setup, SS / TT / FF, both modes
-     - 0.0 / +7.7 / +55.8 ps
-     - +19.5 / +107.9 / +158.7 ps
-   * - Hold, SS / TT / FF, both modes
-     - -14.5 ps at SS, -3.2 ps at FF
-     - +33.3 / +18.9 / +10.4 ps
-   * - Clocks, routing
+   * - Setup at SS, worst
+     - 0.0 ps
+     - -1.8 ps (one register path), -14.5 ps (two outputs)
+   * - Hold, SS and FF, worst
+     - -14.5 ps, -3.2 ps (one endpoint each)
+     - -65.8 ps (149 endpoints), -59.9 ps (218), the worst at inputs
+   * - Clocks, routing, electrical
      - pass
      - pass
    * - IR drop
      - not run (no crossbar GDS)
-     - VDD 1.18% (8.26 mV), VSS 0.74% (5.18 mV) against the top's 1.75%; fails only
-       because its pending row was still listed
+     - VDD 1.18% (8.26 mV), VSS 0.74% (5.18 mV) against the top's 1.75%
+   * - Power
+     - not run
+     - passes, 170.0 mW
+   * - DRC
+     - not run
+     - 269 V7.M7.EN.1 (under the north band, x 175 to 181 um), 3 V4.S.1-2-3 (inside the
+       crossbar); no M6.W.2 marker, against t10's 1,153
    * - LVS
      - not run
      - 1 short, VDD to VSS, from the crossbar's GDS (x2, 420 shorts of its own); the slice
        status bits' shorts of t10 are gone
 
-The sign-off's timing, whose port reference follows its own rule, meets both modes at
-every corner where the flow's own report read -57.9 ps. DRC, power and the levels check
-had not reported when this record was written; their rows stay in ``signoff/pending``.
+The hold misses are the inputs that the ECO stage left short of the FF reference after its
+three rounds (349 of them by its own count): sizing their input buffers does not mend them,
+and the stage adds no delay on them. The flow's own finish report read setup -57.9 ps
+against the register that it picked as the ports' reference (``scan_entry_6``, 1,023.9 ps at
+SS); sign-off's reference is its own. The V7 enclosure markers lie under the north band's
+straps and their cause has not been read.
 
 Flat timing f4
 --------------

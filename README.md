@@ -29,16 +29,16 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s13); crossbar 24,444 (s16) | s15, s13, s16 |
-| Setup, every mode, SS, extracted | met | slice +3.8 ps; top +19.5 ps on routed partition views (t23); crossbar -85.6 ps (x2); flat -103 ps (f4, functional mode) | s15 at d89a33b, s17 at d94a2e5, s16 at d89a33b, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top +33.3 ps SS, +10.4 ps FF (t23); crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -96 ps SS (f4, functional mode) | s15, s17, s16, f4 |
+| Setup, every mode, SS, extracted | met | slice +3.8 ps; top -14.5 ps on routed partition views (t23, two outputs; -1.8 ps register to register); crossbar -85.6 ps (x2); flat -103 ps (f4, functional mode) | s15 at d89a33b, s17 at d94a2e5, s16 at d89a33b, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -65.8 ps SS, -59.9 ps FF (t23, 149 and 218 endpoints); crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -96 ps SS (f4, functional mode) | s15, s17, s16, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 3.1% (a3), top 5.9% (t23, 1,018 of 17,340), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top VDD 1.18%, VSS 0.74% (t23; own estimate g9 read 1.17% and 0.80%) | s15, s16, s17 |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top (t23): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC see `signoff/pending` | s15, s16, s17 |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top (t23): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 269 V7.M7.EN.1 and 3 V4.S.1-2-3 markers | s15, s16, s17 |
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top passes (own check: worst 16.2 ps off at SS, 19.9 at FF), insertion delay 0.855 ns at SS (t9: 1.39 ns) | s15, s17, `make check-clock-gunzburg_atr` on t23 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top not passed (s17: LVS short from the crossbar) | s15 at d89a33b, s16 at d89a33b, s17 at d94a2e5 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL (s17) | s15 at d89a33b, s16 at d89a33b, s17 at d94a2e5 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
@@ -58,10 +58,12 @@ times, and the third found nothing to repair (record
 `gunzburg_atr` was built again from synthesis on the routed views of slice a3 and crossbar
 x2 (run t23 at d94a2e5, record [r28](runs/r28_top_on_final_views.rst)), the first top run
 with the ECO stage's repeating last round and its route recovery. It routed with no
-violation, and its ECO stage ran three rounds in 3 h 30 min. Sign-off s17 on it meets setup
-and hold in both modes at every corner (setup +19.5 ps at SS, hold +10.4 ps at FF), passes
-the clocks and routing checks, and reads IR drop VDD 1.18% and VSS 0.74%, inside the top's
-1.75%. Its LVS finds one short, VDD to VSS, which comes from the crossbar's GDS. The own
+violation, and its ECO stage ran three rounds in 3 h 30 min. Sign-off s17 on it misses
+setup by 1.8 ps on one register path and by 14.5 ps on two raster response outputs, and
+hold by 65.8 ps at SS and 59.9 ps at FF on 149 to 218 endpoints, the worst at inputs
+(`raster2_retire_slot2`, `rst_n`). It passes the clocks, routing and power checks, and reads
+IR drop VDD 1.18% and VSS 0.74%, inside the top's 1.75%. Its DRC has 269 V7 enclosure and 3
+V4 spacing markers. Its LVS finds one short, VDD to VSS, which comes from the crossbar's GDS. The own
 clock check holds every port register, partition clock pins among them, inside the window
 at SS and FF. The earlier top on early partition views (t21, s13) missed hold at two scan
 entry paths.
@@ -81,7 +83,7 @@ left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FA
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
 | `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
-| `gunzburg_atr` | t23 (d94a2e5) on the routed views of slice a3 and crossbar x2: routed, ECO stage three rounds, no router violation | s17 (d94a2e5) | not passed: slack, clocks, routing and IR drop pass; LVS 1 short (VDD to VSS, from the crossbar); the rest in `signoff/pending` | r23, r28 |
+| `gunzburg_atr` | t23 (d94a2e5) on the routed views of slice a3 and crossbar x2: routed, ECO stage three rounds, no router violation | s17 (d94a2e5) | FAIL: 23 checks pass, clocks, routing, power and IR drop among them; slack (setup -14.5 ps, hold -65.8 ps), DRC, LVS (1 short from the crossbar), levels and record open | r23, r28 |
 
 The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
 in the specification (Specification, RTL freeze): assertions at e9f4766, the register
@@ -140,10 +142,12 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
   m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
   fit, so a clean rebuild of every level in one session is open.
-- The top's LVS short (VDD to VSS, from the crossbar's GDS) and its sign-off, which waits
-  for the crossbar; the own clock check's `axi_clk` to `core_clk` crossing pairs sit -4.6
-  to +55.7 ps apart at SS against 8 ps, a limit that the specification does not set, and
-  every crossing path meets setup and hold in s17.
+- The top's slack in s17 (setup -14.5 ps at two raster response outputs, hold -65.8 ps at
+  SS and -59.9 ps at FF, worst at inputs that the ECO stage could not mend by sizing), its
+  DRC markers (269 V7 enclosure, cause not traced yet, and 3 V4 spacing in the crossbar),
+  and its LVS short (VDD to VSS, from the crossbar's GDS); the own clock check's `axi_clk` to `core_clk` crossing pairs sit -4.6
+  to +55.7 ps apart at SS against 8 ps, a limit that the specification does not set;
+  s17 was not read for the crossing paths alone.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups outside
   their budgets (f3 on the first pass's databases: 44). The crossbar's parasitics are those
