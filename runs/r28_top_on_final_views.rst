@@ -134,6 +134,8 @@ and 31 of 61 partition port groups outside their budgets, against 44 in f3. The 
 slice 3's status and event outputs (193 ps over), the slices' export credit outputs (up to
 178 ps over), slice 3's ``scan_out[4]`` (476 ps short at hold) and the crossbar's raster
 response and retire credit outputs (about 100 ps short at hold). The crossbar's parasitics
-come from a route with 5,738 violations.
+come from a route with 5,738 violations. At FF (``make flat-timing-func-FF``, 370 s) setup
+is +48 ps and hold -71 ps at ``u_reset_pipe.sampled`` (total -10.40 ns), with 21 groups
+outside their budgets.
 
 .. image:: img/gunzburg_atr_route.png

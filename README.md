@@ -150,7 +150,8 @@ Open (every miss stands in `signoff/pending` with its figure):
   s17 was not read for the crossing paths alone.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups outside
-  their budgets (f3 on the first pass's databases: 44). The crossbar's parasitics are those
+  their budgets (f3 on the first pass's databases: 44); at FF hold -71 ps and 21 groups
+  outside. The crossbar's parasitics are those
   of a route with 5,738 violations.
 - The cell total is 15% above about 110,000 (126,383 at synthesis), almost all in the
   crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
