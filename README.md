@@ -265,7 +265,7 @@ will end within six hours only once that route takes about two hours.
 |---|---|
 | `ring_slice` | 1 h 49 min to its finished database at six threads (a1's stages up to the detailed route, a3's ECO stage of 80 min with three last rounds), sign-off 10 min at `-j 6` (s15) |
 | `raster_crossbar` | 5 h 6 min from the netlist to its finished database at eight threads (x1's stages to the clock tree, x2's global route 47 min and bounded detailed route 4 h 5 min), sign-off 21 min at `-j 8` (s16) |
-| `gunzburg_atr` | 3 h 3 min to its finished database at eight threads on early views (t21), sign-off 10 min at `-j 8` (s13) |
+| `gunzburg_atr` | 4 h 56 min from its clock tree to its finished database at eight threads on routed views (t23: clock tree 18 min, global route 8, detailed route 58, ECO stage 3 h 30), sign-off 31 min at `-j 12` (s17) |
 | `make signoff` in all | not measured: no clean run has ended |
 
 ## Layout
