@@ -119,7 +119,7 @@ repeating last round run inside the stage and its routes' recovery from the rout
 access stop ([r25](runs/r25_last_round_in_stage.rst)); the top's clock window and clock pin
 slew in sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst));
 the specification's clock tree and power grid, and the integration notes' clocks and power,
-as built.
+as built; and the top's IR drop and power on its new grid (s17 on t23).
 
 Open (every miss stands in `signoff/pending` with its figure):
 - Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
