@@ -136,6 +136,7 @@ slice 3's status and event outputs (193 ps over), the slices' export credit outp
 response and retire credit outputs (about 100 ps short at hold). The crossbar's parasitics
 come from a route with 5,738 violations. At FF (``make flat-timing-func-FF``, 370 s) setup
 is +48 ps and hold -71 ps at ``u_reset_pipe.sampled`` (total -10.40 ns), with 21 groups
-outside their budgets.
+outside their budgets. In the shift mode (317 and 315 s) setup is +4.34 ns at SS and
++4.59 ns at FF, hold misses at the same endpoints, and 8 and 12 of 45 groups are outside.
 
 .. image:: img/gunzburg_atr_route.png
