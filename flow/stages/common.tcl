@@ -51,14 +51,55 @@ proc read_constraints {path} {
 
 # From the clock tree on, the clocks are propagated and the port budgets count
 # from the registers' mean clock arrival (at_mean_arrival in the constraints).
-proc load_stage {name {clock_tree_built 0}} {
+# It picks the reference register while the constraints are read, so the
+# tree's wires must be timed by then. With no parasitics loaded, the top's pick
+# sat 160 ps late of its extracted mean at SS (run t23) and the crossbar's
+# 17 ps early, and every port path was repaired against that register. A
+# set_load in the constraints is timed only once parasitics are read again, so
+# they are read before and after. An empty script leaves the constraints to a
+# later read_stage_constraints.
+proc load_stage {name {clock_tree_built 0} {parasitics {estimate_parasitics -placement}}} {
   set ::clock_tree_built $clock_tree_built
   read_db $::build/$name.odb
-  read_constraints constraints/$::level.func.sdc
   source $::platform/setRC.tcl
-  if {$clock_tree_built} {
-    set_propagated_clock [all_clocks]
+  if {!$clock_tree_built} {
+    read_constraints constraints/$::level.func.sdc
+  } elseif {$parasitics ne ""} {
+    read_stage_constraints $parasitics
   }
+}
+
+proc read_stage_constraints {parasitics} {
+  uplevel #0 $parasitics
+  read_constraints constraints/$::level.func.sdc
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+}
+
+proc spef_parasitics {spef} {
+  estimate_parasitics -placement
+  if {[info exists ::two_corners] && $::two_corners} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    read_spef $spef
+  }
+}
+
+# Extraction in a session of its own
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# which left an ECO's router with 248,536 violations. So it never runs on the
+# database that a stage goes on with.
+proc extract_stage {odb spef} {
+  set script [open $::build/extract.tcl w]
+  puts $script "source flow/stages/common.tcl
+read_db $odb
+source \$platform/setRC.tcl
+extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
+write_spef $spef"
+  close $script
+  exec openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit $::build/extract.tcl \
+    > $::build/logs/[file rootname [file tail $spef]]_extract.log 2>@1
 }
 
 # A level's own additions to a stage, where it has any

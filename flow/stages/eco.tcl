@@ -5,41 +5,31 @@
 # one passes its routed database through unchanged.
 set ::two_corners 1
 source flow/stages/common.tcl
-load_stage 10_detail_route 1
 if {![file exists flow/levels/${level}_eco.tcl]} {
+  load_stage 10_detail_route 1
   save_stage 10_eco
   exit
 }
+extract_stage $build/10_detail_route.odb $build/10_eco_before.spef
+load_stage 10_detail_route 1 [list spef_parasitics $build/10_eco_before.spef]
 level_hook eco
 set block [ord::get_db_block]
 set_dont_use $::env(FLOW_PLACE_DONT_USE)
 source flow/stages/report_timing.tcl
 
 # Extracted parasitics
-# Extraction rewrites the wires that it reads and drops the router's patches,
-# which left a first try's router with 248,536 violations. So it runs in a
-# session of its own on a copy of the database. Nets that are not routed
-# yet keep placement estimates.
+# Nets that are not routed yet keep placement estimates.
 proc eco_extract {spef} {
   write_db $::build/10_eco_copy.odb
-  set script [open $::build/10_eco_extract.tcl w]
-  puts $script "source flow/stages/common.tcl
-read_db $::build/10_eco_copy.odb
-source \$platform/setRC.tcl
-extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
-write_spef $spef"
-  close $script
-  exec openroad -no_splash -no_init -threads $::env(FLOW_THREADS) -exit $::build/10_eco_extract.tcl \
-    > $::build/logs/10_eco_extract.log 2>@1
+  extract_stage $::build/10_eco_copy.odb $spef
   file delete $::build/10_eco_copy.odb
   set ::eco_spef $spef
   eco_parasitics
 }
 proc eco_parasitics {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::eco_spef
-  read_spef -corner fast $::eco_spef
+  spef_parasitics $::eco_spef
 }
+set eco_spef $build/10_eco_before.spef
 
 # Detailed route of an ECO
 # On a database routed in another session the router can stop in its pin
@@ -92,7 +82,6 @@ proc eco_detailed_route {iterations} {
   }
 }
 
-eco_extract $build/10_eco_before.spef
 report_timing_stage 10_eco_before
 
 # Where each cell stands, to find what the edits and repairs change

@@ -3,7 +3,8 @@
 # where decap cells could break spacing to the wires already there.
 set ::two_corners 1
 source flow/stages/common.tcl
-load_stage 10_eco 1
+extract_stage $build/10_eco.odb $build/final.spef
+load_stage 10_eco 1 [list spef_parasitics $build/final.spef]
 
 level_hook finish
 
@@ -16,16 +17,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# The database and DEF go out before extraction, which drops the router's patches
+# Fillers carry no signal wires, so the extraction above holds for them
 save_stage 11_finish
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+spef_parasitics $build/final.spef
 source flow/stages/report_timing.tcl
 report_timing_stage 11_finish

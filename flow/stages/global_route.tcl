@@ -1,7 +1,9 @@
 # Global routing, then electrical and timing repair on its parasitics
 set ::two_corners 1
 source flow/stages/common.tcl
-load_stage 8_cts 1
+# The constraints wait for the global route, whose parasitics time the
+# tree's wires when the ports' reference register is picked.
+load_stage 8_cts 1 {}
 set_dont_use $::env(FLOW_PLACE_DONT_USE)
 
 set layers [join $routing_layers -]
@@ -19,7 +21,7 @@ level_hook route_setup
 pin_access
 global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $build/reports/9_congestion.rpt
-estimate_parasitics -global_routing
+read_stage_constraints {estimate_parasitics -global_routing}
 
 # Congestion map of each layer, for the run records
 set block [ord::get_db_block]

@@ -4,11 +4,10 @@
 set ::timing_view 1
 source flow/stages/common.tcl
 set stage $::env(FLOW_VIEW_STAGE)
-load_stage $stage 1
 if {$stage eq "11_finish"} {
-  read_spef $build/final.spef
+  load_stage $stage 1 [list spef_parasitics $build/final.spef]
 } else {
-  estimate_parasitics -placement
+  load_stage $stage 1
 }
 
 set corner $::env(FLOW_CORNER)
