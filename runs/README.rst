@@ -1035,6 +1035,28 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      -
      -
      - r28
+   * - x5
+     - f394745
+     - ``raster_crossbar`` (twelve threads; detailed route of x2's global route without the pass bound)
+     - stopped in the first pass after 60 minutes, to give the machine to t24
+     -
+     -
+     -
+     -
+     - not measured
+     - 199.6 x 115.6
+     - r29
+   * - t24
+     - a2a070d
+     - ``gunzburg_atr`` (twelve threads; routed views of slice a3 and crossbar x2; reference register picked on timed clock wires, V7 split)
+     - detailed route (0 violations after 8 passes, 12,949 after the first; 2,231 s, 17.8 GB); ECO stage running
+     - -15.4 (extraction before the ECO stage)
+     - -15.4
+     - -98.8 (364 endpoints, before the ECO stage)
+     - 0
+     - 0 router violations
+     - 804.0 x 138.8
+     - r29
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1062,4 +1084,6 @@ tried on t21's saved ECO database (t22, failed), r25 the ECO stage's route recov
 repeating last round run inside the stage (slice a3, sign-off s15), r26 the crossbar's
 response data turned across the block (v1, v2) and judged at global route, r27 v1's first
 routing pass and the crossbar's slew repair before routing (x3, x4), r28 the top on the
-routed partition views (t23), its sign-off s17 and flat timing f4.
+routed partition views (t23), its sign-off s17 and flat timing f4, r29 the ports' reference
+register picked on timed clock wires, the V7 pads of the top's stacks and the top on both
+(t24).

@@ -1,0 +1,125 @@
+The ports' reference register and the V7 pads (t24)
+===================================================
+
+Sign-off s17 on t23 (record r28) missed hold by 65.8 ps at SS and 59.9 ps at FF, the worst
+at inputs, while the flow's own finish report on the same database read hold +4.4 ps. Its
+DRC found 269 V7.M7.EN.1 markers. Both causes are in the flow's shared stages, and both are
+fixed at a2a070d.
+
+The ports' reference register
+-----------------------------
+
+The port budgets count from the register nearest the clock's mean arrival
+(``at_mean_arrival`` in the constraints). That register is picked while the constraints are
+read, on whatever parasitics the session holds at that moment. ``load_stage`` read the
+constraints right after the database, with no parasitics at all, so every stage from the
+clock tree on picked the reference on clock arrivals without wires. At the top, where the
+clock runs hundreds of microns on M6 and M7, that pick is far from the mean once the wires
+are timed. We measured it on t23's database with its last ECO extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register
+     - Its arrival, SS / FF
+     - Mean arrival, SS / FF
+   * - flow, two corners, constraints read without parasitics
+     - ``scan_entry_6`` (scan entry latch)
+     - 965.8 / 632.4 ps (the latest of 2,227 sinks)
+     - 806.0 / 504.7 ps
+   * - one corner, constraints read without parasitics
+     - ``g_link[3].g_event[3].u_station.out_data[10]``
+     - 806.8 ps
+     - 806.0 ps
+   * - flow, two corners, constraints read on the extraction (a2a070d)
+     - ``g_link[3].g_config[1].u_station.out_data[7]``
+     - 805.6 / 504.5 ps
+     - 806.0 / 504.7 ps
+
+On the wireless arrivals ``scan_entry_6`` is within 4 ps of the mean at both corners, so the
+pick was right for the timing that it saw. With the flow's reference 160 ps late, every
+input path launched 160 ps late in the flow and every output was captured 160 ps late,
+so the stages saw input hold far better and output setup better than sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, corner
+     - Flow before a2a070d
+     - Flow at a2a070d
+     - Sign-off s17
+   * - ``raster2_retire_slot2[6]`` to raster 2's retire station, hold at SS
+     - +85.5 ps
+     - -66.2 ps
+     - -65.8 ps
+   * - ``rst_n`` to ``u_reset_pipe.sampled``, hold at FF
+     - +60.1 ps
+     - -60.7 ps
+     - -59.9 ps
+
+The ECO stage's "inputs short of the FF reference" (349 after t23's third round) were this
+offset seen from one corner; the stage measured 127.6 ps at FF and could not mend it by
+sizing. The crossbar's pick on x2 sits 17.2 ps early at SS and 11.5 ps early at FF of its
+extracted mean (``u_response_router.g_port[3].u_buffer.g_entry[7].u_reservation.q[2]``),
+and the slice's 5 ps at FF (record r22).
+
+``load_stage`` now times the tree before it reads the constraints, and reads the
+parasitics again afterwards, since a ``set_load`` in the constraints is timed only once
+parasitics are read again. The clock tree stage already read its constraints again on a
+placement estimate after the tree was built. The global route stage reads them once the
+global route is done, on its parasitics. The ECO stage extracts the routed database
+before it loads it, and finish extracts the ECO's database before the fillers go in, so
+that both read their constraints on extracted parasitics. Each extraction runs in a session
+of its own, as the ECO stage's did before, because extraction rewrites the wires that it
+reads. The views read the final extraction first.
+
+The V7 enclosure markers
+------------------------
+
+Every marker sat at an end cut of an M6 to M8 stack on the top's mesh, for example at
+(2.44, 104.36) um under the M8 strap at y 104.36 to 105.96 um. The stack split V6 into
+single cuts on 54 nm M6 pads (record r16), but V7 stayed one array of 21 cuts at 78 nm on
+one M7 strip exactly as long as the array. M7 is as wide as the cut there (32 nm, as V6 and
+V7 need along M7's width), so the end cuts had M7 on one side only, against the 11 nm on two
+opposite sides that V7.M7.EN.1 asks. V7 is now split like V6, at 96 nm: each V7 cut sits
+on the 32 x 54 nm M7 pad that its V6 cut below already has, with 42 nm between pads
+against M7's 40 nm. A trial grid from t23's tap cell database had 176,069 V7 cuts, each on a
+V6 pad, and the flow's via stack check passed on every rail.
+
+The stopped crossbar route
+--------------------------
+
+A detailed route of the crossbar without the pass bound (x5, on x2's global route at twelve
+threads) was started to see whether more passes converge. It was stopped in its first pass
+after 60 minutes to give the machine to t24, so it measured nothing.
+
+The top on the fixes (t24)
+--------------------------
+
+t24 builds the top again from the scan stage at a2a070d on the routed views of slice a3 and
+crossbar x2, at twelve threads. The partitions' stages are stale at this commit too and were
+not run again for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t23 (eight threads)
+     - t24 (twelve threads)
+   * - clock tree
+     - 1,071 s, 10.5 GB
+     - 580 s, 11.3 GB; 290 delay buffers, sinks' mean 775.8 ps at SS and 486.0 ps at FF
+   * - global route
+     - 496 s; no overflow; setup -54.6 ps, hold -81.7 ps
+     - 335 s; no overflow; setup 0.0 ps, hold -82.8 ps on 349 endpoints
+   * - detailed route
+     - 3,509 s, 16.9 GB; 11,843 violations after the first pass, 0 after nine
+     - 2,231 s, 17.8 GB; 12,949 after the first pass, 0 after eight
+   * - ECO stage, its first extraction
+     - setup -50.7 ps (237 endpoints), hold -107.7 ps (265 endpoints)
+     - setup -15.4 ps (one endpoint), hold -98.8 ps (364 endpoints)
+
+The top repairs hold only on its extraction, in the ECO stage, so the hold figures before
+it are the misses that the stage is there to mend. With the reference at the mean they now
+include the inputs.

@@ -143,11 +143,15 @@ Open (every miss stands in `signoff/pending` with its figure):
   m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
   fit, so a clean rebuild of every level in one session is open.
 - The top's slack in s17 (setup -14.5 ps at two raster response outputs, hold -65.8 ps at
-  SS and -59.9 ps at FF, worst at inputs that the ECO stage could not mend by sizing), its
-  DRC markers (269 V7 enclosure, cause not traced yet, and 3 V4 spacing in the crossbar),
-  and its LVS short (VDD to VSS, from the crossbar's GDS); the own clock check's `axi_clk` to `core_clk` crossing pairs sit -4.6
-  to +55.7 ps apart at SS against 8 ps, a limit that the specification does not set;
-  s17 was not read for the crossing paths alone.
+  SS and -59.9 ps at FF, worst at inputs), its DRC markers (269 V7 enclosure and 3 V4
+  spacing in the crossbar), and its LVS short (VDD to VSS, from the crossbar's GDS). The
+  causes of the first two are fixed at a2a070d ([r29](runs/r29_port_reference_and_v7_pads.rst)):
+  the stages picked the ports' reference register before any clock wire was timed, 160 ps
+  late of the mean at the top, and the mesh's V7 arrays ended flush with their M7 strips.
+  The top's run t24 on that commit has not reached sign-off yet. The own clock check's
+  `axi_clk` to `core_clk` crossing pairs sit -4.6 to +55.7 ps apart at SS (t23) against
+  8 ps, a limit that the specification does not set; s17 was not read for the crossing
+  paths alone.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups outside
   their budgets (f3 on the first pass's databases: 44); at FF hold -71 ps and 21 groups
@@ -157,11 +161,13 @@ Open (every miss stands in `signoff/pending` with its figure):
   crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
   limits), with `SLOTS` at its smallest value. The die is 808.3 x 143.1 um (5.65 to 1),
   because the crossbar is 200 um wide.
-- The slice's sign-off margin is small (hold +1.6 ps at FF in s15). The flow loads both
-  corners in one session, so the register that `at_mean_arrival` picks as the ports'
-  reference sits a few ps from the FF mean that sign-off counts from; the ECO stage
-  measures that offset and sizes the input paths against it, but other port paths
-  (outputs) are not corrected the same way.
+- The slice's sign-off margin is small (hold +1.6 ps at FF in s15). Its flow picked the
+  ports' reference register before the clock wires were timed, 5 ps from the FF mean that
+  sign-off counts from, and its ECO stage sized input paths against that offset. a2a070d
+  picks the register on timed wires at every level, and the slice has not been built again
+  on it.
+- Every level's stages are stale at a2a070d, since the fix is in the shared stage scripts;
+  the slice's s15 and the crossbar's s16 stand for d89a33b.
 - Surviving mutants: in the slice, one changes only which queued read goes first. The
   interface leaves that order free where reads meet on one bank (Interface, Raster reads
   and responses), and the bench matches responses by tag, so no port-level test can tell
