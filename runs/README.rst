@@ -1049,13 +1049,35 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - t24
      - a2a070d
      - ``gunzburg_atr`` (twelve threads; routed views of slice a3 and crossbar x2; reference register picked on timed clock wires, V7 split)
-     - detailed route (0 violations after 8 passes, 12,949 after the first; 2,231 s, 17.8 GB); ECO stage running
-     - -15.4 (extraction before the ECO stage)
-     - -15.4
-     - -98.8 (364 endpoints, before the ECO stage)
+     - finish (ECO stage two rounds, 3,869 s, 19.9 GB; 0 router violations), GDS
+     - 0.0 (flow, extracted)
+     - 0
+     - +1.0 (flow)
      - 0
      - 0 router violations
      - 804.0 x 138.8
+     - r29
+   * - s18
+     - a2a070d
+     - ``gunzburg_atr`` (database of t24)
+     - whole sign-off run (``-j 12``, 36 min): FAIL, 25 pass, slack met; DRC, LVS, levels and record open
+     - 0.0
+     -
+     - +1.0 (SS), +3.2 (FF)
+     -
+     - 61,624 DRC markers (243 of 1,215 windows), LVS 1 short
+     - 804.0 x 138.8
+     - r29
+   * - x6
+     - a2a070d
+     - ``raster_crossbar`` (three threads, beside t24; scan stage to global route)
+     - global route
+     - -108.2
+     - -1,654.3
+     - -42.9 (148 endpoints)
+     - 0
+     - not routed
+     - 199.6 x 115.6
      - r29
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route

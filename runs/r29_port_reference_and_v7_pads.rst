@@ -123,3 +123,85 @@ not run again for it.
 The top repairs hold only on its extraction, in the ECO stage, so the hold figures before
 it are the misses that the stage is there to mend. With the reference at the mean they now
 include the inputs.
+
+The ECO stage then ran two rounds in 3,869 s (t23: three rounds in 12,617 s)::
+
+    ECO: 1507 cells new, resized or moved
+    ECO: the ports' reference register sits 0.0 ps from the FF mean arrival
+    ECO: round 1 finds hold -7.0 ps, 0 slew misses, 3 inputs short of the FF reference
+    ECO: 18 nets routed again for hold and slew on the new wires
+    ECO: the ports' reference register sits 0.0 ps from the FF mean arrival
+    ECO: round 2 finds hold 1.0 ps, 0 slew misses, 0 inputs short of the FF reference
+
+Its first hold repair found 612 endpoints and inserted 443 hold buffers (t23: 489 endpoints
+and 596 buffers, most of them elsewhere than at the inputs). Finish read setup 0.0 ps and
+hold +1.0 ps on the extraction, against the register that sign-off picks too.
+
+The own checks on t24: SLVT 2.1% of the cells (365 of 17,589); every port register,
+partition clock pins among them, within 45.45 ps of the mean at SS (worst 18.5 ps off) and
+at FF (worst 26.6 ps); insertion delay mean 866.1 ps at SS and 545.6 ps at FF. The
+``axi_clk`` to ``core_clk`` crossing pairs sit -24.5 to +44.6 ps apart at SS and -51.2 to
++24.0 ps at FF, against the 8 ps that the check asks and that the specification does not
+set.
+
+The crossbar at a2a070d (x6)
+----------------------------
+
+x6 ran the crossbar from the scan stage to its global route at a2a070d, at three threads
+beside t24, to see the global route with the reference register picked on its parasitics.
+It has no overflow, with M2 at 73.4% and M4 at 74.1% of their tracks as before, and reads
+setup -108.2 ps on 47 endpoints and hold -42.9 ps on 148 (x2: -80.0 and -36.1). The worst
+setup path is inside the block, from a response arrival register into the ``chosen_valid``
+register of port 0's buffer. The crossbar was not routed at this commit.
+
+Sign-off s18
+------------
+
+``signoff run signoff/gunzburg_atr.toml -j 12 --out build/signoff/gunzburg_atr_s18`` on t24
+took 36 minutes and says FAIL with 25 checks passed. Slack fails only because the pending row
+for it was still listed::
+
+    fail pending/*: nothing fails under the pending row gunzburg_atr:slack: remove the row
+    fail rule/M7.S.2: 61512 of 'Min. vertical spacing between M7 : 40nm' at (229.26, 136.90) ...
+    note: the deck ran on 243 of the die's 1215 windows; --seed draws others
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s17 on t23
+     - s18 on t24
+   * - Setup, SS and FF, worst
+     - -14.5 ps (two outputs), -1.8 ps register to register
+     - 0.0 ps at SS, +34.4 ps at FF; shift mode +4.38 ns
+   * - Hold, SS and FF, worst
+     - -65.8 ps (149 endpoints), -59.9 ps (218)
+     - +1.0 ps, +3.2 ps (+14.8 ps at TT)
+   * - Clocks, routing, electrical, power
+     - pass (170.0 mW)
+     - pass (170.1 mW)
+   * - IR drop
+     - VDD 1.18%, VSS 0.74%
+     - VDD 1.19%, VSS 0.76%
+   * - DRC
+     - 269 V7.M7.EN.1, 3 V4.S.1-2-3
+     - 61,512 M7.S.2; inside the crossbar 58 M4.AUX.3, 26 M4.S.1, 24 M4.S.2, 3 V4.S.1-2-3,
+       1 V3.W.1
+   * - LVS
+     - 1 short, VDD to VSS, from the crossbar's GDS
+     - the same
+
+The V7 enclosure markers are gone, and the split pads brought a new class. In the GDS each
+M7 pad of the stacks stands 70 nm long, 16 nm more than the via's own 54 nm, because pdngen
+adds an M7 patch for the layer's minimum area (0.0021875 um2 in the technology LEF, 68.4 nm
+at 32 nm wide). At the 96 nm cut pitch the pads then stand
+26 nm apart, against M7's 40 nm::
+
+    M7 (229.244, 136.711, 229.276, 136.781)   patch in gunzburg_atr
+    M7 (229.244, 136.719, 229.276, 136.773)   via6_7_120_1600_1_1_96_96
+    M7 (229.244, 136.807, 229.276, 136.877)   patch in gunzburg_atr
+
+A cut pitch of 110 nm or more for M6 and M7 together would leave the 40 nm. That change
+needs the top built again from its grid and was not made at this commit. The crossbar's
+markers lie where x2 keeps its router violations; the deck drew other windows than in s17.
+

@@ -10,7 +10,7 @@ at the top.
 
 ![gunzburg_atr routed](runs/img/gunzburg_atr_route.png)
 
-The picture is the routed top of run t23 (commit d94a2e5): slices 0 and 1, the crossbar,
+The picture is the routed top of run t24 (commit a2a070d): slices 0 and 1, the crossbar,
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
@@ -28,17 +28,17 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s13); crossbar 24,444 (s16) | s15, s13, s16 |
-| Setup, every mode, SS, extracted | met | slice +3.8 ps; top -14.5 ps on routed partition views (t23, two outputs; -1.8 ps register to register); crossbar -85.6 ps (x2); flat -103 ps (f4, functional mode) | s15 at d89a33b, s17 at d94a2e5, s16 at d89a33b, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top -65.8 ps SS, -59.9 ps FF (t23, 149 and 218 endpoints); crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -96 ps SS (f4, functional mode) | s15, s17, s16, f4 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s18); crossbar 24,444 (s16) | s15, s13, s16 |
+| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on routed partition views (t24; +34.4 ps at FF); crossbar -85.6 ps (x2); flat -103 ps (f4, functional mode) | s15 at d89a33b, s18 at a2a070d, s16 at d89a33b, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top +1.0 ps SS, +3.2 ps FF (t24); crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -96 ps SS (f4, functional mode) | s15, s18, s16, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 3.1% (a3), top 5.9% (t23, 1,018 of 17,340), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top VDD 1.18%, VSS 0.74% (t23; own estimate g9 read 1.17% and 0.80%) | s15, s16, s17 |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top (t23): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 269 V7.M7.EN.1 and 3 V4.S.1-2-3 markers | s15, s16, s17 |
-| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top passes (own check: worst 16.2 ps off at SS, 19.9 at FF), insertion delay 0.855 ns at SS (t9: 1.39 ns) | s15, s17, `make check-clock-gunzburg_atr` on t23 |
+| SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.1% (t24, 365 of 17,589), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top VDD 1.19%, VSS 0.76% (t24; own estimate g9 read 1.17% and 0.80%) | s15, s16, s18 |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top (t24): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside the crossbar (t23's 269 V7.M7.EN.1 are gone) | s15, s16, s18 |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top passes (own check: worst 18.5 ps off at SS, 26.6 at FF), insertion delay 0.866 ns at SS (t9: 1.39 ns) | s15, s18, `make check-clock-gunzburg_atr` on t24 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL (s17) | s15 at d89a33b, s16 at d89a33b, s17 at d94a2e5 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL (s18: slack met, DRC, LVS, levels and record open) | s15 at d89a33b, s16 at d89a33b, s18 at a2a070d |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
@@ -55,18 +55,19 @@ synthesis in an empty build folder at six threads (abd71ab, record
 times, and the third found nothing to repair (record
 [r25](runs/r25_last_round_in_stage.rst)).
 
-`gunzburg_atr` was built again from synthesis on the routed views of slice a3 and crossbar
-x2 (run t23 at d94a2e5, record [r28](runs/r28_top_on_final_views.rst)), the first top run
-with the ECO stage's repeating last round and its route recovery. It routed with no
-violation, and its ECO stage ran three rounds in 3 h 30 min. Sign-off s17 on it misses
-setup by 1.8 ps on one register path and by 14.5 ps on two raster response outputs, and
-hold by 65.8 ps at SS and 59.9 ps at FF on 149 to 218 endpoints, the worst at inputs
-(`raster2_retire_slot2`, `rst_n`). It passes the clocks, routing and power checks, and reads
-IR drop VDD 1.18% and VSS 0.74%, inside the top's 1.75%. Its DRC has 269 V7 enclosure and 3
-V4 spacing markers. Its LVS finds one short, VDD to VSS, which comes from the crossbar's GDS. The own
-clock check holds every port register, partition clock pins among them, inside the window
-at SS and FF. The earlier top on early partition views (t21, s13) missed hold at two scan
-entry paths.
+`gunzburg_atr` was built again from its scan stage on the routed views of slice a3 and
+crossbar x2 at a2a070d (run t24, record [r29](runs/r29_port_reference_and_v7_pads.rst)),
+after the stages' pick of the ports' reference register was found to be 160 ps late of
+the mean (they read the constraints before any clock wire was timed) and the mesh's V7
+arrays were found to end flush with their M7 strips. It routed with no violation in eight
+passes, and its ECO stage mended hold, the inputs among them, in two rounds and 64
+minutes. Sign-off s18 on it meets setup (0.0 ps at SS, +34.4 ps at FF) and hold (+1.0 ps
+at SS, +3.2 ps at FF) in both modes, and passes the clocks, routing, electrical, power
+(170.1 mW) and IR drop (VDD 1.19%, VSS 0.76%) checks. The V7 enclosure markers are gone, but
+pdngen lengthens the new M7 pads to 70 nm for M7's minimum area, and at the 96 nm cut pitch
+they stand 26 nm apart: 61,512 M7.S.2 markers in the windows that the deck drew. Its LVS
+finds one short, VDD to VSS, which comes from the crossbar's GDS. The earlier top t23 (s17,
+[r28](runs/r28_top_on_final_views.rst)) missed hold by 65.8 ps at its inputs.
 
 Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
 nothing to repair (at most three rounds), and since b38b4c0 its routes recover from the
@@ -83,7 +84,7 @@ left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FA
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
 | `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
-| `gunzburg_atr` | t23 (d94a2e5) on the routed views of slice a3 and crossbar x2: routed, ECO stage three rounds, no router violation | s17 (d94a2e5) | FAIL: 23 checks pass, clocks, routing, power and IR drop among them; slack (setup -14.5 ps, hold -65.8 ps), DRC, LVS (1 short from the crossbar), levels and record open | r23, r28 |
+| `gunzburg_atr` | t24 (a2a070d) on the routed views of slice a3 and crossbar x2: routed, ECO stage two rounds, no router violation | s18 (a2a070d) | FAIL: 25 checks pass, slack, clocks, routing, power and IR drop among them; DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open; the slack check fails only because its pending row was still listed | r28, r29 |
 
 The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
 in the specification (Specification, RTL freeze): assertions at e9f4766, the register
@@ -119,7 +120,9 @@ repeating last round run inside the stage and its routes' recovery from the rout
 access stop ([r25](runs/r25_last_round_in_stage.rst)); the top's clock window and clock pin
 slew in sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst));
 the specification's clock tree and power grid, and the integration notes' clocks and power,
-as built; and the top's IR drop and power on its new grid (s17 on t23).
+as built; the top's IR drop and power on its new grid (s17 on t23); and the top's setup
+and hold in every mode and corner, with the ports' reference register picked on timed
+clock wires (s18 on t24, [r29](runs/r29_port_reference_and_v7_pads.rst)).
 
 Open (every miss stands in `signoff/pending` with its figure):
 - Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
@@ -142,16 +145,12 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
   m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
   fit, so a clean rebuild of every level in one session is open.
-- The top's slack in s17 (setup -14.5 ps at two raster response outputs, hold -65.8 ps at
-  SS and -59.9 ps at FF, worst at inputs), its DRC markers (269 V7 enclosure and 3 V4
-  spacing in the crossbar), and its LVS short (VDD to VSS, from the crossbar's GDS). The
-  causes of the first two are fixed at a2a070d ([r29](runs/r29_port_reference_and_v7_pads.rst)):
-  the stages picked the ports' reference register before any clock wire was timed, 160 ps
-  late of the mean at the top, and the mesh's V7 arrays ended flush with their M7 strips.
-  The top's run t24 on that commit has not reached sign-off yet. The own clock check's
-  `axi_clk` to `core_clk` crossing pairs sit -4.6 to +55.7 ps apart at SS (t23) against
-  8 ps, a limit that the specification does not set; s17 was not read for the crossing
-  paths alone.
+- The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
+  stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
+  least 110 nm once pdngen lengthens them to 70 nm; and its LVS short (VDD to VSS, from the
+  crossbar's GDS). The own clock check's `axi_clk` to `core_clk` crossing pairs sit -24.5 to
+  +44.6 ps apart at SS (t24) against 8 ps, a limit that the specification does not set;
+  sign-off s18 meets setup and hold on every path, the crossing paths among them.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups outside
   their budgets (f3 on the first pass's databases: 44); at FF hold -71 ps and 21 groups
@@ -271,7 +270,7 @@ will end within six hours only once that route takes about two hours.
 |---|---|
 | `ring_slice` | 1 h 49 min to its finished database at six threads (a1's stages up to the detailed route, a3's ECO stage of 80 min with three last rounds), sign-off 10 min at `-j 6` (s15) |
 | `raster_crossbar` | 5 h 6 min from the netlist to its finished database at eight threads (x1's stages to the clock tree, x2's global route 47 min and bounded detailed route 4 h 5 min), sign-off 21 min at `-j 8` (s16) |
-| `gunzburg_atr` | 4 h 56 min from its clock tree to its finished database at eight threads on routed views (t23: clock tree 18 min, global route 8, detailed route 58, ECO stage 3 h 30), sign-off 31 min at `-j 12` (s17) |
+| `gunzburg_atr` | 1 h 58 min from its clock tree to its finished database at twelve threads on routed views (t24: clock tree 10 min, global route 6, detailed route 37, ECO stage 64, finish 1), sign-off 36 min at `-j 12` (s18) |
 | `make signoff` in all | not measured: no clean run has ended |
 
 ## Layout
