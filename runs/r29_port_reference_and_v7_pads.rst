@@ -201,7 +201,11 @@ at 32 nm wide). At the 96 nm cut pitch the pads then stand
     M7 (229.244, 136.719, 229.276, 136.773)   via6_7_120_1600_1_1_96_96
     M7 (229.244, 136.807, 229.276, 136.877)   patch in gunzburg_atr
 
-A cut pitch of 110 nm or more for M6 and M7 together would leave the 40 nm. That change
-needs the top built again from its grid and was not made at this commit. The crossbar's
+A cut pitch of 110 nm or more for M6 and M7 together leaves the 40 nm. The commit after
+s18 sets 120 nm. On a trial grid from t23's tap cell database, the least gap between the
+pads of one stack, patches included, measures 26 nm on M7 and 42 nm on M6 at 96 nm, and
+50 nm and 66 nm at 120 nm, and the flow's via stack check passes on every rail. Each stack
+then has 13 cuts in place of 16 under its 1.6 um M8 strap, so IR drop may rise a little.
+Neither DRC nor IR drop has been run on that grid. The crossbar's
 markers lie where x2 keeps its router violations; the deck drew other windows than in s17.
 

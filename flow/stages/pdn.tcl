@@ -42,14 +42,14 @@ if {[llength $partitions]} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
 
-  # The M5 to M8 stacks get one cut per M6 and M7 pad, the pads 96 nm apart.
+  # The M5 to M8 stacks get one cut per M6 and M7 pad, the pads 120 nm apart.
   # An array as tall as the M8 strap makes an M6 pad wider than the deck's
   # 640 nm (M6.W.2), and its V6 cuts stood 34 nm apart against 45
-  # (V6.S.1-2-3). The pads are 54 nm long, so 96 nm leaves them the 32 nm that
-  # M6 needs and the 40 nm that M7 needs. With M6 split alone, each V7 array
-  # sat on one M7 strip that ended flush with its first and last cut, and
-  # those cuts broke V7.M7.EN.1 (run t23, 269 markers in 243 windows).
-  set stack_cuts {M6 0.096 M7 0.096}
+  # (V6.S.1-2-3). With M6 split alone, each V7 array sat on one M7 strip that
+  # ended flush with its first and last cut (V7.M7.EN.1, run t23). pdngen
+  # lengthens each M7 pad to 70 nm for M7's minimum area, so at a 96 nm pitch
+  # they stood 26 nm apart against 40 (M7.S.2, run t24); 120 nm leaves 50.
+  set stack_cuts {M6 0.12 M7 0.12}
   add_pdn_connect -grid core -layers {M5 M8} -split_cuts $stack_cuts
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -147,7 +147,8 @@ Open (every miss stands in `signoff/pending` with its figure):
   fit, so a clean rebuild of every level in one session is open.
 - The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
   stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
-  least 110 nm once pdngen lengthens them to 70 nm; and its LVS short (VDD to VSS, from the
+  least 110 nm once pdngen lengthens them to 70 nm. The grid sets 120 nm since the commit
+  after s18, and the top has not been built on it yet. Its LVS short (VDD to VSS, from the
   crossbar's GDS). The own clock check's `axi_clk` to `core_clk` crossing pairs sit -24.5 to
   +44.6 ps apart at SS (t24) against 8 ps, a limit that the specification does not set;
   sign-off s18 meets setup and hold on every path, the crossing paths among them.
