@@ -152,7 +152,11 @@ beside t24, to see the global route with the reference register picked on its pa
 It has no overflow, with M2 at 73.4% and M4 at 74.1% of their tracks as before, and reads
 setup -108.2 ps on 47 endpoints and hold -42.9 ps on 148 (x2: -80.0 and -36.1). The worst
 setup path is inside the block, from a response arrival register into the ``chosen_valid``
-register of port 0's buffer. The crossbar was not routed at this commit.
+register of port 0's buffer. Its launch register sits behind its input's arrival clock
+gate and two delay buffers (``delaybuf_44`` and ``delaybuf_45``), so it is clocked at
+501.7 ps, 102 ps after the capturing register (399.5 ps); and a ``BUFx2`` on the way
+(``place8407``, 11 loads) takes 237.7 ps. Both are for the crossbar's next build. The
+crossbar was not routed at this commit.
 
 Sign-off s18
 ------------
