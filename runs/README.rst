@@ -1068,6 +1068,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 61,624 DRC markers (243 of 1,215 windows), LVS 1 short
      - 804.0 x 138.8
      - r29
+   * - t25
+     - b5235ff
+     - ``gunzburg_atr`` (twelve threads; as t24, grid stacks at a 120 nm cut pitch, rebuilt from the grid stage)
+     - detailed route (0 violations after 8 passes, 14,398 after the first; 2,692 s, 18.4 GB); ECO stage started, not finished in this pass
+     - 0.0 (global route)
+     - 0
+     - -92.6 (372 endpoints, global route; repaired in the ECO stage)
+     - 0
+     - 0 router violations
+     - 804.0 x 138.8
+     - r29
    * - x6
      - a2a070d
      - ``raster_crossbar`` (three threads, beside t24; scan stage to global route)

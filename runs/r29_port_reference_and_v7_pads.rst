@@ -213,3 +213,12 @@ then has 13 cuts in place of 16 under its 1.6 um M8 strap, so IR drop may rise a
 Neither DRC nor IR drop has been run on that grid. The crossbar's
 markers lie where x2 keeps its router violations; the deck drew other windows than in s17.
 
+The top on the 120 nm pitch (t25)
+---------------------------------
+
+t25 builds the top again from its grid stage at b5235ff, at twelve threads. Its clock tree
+(752 s, 281 delay buffers) and global route (519 s; setup 0.0 ps, hold -92.6 ps on 372
+endpoints, which the ECO stage repairs) ran, and its detailed route ended with no violation
+after eight passes (14,398 after the first, 2,692 s, 18.4 GB). Its ECO stage had not ended
+when this record was written, so DRC and IR drop on the new pitch are not measured yet.
+
