@@ -60,10 +60,12 @@ rebuild-flat-timing: $(foreach level,$(FLOW_LEVELS),rebuild-signoff-$(level))
 	@$(REBUILD_STEP) "flat timing" make --no-print-directory flat-timing
 
 # Threads and order, only for the rebuild
-# Cores: slice 4 and crossbar 8 side by side, then the top 8 beside the
-# crossbar's sign-off (4) and a check (2), then the top's sign-off (12).
-# Memory: the crossbar's detailed route (31.8 GB at eight threads in run d5)
-# beside the slice's flow (9.8 GB at most, in the ECO route of run e3), then the
+# Cores: slice 4 and crossbar 8 side by side (its detailed route takes its own
+# ten), then the top 8 beside the crossbar's sign-off (4) and a check (2), then
+# the top's sign-off (12).
+# Memory: the crossbar's detailed route (32.8 GB at eight threads in run x2,
+# about 35 GB at ten) beside the slice's flow (9.8 GB at most, in the ECO
+# route of run e3), then the
 # top's routes (14.1 GB at four threads in run t10) beside the crossbar's sign-off.
 ifneq ($(filter rebuild,$(MAKECMDGOALS)),)
 FLOW_THREADS_ring_slice      := 4

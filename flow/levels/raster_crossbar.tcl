@@ -24,11 +24,8 @@ set place_routability 1
 # than the level alone.
 set hold_margin 10
 
-# The detailed route takes about two hours a pass at four threads; eight
-# halve that and stay within the machine's memory (28 GB peak at four). The
-# router counts its first pass as iteration 0, so it stops after the first
-# pass and three optimization iterations (5 hours at eight threads, 4,399
-# violations left), and the routed database goes on to finish and sign-off
-# with its violations listed.
-set route_threads 8
-set route_iterations 3
+# The detailed route runs to the router's own end (64 passes at most), since
+# a route bounded to four passes left 4,399 to 5,738 violations (d5, x2). It
+# runs at ten threads, whose memory (about 22 GB plus 1.3 GB a thread, 32.8 GB
+# peak at eight) leaves room for the slice's flow beside it.
+set route_threads 10
