@@ -534,8 +534,12 @@ after another, so that most scan paths stay inside one branch of the clock tree.
 gate's flops the chain steps to the nearest flop not yet taken.
 
 ``scan_enable`` reaches every flop's and every clock gate's ``SE`` pin through a buffer
-tree built at stitching, 32 loads to a buffer. It is held constant in both modes, so the
-tree is the only thing that keeps its slew within the limit.
+tree built at stitching by location. The first level cuts the pins into tiles of 32, in
+bands from south to north, and each level above cuts the buffers below it into tiles of 4,
+with a buffer at the centre of each tile. The signal is held constant in both modes, and
+timing repair passes over a constant net, so the global placement stage repairs the tree
+with the case analysis lifted. Beyond that the tree's shape keeps its slew within the
+limit.
 
 In the slice each chain starts at the flop nearest its ``scan_in`` pin, taken out of the
 strips, and its last lockup latch is clocked from the ungated tree one buffer above the

@@ -28,8 +28,12 @@ set scan_enable_net [[[ord::get_db_block] findBTerm scan_enable] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_tag -net [get_nets [$scan_enable_net getName]] \
   -buffer_name scan_enable_buffer -net_name scan_enable_buffered
 
+# repair_design passes over a net that carries a constant, so scan_enable's
+# tree is repaired with its case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_enable]
 repair_design
+set_case_analysis 0 [get_ports scan_enable]
 global_connect
 
 save_stage 6_global_place

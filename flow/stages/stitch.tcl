@@ -344,30 +344,54 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "Stitched scan chains:\n[join $report \n]"
 
 # Scan enable tree
-# The flops' SE pins join scan_enable through a tree of buffers, one for each
-# run of 32 flops along the chains and again above them, so that placement
-# never has to buffer one net of ten thousand loads.
-# The clock gates' test enables join the tree too, in rows of 32 from south
-# to north: left on the port's net, the crossbar's 1,700 of them reached a
-# slew of 9.5 ns, and repair_design passes over the net as a constant.
+# The flops' SE pins and the clock gates' test enables join scan_enable
+# through a tree of buffers built by location, so that placement never has to
+# buffer one net of ten thousand loads. Each level cuts its loads into tiles of
+# about 32 (4 above the first level), in bands from south to north, with a
+# buffer at the centre of each tile. Grouped along the chains, a group of 32
+# flops ran across the crossbar's whole width, and the port's one buffer drove
+# 21 loads all over the block: with scan_enable held at 0, no repair mends such
+# nets, and the crossbar's routed tree reached 2.5 ns of slew at SS.
+proc scan_enable_tiles {loads size} {
+  set points [lmap load $loads {
+    lassign [$load getAvgXY] found x y
+    list $x $y $load
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - $x_low, $::micron)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - $y_low, $::micron)}]
+  set side [expr {sqrt(double($width) * $height * $size / [llength $loads])}]
+
+  # Bands of one tile's height, each run west to east and back in turn
+  set banded [lmap point $points {
+    set band [expr {int(([lindex $point 1] - $y_low) / $side)}]
+    set key [expr {$band % 2 ? -[lindex $point 0] : [lindex $point 0]}]
+    list $band $key [lindex $point 2]
+  }]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {lindex $entry 2}]
+  set tiles {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    lappend tiles [lrange $ordered $first [expr {$first + $size - 1}]]
+  }
+  return $tiles
+}
+
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set loads [lmap flop $chained {$flop findITerm SE}]
-set gate_enables {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal] && [lsearch -exact $loads $iterm] < 0} {
-    lassign [$iterm getAvgXY] found x y
-    lappend gate_enables [list [expr {int($y / (20 * $micron))}] $x $iterm]
+    lappend loads $iterm
   }
 }
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_enables]] {
-  lappend loads [lindex $entry 2]
-}
 set depth 0
-while {[llength $loads] > 32} {
+set size 32
+while {[llength $loads] > $size} {
   set drivers {}
-  for {set first 0} {$first < [llength $loads]} {incr first 32} {
-    set group [lrange $loads $first [expr {$first + 31}]]
+  foreach group [scan_enable_tiles $loads $size] {
     set name scan_enable_tree_${depth}_[llength $drivers]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_out]
@@ -383,6 +407,7 @@ while {[llength $loads] > 32} {
     lappend drivers [$buffer findITerm A]
   }
   set loads $drivers
+  set size 4
   incr depth
 }
 foreach load $loads {
