@@ -1071,14 +1071,14 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - t25
      - b5235ff
      - ``gunzburg_atr`` (twelve threads; as t24, grid stacks at a 120 nm cut pitch, rebuilt from the grid stage)
-     - detailed route (0 violations after 8 passes, 14,398 after the first; 2,692 s, 18.4 GB); ECO stage started, not finished in this pass
-     - 0.0 (global route)
-     - 0
-     - -92.6 (372 endpoints, global route; repaired in the ECO stage)
+     - finish, GDS (detailed route 0 violations after 8 passes, 14,398 after the first, 2,692 s, 18.4 GB; ECO stage three rounds, 1,049 hold buffers, 6,134 s, 20.3 GB)
+     - -16.1 (flow, extracted; 11 endpoints)
+     - -157.0
+     - +7.3 (flow)
      - 0
      - 0 router violations
      - 804.0 x 138.8
-     - r29
+     - r29, r30
    * - x6
      - a2a070d
      - ``raster_crossbar`` (three threads, beside t24; scan stage to global route)
@@ -1090,6 +1090,50 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 199.6 x 115.6
      - r29
+   * - s19
+     - b693d1d
+     - ``gunzburg_atr`` (database of t25)
+     - sign-off run (``-j 4``, beside x7) stopped by the kernel for lack of memory after the grid check: slack fails, electrical, placement, grid and corners pass
+     - -16.1
+     -
+     -
+     -
+     - not run
+     - 804.0 x 138.8
+     - r30
+   * - x7
+     - b693d1d
+     - ``raster_crossbar`` (scan stage to global route at three threads beside t25; detailed route at ten threads without a pass bound)
+     - detailed route running (75,660 after the first pass, 22,124 after the second)
+     - -108.2 (global route)
+     - -1,654.3
+     - -42.9 (148 endpoints)
+     - 0
+     - running
+     - 199.6 x 115.6
+     - r30
+   * - xs
+     - e6a5b1f (the scan enable tree by location)
+     - ``raster_crossbar`` (two threads; trial, grid stage to global route)
+     - global route (wire 1,019,612 um against x7's 1,100,412)
+     - -110.7
+     - -227.4
+     - -30.4 (69 endpoints)
+     - 0
+     - not routed
+     - 199.6 x 115.6
+     - r30
+   * - xs2
+     - e6a5b1f with the clock tree built and routed on M4 and M5
+     - ``raster_crossbar`` (three threads; trial, scan stage to global route)
+     - global route, congested after the repairs' incremental route; rejected
+     - -592.2
+     - -97,998.2
+     - -23.7 (9 endpoints)
+     - congestion (GRT-0115)
+     - not routed
+     - 199.6 x 115.6
+     - r30
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1119,4 +1163,5 @@ response data turned across the block (v1, v2) and judged at global route, r27 v
 routing pass and the crossbar's slew repair before routing (x3, x4), r28 the top on the
 routed partition views (t23), its sign-off s17 and flat timing f4, r29 the ports' reference
 register picked on timed clock wires, the V7 pads of the top's stacks and the top on both
-(t24).
+(t24), r30 the scan enable tree built by location (xs), the crossbar's clock on M4 and M5
+(xs2, rejected), its route without a pass bound (x7) and the top on the 120 nm pitch (t25).
