@@ -1134,6 +1134,28 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 199.6 x 115.6
      - r30
+   * - s19b
+     - 0cca36c
+     - ``gunzburg_atr`` (database of t25; DRC, LVS, IR drop, power, routing, clocks and macros alone at one core)
+     - stopped by the kernel for lack of memory beside x7's route, before any of its checks ended
+     -
+     -
+     -
+     -
+     - not run
+     - 804.0 x 138.8
+     - r30
+   * - a4
+     - 0cca36c
+     - ``ring_slice`` (four threads beside x7; rebuilt from the scan stage on the scan enable tree by location)
+     - running
+     -
+     -
+     -
+     -
+     -
+     -
+     - r30
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.

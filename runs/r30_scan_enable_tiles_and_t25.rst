@@ -35,7 +35,10 @@ it. Neither is done yet.
 
 s19 ran at ``-j 4`` beside x7's route. The kernel stopped two of its processes for lack of
 memory (11.3 GB and 12.0 GB) after the grid check, so DRC, LVS, IR drop, power, routing and
-clocks did not run in it. They run again as s19b, at one core.
+clocks did not run in it. s19b ran those checks alone at one core and was stopped the same
+way (a process of 10.7 GB) while x7's route held 32.8 GB. So DRC, LVS and IR drop on the
+120 nm pitch are still not measured, and the machine cannot run a top sign-off beside the
+crossbar's route.
 
 ================  =====================================  ===============================
 Check             s18 on t24                             s19 on t25
@@ -43,7 +46,7 @@ Check             s18 on t24                             s19 on t25
 Setup, SS         0.0 ps                                 -16.1 ps (11 endpoints)
 Electrical        pass                                   pass
 Placement, grid   pass                                   pass
-DRC, LVS, IR      61,624 markers, 1 short, 1.19%/0.76%   not run in s19 (see s19b)
+DRC, LVS, IR      61,624 markers, 1 short, 1.19%/0.76%   not run (s19 and s19b stopped)
 ================  =====================================  ===============================
 
 The scan enable tree by location (trial xs)
@@ -150,3 +153,10 @@ second            23,465 (73 min)     22,124 (68 min)
 ================  ==================  ==================
 
 Its peak so far is 32.8 GB. The route was still running when this record was written.
+
+The slice on the new tree (a4)
+------------------------------
+
+With the top's sign-off unable to run beside x7, a4 rebuilds the slice from its scan
+stage at 0cca36c, at four threads, so that the slice's stages catch up with a2a070d's
+reference register and e6a5b1f's tree. It was running when this record was written.

@@ -69,6 +69,15 @@ they stand 26 nm apart: 61,512 M7.S.2 markers in the windows that the deck drew.
 finds one short, VDD to VSS, which comes from the crossbar's GDS. The earlier top t23 (s17,
 [r28](runs/r28_top_on_final_views.rst)) missed hold by 65.8 ps at its inputs.
 
+Run t25 built the top again from its grid stage with the stacks' M6 and M7 pads at a 120
+nm cut pitch (b5235ff, record [r30](runs/r30_scan_enable_tiles_and_t25.rst)). It routed
+clean in eight passes, but its ECO stage needed three rounds and 1,049 hold buffers (t24:
+443), and it repairs setup only in the first, so finish and sign-off s19 read setup -16.1
+ps on 11 endpoints, from slice 3's status outputs into the compare of its link's first
+event station (t24 met that path at 0.0 ps). s19, and s19b with its remaining checks alone, were
+stopped by the kernel for lack of memory beside the crossbar's route, so DRC, LVS and IR
+drop on the 120 nm pitch are not measured yet.
+
 Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
 nothing to repair (at most three rounds), and since b38b4c0 its routes recover from the
 router's pin access stop (DRT-1231) that ended the trial t22 on the top's saved database
@@ -78,13 +87,18 @@ the stage, and t23 the first at the top.
 `raster_crossbar` was routed again at d89a33b (run x2, from x1's clock tree, detailed
 route bounded to four passes as in d5), so that the top gets routed views and a GDS. It
 left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FAIL (record
-[r26](runs/r26_crossbar_data_across.rst)). The top has not been built on those views yet.
+[r26](runs/r26_crossbar_data_across.rst)). Since b693d1d the crossbar's detailed route has
+no pass bound and runs at ten threads. Run x7 routes it at that commit; after two passes it
+reads 75,660 and 22,124 violations (x2: 74,210 and 23,465), and it was still running at
+this README's commit. e6a5b1f builds the `scan_enable` tree by location, which took the
+crossbar's worst tree slew at global route from 930 to 132 ps and 7% of its wire away
+(trial xs, [r30](runs/r30_scan_enable_tiles_and_t25.rst)); no routed crossbar has it yet.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
 | `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
-| `gunzburg_atr` | t24 (a2a070d) on the routed views of slice a3 and crossbar x2: routed, ECO stage two rounds, no router violation | s18 (a2a070d) | FAIL: 25 checks pass, slack, clocks, routing, power and IR drop among them; DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open; the slack check fails only because its pending row was still listed | r28, r29 |
+| `gunzburg_atr` | t24 (a2a070d) on the routed views of slice a3 and crossbar x2: routed, ECO stage two rounds, no router violation; t25 (b5235ff) on the 120 nm stack pitch, setup -16.1 ps in s19 (stopped after its grid check) | s18 (a2a070d) | FAIL: 25 checks pass, slack, clocks, routing, power and IR drop among them; DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open; the slack check fails only because its pending row was still listed | r28, r29 |
 
 The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
 in the specification (Specification, RTL freeze): assertions at e9f4766, the register
@@ -147,8 +161,9 @@ Open (every miss stands in `signoff/pending` with its figure):
   fit, so a clean rebuild of every level in one session is open.
 - The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
   stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
-  least 110 nm once pdngen lengthens them to 70 nm. The grid sets 120 nm since the commit
-  after s18, and the top has not been built on it yet. Its LVS short (VDD to VSS, from the
+  least 110 nm once pdngen lengthens them to 70 nm. The grid sets 120 nm since b5235ff, and
+  t25 is built on it, but its DRC has not run (s19 and s19b were stopped for lack of
+  memory). Its LVS short (VDD to VSS, from the
   crossbar's GDS). The own clock check's `axi_clk` to `core_clk` crossing pairs sit -24.5 to
   +44.6 ps apart at SS (t24) against 8 ps, a limit that the specification does not set;
   sign-off s18 meets setup and hold on every path, the crossing paths among them.
@@ -166,8 +181,12 @@ Open (every miss stands in `signoff/pending` with its figure):
   sign-off counts from, and its ECO stage sized input paths against that offset. a2a070d
   picks the register on timed wires at every level, and the slice has not been built again
   on it.
-- Every level's stages are stale at a2a070d, since the fix is in the shared stage scripts;
-  the slice's s15 and the crossbar's s16 stand for d89a33b.
+- Every level's stages are stale at a2a070d and again at e6a5b1f, since both changes are
+  in the shared stage scripts; the slice's s15 and the crossbar's s16 stand for d89a33b,
+  and the top's t25 for b5235ff.
+- The top's setup in s19 on t25: -16.1 ps on 11 endpoints (slice 3's status outputs into
+  its link's first event station), after an ECO stage that repairs setup only before its
+  hold rounds ([r30](runs/r30_scan_enable_tiles_and_t25.rst)).
 - Surviving mutants: in the slice, one changes only which queued read goes first. The
   interface leaves that order free where reads meet on one bank (Interface, Raster reads
   and responses), and the bench matches responses by tag, so no port-level test can tell
@@ -223,7 +242,8 @@ Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`
 `make signoff-LEVEL`.
 `FLOW_THREADS` (4 by default) sets OpenROAD's threads and is held in the stages' content
 stamps. `FLOW_THREADS_LEVEL` gives one level its own count without rerunning its stages.
-The crossbar's detailed route sets eight threads in its level settings.
+The crossbar's detailed route sets ten threads in its level settings and runs to the
+router's own end (64 passes at most).
 
 ### Full rebuild and sign-off
 
