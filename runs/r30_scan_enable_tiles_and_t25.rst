@@ -9,17 +9,19 @@ a clean route alone will not mend.
 The top on the 120 nm pitch (t25)
 ---------------------------------
 
-t25's ECO stage (b5235ff) ran three rounds in 6,134 s at twelve threads and 20.3 GB. Its
-first round repaired setup on the extracted wires to 0.0 ps and then put in 1,041 hold
-buffers (t24: 443), from -89.4 ps at the SI pin of raster 3's response station. The route
-of that round was clean after eight passes, and rounds 2 and 3 added 7 and 1 buffers::
+t25's ECO stage (b5235ff) took 6,134 s at twelve threads and 20.3 GB. Its main repair
+took setup on the extracted wires to 0.0 ps and then put in 1,041 hold buffers (t24: 443),
+from -89.4 ps at the SI pin of raster 3's response station, and its route was clean after
+eight passes. The repeating last round then added 7 buffers and 1, and its third round
+found nothing to repair::
 
     ECO: round 1 finds hold -9.2 ps, 0 slew misses, 3 inputs short of the FF reference
     ECO: round 2 finds hold -0.1 ps, 0 slew misses, 1 inputs short of the FF reference
     ECO: round 3 finds hold 7.3 ps, 0 slew misses, 0 inputs short of the FF reference
 
-Setup is not repaired again after the rounds' routes, and finish reads -16.1 ps on 11
-endpoints, all in the first event station of slice 3's link. Sign-off s19 reads the same::
+Setup is not repaired again after those routes, and finish reads -16.1 ps on 11
+endpoints. The ten that its report lists are all in the first event station of slice 3's
+link. Sign-off s19 reads the same::
 
     fail setup/func/SS: -0.016066 ns (at least 0), u_slice3/status_waves_used[0] to
       g_link[3].g_event[0].u_station.out_data[1]$_DFFE_PP_/D; 11 of 6479 endpoints miss
