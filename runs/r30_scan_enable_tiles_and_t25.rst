@@ -119,7 +119,8 @@ record r26:
 .. image:: img/raster_crossbar_xs_congestion.png
 
 The global route carries 7% less wire, so the change also takes load off the layers
-that limit the crossbar's route. The worst setup path is now from a response
+that limit the crossbar's route. The scan shift simulation (``make scan-shift-raster_crossbar`` on xs's
+detailed placement) passes on the new tree: 8 of 8 chains, 19,054 of 19,054 scan flops. The worst setup path is now from a response
 arrival register, behind its own clock gate and two delay buffers (clocked at 470.9 ps),
 into the enable of an entry's clock gate, whose clock pin sees the tree at 280 ps. That
 is the same late launch that x6 showed, and it stays open.
@@ -161,4 +162,7 @@ The slice on the new tree (a4)
 
 With the top's sign-off unable to run beside x7, a4 rebuilds the slice from its scan
 stage at 0cca36c, at four threads, so that the slice's stages catch up with a2a070d's
-reference register and e6a5b1f's tree. It was running when this record was written.
+reference register and e6a5b1f's tree. On its detailed placement the tree has four levels,
+the floorplan and scan check passes (every scan flop enabled from ``scan_enable``), and the
+scan shift simulation passes on 8 of 8 chains (2,398 scan flops). Its clock tree stage
+reads setup -3.5 ps and hold -27.7 ps. It was running when this record was written.
