@@ -1148,11 +1148,11 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - a4
      - 0cca36c
      - ``ring_slice`` (four threads beside x7; rebuilt from the scan stage on the scan enable tree by location)
-     - running
-     -
-     -
-     -
-     -
+     - global route (detailed route running)
+     - -93.5
+     - -544.0
+     - -54.2 (477 endpoints)
+     - 214 (SRAM channel between banks 2 and 3)
      -
      -
      - r30

@@ -165,4 +165,21 @@ stage at 0cca36c, at four threads, so that the slice's stages catch up with a2a0
 reference register and e6a5b1f's tree. On its detailed placement the tree has four levels,
 the floorplan and scan check passes (every scan flop enabled from ``scan_enable``), and the
 scan shift simulation passes on 8 of 8 chains (2,398 scan flops). Its clock tree stage
-reads setup -3.5 ps and hold -27.7 ps. It was running when this record was written.
+reads setup -3.5 ps and hold -27.7 ps. Its global route (2,439 s at four threads, 201,237
+um of wire) reads setup -93.5 ps on 15 endpoints and hold -54.2 ps on 477. The worst setup
+path runs from ``u_read_server.pending_bank[0]`` into the response data registers through
+an AO22x1 that drives 35.0 fF (462.7 ps of slew) and an OR2x2 after it, which the stage's
+setup repair left. The records of a1 to a3 keep no global route figures to set beside
+these, so whether the new tree moved that path is not known.
+
+Unlike the slice's runs since g3, a4's global route did not converge: after 50 extra
+iterations it ends with 214 overflow (M3 104, M4 40, M5 36, M2 34)::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The congestion report places it at the north end of the SRAM channel between banks 2 and 3
+(x 62.4 to 72.5 um, y 80 to 86 um, the SRAMs' top edge at 86.16 um), on the banks' write
+data nets. Two of the new tree's first level buffers stand in that channel (at 63.7, 77.5
+and 69.4, 82.9 um) and one above bank 3. Whether the tree's tiles, which now keep the
+channel's flops together, or a placement moved by the new netlist causes the overflow is
+not diagnosed. The detailed route was running when this record was written.

@@ -184,6 +184,10 @@ Open (every miss stands in `signoff/pending` with its figure):
 - Every level's stages are stale at a2a070d and again at e6a5b1f, since both changes are
   in the shared stage scripts; the slice's s15 and the crossbar's s16 stand for d89a33b,
   and the top's t25 for b5235ff.
+- The slice on e6a5b1f (run a4): its global route ends with 214 overflow at the north end
+  of the SRAM channel between banks 2 and 3, which the slice's runs since g3 did not have, and reads
+  setup -93.5 ps; the cause is not diagnosed, and the slice's sign-off stands on s15
+  ([r30](runs/r30_scan_enable_tiles_and_t25.rst)).
 - The top's setup in s19 on t25: -16.1 ps on 11 endpoints (slice 3's status outputs into
   its link's first event station), after an ECO stage that repairs setup only before its
   hold rounds ([r30](runs/r30_scan_enable_tiles_and_t25.rst)).
