@@ -1104,7 +1104,7 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - x7
      - b693d1d
      - ``raster_crossbar`` (scan stage to global route at three threads beside t25; detailed route at ten threads without a pass bound)
-     - detailed route running (75,660 after the first pass, 22,124 after the second)
+     - detailed route running (75,660, 22,124, 20,615 and 5,104 after its first four passes; peak 33.5 GB)
      - -108.2 (global route)
      - -1,654.3
      - -42.9 (148 endpoints)

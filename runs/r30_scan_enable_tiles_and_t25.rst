@@ -153,9 +153,12 @@ Pass              x2 (eight threads)  x7 (ten threads)
 ================  ==================  ==================
 first             74,210 (47 min)     75,660 (44 min)
 second            23,465 (73 min)     22,124 (68 min)
+third             21,189 (68 min)     20,615 (65 min)
+fourth            5,738 (53 min)      5,104 (48 min)
 ================  ==================  ==================
 
-Its peak so far is 32.8 GB. The route was still running when this record was written.
+Its peak so far is 33.5 GB. x2 stopped after its fourth pass; x7 went on to its fifth, and
+was still running when this record was written.
 
 The slice on the new tree (a4)
 ------------------------------
