@@ -183,6 +183,8 @@ iterations it ends with 214 overflow (M3 104, M4 40, M5 36, M2 34)::
 The congestion report places it at the north end of the SRAM channel between banks 2 and 3
 (x 62.4 to 72.5 um, y 80 to 86 um, the SRAMs' top edge at 86.16 um), on the banks' write
 data nets. Two of the new tree's first level buffers stand in that channel (at 63.7, 77.5
-and 69.4, 82.9 um) and one above bank 3. Whether the tree's tiles, which now keep the
-channel's flops together, or a placement moved by the new netlist causes the overflow is
-not diagnosed. The detailed route was running when this record was written.
+and 69.4, 82.9 um) and one above bank 3. The channel's north end (x 62.4 to 72.5 um, y 70 to
+86.2 um) holds 440 cells at 38% density on a4's global route, against 461 cells at 38% on
+a3's finished database, with three tree buffers against two, so the cells there have not
+grown. Whether the tree's new nets across the channel's end or a placement moved by the
+new netlist cause the overflow is not diagnosed. The detailed route was running when this record was written.
