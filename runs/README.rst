@@ -1104,7 +1104,7 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - x7
      - b693d1d
      - ``raster_crossbar`` (scan stage to global route at three threads beside t25; detailed route at ten threads without a pass bound)
-     - detailed route running (75,660, 22,124, 20,615 and 5,104 after its first four passes; peak 33.5 GB)
+     - detailed route running (75,660, 22,124, 20,615, 5,104, 2,461, 1,537, 979 and 729 after its first eight passes, 5 h 9 min; peak 33.5 GB)
      - -108.2 (global route)
      - -1,654.3
      - -42.9 (148 endpoints)
@@ -1148,7 +1148,7 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - a4
      - 0cca36c
      - ``ring_slice`` (four threads beside x7; rebuilt from the scan stage on the scan enable tree by location)
-     - global route (detailed route running)
+     - detailed route (7,240 after the first pass, 0 after 42 passes, 3,732 s, 9.2 GB); ECO stage running
      - -93.5
      - -544.0
      - -54.2 (477 endpoints)

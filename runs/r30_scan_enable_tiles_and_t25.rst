@@ -155,10 +155,15 @@ first             74,210 (47 min)     75,660 (44 min)
 second            23,465 (73 min)     22,124 (68 min)
 third             21,189 (68 min)     20,615 (65 min)
 fourth            5,738 (53 min)      5,104 (48 min)
+fifth                                 2,461 (29 min)
+sixth                                 1,537 (22 min)
+seventh                               979 (17 min)
+eighth                                729 (15 min)
 ================  ==================  ==================
 
-Its peak so far is 33.5 GB. x2 stopped after its fourth pass; x7 went on to its fifth, and
-was still running when this record was written.
+Its peak so far is 33.5 GB. x2 stopped after its fourth pass. x7 went on, each pass shorter
+than the one before, and after eight passes (5 h 9 min) it was in its ninth with 729
+violations when this record was written.
 
 The slice on the new tree (a4)
 ------------------------------
@@ -187,4 +192,6 @@ and 69.4, 82.9 um) and one above bank 3. The channel's north end (x 62.4 to 72.5
 86.2 um) holds 440 cells at 38% density on a4's global route, against 461 cells at 38% on
 a3's finished database, with three tree buffers against two, so the cells there have not
 grown. Whether the tree's new nets across the channel's end or a placement moved by the
-new netlist cause the overflow is not diagnosed. The detailed route was running when this record was written.
+new netlist cause the overflow is not diagnosed. The detailed route nevertheless ended clean: 7,240 violations after the first
+pass and none after 42 passes (3,732 s at four threads, 9.2 GB). The ECO stage was running
+when this record was written.

@@ -88,8 +88,9 @@ the stage, and t23 the first at the top.
 route bounded to four passes as in d5), so that the top gets routed views and a GDS. It
 left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FAIL (record
 [r26](runs/r26_crossbar_data_across.rst)). Since b693d1d the crossbar's detailed route has
-no pass bound and runs at ten threads. Run x7 routes it at that commit; after four passes it
-reads 5,104 violations (x2: 5,738), and it was still running at this README's commit. e6a5b1f builds the `scan_enable` tree by location, which took the
+no pass bound and runs at ten threads. Run x7 routes it at that commit; after eight passes it
+reads 729 violations (x2 stopped at 5,738 after four), and it was still running at this
+README's commit. e6a5b1f builds the `scan_enable` tree by location, which took the
 crossbar's worst tree slew at global route from 930 to 132 ps and 7% of its wire away
 (trial xs, [r30](runs/r30_scan_enable_tiles_and_t25.rst)); no routed crossbar has it yet.
 
