@@ -880,14 +880,16 @@ Crossbar
    The planned size is therefore corrected to 60,000 cells, which the sign-off limits
    hold. The cells take 11,520 um² with scan flops (floorplan of run d5), and at 50% they
    give a core of 199.6 x 115.6 um and a die of 203.9 x 119.9 um. Routed, they take
-   12,945 um² (s5).
+   12,945 um² (s5). With the arrival decode (RTL freeze) it synthesizes to 58,781 cells,
+   of them 19,086 flops.
 
 Top
    The top's own logic synthesized to 10,559 cells at RTL freeze and 10,613 after the
    register file's clear decode (c22c180), of them 2,443 flops and 32 clock gates. Its
    cells take 1,582 um² (floorplan of run t10) beside the partitions' 87,004 um² in a
    core of 804.0 x 138.8 um, and 2,693 um² routed (s7). The total is 124,501
-   standard cells at RTL freeze and 124,555 now.
+   standard cells at RTL freeze, and 126,105 after the changes that RTL freeze lists (slices
+   4 x 13,722, crossbar 58,781, top 12,436).
 
 Die
    Widths from west to east are 40.0 (top region) + 4 x 130.5 (slices) + 203.9
@@ -1314,6 +1316,19 @@ gates in place of 32, the same 2,443 flops), most of the difference being the lo
 enables of 788 data bits. The change was made in the RTL, as at c22c180, because only the
 top's own logic changes and the top is built again from synthesis. The routed top of run
 t10 predates it.
+
+A fourth change answers the crossbar's slack check. Its worst setup paths ran from the
+response arrival registers into the clock gate enables of the response entries: -85.6 ps
+at SS on 201 endpoints in sign-off s16, and -110.7 ps at global route in run x8. As at the
+top's stations, a gate takes its enable on its own early clock, and here each arrival's
+entry index was compared with every entry's number after the register, across the
+crossbar's width. Each arrival register now also holds the index decoded into one bit per
+pool entry (8 bits for each of the 4 slices), so each entry's write select is one gate
+after a flop, and the tag lookup of an arrival uses the same bits. The cycle counts and the
+bench's figures are unchanged. Synthesis gives 58,781 cells in place of 59,054 (19,086
+flops in place of 19,054, the same 536 clock gates), and the global route of run xr reads
+setup -12.1 ps (x8: -110.7 ps) with 6% less wire. It was made in the RTL, as the changes
+above, because the crossbar is built again from synthesis and has no signed-off layout yet.
 
 Settled decisions
 -----------------

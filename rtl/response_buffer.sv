@@ -17,6 +17,7 @@ module response_buffer
 
   input  logic [SLICES-1:0]                   arrival_valid,
   input  logic [SLICES-1:0][ENTRY_BITS-1:0]   arrival_entry,
+  input  logic [SLICES-1:0][RESPONSE_ENTRIES/RESPONSE_POOLS-1:0] arrival_slot,
   input  logic [SLICES-1:0][DATA_BITS-1:0]    arrival_data,
 
   output logic                                response_valid,
@@ -68,8 +69,8 @@ module response_buffer
 
   // Entry storage
   // The reservation also records which of the pool's two slices will answer, so
-  // the 2:1 data select of every entry comes from a register and only the gate
-  // enable waits for the arrival decode.
+  // the 2:1 data select of every entry comes from a register. The arrival's place
+  // in its pool comes decoded from the input register.
   for (genvar e = 0; e < RESPONSE_ENTRIES; e++) begin : g_entry
     localparam int FIRST_SLICE = (e / POOL_ENTRIES) * POOL_SLICES;
     localparam int INDEX = e % POOL_ENTRIES;
@@ -81,7 +82,7 @@ module response_buffer
 
     always_comb begin
       for (int i = 0; i < POOL_SLICES; i++) begin
-        write_select[e][i] = arrival_valid[FIRST_SLICE + i] & (arrival_index[FIRST_SLICE + i] == POOL_INDEX_BITS'(INDEX));
+        write_select[e][i] = arrival_valid[FIRST_SLICE + i] & arrival_slot[FIRST_SLICE + i][INDEX];
         reserve_select[i] = reserve_valid[FIRST_SLICE + i] & (reserve_index[FIRST_SLICE + i] == POOL_INDEX_BITS'(INDEX));
       end
     end
@@ -182,7 +183,7 @@ module response_buffer
       for (int i = 0; i < POOL_ENTRIES; i++) begin
         int e;
         e = (s / POOL_SLICES) * POOL_ENTRIES + i;
-        arrival_tag[s] = arrival_tag[s] | (tags[e] & {TAG_BITS{arrival_index[s] == POOL_INDEX_BITS'(i)}});
+        arrival_tag[s] = arrival_tag[s] | (tags[e] & {TAG_BITS{arrival_slot[s][i]}});
       end
     end
   end
@@ -286,6 +287,7 @@ module response_buffer
       for (int s = 0; s < SLICES; s++) begin
         assert (!(reserve_valid[s] && (reserve_entry[s] >> POOL_INDEX_BITS) != ENTRY_BITS'(s / POOL_SLICES)));
         assert (!(arrival_valid[s] && (arrival_entry[s] >> POOL_INDEX_BITS) != ENTRY_BITS'(s / POOL_SLICES)));
+        assert (!arrival_valid[s] || arrival_slot[s] == POOL_ENTRIES'(1) << arrival_index[s]);
       end
     end
   end

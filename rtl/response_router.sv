@@ -24,12 +24,16 @@ module response_router
   output logic [RASTERS-1:0][ENTRY_BITS-1:0]    release_entry
 );
 
+  localparam int POOL_ENTRIES = RESPONSE_ENTRIES / RESPONSE_POOLS;
+  localparam int POOL_INDEX_BITS = $clog2(POOL_ENTRIES);
+
   // Input registers
   // The port field is decoded into one valid per port ahead of the register, one
   // gate on the input path, so the bypass select of every port starts at a flop.
   logic [SLICES-1:0][RASTERS-1:0]      arrival_valid;
   logic [SLICES-1:0][ENTRY_BITS-1:0]   arrival_entry;
   logic [SLICES-1:0][DATA_BITS-1:0]    arrival_data;
+  logic [SLICES-1:0][POOL_ENTRIES-1:0] arrival_slot;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -43,16 +47,25 @@ module response_router
     end
   end
 
+  // The entry's place in its pool is decoded ahead of the register as well. Each
+  // entry's clock gate enable is then one gate after a flop, because a gate takes
+  // its enable on its own early clock.
   for (genvar s = 0; s < SLICES; s++) begin : g_input
+    logic [POOL_ENTRIES-1:0] slot;
+
+    for (genvar i = 0; i < POOL_ENTRIES; i++) begin : g_slot
+      assign slot[i] = slice_response_entry[s][POOL_INDEX_BITS-1:0] == POOL_INDEX_BITS'(i);
+    end
+
     gated_register #(
-      .WIDTH (ENTRY_BITS + DATA_BITS)
+      .WIDTH (POOL_ENTRIES + ENTRY_BITS + DATA_BITS)
     ) u_arrival (
       .clk         (clk),
       .reset       (reset),
       .scan_enable (scan_enable),
       .enable      (slice_response_valid[s]),
-      .d           ({slice_response_entry[s], slice_response_data[s]}),
-      .q           ({arrival_entry[s], arrival_data[s]})
+      .d           ({slot, slice_response_entry[s], slice_response_data[s]}),
+      .q           ({arrival_slot[s], arrival_entry[s], arrival_data[s]})
     );
   end
 
@@ -75,6 +88,7 @@ module response_router
       .reserve_tag    (reserve_tag),
       .arrival_valid  (port_arrival),
       .arrival_entry  (arrival_entry),
+      .arrival_slot   (arrival_slot),
       .arrival_data   (arrival_data),
       .response_valid (raster_response_valid[r]),
       .response_data  (raster_response_data[r]),
