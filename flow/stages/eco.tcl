@@ -455,9 +455,10 @@ proc eco_last_round {round} {
   }
   set slews [dict size [eco_slew_violators]]
   set hold [sta::worst_slack -min]
-  puts [format "ECO: round %d finds hold %.1f ps, %d slew misses, %d inputs short of the FF reference" \
-    $round $hold $slews [llength $inputs_short]]
-  if {$hold >= 0 && !$slews && ![llength $inputs_short]} {
+  set setup [sta::worst_slack -max]
+  puts [format "ECO: round %d finds setup %.1f ps, hold %.1f ps, %d slew misses, %d inputs short of the FF reference" \
+    $round $setup $hold $slews [llength $inputs_short]]
+  if {$setup >= 0 && $hold >= 0 && !$slews && ![llength $inputs_short]} {
     return 0
   }
 
@@ -467,6 +468,20 @@ proc eco_last_round {round} {
   eco_long_route_buffers long_route_final
   eco_buffers_onto_routes $block $cells_routed
   eco_parasitics
+
+  # Setup on the new wires
+  # The rounds' hold buffers and routes move setup too. The top of run t25
+  # ended at -16.1 ps on 11 endpoints that the first setup repair had met, so
+  # setup is repaired here first and hold repair then keeps its slack.
+  if {$setup < 0} {
+    foreach object $::eco_setup_exempt {
+      $object setDoNotTouch 1
+    }
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$::eco_setup_options
+    foreach object $::eco_setup_exempt {
+      $object setDoNotTouch 0
+    }
+  }
   if {[catch {repair_timing -hold -hold_margin $::eco_final_hold_margin -setup_margin 0} message]} {
     puts "WARNING: hold repair on the new wires stopped: $message"
   }
