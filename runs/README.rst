@@ -1156,6 +1156,39 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      -
      -
      - r30
+   * - x8
+     - d389069
+     - ``raster_crossbar`` (synthesis to global route at eight threads, empty build folder, beside a5)
+     - global route (1,067 s, 3.8 GB); the same figures as xs; not routed, xr went on in its place
+     - -110.7
+     - -227.4
+     - -30.4 (69 endpoints)
+     - 0
+     - not routed
+     - 199.6 x 115.6
+     - r31
+   * - xr
+     - 728e0eb (each arrival's entry index decoded ahead of its register)
+     - ``raster_crossbar`` (synthesis to global route at four threads; detailed route at ten threads without a pass bound, beside a5)
+     - detailed route running (60,019 violations after the first pass, 4 after 19 passes, 4 h 22 min; peak 31.4 GB)
+     - -12.1 (global route)
+     - -16.2
+     - -56.6 (47 endpoints)
+     - 0 (wire 954,793 um against x8's 1,019,612)
+     - running (4 router violations)
+     - 199.6 x 115.6
+     - r31
+   * - a5
+     - d389069 (ECO stage at 44e4601)
+     - ``ring_slice`` (four threads, synthesis to GDS, empty build folder, beside x8 and xr)
+     - ECO stage running (detailed route: 7,240 after the first pass, 0 after 42, 3,293 s, 9.1 GB; the ECO's route left 18 after its 30 passes)
+     - -93.5 (global route)
+     - -544.0
+     - -54.2 (477 endpoints)
+     - 214 (over banks 2 and 3 at the north end of the channel between them)
+     - 0 after the detailed route; ECO stage running
+     - 126.1 x 115.6
+     - r31
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1186,4 +1219,6 @@ routing pass and the crossbar's slew repair before routing (x3, x4), r28 the top
 routed partition views (t23), its sign-off s17 and flat timing f4, r29 the ports' reference
 register picked on timed clock wires, the V7 pads of the top's stacks and the top on both
 (t24), r30 the scan enable tree built by location (xs), the crossbar's clock on M4 and M5
-(xs2, rejected), its route without a pass bound (x7) and the top on the 120 nm pitch (t25).
+(xs2, rejected), its route without a pass bound (x7) and the top on the 120 nm pitch (t25),
+r31 the crossbar's entry index decoded ahead of its arrival register (xr), its unbounded
+route, and the slice rebuilt from an empty build folder (a5).

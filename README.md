@@ -24,7 +24,7 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 | Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s15 |
 | Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s15 |
 | Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s15 |
-| Cells, all levels | about 110,000 | 126,383 standard cells at synthesis (slice 13,722 each, crossbar 59,054, top 12,441) | flow synthesis at e9f4766, the top's at 8f2721e ([r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst)) |
+| Cells, all levels | about 110,000 | 126,105 standard cells at synthesis (slice 13,722 each, crossbar 58,781, top 12,436) | flow synthesis at 728e0eb (runs a5, xr and the top's synthesis; [r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst), [r31](runs/r31_arrival_decode_and_rebuild.rst)) |
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
@@ -94,16 +94,31 @@ README's commit. e6a5b1f builds the `scan_enable` tree by location, which took t
 crossbar's worst tree slew at global route from 930 to 132 ps and 7% of its wire away
 (trial xs, [r30](runs/r30_scan_enable_tiles_and_t25.rst)); no routed crossbar has it yet.
 
+At 728e0eb each arrival register of the crossbar also holds its entry index decoded into
+one bit per pool entry, so that each entry's clock gate enable is one gate after a flop
+(Specification, RTL freeze). On it the crossbar's global route (run xr) reads setup -12.1
+ps against x8's -110.7 ps on the previous netlist, with 6% less wire, but hold -56.6 ps
+against -30.4 ps on `scan_in` paths into chain heads. xr's detailed route, without a pass
+bound at ten threads, left 60,019 violations after its first pass (x7: 75,660) and 4 after
+19 passes in 4 h 22 min, and it was still running at this README's commit, so no routed
+crossbar on the new tree or the new netlist has a sign-off yet
+([r31](runs/r31_arrival_decode_and_rebuild.rst)). The slice built again from synthesis
+on the new tree (a5) repeats a4's figures up to a clean detailed route, but its ECO stage's
+route of every net left 18 violations after its 30 passes (a3: none) beside the overflow
+at the north end of the SRAM channel between banks 2 and 3; a5's ECO stage was still
+running at this README's commit.
+
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
 | `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
 | `gunzburg_atr` | t24 (a2a070d) on the routed views of slice a3 and crossbar x2: routed, ECO stage two rounds, no router violation; t25 (b5235ff) on the 120 nm stack pitch, setup -16.1 ps in s19 (stopped after its grid check) | s18 (a2a070d) | FAIL: 25 checks pass, slack, clocks, routing, power and IR drop among them; DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open; the slack check fails only because its pending row was still listed | r28, r29 |
 
-The RTL is frozen at bdace5d (`SLOTS` = 192). Four changes followed, each with its reason
+The RTL is frozen at bdace5d (`SLOTS` = 192). Five changes followed, each with its reason
 in the specification (Specification, RTL freeze): assertions at e9f4766, the register
-file's clear decode at c22c180 and d8cdf4e, and at 8f2721e the top stations whose valid
-comes from a partition output or a top input. CI passed on the landing of 01bfe42 (1,270
+file's clear decode at c22c180 and d8cdf4e, at 8f2721e the top stations whose valid
+comes from a partition output or a top input, and at 728e0eb the crossbar's arrival index
+decoded ahead of its register. CI passed on the landing of 01bfe42 (1,270
 s, empty build folder and HOME).
 
 ## Signed off and open
@@ -156,9 +171,13 @@ Open (every miss stands in `signoff/pending` with its figure):
   So the pin plan is not what limits the route; the wire that the response storage needs on the two horizontal layers inside
   the specification's outline does (M2 and M4 at 65 to 75% of their tracks with either
   plan). v1 also widens every clock gate's tree to the block's width, so it stays a trial.
-- The crossbar under the derived budgets misses setup by 80.0 ps at global route (g13 and
-  m1), and a whole crossbar build takes longer than the six hours that `make signoff` must
-  fit, so a clean rebuild of every level in one session is open.
+- The crossbar's setup: its gate enable paths missed by 80.0 to 110.7 ps at global route
+  (g13, m1, x8). With the arrival decode of 728e0eb, xr reads -12.1 ps there, on an input
+  path through hold buffers and the new decode, but hold -56.6 ps on `scan_in` paths, and
+  the crossbar has no ECO stage ([r31](runs/r31_arrival_decode_and_rebuild.rst)). A whole
+  crossbar build still takes longer than the six hours that `make signoff` must fit (xr's
+  route alone ran past 4 h 22 min), so a clean rebuild of every level in one session is
+  open.
 - The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
   stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
   least 110 nm once pdngen lengthens them to 70 nm. The grid sets 120 nm since b5235ff, and
@@ -184,13 +203,16 @@ Open (every miss stands in `signoff/pending` with its figure):
 - Every level's stages are stale at a2a070d and again at e6a5b1f, since both changes are
   in the shared stage scripts; the slice's s15 and the crossbar's s16 stand for d89a33b,
   and the top's t25 for b5235ff.
-- The slice on e6a5b1f (run a4): its global route ends with 214 overflow at the north end
-  of the SRAM channel between banks 2 and 3, which the slice's runs since g3 did not have, and reads
-  setup -93.5 ps; the cause is not diagnosed, and the slice's sign-off stands on s15
-  ([r30](runs/r30_scan_enable_tiles_and_t25.rst)).
+- The slice on e6a5b1f (runs a4 and a5): its global route ends with 214 overflow in
+  gcells without horizontal capacity over banks 2 and 3, beside the north end of the SRAM
+  channel between them, where three buffers of the new `scan_enable` tree stand; no trial
+  has shown the cause yet. The detailed route still ends clean, but a5's ECO route left 18
+  violations after its 30 passes, so the slice's sign-off stands on s15
+  ([r30](runs/r30_scan_enable_tiles_and_t25.rst), [r31](runs/r31_arrival_decode_and_rebuild.rst)).
 - The top's setup in s19 on t25: -16.1 ps on 11 endpoints (slice 3's status outputs into
-  its link's first event station), after an ECO stage that repairs setup only before its
-  hold rounds ([r30](runs/r30_scan_enable_tiles_and_t25.rst)).
+  its link's first event station), after an ECO stage that repaired setup only before its
+  hold rounds ([r30](runs/r30_scan_enable_tiles_and_t25.rst)). Since 44e4601 each last
+  round repairs setup too; the top has not been built on it.
 - Surviving mutants: in the slice, one changes only which queued read goes first. The
   interface leaves that order free where reads meet on one bank (Interface, Raster reads
   and responses), and the bench matches responses by tag, so no port-level test can tell
