@@ -60,6 +60,11 @@ the free list write at the tail position that the specification shows to be invi
      - 1,067 s at eight threads, 3.8 GB
      - 747 s at four threads, 3.8 GB
 
+xr's congestion maps (``runs/img/raster_crossbar_xr_congestion.png``: M2 and M3 above,
+M4 and M5 below) look like those of xs. M2 and M4 stand near their limit over most of the
+core, with lighter columns between the entry groups, and M5 is mostly free between its
+power straps.
+
 xr's worst setup path is now an input path: ``slice_response_entry[0]``, with its 570 ps
 input delay, through three hold buffers (95 ps) and the new decode (an INVx1 and an
 AND3x1, 92 ps) into bit 138 of slice 0's arrival register, whose gate clocks it 66 ps
@@ -93,7 +98,8 @@ router's counts after each pass, against x7's on the old tree and netlist (recor
 
 The first pass leaves a fifth fewer violations than x7's, and the first eight passes took
 3 h 18 min against x7's 5 h 9 min. The peak memory is 31.4 GB (x7: 33.5 GB). After 19
-passes and 4 h 22 min of routing, 4 violations were left, and the router was still running at the
+passes and 4 h 22 min of routing, 4 violations were left, and 2 after 31 passes, 5 h 10 min
+after the stage began (passes 27 to 31 all left 2). The router was still running at the
 commit of this record, so its end, the crossbar's finish, views and GDS, and a sign-off
 of xr are not in it.
 
@@ -123,7 +129,12 @@ no trial has shown it yet.
 The ECO stage shows what that costs. Its route of every signal net stopped after its 30
 passes with 18 violations (the slice's a3: none), and the named nets, among them bank 0's
 ``row[2]`` and ``write_data`` bits and the export writer's gated clock, were routed again
-twice, with 38 and then about 60 violations left. The stage was still running at the
+twice, with 38 and then about 60 violations left. Its first last round found::
+
+    ECO: round 1 finds setup 3.6 ps, hold -5.0 ps, 2 slew misses, 11 inputs short of the FF reference
+
+so it repaired no setup, and the route of that round stood at about 105 violations after
+its first passes. The stage was still running at the
 commit of this record, so a5 has no finished database or sign-off yet, and the slice's
 sign-off stands on s15 (a3, the old tree).
 
