@@ -1170,12 +1170,12 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - xr
      - 728e0eb (each arrival's entry index decoded ahead of its register)
      - ``raster_crossbar`` (synthesis to global route at four threads; detailed route at ten threads without a pass bound, beside a5)
-     - detailed route running (60,019 violations after the first pass, 4 after 19 passes, 4 h 22 min, 2 after 31 passes; peak 31.4 GB)
+     - detailed route running (60,019 violations after the first pass, 4 after 19 passes, 4 h 22 min, 2 after 31 passes, 1 after 49 passes, 50th pass running 6 h 33 min after the start; peak 31.4 GB)
      - -12.1 (global route)
      - -16.2
      - -56.6 (47 endpoints)
      - 0 (wire 954,793 um against x8's 1,019,612)
-     - running (2 router violations)
+     - running (1 router violation)
      - 199.6 x 115.6
      - r31
    * - a5

@@ -99,7 +99,10 @@ router's counts after each pass, against x7's on the old tree and netlist (recor
 The first pass leaves a fifth fewer violations than x7's, and the first eight passes took
 3 h 18 min against x7's 5 h 9 min. The peak memory is 31.4 GB (x7: 33.5 GB). After 19
 passes and 4 h 22 min of routing, 4 violations were left, and 2 after 31 passes, 5 h 10 min
-after the stage began (passes 27 to 31 all left 2). The router was still running at the
+after the stage began (passes 27 to 31 all left 2). Passes 45 to 49 left 1, each on one
+thread, and the 50th pass had run for 49 minutes at about seven cores when this record
+was last brought up to date, 6 h 33 min after the stage began. The router writes no
+database before its end, so a route stopped with the session is lost. It was still running at the
 commit of this record, so its end, the crossbar's finish, views and GDS, and a sign-off
 of xr are not in it.
 

@@ -100,7 +100,7 @@ one bit per pool entry, so that each entry's clock gate enable is one gate after
 ps against x8's -110.7 ps on the previous netlist, with 6% less wire, but hold -56.6 ps
 against -30.4 ps on `scan_in` paths into chain heads. xr's detailed route, without a pass
 bound at ten threads, left 60,019 violations after its first pass (x7: 75,660), 4 after
-19 passes in 4 h 22 min and 2 after 31 passes, and it was still running at this README's commit, so no routed
+19 passes in 4 h 22 min, 2 after 31 passes and 1 after 49 passes (6 h 33 min), and it was still running at this README's commit, so no routed
 crossbar on the new tree or the new netlist has a sign-off yet
 ([r31](runs/r31_arrival_decode_and_rebuild.rst)). The slice built again from synthesis
 on the new tree (a5) repeats a4's figures up to a clean detailed route, but its ECO stage's
@@ -176,7 +176,7 @@ Open (every miss stands in `signoff/pending` with its figure):
   path through hold buffers and the new decode, but hold -56.6 ps on `scan_in` paths, and
   the crossbar has no ECO stage ([r31](runs/r31_arrival_decode_and_rebuild.rst)). A whole
   crossbar build still takes longer than the six hours that `make signoff` must fit (xr's
-  route alone ran past 5 h 10 min), so a clean rebuild of every level in one session is
+  route alone ran past 6 h 33 min), so a clean rebuild of every level in one session is
   open.
 - The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
   stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
