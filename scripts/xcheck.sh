@@ -40,7 +40,7 @@ workaround() {
     echo "XCHECK FAIL: the Icarus workaround no longer matches $file" >> "$out"
     finish 1
   fi
-  sed -i "${line}s/.*/$new/" "$file"
+  sed -i "${line}s/.*/$(printf '%s' "$new" | sed 's/[&/\\]/\\&/g')/" "$file"
 }
 workaround "$build/rtl/queue_switch.sv" \
   "  logic [RASTERS-1:0][SLICES-1:0]  push;" \
@@ -48,6 +48,14 @@ workaround "$build/rtl/queue_switch.sv" \
 workaround "$build/rtl/response_router.sv" \
   "  logic [SLICES-1:0][RASTERS-1:0]      arrival_valid;" \
   "  logic [RASTERS-1:0] arrival_valid [SLICES-1:0];"
+# It cannot read one bit of a two-dimensional packed array either when the
+# first index varies in a loop, so the copy takes those bits by a shift.
+workaround "$build/rtl/response_buffer.sv" \
+  "        write_select[e][i] = arrival_valid[FIRST_SLICE + i] & arrival_slot[FIRST_SLICE + i][INDEX];" \
+  "        write_select[e][i] = arrival_valid[FIRST_SLICE + i] & 1'(arrival_slot[FIRST_SLICE + i] >> INDEX);"
+workaround "$build/rtl/response_buffer.sv" \
+  "        arrival_tag[s] = arrival_tag[s] | (tags[e] & {TAG_BITS{arrival_slot[s][i]}});" \
+  "        arrival_tag[s] = arrival_tag[s] | (tags[e] & {TAG_BITS{1'(arrival_slot[s] >> i)}});"
 
 if [ -n "$fault" ]; then
   cp -r "$build/rtl" "$build/rtl_good"
