@@ -58,6 +58,7 @@ set_input_delay {*}$core -min 85 [get_ports rst_n]
 set_input_delay {*}$core -max 450 [get_ports scan_enable]
 set_input_delay {*}$core -min 0 [get_ports scan_enable]
 set_input_delay {*}$core -max 735 [get_ports scan_in*]
-set_input_delay {*}$core -min 10 [get_ports scan_in*]
+# Slice 1's scan_out holds its value until 300 ps after its edge.
+set_input_delay {*}$core -min 250 [get_ports scan_in*]
 set_output_delay {*}$core -max 270 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -29,4 +29,7 @@ set_input_delay {*}$core -min 30 [get_ports rst_n]
 # Scan ports
 set_input_delay {*}$core -min 0 [get_ports scan_enable]
 set_input_delay {*}$core -min 20 [get_ports scan_in*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The chain's last lockup latch opens at the falling edge, so scan_out changes
+# no earlier than 300 ps after the mean arrival. The crossbar's scan_in minimum
+# counts on it.
+set_output_delay {*}$core -min -300 [get_ports scan_out*]

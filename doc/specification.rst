@@ -924,6 +924,16 @@ Port budgets
    5 ps. The ``-min`` budget is the smallest top part at FF or SS, rounded down, and 0 on
    an output that drives another partition.
 
+   The scan links are the one exception. Every partition's chain leaves through a lockup
+   latch that opens at the falling edge, 454.5 ps after the rising one, so a partition's
+   ``scan_out`` can promise more than 0. The slice's ``-min`` of -300 ps at ``scan_out``
+   holds it to changing no earlier than 300 ps after its mean clock arrival, and its own
+   sign-off checks that. The crossbar's ``scan_in`` is always driven by slice 1's
+   ``scan_out``, so its ``-min`` counts on the promise: 300 ps plus 29.4 ps of top wire at
+   FF, less up to 79 ps between the two levels' mean arrivals, gives 250 ps. The slice's
+   own ``scan_in`` keeps 20 ps, because in slice 0 it comes from the top's ``scan_in``
+   port, whose functional minimum is 0.
+
    The crossbar and the slices drive each other's pins directly, with no repeater on the
    top's M6 and M7 wire, and the wire costs more than its own delay (W). It loads the
    sending partition's driver with up to 65 fF, which adds ΔA over its delay at 10 fF (from
@@ -1063,7 +1073,7 @@ Port budgets
       * - slice ``scan_in*``, ``scan_out*``
         - slice, crossbar, top
         - 750 / 0, 290 / 0
-        - 760 / 20, 345 / 0
+        - 760 / 20, 345 / -300
         - 99.1 / 93.6
         - see links
         - 219.7
@@ -1140,7 +1150,7 @@ Port budgets
       * - crossbar ``scan_in*``, ``scan_out*``
         - slice 1, slice 2
         - 750 / 0, 290 / 0
-        - 735 / 10, 270 / 0
+        - 735 / 250, 270 / 0
         - 30.7 and 45.0 / 29.4 and 42.1
         - see links
         - 67.1, 126.9
@@ -1205,13 +1215,15 @@ Shift budgets
    hold path outside a partition pin. So every input and output group of the slice keeps
    its functional minimum in the shift mode too: 10 ps at the ``export_*`` inputs and
    20 ps at their outputs, 5 ps at ``retire_*``, 30 ps at ``limit_*`` and ``rst_n``,
-   -5 ps at ``status_*`` and ``event_*``, 20 ps at ``scan_in``, and 0 at ``read_*``,
-   ``read_credit``, ``response_*`` and ``scan_out``. Both of the slice's modes read them
+   -5 ps at ``status_*`` and ``event_*``, 20 ps at ``scan_in``, -300 ps at ``scan_out``,
+   and 0 at ``read_*``, ``read_credit`` and ``response_*``. Both of the slice's modes read them
    from one file, ``constraints/ring_slice.ports.sdc``. Before that the shift mode kept
    0 at every input but ``scan_in`` and ``rst_n``, and on d7 (sign-off s9, slack alone)
    it missed hold by 14.9 ps at FF at ``limit_waves[0]``, whose functional minimum is
    30 ps. The crossbar's shift constraints keep its functional minimum at ``scan_in``
-   (10 ps) and ``rst_n`` (85 ps), and 0 at its other pins.
+   (250 ps) and ``rst_n`` (85 ps), and 0 at its other pins. In the shift mode the slice's
+   last latch opens 5 ns after the edge, so the 300 ps promise at its ``scan_out`` holds
+   there too.
 
 Slice scan ports
    Both scan budgets count from the mean clock arrival of the slice's registers. A port's
@@ -1239,8 +1251,18 @@ Slice scan ports
    The latch is therefore clocked from the input of the nearest leaf of the ungated tree,
    about 35 ps ahead of the mean at SS, which keeps it inside the 45.45 ps window around
    the mean that the clock check holds at port registers. It launches at the falling edge,
-   so its hold is not at stake. In run d7 the worst ``scan_out`` path has
+   so its hold is not at stake. The ``-min`` budget of -300 ps (Port budgets) turns
+   that into a promise that the slice's sign-off checks. In run d7 the worst ``scan_out`` path has
    11.1 ps of setup at SS, with its latch about 38 ps ahead of the mean.
+
+Crossbar scan ports
+   Behind ``scan_in`` the crossbar keeps 882 - 735 = 147 ps. Its registers' insertion
+   delay is about 490 ps at SS, so the derates take about 49 ps from the window at the
+   reference and as much again at the chain's first flop, and with a ``-min`` of 10 ps no
+   first flop could meet both setup and hold at SS. On the global route of run xr the
+   worst chain, from ``scan_in[7]``, had 43.9 ps of setup and -56.5 ps of hold at SS, and
+   ``scan_in[0]`` 3.1 and -28.9 ps. With the 250 ps minimum of the scan link the same
+   database reads 183.5 and 211.1 ps of hold at SS on those two chains.
 
 Latency
    Nine planned cycles leave 3 of the 12, of which up to two may be taken by a mid-strip

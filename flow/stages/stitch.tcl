@@ -379,6 +379,35 @@ proc scan_enable_tiles {loads size} {
   return $tiles
 }
 
+# A buffer whose tile centre falls over an SRAM or in a channel between two
+# SRAMs goes up to the band above them. In the slice, three first level
+# buffers in the north end of the channel between banks 2 and 3 came with 214
+# overflow over the banks' edges there, on the banks' write data (run a4).
+set macro_boxes [lmap sram [instances_of fakeram_256x128] {$sram getBBox}]
+proc scan_enable_buffer_y {x y} {
+  set halo [expr {round(($::macro_halo + 1.0) * $::micron)}]
+  set west 0
+  set east 0
+  set top {}
+  foreach box $::macro_boxes {
+    if {$y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      lappend top [$box yMax]
+      if {$x >= [$box xMin] - $halo && $x < [$box xMax] + $halo} {
+        set west 1
+        set east 1
+      } elseif {[$box xMax] <= $x} {
+        set west 1
+      } else {
+        set east 1
+      }
+    }
+  }
+  if {$west && $east} {
+    return [expr {[tcl::mathfunc::max {*}$top] + $halo}]
+  }
+  return $y
+}
+
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set loads [lmap flop $chained {$flop findITerm SE}]
@@ -389,6 +418,7 @@ foreach iterm [$scan_enable getITerms] {
 }
 set depth 0
 set size 32
+set lifted 0
 while {[llength $loads] > $size} {
   set drivers {}
   foreach group [scan_enable_tiles $loads $size] {
@@ -398,8 +428,13 @@ while {[llength $loads] > $size} {
     [$buffer findITerm Y] connect $net
     set xs [lmap load $group {lindex [$load getAvgXY] 1}]
     set ys [lmap load $group {lindex [$load getAvgXY] 2}]
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set moved_y [scan_enable_buffer_y $x $y]
+    if {$moved_y != $y} {
+      incr lifted
+    }
+    $buffer setLocation $x $moved_y
     $buffer setPlacementStatus PLACED
     foreach load $group {
       $load connect $net
@@ -413,4 +448,4 @@ while {[llength $loads] > $size} {
 foreach load $loads {
   $load connect $scan_enable
 }
-puts "Scan enable tree: $depth levels"
+puts "Scan enable tree: $depth levels, $lifted buffers moved out of macro channels"
