@@ -1186,9 +1186,42 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - -544.0
      - -54.2 (477 endpoints)
      - 214 (over banks 2 and 3 at the north end of the channel between them)
-     - 0 after the detailed route; ECO stage running
+     - 0 after the detailed route; the ECO stage stopped with the session (about 105 left in its last round)
      - 126.1 x 115.6
      - r31
+   * - xt
+     - 958a661 (route saved after 24 passes)
+     - ``raster_crossbar`` (xr's global route, detailed route at ten threads beside b1 and b2)
+     - detailed route saved after 24 passes with 4 violations (16,812 s), the same pass figures as xr; going on from the save, 8 after four more passes
+     - -12.1 (global route)
+     - -16.2
+     - -56.6 (47 endpoints)
+     - 0
+     - 4 router violations at the save
+     - 199.6 x 115.6
+     - r32
+   * - b1
+     - 958a661 plus the tree buffers lifted out of the SRAM channels
+     - ``ring_slice`` (four threads, from global placement on a5's floorplan)
+     - global route (196,327 um)
+     - +1.8 (global route)
+     - 0
+     - -30.5 (169 endpoints)
+     - 0 (a5: 214)
+     - not routed
+     - 126.1 x 115.6
+     - r32
+   * - b2
+     - 96d255c
+     - ``ring_slice`` (four threads, from the scan stage)
+     - ECO stage running (detailed route 7,103 after the first pass, 0 after 14, 1,970 s, 8.9 GB; the ECO's route of every net left 14 after 30 passes, its reroutes 60 and 102, its first last round 179)
+     - -23.9 (extracted, before the ECO), -17.7 (first last round)
+     - -92.3
+     - -8.2 (26 endpoints, before the ECO)
+     - 0
+     - 179 router violations in the ECO stage's last route
+     - 126.1 x 115.6
+     - r32
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1221,4 +1254,6 @@ register picked on timed clock wires, the V7 pads of the top's stacks and the to
 (t24), r30 the scan enable tree built by location (xs), the crossbar's clock on M4 and M5
 (xs2, rejected), its route without a pass bound (x7) and the top on the 120 nm pitch (t25),
 r31 the crossbar's entry index decoded ahead of its arrival register (xr), its unbounded
-route, and the slice rebuilt from an empty build folder (a5).
+route, and the slice rebuilt from an empty build folder (a5). r32 the route saved after a set
+number of passes (xt), the slice's channel overflow taken away by lifting the tree buffers
+out of the SRAM channels (b1, b2), and the scan link budgets from the lockup latches.

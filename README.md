@@ -100,13 +100,25 @@ one bit per pool entry, so that each entry's clock gate enable is one gate after
 ps against x8's -110.7 ps on the previous netlist, with 6% less wire, but hold -56.6 ps
 against -30.4 ps on `scan_in` paths into chain heads. xr's detailed route, without a pass
 bound at ten threads, left 60,019 violations after its first pass (x7: 75,660), 4 after
-19 passes in 4 h 22 min, 2 after 31 passes and 1 after 49 passes (6 h 33 min), and it was still running at this README's commit, so no routed
-crossbar on the new tree or the new netlist has a sign-off yet
-([r31](runs/r31_arrival_decode_and_rebuild.rst)). The slice built again from synthesis
-on the new tree (a5) repeats a4's figures up to a clean detailed route, but its ECO stage's
-route of every net left 18 violations after its 30 passes (a3: none) beside the overflow
-at the north end of the SRAM channel between banks 2 and 3; a5's ECO stage was still
-running at this README's commit.
+19 passes in 4 h 22 min, 2 after 31 passes and 1 after 49 passes (6 h 33 min), and it was
+lost when its session stopped ([r31](runs/r31_arrival_decode_and_rebuild.rst)). Since
+958a661 the detailed route saves its database after a set number of passes and a later
+run goes on from the save; run xt repeats xr pass for pass and saved its route with 4
+violations after 24 passes (4 h 40 min), and it was still routing on from there at this
+README's commit, so no routed crossbar on the new netlist has a sign-off yet
+([r32](runs/r32_saved_route_and_scan_links.rst)).
+
+The slice built again from synthesis on the new tree (a5) kept 214 overflow at the north
+end of the SRAM channel between banks 2 and 3, where three tree buffers stood. Since
+96d255c a tree buffer whose tile centre falls over an SRAM or in an SRAM channel goes up
+to the band above, and the slice's global route (b1, b2) reads no overflow, setup +1.8 ps
+and hold -30.5 ps (a5: -93.5 and -54.2 ps). b2's detailed route ends clean after 14
+passes (a5: 42), but its ECO stage's routes do not: 14 violations after its route of every
+net, then 60, 102 and 179 after its reroutes, so the slice's sign-off still stands on s15.
+96d255c also sets the scan link budgets from the partitions' falling-edge lockup latches
+(slice `scan_out` promises 300 ps, crossbar `scan_in` takes 250 ps), which gives the
+crossbar's chain heads the hold window that the 10 ps minimum never left (Specification,
+Port budgets and Crossbar scan ports).
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
@@ -119,7 +131,8 @@ in the specification (Specification, RTL freeze): assertions at e9f4766, the reg
 file's clear decode at c22c180 and d8cdf4e, at 8f2721e the top stations whose valid
 comes from a partition output or a top input, and at 728e0eb the crossbar's arrival index
 decoded ahead of its register. CI passed on the landing of 01bfe42 (1,270
-s, empty build folder and HOME).
+s, empty build folder and HOME). It failed on 5a2db1c in the four-state reset check, whose
+Icarus copy of the RTL could not read the new arrival decode; d96d81f mends the copy.
 
 ## Signed off and open
 
@@ -174,7 +187,11 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar's setup: its gate enable paths missed by 80.0 to 110.7 ps at global route
   (g13, m1, x8). With the arrival decode of 728e0eb, xr reads -12.1 ps there, on an input
   path through hold buffers and the new decode, but hold -56.6 ps on `scan_in` paths, and
-  the crossbar has no ECO stage ([r31](runs/r31_arrival_decode_and_rebuild.rst)). A whole
+  the crossbar has no ECO stage ([r31](runs/r31_arrival_decode_and_rebuild.rst)). Those
+  paths had no window at all with a 10 ps minimum budget; the 250 ps minimum of 96d255c
+  gives them 183.5 ps or more on xr's global route, timed with the new constraints, but
+  no crossbar has been built on it, and the worst hold endpoint then becomes an internal
+  chain path (-10.9 ps at FF at global route) ([r32](runs/r32_saved_route_and_scan_links.rst)). A whole
   crossbar build still takes longer than the six hours that `make signoff` must fit (xr's
   route alone ran past 6 h 33 min), so a clean rebuild of every level in one session is
   open.
@@ -203,11 +220,13 @@ Open (every miss stands in `signoff/pending` with its figure):
 - Every level's stages are stale at a2a070d and again at e6a5b1f, since both changes are
   in the shared stage scripts; the slice's s15 and the crossbar's s16 stand for d89a33b,
   and the top's t25 for b5235ff.
-- The slice on e6a5b1f (runs a4 and a5): its global route ends with 214 overflow in
-  gcells without horizontal capacity over banks 2 and 3, beside the north end of the SRAM
-  channel between them, where three buffers of the new `scan_enable` tree stand; no trial
-  has shown the cause yet. The detailed route still ends clean, but a5's ECO route left 18
-  violations after its 30 passes, so the slice's sign-off stands on s15
+- The slice on e6a5b1f (runs a4 and a5) ended its global route with 214 overflow beside
+  the north end of the SRAM channel between banks 2 and 3, where three buffers of the new
+  `scan_enable` tree stood. With those buffers lifted out of the channels (96d255c, runs
+  b1 and b2) the overflow is gone and the detailed route ends clean in 14 passes, but the
+  ECO stage's routes still end with violations (b2: 14 after its route of every net, then
+  60, 102 and 179 after its reroutes, each of which takes every net again), so the
+  slice's sign-off stands on s15
   ([r30](runs/r30_scan_enable_tiles_and_t25.rst), [r31](runs/r31_arrival_decode_and_rebuild.rst)).
 - The top's setup in s19 on t25: -16.1 ps on 11 endpoints (slice 3's status outputs into
   its link's first event station), after an ECO stage that repaired setup only before its
