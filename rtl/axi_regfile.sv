@@ -35,7 +35,6 @@ module axi_regfile
   output logic [1:0]                             s_axi_rresp,
 
   // configuration to the slices, on aclk
-  output logic [SLICES-1:0]                      config_valid,
   output logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] limit_waves,
   output logic [SLICES-1:0][LINE_COUNT_BITS-1:0] limit_lines,
 
@@ -124,8 +123,8 @@ module axi_regfile
   localparam int WAVE_FIELD_BITS = 4;
 
   function automatic logic [WAVE_COUNT_BITS-1:0] clamp_waves(input logic [WAVE_FIELD_BITS-1:0] value);
-    if (value == '0) begin
-      return WAVE_COUNT_BITS'(1);
+    if (value < WAVE_FIELD_BITS'(WAVE_LIMIT_MIN)) begin
+      return WAVE_COUNT_BITS'(WAVE_LIMIT_MIN);
     end
     if (value > WAVE_FIELD_BITS'(WAVES)) begin
       return WAVE_COUNT_BITS'(WAVES);
@@ -248,15 +247,12 @@ module axi_regfile
                     : AXI_DATA_BITS'(watermark[s]);
     assign merged = LINE_COUNT_BITS'(merge(present, write_data, write_strobe));
 
-    // The link to the slice carries every change, the reset's too
     always_ff @(posedge aclk) begin
       if (!axi_rst_n) begin
         limit_waves[s] <= WAVE_COUNT_BITS'(WAVES);
         limit_lines[s] <= LINE_COUNT_BITS'(LINES);
         watermark[s] <= LINE_COUNT_BITS'(LINES);
-        config_valid[s] <= 1'b1;
       end else begin
-        config_valid[s] <= config_write & (write_word != WORD_WATERMARK);
         if (config_write && write_word == WORD_WAVE_LIMIT) begin
           limit_waves[s] <= clamp_waves(merged[WAVE_FIELD_BITS-1:0]);
         end

@@ -573,7 +573,6 @@ module gunzburg_atr
   );
 
   // Register file side of the links
-  logic [SLICES-1:0]                      config_valid;
   logic [SLICES-1:0][WAVE_COUNT_BITS-1:0] limit_waves;
   logic [SLICES-1:0][LINE_COUNT_BITS-1:0] limit_lines;
   logic [SLICES-1:0]                      event_valid;
@@ -591,30 +590,20 @@ module gunzburg_atr
     localparam int STAGES = config_stages(s);
 
     // Limits out to the slice
-    logic [STAGES:0]                  config_link_valid;
-    logic [STAGES:0][CONFIG_BITS-1:0] config_link_data;
+    // The limits travel as levels and every stage loads at every edge, so a
+    // value that meets a core reset on its way still arrives.
+    logic [STAGES:0][CONFIG_BITS-1:0] config_link;
 
-    assign config_link_valid[0] = config_valid[s];
-    assign config_link_data[0] = {limit_waves[s], limit_lines[s][LINE_COUNT_BITS-1:BLOCK_SHIFT]};
+    assign config_link[0] = {limit_waves[s], limit_lines[s][LINE_COUNT_BITS-1:BLOCK_SHIFT]};
 
     for (genvar j = 0; j < STAGES; j++) begin : g_config
-      localparam bit WEST = 2 * (j + 1) < STAGES;
-
-      bus_station #(
-        .WIDTH (CONFIG_BITS)
-      ) u_station (
-        .clk         (clk),
-        .rst_n       (WEST ? regfile_rst_n[s] : site_rst_n[slice_site(s)]),
-        .scan_enable (scan_enable),
-        .in_valid    (config_link_valid[j]),
-        .in_data     (config_link_data[j]),
-        .out_valid   (config_link_valid[j+1]),
-        .out_data    (config_link_data[j+1])
-      );
+      always_ff @(posedge clk) begin
+        config_link[j+1] <= config_link[j];
+      end
     end
 
-    assign slice_limit_waves[s] = config_link_data[STAGES][BLOCK_BITS +: WAVE_COUNT_BITS];
-    assign slice_limit_lines[s] = {config_link_data[STAGES][BLOCK_BITS-1:0], BLOCK_SHIFT'(0)};
+    assign slice_limit_waves[s] = config_link[STAGES][BLOCK_BITS +: WAVE_COUNT_BITS];
+    assign slice_limit_lines[s] = {config_link[STAGES][BLOCK_BITS-1:0], BLOCK_SHIFT'(0)};
 
     // Events and occupancy back to the register file, with one more station
     // at its end so that the counters start from a local register. The first
@@ -684,7 +673,6 @@ module gunzburg_atr
     .s_axi_rready         (s_axi_rready),
     .s_axi_rdata          (s_axi_rdata),
     .s_axi_rresp          (s_axi_rresp),
-    .config_valid         (config_valid),
     .limit_waves          (limit_waves),
     .limit_lines          (limit_lines),
     .event_valid          (event_valid),

@@ -21,7 +21,8 @@ package gunzburg_atr_pkg;
   localparam int COUNT_BITS = 6;
   localparam int CREDIT_LINES = 256;
   localparam int MAX_CREDITS = 2;
-  localparam int LINE_LIMIT_MIN = 256;
+  localparam int WAVE_LIMIT_MIN = 2;
+  localparam int LINE_LIMIT_MIN = 512;
 
   // Raster side
   localparam int RASTERS = 4;

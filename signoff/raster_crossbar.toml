@@ -71,10 +71,11 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.27]
 
+# Slice 1's scan_out promise (Specification, Crossbar scan ports)
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.01, 0.735]
+input_ns = [0.25, 0.735]
 
 # scan_enable, held by case analysis in this mode
 [[timing.port]]
@@ -91,7 +92,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.010, 6.0]
+input_ns = [0.25, 6.0]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -61,10 +61,11 @@ name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.03, 0.11]
 
+# The lockup latch's promise to the crossbar (Specification, Slice scan ports)
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.345]
+output_ns = [-0.3, 0.345]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -113,7 +114,7 @@ input_ns = [0.03, 6.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 4.5]
+output_ns = [-0.3, 4.5]
 
 [[timing.port]]
 name = ["scan_in*"]
