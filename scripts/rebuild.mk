@@ -69,7 +69,7 @@ rebuild-flat-timing: $(foreach level,$(FLOW_LEVELS),rebuild-signoff-$(level))
 # top's routes (14.1 GB at four threads in run t10) beside the crossbar's sign-off.
 ifneq ($(filter rebuild,$(MAKECMDGOALS)),)
 FLOW_THREADS_ring_slice      := 4
-FLOW_THREADS_raster_crossbar := 8
+FLOW_THREADS_raster_crossbar := 10
 FLOW_THREADS_gunzburg_atr    := 8
 
 # A partition's views one corner at a time, then its GDS and hand-off
