@@ -319,10 +319,10 @@ report_timing_stage 10_eco_placed
 # Nets on changed cells get new global routes. The router then routes every
 # signal net again on its guides: it reads back a routed database with
 # violations that it cannot fix in nets it did not route, and a first try
-# that kept the untouched wires stopped at about 820 violations. The slice's
-# first full run reached 8 violations in 13 iterations and 4 in 27, then
-# stayed at 4 for another 20 iterations of up to 15 minutes each, so the
-# route stops after 30 and the nets that it names are routed again.
+# that kept the untouched wires stopped at about 820 violations. The route
+# runs to the router's own last pass. Its first three passes on a routed
+# database take every net again, so a short route followed by a reroute of
+# the nets that it names ends with more violations than it started with.
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -332,7 +332,8 @@ foreach net [$block getNets] {
 if {[info exists route_threads]} {
   set_thread_count $route_threads
 }
-eco_detailed_route 30
+set eco_route_passes 64
+eco_detailed_route $eco_route_passes
 
 # Slews on the new wires
 # Whatever the route still took past the limit, the driver takes the fastest
@@ -344,33 +345,6 @@ dict for {name inst} [eco_slew_drivers [eco_slew_violators]] {
   $inst swapMaster $master
   puts "ECO: $name takes [$master getName] on the new wires"
 }
-
-# Violations left
-# The nets that the router still names lose their wires and are routed again
-# among the others, at most twice.
-proc eco_route_named_nets {} {
-  set block [ord::get_db_block]
-  foreach round {1 2} {
-    set report [read [set file [open $::build/reports/10_eco_drc.rpt]]]
-    close $file
-    set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
-    set nets {}
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lappend nets $net
-      }
-    }
-    if {![llength $nets]} break
-    puts "ECO: route again, round $round: [lmap net $nets {$net getName}]"
-    file copy -force $::build/reports/10_eco_drc.rpt $::build/reports/10_eco_drc_$round.rpt
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    eco_detailed_route 10
-  }
-}
-eco_route_named_nets
 
 # Hold and slew on the new wires
 # The route above takes every net again, so what the repairs before it left
@@ -535,8 +509,7 @@ proc eco_last_round {round} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    eco_detailed_route 30
-    eco_route_named_nets
+    eco_detailed_route $::eco_route_passes
   }
 
   return 1
