@@ -168,9 +168,9 @@ named below are the testbench runs (``+test=NAME``) and the flow runs recorded i
      - Software writes a line limit of 128 or a wave limit of 0. No credit can be granted
        even on an empty ring, so the engine stops for good.
      - Low
-     - Limits are clamped from below to one wave and 256 lines.
+     - Limits are clamped from below to two waves and 512 lines.
      - ``ring_full`` and ``registers`` runs (every 4-bit WAVE_LIMIT value, line limits
-       below 256).
+       below 512).
    * - O1
      - Scan chain lengths and hold in shift mode were not reached by the review.
      - Open

@@ -55,39 +55,45 @@ edge of ``clk`` (``core_clk``, 1.1 GHz). The AXI4-Lite port and ``aresetn`` belo
 Core reset
 ^^^^^^^^^^
 
-``rst_n`` is pipelined across the strip, so a core reset takes effect exactly six ``clk``
-cycles after ``rst_n`` is first sampled low, in every level and at every port in the same
-cycle. It lasts as many cycles as ``rst_n`` was low (one cycle is enough) and ends six
-cycles after ``rst_n`` is first sampled high again. While it is in effect:
+``rst_n`` is pipelined across the strip, so a core reset acts six ``clk`` cycles after the
+pin, in every level and at every port in the same cycle. If ``rst_n`` is first sampled low
+at ``clk`` edge t and is low at L edges (one is enough), the state is cleared at edges
+t + 6 to t + L + 5, the readies are low at edges t + 7 to t + L + 6, and a transfer
+sampled at edge t + L + 7 is accepted. While the reset is in effect:
 
-* the rings, reference counts, wave tables, queues, response buffers and event counters
-  are cleared;
+* the rings, the line head, reference counts, wave tables, queues, response buffers, event
+  counters and sticky status are cleared (the line head to 0, so the first wave after the
+  reset has base 0);
 * ``export<e>_ready``, ``raster<r>_read_ready`` and ``raster<r>_retire_ready`` are low,
   and no credit or response is driven;
 * configuration registers keep their values, and the AXI4-Lite port keeps responding, but
   an access to a core-domain register answers SLVERR.
 
-The readies rise in the first cycle after the reset ends, and a transfer presented in that
-cycle is accepted. A core reset voids everything that was in flight: credits that an
-engine holds, waves allocated and not yet released, reads whose response has not been
-driven and retirements not yet applied. Transfers accepted in the six cycles between
-``rst_n`` falling and the reset taking effect are void too. Engines and raster units must
-discard credits, waves, read tags and the primitives they hold when they see ``rst_n``
-low, and start again from the first credit after the reset. A raster unit must never
-retire a primitive of a wave from before the reset. An allocation that arrives while the
+A core reset voids everything that was in flight: credits that an engine holds, waves
+allocated and not yet released, reads whose response has not been driven and retirements
+not yet applied. Transfers sampled at edges t to t + 6 are accepted and void too. Engines
+and raster units must discard credits, waves, read tags and the primitives they hold when
+they see ``rst_n`` low, and start again from the first credit after the reset. A raster
+unit must never retire a primitive of a wave from before the reset. An allocation that
+arrives while the
 slice has no credit outstanding, for example one made with a credit from before the
 reset, is ignored and counted as an export error.
 
 AXI reset
 ^^^^^^^^^
 
-An AXI reset takes effect two ``aclk`` cycles after ``aresetn`` is first sampled low and
-ends two ``aclk`` cycles after it is sampled high. While it is in effect, the AXI4-Lite
-ready and valid outputs are low, a transaction in progress is abandoned without a
-response, and the configuration registers return to their reset values (the full ring).
-The rings keep running. Credits then follow the wider limits. Core-domain registers,
-including the counters and sticky status, keep their values. An AXI transfer presented in
-the first cycle after the reset ends is accepted.
+If ``aresetn`` is first sampled low at ``aclk`` edge k and is low at L edges, the AXI state
+is cleared at edges k + 2 to k + L + 1, the ready and valid outputs are low at edges k + 3
+to k + L + 2, and a transfer sampled at edge k + L + 3 is accepted. A transaction in
+progress is abandoned without a response, and the configuration registers return to their
+reset values (the full ring). The rings keep running, and credits follow the restored
+limits as given under Credits. Core-domain registers, including the counters and sticky
+status, keep their values.
+
+``aresetn`` must be held low for at least three ``aclk`` cycles. A shorter pulse can leave a
+ready output high into the edge at which the reset acts, which accepts a transfer that is
+never answered, or leave a ``BVALID`` or ``RVALID`` high at the first edge that samples
+``aresetn`` high.
 
 Engine export
 -------------
@@ -160,14 +166,18 @@ after a core reset, and a credit names the entry that its allocation will get (t
 after those named by earlier credits). Slot ``32 * entry + v`` is the slot of vertex ``v``
 of that wave, which the engine passes to the raster units.
 
-The rule is evaluated on registered state, so a decision can lag the ring by a few cycles,
-always on the safe side. The entry and lines that a release frees count for credits from
-at most four cycles after the release. When the ring
-fills, the credit that would exceed the limit is withheld, and credits resume once
-releases make room. When a limit is lowered below the present occupancy, nothing is
-evicted and credits already granted stay valid: no credit is granted until the occupancy,
-with the credits outstanding, fits the new limit. A limit written over AXI governs every
-credit granted from eight ``clk`` cycles after the write response.
+The rule is evaluated on registered state, so a credit can come up to four cycles after
+the rule allows it, never before. The entry and lines that a release frees count for
+credits from at most four cycles after the release. When the ring fills, the credit that
+would exceed the limit is withheld, and credits resume once releases make room. When a
+limit is lowered below the present occupancy, nothing is evicted and credits already
+granted stay valid: no credit is granted until the occupancy, with the credits
+outstanding, fits the new limit.
+
+A limit written over AXI governs every credit granted from eight ``clk`` cycles after the
+write response. This holds also for a write whose response falls during or at the end of
+a core reset. After an AXI reset, the defaults govern every credit granted from eight
+``clk`` cycles after the first edge that clears the AXI state (edge k + 2 under AXI reset).
 
 Allocation
 ^^^^^^^^^^
@@ -183,8 +193,10 @@ Export beats
 Beats belong to the oldest allocated wave that is not yet export-done, so an engine
 exports its waves in allocation order, one after another. The first beat of a wave may
 come in the cycle after its allocation at the earliest. Within a wave the order of the
-``32 * N`` beats is free, and each pair of vertex and attribute should appear once. After
-``32 * N`` accepted beats the wave is export-done.
+``32 * N`` beats is free, and each pair of vertex and attribute should appear once. A pair
+sent twice writes its line twice, so the later beat stands (on attribute 0, its count
+too), and a pair left out keeps its line's old data. After ``32 * N`` accepted beats the
+wave is export-done.
 
 A beat with vertex ``v`` and attribute ``a`` writes line ``(base + 32 * a + v) mod 1024``.
 An attribute-0 beat also loads the reference count of slot ``32 * entry + v`` with
@@ -199,6 +211,10 @@ Export errors, each counted in ``EXPORT_ERRORS``:
 * a beat with no allocated wave waiting for beats is dropped;
 * a beat with ``attr`` at or above ``N`` is not written, but it counts toward the wave's
   ``32 * N`` beats.
+
+A credit counts as outstanding from the cycle before its pulse, so an allocation in that
+cycle or in the pulse's own cycle takes it and is not an error. After a core reset, the
+last cycle in which the readies are low is such a cycle for the first credit.
 
 Raster reads and responses
 --------------------------
@@ -251,10 +267,11 @@ One port per raster unit, ``r`` from 0 (west) to 3 (east).
 
 ``read_ready`` is registered. It falls when any of the port's four per-slice queues could
 fill, so a read to a lightly loaded slice can wait behind a full queue of another slice.
-Responses come back in any order and carry their tag. A port drives at most one response
-a cycle and responses have no backpressure, because a raster unit owns its tags: it has at
-most 32 reads outstanding and never reuses a tag before its response has returned. Every
-accepted read gets exactly one response.
+A request may change or be withdrawn while ``read_ready`` is low. Responses come back in
+any order and carry their tag. A port drives at most one response a cycle and responses
+have no backpressure, because a raster unit owns its tags: it has at most 32 reads
+outstanding and never reuses a tag before its response has returned. Every accepted read
+gets exactly one response.
 
 A read of slot ``s`` of slice ``i`` returns line ``(base + 32 * attr + v) mod 1024`` of
 that slice, where the wave entry is ``s >> 5``, ``v`` is ``s & 31``, and ``base`` is the
@@ -277,6 +294,10 @@ Read errors, each counted in ``READ_ERRORS`` and still answered with one respons
 * a slot at or above ``SLOTS`` (possible when ``SLOTS`` is not a power of two): the
   response data is zero.
 
+Whether a read has an error is decided when it reaches its slice. The 8-cycle rule holds
+for reads without error, and a read with an error may return a beat accepted after its
+handshake.
+
 A raster unit must read a wave's lines only after the wave is export-done and at least 8
 cycles after its last beat was accepted, and must retire a primitive only after every
 response to its reads of that primitive's vertices has returned. Otherwise a queued read
@@ -287,7 +308,9 @@ Latency. Without contention, a read of slice 3 by raster 0 returns its response 
 12 cycles after the request's handshake cycle, counted from that cycle to the cycle in
 which ``raster0_response_valid`` is high. This holds for every read of a stream that one
 raster unit sends into one slice at one read a cycle while no other port reads that slice,
-since a port's reads never wait for response entries held by its own earlier reads.
+since a port's reads never wait for response entries held by its own earlier reads. The
+bound holds for every pair of raster unit and slice, and ``read_ready`` stays high during
+such a stream.
 
 Raster retirements
 ------------------
@@ -316,14 +339,17 @@ Raster retirements
      - S (8) each
      - Slots of the primitive's three vertices
 
-``retire_ready`` is registered and behaves like ``read_ready``. Each slice applies one
-retirement a cycle. Each of the three slots decrements its reference count by one, so a
-slot named two or three times in one retirement drops by two or three. Retirements on one
-slot from several ports, or in consecutive cycles, all count, in any order. When every
-count of an export-done wave is zero, the wave is finished. Waves finish in any order,
-and a slice releases them in allocation order: the oldest wave is released once it is
-finished, together with every finished wave that follows it without a gap. A release
-frees the wave's entry and lines.
+``retire_ready`` is registered and behaves like ``read_ready``. A retirement may change or
+be withdrawn while ``retire_ready`` is low. Each slice applies one retirement a cycle.
+Each of the three slots decrements its reference count by one, so a slot named two or
+three times in one retirement drops by two or three. Retirements on one slot from several
+ports, or in consecutive cycles, all count, in any order. When every count of an
+export-done wave is zero, the wave is finished. Waves finish in any order, and a slice
+releases them in allocation order: the oldest wave is released once it is finished,
+together with every finished wave that follows it without a gap. A release frees the
+wave's entry and lines. A finished wave is released within 16 cycles of the retirement or
+beat that finished it, counted from the retirement's turn at its slice as under Events
+meeting a register write.
 
 Retire errors, counted per slot in ``RETIRE_ERRORS``, while the other slots of the same
 retirement still count:
@@ -333,7 +359,7 @@ retirement still count:
 * a slot at or above ``SLOTS`` is ignored.
 
 A retirement is legal only at least 8 cycles after the last beat of each of its waves was
-accepted.
+accepted. A primitive names vertices of at most two consecutive waves of its slice.
 
 AXI4-Lite register port
 -----------------------
@@ -345,7 +371,8 @@ A 32-bit AXI4-Lite slave with 12-bit addresses: ``s_axi_awvalid``, ``awready``,
 time. Address bits 1:0 are ignored. Writes honour ``wstrb`` per byte, except that any write
 to a counter clears it. Responses are OKAY (0), SLVERR (2) for a core-domain register
 while a core reset is in effect, and DECERR (3) for an address with no register, whose
-read data is zero. A write to a read-only register is ignored with OKAY.
+read data is zero. A write to a read-only register is ignored with OKAY. Bits outside a
+register's fields read as 0, and writes to them are ignored.
 
 Configuration registers run on ``aclk``. The counters, the sticky status and the watermark
 compare run on ``clk``, so that an event lasting one core cycle is never missed, and an
@@ -392,19 +419,25 @@ register is in the core domain and answers SLVERR during a core reset.
      - ``WAVE_LIMIT``
      - RW
      - 6 (``SLOTS / 32``)
-     - Bits 3:0: usable wave entries. A write is clamped to 1 to ``SLOTS / 32`` and reads
-       back clamped.
+     - Bits 3:0: the most wave entries in use at once. Entries are still taken in ring
+       order over all ``SLOTS / 32``. The field's value is clamped to 2 to ``SLOTS / 32``
+       and reads back clamped, and the bits above the field are ignored (a write of 0x10
+       reads 2).
    * - 0x04
      - ``LINE_LIMIT``
      - RW
      - 1024
-     - Bits 10:0: usable lines. A write is clamped to 256 to 1,024 and reads back clamped.
+     - Bits 10:0: usable lines. The field's value is clamped to 512 to 1,024 and reads
+       back clamped, and the bits above the field are ignored (a write of 0x800 reads 512).
+       Credits count lines in blocks of 32, so a limit acts as the multiple of 32 at or
+       below it (600 acts as 576).
    * - 0x08
      - ``WATERMARK``
      - RW
      - 1024
-     - Bits 10:0: occupancy in lines that sets ``STATUS`` bit 0. A write above 1,024 is
-       clamped to 1,024.
+     - Bits 10:0: occupancy in lines that sets ``STATUS`` bit 0. The field's value is
+       clamped to at most 1,024, and the bits above the field are ignored (a write of 0x800
+       reads 0).
    * - 0x0C
      - ``OCCUPANCY``
      - RO, core
@@ -414,8 +447,8 @@ register is in the core domain and answers SLVERR during a core reset.
      - ``STATUS``
      - W1C, core
      - 0
-     - Sticky. Bit 0: lines used reached ``WATERMARK``. Bit 1: retire error. Bit 2: read
-       error. Bit 3: export error.
+     - Sticky. Bit 0: lines used, as ``OCCUPANCY`` shows them, reached ``WATERMARK`` as it
+       stands. Bit 1: retire error. Bit 2: read error. Bit 3: export error.
    * - 0x14
      - ``LINES_WRITTEN``
      - RC, core
@@ -453,8 +486,9 @@ register is in the core domain and answers SLVERR during a core reset.
      - Export errors
 
 Counters are 32 bits and wrap. RC means that any write clears the counter. The lower bounds
-of the limits keep a credit possible on an empty ring. A wave limit of 0 or a line limit
-below 256 would stop the engine for good.
+of the limits keep a credit possible on an empty ring, and two consecutive waves of the
+largest size always fit, as a primitive that names vertices of two waves needs (Raster
+retirements).
 
 Events meeting a register write
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -463,11 +497,15 @@ Events meeting a register write
   those events. Events in consecutive core cycles, on either phase of ``aclk``, all count.
 * A write of 1 to a ``STATUS`` bit and an event that sets it in the same core cycle leave
   the bit set.
-* A counter or status bit reflects an event at the port within 16 core cycles. Software
-  that reads a counter sees some value between the counts before and after the events in
-  flight.
-* A limit write takes effect as described under Credits. ``OCCUPANCY`` may trail the
-  ring by a few cycles.
+* A counter or status bit reflects an event within 16 core cycles of it: an export beat
+  or allocation, a read response (``LINES_READ`` and ``READ_ERRORS`` may count it from the
+  read's handshake on), a retirement, or, for ``WAVES_RELEASED``, the retirement or beat
+  that finished the wave. A slice takes the retirements accepted for it one a cycle, so
+  while they wait, the 16 cycles count from a retirement's turn, which can come up to 32
+  cycles after its handshake. Software that reads a counter sees some value between the
+  counts before and after the events in flight.
+* A limit write takes effect as described under Credits. ``OCCUPANCY`` trails the ring by
+  at most 16 cycles.
 
 Transfers that meet
 -------------------
@@ -486,7 +524,7 @@ Transfers that meet
    * - Three retirement slots naming one slot
      - The count drops by three, saturating at zero with one retire error per slot missing
    * - Retirements of one slot from several ports in one cycle
-     - All count, applied in some order within a few cycles
+     - All count, applied one a cycle per slice in some order
    * - A credit at the moment the ring fills
      - Withheld until a release makes room; decided on registered state
    * - A release and a credit decision in one cycle

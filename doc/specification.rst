@@ -99,14 +99,22 @@ Top
    registers run on ``axi_clk``. Counters, sticky bits and the watermark compare run on
    ``core_clk``, because a half-rate sampler misses a one-cycle core event.
 
+Configuration and event links
+   Each slice's limits reach it as levels over a configuration link of plain registers, one
+   per station (1 for slice 0, 2 for slices 1 and 2, 3 for slice 3). They load at every
+   ``clk`` edge and have no valid and no reset, so the slice's credit logic always holds
+   the register file's present limits within a fixed number of cycles, across a core or
+   AXI reset too (Interface, Credits). Events and occupancy come back over a chain of
+   ``bus_station`` registers with valid, one more than the configuration link has.
+
 ``bus_station``
-   A pipeline register on the long buses. Where its valid comes from a top register (the
-   configuration links and every event station after the first), its data is clock-gated
-   on valid. Where valid comes straight from a partition output or a top input (the read,
-   retire and response stations at the raster ports and each link's first event station),
-   the data is held by a load enable on the ungated clock instead, because a gate's enable
-   is timed to the gate's own clock, which arrives ahead of the registers' clock. Every
-   clock gate of the top is therefore enabled from a top register.
+   A pipeline register on the long buses. Where its valid comes from a top register (every
+   event station after the first), its data is clock-gated on valid. Where valid comes
+   straight from a partition output or a top input (the read, retire and response stations
+   at the raster ports and each link's first event station), the data is held by a load
+   enable on the ungated clock instead, because a gate's enable is timed to the gate's own
+   clock, which arrives ahead of the registers' clock. Every clock gate of the top is
+   therefore enabled from a top register.
 
 ``reset_pipe``
    The core reset pipeline (see Resets).
@@ -199,8 +207,8 @@ Credits
 
 The credit rule is given in Interface, Credits. Its effect is that every credit is backed
 by a free wave entry and 256 lines, enough for the largest wave, because the slice grants
-the credit before it knows ``N``. With the limits at reset (8 waves, 1,024 lines), one
-engine and no releases, the ring fills as follows.
+the credit before it knows ``N``. With the limits at reset (6 waves at ``SLOTS`` = 192,
+1,024 lines), one engine and no releases, the ring fills as follows.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +219,14 @@ engine and no releases, the ring fills as follows.
      - Ring at most
    * - 1
      - 32
-     - Waves: credits stop at 8 waves allocated or promised, and the line test always
+     - Waves: credits stop at 6 waves allocated or promised, and the line test always
        passes
-     - 8 waves, 256 lines
+     - 6 waves, 192 lines
    * - 4
      - 128
-     - Lines: with 6 waves allocated a credit is granted (768 + 256 = 1,024), with 7 it is
-       withheld (896 + 256 = 1,152)
-     - 7 waves, 896 lines
+     - Waves: credits stop at 6 waves allocated or promised, and the line test passes up
+       to then (at most 512 + 2 x 256 = 1,024)
+     - 6 waves, 768 lines
    * - 8
      - 256
      - Lines: with 2 waves allocated and one credit outstanding the second credit is
@@ -250,7 +258,9 @@ only 8 cycles after the wave's last beat.
 A wave is finished when it is export-done and its 32 zero flags are all set. Waves finish
 in any order. ``release_coalescer`` looks from the tail for the run of finished waves
 without a gap, releases all of them in one step, and returns their entries and lines to
-``wave_allocator``. The freed space counts for credits from the next cycle.
+``wave_allocator``. The release is registered twice before the wave and line counts drop
+in ``wave_allocator``, so the freed space counts for credits within four cycles, as in
+Interface, Credits.
 
 Retirement capacity is three vertices a cycle per slice. Four raster units that each
 retire one primitive a cycle at random load each slice to exactly that rate, and with
@@ -887,9 +897,10 @@ Top
    The top's own logic synthesized to 10,559 cells at RTL freeze and 10,613 after the
    register file's clear decode (c22c180), of them 2,443 flops and 32 clock gates. Its
    cells take 1,582 um² (floorplan of run t10) beside the partitions' 87,004 um² in a
-   core of 804.0 x 138.8 um, and 2,693 um² routed (s7). The total is 124,501
-   standard cells at RTL freeze, and 126,105 after the changes that RTL freeze lists (slices
-   4 x 13,722, crossbar 58,781, top 12,436).
+   core of 804.0 x 138.8 um, and 2,693 um² routed (s7). With the changes that RTL freeze
+   lists it synthesizes to 12,274 cells, of them 8 clock gates. The total is 124,501
+   standard cells at RTL freeze, and 125,943 after those changes (slices 4 x 13,722,
+   crossbar 58,781, top 12,274).
 
 Die
    Widths from west to east are 40.0 (top region) + 4 x 130.5 (slices) + 203.9
@@ -1352,6 +1363,16 @@ flops in place of 19,054, the same 536 clock gates), and the global route of run
 setup -12.1 ps (x8: -110.7 ps) with 6% less wire. It was made in the RTL, as the changes
 above, because the crossbar is built again from synthesis and has no signed-off layout yet.
 
+Two more changes answer faults of the register file's limits. A limit reached a slice
+only on a one-cycle valid pulse through the configuration link's stations, which a core
+reset clears, so a write whose pulse met the last edges of a core reset never reached the
+slice. The links now carry the limits as levels through plain registers that load at every
+edge (Units, Configuration and event links), and the top loses the links' 8 clock gates.
+The lower clamps of ``WAVE_LIMIT`` and ``LINE_LIMIT`` rise to 2 waves and 512 lines
+(Settled decisions). Synthesis of the top gives 12,274 cells in place of 12,436. Both were
+made in the RTL, as the changes above, because only the top's own logic changes and the
+top is built again from synthesis.
+
 Settled decisions
 -----------------
 
@@ -1367,8 +1388,11 @@ cases that led to them are C1 to C4 in Design review.
 * A core reset voids credits held, allocated waves, outstanding reads and retirements not
   yet applied. An allocation without a credit granted since the reset is ignored and
   counted.
-* Limits are clamped from below to one wave and 256 lines, so a credit is always possible
-  on an empty ring.
+* ``WAVE_LIMIT`` is clamped from below to 2 waves and ``LINE_LIMIT`` to 512 lines. A
+  primitive may name vertices of two consecutive waves of its slice, and a wave whose last
+  primitive reaches into the next wave can finish only once the next wave has been
+  allocated and exported. Lines are reserved 256 per credit, so two waves of the largest
+  size (8 lines per vertex, 256 lines each) need 512.
 * Reads and retirements of a wave are legal only 8 cycles after its last beat was
   accepted.
 * Retire errors are handled and counted per slot, and the other slots of the retirement
