@@ -22,6 +22,8 @@ runs=(
   "+test=one_slice"
   "+test=retire_overtake"
   "+test=saturated_retire"
+  "+test=limit_at_reset"
+  "+test=spanning_primitive"
 )
 if [ $# -gt 0 ]; then
   runs=()

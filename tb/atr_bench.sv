@@ -15,6 +15,9 @@ package atr_bench_pkg;
     localparam int FAR_READ_BOUND = 12;
     localparam int FAR_STREAM_READS = 64;
     localparam int PORT_SLOTS = 1 << SLOT_BITS;
+    localparam int LIMIT_RESET_EDGES = 3;
+    localparam int LIMIT_SWEEP_FIRST = -5;
+    localparam int LIMIT_SWEEP_LAST = 2;
 
     // Ports: inputs are driven just after a rising clk edge, outputs sampled just before the next
     atr_inputs_t driven;
@@ -551,12 +554,12 @@ package atr_bench_pkg;
         WAVE_LIMIT_OFFSET: begin
           value = (32'(reference.rings[slice].wave_limit) & ~mask) | (axi_data & mask);
           reference.rings[slice].open_limit_window(now);
-          reference.rings[slice].wave_limit = clamp(int'(value[3:0]), 1, WAVES);
+          reference.rings[slice].wave_limit = clamp(int'(value[3:0]), WAVE_LIMIT_LOWEST, WAVES);
         end
         LINE_LIMIT_OFFSET: begin
           value = (32'(reference.rings[slice].line_limit) & ~mask) | (axi_data & mask);
           reference.rings[slice].open_limit_window(now);
-          reference.rings[slice].line_limit = clamp(int'(value[10:0]), LINE_LIMIT_MIN, LINES);
+          reference.rings[slice].line_limit = clamp(int'(value[10:0]), LINE_LIMIT_LOWEST, LINES);
         end
         WATERMARK_OFFSET: begin
           value = (32'(reference.rings[slice].watermark) & ~mask) | (axi_data & mask);
@@ -1097,8 +1100,8 @@ package atr_bench_pkg;
       // writes below the minimum limits are clamped, and credits still come
       write_register(slice_address(1, WAVE_LIMIT_OFFSET), 32'd0);
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd0);
-      expect_register(slice_address(1, WAVE_LIMIT_OFFSET), 32'd1, 32'hF, "clamped wave limit");
-      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd256, 32'h7FF, "clamped line limit");
+      expect_register(slice_address(1, WAVE_LIMIT_OFFSET), WAVE_LIMIT_LOWEST, 32'hF, "clamped wave limit");
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), LINE_LIMIT_LOWEST, 32'h7FF, "clamped line limit");
       engines[1].lines_max = 8;
       foreach (rasters[r]) rasters[r].hold_last = 0;
       credits_before[1] = engines[1].waves_allocated;
@@ -1630,24 +1633,32 @@ package atr_bench_pkg;
       // limits: clamps, field widths and byte strobes
       for (int limit = 0; limit < 16; limit++) begin
         write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'(limit));
-        expect_register(slice_address(0, WAVE_LIMIT_OFFSET), clamp(limit, 1, WAVES), '1,
-                        $sformatf("WAVE_LIMIT written %0d, clamped to 1 to %0d", limit, WAVES));
+        expect_register(slice_address(0, WAVE_LIMIT_OFFSET), clamp(limit, WAVE_LIMIT_LOWEST, WAVES), '1,
+                        $sformatf("WAVE_LIMIT written %0d, clamped to %0d to %0d", limit, WAVE_LIMIT_LOWEST, WAVES));
       end
       write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'hFFFF_FFF3);
       expect_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'd3, '1, "WAVE_LIMIT upper bits ignored");
-      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd300);
-      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd300, '1, "LINE_LIMIT 300");
+      write_register(slice_address(0, WAVE_LIMIT_OFFSET), 32'h10);
+      expect_register(slice_address(0, WAVE_LIMIT_OFFSET), WAVE_LIMIT_LOWEST, '1, "WAVE_LIMIT 0x10, field 0 clamped");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd700);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd700, '1, "LINE_LIMIT 700");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'(LINE_LIMIT_LOWEST));
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), LINE_LIMIT_LOWEST, '1, "LINE_LIMIT at its lower bound");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'(LINE_LIMIT_LOWEST - 1));
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), LINE_LIMIT_LOWEST, '1, "LINE_LIMIT one below its lower bound clamped");
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd100);
-      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd256, '1, "LINE_LIMIT 100 clamped");
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), LINE_LIMIT_LOWEST, '1, "LINE_LIMIT 100 clamped");
+      write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h800);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), LINE_LIMIT_LOWEST, '1, "LINE_LIMIT 0x800, field 0 clamped");
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd2047);
       expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'd1024, '1, "LINE_LIMIT 2047 clamped");
       write_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_0300);
       axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'hFFFF_FF80, 4'b0001, resp);
       expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h380, '1, "LINE_LIMIT low byte strobe");
-      axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_01FF, 4'b0010, resp);
-      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h180, '1, "LINE_LIMIT second byte strobe");
+      axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_02FF, 4'b0010, resp);
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h280, '1, "LINE_LIMIT second byte strobe");
       axi_write_strobed(slice_address(1, LINE_LIMIT_OFFSET), 32'h0000_0000, 4'b0000, resp);
-      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h180, '1, "LINE_LIMIT with no strobe");
+      expect_register(slice_address(1, LINE_LIMIT_OFFSET), 32'h280, '1, "LINE_LIMIT with no strobe");
       write_register(slice_address(2, WATERMARK_OFFSET), 32'd0);
       expect_register(slice_address(2, WATERMARK_OFFSET), 32'd0, '1, "WATERMARK 0");
       write_register(slice_address(2, WATERMARK_OFFSET), 32'd2000);
@@ -1856,8 +1867,8 @@ package atr_bench_pkg;
 
       // slice 0: two waves of one line per vertex
       engines[0].plan_waves(2, 1);
-      // slice 2: the two credits held are used, then a wave limit of one leaves none
-      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'd1);
+      // slice 2: the two credits held are used, then the smallest wave limit leaves none
+      write_register(slice_address(2, WAVE_LIMIT_OFFSET), 32'(WAVE_LIMIT_LOWEST));
       engines[2].plan_waves(2, 2);
       // slice 3: a wave of two lines per vertex with two beats whose attribute is out of range
       engines[3].plan_waves(1, 2);
@@ -2243,6 +2254,260 @@ package atr_bench_pkg;
       check_registers_quiet("saturated retire");
     endtask
 
+    // A short core reset on a quiet ring; returns in the first cycle after it
+    task core_reset_pulse(int low_cycles);
+      while (axi_active) cycle();
+      rst_low_from = now;
+      rst_low_until = now + low_cycles;
+      core_reset_seen();
+      while (now < rst_low_until + CORE_RESET_DELAY) cycle();
+    endtask
+
+    // One limit write of slice `slice` whose response is sampled `offset` edges after the
+    // last edge at which the core reset holds the readies low. rst_n is first sampled low at
+    // edge t and is low at LIMIT_RESET_EDGES edges, so the readies are low at edges t + 7 to
+    // t + LIMIT_RESET_EDGES + 6. `latency` is the write's cycles from presentation to response.
+    task limit_write_meets_reset(int slice, bit lines, int offset, int latency, output longint first_low,
+                                 output longint response);
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [1:0] resp;
+      int settle_lines;
+      int fill_lines;
+      int fill_waves;
+      int achieved;
+      longint present;
+      longint start;
+      bit reset_started;
+      bit presented;
+      string what;
+
+      address = slice_address(slice, lines ? LINE_LIMIT_OFFSET : WAVE_LIMIT_OFFSET);
+      value = lines ? LINE_LIMIT_LOWEST : WAVE_LIMIT_LOWEST;
+      what = $sformatf("limit at reset: slice %0d %s, response %0d edges from the last with the readies low",
+                       slice, lines ? "LINE_LIMIT" : "WAVE_LIMIT", offset);
+
+      // Waves are held unexported, so the ring fills up to the limit. Waves of four lines
+      // meet the line limit of 512 before the wave limit, and the fill long after the write
+      // uses waves of the largest size.
+      settle_lines = lines ? 4 : 1;
+      fill_lines = lines ? 8 : 1;
+      fill_waves = lines ? LINE_LIMIT_LOWEST / (WAVE_SLOTS * fill_lines) : WAVE_LIMIT_LOWEST;
+      engines[slice].count_rule = COUNTS_FIXED;
+      engines[slice].count_value = 0;
+      engines[slice].waves_ahead = WAVES;
+      engines[slice].beats_enabled = 0;
+      engines[slice].allocate_enabled = 0;
+      engines[slice].waves_left = -1;
+      engines[slice].lines_min = settle_lines;
+      engines[slice].lines_max = settle_lines;
+
+      // Place the reset around the write: the response edge is present + latency + 1 and the
+      // last edge with the readies low is first_low + LIMIT_RESET_EDGES + 7
+      present = now + 16 + ((now + 16) % 2);
+      first_low = present + latency - LIMIT_RESET_EDGES - 6 - offset;
+      reset_started = 0;
+      presented = 0;
+      while (!reset_started || !presented) begin
+        if (now == first_low) begin
+          rst_low_from = first_low;
+          rst_low_until = first_low + LIMIT_RESET_EDGES;
+          core_reset_seen();
+          engines[slice].allocate_enabled = 1;
+          reset_started = 1;
+        end
+        if (now == present) begin
+          axi_present(1, address, value, 4'hF);
+          presented = 1;
+        end
+        if (!reset_started || !presented) cycle();
+      end
+      axi_finish(rdata, resp);
+      response = axi_done_cycle;
+      achieved = int'(response + 1 - (first_low + LIMIT_RESET_EDGES + 7));
+      if (resp !== RESP_OKAY)
+        fail($sformatf("%s: the write answered %0d, expected OKAY", what, resp));
+      if (axi_present_cycle != present || achieved != offset)
+        fail($sformatf("%s: the write presented in cycle %0d was answered %0d edges from the reset's last, not %0d",
+                       what, axi_present_cycle, achieved, offset));
+
+      // The reference checks every credit against the new limit from eight cycles after the response
+      while (now < response + LIMIT_SETTLE_CYCLES + 80) cycle();
+      expect_register(address, value, '1, {what, ": the limit read back"});
+
+      // Empty the ring and fill it again long after the write
+      engines[slice].allocate_enabled = 0;
+      engines[slice].beats_enabled = 1;
+      start = now;
+      while (reference.rings[slice].waves_used != 0 || engines[slice].waves.size() != 0) begin
+        cycle();
+        if (now - start > 2000) begin
+          fail($sformatf("%s: the ring did not empty in 2000 cycles (%0d waves used)", what,
+                         reference.rings[slice].waves_used));
+          return;
+        end
+      end
+      engines[slice].lines_min = fill_lines;
+      engines[slice].lines_max = fill_lines;
+      engines[slice].beats_enabled = 0;
+      engines[slice].allocate_enabled = 1;
+      cycles(150);
+      if (reference.rings[slice].waves_used != fill_waves || engines[slice].credits.size() != 0)
+        fail($sformatf("%s: filled again %0d cycles after the write, the ring holds %0d waves with %0d credits out, expected %0d and none",
+                       what, now - response, reference.rings[slice].waves_used, engines[slice].credits.size(), fill_waves));
+      expect_register(slice_address(slice, OCCUPANCY_OFFSET),
+                      {12'd0, 4'(fill_waves), 5'd0, 11'(fill_waves * WAVE_SLOTS * fill_lines)}, 32'h000F_07FF,
+                      {what, ": OCCUPANCY filled again"});
+
+      engines[slice].allocate_enabled = 0;
+      write_register(address, lines ? LINES : WAVES);
+    endtask
+
+    task run_limit_at_reset();
+      logic [31:0] rdata;
+      logic [1:0] resp;
+      int latency;
+      int failures_before;
+      longint first_low;
+      longint response;
+      bit lines;
+      string line;
+
+      cycle_limit = 100000;
+      handout_reads_required = 0;
+
+      // write latency on an idle port
+      while ((now % 2) != 0 || axi_active) cycle();
+      axi_present(1, slice_address(0, WATERMARK_OFFSET), LINES, 4'hF);
+      axi_finish(rdata, resp);
+      latency = int'(axi_done_cycle - axi_present_cycle);
+      $display("limit at reset: a write is answered %0d cycles after it is presented", latency);
+
+      for (int kind = 0; kind < 2; kind++) begin
+        lines = (kind == 1);
+        for (int s = 0; s < SLICES; s++) begin
+          line = "";
+          for (int offset = LIMIT_SWEEP_FIRST; offset <= LIMIT_SWEEP_LAST; offset++) begin
+            failures_before = failures;
+            limit_write_meets_reset(s, lines, offset, latency, first_low, response);
+            line = {line, (failures == failures_before) ? "." : "X"};
+            if (failures != failures_before)
+              $display("limit at reset: slice %0d %s failed with rst_n low in cycles %0d to %0d and the response sampled in cycle %0d",
+                       s, lines ? "LINE_LIMIT" : "WAVE_LIMIT", first_low, first_low + LIMIT_RESET_EDGES - 1, response);
+          end
+          $display("limit at reset: slice %0d %s, responses %0d to %0d edges from the last with the readies low: %s",
+                   s, lines ? "LINE_LIMIT" : "WAVE_LIMIT", LIMIT_SWEEP_FIRST, LIMIT_SWEEP_LAST, line);
+        end
+      end
+
+      foreach (engines[e]) engines[e].waves_ahead = 2;
+      drain("limit at reset");
+      check_registers_quiet("limit at reset");
+    endtask
+
+    // Wave A of slice 0 ends with a primitive on its vertices 30 and 31 and vertex 0 of the
+    // next wave B, so A can finish only once B is allocated and exported
+    task spanning_primitive(logic [11:0] offset, logic [31:0] value, string what);
+      logic [11:0] address;
+      logic [31:0] restore;
+      export_wave a;
+      export_wave b;
+      int first;
+      int credits_before;
+      longint start;
+
+      address = slice_address(0, offset);
+      restore = (offset == WAVE_LIMIT_OFFSET) ? WAVES : LINES;
+      write_register(address, value);
+      expect_register(address, (offset == WAVE_LIMIT_OFFSET) ? WAVE_LIMIT_LOWEST : LINE_LIMIT_LOWEST, '1,
+                      {what, ": the limit read back"});
+      core_reset_pulse(2);
+      credits_before = engines[0].credits_seen;
+
+      // wave A: eight primitives on vertices 0 to 9, and vertices 30 and 31 of the spanning one
+      foreach (engines[0].count_given[v]) engines[0].count_given[v] = 0;
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 3; k++) engines[0].count_given[i + k]++;
+      engines[0].count_given[30] = 1;
+      engines[0].count_given[31] = 1;
+      engines[0].count_rule = COUNTS_GIVEN;
+      first = finished_waves.size();
+      engines[0].plan_waves(1, 2);
+      wait_until_finished_waves(first + 1, 400, {what, ": wave A"});
+      if (finished_waves.size() < first + 1) return;
+      a = finished_waves[first];
+      if (a.entry != 0) fail($sformatf("%s: wave A took entry %0d after a core reset, expected 0", what, a.entry));
+
+      cycles(LINE_RULE_CYCLES + 2);
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 3; k++)
+          rasters[(i + k) % RASTERS].directed_reads.push_back(directed_read(0, i + k, random_below(2), 0));
+      foreach (rasters[r]) wait_responses(r, 300, {what, ": reads of wave A"});
+      for (int i = 0; i < 8; i++)
+        rasters[i % RASTERS].directed_retires.push_back(directed_retirement(0, i, i + 1, i + 2, 0));
+      foreach (rasters[r]) wait_retirements(r, 300, {what, ": primitives inside wave A"});
+      cycles(40);
+      if (reference.rings[0].waves_used != 1)
+        fail($sformatf("%s: the reference holds %0d waves while A waits, expected 1", what, reference.rings[0].waves_used));
+      expect_register(slice_address(0, OCCUPANCY_OFFSET), {12'd0, 4'd1, 5'd0, 11'd64}, 32'h000F_07FF,
+                      {what, ": wave A waits for the spanning primitive"});
+
+      // wave B: vertex 0 only, slot 32
+      foreach (engines[0].count_given[v]) engines[0].count_given[v] = 0;
+      engines[0].count_given[0] = 1;
+      engines[0].plan_waves(1, 2);
+      start = now;
+      while (finished_waves.size() < first + 2) begin
+        cycle();
+        if (now - start > 400) begin
+          fail($sformatf("%s: wave B not allocated and exported in 400 cycles, so the primitive on slots 30, 31 and 32 can never retire (OCCUPANCY %h, %0d credits since the core reset)",
+                         what, reference.rings[0].occupancy(), engines[0].credits_seen - credits_before));
+          // a core reset frees the slice for what follows
+          engines[0].allocate_enabled = 0;
+          core_reset_pulse(2);
+          write_register(address, restore);
+          engines[0].count_rule = COUNTS_FROM_PRIMITIVES;
+          return;
+        end
+      end
+      b = finished_waves[first + 1];
+      if (b.entry != 1) fail($sformatf("%s: wave B took entry %0d, expected 1", what, b.entry));
+
+      cycles(LINE_RULE_CYCLES + 2);
+      rasters[0].directed_reads.push_back(directed_read(0, 30, random_below(2), 0));
+      rasters[1].directed_reads.push_back(directed_read(0, 31, random_below(2), 0));
+      rasters[2].directed_reads.push_back(directed_read(0, WAVE_SLOTS, random_below(2), 0));
+      foreach (rasters[r]) wait_responses(r, 300, {what, ": reads of the spanning primitive"});
+      rasters[3].directed_retires.push_back(directed_retirement(0, 30, 31, WAVE_SLOTS, 0));
+      wait_retirements(3, 300, {what, ": the spanning primitive"});
+      cycles(40);
+
+      // both waves released, no error
+      if (reference.rings[0].waves_used != 0 || reference.rings[0].waves_released != 2)
+        fail($sformatf("%s: the reference holds %0d waves and released %0d, expected 0 and 2", what,
+                       reference.rings[0].waves_used, reference.rings[0].waves_released));
+      expect_register(slice_address(0, OCCUPANCY_OFFSET), 32'd0, 32'h000F_07FF, {what, ": OCCUPANCY drained"});
+      expect_register(slice_address(0, WAVES_RELEASED_OFFSET), 32'd2, '1, {what, ": WAVES_RELEASED"});
+      expect_register(slice_address(0, RETIRE_ERRORS_OFFSET), 32'd0, '1, {what, ": RETIRE_ERRORS"});
+      expect_register(slice_address(0, READ_ERRORS_OFFSET), 32'd0, '1, {what, ": READ_ERRORS"});
+      expect_register(slice_address(0, EXPORT_ERRORS_OFFSET), 32'd0, '1, {what, ": EXPORT_ERRORS"});
+      expect_register(slice_address(0, STATUS_OFFSET), 32'd0, 32'hE, {what, ": STATUS error bits"});
+
+      write_register(address, restore);
+      engines[0].count_rule = COUNTS_FROM_PRIMITIVES;
+    endtask
+
+    task run_spanning_primitive();
+      handout_reads_required = 0;
+      spanning_primitive(WAVE_LIMIT_OFFSET, 32'd1, "spanning primitive at WAVE_LIMIT written 1");
+      spanning_primitive(LINE_LIMIT_OFFSET, 32'd288, "spanning primitive at LINE_LIMIT written 288");
+      stream(1);
+      cycles(400);
+      drain("spanning primitive");
+      check_registers_quiet("spanning primitive");
+    endtask
+
     // ------------------------------------------------------------------
 
     task main();
@@ -2259,6 +2524,8 @@ package atr_bench_pkg;
         "one_slice": run_one_slice();
         "retire_overtake": run_retire_overtake();
         "saturated_retire": run_saturated_retire();
+        "limit_at_reset": run_limit_at_reset();
+        "spanning_primitive": run_spanning_primitive();
         default: fail($sformatf("unknown test %s", test));
       endcase
       finish_run();

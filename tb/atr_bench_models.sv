@@ -17,12 +17,13 @@ package atr_bench_models_pkg;
     PRIMITIVES_NONE
   } primitive_mix_t;
 
-  // Counts set directly, with no primitives handed out: every vertex the same, or 0 for
-  // vertex value mod 32 and 1 + (vertex + value) mod 3 for the others
+  // Counts set directly, with no primitives handed out: every vertex the same, 0 for
+  // vertex value mod 32 and 1 + (vertex + value) mod 3 for the others, or one count per vertex
   typedef enum int {
     COUNTS_FROM_PRIMITIVES,
     COUNTS_FIXED,
-    COUNTS_CYCLIC
+    COUNTS_CYCLIC,
+    COUNTS_GIVEN
   } count_rule_t;
 
   function automatic int random_below(int n);
@@ -170,6 +171,7 @@ package atr_bench_models_pkg;
     int bad_attr_each_wave;
     count_rule_t count_rule;
     int count_value;
+    int count_given[WAVE_SLOTS];
 
     // state
     int credits[$];
@@ -222,6 +224,7 @@ package atr_bench_models_pkg;
       bad_attr_each_wave = 0;
       count_rule = COUNTS_FROM_PRIMITIVES;
       count_value = 0;
+      foreach (count_given[v]) count_given[v] = 0;
     endfunction
 
     // A number of waves (-1 for no end), each with the same lines per vertex
@@ -267,6 +270,7 @@ package atr_bench_models_pkg;
       if (count_rule != COUNTS_FROM_PRIMITIVES) begin
         foreach (w.count[v])
           if (count_rule == COUNTS_FIXED) w.count[v] = count_value;
+          else if (count_rule == COUNTS_GIVEN) w.count[v] = count_given[v];
           else w.count[v] = (v == count_value % WAVE_SLOTS) ? 0 : 1 + (v + count_value) % 3;
         return w;
       end

@@ -8,6 +8,10 @@ package atr_reference_model_pkg;
   localparam int LINE_RULE_CYCLES = 8;
   localparam int LIMIT_SETTLE_CYCLES = 8;
 
+  // Lower bounds of WAVE_LIMIT and LINE_LIMIT
+  localparam int WAVE_LIMIT_LOWEST = 2;
+  localparam int LINE_LIMIT_LOWEST = 512;
+
   // Register map
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CORE_STATUS_ADDRESS = 12'h004;

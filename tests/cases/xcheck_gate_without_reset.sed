@@ -1,3 +1,3 @@
 # Clock gates no longer opened by their level's reset
-# expect: export3_credit u_slice0.u_read_server.response_port
+# expect: u_slice0.u_read_server.response_port u_slice3.u_read_server.response_entry
 s/^  assign open_gate = enable | reset;$/  assign open_gate = enable;/
