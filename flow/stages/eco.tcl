@@ -94,6 +94,29 @@ proc eco_cells {block} {
 }
 set cells_before [eco_cells $block]
 
+# Repairs that keep every wire
+# A level whose route takes hours (the crossbar) defines eco_without_route in
+# its hook. Its repairs may only swap cells for others of the same layout, so
+# the routed wires stay and no route follows.
+if {[info procs eco_without_route] ne ""} {
+  eco_without_route
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      error "ECO: $name is new, but this level keeps its wires"
+    }
+    lassign [dict get $cells_before $name] x y orient master
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]
+        || [regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+      error "ECO: $name moved or changed its layout, but this level keeps its wires"
+    }
+  }
+  report_timing_stage 10_eco_final_1
+  global_connect
+  save_stage 10_eco
+  exit
+}
+
 if {[info procs eco_edits] ne ""} {
   eco_edits
   eco_parasitics
