@@ -20,6 +20,11 @@ ring_protocol_reset_source := ring_protocol.m
 ring_protocol_reset_settings :=
 ring_protocol_reset_threads := 4
 
+# Three entries, so that the limits can be lowered below the ring
+ring_protocol_three_source := ring_protocol.m
+ring_protocol_three_settings := -e 's/^  RESETS: 1;/  RESETS: 0;/' -e 's/^  WAVES: 2;/  WAVES: 3;/' -e 's/^  BLOCKS: 4;/  BLOCKS: 6;/' -e 's/^  RASTERS: 2;/  RASTERS: 1;/'
+ring_protocol_three_threads := 4
+
 count_pipeline_source := count_pipeline.m
 count_pipeline_settings :=
 count_pipeline_threads := 4
@@ -28,7 +33,7 @@ count_pipeline_three_source := count_pipeline.m
 count_pipeline_three_settings := -e 's/^  WAVES: 2;/  WAVES: 3;/' -e 's/^  VERTICES: 2;/  VERTICES: 1;/'
 count_pipeline_three_threads := 4
 
-MODELS := ring_protocol ring_protocol_reset count_pipeline count_pipeline_three
+MODELS := ring_protocol ring_protocol_reset ring_protocol_three count_pipeline count_pipeline_three
 
 # Faulty variants: the check each must fail. Safety faults run on one thread, so that
 # the counterexample is the same shortest trace every time.
@@ -37,7 +42,7 @@ ring_fault_2 := read returns the line exported for its slot
 ring_fault_3 := invariant "live waves and credits fit the limits" failed
 ring_fault_4 := liveness property "a credit is granted" violated
 ring_fault_5 := invariant "live waves and credits fit the ring" failed
-ring_fault_6 := invariant "live waves and credits fit the limits" failed
+ring_fault_6 := export beat belongs to the oldest wave still exporting
 ring_fault_7 := release frees the oldest wave and the oldest lines
 ring_fault_8 := invariant "no primitive is held on a released wave" failed
 ring_fault_9 := engine receives a credit beyond two
@@ -48,6 +53,8 @@ ring_fault_13 := invariant "live waves own disjoint lines" failed
 ring_fault_14 := invariant "no protocol error is counted" failed
 ring_fault_15 := invariant "a credit names a free entry" failed
 ring_fault_16 := export beat belongs to the oldest wave still exporting
+ring_fault_17 := liveness property "the ring drains" violated
+ring_fault_18 := liveness property "the ring drains" violated
 
 count_fault_1 := no wave is released before its export is done and all its counts are zero
 count_fault_2 := no wave is released before its export is done and all its counts are zero
@@ -62,7 +69,7 @@ count_fault_10 := invariant "a free entry holds zero counts" failed
 count_fault_11 := invariant "live waves and credits fit the ring" failed
 count_fault_12 := invariant "live waves and credits fit the ring" failed
 
-RING_FAULTS := $(addprefix ring_protocol_fault,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16)
+RING_FAULTS := $(addprefix ring_protocol_fault,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18)
 COUNT_FAULTS := $(addprefix count_pipeline_fault,1 2 3 4 5 6 7 8 9 10 11 12)
 
 $(foreach n,$(RING_FAULTS),\
@@ -79,8 +86,12 @@ $(foreach n,$(COUNT_FAULTS),\
 # Variants that need a core reset, a third entry, or a small ring for a liveness search
 ring_protocol_fault8_settings := -e 's/^  FAULT: 0;/  FAULT: 8;/'
 ring_protocol_fault9_settings := -e 's/^  FAULT: 0;/  FAULT: 9;/'
+ring_protocol_fault3_settings := -e 's/^  FAULT: 0;/  FAULT: 3;/' $(ring_protocol_three_settings)
+ring_protocol_fault11_settings := -e 's/^  FAULT: 0;/  FAULT: 11;/' $(ring_protocol_three_settings)
 ring_protocol_fault4_threads := 4
 ring_protocol_fault10_threads := 4
+ring_protocol_fault17_threads := 4
+ring_protocol_fault18_threads := 4
 count_pipeline_fault5_settings := -e 's/^  FAULT: 0;/  FAULT: 5;/' -e 's/^  VERTICES: 2;/  VERTICES: 1;/'
 count_pipeline_fault5_threads := 4
 count_pipeline_fault11_settings := -e 's/^  FAULT: 0;/  FAULT: 11;/' $(count_pipeline_three_settings)

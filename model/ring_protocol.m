@@ -1,7 +1,7 @@
 -- Ring protocol of one slice: credit, allocation, export, read, retirement, release
 
 const
-  -- 0 is the design as specified, 1 to 16 enable one faulty rule each
+  -- 0 is the design as specified, 1 to 18 enable one faulty rule each
   FAULT: 0;
 
   -- core resets allowed in one run
@@ -16,7 +16,7 @@ const
   RASTERS: 2;
   PRIMS: 1;
   LINK_DEPTH: 1;
-  MAX_COUNT: 6;
+  MAX_COUNT: 7;
   BEATS: VERTICES * MAX_LINES;
 
   -- faulty rules
@@ -36,6 +36,8 @@ const
   EXPORT_DONE_ONE_BEAT_EARLY: 14;
   CREDIT_NAMES_HEAD: 15;
   BEAT_TO_NEWEST_WAVE: 16;
+  LOWER_CLAMP_ONE_WAVE: 17;
+  LOWER_CLAMP_ONE_CREDIT: 18;
 
 type
   entry_t: 0..WAVES-1;
@@ -84,7 +86,8 @@ type
     data: data_t;
   end;
 
-  -- primitive k of a wave goes to raster k; shape is its vertex 0 references
+  -- Primitive k of a wave goes to raster k, and shape is its vertex 0 references. In a
+  -- wave that reaches, primitive 0 names vertex 0 of the next wave as its third vertex.
   planned_prim_t: record
     valid: boolean;
     shape: shape_t;
@@ -95,17 +98,21 @@ type
     lines: lines_t;
     beats: beat_t;
     prim: array [raster_t] of planned_prim_t;
+    reach: boolean;
   end;
 
   prim_state_t: enum { PrimFree, PrimHeld };
   read_state_t: enum { Unread, Reading, ReadDone };
   tag_state_t: enum { TagIdle, TagPending };
 
+  -- lines are those of the wave that the primitive reads
   prim_rec_t: record
     state: prim_state_t;
     entry: entry_t;
     lines: lines_t;
     shape: shape_t;
+    reach: boolean;
+    next: entry_t;
     read: read_state_t;
   end;
 
@@ -154,9 +161,9 @@ begin
   return ((base + attr) % BLOCKS) * VERTICES + vertex;
 end;
 
-function references(shape: shape_t; vertex: vertex_t): 0..3;
+function references(shape: shape_t; reach: boolean; vertex: vertex_t): 0..3;
 begin
-  return vertex = 0 ? shape : 3 - shape;
+  return vertex = 0 ? shape : 3 - shape - (reach ? 1 : 0);
 end;
 
 function export_done(e: entry_t): boolean;
@@ -190,6 +197,14 @@ begin
     k < export_link_count & export_link[k].kind = BeatMessage
     & export_link[k].data.entry = e
   end;
+end;
+
+-- the slice has taken every beat of the engine's wave k
+function taken(k: 0..MAX_CREDITS-1): boolean;
+begin
+  return k < exporting_count
+    & exporting[k].beats = VERTICES * exporting[k].lines
+    & (FAULT = HANDOFF_AT_PORT | !beat_in_link(exporting[k].entry));
 end;
 
 procedure check_finish(e: entry_t);
@@ -388,12 +403,19 @@ ruleset e: entry_t do
 end;
 
 -- Software writes each limit once, as zero or beyond the ring, and the clamps bring it
--- to its smallest or largest value.
+-- to its smallest or largest value. The smallest limits hold two waves of the largest
+-- size, because a primitive may name vertices of two consecutive waves.
 ruleset wave_high: boolean; block_high: boolean do
   rule "limits written"
     !limits_written & (!wave_high | !block_high | FAULT = NO_UPPER_CLAMP)
   ==>
+  var
+    lowest_waves: wave_limit_t;
+    lowest_blocks: block_limit_t;
   begin
+    lowest_waves := (FAULT = LOWER_CLAMP_ONE_WAVE ? 1 : 2);
+    lowest_blocks := (FAULT = LOWER_CLAMP_ONE_CREDIT ? 1 : 2) * CREDIT_BLOCKS;
+
     wave_limit := (wave_high ? WAVES + 1 : 0);
     block_limit := (block_high ? BLOCKS + 1 : 0);
     if FAULT != NO_UPPER_CLAMP then
@@ -401,8 +423,8 @@ ruleset wave_high: boolean; block_high: boolean do
       if block_limit > BLOCKS then block_limit := BLOCKS; end;
     end;
     if FAULT != NO_LOWER_CLAMP then
-      if wave_limit < 1 then wave_limit := 1; end;
-      if block_limit < CREDIT_BLOCKS then block_limit := CREDIT_BLOCKS; end;
+      if wave_limit < lowest_waves then wave_limit := lowest_waves; end;
+      if block_limit < lowest_blocks then block_limit := lowest_blocks; end;
     end;
     limits_written := true;
     limits_fresh := true;
@@ -436,11 +458,12 @@ end;
 
 -- Engine
 
-ruleset lines: lines_t; prims: 0..RASTERS; shape0: 1..3; shape1: 1..3 do
+ruleset lines: lines_t; prims: 0..RASTERS; shape0: 1..3; shape1: 1..3; reach: boolean do
   rule "engine allocates a wave"
     held_count > 0 & exporting_count < MAX_CREDITS & export_link_count < LINK_DEPTH
     & shape0 != 2 & shape1 != 2
     & (prims >= 1 | shape0 = 1) & (prims >= 2 | shape1 = 1)
+    & (!reach | (prims >= 1 & shape0 = 1))
   ==>
   var
     e: entry_t;
@@ -451,6 +474,7 @@ ruleset lines: lines_t; prims: 0..RASTERS; shape0: 1..3; shape1: 1..3 do
     exporting[exporting_count].entry := e;
     exporting[exporting_count].lines := lines;
     exporting[exporting_count].beats := 0;
+    exporting[exporting_count].reach := reach;
     for r: raster_t do
       exporting[exporting_count].prim[r].valid := r < prims;
       if r < prims then
@@ -487,10 +511,10 @@ begin
   -- attribute-major order, so the attribute-0 beats carry the counts first
   v := exporting[k].beats % VERTICES;
   a := exporting[k].beats / VERTICES;
-  count := 0;
+  count := (v = 0 & k > 0 & exporting[k - 1].reach ? 1 : 0);
   for r: raster_t do
     if exporting[k].prim[r].valid then
-      count := count + references(exporting[k].prim[r].shape, v);
+      count := count + references(exporting[k].prim[r].shape, r = 0 & exporting[k].reach, v);
     end;
   end;
 
@@ -508,11 +532,11 @@ begin
   exporting[k].beats := exporting[k].beats + 1;
 end;
 
--- Primitives reach the raster units once the slice has taken the last beat.
+-- Primitives reach the raster units once the slice has taken the last beat of every wave
+-- they name, so a wave that reaches waits for the next wave's export.
 rule "engine hands a wave to the raster units"
-  exporting_count > 0
-  & exporting[0].beats = VERTICES * exporting[0].lines
-  & (FAULT = HANDOFF_AT_PORT | !beat_in_link(exporting[0].entry))
+  taken(0)
+  & (!exporting[0].reach | taken(1))
   & forall r: raster_t do
       !exporting[0].prim[r].valid
       | exists i: prim_t do prim[r][i].state = PrimFree end
@@ -529,8 +553,14 @@ begin
       end;
       prim[r][i].state := PrimHeld;
       prim[r][i].entry := exporting[0].entry;
-      prim[r][i].lines := exporting[0].lines;
       prim[r][i].shape := exporting[0].prim[r].shape;
+      prim[r][i].reach := r = 0 & exporting[0].reach;
+      if prim[r][i].reach then
+        prim[r][i].next := exporting[1].entry;
+        prim[r][i].lines := exporting[1].lines;
+      else
+        prim[r][i].lines := exporting[0].lines;
+      end;
       prim[r][i].read := Unread;
     end;
   end;
@@ -547,7 +577,7 @@ end;
 -- Raster units and the read path
 
 -- A primitive reads one line: its last attribute of vertex 1, or of vertex 0 when
--- vertex 1 is unused.
+-- vertex 1 is unused, or of vertex 0 of the next wave when it reaches.
 ruleset r: raster_t; i: prim_t do
   rule "raster unit reads a vertex of its primitive"
     prim[r][i].state = PrimHeld & prim[r][i].read = Unread
@@ -556,8 +586,13 @@ ruleset r: raster_t; i: prim_t do
   begin
     prim[r][i].read := Reading;
     tag[r][i].state := TagPending;
-    tag[r][i].entry := prim[r][i].entry;
-    tag[r][i].vertex := (prim[r][i].shape = 3 ? 0 : 1);
+    if prim[r][i].reach then
+      tag[r][i].entry := prim[r][i].next;
+      tag[r][i].vertex := 0;
+    else
+      tag[r][i].entry := prim[r][i].entry;
+      tag[r][i].vertex := (prim[r][i].shape = 3 ? 0 : VERTICES - 1);
+    end;
     tag[r][i].attr := prim[r][i].lines - 1;
   end;
 end;
@@ -600,7 +635,7 @@ ruleset r: raster_t; i: prim_t do
     e := prim[r][i].entry;
     if export_done(e) then
       for v: vertex_t do
-        n := references(prim[r][i].shape, v);
+        n := references(prim[r][i].shape, prim[r][i].reach, v);
         if wave[e].count[v] < n then
           wave[e].count[v] := 0;
           error_retirement := true;
@@ -611,6 +646,16 @@ ruleset r: raster_t; i: prim_t do
       check_finish(e);
     else
       error_retirement := true;
+    end;
+
+    if prim[r][i].reach then
+      e := prim[r][i].next;
+      if export_done(e) & wave[e].count[0] > 0 then
+        wave[e].count[0] := wave[e].count[0] - 1;
+        check_finish(e);
+      else
+        error_retirement := true;
+      end;
     end;
     clear_prim(r, i);
   end;
