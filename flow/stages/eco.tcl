@@ -5,6 +5,7 @@
 # one passes its routed database through unchanged.
 set ::two_corners 1
 source flow/stages/common.tcl
+source flow/stages/slew_repair.tcl
 if {![file exists flow/levels/${level}_eco.tcl]} {
   load_stage 10_detail_route 1
   save_stage 10_eco
@@ -84,15 +85,7 @@ proc eco_detailed_route {iterations} {
 
 report_timing_stage 10_eco_before
 
-# Where each cell stands, to find what the edits and repairs change
-proc eco_cells {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $cells
-}
-set cells_before [eco_cells $block]
+set cells_before [cell_places $block]
 
 # Repairs that keep every wire
 # A level whose route takes hours (the crossbar) defines eco_without_route in
@@ -153,140 +146,16 @@ foreach port $eco_unheld_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
-# Buffers on the old routes
-# repair_design places a buffer on the straight line between the pins, which
-# can cross a macro, and the legalizer then puts it beyond the macro. Each
-# buffer that the stage added moves to the nearest point of the global route
-# of the net that it splits.
-proc eco_buffers_onto_routes {block cells_before} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm A] getNet]
-    while {![llength [$net getGuides]]} {
-      set driver [lindex [lmap iterm [$net getITerms] {
-        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      if {$driver eq "" || [dict exists $cells_before [$driver getName]]} break
-      set net [[$driver findITerm A] getNet]
-    }
-    lassign [$inst getLocation] x y
-    set nearest ""
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set point_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
-      set point_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
-      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $point_x $point_y]
-      }
-    }
-    if {$nearest ne ""} {
-      $inst setLocation {*}[lrange $nearest 1 2]
-    }
-  }
-}
-eco_buffers_onto_routes $block $cells_before
+# Buffers that repair_design added go onto the old routes, and the drivers
+# of slews that it leaves take a stronger size.
+buffers_onto_routes $block $cells_before
+eco_parasitics
+stronger_drivers [slew_drivers [dict merge [slew_violators] [long_net_pins]]] ECO
 eco_parasitics
 
-# Slews that repair_design leaves
-# On a net whose route runs much longer than its pins' spread, repair_design
-# estimates the net again and finds nothing to repair. The driver of each
-# such net takes the largest size of its family up to x4.
-proc eco_slew_violators {} {
-  tee -quiet -variable report {report_check_types -max_slew -violators}
-  set pins {}
-  foreach {match name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && [sta::sta_to_db_pin $pin] ne "NULL"} {
-      dict set pins $name $pin
-    }
-  }
-  return $pins
-}
-proc eco_slew_drivers {pins} {
-  set drivers {}
-  dict for {name pin} $pins {
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  return $drivers
-}
-
-# Long nets
-# The route below can take a long net well past the length that these repairs
-# see. In run d7 the slews on nets whose pins spread over 80 um grew by up to
-# 30% in that route, and three read data nets of about 100 um went from 264 to
-# 278 ps at SS to 321 to 343, against 320. On such nets a load counts as a
-# miss from 20% under the limit.
-proc eco_long_net_pins {} {
-  set limit [sta::max_slew_check_limit]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set pins {}
-  foreach net [get_nets *] {
-    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
-    set xs {}
-    set ys {}
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-      if {[$iterm isInputSignal]} {
-        lappend loads $pin
-      }
-    }
-    if {[llength $xs] < 2} continue
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-    if {$span < 80} continue
-    foreach pin $loads {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > 0.8 * $limit} {
-        dict set pins [get_full_name $pin] $pin
-      }
-    }
-  }
-  return $pins
-}
-set drivers [eco_slew_drivers [dict merge [eco_slew_violators] [eco_long_net_pins]]]
-dict for {name inst} $drivers {
-  if {[$inst isDoNotTouch] || ![regexp {^(.+x)(\d+)(\w*_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> family drive flavour]} continue
-  foreach stronger {2 3 4} {
-    set master [[ord::get_db] findMaster $family$stronger$flavour]
-    if {$stronger > $drive && $master ne "NULL"} {
-      $inst swapMaster $master
-    }
-  }
-  puts "ECO: $name takes [[$inst getMaster] getName]"
-}
-eco_parasitics
-
-# Long routes
-# A load whose slew still misses sits at the end of a route far longer than
-# its pins' spread, around a macro, where a stronger driver is not enough.
-# It gets a buffer of its own halfway between its driver and itself, which
-# then moves onto the route.
-proc eco_long_route_buffers {buffer_name} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {name pin} [eco_slew_violators] {
-    set load [sta::sta_to_db_pin $pin]
-    if {![$load isInputSignal]} continue
-    set driver [lindex [lmap iterm [[$load getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$load getAvgXY] found load_x load_y
-    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_$::vt_tag -buffer_name $buffer_name \
-      -location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
-    puts "ECO: $name gets a buffer halfway along its route"
-  }
-}
-eco_long_route_buffers long_route
-eco_buffers_onto_routes $block $cells_before
+# Loads that still miss get a buffer halfway along their routes
+long_route_buffers long_route
+buffers_onto_routes $block $cells_before
 eco_parasitics
 
 # Timing repair
@@ -329,7 +198,7 @@ proc eco_legalize {cells_before} {
 }
 eco_legalize $cells_before
 set changed 0
-dict for {name place} [eco_cells $block] {
+dict for {name place} [cell_places $block] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
     incr changed
   }
@@ -362,7 +231,7 @@ eco_detailed_route $eco_route_passes
 # Whatever the route still took past the limit, the driver takes the fastest
 # threshold voltage of its size, which keeps its layout and the wires.
 eco_extract $build/10_eco_route.spef
-dict for {name inst} [eco_slew_drivers [eco_slew_violators]] {
+dict for {name inst} [slew_drivers [slew_violators]] {
   set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
   if {[$inst isDoNotTouch] || $master eq "NULL" || $master eq [$inst getMaster]} continue
   $inst swapMaster $master
@@ -450,7 +319,7 @@ proc eco_last_round {round} {
       lappend inputs_short $port
     }
   }
-  set slews [dict size [eco_slew_violators]]
+  set slews [dict size [slew_violators]]
   set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
   puts [format "ECO: round %d finds setup %.1f ps, hold %.1f ps, %d slew misses, %d inputs short of the FF reference" \
@@ -459,11 +328,11 @@ proc eco_last_round {round} {
     return 0
   }
 
-  set cells_routed [eco_cells $block]
+  set cells_routed [cell_places $block]
   set net_pins_routed [eco_net_pins $block]
   global_route -start_incremental
-  eco_long_route_buffers long_route_final
-  eco_buffers_onto_routes $block $cells_routed
+  long_route_buffers long_route_final
+  buffers_onto_routes $block $cells_routed
   eco_parasitics
 
   # Setup on the new wires
@@ -513,7 +382,7 @@ proc eco_last_round {round} {
       lappend touched $name
     }
   }
-  dict for {name place} [eco_cells $block] {
+  dict for {name place} [cell_places $block] {
     if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $place} {
       foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
