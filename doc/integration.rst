@@ -229,11 +229,12 @@ balanced to the partitions' views from their clock tree stages, and the balance 
 run again on the routed partitions' views.
 
 Both resets are active low and synchronous, ``rst_n`` to ``clk`` and ``aresetn`` to
-``aclk``, and both enter on the west edge (y 92.7 and 141.0 um). A core reset takes effect
-6 ``clk`` cycles after ``rst_n`` is first sampled low and ends 6 cycles after it is sampled
-high, and a one-cycle pulse is enough. Engines and raster units must drop their credits,
-waves and read tags when they see ``rst_n`` low (Interface, Core reset). An AXI reset acts
-after 2 ``aclk`` cycles (Interface, AXI reset). ``scan_enable`` must be low while
+``aclk``, and both enter on the west edge (y 92.7 and 141.0 um). A core reset acts 6
+``clk`` edges after ``rst_n`` is first sampled low, and a one-cycle pulse is enough.
+Engines and raster units must drop their credits, waves and read tags when they see
+``rst_n`` low. An AXI reset acts 2 ``aclk`` edges after ``aresetn`` is first sampled low,
+and ``aresetn`` must stay low for at least three ``aclk`` cycles. Interface, Core reset and
+AXI reset give the edges at which each reset ends. ``scan_enable`` must be low while
 ``rst_n`` is asserted, because a flop in shift takes its scan input and ignores the reset.
 
 In ``shift`` mode ``scan_enable`` is 1 and both clocks run at 100 MHz. There are eight
