@@ -1222,6 +1222,50 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 179 router violations in the ECO stage's last route
      - 126.1 x 115.6
      - r32
+   * - b3
+     - 2f68621 (ECO stage at 1019727)
+     - ``ring_slice`` (four threads, synthesis to ECO, empty build folder, beside xu)
+     - ECO stage stopped (detailed route 7,103 after the first pass, 0 after 14, 2,545 s, 9.3 GB; the ECO's route of every net, now run to the router's end, read 7,835, 1,944, 1,372, 413, 239, 213, 192, 144, 138, 138, 104, 93, 80 after 13 passes in about 70 minutes)
+     - +1.8 (global route), -23.9 (extracted, before the ECO)
+     - -92.3
+     - -30.5 (global route), -8.2 (26 endpoints, before the ECO)
+     - 0
+     - 0 after the detailed route
+     - 126.1 x 115.6
+     - r33
+   * - k1
+     - b3's detailed route, trial of the repairs that keep every wire
+     - ``ring_slice`` (four threads, ECO stage only, 2 min)
+     - ECO stage with threshold voltage swaps alone, no route
+     - +5.0 (extracted; 12 cells swapped for setup)
+     - 0
+     - -6.8 (13 endpoints; 152 cells swapped for hold)
+     - 0
+     - 0 (wires kept)
+     - 126.1 x 115.6
+     - r33
+   * - b4
+     - b3's placement and clock tree, trial of slew repairs in the global route stage
+     - ``ring_slice`` (four threads, global route stage only, 1,227 s)
+     - global route (99 drivers upsized, 8 buffers halfway along routes; 10 pins over the slew limit, b3: 24)
+     - -21.2 (global route; b3: +1.8)
+     - -93.4
+     - -30.5 (178 endpoints)
+     - not measured after the repairs' incremental routes
+     - not routed
+     - 126.1 x 115.6
+     - r33
+   * - xu
+     - f95cfcf
+     - ``raster_crossbar`` (ten threads, synthesis to detailed route, empty build folder)
+     - detailed route running (60,441 after the first pass, 16,099 after the second; xr: 60,019 and 15,611)
+     - -3.3 (global route; -12.1 before the second repair)
+     - -4.0
+     - +9.9 (global route; -10.9 on 39 endpoints before the second repair)
+     - not measured after the repairs' incremental routes
+     - routing
+     - 199.6 x 115.6
+     - r33
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1256,4 +1300,8 @@ register picked on timed clock wires, the V7 pads of the top's stacks and the to
 r31 the crossbar's entry index decoded ahead of its arrival register (xr), its unbounded
 route, and the slice rebuilt from an empty build folder (a5). r32 the route saved after a set
 number of passes (xt), the slice's channel overflow taken away by lifting the tree buffers
-out of the SRAM channels (b1, b2), and the scan link budgets from the lockup latches.
+out of the SRAM channels (b1, b2), and the scan link budgets from the lockup latches. r33
+the limits carried to the slices as levels and the two-wave minimums, the slice built again
+on them (b3) with its ECO route run to the router's end, the repairs that keep every wire
+(k1), the slice's slew repairs moved into its global route stage (b4), and the crossbar's
+second repair at global route (xu).

@@ -1,5 +1,4 @@
-# Slew repairs on routed or globally routed nets, shared by the global route
-# and ECO stages
+# Slew repairs on routed or globally routed nets
 
 # Where each cell stands, to find what the edits and repairs change
 proc cell_places {block} {

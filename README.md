@@ -24,7 +24,7 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 | Line reads a cycle, reads spread evenly | at least 3.6 | 3.700 | bench `workload`, s15 |
 | Far read (raster 0, slice 3), uncontended | at most 12 cycles | 9 | bench `far_read`, s15 |
 | Retirements a cycle (recorded) | | 0.731, saturated 3.83 | bench `workload`, `saturated_retire`, s15 |
-| Cells, all levels | about 110,000 | 126,105 standard cells at synthesis (slice 13,722 each, crossbar 58,781, top 12,436) | flow synthesis at 728e0eb (runs a5, xr and the top's synthesis; [r01](runs/r01_first_synthesis.rst), [r19](runs/r19_top_station_gates.rst), [r31](runs/r31_arrival_decode_and_rebuild.rst)) |
+| Cells, all levels | about 110,000 | 125,943 standard cells at synthesis (slice 13,722 each, crossbar 58,781, top 12,274) | flow synthesis at 2f68621 (runs b3, xu and the top's synthesis; [r01](runs/r01_first_synthesis.rst), [r33](runs/r33_limits_as_levels.rst)) |
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
@@ -46,192 +46,115 @@ with placement parasitics, so they are estimates wherever a path crosses a parti
 
 ## Status of each level
 
-`ring_slice` is signed off: sign-off run s15 on run a3 (commit d89a33b) says SIGNOFF
-PASS with all 29 checks passing, and the own checks (floorplan and scan, SLVT share, clock
-skew and insertion delay, scan shift, four-state reset run) pass on the same database. a3
-reran the ECO stage, finish and views on the detailed route of a2, a clean rebuild from
-synthesis in an empty build folder at six threads (abd71ab, record
-[r22](runs/r22_slice_port_hold.rst)). Its ECO stage ran the repeating last round three
-times, and the third found nothing to repair (record
-[r25](runs/r25_last_round_in_stage.rst)).
+The RTL of this commit carries the register file's limits to the slices as levels, through
+plain registers that load at every edge, and clamps `WAVE_LIMIT` and `LINE_LIMIT` at 2
+waves and 512 lines (Specification, RTL freeze and Settled decisions). The bench passes
+its 13 runs, among them `limit_at_reset` and `spanning_primitive`, which fail on the RTL
+before that change (record [r33](runs/r33_limits_as_levels.rst)). The ring protocol model
+has the new minimums and a primitive over two waves (`make model`, `make model-faults`).
 
-`gunzburg_atr` was built again from its scan stage on the routed views of slice a3 and
-crossbar x2 at a2a070d (run t24, record [r29](runs/r29_port_reference_and_v7_pads.rst)),
-after the stages' pick of the ports' reference register was found to be 160 ps late of
-the mean (they read the constraints before any clock wire was timed) and the mesh's V7
-arrays were found to end flush with their M7 strips. It routed with no violation in eight
-passes, and its ECO stage mended hold, the inputs among them, in two rounds and 64
-minutes. Sign-off s18 on it meets setup (0.0 ps at SS, +34.4 ps at FF) and hold (+1.0 ps
-at SS, +3.2 ps at FF) in both modes, and passes the clocks, routing, electrical, power
-(170.1 mW) and IR drop (VDD 1.19%, VSS 0.76%) checks. The V7 enclosure markers are gone, but
-pdngen lengthens the new M7 pads to 70 nm for M7's minimum area, and at the 96 nm cut pitch
-they stand 26 nm apart: 61,512 M7.S.2 markers in the windows that the deck drew. Its LVS
-finds one short, VDD to VSS, which comes from the crossbar's GDS. The earlier top t23 (s17,
-[r28](runs/r28_top_on_final_views.rst)) missed hold by 65.8 ps at its inputs.
+`ring_slice` stays signed off on sign-off s15 (run a3, commit d89a33b), but that database
+predates the `scan_out` promise of -300 ps (96d255c) that its sign-off configuration now
+states, so the slice is not signed off against it yet. Its RTL has not changed since. Run
+b3 built it again from synthesis on this RTL: its global route reads setup +1.8 ps and no
+overflow, and its detailed route ends clean after 14 passes. The ECO stage then found
+setup -23.9 ps, hold -8.2 ps and 60 pins over the slew limit on the extraction, and its
+route of every net, which now runs to the router's own end, stood at 80 violations after
+13 passes and about 70 minutes (b2 read 14 after 30), too slow to end with a sign-off in
+this pass, so it was stopped. The slew misses were already on the global route (24 pins,
+up to 655 ps at SS), where `repair_design` leaves them, so that the ECO stage had to add
+its drivers and buffers among routed wires. A trial that repairs them in the global route
+stage (b4) took them to 10 pins, but setup to -21.2 ps, because the stronger merge cells
+load their shared select, so it is not in the flow. A trial of the repairs that keep every wire on b3's
+routed database (k1) took setup to +5.0 ps and hold to -6.8 ps on 13 endpoints in two
+minutes, but leaves the slews, so the slice keeps its ECO stage with a route.
 
-Run t25 built the top again from its grid stage with the stacks' M6 and M7 pads at a 120
-nm cut pitch (b5235ff, record [r30](runs/r30_scan_enable_tiles_and_t25.rst)). It routed
-clean in eight passes, but its ECO stage needed three rounds and 1,049 hold buffers (t24:
-443), and it repairs setup only in the first, so finish and sign-off s19 read setup -16.1
-ps on 11 endpoints, from slice 3's status outputs into the compare of its link's first
-event station (t24 met that path at 0.0 ps). s19, and s19b with its remaining checks alone, were
-stopped by the kernel for lack of memory beside the crossbar's route, so DRC, LVS and IR
-drop on the 120 nm pitch are not measured yet.
+`raster_crossbar` is not signed off. Run xu builds it on the RTL and constraints of this
+commit at ten threads. After a second setup and hold repair on the global route's
+parasitics (f95cfcf), its global route reads setup -3.3 ps on 2 endpoints and hold +9.9
+ps (before it: -12.1 ps on 4 and -10.9 ps on 39). Its detailed route saves its database
+after 24 passes. It read 60,441, 16,099 and 14,286 violations after its first three
+passes (xr: 60,019, 15,611 and 13,519) and was still routing at this README's commit, so
+no routed crossbar of this RTL exists yet. The last routed crossbar with a sign-off is x2 (s16 at d89a33b,
+FAIL, record [r26](runs/r26_crossbar_data_across.rst)). Since 92553b8 the crossbar's ECO
+stage keeps every wire and only swaps threshold voltages, because a route after an ECO
+takes every net again; it has not run on a routed crossbar.
 
-Since b63cb8f the ECO stage's last round repeats on each new extraction until it finds
-nothing to repair (at most three rounds), and since b38b4c0 its routes recover from the
-router's pin access stop (DRT-1231) that ended the trial t22 on the top's saved database
-([r24](runs/r24_top_last_round_trial.rst)). The slice's a3 is the first run of both inside
-the stage, and t23 the first at the top.
-
-`raster_crossbar` was routed again at d89a33b (run x2, from x1's clock tree, detailed
-route bounded to four passes as in d5), so that the top gets routed views and a GDS. It
-left 5,738 router violations, against d5's 4,399, and sign-off s16 on it says FAIL (record
-[r26](runs/r26_crossbar_data_across.rst)). Since b693d1d the crossbar's detailed route has
-no pass bound and runs at ten threads. Run x7 routes it at that commit; after eight passes it
-reads 729 violations (x2 stopped at 5,738 after four), and it was still running at this
-README's commit. e6a5b1f builds the `scan_enable` tree by location, which took the
-crossbar's worst tree slew at global route from 930 to 132 ps and 7% of its wire away
-(trial xs, [r30](runs/r30_scan_enable_tiles_and_t25.rst)); no routed crossbar has it yet.
-
-At 728e0eb each arrival register of the crossbar also holds its entry index decoded into
-one bit per pool entry, so that each entry's clock gate enable is one gate after a flop
-(Specification, RTL freeze). On it the crossbar's global route (run xr) reads setup -12.1
-ps against x8's -110.7 ps on the previous netlist, with 6% less wire, but hold -56.6 ps
-against -30.4 ps on `scan_in` paths into chain heads. xr's detailed route, without a pass
-bound at ten threads, left 60,019 violations after its first pass (x7: 75,660), 4 after
-19 passes in 4 h 22 min, 2 after 31 passes and 1 after 49 passes (6 h 33 min), and it was
-lost when its session stopped ([r31](runs/r31_arrival_decode_and_rebuild.rst)). Since
-958a661 the detailed route saves its database after a set number of passes and a later
-run goes on from the save; run xt repeats xr pass for pass and saved its route with 4
-violations after 24 passes (4 h 40 min), and it was still routing on from there at this
-README's commit, so no routed crossbar on the new netlist has a sign-off yet
-([r32](runs/r32_saved_route_and_scan_links.rst)).
-
-The slice built again from synthesis on the new tree (a5) kept 214 overflow at the north
-end of the SRAM channel between banks 2 and 3, where three tree buffers stood. Since
-96d255c a tree buffer whose tile centre falls over an SRAM or in an SRAM channel goes up
-to the band above, and the slice's global route (b1, b2) reads no overflow, setup +1.8 ps
-and hold -30.5 ps (a5: -93.5 and -54.2 ps). b2's detailed route ends clean after 14
-passes (a5: 42), but its ECO stage's routes do not: 14 violations after its route of every
-net, then 60, 102 and 179 after its reroutes, so the slice's sign-off still stands on s15.
-96d255c also sets the scan link budgets from the partitions' falling-edge lockup latches
-(slice `scan_out` promises 300 ps, crossbar `scan_in` takes 250 ps), which gives the
-crossbar's chain heads the hold window that the 10 ps minimum never left (Specification,
-Port budgets and Crossbar scan ports).
+`gunzburg_atr` is not built on this RTL, since it needs the routed crossbar's views. It
+synthesizes to 12,274 cells with 8 clock gates (the configuration links had 8 more). Its
+last layouts are t24 (a2a070d, sign-off s18, FAIL on DRC, LVS, levels and record) and t25
+(b5235ff, setup -16.1 ps in s19), both on the RTL before the change above, with the
+crossbar of x2 ([r29](runs/r29_port_reference_and_v7_pads.rst),
+[r30](runs/r30_scan_enable_tiles_and_t25.rst)). The targets table's top figures come
+from them.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2 (abd71ab, clean rebuild), last round run three times | s15 (d89a33b) | SIGNOFF PASS (29 checks) | r21, r22, r25 |
-| `raster_crossbar` | x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO (d5 left 4,399) | s16 (d89a33b) | FAIL: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r11, r12, r14, r21, r26 |
-| `gunzburg_atr` | t24 (a2a070d) on the routed views of slice a3 and crossbar x2: routed, ECO stage two rounds, no router violation; t25 (b5235ff) on the 120 nm stack pitch, setup -16.1 ps in s19 (stopped after its grid check) | s18 (a2a070d) | FAIL: 25 checks pass, slack, clocks, routing, power and IR drop among them; DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open; the slack check fails only because its pending row was still listed | r28, r29 |
-
-The RTL is frozen at bdace5d (`SLOTS` = 192). Five changes followed, each with its reason
-in the specification (Specification, RTL freeze): assertions at e9f4766, the register
-file's clear decode at c22c180 and d8cdf4e, at 8f2721e the top stations whose valid
-comes from a partition output or a top input, and at 728e0eb the crossbar's arrival index
-decoded ahead of its register. CI passed on the landing of 01bfe42 (1,270
-s, empty build folder and HOME). It failed on 5a2db1c in the four-state reset check, whose
-Icarus copy of the RTL could not read the new arrival decode; d96d81f mends the copy.
+| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b4: trial of slew repairs at global route | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33 |
+| `raster_crossbar` | xu (f95cfcf): detailed route running; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33 |
+| `gunzburg_atr` | not built on this RTL; t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30 |
 
 ## Signed off and open
 
-Signed off: `ring_slice`, SIGNOFF PASS in s15 on a3 at d89a33b. The crossbar and the top
-are not signed off, so the block is not signed off.
+Signed off: `ring_slice`, SIGNOFF PASS in s15 on a3 at d89a33b, with the constraints
+before its `scan_out` promise. The crossbar and the top are not signed off, so the block
+is not signed off.
 
-Closed in the earlier passes: clock trees at every level, the SRAM channels of R10
-([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's global route with its
-data pins placed by bit ([r07](runs/r07_crossbar_route.rst)), gate-level simulation from
-random starts, the scan shift simulation at every level, the four-state reset run, the
-SLVT and clock checks, coverage in CI, the post-route ECO stage
-([r09](runs/r09_slice_eco.rst)), flat timing in both modes, `make signoff` and the hand-off
-views target, the RTL freeze with the outlines, the crossbar's wire by net group
-([r14](runs/r14_crossbar_routability.rst)), the scan chains' nearest-flop order and the
-`scan_enable` tree, the port budgets derived from the routed top (Specification, Port
-budgets), the slice's shared tie net, chain heads and SRAM pin edge
-([r15](runs/r15_slice_closure.rst)), the top's band rails' via stacks
-([r16](runs/r16_top_power_grid.rst)), the top's clock built from the floorplan
-([r17](runs/r17_top_clock.rst)), the top stations that a partition output or a pin enabled
-([r19](runs/r19_top_station_gates.rst)), the hand-off views standing alone and the pin
-orders for both neighbour teams (`doc/pins_north.rst`, `doc/pins_south.rst`,
-`doc/pins_slices.rst`).
+Closed in the earlier passes: clock trees at every level, the SRAM channels
+([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's data pins placed by bit
+([r07](runs/r07_crossbar_route.rst)), gate-level simulation from random starts, the scan
+shift simulation at every level, the four-state reset run, the SLVT and clock checks,
+coverage in CI, the post-route ECO stage ([r09](runs/r09_slice_eco.rst)), flat timing in
+both modes, `make signoff` and the hand-off views target, the RTL freeze with the
+outlines, the crossbar's wire by net group ([r14](runs/r14_crossbar_routability.rst)), the
+scan chains' nearest-flop order and the `scan_enable` tree, the port budgets derived from
+the routed top (Specification, Port budgets), the slice's chain heads and SRAM pin edge
+([r15](runs/r15_slice_closure.rst)), the top's power grid
+([r16](runs/r16_top_power_grid.rst)) and clock ([r17](runs/r17_top_clock.rst)), the top
+stations that a partition output or a pin enabled ([r19](runs/r19_top_station_gates.rst)),
+the hand-off views standing alone and the pin orders for both neighbour teams
+(`doc/pins_north.rst`, `doc/pins_south.rst`, `doc/pins_slices.rst`), the ECO stage's
+repeating last round ([r25](runs/r25_last_round_in_stage.rst)), the ports' reference
+register picked on timed clock wires ([r29](runs/r29_port_reference_and_v7_pads.rst)),
+and the scan link budgets from the lockup latches
+([r32](runs/r32_saved_route_and_scan_links.rst)).
 
-Closed in the last two passes: the slice's last slack and slew misses, and its sign-off
-([r22](runs/r22_slice_port_hold.rst)), signed off again at d89a33b with the ECO stage's
-repeating last round run inside the stage and its routes' recovery from the router's pin
-access stop ([r25](runs/r25_last_round_in_stage.rst)); the top's clock window and clock pin
-slew in sign-off, and its setup, on early views ([r23](runs/r23_top_on_early_views.rst));
-the specification's clock tree and power grid, and the integration notes' clocks and power,
-as built; the top's IR drop and power on its new grid (s17 on t23); and the top's setup
-and hold in every mode and corner, with the ports' reference register picked on timed
-clock wires (s18 on t24, [r29](runs/r29_port_reference_and_v7_pads.rst)).
+Closed in this pass ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
+reset and the limit minimums that let one primitive stop a slice (RTL, bench, model and
+documents); the crossbar's `scan_in` budget, which its sign-off configuration now states
+as its constraints do (250 ps, in both modes); the pending row of the top's
+slack, which now covers setup at SS in the functional mode alone; and the interface's
+reset timing in edges, the AXI reset's minimum length, credits, counting and clamps.
 
 Open (every miss stands in `signoff/pending` with its figure):
-- Crossbar routing ([r11](runs/r11_crossbar_detailed_route.rst),
-  [r14](runs/r14_crossbar_routability.rst)). Its route of d5 stops after four passes with
-  4,399 violations, which cause its LVS shorts and DRC markers. Four attempts have not
-  changed the router's first pass much: stricter global route reserves, the response
-  entries placed as a datapath, cell padding (75,265 violations after the first pass of
-  d8, against 71,943 in d5), and one response pool per slice, which failed its design
-  review and was not built. The clean rebuild m1 read 74,210 after the first pass
-  ([r21](runs/r21_clean_rebuild.rst)). A fifth attempt turned the response data across
-  the block, with the data pins by bit on the north and south edges, so that each bit's
-  logic forms a column ([r26](runs/r26_crossbar_data_across.rst), trials v1 and v2). It
-  took 10 to 13% of the wire away and the global route converged in 9 iterations against
-  66, and its detailed route's first pass left 59,700 violations against x2's 74,210
-  ([r27](runs/r27_crossbar_first_pass_and_slew.rst)): a fifth fewer, in the same classes
-  on M2 to M4, and five times the top's first pass (11,843, cleared in nine passes in t23).
-  So the pin plan is not what limits the route; the wire that the response storage needs on the two horizontal layers inside
-  the specification's outline does (M2 and M4 at 65 to 75% of their tracks with either
-  plan). v1 also widens every clock gate's tree to the block's width, so it stays a trial.
-- The crossbar's setup: its gate enable paths missed by 80.0 to 110.7 ps at global route
-  (g13, m1, x8). With the arrival decode of 728e0eb, xr reads -12.1 ps there, on an input
-  path through hold buffers and the new decode, but hold -56.6 ps on `scan_in` paths, and
-  the crossbar has no ECO stage ([r31](runs/r31_arrival_decode_and_rebuild.rst)). Those
-  paths had no window at all with a 10 ps minimum budget; the 250 ps minimum of 96d255c
-  gives them 183.5 ps or more on xr's global route, timed with the new constraints, but
-  no crossbar has been built on it, and the worst hold endpoint then becomes an internal
-  chain path (-10.9 ps at FF at global route) ([r32](runs/r32_saved_route_and_scan_links.rst)). A whole
-  crossbar build still takes longer than the six hours that `make signoff` must fit (xr's
-  route alone ran past 6 h 33 min), so a clean rebuild of every level in one session is
-  open.
-- The top's DRC in s18: 61,512 M7.S.2 markers between the M7 pads of its mesh's via
-  stacks ([r29](runs/r29_port_reference_and_v7_pads.rst)), which need a cut pitch of at
-  least 110 nm once pdngen lengthens them to 70 nm. The grid sets 120 nm since b5235ff, and
-  t25 is built on it, but its DRC has not run (s19 and s19b were stopped for lack of
-  memory). Its LVS short (VDD to VSS, from the
-  crossbar's GDS). The own clock check's `axi_clk` to `core_clk` crossing pairs sit -24.5 to
-  +44.6 ps apart at SS (t24) against 8 ps, a limit that the specification does not set;
-  sign-off s18 meets setup and hold on every path, the crossing paths among them.
+- The slice's sign-off against its `scan_out` promise, on a database of this RTL: b3's
+  ECO stage was stopped in its route (80 violations after 13 passes), and the slews that
+  make its repairs add cells among routed wires are already on the global route (b4).
+- The crossbar's route. Its detailed route needs about 4 h 40 min for 24 passes at ten
+  threads and has not ended clean within one session (xr: 1 violation after 49 passes,
+  6 h 33 min). The global route fills M2 and M4 to 65 to 75% of their tracks inside the
+  specification's outline, and five different attempts have not brought the route near
+  its two-hour goal ([r11](runs/r11_crossbar_detailed_route.rst),
+  [r14](runs/r14_crossbar_routability.rst), [r26](runs/r26_crossbar_data_across.rst),
+  [r27](runs/r27_crossbar_first_pass_and_slew.rst)). The crossbar's LVS shorts, DRC
+  markers, clock pin slew, slew and slack rows come from x2, whose route was bounded to
+  four passes.
+- The top on this RTL: layout, its setup row (t25), DRC on the 120 nm stack pitch, LVS
+  (one short from x2's GDS), levels and record. It waits for the routed crossbar.
+- How far `aclk` may lead or trail `clk` at the pins (Integration, Clocks and resets), and
+  its figure in the hand-off SDC. Both are read from the top's final sign-off, which does
+  not exist yet. The own clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on
+  t24 (the row `gunzburg_atr-clock-crossing`).
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
-  functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups outside
-  their budgets (f3 on the first pass's databases: 44); at FF hold -71 ps and 21 groups
-  outside. The crossbar's parasitics are those
-  of a route with 5,738 violations.
-- The cell total is 15% above about 110,000 (126,383 at synthesis), almost all in the
-  crossbar (59,054 cells against an estimate of 30,000, its planned size now 60,000 in the
-  limits), with `SLOTS` at its smallest value. The die is 808.3 x 143.1 um (5.65 to 1),
+  functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
+  outside their budgets; the crossbar's parasitics are those of a route with 5,738
+  violations.
+- The cell total is 14.5% above about 110,000 (125,943 at synthesis), almost all in the
+  crossbar (58,781 cells against an estimate of 30,000, its planned size 60,000 in the
+  limits), with `SLOTS` at its smallest value. The die is 808.7 x 143.1 um (5.65 to 1),
   because the crossbar is 200 um wide.
-- The slice's sign-off margin is small (hold +1.6 ps at FF in s15). Its flow picked the
-  ports' reference register before the clock wires were timed, 5 ps from the FF mean that
-  sign-off counts from, and its ECO stage sized input paths against that offset. a2a070d
-  picks the register on timed wires at every level, and the slice has not been built again
-  on it.
-- Every level's stages are stale at a2a070d and again at e6a5b1f, since both changes are
-  in the shared stage scripts; the slice's s15 and the crossbar's s16 stand for d89a33b,
-  and the top's t25 for b5235ff.
-- The slice on e6a5b1f (runs a4 and a5) ended its global route with 214 overflow beside
-  the north end of the SRAM channel between banks 2 and 3, where three buffers of the new
-  `scan_enable` tree stood. With those buffers lifted out of the channels (96d255c, runs
-  b1 and b2) the overflow is gone and the detailed route ends clean in 14 passes, but the
-  ECO stage's routes still end with violations (b2: 14 after its route of every net, then
-  60, 102 and 179 after its reroutes, each of which takes every net again), so the
-  slice's sign-off stands on s15
-  ([r30](runs/r30_scan_enable_tiles_and_t25.rst), [r31](runs/r31_arrival_decode_and_rebuild.rst)).
-- The top's setup in s19 on t25: -16.1 ps on 11 endpoints (slice 3's status outputs into
-  its link's first event station), after an ECO stage that repaired setup only before its
-  hold rounds ([r30](runs/r30_scan_enable_tiles_and_t25.rst)). Since 44e4601 each last
-  round repairs setup too; the top has not been built on it.
+- A clean rebuild of every level within six hours: the crossbar's route alone takes
+  longer.
 - Surviving mutants: in the slice, one changes only which queued read goes first. The
   interface leaves that order free where reads meet on one bank (Interface, Raster reads
   and responses), and the bench matches responses by tag, so no port-level test can tell
@@ -240,6 +163,12 @@ Open (every miss stands in `signoff/pending` with its figure):
   Specification, Response entry allocation), so no port shows the mutant. Sign-off's
   coverage measure drops branches inside functions that end in `return` and some `?:`
   arms; those run in passing bench checks but are not measured.
+- Weaknesses of the new bench runs: `limit_at_reset` lowers the limits only, with one
+  reset length (3 edges) and traffic on the slice under test alone; a limit that arrives
+  late but within eight cycles looks the same at the ports as one that arrives at once.
+  In `spanning_primitive` at a wave limit of 2, wave B's credit comes before wave A is
+  exported, so the run shows that B is allocated and the ring drains, not that a credit
+  comes while A waits.
 
 ## Test
 
@@ -277,7 +206,7 @@ the hand-off, writes the pin tables for the neighbouring rows under `doc/` from 
 routed top (Integration, Pin placement).
 
 Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`:
-`make bench` (the eleven bench runs with Verilator), `make model` and `make model-faults`
+`make bench` (the thirteen bench runs with Verilator), `make model` and `make model-faults`
 (outside CI), `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
 `route-image-LEVEL`, the checks `check-floorplan-LEVEL`, `check-cells-LEVEL`,
@@ -300,7 +229,7 @@ schedule `scripts/rebuild.mk` gives. Work runs side by side as follows:
 | Work | Threads | Starts |
 |---|---|---|
 | `ring_slice` flow | 4 | at once |
-| `raster_crossbar` flow | 8 | at once |
+| `raster_crossbar` flow | 10 | at once |
 | `gunzburg_atr` flow | 8 | when both partitions' views exist |
 | sign-off runs, one at a time | `-j 4` for a partition, `-j 12` for the top | when the level's views and GDS exist; the top's also after both partitions' runs |
 | own checks, one at a time | 2 | a level's floorplan, SLVT, clock and scan shift checks once it is handed off; the four-state reset run at once |
