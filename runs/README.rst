@@ -1255,6 +1255,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 126.1 x 115.6
      - r33
+   * - b5
+     - b3's placement and clock tree, slew repairs at global route without upsizing
+     - ``ring_slice`` (four threads, global route stage only, 1,284 s)
+     - global route (17 buffers halfway along routes; 10 pins over the slew limit, b3: 24)
+     - +1.8 (global route)
+     - 0
+     - -30.5 (168 endpoints)
+     - not measured after the repairs' incremental routes
+     - not routed
+     - 126.1 x 115.6
+     - r33
    * - xu
      - f95cfcf
      - ``raster_crossbar`` (ten threads, synthesis to detailed route, empty build folder)
@@ -1303,5 +1314,5 @@ number of passes (xt), the slice's channel overflow taken away by lifting the tr
 out of the SRAM channels (b1, b2), and the scan link budgets from the lockup latches. r33
 the limits carried to the slices as levels and the two-wave minimums, the slice built again
 on them (b3) with its ECO route run to the router's end, the repairs that keep every wire
-(k1), the slice's slew repairs moved into its global route stage (b4), and the crossbar's
+(k1), the slice's slew repairs moved into its global route stage (b4, b5), and the crossbar's
 second repair at global route (xu).

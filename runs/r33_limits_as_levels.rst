@@ -1,5 +1,5 @@
-Limits as levels, two-wave minimums, the slice again (b3, k1, b4) and the crossbar's second repair (xu)
-=======================================================================================================
+Limits as levels, two-wave minimums, the slice again (b3, k1, b4, b5) and the crossbar's second repair (xu)
+===========================================================================================================
 
 The build folder was empty at the start of this pass, so every level was built again from
 synthesis. Two faults of the register file's limits and two of the boundary budgets had
@@ -76,8 +76,8 @@ configuration still read 10 ps, which fails the ``sdc`` check of a whole run. Bo
 say 250 ps in both modes, and the slice's sign-off configuration states its ``scan_out``
 promise of -300 ps, so the slice's sign-off checks it.
 
-The slice again (b3, k1, b4)
-----------------------------
+The slice again (b3, k1, b4, b5)
+--------------------------------
 
 b3 is the slice built from synthesis at 2f68621 in an empty build folder at four threads.
 Its flow inputs are those of b2 up to the detailed route, and it repeats b2 exactly: global
@@ -108,8 +108,8 @@ kept 24 pins over the limit, up to 655 ps (``wire3729/A``), after the stage's
 ``repair_design``, which estimates a net again from its pins and so finds nothing on a
 net whose route goes around the SRAMs. The ECO stage then adds stronger drivers and
 buffers halfway along those routes among the routed wires. Those repairs now live in
-``flow/stages/slew_repair.tcl``, and b4 tried them in a hook of the slice's global route
-stage, on the global route's parasitics, before the detailed route. Two first tries of the
+``flow/stages/slew_repair.tcl``, and b4 and b5 tried them in a hook of the slice's global
+route stage, on the global route's parasitics, before the detailed route. Two first tries of the
 hook stopped on the estimator (EST-0005 with an incremental route open on a congested
 route, EST-0104 after an incremental route run on the global route's parasitics); the
 hook now finds the misses on the global route's parasitics and repairs them on placement
@@ -142,9 +142,34 @@ read data merge (x1 to x2), and put 8 buffers halfway along routes::
 The slews that were repaired are gone, but the incremental routes bring others, and
 setup now misses from ``u_read_server.pending_bank[0]`` into ``response_data``: that
 register drives the select of every merge cell, whose input load doubled. b4 was not
-taken to the detailed route, and the hook is not in the flow. Its next form needs the
-selects' own repair after the drivers grow, and a second look at the pins that the
-incremental routes bring.
+taken to the detailed route.
+
+b5 keeps every driver's size and only buffers the loads that miss, halfway along their
+routes (17 buffers, 1,284 s for the stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice at global route
+     - b3
+     - b5
+   * - Pins over the slew limit, worst
+     - 24, 655.5 ps (``wire3729/A``)
+     - 10, 679.0 ps (``_13995_/A``)
+   * - Setup WNS, endpoints
+     - +1.8 ps, 0
+     - +1.8 ps, 0
+   * - Hold WNS, endpoints
+     - -30.5 ps, 169
+     - -30.5 ps, 168
+
+Setup and hold stay as they were and 14 of the pins are repaired, but the worst is not:
+two loads that got a buffer (``wire3667/A`` 557 ps, ``wire3737/A`` 510 ps) still miss,
+because the buffer goes to the nearest point of its net's route from the middle of the
+straight line, which on a route around the SRAMs can lie near one end, and one new
+buffer's own input misses (``long_route_early3814/A``, 489 ps). The hook of b5 is in the
+flow since the commit of this record, judged at global route only: no detailed route, ECO
+stage or sign-off has run on it.
 
 k1 tried the repairs that keep every wire, written for the crossbar (below), on b3's
 routed database, in two minutes at four threads:

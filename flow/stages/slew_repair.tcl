@@ -126,10 +126,14 @@ proc stronger_drivers {drivers tag} {
 # A load whose slew still misses sits at the end of a route far longer than
 # its pins' spread, around a macro, where a stronger driver is not enough.
 # It gets a buffer of its own halfway between its driver and itself, which
-# then moves onto the route.
-proc long_route_buffers {buffer_name} {
+# then moves onto the route. The loads may be given, found beforehand on
+# other parasitics than those in use.
+proc long_route_buffers {buffer_name {loads {}}} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {name pin} [slew_violators] {
+  if {![dict size $loads]} {
+    set loads [slew_violators]
+  }
+  dict for {name pin} $loads {
     set load [sta::sta_to_db_pin $pin]
     if {![$load isInputSignal]} continue
     set driver [lindex [lmap iterm [[$load getNet] getITerms] {

@@ -63,9 +63,12 @@ route of every net, which now runs to the router's own end, stood at 80 violatio
 13 passes and about 70 minutes (b2 read 14 after 30), too slow to end with a sign-off in
 this pass, so it was stopped. The slew misses were already on the global route (24 pins,
 up to 655 ps at SS), where `repair_design` leaves them, so that the ECO stage had to add
-its drivers and buffers among routed wires. A trial that repairs them in the global route
-stage (b4) took them to 10 pins, but setup to -21.2 ps, because the stronger merge cells
-load their shared select, so it is not in the flow. A trial of the repairs that keep every wire on b3's
+its drivers and buffers among routed wires. Repaired in the global route stage with
+stronger drivers (b4), they fell to 10 pins but setup to -21.2 ps, because the stronger
+merge cells load their shared select. Buffered halfway along their routes alone (b5), they
+fall to 10 pins with setup and hold unchanged, though the worst stays at 679 ps, and
+since this commit the slice's global route stage does that, judged at global route only.
+A trial of the repairs that keep every wire on b3's
 routed database (k1) took setup to +5.0 ps and hold to -6.8 ps on 13 endpoints in two
 minutes, but leaves the slews, so the slice keeps its ECO stage with a route.
 
@@ -90,7 +93,7 @@ from them.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b4: trial of slew repairs at global route | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33 |
+| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b4, b5: slew repairs at global route, not routed | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33 |
 | `raster_crossbar` | xu (f95cfcf): detailed route running; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33 |
 | `gunzburg_atr` | not built on this RTL; t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30 |
 
@@ -129,7 +132,8 @@ reset timing in edges, the AXI reset's minimum length, credits, counting and cla
 Open (every miss stands in `signoff/pending` with its figure):
 - The slice's sign-off against its `scan_out` promise, on a database of this RTL: b3's
   ECO stage was stopped in its route (80 violations after 13 passes), and the slews that
-  make its repairs add cells among routed wires are already on the global route (b4).
+  make its repairs add cells among routed wires are already on the global route; b5's
+  repairs there are not routed yet.
 - The crossbar's route. Its detailed route needs about 4 h 40 min for 24 passes at ten
   threads and has not ended clean within one session (xr: 1 violation after 49 passes,
   6 h 33 min). The global route fills M2 and M4 to 65 to 75% of their tracks inside the
