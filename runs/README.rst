@@ -1269,7 +1269,7 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - xu
      - f95cfcf
      - ``raster_crossbar`` (ten threads, synthesis to detailed route, empty build folder)
-     - detailed route running (60,441 after the first pass, 16,099 after the second; xr: 60,019 and 15,611)
+     - detailed route running (60,441 after the first pass, 16,099 after the second, 233 after the eighth; xr: 60,019, 15,611 and 235)
      - -3.3 (global route; -12.1 before the second repair)
      - -4.0
      - +9.9 (global route; -10.9 on 39 endpoints before the second repair)

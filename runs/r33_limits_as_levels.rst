@@ -168,8 +168,9 @@ two loads that got a buffer (``wire3667/A`` 557 ps, ``wire3737/A`` 510 ps) still
 because the buffer goes to the nearest point of its net's route from the middle of the
 straight line, which on a route around the SRAMs can lie near one end, and one new
 buffer's own input misses (``long_route_early3814/A``, 489 ps). The hook of b5 is in the
-flow since the commit of this record, judged at global route only: no detailed route, ECO
-stage or sign-off has run on it.
+flow since 9f897e9, judged at global route only. Its detailed route read 7,192 and 1,492
+violations after its first two passes (b3: 7,103 after the first) when this record was written,
+and no ECO stage or sign-off has run on it.
 
 k1 tried the repairs that keep every wire, written for the crossbar (below), on b3's
 routed database, in two minutes at four threads:
@@ -228,10 +229,10 @@ started again on it:
      - 539 s
      - 1,002 s
 
-Its detailed route repeats xr's pattern a little higher: 60,441, 16,099 and 14,286
-violations after its first three passes (xr: 60,019, 15,611 and 13,519), about 55 minutes
-a pass so far at 32 GB. It saves its database after 24 passes and was still routing when
-this record was written.
+Its detailed route follows xr's: 60,441, 16,099, 14,286, 2,789, 1,107, 582, 316 and 233
+violations after its first eight passes (xr: 60,019, 15,611, 13,519, 2,606, 1,185, 720,
+402 and 235), the first three of about 55 minutes each at 32 GB. It saves its database
+after 24 passes and was still routing when this record was written.
 
 After the route, the crossbar's ECO stage now keeps every wire and only swaps threshold
 voltages (92553b8, tried as k1 above). It has not run on a routed crossbar.

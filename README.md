@@ -67,7 +67,8 @@ its drivers and buffers among routed wires. Repaired in the global route stage w
 stronger drivers (b4), they fell to 10 pins but setup to -21.2 ps, because the stronger
 merge cells load their shared select. Buffered halfway along their routes alone (b5), they
 fall to 10 pins with setup and hold unchanged, though the worst stays at 679 ps, and
-since this commit the slice's global route stage does that, judged at global route only.
+the slice's global route stage now does that, judged at global route only. b5's detailed
+route was in its third pass at this README's commit (7,192 and 1,492 after the first two).
 A trial of the repairs that keep every wire on b3's
 routed database (k1) took setup to +5.0 ps and hold to -6.8 ps on 13 endpoints in two
 minutes, but leaves the slews, so the slice keeps its ECO stage with a route.
@@ -76,9 +77,10 @@ minutes, but leaves the slews, so the slice keeps its ECO stage with a route.
 commit at ten threads. After a second setup and hold repair on the global route's
 parasitics (f95cfcf), its global route reads setup -3.3 ps on 2 endpoints and hold +9.9
 ps (before it: -12.1 ps on 4 and -10.9 ps on 39). Its detailed route saves its database
-after 24 passes. It read 60,441, 16,099 and 14,286 violations after its first three
-passes (xr: 60,019, 15,611 and 13,519) and was still routing at this README's commit, so
-no routed crossbar of this RTL exists yet. The last routed crossbar with a sign-off is x2 (s16 at d89a33b,
+after 24 passes. It read 60,441, 16,099, 14,286, 2,789, 1,107, 582, 316 and 233
+violations after its first eight passes (xr: 60,019, 15,611, 13,519, 2,606, 1,185, 720,
+402 and 235) and was still routing at this README's commit, so no routed crossbar of this
+RTL exists yet. The last routed crossbar with a sign-off is x2 (s16 at d89a33b,
 FAIL, record [r26](runs/r26_crossbar_data_across.rst)). Since 92553b8 the crossbar's ECO
 stage keeps every wire and only swaps threshold voltages, because a route after an ECO
 takes every net again; it has not run on a routed crossbar.
