@@ -1,6 +1,7 @@
-# Saved route
-# The crossbar's route takes about five hours to its last few violations
-# (runs xr and xt: 4 left from the 17th pass), so it is saved after every 16
-# passes, which a session can reach, and can go on in a later run. The router
-# writes its violation report at each save.
-set route_chunk_passes 16
+# Route bound
+# The crossbar's route reaches its last few violations after about 17 passes
+# and then stays there for hours (runs xr and xt: 4 from the 17th pass to the
+# 24th, 1 after 45). It stops after 20 passes, so that the level reaches its
+# finish and views within a session, and what is left is repaired on the
+# routed database.
+set route_iterations 20
