@@ -6,6 +6,16 @@ create_clock -name axi_clk -period 10000 [get_ports aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Offset between clk and aclk at the pins
+# The chip's clock tree may bring aclk up to 30 ps before or after clk
+# (Integration, Clocks and resets), so paths between the two clocks carry that
+# much more uncertainty each way.
+set clock_offset 30
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -setup [expr {27 + $clock_offset}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $clock_offset}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # Scan enable
 # Held high while the chains shift.
 set_case_analysis 1 [get_ports scan_enable]

@@ -195,6 +195,16 @@ edge of ``aclk`` on a rising edge of ``clk``. The block times the crossings betw
 as single-cycle synchronous paths, so any other relation breaks them. Uncertainty is
 27 ps for setup and 8 ps for hold.
 
+At the pins, ``aclk`` may arrive up to 30 ps before or after ``clk``, at every corner and
+in both modes. An ``aclk`` that comes d ps after ``clk`` takes d ps of hold from every path
+from ``core_clk`` to ``axi_clk`` and d ps of setup from every path back, and an early one
+does the opposite. So the top's constraints, and with them its hand-off SDC, give the paths
+between the two clocks 30 ps more uncertainty each way (57 ps for setup and 38 ps for
+hold), and its sign-off holds the crossings to that offset. ``make check-clock-offset``
+reads the worst setup and hold slack of both directions at SS and FF on the top's routed
+database, with these constraints, and adds the 30 ps back to give the offset that the
+crossings take in all.
+
 Both clocks enter on the west edge on M4: ``clk`` at y 8.9 um, level with the south band
 where the ``core_clk`` trunk runs to the die centre, and ``aclk`` at y 133.2 um beside the
 AXI pins. Inside the block each partition's clock pin sits low on its link edge (y 18.9 um)

@@ -489,7 +489,9 @@ so the crossings between them are ordinary single-cycle synchronous paths. The
 ``axi_clk`` tree is built to the insertion delay of the ``core_clk`` tree at the crossing
 registers, otherwise hold on those paths fails by the difference in latency. There are no
 multicycle or false paths between the two clocks. Uncertainty is 27 ps for setup and
-8 ps for hold in every mode.
+8 ps for hold in every mode, and the paths between the two clocks carry 30 ps more each
+way, for the offset between ``clk`` and ``aclk`` that the chip may bring to the pins
+(Integration, Clocks and resets).
 
 There are two modes. In ``func`` both clocks run at speed with ``scan_enable`` at 0. In
 ``shift`` ``scan_enable`` is 1 and both clocks run at 10 ns (100 MHz).

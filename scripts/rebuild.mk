@@ -20,8 +20,8 @@ REBUILD_VIEWS = $(addprefix $(FLOW_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.l
 # the top's once both partitions' views exist. Sign-off runs and checks never
 # fail in make's sense. Each adds its pass or FAIL line to build/signoff/results,
 # so the steps after it still run.
-.PHONY: rebuild rebuild-xcheck rebuild-flat-timing
-rebuild: handoff rebuild-xcheck rebuild-flat-timing \
+.PHONY: rebuild rebuild-xcheck rebuild-flat-timing rebuild-clock-offset
+rebuild: handoff rebuild-xcheck rebuild-flat-timing rebuild-clock-offset \
   $(foreach level,$(FLOW_LEVELS),$(addsuffix -$(level),$(addprefix rebuild-,check-floorplan check-cells check-clock scan-shift)))
 
 $(REBUILD_DIR):
@@ -51,6 +51,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call rebuild_check,$(level),check-floorp
 $(foreach level,$(FLOW_LEVELS),$(eval $(call rebuild_check,$(level),check-cells,SLVT share)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call rebuild_check,$(level),check-clock,clock skew and insertion delay)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call rebuild_check,$(level),scan-shift,scan shift)))
+
+rebuild-clock-offset: handoff-gunzburg_atr | $(REBUILD_DIR)
+	@$(REBUILD_CHECK) "clock offset gunzburg_atr" make --no-print-directory check-clock-offset
 
 rebuild-xcheck: | $(REBUILD_DIR)
 	@$(REBUILD_CHECK) "four-state reset run" make --no-print-directory xcheck

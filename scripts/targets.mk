@@ -71,3 +71,41 @@ $(TARGETS_BUILD)/clock-test-%: flow-force
 	  echo "$*: $$watch: $$field $$before as built, $$after with the delay"; \
 	  test -n "$$before" && test -n "$$after" && awk "BEGIN { exit !($$after > $$before) }" || exit 1; \
 	done
+
+# Offset between clk and aclk that the top's crossings take, both modes
+# The routed database is read with the finish stage's parasitics, any other
+# with parasitics estimated from placement, which gives no pass.
+.PHONY: check-clock-offset check-clock-offset-test
+offset_database = $(call targets_database,gunzburg_atr,$(TARGETS_CLOCK_STAGES))
+offset_parasitics = $(if $(filter %/11_finish.odb,$(offset_database)),$(FLOW_BUILD)/gunzburg_atr/final.spef,placement)
+check-clock-offset:
+	@mkdir -p $(TARGETS_BUILD)/gunzburg_atr
+	@status=0; for mode in func shift; do \
+	  $(call FLOW_ENV,gunzburg_atr) OFFSET_MODE=$$mode OFFSET_DB=$(offset_database) OFFSET_SPEF=$(offset_parasitics) \
+	    OFFSET_OUT=$(TARGETS_BUILD)/gunzburg_atr/clock_offset_$$mode.txt \
+	    $(TARGETS_OPENROAD) scripts/clock_offset.tcl 2>&1 | grep -v "^\[INFO ODB"; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+# The check must fail when the AXI read data register of bit 0, which
+# captures from core_clk counters, is clocked late by a buffer chain, and the
+# hold slack into axi_clk must fall against the database as it is. Both runs
+# estimate parasitics from placement, since the new nets have no routes.
+check-clock-offset-test:
+	@mkdir -p $(TARGETS_BUILD)/gunzburg_atr
+	@cd $(TARGETS_BUILD)/gunzburg_atr && rm -f clock_offset_as_built.txt clock_offset_delayed.txt
+	@for run in as_built delayed; do \
+	  $(call FLOW_ENV,gunzburg_atr) OFFSET_MODE=func OFFSET_DB=$(offset_database) OFFSET_SPEF=placement \
+	    OFFSET_MUTATION=$$([ $$run = delayed ] && echo tests/cases/clock_bad_delay.tcl) \
+	    OFFSET_OUT=$(TARGETS_BUILD)/gunzburg_atr/clock_offset_$$run.txt \
+	    $(TARGETS_OPENROAD) scripts/clock_offset.tcl > $(TARGETS_BUILD)/gunzburg_atr/clock_offset_$$run.log 2>&1; \
+	  echo $$? > $(TARGETS_BUILD)/gunzburg_atr/clock_offset_$$run.status; \
+	done; \
+	cd $(TARGETS_BUILD)/gunzburg_atr; grep -E "^(FAIL|info  mutation)" clock_offset_delayed.log; \
+	test "$$(cat clock_offset_delayed.status)" -ne 0 && grep -q "^info  mutation" clock_offset_delayed.log \
+	  && grep -q "^FAIL clock offset func" clock_offset_delayed.log || exit 1; \
+	hold() { awk '$$1 == "slow" && $$2 == "core_clk-axi_clk" { print $$4 }' clock_offset_$$1.txt; }; \
+	before=$$(hold as_built); after=$$(hold delayed); \
+	echo "hold from core_clk to axi_clk at SS: $$before ps as built, $$after ps with the delay"; \
+	test -n "$$before" && test -n "$$after" && awk "BEGIN { exit !($$after < $$before) }" \
+	  && echo "clock_offset caught the late AXI read data register"

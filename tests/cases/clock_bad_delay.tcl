@@ -1,4 +1,4 @@
-# A register clocked late through eight buffers, for the clock check's own test
+# A register clocked late through eight buffers, for the clock checks' own tests
 # At the top it is the AXI read data register of bit 0, a port register fed
 # from core_clk counters. In a partition it is the first scan flop by name.
 set block [ord::get_db_block]
