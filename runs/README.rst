@@ -1277,6 +1277,50 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - routing
      - 199.6 x 115.6
      - r33
+   * - b5
+     - 9f897e9 (b5's global route; detailed route and ECO stage at 39bb60e, same flow inputs)
+     - ``ring_slice`` (four threads, detailed route and ECO stage, beside xv)
+     - ECO stage running (detailed route 7,192 after the first pass, 0 at its end, 2,477 s; ECO repairs met setup +5.6 ps and hold +1.6 ps on placement parasitics, 224 cells changed; its route of every net at 7 violations after 43 passes)
+     - -19.7 (extracted, before the ECO)
+     - -80.2
+     - -7.8 (25 endpoints, before the ECO)
+     - 0
+     - 0 after the detailed route
+     - 126.1 x 115.6
+     - r34
+   * - xv
+     - a7a79a9 (route bounded to 20 passes)
+     - ``raster_crossbar`` (xu's global route, detailed route at ten threads beside b5)
+     - detailed route running (60,441, 16,099, 14,286, 2,789 and 1,107 after its first five passes, as xu)
+     - -3.3 (global route)
+     - -4.0
+     - +9.9 (global route)
+     - 0
+     - routing
+     - 199.6 x 115.6
+     - r34
+   * - e2
+     - b5's detailed route, trial of the router's step mode
+     - ``ring_slice`` (one thread; wires of 21 nets removed)
+     - rip-up at markers only: nothing routed; incremental rip-up: one pass of 1,218 s, 103 violations; stopped
+     -
+     -
+     -
+     -
+     - 103 after the incremental pass
+     - 126.1 x 115.6
+     - r34
+   * - t26
+     - 39bb60e with the offset constraints of 387e9d3
+     - ``gunzburg_atr`` (one thread; partition views from b5's and xu's global routes)
+     - clock tree stage, stopped after about 55 minutes to give its memory to b5's ECO stage
+     - +30.2 (placement, ideal clocks)
+     - 0
+     - +20.8 (placement, ideal clocks)
+     - not routed
+     - not routed
+     - 804.0 x 138.8
+     - r34
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1315,4 +1359,7 @@ out of the SRAM channels (b1, b2), and the scan link budgets from the lockup lat
 the limits carried to the slices as levels and the two-wave minimums, the slice built again
 on them (b3) with its ECO route run to the router's end, the repairs that keep every wire
 (k1), the slice's slew repairs moved into its global route stage (b4, b5), and the crossbar's
-second repair at global route (xu).
+second repair at global route (xu). r34 the offset between ``clk``
+and ``aclk`` that the top's crossings take, the crossbar's route bounded to 20 passes (xv),
+the router's step mode tried for the ECO route (e2), the slice's ECO stage on b5 and the
+top on early views (t26).

@@ -1,0 +1,139 @@
+The clock offset at the pins, the crossbar's route bound (xv) and the slice's ECO stage (b5)
+============================================================================================
+
+This pass found the build folder of the last one in place, so the slice went on from b5's
+global route and the crossbar from xu's.
+
+The offset between ``clk`` and ``aclk``
+---------------------------------------
+
+The top's constraints timed every path between ``core_clk`` and ``axi_clk`` as if the two
+pins were exactly aligned. Since 387e9d3 both modes give those paths 30 ps more uncertainty
+each way (57 ps for setup and 38 ps for hold), the figure that Integration, Clocks and
+resets now gives the chip team, and the hand-off SDC carries it, since it copies the
+constraints.
+
+``make check-clock-offset`` times the top's routed database at SS and FF in both modes
+and reads the worst setup and hold slack from each clock to the other. With the 30 ps
+already in the uncertainty, the offset that the crossings take is 30 ps plus the least
+slack that the offset eats (hold into ``axi_clk`` and setup into ``core_clk`` when ``aclk``
+trails), and the check fails when that is under 30 ps. Its bad input
+(``make check-clock-offset-test``) clocks the AXI read data register of bit 0 late
+through eight buffers, as the clock check's does, and must fail with less hold into
+``axi_clk`` than the database as it is. The check ran only on the top's placed database
+of a trial (below), where the clocks have no tree yet and every figure is meaningless,
+so it has not yet been seen to pass or to fail on a real database, and no figure of it
+stands in Integration.
+
+The crossbar's route bound (xv)
+-------------------------------
+
+Runs xr and xt routed the crossbar's global route pass for pass alike, and both held a
+few violations for hours: 4 from the 17th pass to the 24th, 2 after 31 passes and 1
+after 49, when xr's 50th pass had run for 49 minutes on about seven cores. The route
+never reached the ECO stage, the finish or the views within a session, so neither the
+crossbar's sign-off nor the top could start. Since a7a79a9 the crossbar's route stops
+after 20 passes. What it leaves is repaired on the routed database or stays listed, and
+the views and GDS follow in the same run.
+
+xv is xu's global route (f95cfcf, the RTL and constraints of this pass) routed again at
+a7a79a9 at ten threads, beside the slice's ECO stage at four. Its passes repeat xu's
+exactly (60,441, 16,099 and 14,286 after its first three passes), which took 40, 70
+and 54 minutes.
+
+Routing only what an ECO touched (e2)
+-------------------------------------
+
+The ECO stage removes every signal wire before its route, because the router's first
+passes take every net again anyway and a route that kept the untouched wires ended at
+about 820 violations. The router also has a step mode (``detailed_route
+-single_step_dr`` and then ``drt::detailed_route_step_drt`` with a window size, offset,
+costs and a rip-up mode for each pass), which could route a few nets without the first
+passes. e2 tried it on b5's clean detailed route with the wires of 21 spread nets
+removed, at one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass after the router's set-up (442 to 471 s)
+     - Violations
+     - Nets left without wires
+     - Time
+   * - Rip-up at markers only (mode 0), two passes
+     - 0
+     - 21 of 21
+     - 0 s each
+   * - Incremental rip-up (mode 3), one pass
+     - 103
+     - not read, since the run was stopped in its next pass
+     - 1,218 s
+
+A pass that works only at the markers does nothing, since the set-up finds no markers
+and an unrouted net makes none. The incremental mode visits every window and takes as
+long as an ordinary pass (b5's route took 2,477 s for all its passes at four threads),
+and it leaves 103 violations where there were none. The step mode therefore gives the
+ECO stage no cheaper route, and the stage keeps its route of every net.
+
+The slice's ECO stage on b5
+---------------------------
+
+b5's detailed route (9f897e9's global route stage, with the loads over the slew limit
+buffered halfway along their routes) ended clean at four threads in 2,477 s::
+
+    Route: 0 violations after 64 passes, the last 64 in 2477 s
+
+The ECO stage then read the extraction as b3's had, and its repairs on placement
+parasitics met both setup and hold before the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice b5, ECO stage
+     - On the detailed route's extraction
+     - After the repairs (placement parasitics)
+   * - Setup WNS, TNS, endpoints
+     - -19.7 ps, -80.2 ps, 6
+     - +5.6 ps, 0, 0
+   * - Hold WNS, TNS, endpoints
+     - -7.8 ps, -78.3 ps, 25
+     - +1.6 ps, 0, 0
+
+It found 67 pins over the slew limit on the extraction (b3: 60), so the buffers that the
+global route stage put in did not lower the count that the ECO stage meets, and it
+changed 224 cells (b3: 253). Its route of every net read 7,835 after the first pass, as
+b3's did, and then went down more slowly than the detailed route from the global route
+had::
+
+    b5 ECO route: 7,835  1,787  1,273  224  184  117  115  109  75  68  68  51  51  38  38
+                  38  21  22  22  22  22  20  20  20  20  20  20  15  15  11  11  10  10
+                  10  10  9  9  9  9  7  7  7  7
+
+Passes took 2 to 4 minutes at four threads. A first start of the stage was killed by the
+kernel for lack of memory in its route, beside the crossbar's route (31.4 GB) and the
+top's clock tree stage of trial t26 (8.3 GB at one thread)::
+
+    Out of memory: Killed process 15007 (openroad.bin) ... anon-rss:9655448kB ... oom_score_adj:1000
+
+The top trial was then stopped and the stage started again from its beginning.
+
+The top on early views (t26)
+----------------------------
+
+t26 built the top of this RTL at one thread on partition views written from b5's and
+xu's global routes (``FLOW_VIEW_STAGE=9_global_route``, placement parasitics), to try the
+offset constraints before the routed views exist. Its placement read setup +30.2 ps and
+hold +20.8 ps with ideal clocks, 14,981 cells and 8 clock gates. Its clock tree stage ran
+for about 55 minutes at one thread and was stopped when it took the memory that the
+slice's ECO stage needed (above), so t26 gives no figure of the crossings. The offset
+check ran on its placed database only, with no clock tree, where the clock nets' own delay
+gives slacks of tens of nanoseconds and the check fails in both modes; its bad-input test
+failed there too, because hold into ``axi_clk`` did not fall with the delayed register.
+
+What is left
+------------
+
+- The crossbar's route xv, its ECO stage, finish, views and sign-off, and the top on
+  them, were still to run at this record's commit.
+- The slice's ECO route was still running, so b5 has no sign-off against the ``scan_out``
+  promise yet.
+- The offset check and its bad-input test have not run on a top with a clock tree.

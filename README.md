@@ -43,6 +43,9 @@ the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
+The status below comes from runs b5 (flow inputs of 39bb60e), xv (a7a79a9), e2 and t26
+(387e9d3), as they stood when this README was committed (record
+[r34](runs/r34_clock_offset_and_route_bound.rst)).
 
 ## Status of each level
 
@@ -55,49 +58,47 @@ has the new minimums and a primitive over two waves (`make model`, `make model-f
 
 `ring_slice` stays signed off on sign-off s15 (run a3, commit d89a33b), but that database
 predates the `scan_out` promise of -300 ps (96d255c) that its sign-off configuration now
-states, so the slice is not signed off against it yet. Its RTL has not changed since. Run
-b3 built it again from synthesis on this RTL: its global route reads setup +1.8 ps and no
-overflow, and its detailed route ends clean after 14 passes. The ECO stage then found
-setup -23.9 ps, hold -8.2 ps and 60 pins over the slew limit on the extraction, and its
-route of every net, which now runs to the router's own end, stood at 80 violations after
-13 passes and about 70 minutes (b2 read 14 after 30), too slow to end with a sign-off in
-this pass, so it was stopped. The slew misses were already on the global route (24 pins,
-up to 655 ps at SS), where `repair_design` leaves them, so that the ECO stage had to add
-its drivers and buffers among routed wires. Repaired in the global route stage with
-stronger drivers (b4), they fell to 10 pins but setup to -21.2 ps, because the stronger
-merge cells load their shared select. Buffered halfway along their routes alone (b5), they
-fall to 10 pins with setup and hold unchanged, though the worst stays at 679 ps, and
-the slice's global route stage now does that, judged at global route only. b5's detailed
-route was in its third pass at this README's commit (7,192 and 1,492 after the first two).
-A trial of the repairs that keep every wire on b3's
-routed database (k1) took setup to +5.0 ps and hold to -6.8 ps on 13 endpoints in two
-minutes, but leaves the slews, so the slice keeps its ECO stage with a route.
+states, so the slice is not signed off against it yet. Its RTL has not changed since. b5
+builds it on this RTL: its global route stage buffers the loads over the slew limit
+halfway along their routes, and its detailed route ended clean (2,477 s at four threads).
+The ECO stage read setup -19.7 ps, hold -7.8 ps and 67 pins over the slew limit on the
+extraction (so the global route stage's buffers did not lower the count), and its repairs
+met setup (+5.6 ps) and hold (+1.6 ps) on placement parasitics. Its route of every net
+then fell slowly, to 7 violations after 43 passes (about 2 h at four threads), and was
+still running at this README's commit, so b5 has no finish or sign-off yet
+([r34](runs/r34_clock_offset_and_route_bound.rst)). A trial of the router's step mode
+(e2) showed that it gives the ECO stage no cheaper route.
 
-`raster_crossbar` is not signed off. Run xu builds it on the RTL and constraints of this
-commit at ten threads. After a second setup and hold repair on the global route's
-parasitics (f95cfcf), its global route reads setup -3.3 ps on 2 endpoints and hold +9.9
-ps (before it: -12.1 ps on 4 and -10.9 ps on 39). Its detailed route saves its database
-after 24 passes. It read 60,441, 16,099, 14,286, 2,789, 1,107, 582, 316 and 233
-violations after its first eight passes (xr: 60,019, 15,611, 13,519, 2,606, 1,185, 720,
-402 and 235) and was still routing at this README's commit, so no routed crossbar of this
-RTL exists yet. The last routed crossbar with a sign-off is x2 (s16 at d89a33b,
-FAIL, record [r26](runs/r26_crossbar_data_across.rst)). Since 92553b8 the crossbar's ECO
-stage keeps every wire and only swaps threshold voltages, because a route after an ECO
-takes every net again; it has not run on a routed crossbar.
+`raster_crossbar` is not signed off. Its detailed route now stops after 20 passes
+(a7a79a9), since runs xr and xt held their last 4 violations from the 17th pass to the
+24th and xr still had 1 after 49, so that the level reaches its ECO stage, finish and
+views within a session and what the route leaves is repaired on the routed database.
+Run xv routes xu's global route (setup -3.3 ps, hold +9.9 ps, RTL and constraints of
+this pass) under that bound at ten threads. It repeats xu's passes exactly (60,441,
+16,099, 14,286, 2,789 and 1,107 after its first five) and was still routing at this
+README's commit, so no routed crossbar of this RTL exists yet. The last routed crossbar
+with a sign-off is x2 (s16 at d89a33b, FAIL, record
+[r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
+only swaps threshold voltages (92553b8); it has not run on a routed crossbar.
 
 `gunzburg_atr` is not built on this RTL, since it needs the routed crossbar's views. It
-synthesizes to 12,274 cells with 8 clock gates (the configuration links had 8 more). Its
+synthesizes to 12,274 cells with 8 clock gates. Since 387e9d3 its constraints, and so its
+hand-off SDC, give every path between `core_clk` and `axi_clk` 30 ps more uncertainty
+each way, for the offset between `clk` and `aclk` that Integration, Clocks and resets now
+allows at the pins, and `make check-clock-offset` reads what the crossings take on the
+routed top. A trial on early partition views (t26) was stopped in its clock tree stage to
+give its memory to the slice, so the check has not run on a top with a clock tree. Its
 last layouts are t24 (a2a070d, sign-off s18, FAIL on DRC, LVS, levels and record) and t25
-(b5235ff, setup -16.1 ps in s19), both on the RTL before the change above, with the
+(b5235ff, setup -16.1 ps in s19), both on the RTL before the limits change, with the
 crossbar of x2 ([r29](runs/r29_port_reference_and_v7_pads.rst),
 [r30](runs/r30_scan_enable_tiles_and_t25.rst)). The targets table's top figures come
 from them.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b4, b5: slew repairs at global route, not routed | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33 |
-| `raster_crossbar` | xu (f95cfcf): detailed route running; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33 |
-| `gunzburg_atr` | not built on this RTL; t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30 |
+| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b5 (this RTL): routed clean, ECO stage running | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33, r34 |
+| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route running, bounded to 20 passes; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
+| `gunzburg_atr` | not built on this RTL (trial t26 on early views stopped in its clock tree stage); t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30, r34 |
 
 ## Signed off and open
 
@@ -124,21 +125,26 @@ register picked on timed clock wires ([r29](runs/r29_port_reference_and_v7_pads.
 and the scan link budgets from the lockup latches
 ([r32](runs/r32_saved_route_and_scan_links.rst)).
 
-Closed in this pass ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
+Closed in the pass before ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
 reset and the limit minimums that let one primitive stop a slice (RTL, bench, model and
 documents); the crossbar's `scan_in` budget, which its sign-off configuration now states
 as its constraints do (250 ps, in both modes); the pending row of the top's
 slack, which now covers setup at SS in the functional mode alone; and the interface's
 reset timing in edges, the AXI reset's minimum length, credits, counting and clamps.
 
+Closed in this pass ([r34](runs/r34_clock_offset_and_route_bound.rst)): how far `aclk`
+may lead or trail `clk` at the pins, 30 ps each way, stated in Integration, Clocks and
+resets and carried by the top's constraints and its hand-off SDC as inter-clock
+uncertainty; the figures that the routed top gives are open below.
+
 Open (every miss stands in `signoff/pending` with its figure):
-- The slice's sign-off against its `scan_out` promise, on a database of this RTL: b3's
-  ECO stage was stopped in its route (80 violations after 13 passes), and the slews that
-  make its repairs add cells among routed wires are already on the global route; b5's
-  repairs there are not routed yet.
-- The crossbar's route. Its detailed route needs about 4 h 40 min for 24 passes at ten
-  threads and has not ended clean within one session (xr: 1 violation after 49 passes,
-  6 h 33 min). The global route fills M2 and M4 to 65 to 75% of their tracks inside the
+- The slice's sign-off against its `scan_out` promise, on a database of this RTL. The
+  ECO stage's route of every net after its repairs is slow to end (b3: 80 violations
+  after 13 passes when stopped; b5: 7 after 43 passes, still running at this commit), and
+  the router's step mode gives no cheaper route (e2).
+- The crossbar's route. Its detailed route has not ended clean within one session (xr: 1
+  violation after 49 passes, 6 h 33 min), so it now stops after 20 passes (xv, running),
+  and what it leaves is for a repair on the routed database. The global route fills M2 and M4 to 65 to 75% of their tracks inside the
   specification's outline, and five different attempts have not brought the route near
   its two-hour goal ([r11](runs/r11_crossbar_detailed_route.rst),
   [r14](runs/r14_crossbar_routability.rst), [r26](runs/r26_crossbar_data_across.rst),
@@ -147,10 +153,11 @@ Open (every miss stands in `signoff/pending` with its figure):
   four passes.
 - The top on this RTL: layout, its setup row (t25), DRC on the 120 nm stack pitch, LVS
   (one short from x2's GDS), levels and record. It waits for the routed crossbar.
-- How far `aclk` may lead or trail `clk` at the pins (Integration, Clocks and resets), and
-  its figure in the hand-off SDC. Both are read from the top's final sign-off, which does
-  not exist yet. The own clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on
-  t24 (the row `gunzburg_atr-clock-crossing`).
+- The crossings' figures for the 30 ps offset between `clk` and `aclk`: `make
+  check-clock-offset` (row `gunzburg_atr-clock-offset`) and its bad-input test have run
+  only on a placed top without a clock tree, where both fail for want of a tree. The own
+  clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on t24 (the row
+  `gunzburg_atr-clock-crossing`).
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
   outside their budgets; the crossbar's parasitics are those of a route with 5,738
@@ -216,14 +223,16 @@ Other targets, with LEVEL one of `ring_slice`, `raster_crossbar`, `gunzburg_atr`
 (outside CI), `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `global-route-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `finish-LEVEL`, `gds-LEVEL`, `views-LEVEL`, `image-LEVEL`,
 `route-image-LEVEL`, the checks `check-floorplan-LEVEL`, `check-cells-LEVEL`,
-`check-clock-LEVEL`, `scan-shift-LEVEL`, `xcheck`, `flat-timing`, their bad-input tests
+`check-clock-LEVEL`, `check-clock-offset` (the offset between `clk` and `aclk` that the
+top's crossings take), `scan-shift-LEVEL`, `xcheck`, `flat-timing`, their bad-input tests
 (`*-test`, among them `check-floorplan-spans-test` for the top's pin spans), `make bumps`
 (the top's bump feed points for IR drop), `make handoff-LEVEL`, `make pin-orders` and
 `make signoff-LEVEL`.
 `FLOW_THREADS` (4 by default) sets OpenROAD's threads and is held in the stages' content
 stamps. `FLOW_THREADS_LEVEL` gives one level its own count without rerunning its stages.
-The crossbar's detailed route sets ten threads in its level settings and runs to the
-router's own end (64 passes at most).
+The crossbar's detailed route runs at ten threads in the rebuild and stops after 20
+passes (`flow/levels/raster_crossbar_detail_route.tcl`), since it holds its last few
+violations for hours after about the 17th.
 
 ### Full rebuild and sign-off
 
