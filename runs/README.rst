@@ -1291,12 +1291,12 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - xv
      - a7a79a9 (route bounded to 20 passes)
      - ``raster_crossbar`` (xu's global route, detailed route at ten threads beside b5)
-     - detailed route running (60,441, 16,099, 14,286, 2,789 and 1,107 after its first five passes, as xu)
+     - detailed route ended after its 20 passes with 1 short on M2 (60,441 after the first, as xu; 17,457 s, 32.2 GB); ECO stage, finish and views running
      - -3.3 (global route)
      - -4.0
      - +9.9 (global route)
      - 0
-     - routing
+     - 1 router violation (short)
      - 199.6 x 115.6
      - r34
    * - e2

@@ -37,9 +37,24 @@ after 20 passes. What it leaves is repaired on the routed database or stays list
 the views and GDS follow in the same run.
 
 xv is xu's global route (f95cfcf, the RTL and constraints of this pass) routed again at
-a7a79a9 at ten threads, beside the slice's ECO stage at four. Its passes repeat xu's
-exactly (60,441, 16,099 and 14,286 after its first three passes), which took 40, 70
-and 54 minutes.
+a7a79a9 at ten threads, beside the slice's ECO stage at four. Its first eight passes
+repeat xu's exactly, and it ends with one violation, where xr and xt had four after 20
+passes::
+
+    pass        1       2       3      4      5    6    7    8    9   10  11  12  13  14  15  16  17  18  19  20
+    xv     60,441  16,099  14,286  2,789  1,107  582  316  233  152  109  53  39  38  38   6   6   2   2   2   1
+    minutes    40      70      54     37     17    9    6    5    4    3   2   3   3   2  21   1   7   2   1   3
+
+    Route: 1 violations after 20 passes, the last 20 in 17457 s
+
+The stage took 4 h 51 min and 32.2 GB. The one violation is a short on M2, 82 by 18 nm,
+between a signal net and the gated clock of one response entry's data::
+
+    violation type: Short
+        srcs: net:net8616 net:clknet_0_u_response_router.g_port\[0\].u_buffer.g_entry\[10\].u_data.gated_clk
+        bbox = (29.6590, 36.9000) - (29.7410, 36.9180) on Layer M2
+
+It must be repaired on the routed database before the crossbar's LVS and DRC can pass.
 
 Routing only what an ECO touched (e2)
 -------------------------------------

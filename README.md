@@ -74,9 +74,11 @@ still running at this README's commit, so b5 has no finish or sign-off yet
 24th and xr still had 1 after 49, so that the level reaches its ECO stage, finish and
 views within a session and what the route leaves is repaired on the routed database.
 Run xv routes xu's global route (setup -3.3 ps, hold +9.9 ps, RTL and constraints of
-this pass) under that bound at ten threads. It repeats xu's passes exactly (60,441,
-16,099, 14,286, 2,789 and 1,107 after its first five) and was still routing at this
-README's commit, so no routed crossbar of this RTL exists yet. The last routed crossbar
+this pass) under that bound at ten threads. Its route ended after 20 passes with one
+violation, a short on M2 between a signal and one response entry's gated clock (xr and
+xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage, finish and views
+were running at this README's commit, and the short must be repaired on the routed
+database before its LVS and DRC can pass. The last routed crossbar
 with a sign-off is x2 (s16 at d89a33b, FAIL, record
 [r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
 only swaps threshold voltages (92553b8); it has not run on a routed crossbar.
@@ -97,7 +99,7 @@ from them.
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b5 (this RTL): routed clean, ECO stage running | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33, r34 |
-| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route running, bounded to 20 passes; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
+| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage running; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
 | `gunzburg_atr` | not built on this RTL (trial t26 on early views stopped in its clock tree stage); t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30, r34 |
 
 ## Signed off and open
@@ -143,8 +145,8 @@ Open (every miss stands in `signoff/pending` with its figure):
   after 13 passes when stopped; b5: 7 after 43 passes, still running at this commit), and
   the router's step mode gives no cheaper route (e2).
 - The crossbar's route. Its detailed route has not ended clean within one session (xr: 1
-  violation after 49 passes, 6 h 33 min), so it now stops after 20 passes (xv, running),
-  and what it leaves is for a repair on the routed database. The global route fills M2 and M4 to 65 to 75% of their tracks inside the
+  violation after 49 passes, 6 h 33 min), so it now stops after 20 passes. xv ended there
+  with one short on M2, which is for a repair on the routed database. The global route fills M2 and M4 to 65 to 75% of their tracks inside the
   specification's outline, and five different attempts have not brought the route near
   its two-hour goal ([r11](runs/r11_crossbar_detailed_route.rst),
   [r14](runs/r14_crossbar_routability.rst), [r26](runs/r26_crossbar_data_across.rst),
