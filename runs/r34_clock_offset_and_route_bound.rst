@@ -54,7 +54,9 @@ between a signal net and the gated clock of one response entry's data::
         srcs: net:net8616 net:clknet_0_u_response_router.g_port\[0\].u_buffer.g_entry\[10\].u_data.gated_clk
         bbox = (29.6590, 36.9000) - (29.7410, 36.9180) on Layer M2
 
-It must be repaired on the routed database before the crossbar's LVS and DRC can pass.
+``net8616`` is a select from buffer ``place8634`` to 28 ``OA22`` and ``OA222`` inputs, and the
+short lies at the ``A1`` pin of one of them (``_69507_``, placed at x 29.4, y 36.7 um). It
+must be repaired on the routed database before the crossbar's LVS and DRC can pass.
 
 Routing only what an ECO touched (e2)
 -------------------------------------

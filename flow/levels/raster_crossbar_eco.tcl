@@ -94,3 +94,7 @@ proc eco_without_route {} {
   eco_parasitics
   global_route -end_incremental
 }
+
+# Margins
+# Setup is repaired and kept to 5 ps; hold takes the level's margin.
+set eco_setup_margin 5
