@@ -1291,7 +1291,7 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - xv
      - a7a79a9 (route bounded to 20 passes)
      - ``raster_crossbar`` (xu's global route, detailed route at ten threads beside b5)
-     - detailed route ended after its 20 passes with 1 short on M2 (60,441 after the first, as xu; 17,457 s, 32.2 GB); ECO stage, finish and views running
+     - detailed route ended after its 20 passes with 1 short on M2 (60,441 after the first, as xu; 17,457 s, 32.2 GB); ECO stage stopped on a missing setup margin, started again at 15d66b0 with finish and views
      - -3.3 (global route)
      - -4.0
      - +9.9 (global route)

@@ -58,6 +58,15 @@ between a signal net and the gated clock of one response entry's data::
 short lies at the ``A1`` pin of one of them (``_69507_``, placed at x 29.4, y 36.7 um). It
 must be repaired on the routed database before the crossbar's LVS and DRC can pass.
 
+The ECO stage, which keeps every wire and swaps threshold voltages only, then stopped at
+once::
+
+    Error: eco.tcl, 111 can't read "::eco_setup_margin": no such variable
+
+The crossbar's hook never set the margin that its swaps read. The trial k1 of these
+repairs had run on the slice, whose hook sets it. 15d66b0 sets 5 ps, as the other levels
+do, and the stage was started again on xv's route.
+
 Routing only what an ECO touched (e2)
 -------------------------------------
 

@@ -76,8 +76,9 @@ views within a session and what the route leaves is repaired on the routed datab
 Run xv routes xu's global route (setup -3.3 ps, hold +9.9 ps, RTL and constraints of
 this pass) under that bound at ten threads. Its route ended after 20 passes with one
 violation, a short on M2 between a signal and one response entry's gated clock (xr and
-xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage, finish and views
-were running at this README's commit, and the short must be repaired on the routed
+xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage stopped at once on a setup margin that the
+crossbar's hook did not set (fixed in 15d66b0), and it, the finish and the views were
+running again at this README's commit, and the short must be repaired on the routed
 database before its LVS and DRC can pass. The last routed crossbar
 with a sign-off is x2 (s16 at d89a33b, FAIL, record
 [r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
