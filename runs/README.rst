@@ -1289,12 +1289,12 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 126.1 x 115.6
      - r34
    * - xv
-     - a7a79a9 (route bounded to 20 passes)
+     - a7a79a9 (route bounded to 20 passes; ECO stage at 15d66b0)
      - ``raster_crossbar`` (xu's global route, detailed route at ten threads beside b5)
-     - detailed route ended after its 20 passes with 1 short on M2 (60,441 after the first, as xu; 17,457 s, 32.2 GB); ECO stage stopped on a missing setup margin, started again at 15d66b0 with finish and views
-     - -3.3 (global route)
-     - -4.0
-     - +9.9 (global route)
+     - GDS and views; detailed route ended after its 20 passes with 1 short on M2 (60,441 after the first, as xu; 17,457 s, 32.2 GB); ECO stage stopped on a missing setup margin, started again at 15d66b0: threshold voltage swaps only, setup -44.3 to +2.2 ps and hold +7.4 to +10.0 ps on the extraction; finish, views and GDS
+     - +2.2 (flow, extracted, after the ECO stage; -3.3 at global route)
+     - 0
+     - +10.0 (flow, extracted, after the ECO stage)
      - 0
      - 1 router violation (short)
      - 199.6 x 115.6

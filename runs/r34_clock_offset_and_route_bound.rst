@@ -67,6 +67,15 @@ The crossbar's hook never set the margin that its swaps read. The trial k1 of th
 repairs had run on the slice, whose hook sets it. 15d66b0 sets 5 ps, as the other levels
 do, and the stage was started again on xv's route.
 
+On the extraction of xv's route the stage read setup -44.3 ps on 19 endpoints and hold
++7.4 ps. Its swaps (17 cells to faster threshold voltages for setup, then 39 to slower
+ones for hold) left setup +2.2 ps and hold +10.0 ps on the extraction read again, with
+every wire kept. The finish, the views and the GDS followed (``runs/img/raster_crossbar_route.png``,
+M4 and M5 shown).
+
+.. image:: img/raster_crossbar_route.png
+   :alt: The crossbar xv after its ECO stage, M4 and M5 over the whole block
+
 Routing only what an ECO touched (e2)
 -------------------------------------
 

@@ -14,7 +14,7 @@ The picture is the routed top of run t24 (commit a2a070d): slices 0 and 1, the c
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
-the routed crossbar of run x2 in `runs/img/raster_crossbar_route.png`.
+the routed crossbar of run xv in `runs/img/raster_crossbar_route.png`.
 
 ## Targets
 
@@ -76,9 +76,10 @@ views within a session and what the route leaves is repaired on the routed datab
 Run xv routes xu's global route (setup -3.3 ps, hold +9.9 ps, RTL and constraints of
 this pass) under that bound at ten threads. Its route ended after 20 passes with one
 violation, a short on M2 between a signal and one response entry's gated clock (xr and
-xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage stopped at once on a setup margin that the
-crossbar's hook did not set (fixed in 15d66b0), and it, the finish and the views were
-running again at this README's commit, and the short must be repaired on the routed
+xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage (started again after 15d66b0, which sets the
+setup margin that its hook lacked) kept every wire and took setup from -44.3 to +2.2 ps
+and hold from +7.4 to +10.0 ps on the extraction by threshold voltage swaps alone, and
+the finish, views and GDS followed. Its sign-off was running at this README's commit, and the short must be repaired on the routed
 database before its LVS and DRC can pass. The last routed crossbar
 with a sign-off is x2 (s16 at d89a33b, FAIL, record
 [r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
@@ -100,7 +101,7 @@ from them.
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b5 (this RTL): routed clean, ECO stage running | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33, r34 |
-| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage running; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
+| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage (threshold voltages only), finish, views and GDS; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
 | `gunzburg_atr` | not built on this RTL (trial t26 on early views stopped in its clock tree stage); t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30, r34 |
 
 ## Signed off and open
