@@ -1299,6 +1299,17 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - 1 router violation (short)
      - 199.6 x 115.6
      - r34
+   * - s20
+     - 7a08b76
+     - ``raster_crossbar`` (database of xv, ``-j 8``)
+     - sign-off run, still running at this row's commit: LVS 1 short and 239 opens at swapped cells, parasitics fail, slew 213 pins at SS, hold misses (shift SS -23.7 ps on 31 endpoints, func FF -5.8 ps on 1); lock, design, bench, equivalence, grid, power, IR and corners pass
+     - setup met
+     -
+     - -23.7 (shift, SS)
+     - 0
+     - 1 short, 239 opens (LVS)
+     - 199.6 x 115.6
+     - r34
    * - e2
      - b5's detailed route, trial of the router's step mode
      - ``ring_slice`` (one thread; wires of 21 nets removed)

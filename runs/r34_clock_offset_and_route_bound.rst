@@ -76,6 +76,26 @@ M4 and M5 shown).
 .. image:: img/raster_crossbar_route.png
    :alt: The crossbar xv after its ECO stage, M4 and M5 over the whole block
 
+Sign-off s20 ran on xv at ``-j 8`` from 10:13. Among its first results::
+
+    OPEN  lvs          5 of 7 items passed, 251 s
+            fail shorts: 1 shorts: clknet_0_u_response_router.g_port[0].u_buffer.g_entry[10].u_data.gated_clk to net8616
+            fail opens: 239 of 67496 nets open: scan_in[3] (input9221/A on M1 at 2.683 117.378 um does not reach port scan_in[3]), ...
+    FAIL  parasitics   0 of 3 items passed, 338 s
+            fail SS: 239 of 67490 loaded nets have no or partial parasitics (unrouted or open?)
+    OPEN  slack        26 of 30 items passed, 339 s
+            fail hold/func/FF: -0.005769 ns ... 1 of 38720 endpoints miss
+            fail hold/shift/SS: -0.023702 ns ... 31 of 38720 endpoints miss
+
+The short is the router's. The 239 open nets are new: ``input9221``, ``hold15007`` and
+``hold15015``, named in the report, are among the cells that the ECO stage swapped to
+another threshold voltage (each is ``_SL`` in the final database and had another threshold voltage in the
+routed one), so the swaps in the stage, which keeps every wire, left the nets at those
+cells' pins unconnected. The trial k1 of the same repairs on the slice read timing only
+and never checked connectivity. Setup passes in every mode and corner, and 213 pins are
+over the slew limit at SS (worst 405 ps, ``place7455/A``). Until the swaps keep their
+nets whole, the crossbar's ECO stage is not fit for sign-off.
+
 Routing only what an ECO touched (e2)
 -------------------------------------
 

@@ -79,8 +79,11 @@ violation, a short on M2 between a signal and one response entry's gated clock (
 xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage (started again after 15d66b0, which sets the
 setup margin that its hook lacked) kept every wire and took setup from -44.3 to +2.2 ps
 and hold from +7.4 to +10.0 ps on the extraction by threshold voltage swaps alone, and
-the finish, views and GDS followed. Its sign-off was running at this README's commit, and the short must be repaired on the routed
-database before its LVS and DRC can pass. The last routed crossbar
+the finish, views and GDS followed. Its sign-off s20 (running at this README's commit)
+meets setup everywhere but finds 239 nets open at the pins of the swapped cells besides
+the router's short, so the stage's swaps do not keep their nets whole and it is not fit
+for sign-off yet; hold misses by up to 23.7 ps in the shift mode and 5.8 ps at FF in the
+functional one. The last routed crossbar
 with a sign-off is x2 (s16 at d89a33b, FAIL, record
 [r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
 only swaps threshold voltages (92553b8); it has not run on a routed crossbar.
@@ -146,6 +149,7 @@ Open (every miss stands in `signoff/pending` with its figure):
   ECO stage's route of every net after its repairs is slow to end (b3: 80 violations
   after 13 passes when stopped; b5: 7 after 43 passes, still running at this commit), and
   the router's step mode gives no cheaper route (e2).
+- The crossbar's ECO stage: its threshold voltage swaps left 239 nets open on xv (s20).
 - The crossbar's route. Its detailed route has not ended clean within one session (xr: 1
   violation after 49 passes, 6 h 33 min), so it now stops after 20 passes. xv ended there
   with one short on M2, which is for a repair on the routed database. The global route fills M2 and M4 to 65 to 75% of their tracks inside the
