@@ -1302,8 +1302,8 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - s20
      - 7a08b76
      - ``raster_crossbar`` (database of xv, ``-j 8``)
-     - sign-off run, still running at this row's commit: LVS 1 short and 239 opens at swapped cells, parasitics fail, slew 213 pins at SS, hold misses (shift SS -23.7 ps on 31 endpoints, func FF -5.8 ps on 1); lock, design, bench, equivalence, grid, power, IR and corners pass
-     - setup met
+     - whole sign-off run (17 min): FAIL, 20 pass; LVS 1 short and 239 opens at swapped cells, parasitics fail, slew 213 pins at SS, hold misses (shift SS -23.7 ps on 31 endpoints, func FF -5.8 ps on 1), port skew 48.7 ps on 2 registers; DRC clean of judged rules on 51 of 252 windows
+     - +2.0
      -
      - -23.7 (shift, SS)
      - 0

@@ -96,6 +96,17 @@ and never checked connectivity. Setup passes in every mode and corner, and 213 p
 over the slew limit at SS (worst 405 ps, ``place7455/A``). Until the swaps keep their
 nets whole, the crossbar's ECO stage is not fit for sign-off.
 
+The run ended in 17 minutes::
+
+    SIGNOFF FAIL raster_crossbar (not signed off): 20 passed; failed: drc, parasitics, record; open: routing, lvs, slack, clocks, electrical
+
+DRC fails only because nothing fails under its pending row any more (the deck ran on 51
+of the die's 252 windows, and its 21,619 markers lie in rules that stock blocks break
+too), so the row is gone. Setup slack is +2.0 ps. Two port registers sit 48.7 ps from
+their clock's mean at SS (at most 45.45), one of them the lockup latch of chain 7. The
+record check fails because power, setup slack and wire moved from x2's figures, which
+are not recorded again while the crossbar is not signed off.
+
 Routing only what an ECO touched (e2)
 -------------------------------------
 

@@ -29,16 +29,16 @@ the routed crossbar of run xv in `runs/img/raster_crossbar_route.png`.
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s18); crossbar 24,444 (s16) | s15, s13, s16 |
-| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on routed partition views (t24; +34.4 ps at FF); crossbar -85.6 ps (x2); flat -103 ps (f4, functional mode) | s15 at d89a33b, s18 at a2a070d, s16 at d89a33b, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top +1.0 ps SS, +3.2 ps FF (t24); crossbar -18.1 ps SS, -30.8 ps FF (x2); flat -96 ps SS (f4, functional mode) | s15, s18, s16, f4 |
+| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on routed partition views (t24; +34.4 ps at FF); crossbar +2.0 ps (xv, s20); flat -103 ps (f4, functional mode) | s15 at d89a33b, s18 at a2a070d, s20 at 7a08b76, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top +1.0 ps SS, +3.2 ps FF (t24); crossbar -5.8 ps FF functional, -23.7 ps SS shift (xv, s20); flat -96 ps SS (f4, functional mode) | s15, s18, s20, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.1% (t24, 365 of 17,589), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top VDD 1.19%, VSS 0.76% (t24; own estimate g9 read 1.17% and 0.80%) | s15, s16, s18 |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar: 216 DRC markers, LVS 420 shorts (x2, 5,738 router violations left; d5 had 4,399 and 108 and 325); top (t24): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside the crossbar (t23's 269 V7.M7.EN.1 are gone) | s15, s16, s18 |
+| DRC and LVS | clean | slice: DRC and LVS clean; crossbar (xv, s20): DRC clean of judged rules on 51 of 252 windows, LVS 1 short (the router's) and 239 opens at cells that the ECO stage swapped; top (t24): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside the crossbar (t23's 269 V7.M7.EN.1 are gone) | s15, s20, s18 |
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top passes (own check: worst 18.5 ps off at SS, 26.6 at FF), insertion delay 0.866 ns at SS (t9: 1.39 ns) | s15, s18, `make check-clock-gunzburg_atr` on t24 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL; top FAIL (s18: slack met, DRC, LVS, levels and record open) | s15 at d89a33b, s16 at d89a33b, s18 at a2a070d |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL (s20 on xv: LVS, parasitics, routing, hold, clocks, electrical, record); top FAIL (s18: slack met, DRC, LVS, levels and record open) | s15 at d89a33b, s20 at 7a08b76, s18 at a2a070d |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
@@ -79,8 +79,8 @@ violation, a short on M2 between a signal and one response entry's gated clock (
 xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage (started again after 15d66b0, which sets the
 setup margin that its hook lacked) kept every wire and took setup from -44.3 to +2.2 ps
 and hold from +7.4 to +10.0 ps on the extraction by threshold voltage swaps alone, and
-the finish, views and GDS followed. Its sign-off s20 (running at this README's commit)
-meets setup everywhere but finds 239 nets open at the pins of the swapped cells besides
+the finish, views and GDS followed. Its sign-off s20 (FAIL, 20 checks pass, DRC clean
+of judged rules on the windows it ran) meets setup everywhere (+2.0 ps) but finds 239 nets open at the pins of the swapped cells besides
 the router's short, so the stage's swaps do not keep their nets whole and it is not fit
 for sign-off yet; hold misses by up to 23.7 ps in the shift mode and 5.8 ps at FF in the
 functional one. The last routed crossbar
@@ -104,7 +104,7 @@ from them.
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b5 (this RTL): routed clean, ECO stage running | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33, r34 |
-| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage (threshold voltages only), finish, views and GDS; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s16 (d89a33b) | FAIL on x2: 21 checks pass; routing, DRC, LVS, electrical, clocks and slack open; record fails | r26, r31, r32, r33, r34 |
+| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage (threshold voltages only), finish, views and GDS; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s20 (7a08b76) on xv; s16 (d89a33b) on x2 | FAIL on xv: 20 checks pass; LVS (1 short, 239 opens), parasitics, routing, slack (hold), clocks, electrical and record open or failing | r26, r31, r32, r33, r34 |
 | `gunzburg_atr` | not built on this RTL (trial t26 on early views stopped in its clock tree stage); t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30, r34 |
 
 ## Signed off and open
