@@ -106,7 +106,7 @@ FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/
 FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl flow/levels/$(1)_route_setup.tcl) \
                              flow/stages/report_timing.tcl $(FLOW_GLOBAL_ROUTE_SOURCES_$(1))
 FLOW_INPUTS_10_detail_route = $(wildcard flow/levels/$(1)_detail_route.tcl)
-FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/report_timing.tcl \
+FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/report_timing.tcl flow/stages/vt_swaps.tcl flow/stages/wire_edit.tcl \
                              flow/stages/slew_repair.tcl
 FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl
 

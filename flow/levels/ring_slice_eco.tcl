@@ -174,3 +174,30 @@ proc eco_after_route {} {
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
+
+# Repairs without a route
+# The routes that follow buffer repairs did not end: on b5's clean route, the
+# route of every net stood at 6 to 7 violations from its 30th pass to its
+# 53rd (about 2 h at four threads), and a route of only the 458 nets that the
+# repairs touched, every other wire kept (b6), stood at 266 after 9 passes.
+# The slice's cells therefore only change threshold voltage
+# (flow/stages/vt_swaps.tcl) and every wire stays; what hold and slew the
+# swaps cannot mend stays open in its sign-off. After the swaps the scan_in
+# paths take their best flavours and the SRAM pin edge blockages come off
+# (eco_after_route). eco_edits serves the stage's repairs with a route, which
+# the slice no longer takes.
+source flow/stages/vt_swaps.tcl
+proc eco_without_route {} {
+  eco_setup_by_threshold
+  eco_hold_by_threshold
+  eco_parasitics
+  # The clock tree stage left the scan_in paths dont_touch
+  foreach port [port_names scan_in*] {
+    foreach object [lrange [scan_entry_path $port] 0 end-1] {
+      $object setDoNotTouch 0
+    }
+  }
+  eco_after_route
+  eco_setup_by_threshold
+  eco_parasitics
+}

@@ -83,16 +83,94 @@ proc eco_detailed_route {iterations} {
   }
 }
 
+# Nets that an ECO touched: those whose pins changed and those of cells that
+# moved or changed size
+proc eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+proc eco_touched_nets {block cells_before net_pins_before} {
+  set touched {}
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  dict for {name place} [cell_places $block] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne $place} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $touched]
+}
+
 report_timing_stage 10_eco_before
 
 set cells_before [cell_places $block]
+set net_pins_before [eco_net_pins $block]
 
 # Repairs that keep every wire
 # A level whose route takes hours (the crossbar) defines eco_without_route in
 # its hook. Its repairs may only swap cells for others of the same layout, so
 # the routed wires stay and no route follows.
+# Each routed net's wire, by its count of shapes and of data entries
+proc net_wires {block} {
+  set wires {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set wires [$net getName] [list [[$net getWire] count] [[$net getWire] length]]
+    }
+  }
+  return $wires
+}
 if {[info procs eco_without_route] ne ""} {
+  set wires_before [net_wires $block]
   eco_without_route
+  set wires_after [net_wires $block]
+  set lost {}
+  dict for {name size} $wires_before {
+    if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $size} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost]} {
+    error "ECO: [llength $lost] nets lost or changed their wires ([lrange $lost 0 4]), but this level keeps its wires"
+  }
+
+  # Metal edits
+  # A level may move points of its routed wires (the proc eco_metal_edits,
+  # with flow/stages/wire_edit.tcl) to clear what its route left. It returns
+  # the boxes that the edits touched, and the router's own rule check must
+  # find nothing in each.
+  if {[info procs eco_metal_edits] ne ""} {
+    source flow/stages/wire_edit.tcl
+    set box_number 0
+    foreach box [eco_metal_edits] {
+      set report $build/reports/10_eco_metal_[incr box_number].rpt
+      file delete $report
+      drt::check_drc -box $box -output_file $report
+      if {![file exists $report]} {
+        error "ECO: the rule check wrote no report for the metal edit box $box"
+      }
+      set channel [open $report]
+      set text [read $channel]
+      close $channel
+      if {[string trim $text] ne ""} {
+        error "ECO: the metal edits leave violations in $box:\n$text"
+      }
+      puts "ECO: metal edit box $box is clean"
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
@@ -208,16 +286,25 @@ eco_parasitics
 report_timing_stage 10_eco_placed
 
 # Routing
-# Nets on changed cells get new global routes. The router then routes every
-# signal net again on its guides: it reads back a routed database with
-# violations that it cannot fix in nets it did not route, and a first try
-# that kept the untouched wires stopped at about 820 violations. The route
-# runs to the router's own last pass. Its first three passes on a routed
-# database take every net again, so a short route followed by a reroute of
-# the nets that it names ends with more violations than it started with.
+# Nets on changed cells get new global routes. By default the router then
+# routes every signal net again on its guides: it reads back a routed
+# database with violations that it cannot fix in nets it did not route, and
+# a first try that kept the untouched wires stopped at about 820 violations.
+# The route runs to the router's own last pass. Its first three passes on a
+# routed database take every net again, so a short route followed by a
+# reroute of the nets that it names ends with more violations than it started
+# with. A level that sets eco_keep_untouched_wires routes only the nets that
+# the repairs touched, and keeps every other wire.
 global_route -end_incremental -congestion_report_file $build/reports/10_eco_congestion.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+if {[info exists eco_keep_untouched_wires] && $eco_keep_untouched_wires} {
+  set rerouted [eco_touched_nets $block $cells_before $net_pins_before]
+} else {
+  set rerouted [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [$net getName]}}]
+}
+puts "ECO: [llength $rerouted] nets lose their wires and are routed again"
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -249,15 +336,6 @@ dict for {name inst} [slew_drivers [slew_violators]] {
 # -14.5 ps at a scan lockup latch that the round had repaired), so the round
 # repeats on each new extraction until it finds nothing, at most three times.
 set eco_final_hold_margin 4
-proc eco_net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  }
-  return $pins
-}
 
 # Input paths against sign-off's reference
 # The port budgets count from the register nearest the clock's mean arrival
@@ -376,23 +454,7 @@ proc eco_last_round {round} {
 
   eco_legalize $cells_routed
   global_route -end_incremental -congestion_report_file $build/reports/10_eco_final_congestion.rpt
-  set touched {}
-  dict for {name pins} [eco_net_pins $block] {
-    if {![dict exists $net_pins_routed $name] || [dict get $net_pins_routed $name] ne $pins} {
-      lappend touched $name
-    }
-  }
-  dict for {name place} [cell_places $block] {
-    if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $place} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend touched [$net getName]
-        }
-      }
-    }
-  }
-  set touched [lsort -unique $touched]
+  set touched [eco_touched_nets $block $cells_routed $net_pins_routed]
   puts "ECO: [llength $touched] nets routed again for hold and slew on the new wires"
   if {[llength $touched]} {
     foreach name $touched {
