@@ -190,6 +190,7 @@ source flow/stages/vt_swaps.tcl
 proc eco_without_route {} {
   eco_setup_by_threshold
   eco_hold_by_threshold
+  eco_slew_by_threshold
   eco_parasitics
   # The clock tree stage left the scan_in paths dont_touch
   foreach port [port_names scan_in*] {

@@ -131,6 +131,32 @@ proc eco_hold_by_threshold {} {
   eco_by_threshold min
 }
 
+# Slew: the driver of each load over the slew limit steps to faster flavours
+# while its hold slack stays at the level's margin, or where it already was
+# below it. In runs xv and b5 the worst misses were hold and route buffers
+# that drive long routes (hold2758, a BUFx2 of flavour R, took a load of the
+# slice to 615 ps at SS against 320).
+proc eco_slew_by_threshold {} {
+  set swapped 0
+  dict for {name inst} [slew_drivers [slew_violators]] {
+    lassign [eco_flavour $inst] stem flavour
+    if {$stem eq "" || ![eco_swappable $inst]} continue
+    set floor [expr {min($::hold_margin, [eco_pin_slack $inst slack_min])}]
+    foreach next [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
+      set kept [[$inst getMaster] getName]
+      eco_swap $inst $stem$next
+      if {[eco_pin_slack $inst slack_min] >= $floor} {
+        incr swapped
+      } else {
+        eco_swap $inst $kept
+        break
+      }
+    }
+  }
+  puts [format "ECO: %d drivers take a faster threshold voltage for slew, %d loads over the limit" \
+    $swapped [dict size [slew_violators]]]
+}
+
 # The extraction is read again after the hold swaps and setup is repaired
 # once more on it, since the timer's figures drift from the extraction as
 # cells are swapped (a trial on the slice read setup -1,081.9 ps in the
@@ -138,6 +164,7 @@ proc eco_hold_by_threshold {} {
 proc eco_without_route {} {
   eco_setup_by_threshold
   eco_hold_by_threshold
+  eco_slew_by_threshold
   eco_parasitics
   eco_setup_by_threshold
   eco_parasitics
