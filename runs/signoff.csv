@@ -21,18 +21,18 @@ raster_crossbar,bench_read_lines_per_cycle,3.6997
 raster_crossbar,bench_retire_primitives_per_cycle,0.731
 raster_crossbar,bench_saturated_retire_primitives_per_cycle,3.83
 raster_crossbar,bench_write_lines_per_cycle,4
-raster_crossbar,cell_area_um2,12945.4
+raster_crossbar,cell_area_um2,12973.8
 raster_crossbar,core_area_um2,23063.9
 raster_crossbar,die_area_um2,24444
 raster_crossbar,excepted_endpoints,0
 raster_crossbar,exceptions,2
-raster_crossbar,hold_slack_ns,-0.039064
+raster_crossbar,hold_slack_ns,-0.022885
 raster_crossbar,period_ns,0.909
-raster_crossbar,power_mw,30.7347
-raster_crossbar,setup_slack_ns,-0.107543
-raster_crossbar,synth_cells,59054
-raster_crossbar,timed_endpoints,78796
-raster_crossbar,wire_length_um,905287
+raster_crossbar,power_mw,29.628
+raster_crossbar,setup_slack_ns,0.002728
+raster_crossbar,synth_cells,58781
+raster_crossbar,timed_endpoints,78932
+raster_crossbar,wire_length_um,787404
 ring_slice,bench_far_read_latency_cycles,9
 ring_slice,bench_read_lines_per_cycle,3.6997
 ring_slice,bench_retire_primitives_per_cycle,0.731
