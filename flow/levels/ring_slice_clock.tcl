@@ -39,7 +39,38 @@ proc ungated_leaves {} {
   return $leaves
 }
 
+# SRAM clocks on buffers of their own
+# The clock tree stage hangs each SRAM on its nearest leaf, and banks 0 and 1
+# share one far from both: its edge reached 66 ps at TT (at most 60) and it
+# clocked its two flops 36 ps late, on the worst setup path, and in b8, where
+# the ECO stage no longer added these buffers, the leaf's flops read 147 ps
+# at TT. Each SRAM gets a buffer of its own fed from the net above its leaf,
+# which clocks it a little earlier.
+proc clock_buffer_of_its_own {pin master name} {
+  set block [ord::get_db_block]
+  set leaf [lindex [lmap iterm [[$pin getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    return
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $pin disconnect
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  return [list $pin $leaf $buffer $net]
+}
+
 proc balance_clocks {} {
+  foreach sram [instances_of fakeram_256x128] {
+    regexp {\d+} [$sram getName] bank
+    clock_buffer_of_its_own [$sram findITerm clk] BUFx8_ASAP7_75t_$::vt_tag sram_clk_$bank
+  }
   set leaves [ungated_leaves]
   foreach port [port_names scan_out*] {
     set net [[[ord::get_db_block] findBTerm $port] getNet]

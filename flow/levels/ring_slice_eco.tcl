@@ -1,38 +1,11 @@
 # Ring slice: its own edits to the routed database, and the repair margins
 
-# Clock pins on buffers of their own
-# The clock tree hangs each SRAM on its nearest leaf, and banks 0 and 1 share
-# one: its edge reached 66 ps at TT (at most 60) and it clocked its two flops
-# 36 ps late, on the worst setup path. Each SRAM now gets a buffer of its own
-# fed from the net above its leaf, which clocks it a little earlier.
-proc clock_buffer_of_its_own {pin master name} {
-  set block [ord::get_db_block]
-  set leaf [lindex [lmap iterm [[$pin getNet] getITerms] {
-    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {![string match BUF* [[$leaf getMaster] getName]]} {
-    return
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  lassign [$pin getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $pin disconnect
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  return [list $pin $leaf $buffer $net]
-}
-
 # Scan entry balance
 # Each chain starts at the flop next to its scan_in pin (scan_heads_at_pins),
 # one of the response data registers, so the path is the port buffer and any
 # hold buffers, and a buffer there costs about twice at SS what it gains at
-# FF. The buffers take the size and threshold voltage that leave the most of
-# the worst of hold at FF, hold at SS and setup at SS. Where that is under the
-# setup margin, the first flop also tries a clock buffer of its own fed from
-# the net above its leaf, and keeps it if that leaves more.
+# FF. The buffers take the threshold voltage that leaves the most of the worst
+# of hold at FF, hold at SS and setup at SS.
 proc scan_entry_worst {port} {
   set worst {}
   foreach {scene delay} {fast min slow min slow max} {
@@ -41,16 +14,14 @@ proc scan_entry_worst {port} {
   }
   return [tcl::mathfunc::min {*}$worst]
 }
-proc scan_entry_sizes {port cells {flavours_only 0}} {
+proc scan_entry_sizes {port cells} {
   # The first two cells are sized together, any others one by one
   set choices {}
   foreach cell $cells {
     regexp {^BUFx([^_]+)_} [[$cell getMaster] getName] -> size
     set masters {}
-    foreach candidate [expr {$flavours_only ? [list $size] : {2 3 4 4f 5 6f}}] {
-      foreach flavour {L R SL} {
-        lappend masters [[ord::get_db] findMaster BUFx${candidate}_ASAP7_75t_$flavour]
-      }
+    foreach flavour {L R SL} {
+      lappend masters [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
     }
     lappend choices $masters
   }
@@ -96,58 +67,8 @@ proc scan_entry_buffers {port} {
   }
 }
 
-proc eco_edits {} {
-  # The clock tree stage left the scan_in paths dont_touch. The chain heads
-  # stay free for setup repair of their response paths.
-  set ::eco_setup_exempt {}
-  foreach port [port_names scan_in*] {
-    foreach object [lrange [scan_entry_path $port] 0 end-1] {
-      $object setDoNotTouch 0
-      lappend ::eco_setup_exempt $object
-    }
-  }
-
-  foreach sram [instances_of fakeram_256x128] {
-    regexp {\d+} [$sram getName] bank
-    clock_buffer_of_its_own [$sram findITerm clk] BUFx8_ASAP7_75t_$::vt_tag sram_clk_$bank
-  }
-  eco_parasitics
-
-  set tried {}
-  foreach port [port_names scan_in*] {
-    set buffers [scan_entry_buffers $port]
-    set before [scan_entry_worst $port]
-    lassign [scan_entry_sizes $port $buffers] worst masters
-    puts [format "%s: worst slack %.1f ps, %.1f with its buffers sized" $port $before $worst]
-    if {$worst >= $::eco_setup_margin} continue
-    regexp {\d+} $port chain
-    set edit [clock_buffer_of_its_own [[lindex [scan_entry_path $port] end] findITerm CLK] \
-      BUFx2_ASAP7_75t_$::vt_tag scan_entry_clk_$chain]
-    if {[llength $edit]} {
-      dict set tried $port [list $worst $buffers $masters $edit]
-    }
-  }
-  eco_parasitics
-  dict for {port trial} $tried {
-    lassign $trial worst buffers masters edit
-    lassign $edit pin leaf buffer net
-    lassign [scan_entry_sizes $port [list $buffer {*}$buffers]] worst_own
-    puts [format "%s: worst slack %.1f ps with a clock buffer of its own" $port $worst_own]
-    if {$worst_own <= $worst} {
-      $pin disconnect
-      $pin connect [[$leaf findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      foreach cell $buffers master $masters {
-        $cell swapMaster $master
-      }
-    }
-  }
-}
-
-# After routing, the scan_in paths and their clock buffers of their own take
-# the threshold voltage that suits the new wires best: the layouts are the
-# same, so the wires stay.
+# After routing, the buffers of the scan_in paths take the threshold voltage
+# that suits the wires best: the layouts are the same, so the wires stay.
 proc eco_after_route {} {
   # The route setup's blockages along the SRAM pin edges
   foreach blockage [[ord::get_db_block] getObstructions] {
@@ -155,14 +76,8 @@ proc eco_after_route {} {
   }
   foreach port [port_names scan_in*] {
     set cells [scan_entry_buffers $port]
-    set flop [lindex [scan_entry_path $port] end]
-    set clock [[lindex [lmap iterm [[[$flop findITerm CLK] getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-    if {[string match scan_entry_clk_* [$clock getName]]} {
-      set cells [list $clock {*}$cells]
-    }
     set before [scan_entry_worst $port]
-    lassign [scan_entry_sizes $port $cells 1] worst
+    lassign [scan_entry_sizes $port $cells] worst
     puts [format "%s: worst slack %.1f ps on the new wires, %.1f with its threshold voltages chosen" \
       $port $before $worst]
   }
@@ -184,8 +99,8 @@ set eco_setup_margin 5
 # (flow/stages/vt_swaps.tcl) and every wire stays; what hold and slew the
 # swaps cannot mend stays open in its sign-off. After the swaps the scan_in
 # paths take their best flavours and the SRAM pin edge blockages come off
-# (eco_after_route). eco_edits serves the stage's repairs with a route, which
-# the slice no longer takes.
+# (eco_after_route). The SRAMs' clock buffers of their own, which this stage
+# added before b7, come with the clock tree (ring_slice_clock.tcl).
 source flow/stages/vt_swaps.tcl
 proc eco_without_route {} {
   eco_setup_by_threshold
