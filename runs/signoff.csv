@@ -38,15 +38,15 @@ ring_slice,bench_read_lines_per_cycle,3.6997
 ring_slice,bench_retire_primitives_per_cycle,0.731
 ring_slice,bench_saturated_retire_primitives_per_cycle,3.83
 ring_slice,bench_write_lines_per_cycle,4
-ring_slice,cell_area_um2,2423.41
+ring_slice,cell_area_um2,2385.19
 ring_slice,core_area_um2,14577.2
 ring_slice,die_area_um2,15640
 ring_slice,excepted_endpoints,0
 ring_slice,exceptions,2
-ring_slice,hold_slack_ns,0.001485
+ring_slice,hold_slack_ns,0.001042
 ring_slice,period_ns,0.909
-ring_slice,power_mw,31.2491
-ring_slice,setup_slack_ns,0.003102
+ring_slice,power_mw,31.0004
+ring_slice,setup_slack_ns,0.003665
 ring_slice,synth_cells,13722
 ring_slice,timed_endpoints,11058
-ring_slice,wire_length_um,164119
+ring_slice,wire_length_um,161053
