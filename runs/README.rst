@@ -1332,6 +1332,149 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
      - not routed
      - 804.0 x 138.8
      - r34
+   * - xw
+     - 9bf980c (xv's route; ECO stage swapping through the database, with the metal edit of net8616)
+     - ``raster_crossbar`` (eight threads; a first start at 38ed220 without the slew swaps was stopped in its views)
+     - GDS and views; ECO stage: setup -44.3 to +2.2 ps (32 cells), hold +7.4 to +10.0 ps (39 cells), 57 slew drivers to faster flavours, every wire kept, metal edit box clean
+     - +2.2 (flow, extracted, after the ECO stage)
+     - 0
+     - +10.0 (flow, extracted, after the ECO stage)
+     - 0
+     - 0 (the short moved off by the metal edit)
+     - 199.6 x 115.6
+     - r35
+   * - s23
+     - 9bf980c
+     - ``raster_crossbar`` (database of xw, ``-j 8``)
+     - whole sign-off run (29 min): FAIL, 22 pass; LVS and routing clean (their pending rows had nothing left to hold), parasitics pass; hold met in the functional mode; shift hold -22.9 ps at SS (25 endpoints, functional inputs with a 0 minimum); slew 107 pins at SS, worst 396.9 ps; port skew 51.2 ps on 2 registers; record off x2's figures
+     - +2.7
+     -
+     - -22.9 (shift, SS); functional +10.0 (FF)
+     - 0
+     - 0 (routing and LVS); DRC clean of judged rules
+     - 199.6 x 115.6
+     - r35
+   * - b6
+     - 38ed220 before commit (b5's route; ECO route of only the 458 touched nets, every other wire kept)
+     - ``ring_slice`` (four threads)
+     - ECO route stopped after 10 passes at 255 violations (3,299 after the first; b5's route of every net: 7,835 and 68 after ten)
+     - +5.6 (placement parasitics, after the repairs)
+     - 0
+     - +1.6 (placement parasitics, after the repairs)
+     - 0
+     - 255 when stopped
+     - 126.1 x 115.6
+     - r35
+   * - b7
+     - 38ed220 with a trial line in the slice's hook (b5's route; threshold voltage swaps only)
+     - ``ring_slice`` (four threads)
+     - GDS and views: setup 1 cell, hold 142 cells, every wire kept
+     - +5.1 (flow, extracted)
+     - 0
+     - -7.1 (8 endpoints: scan_in paths and one export register)
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - s21
+     - 38ed220
+     - ``ring_slice`` (database of b7, ``-j 4``)
+     - whole sign-off run (14 min): FAIL, 26 pass; hold -7.0 ps at SS (scan_in[4], 7 endpoints), -0.5 ps at FF; clock pin slew 147.4 ps at TT on 2 flops of the SRAMs' shared leaf; slew 46 pins at SS, worst 615.4 ps; DRC, LVS, routing pass
+     - +5.1
+     -
+     - -7.0 (SS)
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - b8
+     - 9bf980c (b5's route)
+     - ``ring_slice`` (four threads)
+     - GDS and views: swaps as b7, then the scan_in paths' flavours (worst scan entry slack from -7.1 to +2.8 ps), the SRAM pin edge blockages off, and 34 slew drivers to faster flavours (17 loads left over the limit in the stage)
+     - +5.1 (flow, extracted)
+     - 0
+     - -0.5 (1 endpoint at FF)
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - s22
+     - 9bf980c
+     - ``ring_slice`` (database of b8, ``-j 4``)
+     - whole sign-off run (15 min): FAIL, 26 pass; hold -0.5 ps at FF (``u_export_writer.stage_data[16]``, both cells on the path already of flavour R); clock pin slew 147.4 ps at TT on 2 flops; slew 17 pins at SS, worst 551.8 ps; scan_out meets its promise (shift setup +398.6 ps at SS); DRC, LVS, routing pass
+     - +5.1
+     -
+     - -0.5 (FF)
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - b9
+     - 9bf980c with the slice's clock tree and global route hooks of this pass (SRAM clock buffers at the clock tree, slew rounds repeated)
+     - ``ring_slice`` (four threads, from the clock tree stage, beside the top)
+     - GDS and views: slew rounds at global route 12, 2, 0 loads; detailed route clean after 10 passes (3,461 s); ECO swaps 2 setup, 117 hold, 34 slew drivers
+     - +3.3 (flow, extracted; +0.6 at global route)
+     - 0
+     - +0.8 (flow, extracted; -13.5 on 120 endpoints at global route)
+     - 0 after the repairs' rounds
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - s25
+     - 9bf980c with b9's hooks
+     - ``ring_slice`` (database of b9, ``-j 4``)
+     - whole sign-off run (14 min): FAIL, 27 pass, slack and clocks among them; slew 12 pins at SS only (pair data loads, 321.6 to 357.4 ps); record (cell area 2,374.7 um2 against a3's 2,423.4)
+     - +3.1
+     -
+     - +0.8
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - b10
+     - 65625b8
+     - ``ring_slice`` (four threads, from the global route stage, beside the top)
+     - GDS and views: slew rounds at global route 112, 5, 0 loads (long nets counted from 20% under the limit); detailed route clean after 7 passes (2,628 s); ECO swaps 2 setup, 117 hold, no slew load left
+     - +3.8 (flow, extracted; +0.6 at global route)
+     - 0
+     - +1.0 (flow, extracted; -13.5 on 120 endpoints at global route)
+     - 0 after the repairs' rounds
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - s26
+     - 7e6b7e2 (run with ``--record`` at 65625b8)
+     - ``ring_slice`` (database of b10, ``-j 4``)
+     - whole sign-off run (16 min): SIGNOFF PASS, 28 checks; scan_out shift setup +397.9 ps at SS; port skew 40.3 ps; clock pin slew 47.3 ps at TT; IR 0.15% and 0.16%; figures recorded
+     - +3.7
+     -
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 126.1 x 115.6
+     - r35
+   * - s24
+     - 4bdc90b (run with ``--record``)
+     - ``raster_crossbar`` (database of xw, ``-j 8``)
+     - whole sign-off run (29 min): SIGNOFF OPEN, 24 pass; open: slack (shift hold at functional inputs), clocks (port skew 51.2 ps), electrical (107 slew pins at SS); figures recorded
+     - +2.7
+     -
+     - -22.9 (shift, SS)
+     - 0
+     - 0; DRC clean of judged rules
+     - 199.6 x 115.6
+     - r35
+   * - t27
+     - 9bf980c (views of crossbar xw and slice b8)
+     - ``gunzburg_atr`` (ten threads, from synthesis, beside b9, b10 and sign-offs)
+     - ECO stage running: placement +8.4 ps (ideal clocks, 14,984 cells); clock tree -105.6 ps (2 endpoints); global route -35.9 ps (3); detailed route clean after 8 passes (12,810 after the first, 4,011 s); ECO stage on the extraction setup -25.6 ps, hold -112.4 ps, 1,742 cells changed, route of every net clean after 9 passes, first last round setup -19.1 ps, hold -7.5 ps, 10 inputs short
+     - -19.1 (extracted, first last round of the ECO stage)
+     -
+     - -7.5 (extracted, first last round)
+     - 0 (detailed route)
+     - 0 after the ECO stage's route
+     - 804.0 x 138.8
+     - r35
 
 Runs c1 onwards have propagated clocks; their slack is on placement or global route
 parasitics until the row says extracted. Hold is at SS and FF together.
@@ -1373,4 +1516,7 @@ on them (b3) with its ECO route run to the router's end, the repairs that keep e
 second repair at global route (xu). r34 the offset between ``clk``
 and ``aclk`` that the top's crossings take, the crossbar's route bounded to 20 passes (xv),
 the router's step mode tried for the ECO route (e2), the slice's ECO stage on b5 and the
-top on early views (t26).
+top on early views (t26). r35 the ECO stage's swaps through the database with every wire
+kept and the crossbar's last short cleared by a metal edit (xw, s23, s24), the slice's
+route of only the touched nets (b6), its swaps alone (b7, b8) and its rebuild from the
+clock tree to sign-off (b9, b10, s26), and the top on the views of xw and b8 (t27).

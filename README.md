@@ -14,7 +14,7 @@ The picture is the routed top of run t24 (commit a2a070d): slices 0 and 1, the c
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
-the routed crossbar of run xv in `runs/img/raster_crossbar_route.png`.
+the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossbar_route.png`.
 
 ## Targets
 
@@ -28,24 +28,24 @@ the routed crossbar of run xv in `runs/img/raster_crossbar_route.png`.
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s15), top 115,664 (s18); crossbar 24,444 (s16) | s15, s13, s16 |
-| Setup, every mode, SS, extracted | met | slice +3.8 ps; top 0.0 ps on routed partition views (t24; +34.4 ps at FF); crossbar +2.0 ps (xv, s20); flat -103 ps (f4, functional mode) | s15 at d89a33b, s18 at a2a070d, s20 at 7a08b76, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +2.1 ps SS, +1.6 ps FF; top +1.0 ps SS, +3.2 ps FF (t24); crossbar -5.8 ps FF functional, -23.7 ps SS shift (xv, s20); flat -96 ps SS (f4, functional mode) | s15, s18, s20, f4 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,664 (s18) | s26, s24, s18 |
+| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps on routed partition views (t24, RTL before the limits change; +34.4 ps at FF); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s18 at a2a070d, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in the functional mode (+22.1 ps SS, +10.0 ps FF), -22.9 ps SS in the shift mode at functional inputs with a 0 minimum (xw); top +1.0 ps SS, +3.2 ps FF (t24); flat -96 ps SS (f4) | s26, s24, s18 at a2a070d, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 3.1% (a3), top 2.1% (t24, 365 of 17,589), crossbar 0.5% (x2, 330 of 67,484 cells) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.17%; crossbar VDD 0.65%, VSS 0.57% (s16); top VDD 1.19%, VSS 0.76% (t24; own estimate g9 read 1.17% and 0.80%) | s15, s16, s18 |
-| DRC and LVS | clean | slice: DRC and LVS clean; crossbar (xv, s20): DRC clean of judged rules on 51 of 252 windows, LVS 1 short (the router's) and 239 opens at cells that the ECO stage swapped; top (t24): LVS 1 short, VDD to VSS, from the crossbar's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside the crossbar (t23's 269 V7.M7.EN.1 are gone) | s15, s20, s18 |
-| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 28.0 ps, 47.3 ps; top passes (own check: worst 18.5 ps off at SS, 26.6 at FF), insertion delay 0.866 ns at SS (t9: 1.39 ns) | s15, s18, `make check-clock-gunzburg_atr` on t24 |
-| Coverage, lines and branches | 90% | 100% and 100% at every level | s15, s13, s5 |
-| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100%, top 96.7% and 95% | s15, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS; crossbar FAIL (s20 on xv: LVS, parasitics, routing, hold, clocks, electrical, record); top FAIL (s18: slack met, DRC, LVS, levels and record open) | s15 at d89a33b, s20 at 7a08b76, s18 at a2a070d |
+| SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.1% (t24, 365 of 17,589) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.19%, VSS 0.76% (t24; own estimate g9 read 1.17% and 0.80%) | s26, s24, s18 |
+| DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t24): LVS 1 short, VDD to VSS, from x2's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside x2 | s26, s24, s18 at a2a070d |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top passes (t24; own check: worst 18.5 ps off at SS, 26.6 at FF), insertion delay 0.866 ns at SS | s26, s24, s18 at a2a070d |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | s26, s24, s13 |
+| Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100% (s26), crossbar 100% and 95% (s24), top 96.7% and 95% (s13) | s26, s24, s13 |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: slack in the shift mode, clocks, electrical); top FAIL (s18 on t24: DRC, LVS, levels and record open; t27 of this RTL not signed off) | s26 at 7e6b7e2, s24 at 4bdc90b, s18 at a2a070d |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
-The status below comes from runs b5 (flow inputs of 39bb60e), xv (a7a79a9), e2 and t26
-(387e9d3), as they stood when this README was committed (record
-[r34](runs/r34_clock_offset_and_route_bound.rst)).
+The status below comes from runs xw and b10 and their sign-offs s24 and s26, and from
+t27 as it stood when this README was committed (record
+[r35](runs/r35_wires_kept_and_metal_edit.rst)).
 
 ## Status of each level
 
@@ -56,62 +56,71 @@ its 13 runs, among them `limit_at_reset` and `spanning_primitive`, which fail on
 before that change (record [r33](runs/r33_limits_as_levels.rst)). The ring protocol model
 has the new minimums and a primitive over two waves (`make model`, `make model-faults`).
 
-`ring_slice` stays signed off on sign-off s15 (run a3, commit d89a33b), but that database
-predates the `scan_out` promise of -300 ps (96d255c) that its sign-off configuration now
-states, so the slice is not signed off against it yet. Its RTL has not changed since. b5
-builds it on this RTL: its global route stage buffers the loads over the slew limit
-halfway along their routes, and its detailed route ended clean (2,477 s at four threads).
-The ECO stage read setup -19.7 ps, hold -7.8 ps and 67 pins over the slew limit on the
-extraction (so the global route stage's buffers did not lower the count), and its repairs
-met setup (+5.6 ps) and hold (+1.6 ps) on placement parasitics. Its route of every net
-then fell slowly, to 7 violations after 43 passes (about 2 h at four threads), and was
-still running at this README's commit, so b5 has no finish or sign-off yet
-([r34](runs/r34_clock_offset_and_route_bound.rst)). A trial of the router's step mode
-(e2) showed that it gives the ECO stage no cheaper route.
+Since 38ed220 the ECO stage's repairs that keep every wire swap threshold voltages
+through the database (`flow/stages/vt_swaps.tcl`): setup, hold and the drivers of slew
+misses step to other flavours of the same layout, and the stage stops if any routed wire
+is lost or changed. A level may also move points of its routed wires
+(`flow/stages/wire_edit.tcl`), and the router's rule check must then be clean in the
+boxes that the edits touch. Both partitions now take these repairs alone, since no route
+after buffer repairs ended within a session (record
+[r35](runs/r35_wires_kept_and_metal_edit.rst)).
 
-`raster_crossbar` is not signed off. Its detailed route now stops after 20 passes
-(a7a79a9), since runs xr and xt held their last 4 violations from the 17th pass to the
-24th and xr still had 1 after 49, so that the level reaches its ECO stage, finish and
-views within a session and what the route leaves is repaired on the routed database.
-Run xv routes xu's global route (setup -3.3 ps, hold +9.9 ps, RTL and constraints of
-this pass) under that bound at ten threads. Its route ended after 20 passes with one
-violation, a short on M2 between a signal and one response entry's gated clock (xr and
-xt had four at that pass), in 4 h 51 min and 32.2 GB. Its ECO stage (started again after 15d66b0, which sets the
-setup margin that its hook lacked) kept every wire and took setup from -44.3 to +2.2 ps
-and hold from +7.4 to +10.0 ps on the extraction by threshold voltage swaps alone, and
-the finish, views and GDS followed. Its sign-off s20 (FAIL, 20 checks pass, DRC clean
-of judged rules on the windows it ran) meets setup everywhere (+2.0 ps) but finds 239 nets open at the pins of the swapped cells besides
-the router's short, so the stage's swaps do not keep their nets whole and it is not fit
-for sign-off yet; hold misses by up to 23.7 ps in the shift mode and 5.8 ps at FF in the
-functional one. The last routed crossbar
-with a sign-off is x2 (s16 at d89a33b, FAIL, record
-[r26](runs/r26_crossbar_data_across.rst)). The crossbar's ECO stage keeps every wire and
-only swaps threshold voltages (92553b8); it has not run on a routed crossbar.
+`ring_slice` is signed off on this RTL: SIGNOFF PASS in sign-off s26 on run b10 (65625b8),
+with 28 checks passing, among them its `scan_out` promise of -300 ps, which its
+constraints state since 96d255c (the shift mode's setup at `scan_out` is +397.9 ps at SS
+and hold is met). Setup is +3.7 ps at SS and hold +1.0 ps at FF, no pin is over the slew
+limit, the port registers sit within 40.3 ps of their mean and the clock pins' slew is at
+most 47.3 ps at TT. Its clean route is repaired by swaps alone. Two changes before the
+route got it there: the SRAMs' clock buffers of their own come with the clock tree, so
+the leaf that banks 0 and 1 shared keeps only its flops (b8, whose ECO stage no longer
+added them, read 147 ps of clock pin slew at TT there), and the global route stage
+repeats its slew rounds and counts loads on nets 80 um or longer from 20% under the
+limit (b9 without that kept 12 pair data loads at 322 to 357 ps at SS after the route).
+The top of this pass (t27) was laid out on the views of b8, built before those two
+changes on b5's route, since b10 came later.
 
-`gunzburg_atr` is not built on this RTL, since it needs the routed crossbar's views. It
-synthesizes to 12,274 cells with 8 clock gates. Since 387e9d3 its constraints, and so its
-hand-off SDC, give every path between `core_clk` and `axi_clk` 30 ps more uncertainty
-each way, for the offset between `clk` and `aclk` that Integration, Clocks and resets now
-allows at the pins, and `make check-clock-offset` reads what the crossings take on the
-routed top. A trial on early partition views (t26) was stopped in its clock tree stage to
-give its memory to the slice, so the check has not run on a top with a clock tree. Its
-last layouts are t24 (a2a070d, sign-off s18, FAIL on DRC, LVS, levels and record) and t25
-(b5235ff, setup -16.1 ps in s19), both on the RTL before the limits change, with the
-crossbar of x2 ([r29](runs/r29_port_reference_and_v7_pads.rst),
-[r30](runs/r30_scan_enable_tiles_and_t25.rst)). The targets table's top figures come
-from them.
+`raster_crossbar` is not signed off: its sign-off s24 on run xw (9bf980c) ends SIGNOFF
+OPEN with 24 checks passing and three open, each in `signoff/pending`. xw is xv's route
+(the detailed route stops after 20 passes since a7a79a9; xv's ended with one short) with
+the ECO stage of 9bf980c. Its swaps took setup from -44.3 to +2.2 ps and hold from +7.4
+to +10.0 ps with every wire kept, and a metal edit moved one net's pin landing off a gated
+clock's M2 track, which cleared the short. LVS, routing, parasitics and DRC (judged rules,
+51 of 252 windows) are clean; xv's sign-off s20 had found 239 nets open at the cells that
+the resizer's swaps had left without wires. Setup is +2.7 ps at SS and hold is met at
+every corner in the functional mode. Open: hold in the shift mode (-22.9 ps at SS on 25
+endpoints; the worst run from functional inputs, whose shift minimum budget is 0 where the slice's shift
+constraints carry the functional minimums; the same change here alters a file that every
+crossbar stage's content stamp reads, so it waits for the crossbar's next layout), 107
+pins over the slew limit at SS (worst 396.9 ps) and two port registers 51.2 ps from the
+mean (at most 45.45), which need buffers or clock moves and so a route of the crossbar.
+
+`gunzburg_atr` is not signed off. t27 lays out the top of this RTL on the views of xw and
+b8 at ten threads (9bf980c): placement read setup +8.4 ps with ideal clocks (14,984
+cells), its clock tree stage -105.6 ps on two scan lockup latches of `core_clk` into
+`axi_clk` registers' scan inputs, half a cycle with the 30 ps offset's uncertainty, its
+global route -35.9 ps on three endpoints, and its detailed route ended clean after eight
+passes (4,011 s). Its ECO stage read setup -25.6 ps and hold -112.4 ps on the extraction,
+changed 1,742 cells and routed every net clean again in nine passes; its first last
+round then read setup -19.1 ps, hold -7.5 ps and 10 inputs short of their reference, and
+it was still in its rounds at this README's commit. So the top of this RTL has no finish
+or sign-off yet, and `make check-clock-offset` has not run on a routed top: the 30 ps
+that Integration, Clocks and resets allows between `clk` and `aclk` is in the constraints
+and the hand-off SDC, but what the crossings take beyond it is not measured. The top's
+last sign-off is s18 on t24 (a2a070d, FAIL on DRC, LVS, levels and record), on the RTL
+before the limits change with the crossbar of x2, and the targets table's top figures come
+from it ([r29](runs/r29_port_reference_and_v7_pads.rst)).
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | a3 (d89a33b): ECO stage, finish and views on the detailed route of a2, last round run three times; b3 (this RTL): routed clean, ECO stage stopped; b5 (this RTL): routed clean, ECO stage running | s15 (d89a33b) | SIGNOFF PASS (29 checks) on a3, before the `scan_out` promise | r21, r22, r25, r33, r34 |
-| `raster_crossbar` | xv (a7a79a9, xu's global route): detailed route ended after 20 passes with 1 short, ECO stage (threshold voltages only), finish, views and GDS; x2 (d89a33b): detailed route bounded to four passes, 5,738 router violations left, no ECO | s20 (7a08b76) on xv; s16 (d89a33b) on x2 | FAIL on xv: 20 checks pass; LVS (1 short, 239 opens), parasitics, routing, slack (hold), clocks, electrical and record open or failing | r26, r31, r32, r33, r34 |
-| `gunzburg_atr` | not built on this RTL (trial t26 on early views stopped in its clock tree stage); t24 (a2a070d) and t25 (b5235ff) on the RTL before it, with the views of slice a3 and crossbar x2 | s18 (a2a070d) | FAIL: DRC (M7 pad spacing), LVS (1 short from the crossbar), levels and record open | r28, r29, r30, r34 |
+| `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
+| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s24 (4bdc90b) on xw; s23 before its pending rows were brought up to date | SIGNOFF OPEN, 24 checks pass; slack (shift hold), clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
+| `gunzburg_atr` | t27 (9bf980c, views of xw and b8): detailed route clean, ECO stage running; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change, with the views of slice a3 and crossbar x2 | s18 (a2a070d) on t24 | FAIL on t24: DRC (M7 pad spacing), LVS (1 short from x2's GDS), levels and record open; t27 not signed off | r28, r29, r30, r35 |
 
 ## Signed off and open
 
-Signed off: `ring_slice`, SIGNOFF PASS in s15 on a3 at d89a33b, with the constraints
-before its `scan_out` promise. The crossbar and the top are not signed off, so the block
-is not signed off.
+Signed off: `ring_slice`, SIGNOFF PASS in s26 on b10 at 7e6b7e2, with its `scan_out`
+promise in its constraints. The crossbar (SIGNOFF OPEN) and the top are not signed off,
+so the block is not signed off.
 
 Closed in the earlier passes: clock trees at every level, the SRAM channels
 ([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's data pins placed by bit
@@ -132,44 +141,52 @@ register picked on timed clock wires ([r29](runs/r29_port_reference_and_v7_pads.
 and the scan link budgets from the lockup latches
 ([r32](runs/r32_saved_route_and_scan_links.rst)).
 
-Closed in the pass before ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
+Closed two passes before ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
 reset and the limit minimums that let one primitive stop a slice (RTL, bench, model and
 documents); the crossbar's `scan_in` budget, which its sign-off configuration now states
 as its constraints do (250 ps, in both modes); the pending row of the top's
 slack, which now covers setup at SS in the functional mode alone; and the interface's
 reset timing in edges, the AXI reset's minimum length, credits, counting and clamps.
 
-Closed in this pass ([r34](runs/r34_clock_offset_and_route_bound.rst)): how far `aclk`
-may lead or trail `clk` at the pins, 30 ps each way, stated in Integration, Clocks and
-resets and carried by the top's constraints and its hand-off SDC as inter-clock
-uncertainty; the figures that the routed top gives are open below.
+Closed in the pass before ([r34](runs/r34_clock_offset_and_route_bound.rst)): how far
+`aclk` may lead or trail `clk` at the pins, 30 ps each way, stated in Integration, Clocks
+and resets and carried by the top's constraints and its hand-off SDC as inter-clock
+uncertainty.
+
+Closed in this pass ([r35](runs/r35_wires_kept_and_metal_edit.rst)): the slice's sign-off
+against its `scan_out` promise (SIGNOFF PASS in s26 on b10), so the crossbar keeps its
+250 ps `scan_in` minimum; the ECO stage's repairs that keep every wire, which no longer
+leave nets open and stop the stage if a wire is lost; the crossbar's last router
+violation, cleared by a scripted metal edit that the router's rule check judges; the
+crossbar's LVS, routing and parasitics, now clean, with their pending rows gone; hold in
+the crossbar's functional mode; and the slice's clock pin slew and slews after the
+route.
 
 Open (every miss stands in `signoff/pending` with its figure):
-- The slice's sign-off against its `scan_out` promise, on a database of this RTL. The
-  ECO stage's route of every net after its repairs is slow to end (b3: 80 violations
-  after 13 passes when stopped; b5: 7 after 43 passes, still running at this commit), and
-  the router's step mode gives no cheaper route (e2).
-- The crossbar's ECO stage: its threshold voltage swaps left 239 nets open on xv (s20).
-- The crossbar's route. Its detailed route has not ended clean within one session (xr: 1
-  violation after 49 passes, 6 h 33 min), so it now stops after 20 passes. xv ended there
-  with one short on M2, which is for a repair on the routed database. The global route fills M2 and M4 to 65 to 75% of their tracks inside the
-  specification's outline, and five different attempts have not brought the route near
-  its two-hour goal ([r11](runs/r11_crossbar_detailed_route.rst),
-  [r14](runs/r14_crossbar_routability.rst), [r26](runs/r26_crossbar_data_across.rst),
-  [r27](runs/r27_crossbar_first_pass_and_slew.rst)). The crossbar's LVS shorts, DRC
-  markers, clock pin slew, slew and slack rows come from x2, whose route was bounded to
-  four passes.
-- The top on this RTL: layout, its setup row (t25), DRC on the 120 nm stack pitch, LVS
-  (one short from x2's GDS), levels and record. It waits for the routed crossbar.
+- The crossbar's shift mode: hold -22.9 ps at SS on 25 endpoints; the worst that the
+  reports show run from functional inputs, whose shift minimum budget is 0. The slice's shift constraints carry each port
+  group's functional minimum (3ea7d64); the same change for the crossbar alters a file
+  that every one of its stages' content stamps reads, so it waits for its next layout.
+- The crossbar's slews (107 pins at SS, worst 396.9 ps) and two port registers 51.2 ps
+  from their clock's mean (at most 45.45), which need buffers or a moved clock, and so a
+  route of the crossbar. Its detailed route has not ended clean within one session (xr:
+  1 violation after 49 passes, 6 h 33 min), so it stops after 20 passes; the global route
+  fills M2 and M4 to 65 to 75% of their tracks inside the specification's outline, and
+  five different attempts have not brought the route near its two-hour goal
+  ([r11](runs/r11_crossbar_detailed_route.rst), [r14](runs/r14_crossbar_routability.rst),
+  [r26](runs/r26_crossbar_data_across.rst), [r27](runs/r27_crossbar_first_pass_and_slew.rst)).
+- The top on this RTL: t27 was in its ECO stage at this commit, so it has no finish,
+  views, GDS or sign-off, and its setup row, DRC on the 120 nm stack pitch, LVS, levels
+  and record rest on t24 and t25. Since b10 came after t27 started, the top must be laid
+  out again on b10's views before its sign-off can stand with the slice's.
 - The crossings' figures for the 30 ps offset between `clk` and `aclk`: `make
   check-clock-offset` (row `gunzburg_atr-clock-offset`) and its bad-input test have run
-  only on a placed top without a clock tree, where both fail for want of a tree. The own
-  clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on t24 (the row
+  only on a placed top without a clock tree (t26), where both fail for want of a tree.
+  The own clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on t24 (the row
   `gunzburg_atr-clock-crossing`).
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
-  outside their budgets; the crossbar's parasitics are those of a route with 5,738
-  violations.
+  outside their budgets; it has not run on this pass's databases.
 - The cell total is 14.5% above about 110,000 (125,943 at synthesis), almost all in the
   crossbar (58,781 cells against an estimate of 30,000, its planned size 60,000 in the
   limits), with `SLOTS` at its smallest value. The die is 808.7 x 143.1 um (5.65 to 1),
@@ -179,7 +196,7 @@ Open (every miss stands in `signoff/pending` with its figure):
 - Surviving mutants: in the slice, one changes only which queued read goes first. The
   interface leaves that order free where reads meet on one bank (Interface, Raster reads
   and responses), and the bench matches responses by tag, so no port-level test can tell
-  the mutant from the design. In the crossbar (s5), one writes the free list at its tail
+  the mutant from the design. In the crossbar (s5, s24), one writes the free list at its tail
   position on every cycle. That position never holds a listed entry (proof in
   Specification, Response entry allocation), so no port shows the mutant. Sign-off's
   coverage measure drops branches inside functions that end in `return` and some `?:`
@@ -190,6 +207,11 @@ Open (every miss stands in `signoff/pending` with its figure):
   In `spanning_primitive` at a wave limit of 2, wave B's credit comes before wave A is
   exported, so the run shows that B is allocated and the ring drains, not that a credit
   comes while A waits.
+- Weaknesses of this pass's ECO tools: the stage's wire check compares each routed net's
+  counts of shapes and of data entries before and after the swaps, so a change that kept
+  both counts would pass it; the crossbar's metal edit names the points of xv's route and
+  stops the stage on any other route; the ECO stage's option to route only the nets that
+  its repairs touched (`eco_keep_untouched_wires`, trial b6) is set by no level.
 
 ## Test
 
@@ -286,8 +308,8 @@ will end within six hours only once that route takes about two hours.
 
 | Level | Wall time from an empty build folder, by stage records |
 |---|---|
-| `ring_slice` | 1 h 49 min to its finished database at six threads (a1's stages up to the detailed route, a3's ECO stage of 80 min with three last rounds), sign-off 10 min at `-j 6` (s15) |
-| `raster_crossbar` | 5 h 6 min from the netlist to its finished database at eight threads (x1's stages to the clock tree, x2's global route 47 min and bounded detailed route 4 h 5 min), sign-off 21 min at `-j 8` (s16) |
+| `ring_slice` | 59 min from its clock tree to its finished database at four threads beside other runs (b9's clock tree 1 min; b10's global route 12 min, detailed route 44, ECO stage of swaps 1.5, finish 1.2), sign-off 16 min at `-j 4` (s26); its stages before the clock tree last took a few minutes (b3) |
+| `raster_crossbar` | about 5 h 30 min from the netlist to its finished database (xu's stages to the global route; xv's detailed route bounded to 20 passes 4 h 51 min at ten threads; xw's ECO stage of swaps and its finish about 10 min at eight), sign-off 29 min at `-j 8` (s24) |
 | `gunzburg_atr` | 1 h 58 min from its clock tree to its finished database at twelve threads on routed views (t24: clock tree 10 min, global route 6, detailed route 37, ECO stage 64, finish 1), sign-off 36 min at `-j 12` (s18) |
 | `make signoff` in all | not measured: no clean run has ended |
 
