@@ -224,9 +224,9 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). At commit c9c4436 it
-took 13 minutes on this machine with an empty build folder and an empty HOME (17 passed,
-0 failed). It aims at 20 minutes; the top's function checks (13 minutes, most of it in
+partitions, so paths into the partitions are left out there). At commit b5d1b8f it
+took 14 minutes on this machine, in a fresh clone with an empty build folder and an empty
+HOME, beside the top's ECO stage (17 passed, 0 failed). It aims at 20 minutes; the top's function checks (13 minutes, most of it in
 its mutant proofs) set its length.
 
 ## Tools
