@@ -83,8 +83,22 @@ proc eco_detailed_route {iterations} {
   }
 }
 
-# Nets that an ECO touched: those whose pins changed and those of cells that
-# moved or changed size
+# Nets that an ECO touched: those whose pins changed, those of cells that
+# moved or changed size, and every net with two pins or more that has no wire.
+# The incremental global route takes the wires of the nets that a repair
+# marks even where the repair is undone, so the cells keep their places: the
+# top of run t27 kept two nets without wires so (net5729 and net5730, at a
+# buffer that its last round's setup repair had tried).
+proc eco_unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
 proc eco_net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -111,6 +125,7 @@ proc eco_touched_nets {block cells_before net_pins_before} {
       }
     }
   }
+  lappend touched {*}[eco_unwired_nets $block]
   return [lsort -unique $touched]
 }
 
