@@ -1467,12 +1467,23 @@ which reads the records that every stage leaves in its level's ``logs`` folder.
    * - t27
      - 9bf980c (views of crossbar xw and slice b8)
      - ``gunzburg_atr`` (ten threads, from synthesis, beside b9, b10 and sign-offs)
-     - ECO stage running: placement +8.4 ps (ideal clocks, 14,984 cells); clock tree -105.6 ps (2 endpoints); global route -35.9 ps (3); detailed route clean after 8 passes (12,810 after the first, 4,011 s); ECO stage on the extraction setup -25.6 ps, hold -112.4 ps, 1,742 cells changed, route of every net clean after 9 passes, first last round setup -19.1 ps, hold -7.5 ps, 10 inputs short
-     - -19.1 (extracted, first last round of the ECO stage)
-     -
-     - -7.5 (extracted, first last round)
+     - GDS and views: placement +8.4 ps (ideal clocks, 14,984 cells); clock tree -105.6 ps (2 endpoints); global route -35.9 ps (3); detailed route clean after 8 passes (12,810 after the first, 4,011 s); ECO stage (10,722 s) on the extraction setup -25.6 ps, hold -112.4 ps, 1,742 cells changed, route of every net clean after 9 passes, last rounds -19.1/-7.5, -15.3/-5.7, -15.6/+5.2 ps; finish; ``make check-clock-offset`` passes (46.8 ps trailing, 31.0 leading), its bad-input test fails as it must
+     - +1.0 (flow, extracted, finish)
+     - 0
+     - +5.2 (flow, extracted, finish)
      - 0 (detailed route)
-     - 0 after the ECO stage's route
+     - 0 after the ECO stage's route; 2 nets left without wires
+     - 804.0 x 138.8
+     - r35
+   * - s27
+     - 37520cd (partition files of xw and b8, their reports s24 and s22)
+     - ``gunzburg_atr`` (database of t27, ``-j 12``)
+     - whole sign-off run (30 min): FAIL, 23 pass; setup 0.0 ps at SS, hold +5.2 ps at FF; DRC clean of judged rules on 243 of 1,215 windows; LVS no short; 2 open nets (routing, parasitics, LVS); levels (s22 FAIL, s24 OPEN) and record open; port skew 31.9 ps; IR 1.18% and 0.77%
+     - 0.0
+     -
+     - +5.2 (FF)
+     - 0
+     - 2 opens (routing, LVS); DRC clean of judged rules
      - 804.0 x 138.8
      - r35
 

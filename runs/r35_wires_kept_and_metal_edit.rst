@@ -276,23 +276,71 @@ the sign-off runs:
      - -112.4 (436 endpoints)
      - 1,742 cells new, resized or moved; route of every net clean after 9 passes
        (13,230, 3,096, 2,753, 294, 92, 35, 6, 6, 0)
-   * - ECO stage, first last round
-     - -19.1
-     - -7.5
-     - 0 slew misses, 10 inputs short of their FF reference; 54 nets routed again
+   * - ECO stage, last rounds
+     - -19.1, -15.3, -15.6
+     - -7.5, -5.7, +5.2
+     - 54, 6 and 0 nets routed again; 10, 1 and 0 inputs short of their FF reference
+   * - Finish (final extraction, both corners)
+     - +1.0
+     - +5.2
+     - ECO stage 10,722 s at ten threads beside other runs
 
-The stage was still in its last rounds when this record was committed, so t27 has no
-finish, views, GDS or sign-off, and ``make check-clock-offset`` has not run on it. The
-top's figures in the README stay those of t24 and t25, on the RTL before the limits
-change. Since b10 came after t27 had started, the top is to be laid out again on b10's
-views.
+``make check-clock-offset`` on t27's finished database, with its extraction::
 
+    slow  core_clk-axi_clk        1.0      23.2  u_regfile.s_axi_rdata[17]$_SDFFCE_PN0P_/D
+    slow  axi_clk-core_clk       77.4      69.0  g_link[1].config_link[11]$_DFF_P_/D
+    fast  core_clk-axi_clk      121.9      16.8  u_regfile.s_axi_rdata[17]$_SDFFCE_PN0P_/D
+    fast  axi_clk-core_clk      429.0       6.7  u_regfile.g_slice[3].u_monitor.g_counter[4].u_counter.count[1]$_SDFF_PN0_/D
+    func: aclk may trail clk by 46.8 ps and lead it by 31.0 ps
+    pass clock offset func: 30 ps each way
+    shift: aclk may trail clk by 46.8 ps and lead it by 36.7 ps
+    pass clock offset shift: 30 ps each way
+
+Slacks already carry the 30 ps as uncertainty. Trailing is bound by hold into the AXI
+read data registers at FF, leading by setup from ``core_clk`` into ``axi_clk`` at SS in
+the functional mode and by hold from ``axi_clk`` into ``core_clk`` at FF in the shift
+mode. Its bad-input test (``make check-clock-offset-test``, placement parasitics) clocks
+the AXI read data register of bit 0 through eight buffers; hold from ``core_clk`` into
+``axi_clk`` at SS fell from 219.2 to 191.7 ps, and the check failed on it::
+
+    FAIL clock offset func: the crossings do not take the promised 30 ps
+    clock_offset caught the late AXI read data register
+
+Integration, Clocks and resets now gives these figures beside the 30 ps that the block
+promises.
+
+Sign-off s27 on t27 (``-j 12``, with the partition files of xw and b8 and their sign-off
+reports s24 and s22 in the build folder):
+
+::
+
+    SIGNOFF FAIL gunzburg_atr (not signed off): 23 passed; failed: routing, drc, parasitics, slack; open: lvs, levels, record
+
+Setup is met at every corner (0.0 ps at SS in the functional mode, +96.2 ps at FF) and
+hold is +8.7 ps at SS and +5.2 ps at FF, so the pending row of the top's setup had
+nothing left to hold (that is the slack check's failure), and it is gone. DRC ran on 243
+of the die's 1,215 windows with no judged marker, so its pending row (s18's M7 pad
+spacing on t24) is gone too. LVS finds no short: s18's VDD-to-VSS short came from x2's
+GDS. The 881 ``core_clk`` port registers sit within 31.9 ps of their mean and the 78
+``axi_clk`` ones within 26.5 ps, clock pin slew is at most 25.5 ps at TT, and IR drop
+1.18% on VDD and 0.77% on VSS. Routing, parasitics and LVS fail on two open nets, the
+levels check reads the slice's s22 on b8 (FAIL) and the crossbar's s24 (OPEN), and the
+record check finds the figures moved from t10's.
+
+The two open nets, ``net5729`` and ``net5730``, run into and out of ``wire5750``, a
+``BUFx12f`` that the last rounds kept in place; neither has any wire in the finished
+database. The incremental global route takes the wires of the nets that a repair marks
+even where the repair is undone and the cell keeps its place, as the crossbar's swaps
+showed, and the rounds routed only the nets whose pins or cells had changed. Since
+37520cd the rounds also route every net with two pins or more that has no wire; on t27's
+finished database that list is exactly these two nets, and on b10's it is empty. t27
+was built before that change.
 
 What is left
 ------------
 
-- The top of this RTL: t27's ECO stage, finish, views, GDS and sign-off, then the offset
-  check and its bad-input test on it, and a layout on b10's views.
+- The top of this RTL: a layout on b10's views with the ECO stage of 37520cd, and its
+  sign-off with the slice's.
 - The crossbar: shift-mode hold at functional inputs (a constraint change that waits for
   its next layout), 107 slew pins at SS and two port registers 51.2 ps from their mean,
   which need a route.

@@ -10,7 +10,7 @@ at the top.
 
 ![gunzburg_atr routed](runs/img/gunzburg_atr_route.png)
 
-The picture is the routed top of run t24 (commit a2a070d): slices 0 and 1, the crossbar,
+The picture is the routed top of run t27 (commit 9bf980c): slices 0 and 1, the crossbar,
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
@@ -28,24 +28,23 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,664 (s18) | s26, s24, s18 |
-| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps on routed partition views (t24, RTL before the limits change; +34.4 ps at FF); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s18 at a2a070d, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in the functional mode (+22.1 ps SS, +10.0 ps FF), -22.9 ps SS in the shift mode at functional inputs with a 0 minimum (xw); top +1.0 ps SS, +3.2 ps FF (t24); flat -96 ps SS (f4) | s26, s24, s18 at a2a070d, f4 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,664 (s27) | s26, s24, s27 |
+| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t27; +96.2 ps at FF); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in the functional mode (+22.1 ps SS, +10.0 ps FF), -22.9 ps SS in the shift mode at functional inputs with a 0 minimum (xw); top +8.7 ps SS, +5.2 ps FF (t27); flat -96 ps SS (f4) | s26, s24, s27 at 37520cd, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.1% (t24, 365 of 17,589) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.19%, VSS 0.76% (t24; own estimate g9 read 1.17% and 0.80%) | s26, s24, s18 |
-| DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t24): LVS 1 short, VDD to VSS, from x2's GDS; DRC 61,512 M7.S.2 markers between the M7 pads of the mesh's via stacks and 112 inside x2 | s26, s24, s18 at a2a070d |
-| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top passes (t24; own check: worst 18.5 ps off at SS, 26.6 at FF), insertion delay 0.866 ns at SS | s26, s24, s18 at a2a070d |
+| SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.4% (t27, 426 of 17,714) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.18%, VSS 0.77% (t27) | s26, s24, s27 |
+| DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t27): DRC clean of judged rules on 243 of 1,215 windows, LVS no short and 2 open nets left by its ECO stage | s26, s24, s27 at 37520cd |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top 31.9 ps (`core_clk`), 25.5 ps (t27), insertion delay 0.835 ns at SS | s26, s24, s27 at 37520cd |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s26, s24, s13 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100% (s26), crossbar 100% and 95% (s24), top 96.7% and 95% (s13) | s26, s24, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: slack in the shift mode, clocks, electrical); top FAIL (s18 on t24: DRC, LVS, levels and record open; t27 of this RTL not signed off) | s26 at 7e6b7e2, s24 at 4bdc90b, s18 at a2a070d |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: slack in the shift mode, clocks, electrical); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
-The status below comes from runs xw and b10 and their sign-offs s24 and s26, and from
-t27 as it stood when this README was committed (record
-[r35](runs/r35_wires_kept_and_metal_edit.rst)).
+The status below comes from runs xw, b10 and t27 and their sign-offs s24, s26 and s27
+(record [r35](runs/r35_wires_kept_and_metal_edit.rst)).
 
 ## Status of each level
 
@@ -96,25 +95,30 @@ mean (at most 45.45), which need buffers or clock moves and so a route of the cr
 
 `gunzburg_atr` is not signed off. t27 lays out the top of this RTL on the views of xw and
 b8 at ten threads (9bf980c): placement read setup +8.4 ps with ideal clocks (14,984
-cells), its clock tree stage -105.6 ps on two scan lockup latches of `core_clk` into
-`axi_clk` registers' scan inputs, half a cycle with the 30 ps offset's uncertainty, its
-global route -35.9 ps on three endpoints, and its detailed route ended clean after eight
-passes (4,011 s). Its ECO stage read setup -25.6 ps and hold -112.4 ps on the extraction,
-changed 1,742 cells and routed every net clean again in nine passes; its first last
-round then read setup -19.1 ps, hold -7.5 ps and 10 inputs short of their reference, and
-it was still in its rounds at this README's commit. So the top of this RTL has no finish
-or sign-off yet, and `make check-clock-offset` has not run on a routed top: the 30 ps
-that Integration, Clocks and resets allows between `clk` and `aclk` is in the constraints
-and the hand-off SDC, but what the crossings take beyond it is not measured. The top's
-last sign-off is s18 on t24 (a2a070d, FAIL on DRC, LVS, levels and record), on the RTL
-before the limits change with the crossbar of x2, and the targets table's top figures come
-from it ([r29](runs/r29_port_reference_and_v7_pads.rst)).
+cells), its global route -35.9 ps, and its detailed route ended clean after eight passes
+(4,011 s). Its ECO stage (2 h 59 min beside other runs) changed 1,742 cells, routed every
+net clean again in nine passes and ran three last rounds, and the finish read setup
++1.0 ps and hold +5.2 ps on its extraction. On that finished database `make
+check-clock-offset` passes in both modes: the crossings take `aclk` up to 46.8 ps after
+`clk` and 31.0 ps before it (36.7 in the shift mode), so the 30 ps that Integration,
+Clocks and resets allows holds, with its bad-input test failing as it must. Its sign-off
+s27 (30 minutes at `-j 12`) fails with 23 checks passing: setup is met at every corner
+(0.0 ps at SS in the functional mode) and hold is +5.2 ps at FF, DRC is clean of judged
+rules on 243 of 1,215 windows (the M7 pad spacing of s18 is gone with the 120 nm stack
+pitch), LVS finds no short (s18's came from x2's GDS), the port registers sit within
+31.9 ps of their mean and IR drop is 1.18% on VDD, but two nets are open, with routing,
+parasitics and LVS failing on them, and the levels check reads the slice's s22 (b8,
+FAIL) and the crossbar's s24 (OPEN). The two open nets come from the ECO stage: an incremental global route
+takes the wires of the nets that a repair marks even where the repair is undone, and the
+last rounds routed only the nets whose pins or cells had changed. Since 37520cd the
+rounds also route every net left without a wire; t27 predates that. Since b10 came after
+t27 had started, the top is to be laid out again on b10's views.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
 | `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s24 (4bdc90b) on xw; s23 before its pending rows were brought up to date | SIGNOFF OPEN, 24 checks pass; slack (shift hold), clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
-| `gunzburg_atr` | t27 (9bf980c, views of xw and b8): detailed route clean, ECO stage running; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change, with the views of slice a3 and crossbar x2 | s18 (a2a070d) on t24 | FAIL on t24: DRC (M7 pad spacing), LVS (1 short from x2's GDS), levels and record open; t27 not signed off | r28, r29, r30, r35 |
+| `gunzburg_atr` | t27 (9bf980c, views of xw and b8): routed clean, ECO stage with three last rounds, finish, views and GDS; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change | s27 (37520cd) on t27; s18 (a2a070d) on t24 | FAIL on t27: 23 checks pass, setup and hold met, DRC clean of judged rules; 2 open nets (routing, parasitics, LVS), levels and record open or failing | r29, r30, r35 |
 
 ## Signed off and open
 
@@ -159,8 +163,14 @@ against its `scan_out` promise (SIGNOFF PASS in s26 on b10), so the crossbar kee
 leave nets open and stop the stage if a wire is lost; the crossbar's last router
 violation, cleared by a scripted metal edit that the router's rule check judges; the
 crossbar's LVS, routing and parasitics, now clean, with their pending rows gone; hold in
-the crossbar's functional mode; and the slice's clock pin slew and slews after the
-route.
+the crossbar's functional mode; the slice's clock pin slew and slews after the route;
+the top's setup at SS in the functional mode, met on t27 (s27), so its pending row is
+gone; the offset between `clk` and `aclk` that the crossings take, measured on t27's
+finished database (`make check-clock-offset`: up to 46.8 ps trailing and 31.0 ps
+leading, stated in Integration, Clocks and resets) with its bad-input test failing as it
+must, so its pending row is gone; and the top's DRC (clean of judged rules on t27 with
+the 120 nm stack pitch, its pending row gone) and the VDD-to-VSS short that x2's GDS
+brought into the top's LVS.
 
 Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar's shift mode: hold -22.9 ps at SS on 25 endpoints; the worst that the
@@ -175,15 +185,11 @@ Open (every miss stands in `signoff/pending` with its figure):
   five different attempts have not brought the route near its two-hour goal
   ([r11](runs/r11_crossbar_detailed_route.rst), [r14](runs/r14_crossbar_routability.rst),
   [r26](runs/r26_crossbar_data_across.rst), [r27](runs/r27_crossbar_first_pass_and_slew.rst)).
-- The top on this RTL: t27 was in its ECO stage at this commit, so it has no finish,
-  views, GDS or sign-off, and its setup row, DRC on the 120 nm stack pitch, LVS, levels
-  and record rest on t24 and t25. Since b10 came after t27 started, the top must be laid
-  out again on b10's views before its sign-off can stand with the slice's.
-- The crossings' figures for the 30 ps offset between `clk` and `aclk`: `make
-  check-clock-offset` (row `gunzburg_atr-clock-offset`) and its bad-input test have run
-  only on a placed top without a clock tree (t26), where both fail for want of a tree.
-  The own clock check's crossing pairs sit -24.5 to +44.6 ps apart at SS on t24 (the row
-  `gunzburg_atr-clock-crossing`).
+- The top on this RTL (t27, s27): two nets without wires (`net5729`, `net5730`) that its
+  ECO stage's last rounds left, failing routing, parasitics and LVS; the ECO stage routes
+  such nets since 37520cd, after t27. Its levels check reads the slice's b8 and the
+  crossbar's OPEN run, and its figures are not recorded. It is to be laid out again on
+  b10's views, since its slice views are b8's.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
   outside their budgets; it has not run on this pass's databases.
@@ -310,7 +316,7 @@ will end within six hours only once that route takes about two hours.
 |---|---|
 | `ring_slice` | 59 min from its clock tree to its finished database at four threads beside other runs (b9's clock tree 1 min; b10's global route 12 min, detailed route 44, ECO stage of swaps 1.5, finish 1.2), sign-off 16 min at `-j 4` (s26); its stages before the clock tree last took a few minutes (b3) |
 | `raster_crossbar` | about 5 h 30 min from the netlist to its finished database (xu's stages to the global route; xv's detailed route bounded to 20 passes 4 h 51 min at ten threads; xw's ECO stage of swaps and its finish about 10 min at eight), sign-off 29 min at `-j 8` (s24) |
-| `gunzburg_atr` | 1 h 58 min from its clock tree to its finished database at twelve threads on routed views (t24: clock tree 10 min, global route 6, detailed route 37, ECO stage 64, finish 1), sign-off 36 min at `-j 12` (s18) |
+| `gunzburg_atr` | 4 h 35 min from its clock tree to its finished database at ten threads beside other runs (t27: clock tree 24 min, global route 4, detailed route 67, ECO stage 179 with three last rounds, finish 1); t24 took 1 h 58 min at twelve threads on its own; sign-off 30 min at `-j 12` (s27) |
 | `make signoff` in all | not measured: no clean run has ended |
 
 ## Layout
