@@ -540,7 +540,10 @@ The top's segment starts at slice 3's chain output with a latch that is open whi
 clock is high, placed next to that pin, so the route to the first top flop has a whole
 cycle. The segment then runs west along the lower half of its strip, takes the chain's
 ``axi_clk`` flops in the west region between two lockup latches, and comes back east
-along the upper half to ``scan_out``. A partition's chain that enters and leaves on one
+along the upper half to ``scan_out``. Each of those latches stands beside the first flop
+after it, and the buffers of the link from the group's last flop lead into it. A link
+between two groups can cross the register file, and this way its wire is timed over a
+whole cycle from the last flop, while the latch's half cycle covers only a short one. A partition's chain that enters and leaves on one
 edge runs the same way out and back, and every chain takes the flops of one clock gate
 after another, so that most scan paths stay inside one branch of the clock tree. Within a
 gate's flops the chain steps to the nearest flop not yet taken.

@@ -94,6 +94,47 @@ foreach inst $partitions {
   $pin disconnect
 }
 
+# Lockup latches at the far end of their links
+# Stitching puts the latch that closes a clock group beside the group's last
+# flop, and the next group often starts across the register file. In run
+# t28's global route chain 3's latch stood at x 558 um, 544 um from the next
+# flop, and that link missed setup by 210 ps in the latch's half cycle. Each
+# latch moves beside its next flop, and the buffers of its link now lead into
+# it, so that the long wire takes the full cycle from the group's last flop.
+foreach latch [instances_of DLL*] {
+  set output [[$latch findITerm Q] getNet]
+  set net $output
+  set link {}
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      error "[$latch getName]: its link [$net getName] has [llength $loads] loads and [llength [$net getBTerms]] ports"
+    }
+    set flop_input [lindex $loads 0]
+    set next [$flop_input getInst]
+    if {![string match BUF* [[$next getMaster] getName]]} break
+    lappend link $next
+    set net [[$next findITerm Y] getNet]
+  }
+  if {![string match SDF* [[$next getMaster] getName]]} {
+    error "[$latch getName]: its link ends at [$next getName], not a scan flop"
+  }
+  if {[llength $link]} {
+    set latch_input [$latch findITerm D]
+    set link_input [[lindex $link 0] findITerm A]
+    set chain_net [$latch_input getNet]
+    $latch_input disconnect
+    $link_input disconnect
+    $link_input connect $chain_net
+    $flop_input disconnect
+    $latch_input connect $net
+    $flop_input connect $output
+  }
+  lassign [$latch getLocation] old_x old_y
+  $latch setLocation {*}[$next getLocation]
+  puts "[$latch getName]: moved [format %.1f [expr {(abs([lindex [$next getLocation] 0] - $old_x) + abs([lindex [$next getLocation] 1] - $old_y)) / double($micron)}]] um to [$next getName], after [llength $link] buffers"
+}
+
 # core_clk trunk
 # The first buffer stands at the pin, so that the port's driver sees no long
 # wire, and the last one at the die centre.
