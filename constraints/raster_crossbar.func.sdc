@@ -14,51 +14,32 @@ source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+source [file join [file dirname [info script]] raster_crossbar.ports.sdc]
+
 # Raster stations
 # A response station's clock gate enable sees the gate's clock, which runs
 # 186.7 ps ahead of the station's registers.
-set station_inputs [get_ports {raster_read_valid* raster_read_slice* raster_read_slot* raster_read_attr* raster_read_tag*}]
-set retire_inputs [get_ports {raster_retire_valid* raster_retire_slice* raster_retire_slot*}]
-set credit_outputs [get_ports {raster_read_credit* raster_retire_credit*}]
-set response_outputs [get_ports {raster_response_data* raster_response_tag*}]
 set_input_delay {*}$core -max 320 $station_inputs
-set_input_delay {*}$core -min 45 $station_inputs
 set_input_delay {*}$core -max 350 $retire_inputs
-set_input_delay {*}$core -min 40 $retire_inputs
 set_output_delay {*}$core -max 180 $credit_outputs
-set_output_delay {*}$core -min 10 $credit_outputs
 set_output_delay {*}$core -max 150 $response_outputs
-set_output_delay {*}$core -min -10 $response_outputs
 set_output_delay {*}$core -max 430 [get_ports raster_response_valid*]
-set_output_delay {*}$core -min 50 [get_ports raster_response_valid*]
 
 # Slice links
 # Our pins drive the slices' pins without a repeater over up to 240 ps of top
 # wire, so the outside part also holds that wire's load on our driver and its
 # slow edge at the far pin, which our own timing with 10 fF and a BUFx4 misses.
-set read_outputs [get_ports {slice_read_valid* slice_read_slot* slice_read_attr* slice_read_port* slice_read_entry*}]
-set retire_outputs [get_ports {slice_retire_valid* slice_retire_slot*}]
-set response_inputs [get_ports {slice_response_valid* slice_response_data* slice_response_port* slice_response_entry*}]
 set_output_delay {*}$core -max 585 $read_outputs
-set_output_delay {*}$core -min 0 $read_outputs
 set_output_delay {*}$core -max 625 $retire_outputs
-set_output_delay {*}$core -min 0 $retire_outputs
 set_input_delay {*}$core -max 505 [get_ports slice_read_credit*]
-set_input_delay {*}$core -min 5 [get_ports slice_read_credit*]
 set_input_delay {*}$core -max 570 $response_inputs
-set_input_delay {*}$core -min 0 $response_inputs
 
 # Core reset
 set_input_delay {*}$core -max 225 [get_ports rst_n]
-set_input_delay {*}$core -min 85 [get_ports rst_n]
 
 # Scan ports
 # A chain leaves through a lockup latch that opens at the falling edge, and
 # scan_enable is held by case analysis in this mode.
 set_input_delay {*}$core -max 450 [get_ports scan_enable]
-set_input_delay {*}$core -min 0 [get_ports scan_enable]
 set_input_delay {*}$core -max 735 [get_ports scan_in*]
-# Slice 1's scan_out holds its value until 300 ps after its edge.
-set_input_delay {*}$core -min 250 [get_ports scan_in*]
 set_output_delay {*}$core -max 270 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -558,7 +558,10 @@ limit.
 
 In the slice each chain starts at the flop nearest its ``scan_in`` pin, taken out of the
 strips, and its last lockup latch is clocked from the ungated tree one buffer above the
-leaves. Sizes and margins (Slice scan ports) gives the reasons.
+leaves. Sizes and margins (Slice scan ports) gives the reasons. In the crossbar each
+chain's last lockup latch is clocked from the output of the nearest ungated leaf, beside
+that leaf's registers, and not from its last flop's clock gate, whose branch runs later
+and put the latch outside the port registers' skew window.
 
 The ASAP7 scan flop has only an inverted output (``QN``), so each flop on a chain inverts
 the data passed to the next. The scan shift simulation (``make scan-shift-LEVEL``) finds
@@ -1228,16 +1231,19 @@ Shift budgets
    The minimum budget of a group is the top's shortest part of a path to or from its
    pins, and that part is the same wires, buffers and registers in both modes. Only the
    clock period and ``scan_enable`` change between the modes, and neither shortens a
-   hold path outside a partition pin. So every input and output group of the slice keeps
-   its functional minimum in the shift mode too: 10 ps at the ``export_*`` inputs and
-   20 ps at their outputs, 5 ps at ``retire_*``, 30 ps at ``limit_*`` and ``rst_n``,
-   -5 ps at ``status_*`` and ``event_*``, 20 ps at ``scan_in``, -300 ps at ``scan_out``,
-   and 0 at ``read_*``, ``read_credit`` and ``response_*``. Both of the slice's modes read them
-   from one file, ``constraints/ring_slice.ports.sdc``. Before that the shift mode kept
-   0 at every input but ``scan_in`` and ``rst_n``, and on d7 (sign-off s9, slack alone)
-   it missed hold by 14.9 ps at FF at ``limit_waves[0]``, whose functional minimum is
-   30 ps. The crossbar's shift constraints keep its functional minimum at ``scan_in``
-   (250 ps) and ``rst_n`` (85 ps), and 0 at its other pins. In the shift mode the slice's
+   hold path outside a partition pin. So every input and output group of both partitions
+   keeps its functional minimum in the shift mode too. At the slice these are 10 ps at the
+   ``export_*`` inputs and 20 ps at their outputs, 5 ps at ``retire_*``, 30 ps at
+   ``limit_*`` and ``rst_n``, -5 ps at ``status_*`` and ``event_*``, 20 ps at ``scan_in``,
+   -300 ps at ``scan_out``, and 0 at ``read_*``, ``read_credit`` and ``response_*``. At
+   the crossbar they are 45 ps at ``raster_read_*``, 40 ps at ``raster_retire_*``, 10 ps
+   at the credit outputs, -10 ps at ``raster_response_data`` and ``raster_response_tag``,
+   50 ps at ``raster_response_valid``, 5 ps at ``slice_read_credit``, 85 ps at ``rst_n``,
+   250 ps at ``scan_in``, and 0 at the other slice link pins, ``scan_enable`` and
+   ``scan_out``. Both modes of a partition read them from one file
+   (``constraints/ring_slice.ports.sdc``, ``constraints/raster_crossbar.ports.sdc``).
+   With 0 at every input of the shift mode, the slice missed hold by 14.9 ps at FF at
+   ``limit_waves[0]`` on d7 (sign-off s9, slack alone). In the shift mode the slice's
    last latch opens 5 ns after the edge, so the 300 ps promise at its ``scan_out`` holds
    there too.
 

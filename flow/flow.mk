@@ -102,7 +102,8 @@ FLOW_INPUTS_3_floorplan    = $(wildcard flow/levels/$(1)_floorplan.tcl) flow/lev
 FLOW_INPUTS_5_pdn          = $(wildcard flow/levels/$(1)_pdn.tcl) flow/stages/grid_checks.tcl
 FLOW_INPUTS_6_global_place = flow/levels/$(1)_pins.tcl $(wildcard flow/levels/$(1)_place.tcl) flow/stages/stitch.tcl flow/stages/checks.tcl
 FLOW_INPUTS_7_detail_place = flow/stages/report_place.tcl
-FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl
+FLOW_INPUTS_8_cts          = $(wildcard flow/levels/$(1)_clock.tcl) flow/stages/report_timing.tcl \
+                             $(FLOW_CLOCK_SOURCES_$(1))
 FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl flow/levels/$(1)_route_setup.tcl) \
                              flow/stages/report_timing.tcl $(FLOW_GLOBAL_ROUTE_SOURCES_$(1))
 FLOW_INPUTS_10_detail_route = $(wildcard flow/levels/$(1)_detail_route.tcl)
@@ -110,8 +111,11 @@ FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/r
                              flow/stages/slew_repair.tcl
 FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl
 
-# Shared procs that a level's global route hook sources
-FLOW_GLOBAL_ROUTE_SOURCES_ring_slice := flow/stages/slew_repair.tcl
+# Shared procs that a level's clock tree and global route hooks source
+FLOW_CLOCK_SOURCES_ring_slice := flow/stages/scan_out_clock.tcl
+FLOW_CLOCK_SOURCES_raster_crossbar := flow/stages/scan_out_clock.tcl
+FLOW_GLOBAL_ROUTE_SOURCES_ring_slice := flow/stages/slew_repair.tcl flow/stages/slew_rounds.tcl
+FLOW_GLOBAL_ROUTE_SOURCES_raster_crossbar := flow/stages/slew_repair.tcl flow/stages/slew_rounds.tcl
 
 # The top is placed with the partitions' abstracts and timing views
 FLOW_BLOCK_VIEWS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),\

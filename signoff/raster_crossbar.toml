@@ -84,6 +84,38 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# Shift mode: 6 ns outside every port, 4.5 at scan_out, and the functional
+# mode's minimum budgets (Specification, Shift budgets)
+[[timing.port]]
+name = ["raster_read_credit*", "raster_retire_credit*"]
+modes = ["shift"]
+output_ns = [0.01, 6.0]
+
+[[timing.port]]
+name = ["raster_read_*"]
+modes = ["shift"]
+input_ns = [0.045, 6.0]
+
+[[timing.port]]
+name = ["raster_retire_*"]
+modes = ["shift"]
+input_ns = [0.04, 6.0]
+
+[[timing.port]]
+name = ["raster_response_valid*"]
+modes = ["shift"]
+output_ns = [0.05, 6.0]
+
+[[timing.port]]
+name = ["raster_response_*"]
+modes = ["shift"]
+output_ns = [-0.01, 6.0]
+
+[[timing.port]]
+name = ["slice_read_credit*"]
+modes = ["shift"]
+input_ns = [0.005, 6.0]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
@@ -99,6 +131,7 @@ name = ["rst_n"]
 modes = ["shift"]
 input_ns = [0.085, 6.0]
 
+# slice_read_*, slice_retire_*, slice_response_* and scan_enable
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -24,8 +24,7 @@ set place_routability 1
 # than the level alone.
 set hold_margin 10
 
-# The detailed route runs to the router's own end (64 passes at most), since
-# a route bounded to four passes left 4,399 to 5,738 violations (d5, x2). It
-# runs at ten threads, whose memory (about 22 GB plus 1.3 GB a thread, 32.8 GB
-# peak at eight) leaves room for the slice's flow beside it.
+# The detailed route runs at ten threads, whose memory (about 22 GB plus
+# 1.3 GB a thread, 32.8 GB peak at eight) leaves room for the slice's flow
+# beside it.
 set route_threads 10

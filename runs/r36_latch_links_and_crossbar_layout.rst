@@ -1,0 +1,151 @@
+Lockup latches at the far end of their links, and the crossbar's next layout
+============================================================================
+
+This pass found the build folder of the last one in place: xw's crossbar, b10's slice and
+t27's top. The ECO stage had changed since xw and b10 were made (37520cd routes every net
+left without a wire), so their ECO stages ran again first: both gave their databases
+back unchanged (the same netlist, DEF and views, and the same parasitics but for the date
+line), so sign-offs s24 and s26 still stand for them.
+
+The top's chain latches
+-----------------------
+
+t28 laid the top out on the views of b10 and xw (9fbf17f). Its global route read setup
+-210.2 ps at SS, against -35.9 ps for t27, and all four failing paths ran from a chain's
+lockup latch into the register file's ``axi_clk`` flops::
+
+    Startpoint: scan_lockup_3_clk (negative level-sensitive latch clocked by core_clk)
+    Endpoint: u_regfile.read_address[3]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by axi_clk)
+      2350.7 v scan_lockup_3_clk/CLK (DLLx3_ASAP7_75t_SL)
+      2423.2 v scan_lockup_3_clk/Q (DLLx3_ASAP7_75t_SL)
+      2486.3 v wire5779/Y (BUFx16f_ASAP7_75t_SL)
+      2583.7 v wire5778/Y (BUFx16f_ASAP7_75t_SL)
+      2682.2 v u_regfile.read_address[3]$_DFFE_PP_/SI (SDFHx4_ASAP7_75t_L)
+      -210.2   slack (VIOLATED)
+
+Stitching puts the latch that closes a clock group beside the group's last flop. In t28
+the last ``core_clk`` flop of chain 3's top segment, a configuration link register,
+stood at x 558 um, and the next flop 544 um away in the register file. The latch opens
+at the falling edge, so that whole wire fell in half a cycle, less the 217 ps by which the
+``axi_clk`` flop's clock ran ahead of the latch's. t27's placement had put chain 3's
+latch at x 172 um, and its worst path of this kind (from chain 4's latch) read -35.9 ps
+at global route and was repaired.
+
+The placement alone decides where these links fall, so the top's clock tree stage now
+moves every top latch beside the first flop after it, and the buffers of its link lead
+into it (``flow/levels/gunzburg_atr_clock.tcl``). The long wire is then timed over a whole
+cycle from the group's last flop, and the latch's half cycle covers only the short one.
+All ten latches of the top moved, by 187 to 547 um. t28 was stopped at its detailed
+route, and t29 ran from its clock tree stage with the move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree: setup, hold (ps)
+     - Global route: setup, hold (ps)
+   * - t28, latches at their groups' last flops
+     - -243.5, -81.2 (435 endpoints)
+     - -210.2 (5 endpoints), -81.8 (444)
+   * - t29, latches at their next flops
+     - 0.0, -94.0 (790 endpoints)
+     - 0.0, -96.2 (570)
+
+Hold at the top is repaired on the extraction in the ECO stage, as before; the failing
+hold paths at global route are the register file's crossings, as in t27, and none of them
+runs through a latch.
+
+The crossbar's shift minimums
+-----------------------------
+
+The crossbar's shift constraints gave every input but ``scan_in`` and ``rst_n`` a minimum
+budget of 0, and s24 on xw missed hold in the shift mode by 22.9 ps at SS on paths from
+``raster_read_*`` and ``raster_retire_*``, whose functional minimums are 45 and 40 ps. As
+the slice's do, both of the crossbar's modes now read every port group's minimum from one
+file (``constraints/raster_crossbar.ports.sdc``), and its sign-off configuration states
+them in the shift mode too. The layout stages read only the functional constraints, so
+xw's database is the same under them. Sign-off s28 (``--only sdc,constrained,slack`` on
+xw at this pass's constraints, 34 minutes) passes ``sdc`` and ``constrained``, and in
+``slack`` every corner and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode hold
+     - SS
+     - TT
+     - FF
+   * - s24, minimum 0 at the functional inputs
+     - -22.9 ps (25 endpoints)
+     - -19.2 ps (89)
+     - -21.6 ps (130)
+   * - s28, the functional minimums
+     - +22.1 ps
+     - +15.9 ps
+     - +10.0 ps
+
+Its one failing item was the pending row of the crossbar's slack, under which nothing
+failed any more, so the row is gone.
+
+The crossbar's next layout, judged at global route
+--------------------------------------------------
+
+xw's two other open items need the crossbar laid out again. Its 107 slew pins at SS sit
+on 21 nets, 18 of them nets of placement buffers whose pins spread over 104 to 152 um and
+whose detailed routes came out longer than the global route that the stage repaired on.
+Its port register skew of 51.2 ps comes from the chains' last latches, which stitching
+clocks with their chains' last flops: six of the eight sat behind clock gates, up to
+465.6 ps at SS on xw's extraction against a mean of 417.5 ps, while the ungated leaves
+nearest them clocked their flops at 407 to 419 ps.
+
+The crossbar's global route stage now runs the slice's slew rounds (now
+``flow/stages/slew_rounds.tcl``, shared), which count loads on long nets from 20% under
+the limit, and its clock tree stage hangs each chain's last latch on the output of the
+nearest ungated leaf (``flow/stages/scan_out_clock.tcl``, shared with the slice, which
+hangs its latches on the leaf's input). The slice's hooks only moved into those files:
+b11, its stages run again from the clock tree on them, gave b10's netlist, DEF,
+parasitics and views unchanged. xv's metal edit names points of xv's route alone, so it
+left the crossbar's ECO stage for ``flow/edits/raster_crossbar_xv.tcl``, which no stage
+sources; it ran in the ECO stage at 9bf980c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route stage
+     - Setup, hold at its end (ps)
+     - Loads over the slew limit at its end
+     - Fresh global route: usage, overflow, wire
+   * - xu (f95cfcf), the global route of xv and xw
+     - no slew rounds
+     - -3.3 (2 endpoints), +9.9
+     - 23, up to 381.8 ps
+     - 50.63%, 0, 962,773 um
+   * - xx
+     - slew rounds (353, 96, 1 loads), then setup and hold (336 hold buffers)
+     - -5.5 (5), +10.0
+     - 13, up to 509.6 ps
+     - 51.75%, 0, 985,936 um
+   * - xy
+     - setup and hold (342 hold buffers), then slew rounds (385, 75, 0 loads)
+     - -5.5 (5), +10.0
+     - 0
+     - 51.79%, 0, 984,530 um
+
+In xx the setup and hold repairs after the rounds, with their incremental route, took
+nets that no round had listed over the limit (``net7015``, ten loads over 82 um behind a
+``BUFx2``, to 509.6 ps), so the rounds now come last. The last column is a global route from scratch of the stage's
+database, with the stage's layer settings, to read the congestion that an incremental
+route does not report: the rounds' buffers cost 1.2 points of track usage and 2.3% of
+wire against xu, with no overflow (M2 68.6% and M4 72.4% in xy). The clock tree stage
+put all eight latches on ``clknet_leaf_184_clk_regs``, and its timing matched xu's
+(setup +0.5 ps, hold +10.0 ps).
+
+xy's detailed route takes about five hours at ten threads and 32 GB, which this pass's
+top run (about 18 GB) left no room for, so it has not run.
+
+Not checked in this pass
+------------------------
+
+xy's detailed route, ECO stage and sign-off, and so the crossbar's slews and port skew
+after a route. Flat timing has not run on these databases.

@@ -30,7 +30,7 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,664 (s27) | s26, s24, s27 |
 | Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t27; +96.2 ps at FF); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in the functional mode (+22.1 ps SS, +10.0 ps FF), -22.9 ps SS in the shift mode at functional inputs with a 0 minimum (xw); top +8.7 ps SS, +5.2 ps FF (t27); flat -96 ps SS (f4) | s26, s24, s27 at 37520cd, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in both modes (+22.1 ps SS, +10.0 ps FF, the same in the shift mode under the functional minimums since s28; xw); top +8.7 ps SS, +5.2 ps FF (t27); flat -96 ps SS (f4) | s26, s24, s28, s27 at 37520cd, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
 | SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.4% (t27, 426 of 17,714) | `make check-cells-LEVEL` |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.18%, VSS 0.77% (t27) | s26, s24, s27 |
@@ -38,13 +38,14 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top 31.9 ps (`core_clk`), 25.5 ps (t27), insertion delay 0.835 ns at SS | s26, s24, s27 at 37520cd |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s26, s24, s13 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100% (s26), crossbar 100% and 95% (s24), top 96.7% and 95% (s13) | s26, s24, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: slack in the shift mode, clocks, electrical); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: clocks, electrical; slack met under this commit's constraints in s28); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
 The status below comes from runs xw, b10 and t27 and their sign-offs s24, s26 and s27
-(record [r35](runs/r35_wires_kept_and_metal_edit.rst)).
+(record [r35](runs/r35_wires_kept_and_metal_edit.rst)), and from s28 on xw and the runs
+t28, t29, xx, xy and b11 of this pass (record [r36](runs/r36_latch_links_and_crossbar_layout.rst)).
 
 ## Status of each level
 
@@ -86,12 +87,19 @@ to +10.0 ps with every wire kept, and a metal edit moved one net's pin landing o
 clock's M2 track, which cleared the short. LVS, routing, parasitics and DRC (judged rules,
 51 of 252 windows) are clean; xv's sign-off s20 had found 239 nets open at the cells that
 the resizer's swaps had left without wires. Setup is +2.7 ps at SS and hold is met at
-every corner in the functional mode. Open: hold in the shift mode (-22.9 ps at SS on 25
-endpoints; the worst run from functional inputs, whose shift minimum budget is 0 where the slice's shift
-constraints carry the functional minimums; the same change here alters a file that every
-crossbar stage's content stamp reads, so it waits for the crossbar's next layout), 107
-pins over the slew limit at SS (worst 396.9 ps) and two port registers 51.2 ps from the
-mean (at most 45.45), which need buffers or clock moves and so a route of the crossbar.
+every corner in the functional mode. In the shift mode s24 missed hold by 22.9 ps at SS
+at functional inputs whose shift minimum budget was 0. Both of the crossbar's modes now
+read each port group's functional minimum from one file, as the slice's do, and the
+layout stages read only the functional constraints, so xw's database stands: sign-off
+s28 on it with these constraints passes `sdc`, `constrained` and `slack`, with shift hold
++22.1 ps at SS and +10.0 ps at FF. Open: 107 pins over the slew limit at SS (worst
+396.9 ps) and two port registers 51.2 ps from the mean (at most 45.45), which need a
+route of the crossbar. Its flow now ends the global route stage with the slice's slew
+rounds and clocks each chain's last latch from the nearest ungated leaf; the next layout
+xy, at global route, ends that stage with no load over the slew limit and all eight
+latches on one ungated leaf. Its detailed route (about five hours at 32 GB) has not run
+beside this pass's top. xv's metal edit left the crossbar's ECO stage for
+`flow/edits/raster_crossbar_xv.tcl`, which no stage sources; it ran at 9bf980c.
 
 `gunzburg_atr` is not signed off. t27 lays out the top of this RTL on the views of xw and
 b8 at ten threads (9bf980c): placement read setup +8.4 ps with ideal clocks (14,984
@@ -111,13 +119,17 @@ parasitics and LVS failing on them, and the levels check reads the slice's s22 (
 FAIL) and the crossbar's s24 (OPEN). The two open nets come from the ECO stage: an incremental global route
 takes the wires of the nets that a repair marks even where the repair is undone, and the
 last rounds routed only the nets whose pins or cells had changed. Since 37520cd the
-rounds also route every net left without a wire; t27 predates that. Since b10 came after
-t27 had started, the top is to be laid out again on b10's views.
+rounds also route every net left without a wire; t27 predates that. t28 laid the top out
+again on the views of b10 and xw and read -210.2 ps at its global route, on the links
+from the chains' lockup latches into the register file, which stitching leaves beside
+each clock group's last flop; since f52af6a the clock tree stage moves each latch beside
+its next flop, and t29 with that reads 0.0 ps at its clock tree and global route. Its
+detailed route runs.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
-| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s24 (4bdc90b) on xw; s23 before its pending rows were brought up to date | SIGNOFF OPEN, 24 checks pass; slack (shift hold), clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
+| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s24 (4bdc90b) on xw; s28 (`sdc`, `constrained`, `slack`) on xw with this commit's constraints | SIGNOFF OPEN in s24, 24 checks pass; clocks (port skew) and electrical (slew) open; slack met in s28 | r26, r33, r34, r35 |
 | `gunzburg_atr` | t27 (9bf980c, views of xw and b8): routed clean, ECO stage with three last rounds, finish, views and GDS; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change | s27 (37520cd) on t27; s18 (a2a070d) on t24 | FAIL on t27: 23 checks pass, setup and hold met, DRC clean of judged rules; 2 open nets (routing, parasitics, LVS), levels and record open or failing | r29, r30, r35 |
 
 ## Signed off and open
@@ -145,19 +157,19 @@ register picked on timed clock wires ([r29](runs/r29_port_reference_and_v7_pads.
 and the scan link budgets from the lockup latches
 ([r32](runs/r32_saved_route_and_scan_links.rst)).
 
-Closed two passes before ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
+Closed three passes before ([r33](runs/r33_limits_as_levels.rst)): the limits lost across a core
 reset and the limit minimums that let one primitive stop a slice (RTL, bench, model and
 documents); the crossbar's `scan_in` budget, which its sign-off configuration now states
 as its constraints do (250 ps, in both modes); the pending row of the top's
 slack, which now covers setup at SS in the functional mode alone; and the interface's
 reset timing in edges, the AXI reset's minimum length, credits, counting and clamps.
 
-Closed in the pass before ([r34](runs/r34_clock_offset_and_route_bound.rst)): how far
+Closed two passes before ([r34](runs/r34_clock_offset_and_route_bound.rst)): how far
 `aclk` may lead or trail `clk` at the pins, 30 ps each way, stated in Integration, Clocks
 and resets and carried by the top's constraints and its hand-off SDC as inter-clock
 uncertainty.
 
-Closed in this pass ([r35](runs/r35_wires_kept_and_metal_edit.rst)): the slice's sign-off
+Closed in the pass before ([r35](runs/r35_wires_kept_and_metal_edit.rst)): the slice's sign-off
 against its `scan_out` promise (SIGNOFF PASS in s26 on b10), so the crossbar keeps its
 250 ps `scan_in` minimum; the ECO stage's repairs that keep every wire, which no longer
 leave nets open and stop the stage if a wire is lost; the crossbar's last router
@@ -172,14 +184,15 @@ must, so its pending row is gone; and the top's DRC (clean of judged rules on t2
 the 120 nm stack pitch, its pending row gone) and the VDD-to-VSS short that x2's GDS
 brought into the top's LVS.
 
+Closed in this pass ([r36](runs/r36_latch_links_and_crossbar_layout.rst)): hold in the
+crossbar's shift mode, whose constraints now carry each port group's functional minimum
+(s28 on xw: shift hold +22.1 ps at SS and +10.0 ps at FF), so its pending row is gone.
+
 Open (every miss stands in `signoff/pending` with its figure):
-- The crossbar's shift mode: hold -22.9 ps at SS on 25 endpoints; the worst that the
-  reports show run from functional inputs, whose shift minimum budget is 0. The slice's shift constraints carry each port
-  group's functional minimum (3ea7d64); the same change for the crossbar alters a file
-  that every one of its stages' content stamps reads, so it waits for its next layout.
 - The crossbar's slews (107 pins at SS, worst 396.9 ps) and two port registers 51.2 ps
   from their clock's mean (at most 45.45), which need buffers or a moved clock, and so a
-  route of the crossbar. Its detailed route has not ended clean within one session (xr:
+  route of the crossbar. Its flow carries both fixes since this pass, and xy, at global
+  route, waits for its detailed route. That route has not ended clean within one session (xr:
   1 violation after 49 passes, 6 h 33 min), so it stops after 20 passes; the global route
   fills M2 and M4 to 65 to 75% of their tracks inside the specification's outline, and
   five different attempts have not brought the route near its two-hour goal
@@ -188,8 +201,8 @@ Open (every miss stands in `signoff/pending` with its figure):
 - The top on this RTL (t27, s27): two nets without wires (`net5729`, `net5730`) that its
   ECO stage's last rounds left, failing routing, parasitics and LVS; the ECO stage routes
   such nets since 37520cd, after t27. Its levels check reads the slice's b8 and the
-  crossbar's OPEN run, and its figures are not recorded. It is to be laid out again on
-  b10's views, since its slice views are b8's.
+  crossbar's OPEN run, and its figures are not recorded. t29 lays it out again on b10's
+  and xw's views with both changes and has not finished.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
   outside their budgets; it has not run on this pass's databases.
@@ -215,8 +228,8 @@ Open (every miss stands in `signoff/pending` with its figure):
   comes while A waits.
 - Weaknesses of this pass's ECO tools: the stage's wire check compares each routed net's
   counts of shapes and of data entries before and after the swaps, so a change that kept
-  both counts would pass it; the crossbar's metal edit names the points of xv's route and
-  stops the stage on any other route; the ECO stage's option to route only the nets that
+  both counts would pass it; the crossbar's metal edit names the points of xv's route, so
+  a new route that ends with violations needs edits of its own; the ECO stage's option to route only the nets that
   its repairs touched (`eco_keep_untouched_wires`, trial b6) is set by no level.
 
 ## Test
