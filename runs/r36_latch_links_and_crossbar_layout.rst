@@ -85,7 +85,9 @@ xw at this pass's constraints, 34 minutes) passes ``sdc`` and ``constrained``, a
      - +10.0 ps
 
 Its one failing item was the pending row of the crossbar's slack, under which nothing
-failed any more, so the row is gone.
+failed any more, so the row is gone. The whole sign-off s29 on xw at 063ccd4 (26 minutes
+at ``-j 4``, figures recorded) ends SIGNOFF OPEN with 25 checks passing, and only clocks
+and electrical stay open, as below.
 
 The crossbar's next layout, judged at global route
 --------------------------------------------------

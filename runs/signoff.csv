@@ -26,7 +26,7 @@ raster_crossbar,core_area_um2,23063.9
 raster_crossbar,die_area_um2,24444
 raster_crossbar,excepted_endpoints,0
 raster_crossbar,exceptions,2
-raster_crossbar,hold_slack_ns,-0.022885
+raster_crossbar,hold_slack_ns,0.01001
 raster_crossbar,period_ns,0.909
 raster_crossbar,power_mw,29.628
 raster_crossbar,setup_slack_ns,0.002728

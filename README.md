@@ -38,14 +38,14 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top 31.9 ps (`core_clk`), 25.5 ps (t27), insertion delay 0.835 ns at SS | s26, s24, s27 at 37520cd |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s26, s24, s13 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100% (s26), crossbar 100% and 95% (s24), top 96.7% and 95% (s13) | s26, s24, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: clocks, electrical; slack met under this commit's constraints in s28); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: clocks, electrical; slack met under this commit's constraints, s29); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s29 at 063ccd4, s27 at 37520cd |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
 The status below comes from runs xw, b10 and t27 and their sign-offs s24, s26 and s27
-(record [r35](runs/r35_wires_kept_and_metal_edit.rst)), and from s28 on xw and the runs
-t28, t29, xx, xy and b11 of this pass (record [r36](runs/r36_latch_links_and_crossbar_layout.rst)).
+(record [r35](runs/r35_wires_kept_and_metal_edit.rst)), and from s28 and s29 on xw and the
+runs t28, t29, xx, xy and b11 of this pass (record [r36](runs/r36_latch_links_and_crossbar_layout.rst)).
 
 ## Status of each level
 
@@ -92,7 +92,8 @@ at functional inputs whose shift minimum budget was 0. Both of the crossbar's mo
 read each port group's functional minimum from one file, as the slice's do, and the
 layout stages read only the functional constraints, so xw's database stands: sign-off
 s28 on it with these constraints passes `sdc`, `constrained` and `slack`, with shift hold
-+22.1 ps at SS and +10.0 ps at FF. Open: 107 pins over the slew limit at SS (worst
++22.1 ps at SS and +10.0 ps at FF, and the whole run s29 at 063ccd4 ends SIGNOFF OPEN
+with 25 checks passing. Open: 107 pins over the slew limit at SS (worst
 396.9 ps) and two port registers 51.2 ps from the mean (at most 45.45), which need a
 route of the crossbar. Its flow now ends the global route stage with the slice's slew
 rounds and clocks each chain's last latch from the nearest ungated leaf; the next layout
@@ -129,7 +130,7 @@ detailed route runs.
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
-| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s24 (4bdc90b) on xw; s28 (`sdc`, `constrained`, `slack`) on xw with this commit's constraints | SIGNOFF OPEN in s24, 24 checks pass; clocks (port skew) and electrical (slew) open; slack met in s28 | r26, r33, r34, r35 |
+| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s29 (063ccd4) on xw; s28 (`sdc`, `constrained`, `slack`) and s24 (4bdc90b) before it | SIGNOFF OPEN, 25 checks pass; clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
 | `gunzburg_atr` | t27 (9bf980c, views of xw and b8): routed clean, ECO stage with three last rounds, finish, views and GDS; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change | s27 (37520cd) on t27; s18 (a2a070d) on t24 | FAIL on t27: 23 checks pass, setup and hold met, DRC clean of judged rules; 2 open nets (routing, parasitics, LVS), levels and record open or failing | r29, r30, r35 |
 
 ## Signed off and open
@@ -186,7 +187,8 @@ brought into the top's LVS.
 
 Closed in this pass ([r36](runs/r36_latch_links_and_crossbar_layout.rst)): hold in the
 crossbar's shift mode, whose constraints now carry each port group's functional minimum
-(s28 on xw: shift hold +22.1 ps at SS and +10.0 ps at FF), so its pending row is gone.
+(s28 and s29 on xw: shift hold +22.1 ps at SS and +10.0 ps at FF), so its pending row is
+gone.
 
 Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar's slews (107 pins at SS, worst 396.9 ps) and two port registers 51.2 ps
@@ -243,10 +245,10 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). At commit b5d1b8f it
-took 14 minutes on this machine, in a fresh clone with an empty build folder and an empty
-HOME, beside the top's ECO stage (17 passed, 0 failed). It aims at 20 minutes; the top's function checks (13 minutes, most of it in
-its mutant proofs) set its length.
+partitions, so paths into the partitions are left out there). At commit 063ccd4 it took
+10 minutes on this machine, in a fresh clone with an empty build folder and an empty HOME,
+beside the top's ECO stage (17 passed, 0 failed). It aims at 20 minutes; the top's
+function checks (10 minutes, most of it in its mutant proofs) set its length.
 
 ## Tools
 
