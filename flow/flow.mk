@@ -109,13 +109,15 @@ FLOW_INPUTS_9_global_route = $(wildcard flow/levels/$(1)_global_route.tcl flow/l
 FLOW_INPUTS_10_detail_route = $(wildcard flow/levels/$(1)_detail_route.tcl)
 FLOW_INPUTS_10_eco          = $(wildcard flow/levels/$(1)_eco.tcl) flow/stages/report_timing.tcl flow/stages/vt_swaps.tcl flow/stages/wire_edit.tcl \
                              flow/stages/slew_repair.tcl
-FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl
+FLOW_INPUTS_11_finish      = $(wildcard flow/levels/$(1)_finish.tcl) flow/stages/report_timing.tcl \
+                             $(FLOW_FINISH_SOURCES_$(1))
 
-# Shared procs that a level's clock tree and global route hooks source
+# Shared procs that a level's clock tree, global route and finish hooks source
 FLOW_CLOCK_SOURCES_ring_slice := flow/stages/scan_out_clock.tcl
 FLOW_CLOCK_SOURCES_raster_crossbar := flow/stages/scan_out_clock.tcl
 FLOW_GLOBAL_ROUTE_SOURCES_ring_slice := flow/stages/slew_repair.tcl flow/stages/slew_rounds.tcl
 FLOW_GLOBAL_ROUTE_SOURCES_raster_crossbar := flow/stages/slew_repair.tcl flow/stages/slew_rounds.tcl
+FLOW_FINISH_SOURCES_gunzburg_atr := flow/stages/vt_swaps.tcl
 
 # The top is placed with the partitions' abstracts and timing views
 FLOW_BLOCK_VIEWS_gunzburg_atr := $(foreach level,$(FLOW_PARTITIONS),\
