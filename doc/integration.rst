@@ -203,14 +203,14 @@ between the two clocks 30 ps more uncertainty each way (57 ps for setup and 38 p
 hold), and its sign-off holds the crossings to that offset. ``make check-clock-offset``
 reads the worst setup and hold slack of both directions at SS and FF on the top's routed
 database, with these constraints, and adds the 30 ps back to give the offset that the
-crossings take in all. On the finished top of run t27 (9bf980c, on the partition views of
-runs xw and b8) they take ``aclk`` up to 46.8 ps after ``clk`` in both modes, and up to
-31.0 ps before it in the functional mode and 36.7 ps in the shift mode. Trailing is bound
-by hold from ``core_clk`` into the AXI read data registers at FF (16.8 ps beyond the 30 ps
-uncertainty); leading by setup from ``core_clk`` into ``axi_clk`` at SS in the functional
-mode (1.0 ps beyond it) and by hold from ``axi_clk`` into ``core_clk`` at FF in the shift
-mode (6.7 ps). The 30 ps stated above is what the block promises; the margins beyond it
-are of that one database.
+crossings take in all. On the finished top of run t29 (314ff70, on the partition views of
+runs xw and b10) they take ``aclk`` up to 35.6 ps after ``clk`` in the functional mode and
+40.4 ps in the shift mode, and up to 35.4 ps before it in both modes. Trailing is bound by
+setup from ``axi_clk`` into ``core_clk`` at SS in the functional mode (5.6 ps beyond the
+30 ps uncertainty) and by hold from ``core_clk`` into the AXI read data registers at FF in
+the shift mode (10.4 ps); leading by hold from ``axi_clk`` into ``core_clk`` at FF
+(5.4 ps). The 30 ps stated above is what the block promises; the margins beyond it are
+of that one database.
 
 Both clocks enter on the west edge on M4: ``clk`` at y 8.9 um, level with the south band
 where the ``core_clk`` trunk runs to the die centre, and ``aclk`` at y 133.2 um beside the

@@ -55,6 +55,83 @@ Hold at the top is repaired on the extraction in the ECO stage, as before; the f
 hold paths at global route are the register file's crossings, as in t27, and none of them
 runs through a latch.
 
+t29's detailed route was clean after five passes (12,470 violations after the first,
+41 minutes). Its ECO stage (2 h 7 min) changed 2,085 cells on the first extraction,
+routed every net clean again in ten passes, and ran its three last rounds, which left
+no net without a wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup (ps)
+     - Hold (ps)
+     - Nets routed again
+   * - round 1
+     - -40.1 (20 endpoints)
+     - -17.6 (6)
+     - 265
+   * - round 2
+     - -37.6
+     - +5.4
+     - 14
+   * - round 3
+     - -37.5
+     - +5.4
+     - 14
+   * - finish, before the swaps
+     - -36.4 (17 endpoints)
+     - +5.0
+     -
+
+Every failing setup path ran from ``raster0_read_slice[1]`` to a credit register of
+raster 0's read station: the port's input buffer between two hold buffers (73 ps), then
+its fanout and the credit count's logic. Each round's setup repair, on estimated
+parasitics, left the port with at least 4 ps (the port was not listed as short after
+it), and each new extraction read it 37 ps short again. The finish now swaps the cells on
+failing setup paths to faster threshold voltages on the extraction that it has just read
+(``flow/levels/gunzburg_atr_finish.tcl``, the swaps of ``flow/stages/vt_swaps.tcl``),
+keeping every cell's hold slack at the level's 10 ps margin; a swap keeps the cell's
+layout, so the extraction still holds. Six swaps gave setup 0.0 ps and hold +5.0 ps.
+
+Sign-off s30 on t29 (314ff70, 37 minutes at ``-j 12``) passes every check of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - s27 on t27
+     - s30 on t29
+   * - setup, SS
+     - 0.0 ps
+     - 0.0 ps (``u_slice3/scan_out[0]`` to ``scan_entry_0``)
+   * - hold, FF
+     - +5.2 ps
+     - +4.4 ps
+   * - routing, parasitics, LVS
+     - 2 open nets
+     - clean
+   * - DRC, judged rules
+     - clean on 243 of 1,215 windows
+     - clean on 243 of 1,215 windows
+   * - port registers, ``core_clk``, SS
+     - 31.9 ps from the mean
+     - 23.8 ps
+   * - IR drop, VDD and VSS
+     - 1.18%, 0.77%
+     - 1.18%, 0.76%
+
+It ended FAIL on its pending rows of routing, parasitics, LVS and record alone, under
+which nothing failed any more; those rows are gone, and its figures are recorded. Its
+levels check was open: the crossbar's s29 says OPEN, and the slice's s26 had judged b10's
+GDS, which b11 wrote again. The slice's sign-off s31 on b11 (8 minutes at ``-j 8``) gives
+SIGNOFF PASS with s26's figures, and the top's levels check run again alone (s32) then
+passes the slice and stays open on the crossbar alone. On t29, ``make check-clock-offset`` reads ``aclk`` up to
+35.6 ps late (40.4 ps in the shift mode) and 35.4 ps early, against the promised 30 ps,
+and its bad-input test fails as it must. ``make check-clock-gunzburg_atr`` puts the
+crossing pairs' clocks -1.6 to +70.2 ps apart at SS and -31.5 to +19.0 ps at FF, a
+pending row with no limit of the specification's.
+
 The crossbar's shift minimums
 -----------------------------
 
@@ -150,4 +227,4 @@ Not checked in this pass
 ------------------------
 
 xy's detailed route, ECO stage and sign-off, and so the crossbar's slews and port skew
-after a route. Flat timing has not run on these databases.
+after a route.

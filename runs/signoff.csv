@@ -4,18 +4,18 @@ gunzburg_atr,bench_read_lines_per_cycle,3.6997
 gunzburg_atr,bench_retire_primitives_per_cycle,0.731
 gunzburg_atr,bench_saturated_retire_primitives_per_cycle,3.83
 gunzburg_atr,bench_write_lines_per_cycle,4
-gunzburg_atr,cell_area_um2,2693.19
+gunzburg_atr,cell_area_um2,2413.56
 gunzburg_atr,core_area_um2,111572
 gunzburg_atr,die_area_um2,115664
 gunzburg_atr,excepted_endpoints,0
 gunzburg_atr,exceptions,2
-gunzburg_atr,hold_slack_ns,-0.048846
+gunzburg_atr,hold_slack_ns,0.004445
 gunzburg_atr,period_ns,0.909
-gunzburg_atr,power_mw,170.033
-gunzburg_atr,setup_slack_ns,-0.273077
-gunzburg_atr,synth_cells,10613
-gunzburg_atr,timed_endpoints,14216
-gunzburg_atr,wire_length_um,420760
+gunzburg_atr,power_mw,44.3274
+gunzburg_atr,setup_slack_ns,0
+gunzburg_atr,synth_cells,12274
+gunzburg_atr,timed_endpoints,14140
+gunzburg_atr,wire_length_um,396757
 raster_crossbar,bench_far_read_latency_cycles,9
 raster_crossbar,bench_read_lines_per_cycle,3.6997
 raster_crossbar,bench_retire_primitives_per_cycle,0.731

@@ -10,7 +10,7 @@ at the top.
 
 ![gunzburg_atr routed](runs/img/gunzburg_atr_route.png)
 
-The picture is the routed top of run t27 (commit 9bf980c): slices 0 and 1, the crossbar,
+The picture is the routed top of run t29 (commit 314ff70): slices 0 and 1, the crossbar,
 and the mirrored slices 2 and 3 in one row, with the top's M6 and M7 buses over them and
 its raster port stations in the south band. The placed top is in
 `runs/img/gunzburg_atr_place.png`, the routed slice in `runs/img/ring_slice_route.png` and
@@ -28,24 +28,25 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Slice utilization at the start | 52% | 52.0% | floorplan check on a3 |
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
-| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,664 (s27) | s26, s24, s27 |
-| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t27; +96.2 ps at FF); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s27 at 37520cd, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in both modes (+22.1 ps SS, +10.0 ps FF, the same in the shift mode under the functional minimums since s28; xw); top +8.7 ps SS, +5.2 ps FF (t27); flat -96 ps SS (f4) | s26, s24, s28, s27 at 37520cd, f4 |
+| Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,660 (s30) | s26, s24, s30 |
+| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t29); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s30 at 314ff70, f4 |
+| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in both modes (+22.1 ps SS, +10.0 ps FF, the same in the shift mode under the functional minimums since s28; xw); top +13.9 ps SS, +4.4 ps FF (t29); flat -96 ps SS (f4) | s26, s24, s28, s30 at 314ff70, f4 |
 | Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
-| SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.4% (t27, 426 of 17,714) | `make check-cells-LEVEL` |
-| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.18%, VSS 0.77% (t27) | s26, s24, s27 |
-| DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t27): DRC clean of judged rules on 243 of 1,215 windows, LVS no short and 2 open nets left by its ECO stage | s26, s24, s27 at 37520cd |
-| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top 31.9 ps (`core_clk`), 25.5 ps (t27), insertion delay 0.835 ns at SS | s26, s24, s27 at 37520cd |
+| SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.4% (t29, 427 of 18,054) | `make check-cells-LEVEL` |
+| Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.18%, VSS 0.76% (t29) | s26, s24, s30 |
+| DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t29): DRC clean of judged rules on 243 of 1,215 windows, LVS clean | s26, s24, s30 at 314ff70 |
+| Clocks at port registers and clock pin slew | within 45.45 ps of the mean; at most 60 ps at TT | slice 40.3 ps, 47.3 ps (b10); crossbar 51.2 ps on 2 of 1,515 port registers, 48.7 ps (xw); top 23.8 ps (`core_clk`), 22.5 ps (t29), insertion delay 0.824 ns at SS (mean of its `core_clk` sinks) | s26, s24, s30 at 314ff70, `make check-clock-gunzburg_atr` |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | s26, s24, s13 |
 | Mutants caught | 85% of 30, 70% of 20 | slice 96.7% and 100% (s26), crossbar 100% and 95% (s24), top 96.7% and 95% (s13) | s26, s24, s13 |
-| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10); crossbar SIGNOFF OPEN (xw: clocks, electrical; slack met under this commit's constraints, s29); top FAIL (t27: 2 open nets; levels and record open) | s26 at 7e6b7e2, s29 at 063ccd4, s27 at 37520cd |
+| Sign-off at every level | SIGNOFF PASS | slice SIGNOFF PASS (b10, and b11 with the same database); crossbar SIGNOFF OPEN (xw: clocks, electrical; slack met under this commit's constraints, s29); top FAIL in s30 (t29: every check of its own passes; it failed only on its pending rows of routing, LVS, parasitics and record, now removed, and levels is open on the crossbar, s32) | s26 at 7e6b7e2, s31 and s30 at 314ff70, s29 at 063ccd4 |
 
 Figures come from the runs named in each row (see [runs](runs/README.rst)). Top figures
 of t21 and s13 (where a row still names them) rest on partition views written from each partition's clock tree stage,
 with placement parasitics, so they are estimates wherever a path crosses a partition pin.
-The status below comes from runs xw, b10 and t27 and their sign-offs s24, s26 and s27
-(record [r35](runs/r35_wires_kept_and_metal_edit.rst)), and from s28 and s29 on xw and the
-runs t28, t29, xx, xy and b11 of this pass (record [r36](runs/r36_latch_links_and_crossbar_layout.rst)).
+The status below comes from runs xw and b10 and their sign-offs s24 and s26
+(record [r35](runs/r35_wires_kept_and_metal_edit.rst)), and from s28 and s29 on xw, s30
+on t29 and the runs t28, xx, xy and b11 of this pass (record
+[r36](runs/r36_latch_links_and_crossbar_layout.rst)).
 
 ## Status of each level
 
@@ -76,8 +77,10 @@ the leaf that banks 0 and 1 shared keeps only its flops (b8, whose ECO stage no 
 added them, read 147 ps of clock pin slew at TT there), and the global route stage
 repeats its slew rounds and counts loads on nets 80 um or longer from 20% under the
 limit (b9 without that kept 12 pair data loads at 322 to 357 ps at SS after the route).
-The top of this pass (t27) was laid out on the views of b8, built before those two
-changes on b5's route, since b10 came later.
+The top of the pass before (t27) was laid out on the views of b8, built before those two
+changes on b5's route; the top of this pass (t29) is laid out on b10's. Since 063ccd4 the
+slice's clock tree and global route hooks share their procs with the crossbar's, and
+b11, run again from the clock tree on them, gives b10's database unchanged.
 
 `raster_crossbar` is not signed off: its sign-off s24 on run xw (9bf980c) ends SIGNOFF
 OPEN with 24 checks passing and three open, each in `signoff/pending`. xw is xv's route
@@ -102,42 +105,41 @@ latches on one ungated leaf. Its detailed route (about five hours at 32 GB) has 
 beside this pass's top. xv's metal edit left the crossbar's ECO stage for
 `flow/edits/raster_crossbar_xv.tcl`, which no stage sources; it ran at 9bf980c.
 
-`gunzburg_atr` is not signed off. t27 lays out the top of this RTL on the views of xw and
-b8 at ten threads (9bf980c): placement read setup +8.4 ps with ideal clocks (14,984
-cells), its global route -35.9 ps, and its detailed route ended clean after eight passes
-(4,011 s). Its ECO stage (2 h 59 min beside other runs) changed 1,742 cells, routed every
-net clean again in nine passes and ran three last rounds, and the finish read setup
-+1.0 ps and hold +5.2 ps on its extraction. On that finished database `make
-check-clock-offset` passes in both modes: the crossings take `aclk` up to 46.8 ps after
-`clk` and 31.0 ps before it (36.7 in the shift mode), so the 30 ps that Integration,
-Clocks and resets allows holds, with its bad-input test failing as it must. Its sign-off
-s27 (30 minutes at `-j 12`) fails with 23 checks passing: setup is met at every corner
-(0.0 ps at SS in the functional mode) and hold is +5.2 ps at FF, DRC is clean of judged
-rules on 243 of 1,215 windows (the M7 pad spacing of s18 is gone with the 120 nm stack
-pitch), LVS finds no short (s18's came from x2's GDS), the port registers sit within
-31.9 ps of their mean and IR drop is 1.18% on VDD, but two nets are open, with routing,
-parasitics and LVS failing on them, and the levels check reads the slice's s22 (b8,
-FAIL) and the crossbar's s24 (OPEN). The two open nets come from the ECO stage: an incremental global route
-takes the wires of the nets that a repair marks even where the repair is undone, and the
-last rounds routed only the nets whose pins or cells had changed. Since 37520cd the
-rounds also route every net left without a wire; t27 predates that. t28 laid the top out
-again on the views of b10 and xw and read -210.2 ps at its global route, on the links
-from the chains' lockup latches into the register file, which stitching leaves beside
-each clock group's last flop; since f52af6a the clock tree stage moves each latch beside
-its next flop, and t29 with that reads 0.0 ps at its clock tree and global route. Its
-detailed route runs.
+`gunzburg_atr` is not signed off, because the crossbar is not. t29 lays out the top of
+this RTL on the views of b10 and xw at ten threads. t28 before it read -210.2 ps at its
+global route on the links from the chains' lockup latches into the register file, which
+stitching leaves beside each clock group's last flop, so that a link of up to 544 um fell
+in the latch's half cycle; since f52af6a the clock tree stage moves each latch beside its
+next flop, and t29 reads 0.0 ps at its clock tree and global route. Its detailed route
+was clean after five passes (41 minutes), and its ECO stage (2 h 7 min) changed 2,085
+cells, routed every net clean again in ten passes and ran three last rounds, which read
+setup -40.1, -37.6 and -37.5 ps on the paths from `raster0_read_slice[1]` to its read
+station's credit registers while each round's repair on estimated parasitics found them
+met. Since 314ff70 the finish swaps the threshold voltage of the cells on such paths on
+its extraction, and six swaps gave setup 0.0 ps and hold +5.0 ps. Its sign-off s30
+(37 minutes at `-j 12`) passes every check of its own: setup 0.0 ps at SS and hold
++4.4 ps at FF in both modes, no slew or capacitance miss, DRC clean of judged rules on
+243 of 1,215 windows, LVS and routing clean with no open net, the port registers within
+23.8 ps of their mean and IR drop 1.18% on VDD. It ended FAIL only on its pending rows of
+routing, LVS, parasitics and record, under which nothing failed any more, so those rows
+are gone, and its levels check is open on the crossbar's s29. On the finished database
+`make check-clock-offset` passes in both modes: the crossings take `aclk` up to 35.6 ps
+after `clk` (40.4 in the shift mode) and 35.4 ps before it, against the 30 ps that
+Integration, Clocks and resets promises, and its bad-input test fails as it must.
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
 | `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
 | `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s29 (063ccd4) on xw; s28 (`sdc`, `constrained`, `slack`) and s24 (4bdc90b) before it | SIGNOFF OPEN, 25 checks pass; clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
-| `gunzburg_atr` | t27 (9bf980c, views of xw and b8): routed clean, ECO stage with three last rounds, finish, views and GDS; t24 (a2a070d) and t25 (b5235ff) on the RTL before the limits change | s27 (37520cd) on t27; s18 (a2a070d) on t24 | FAIL on t27: 23 checks pass, setup and hold met, DRC clean of judged rules; 2 open nets (routing, parasitics, LVS), levels and record open or failing | r29, r30, r35 |
+| `gunzburg_atr` | t29 (314ff70, views of b10 and xw): the scan lockup latches beside their next flops, routed clean, ECO stage with three last rounds, finish with six setup swaps, views and GDS; t27 (9bf980c) on the views of b8 before it | s30 (314ff70) on t29; s27 on t27 | every check of its own passes; levels open on the crossbar | r35, r36 |
 
 ## Signed off and open
 
-Signed off: `ring_slice`, SIGNOFF PASS in s26 on b10 at 7e6b7e2, with its `scan_out`
-promise in its constraints. The crossbar (SIGNOFF OPEN) and the top are not signed off,
-so the block is not signed off.
+Signed off: `ring_slice`, SIGNOFF PASS in s26 on b10 at 7e6b7e2 and in s31 on b11 (the
+same database, its GDS written again) at 314ff70, with its `scan_out` promise in its
+constraints. The crossbar (SIGNOFF OPEN) and the top, whose own checks all pass but whose
+levels check is open on the crossbar, are not signed off, so the block is not signed
+off.
 
 Closed in the earlier passes: clock trees at every level, the SRAM channels
 ([r04](runs/r04_first_clock_tree_and_route.rst)), the crossbar's data pins placed by bit
@@ -188,7 +190,12 @@ brought into the top's LVS.
 Closed in this pass ([r36](runs/r36_latch_links_and_crossbar_layout.rst)): hold in the
 crossbar's shift mode, whose constraints now carry each port group's functional minimum
 (s28 and s29 on xw: shift hold +22.1 ps at SS and +10.0 ps at FF), so its pending row is
-gone.
+gone; the top laid out again on b10's views (t29), whose ECO stage left no net without a
+wire, so its routing, parasitics and LVS are clean (s30) and their pending rows are gone,
+as is the row of its figures, now recorded; the links from the top's lockup latches,
+each latch now beside its next flop; setup at the top's finish, met by threshold voltage
+swaps on its extraction; and the offset between `clk` and `aclk` measured again on t29
+(35.6 ps trailing and 35.4 leading, stated in Integration, Clocks and resets).
 
 Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar's slews (107 pins at SS, worst 396.9 ps) and two port registers 51.2 ps
@@ -200,11 +207,8 @@ Open (every miss stands in `signoff/pending` with its figure):
   five different attempts have not brought the route near its two-hour goal
   ([r11](runs/r11_crossbar_detailed_route.rst), [r14](runs/r14_crossbar_routability.rst),
   [r26](runs/r26_crossbar_data_across.rst), [r27](runs/r27_crossbar_first_pass_and_slew.rst)).
-- The top on this RTL (t27, s27): two nets without wires (`net5729`, `net5730`) that its
-  ECO stage's last rounds left, failing routing, parasitics and LVS; the ECO stage routes
-  such nets since 37520cd, after t27. Its levels check reads the slice's b8 and the
-  crossbar's OPEN run, and its figures are not recorded. t29 lays it out again on b10's
-  and xw's views with both changes and has not finished.
+- The top is not signed off while the crossbar is not: its levels check reads the
+  crossbar's OPEN run s29.
 - Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
   functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
   outside their budgets; it has not run on this pass's databases.
@@ -331,7 +335,7 @@ will end within six hours only once that route takes about two hours.
 |---|---|
 | `ring_slice` | 59 min from its clock tree to its finished database at four threads beside other runs (b9's clock tree 1 min; b10's global route 12 min, detailed route 44, ECO stage of swaps 1.5, finish 1.2), sign-off 16 min at `-j 4` (s26); its stages before the clock tree last took a few minutes (b3) |
 | `raster_crossbar` | about 5 h 30 min from the netlist to its finished database (xu's stages to the global route; xv's detailed route bounded to 20 passes 4 h 51 min at ten threads; xw's ECO stage of swaps and its finish about 10 min at eight), sign-off 29 min at `-j 8` (s24) |
-| `gunzburg_atr` | 4 h 35 min from its clock tree to its finished database at ten threads beside other runs (t27: clock tree 24 min, global route 4, detailed route 67, ECO stage 179 with three last rounds, finish 1); t24 took 1 h 58 min at twelve threads on its own; sign-off 30 min at `-j 12` (s27) |
+| `gunzburg_atr` | 3 h 6 min from its clock tree to its finished database at ten threads beside other runs (t29: clock tree 13 min, global route 3, detailed route 41, ECO stage 127 with three last rounds, finish 1); t24 took 1 h 58 min at twelve threads on its own; sign-off 37 min at `-j 12` (s30) |
 | `make signoff` in all | not measured: no clean run has ended |
 
 ## Layout
