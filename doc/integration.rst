@@ -17,7 +17,7 @@ die: unit ``e`` from x = 202.07 * e to 202.07 * (e + 1) um. Engine ``e``'s expor
 on the north edge over slice ``e``, and raster ``r``'s pins sit on the south edge at the
 end of its span nearest the crossbar. The floorplan check (``make check-floorplan-LEVEL``)
 holds every engine and raster pin inside its unit's span, and that test passes on the
-routed top of run t10. Pin counts are for ``SLOTS`` = 192, which gives the same widths
+routed top of run t29. Pin counts are for ``SLOTS`` = 192, which gives the same widths
 as 256 (``$clog2`` of both is 8, and ``credit_wave`` has 3 bits at 6 and at 8 waves).
 
 .. list-table::
@@ -95,7 +95,7 @@ One slice, four placements
 
 The four slices are one partition with one pin placement, placed in R0 west of the
 crossbar and mirrored (MY) east of it. `Slice pins in the top <pins_slices.rst>`_ lists
-every slice pin where it lands in the routed top for each instance. In short (run t10):
+every slice pin where it lands in the routed top for each instance. In short (run t29):
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ every slice pin where it lands in the routed top for each instance. In short (ru
    * - ``u_slice0``
      - R0
      - 81.3 to 129.2, inside engine 0's span
-     - East edge, x 170.5, y 15.0 to 117.9, clock at y 18.9
+     - East edge, x 170.5, y 15.0 to 130.6, clock at y 18.9
      - ``u_slice1`` across a 10.08 um channel
    * - ``u_slice1``
      - R0

@@ -279,6 +279,7 @@ check-floorplan-test: $(FLOW_BUILD)/ring_slice/7_detail_place.odb
 	  && grep -q "^FAIL  SRAMs west to east" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
 	  && grep -q "^FAIL  pins on their planned edges.*export_valid" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
 	  && grep -q "^FAIL  chain 3 ends at nothing" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
+	  && grep -q "^FAIL  every scan flop enabled from scan_enable (1 not)" $(FLOW_BUILD)/ring_slice/reports/check_floorplan_bad.txt \
 	  && echo "check_floorplan caught every fault of the bad slice"
 
 # Landing check: ring_slice through global placement. The stage stops on an

@@ -272,8 +272,10 @@ check {$on_chain == $scan_flops} "$on_chain of $scan_flops scan flops on a chain
 check {$plain_flops == 0} "no flop without scan ($plain_flops)"
 
 # Every scan flop's SE reaches the scan_enable port, through buffers only
+# The top's tree with the port and repair buffers is eight buffers deep, so the
+# walk stops only at 64, against a loop of buffers.
 proc from_scan_enable {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return 0 }
     if {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] scan_enable] >= 0} { return 1 }

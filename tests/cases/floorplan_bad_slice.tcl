@@ -1,4 +1,4 @@
-# A placed slice broken three ways, for the floorplan check's own test
+# A placed slice broken four ways, for the floorplan check's own test
 
 # The west SRAM turned to face away from its channel
 set banks [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
@@ -22,5 +22,15 @@ set input_buffer [[lindex [$net getITerms] 0] getInst]
 foreach iterm [[[$input_buffer findITerm Y] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     [[$iterm getInst] findITerm QN] disconnect
+  }
+}
+
+# One scan flop's enable taken off the scan_enable tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect [odb::dbNet_create [ord::get_db_block] stray_scan_enable]
+    break
   }
 }
