@@ -223,6 +223,50 @@ put all eight latches on ``clknet_leaf_184_clk_regs``, and its timing matched xu
 xy's detailed route takes about five hours at ten threads and 32 GB, which this pass's
 top run (about 18 GB) left no room for, so it has not run.
 
+Flat timing and the top's own checks
+------------------------------------
+
+Flat timing f5 (``make flat-timing`` at e78b758, 21 minutes) ran on b11, xw and t29 with
+their sign-off netlists and parasitics (s31, s29, s30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - Port groups outside their budgets
+   * - func SS
+     - -107 ps at ``u_slice3/u_read_server.response_data[5]`` (scan input); f4: -103 ps
+     - +10 ps; f4: -96 ps
+     - 26 of 61; f4: 31
+   * - func FF
+     - +70 ps
+     - +1 ps
+     - 21 of 61
+   * - shift SS
+     - +4.40 ns
+     - +10 ps
+     - 15 of 51
+   * - shift FF
+     - +4.61 ns
+     - +1 ps
+     - 20 of 51
+
+The worst groups at SS are slice 3's ``scan_out`` (166 ps short at hold), slice 3's
+``status_*`` and ``event_*`` (132 ps over at setup), slice 0's ``export_*`` (102 ps over at
+setup) and the crossbar's credit outputs (61 ps over at setup). Hold inside the levels now
+meets flat.
+
+The top's floorplan and scan check (``make check-floorplan-gunzburg_atr``) failed on t27's
+and t29's placed databases with every one of the 2,435 scan flops "not enabled from
+scan_enable": its walk up the enable tree stopped after eight buffers, and the top's
+tree, with its port buffer and the repair's wire buffers, is eight deep. The walk now
+stops at 64, the bad slice of its test also takes one flop's enable off the tree (the
+check finds 1), and the check passes on t29. The pin orders under ``doc/`` had last been
+written from t10; they are written again from t29, whose slice link pins run from y 15.0
+to 130.6 um.
+
 Not checked in this pass
 ------------------------
 

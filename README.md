@@ -29,9 +29,9 @@ the routed crossbar of run xv, whose wires xw keeps, in `runs/img/raster_crossba
 | Crossbar utilization at the start | 50% | 50.0% | floorplan |
 | Plain channels between partitions | at most 12 um | 10.04 to 10.08 um | top floorplan |
 | Die area (outline at RTL freeze) | slice 15,650, crossbar 24,500, top 115,730 um2 | slice 15,640 (s26), crossbar 24,444 (s24), top 115,660 (s30) | s26, s24, s30 |
-| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t29); flat -103 ps (f4, functional mode, earlier databases) | s26 at 7e6b7e2, s24 at 4bdc90b, s30 at 314ff70, f4 |
-| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in both modes (+22.1 ps SS, +10.0 ps FF, the same in the shift mode under the functional minimums since s28; xw); top +13.9 ps SS, +4.4 ps FF (t29); flat -96 ps SS (f4) | s26, s24, s28, s30 at 314ff70, f4 |
-| Partition-boundary paths inside their budgets (flat) | met | 44 of 61 port groups outside in the functional mode on the first pass's databases, worst slice 3 `event_*` 446 ps over at SS; 12 of 15 in the shift mode | f3, [r18](runs/r18_flat_boundary_budgets.rst) |
+| Setup, every mode, SS, extracted | met | slice +3.7 ps (b10); crossbar +2.7 ps (xw); top 0.0 ps (t29); flat -107 ps at a slice 3 scan input (f5, functional mode) | s26 at 7e6b7e2, s24 at 4bdc90b, s30 at 314ff70, f5 |
+| Hold, every mode, SS and FF, extracted | met | slice +5.7 ps SS, +1.0 ps FF (b10); crossbar met in both modes (+22.1 ps SS, +10.0 ps FF, the same in the shift mode under the functional minimums since s28; xw); top +13.9 ps SS, +4.4 ps FF (t29); flat +10 ps SS, +1 ps FF (f5) | s26, s24, s28, s30 at 314ff70, f5 |
+| Partition-boundary paths inside their budgets (flat) | met | 26 of 61 port groups outside at SS in the functional mode (21 at FF), worst slice 3 `scan_out` 166 ps short at hold; 15 and 20 of 51 in the shift mode | f5 at e78b758, [r36](runs/r36_latch_links_and_crossbar_layout.rst) |
 | SLVT share at each level | at most 32% | slice 2.9% (b10, 483 of 16,393), crossbar 0.3% (xw, 214 of 67,839), top 2.4% (t29, 427 of 18,054) | `make check-cells-LEVEL` |
 | Static IR drop | at most 2.5% per rail (0.75% partition, 1.75% top) | slice VDD 0.15%, VSS 0.16% (b10); crossbar VDD 0.57%, VSS 0.53% (xw); top VDD 1.18%, VSS 0.76% (t29) | s26, s24, s30 |
 | DRC and LVS | clean | slice: DRC and LVS clean (b10); crossbar (xw): DRC clean of judged rules on 51 of 252 windows, LVS clean; top (t29): DRC clean of judged rules on 243 of 1,215 windows, LVS clean | s26, s24, s30 at 314ff70 |
@@ -195,7 +195,10 @@ wire, so its routing, parasitics and LVS are clean (s30) and their pending rows 
 as is the row of its figures, now recorded; the links from the top's lockup latches,
 each latch now beside its next flop; setup at the top's finish, met by threshold voltage
 swaps on its extraction; and the offset between `clk` and `aclk` measured again on t29
-(35.6 ps trailing and 35.4 leading, stated in Integration, Clocks and resets).
+(35.6 ps trailing and 35.4 leading, stated in Integration, Clocks and resets); the top's
+floorplan and scan check, whose walk up the `scan_enable` tree stopped one buffer short
+of the top's eight and so failed every top flop, now passing on t29 with a bad-input case
+for it; and the pin orders, written again from t29.
 
 Open (every miss stands in `signoff/pending` with its figure):
 - The crossbar's slews (107 pins at SS, worst 396.9 ps) and two port registers 51.2 ps
@@ -209,9 +212,10 @@ Open (every miss stands in `signoff/pending` with its figure):
   [r26](runs/r26_crossbar_data_across.rst), [r27](runs/r27_crossbar_first_pass_and_slew.rst)).
 - The top is not signed off while the crossbar is not: its levels check reads the
   crossbar's OPEN run s29.
-- Flat timing (f4, on a3, x2 and t23 with their sign-off parasitics): at SS in the
-  functional mode setup -103 ps and hold -96 ps, and 31 of 61 partition port groups
-  outside their budgets; it has not run on this pass's databases.
+- Flat timing (f5, on b11, xw and t29 with their sign-off parasitics): at SS in the
+  functional mode setup -107 ps at a slice 3 scan input (total -0.358 ns) with hold met,
+  and 26 of 61 partition port groups outside their budgets, worst the slice 3 `scan_out`
+  group 166 ps short at hold.
 - The cell total is 14.5% above about 110,000 (125,943 at synthesis), almost all in the
   crossbar (58,781 cells against an estimate of 30,000, its planned size 60,000 in the
   limits), with `SLOTS` at its smallest value. The die is 808.7 x 143.1 um (5.65 to 1),
