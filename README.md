@@ -129,8 +129,8 @@ Integration, Clocks and resets promises, and its bad-input test fails as it must
 
 | Level | Database | Sign-off run | Verdict | Records |
 |---|---|---|---|---|
-| `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 | r21, r25, r33, r34, r35 |
-| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s29 (063ccd4) on xw; s28 (`sdc`, `constrained`, `slack`) and s24 (4bdc90b) before it | SIGNOFF OPEN, 25 checks pass; clocks (port skew) and electrical (slew) open | r26, r33, r34, r35 |
+| `ring_slice` | b10 (65625b8): from the clock tree with the SRAM clock buffers and the long-net slew rounds, routed clean in seven passes, ECO stage of swaps alone; b8 (9bf980c, b5's route with swaps alone), whose views the top t27 used | s26 (7e6b7e2) on b10, s31 (314ff70) on b11; s22 on b8, s25 on b9 | SIGNOFF PASS (28 checks) on b10 and b11 | r21, r25, r33, r34, r35, r36 |
+| `raster_crossbar` | xw (9bf980c): xv's route (a7a79a9, bounded to 20 passes, 1 short), ECO stage of threshold voltage swaps and one metal edit, finish, views and GDS | s29 (063ccd4) on xw; s28 (`sdc`, `constrained`, `slack`) and s24 (4bdc90b) before it | SIGNOFF OPEN, 25 checks pass; clocks (port skew) and electrical (slew) open | r26, r33, r34, r35, r36 |
 | `gunzburg_atr` | t29 (314ff70, views of b10 and xw): the scan lockup latches beside their next flops, routed clean, ECO stage with three last rounds, finish with six setup swaps, views and GDS; t27 (9bf980c) on the views of b8 before it | s30 (314ff70) on t29; s27 on t27 | every check of its own passes; levels open on the crossbar | r35, r36 |
 
 ## Signed off and open
@@ -253,9 +253,9 @@ every level; the slice through placement with the flow's own checks and their ba
 tests, the floorplan and scan check, the SLVT share check and the scan shift simulation's
 bad-input test; the crossbar's synthesis; the four-state reset run and its bad inputs; and
 `signoff run --early` at every level (the top's without partition views, which need routed
-partitions, so paths into the partitions are left out there). At commit 063ccd4 it took
-10 minutes on this machine, in a fresh clone with an empty build folder and an empty HOME,
-beside the top's ECO stage (17 passed, 0 failed). It aims at 20 minutes; the top's
+partitions, so paths into the partitions are left out there). At commit e3e387c it took
+13 minutes on this machine, in a fresh clone with an empty build folder and an empty HOME
+(17 passed, 0 failed). It aims at 20 minutes; the top's
 function checks (10 minutes, most of it in its mutant proofs) set its length.
 
 ## Tools
